@@ -1,0 +1,48 @@
+# Ratsnake-XPIC build. Every result is rebuilt from committed files into build/.
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+
+.PHONY: all ci test model-test cases bench early-polarization early-top signoff clean
+
+all: ci
+
+-include flow/polarization.mk
+-include flow/top.mk
+
+# FUNCTION
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+bench:
+	bash tests/bench/run_bench.sh
+
+# SIGNOFF CHECKS RUN IN CI
+
+function-polarization:
+	$(SIGNOFF) run signoff/xpic_polarization.toml --only lock,design,bench,mutants
+
+function-top:
+	$(SIGNOFF) run signoff/ratsnake_xpic.toml --only lock,design,bench,mutants
+
+early-polarization: polarization-place
+	$(SIGNOFF) run signoff/xpic_polarization.toml --early $(POLARIZATION_PLACED_ODB)
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/ratsnake_xpic.toml --early $(TOP_SYNTH_NETLIST)
+
+floorplan-checks: polarization-place top-floorplan
+	$(PYTHON) tests/flow/check_floorplan.py
+	$(PYTHON) tests/flow/check_top_floorplan.py
+
+ci: model-test function-polarization function-top early-polarization early-top floorplan-checks
+
+test: ci
+
+clean:
+	rm -rf build/*

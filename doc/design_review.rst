@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case, and the plan was fixed before the RTL was written. A
+second round of cases, found by reading the plan, followed. The last column
+names the test or run that shows the fix holds. Where a test is still to be
+written or run, the row says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partner loop was budgeted to the partner's canceller input. With
+       3 or 4 cycles to that point, the tap-0 product and add load the
+       partner's combiner register at +6, two cycles after the symbol that
+       needs it.
+     - serious
+     - Loop budgeted combiner register to combiner register, 4 cycles:
+       transport 2 (exchange register +1, ``partner_in_`` register +2), tap-0
+       product in carry-save form +3, final add +4.
+     - Bench figure ``partner_loop_cycles`` in every run with traffic (goal
+       4); assertion on the exchange's transport in the top RTL; placed
+       timing of the tap-0 path.
+   * - R2
+     - After an own switch from 1024-QAM to 16-QAM the stored references
+       are at the old scale, so the next eight symbols use references wrong
+       by a factor near 8.
+     - serious
+     - The exchange scales each reference to the receiver's mode of its
+       first user; at an own switch every stored reference is rescaled by
+       the new to old spacing ratio with the same shift-and-add.
+     - Model unit test of the own-switch rescale; bench run ``mode_switch``
+       (every switch class, bit-exact against the model).
+   * - R3
+     - With delayed updates, updates driven by old-mode errors land on the
+       restored taps, and the snapshot written back misses them.
+     - serious
+     - The D updates whose errors come from old-mode symbols and fall due
+       after the swap are applied to neither bank.
+     - Model unit test (snapshot equals the taps at the swap); bench run
+       ``mode_switch`` with snapshot readback after the traffic.
+   * - R4
+     - Tags crossing bit by bit can be seen torn (mode 7 to 8 read as 15 or
+       0, seq 3 to 4 read as 7), and one next-frame register fails with
+       frames shorter than the buffer fill.
+     - serious
+     - Only Gray pointers cross. Tags are read from the SRAM by the
+       look-ahead, 16 symbols ahead of the read pointer.
+     - Bench runs ``skew`` (200 symbols both ways, 128-symbol frames, seq 3
+       to 4) and ``mode_switch`` (32-symbol frames, mode 7 to 8); crossings
+       check at sign-off.
+   * - R5
+     - The lagging stream has no lead when pairing starts, so the prefetch
+       is late and bursty input can run its buffer dry mid-frame.
+     - serious
+     - A symbol is read only while its buffer holds more than L symbols;
+       both streams of a pair skip a slot whenever either cannot read.
+     - Bench runs ``skew`` (bursty input at the rate bound) and
+       ``workload``.
+   * - R6
+     - A reset of one domain alone races the Gray pointers, so a torn
+       pointer gives a false fill and stale words reach the FEC.
+     - serious
+     - Each side of every buffer is reset by either reset. The write side
+       uses the AND of both through its own synchronizer. The read side
+       takes the rx reset through a core_clk synchronizer and clears
+       synchronously (see Q4).
+     - Bench runs ``reset_rx`` and ``reset_core`` (mid-traffic, access in
+       the first cycle after release); four-state simulation after each
+       reset.
+   * - R7
+     - A missing partner stalls the healthy stream until its buffer
+       overflows, and a source above the rate bound overflows after about
+       80 ms.
+     - serious
+     - Partner declared absent after 16 skipped slots; the healthy stream
+       runs on uncancelled and pairs again on the next common frame. The
+       source's rate bound is stated, and overflow is counted and
+       recovered.
+     - Bench runs ``partner_stop`` and ``overflow``.
+   * - R8
+     - 78 configuration pins and the scan pins do not fit a 30 um south
+       channel.
+     - serious
+     - The spine is a T whose stem reaches the south edge; scan pins are on
+       the east edge within the spine.
+     - Top floorplan check in CI; top global route without overflow (not
+       run yet).
+   * - R9
+     - No room for the west clock strip in a 2230 um die.
+     - serious
+     - A 40 um clock strip west of the west partitions.
+     - Top floorplan check; clock-trunk, insertion and skew scripts (not
+       written yet).
+   * - R10
+     - The SRAM read path closes only with local skew under control: a tree
+       legal under the 0.7 ns skew limit can leave 0.01 ns.
+     - serious
+     - SRAM clock pin no later than its capture flops (within 0.1 ns), on
+       the same branch; no logic on the path.
+     - Placed timing of every SRAM read path (reported by name); the SRAM
+       to capture clock offset script after the clock tree (not written
+       yet).
+   * - R11
+     - Tap SRAM pins faced the back of the input buffer, so up to 202 nets
+       ran along the channel.
+     - minor
+     - Input buffer outermost, tap SRAM inside facing the logic, channel
+       sized from its track count.
+     - Partition floorplan check in CI; partition global route without
+       overflow (not run yet).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Reads went on with fewer than L symbols held, so the look-ahead read
+       words not yet written and missed a frame start when the source ran
+       slightly slow.
+     - serious
+     - A slot reads only while the buffer holds more than L symbols, counted
+       from the synchronized write pointer. The last L symbols of a stopped
+       stream stay until it resumes.
+     - Bench run ``lookahead_drain``.
+   * - Q2
+     - After one lost or slipped symbol a pair stayed misaligned for good,
+       since nothing triggered a new pairing.
+     - serious
+     - The pair breaks when the two heads disagree (one frame start alone,
+       or different ``seq``) and forms again on the next common frame.
+     - Model unit test; bench run ``tag_errors`` (one word missing from V).
+   * - Q3
+     - With a frame-based absence timeout, a dropout of the leading stream
+       filled its partner's buffer, and with 200 symbols of skew the pair
+       could never form again without overflow.
+     - serious
+     - Absence is declared after 16 skipped slots, not after a frame. The
+       waiting buffer gains about 20 symbols, and the partner's backlog
+       stays near L, so the returning stream's 200-symbol lead still fits.
+     - Bench run ``partner_stop``. A dropout combined with 200 symbols of
+       skew is not yet a bench case (open).
+   * - Q4
+     - ``rx_rst_n`` cleared core_clk pointer flops asynchronously while the
+       taps and control that read them went on, so a tap update could be
+       left half done.
+     - serious
+     - On the read side the rx reset passes through a two-flop core_clk
+       synchronizer and clears the read side synchronously at a slot
+       boundary. Only ``core_rst_n`` clears core_clk flops asynchronously.
+     - Bench run ``reset_rx`` (taps equal before and after); crossings
+       check at sign-off, which finds the rx reset only in synchronizer
+       chains in the core_clk domain.
