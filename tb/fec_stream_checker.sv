@@ -1,0 +1,201 @@
+// Output checks of one stream: order against its own input, and the expected files.
+`timescale 1ns/1ps
+
+module fec_stream_checker #(
+    parameter int STREAM = 0
+) (
+    input  logic        core_clk,
+    input  logic        rx_clk,
+    input  logic        core_rst_n,
+    input  logic        rx_rst_n,
+    input  logic [31:0] rx_tdata,
+    input  logic        rx_tvalid,
+    input  logic        rx_tready,
+    input  logic [31:0] fec_tdata,
+    input  logic        fec_tvalid,
+    input  logic [15:0] error_data,
+    input  logic        error_valid,
+    input  logic        use_after,      // expected files of the follow-on case
+    input  logic        exact_enable,   // compare with the expected files
+    input  logic        final_check,
+    output int          accepted_count,
+    output int          output_count,
+    output int          frame_count,    // frame starts seen since the last core reset
+    output int          expected_count,
+    output logic        drained
+);
+
+    localparam int CAPACITY = 1 << 17;
+    localparam int HELD     = 16;       // words that stay in the buffer when a stream stops
+
+    logic [31:0] accepted_words [0:CAPACITY-1];
+    logic [31:0] fec_expected   [0:CAPACITY-1];
+    logic [15:0] error_expected [0:CAPACITY-1];
+    int          error_expected_count;
+    int          fec_index;
+    int          error_index;
+    int          match_index;       // next input word the output must carry
+    int          flush_index;       // first input word after the last flush
+    longint      cycle;
+    longint      last_output_cycle;
+    logic        expected_loaded;
+    logic        after_loaded;
+    logic        final_done;
+    string       test_name;
+
+    // CASE FILES
+    function automatic int count_values(string path);
+        int          fd;
+        int          count;
+        logic [63:0] value;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return -1;
+        count = 0;
+        while ($fscanf(fd, "%h", value) == 1)
+            count++;
+        $fclose(fd);
+        return count;
+    endfunction
+
+    task automatic fail(string message);
+        $display("BENCH FAIL: stream %0d output: %s", STREAM, message);
+        $error("stream %0d output: %s", STREAM, message);
+        $finish;
+    endtask
+
+    task automatic load(string folder);
+        string fec_path;
+        string error_path;
+        int    fec_values;
+        int    error_values;
+        fec_path     = $sformatf("tests/cases/%s/fec%0d.hex", folder, STREAM);
+        error_path   = $sformatf("tests/cases/%s/err%0d.hex", folder, STREAM);
+        fec_values   = count_values(fec_path);
+        error_values = count_values(error_path);
+        expected_loaded = (fec_values >= 1) && (error_values >= 1);
+        fec_index   = 0;
+        error_index = 0;
+        if (!expected_loaded) begin
+            expected_count       = 0;
+            error_expected_count = 0;
+            return;
+        end
+        if (fec_values > CAPACITY || error_values > CAPACITY)
+            fail($sformatf("%s or %s is longer than the bench takes", fec_path, error_path));
+        $readmemh(fec_path, fec_expected, 0, fec_values - 1);
+        $readmemh(error_path, error_expected, 0, error_values - 1);
+        if (fec_expected[0] != 32'(fec_values - 1))
+            fail($sformatf("%s announces %0d entries and holds %0d", fec_path, fec_expected[0], fec_values - 1));
+        if (error_expected[0] != 16'(error_values - 1))
+            fail($sformatf("%s announces %0d entries and holds %0d", error_path, error_expected[0], error_values - 1));
+        expected_count       = fec_values - 1;
+        error_expected_count = error_values - 1;
+    endtask
+
+    initial begin
+        accepted_count    = 0;
+        output_count      = 0;
+        frame_count       = 0;
+        match_index       = 0;
+        flush_index       = 0;
+        cycle             = 0;
+        last_output_cycle = -100;
+        after_loaded      = 1'b0;
+        final_done        = 1'b0;
+        if (!$value$plusargs("test=%s", test_name))
+            fail("no +test given");
+        load(test_name);
+    end
+
+    // INPUT WORDS TAKEN
+    always @(posedge rx_clk) begin
+        if (rx_tvalid && rx_tready) begin
+            if (accepted_count >= CAPACITY)
+                fail("more input words than the bench can hold");
+            accepted_words[accepted_count] = rx_tdata;
+            accepted_count++;
+        end
+    end
+
+    // FLUSH
+    // Either reset empties the buffer, so the next output must be the first
+    // word taken after the reset. Words still held from before it are stale.
+    always @(negedge rx_rst_n or negedge core_rst_n) begin
+        flush_index = accepted_count;
+        if (match_index < flush_index)
+            match_index = flush_index;
+        if (!core_rst_n) begin
+            frame_count       = 0;
+            last_output_cycle = -100;
+        end
+    end
+
+    // DRAIN
+    always_comb begin
+        int target;
+        target = accepted_count - HELD;
+        if (target < flush_index)
+            target = flush_index;
+        drained = (match_index >= target)
+               && (!exact_enable || fec_index >= expected_count);
+    end
+
+    // OUTPUT CHECKS
+    always @(posedge core_clk) begin
+        cycle++;
+
+        if (use_after && !after_loaded) begin
+            after_loaded = 1'b1;
+            load({test_name, "_after"});
+        end
+
+        if (fec_tvalid !== error_valid)
+            fail($sformatf("FEC valid %b and error valid %b differ at output %0d", fec_tvalid, error_valid, output_count));
+
+        if (fec_tvalid === 1'b1) begin
+            if ($isunknown(fec_tdata) || $isunknown(error_data))
+                fail($sformatf("output %0d carries unknown bits: %h %h", output_count, fec_tdata, error_data));
+            if (cycle - last_output_cycle < 4)
+                fail($sformatf("outputs %0d and %0d only %0d cycles apart", output_count - 1, output_count, cycle - last_output_cycle));
+            last_output_cycle = cycle;
+
+            // Position in the input: the tags must be those of the next word taken.
+            if (match_index >= accepted_count)
+                fail($sformatf("output %0d (%h) has no input word left to carry", output_count, fec_tdata));
+            if (fec_tdata[31:24] !== accepted_words[match_index][31:24])
+                fail($sformatf("output %0d carries tags %h, input word %0d has %h (%h)", output_count,
+                               fec_tdata[31:24], match_index, accepted_words[match_index][31:24], accepted_words[match_index]));
+            match_index++;
+            if (fec_tdata[31])
+                frame_count++;
+
+            if (exact_enable) begin
+                if (!expected_loaded)
+                    fail("no expected files to compare with");
+                if (fec_index >= expected_count)
+                    fail($sformatf("FEC word %0d (%h) is beyond the %0d expected", fec_index, fec_tdata, expected_count));
+                if (fec_tdata !== fec_expected[fec_index + 1])
+                    fail($sformatf("FEC word %0d: expected %h, got %h", fec_index, fec_expected[fec_index + 1], fec_tdata));
+                if (error_index >= error_expected_count)
+                    fail($sformatf("error word %0d (%h) is beyond the %0d expected", error_index, error_data, error_expected_count));
+                if (error_data !== error_expected[error_index + 1])
+                    fail($sformatf("error word %0d: expected %h, got %h", error_index, error_expected[error_index + 1], error_data));
+                fec_index++;
+                error_index++;
+            end
+            output_count++;
+        end
+
+        if (final_check && !final_done) begin
+            final_done = 1'b1;
+            if (match_index != ((accepted_count - HELD < flush_index) ? flush_index : accepted_count - HELD))
+                fail($sformatf("%0d words output since the last flush, %0d taken, of which %0d must stay held",
+                               match_index - flush_index, accepted_count - flush_index, HELD));
+            if (exact_enable && (fec_index != expected_count || error_index != error_expected_count))
+                fail($sformatf("%0d FEC and %0d error words seen, %0d and %0d expected",
+                               fec_index, error_index, expected_count, error_expected_count));
+        end
+    end
+
+endmodule
