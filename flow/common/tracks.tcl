@@ -1,0 +1,8 @@
+# ROUTING TRACKS
+# The platform's tracks miss the cell grid, so Metal1 to Metal5 follow the site (0.48 um) across
+# and the row pitch (0.42 um, nine tracks a row) along.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -1,0 +1,129 @@
+include flow/common/platform.mk
+
+.PHONY: polarization-synth polarization-floorplan polarization-place polarization-timing \
+        polarization-abstract polarization-image
+
+POLARIZATION_BUILD   := build/polarization
+POLARIZATION_SCRIPTS := flow/polarization
+POLARIZATION_THREADS := 6
+POLARIZATION_RUN      = $(POLARIZATION_SCRIPTS)/run_stage.sh
+POLARIZATION_SDC     := constraints/xpic_polarization_func.sdc constraints/xpic_polarization_shift.sdc
+POLARIZATION_COMMON  := flow/common/platform.mk flow/common/views.tcl flow/common/tracks.tcl \
+                        flow/common/routing.tcl flow/common/dont_use.tcl $(POLARIZATION_RUN)
+
+POLARIZATION_SYNTH_NETLIST := $(POLARIZATION_BUILD)/synth.v
+POLARIZATION_FLOORPLAN_ODB := $(POLARIZATION_BUILD)/2_1_floorplan.odb
+POLARIZATION_SCAN_ODB      := $(POLARIZATION_BUILD)/2_2_scan.odb
+POLARIZATION_PDN_ODB       := $(POLARIZATION_BUILD)/2_3_pdn.odb
+POLARIZATION_GLOBAL_ODB    := $(POLARIZATION_BUILD)/3_1_global.odb
+POLARIZATION_PLACED_ODB    := $(POLARIZATION_BUILD)/3_2_placed.odb
+POLARIZATION_ABSTRACT      := $(POLARIZATION_BUILD)/abstract
+
+# A step runs when the content of its inputs, or its own command, differs from the hash kept
+# beside its output. File dates are not used, so a fresh checkout rebuilds nothing that is
+# already built from the same content.
+# $(1) output, $(2) input files, $(3) command
+define polarization_step
+	@mkdir -p $(dir $(1)) $(POLARIZATION_BUILD)/logs
+	@sum=$$( { echo "$(subst ",\",$(subst $(CURDIR)/,,$(3)))"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(1).sha256 && $(3) && echo "$$sum" > $(1).sha256; \
+	fi
+endef
+
+# SYNTHESIS
+POLARIZATION_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/polarization/*.sv))
+POLARIZATION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(POLARIZATION_SCRIPTS)/config.mk PROJECT_ROOT=$(CURDIR) \
+    WORK_HOME=$(CURDIR)/$(POLARIZATION_BUILD)/orfs NUM_CORES=1 YOSYS_MAX_THREADS=1 \
+    OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+POLARIZATION_ORFS_RESULTS = $(POLARIZATION_BUILD)/orfs/results/$(PLATFORM)/polarization/base
+
+polarization-synth:
+	$(call polarization_step,$(POLARIZATION_SYNTH_NETLIST), \
+	    $(POLARIZATION_RTL) $(POLARIZATION_SCRIPTS)/config.mk $(POLARIZATION_SDC) flow/common/platform.mk, \
+	    $(POLARIZATION_ORFS) clean_synth >/dev/null && \
+	    $(POLARIZATION_ORFS) synth > $(POLARIZATION_BUILD)/logs/synth.log 2>&1 && \
+	    cp $(POLARIZATION_ORFS_RESULTS)/1_2_yosys.v $(POLARIZATION_SYNTH_NETLIST) && \
+	    cp $(POLARIZATION_BUILD)/orfs/reports/$(PLATFORM)/polarization/base/synth_stat.txt \
+	       $(POLARIZATION_BUILD)/synth_stat.txt)
+
+# FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
+polarization-floorplan: polarization-synth
+	$(call polarization_step,$(POLARIZATION_FLOORPLAN_ODB), \
+	    $(POLARIZATION_SYNTH_NETLIST) $(POLARIZATION_SCRIPTS)/floorplan.tcl $(POLARIZATION_SDC) \
+	    $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) floorplan $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/floorplan.tcl \
+	        NETLIST=$(POLARIZATION_SYNTH_NETLIST) OUTPUT=$(POLARIZATION_FLOORPLAN_ODB) READ_LEF=1)
+	$(call polarization_step,$(POLARIZATION_SCAN_ODB), \
+	    $(POLARIZATION_FLOORPLAN_ODB) $(POLARIZATION_SCRIPTS)/scan_replace.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) scan_replace $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/scan_replace.tcl \
+	        INPUT=$(POLARIZATION_FLOORPLAN_ODB) OUTPUT=$(POLARIZATION_SCAN_ODB))
+	$(call polarization_step,$(POLARIZATION_PDN_ODB), \
+	    $(POLARIZATION_SCAN_ODB) $(POLARIZATION_SCRIPTS)/pdn.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) pdn $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/pdn.tcl \
+	        INPUT=$(POLARIZATION_SCAN_ODB) OUTPUT=$(POLARIZATION_PDN_ODB))
+
+# PLACEMENT AND SCAN STITCHING
+polarization-place: polarization-floorplan
+	$(call polarization_step,$(POLARIZATION_GLOBAL_ODB), \
+	    $(POLARIZATION_PDN_ODB) $(POLARIZATION_SCRIPTS)/place.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) place $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/place.tcl \
+	        INPUT=$(POLARIZATION_PDN_ODB) OUTPUT=$(POLARIZATION_GLOBAL_ODB))
+	$(call polarization_step,$(POLARIZATION_PLACED_ODB), \
+	    $(POLARIZATION_GLOBAL_ODB) $(POLARIZATION_SCRIPTS)/scan_stitch.tcl $(POLARIZATION_SDC) \
+	    $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) scan_stitch $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/scan_stitch.tcl \
+	        INPUT=$(POLARIZATION_GLOBAL_ODB) OUTPUT=$(POLARIZATION_PLACED_ODB) \
+	        REPORT=$(POLARIZATION_BUILD)/reports/scan_chains.txt)
+
+# PLACED TIMING AND UTILIZATION
+POLARIZATION_REPORTS := $(POLARIZATION_BUILD)/reports
+
+polarization-timing: polarization-place
+	$(call polarization_step,$(POLARIZATION_REPORTS)/timing_func.rpt, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/timing.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) timing_func $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/timing.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) MODE=func OUTPUT=$(POLARIZATION_REPORTS)/timing_func.rpt)
+	$(call polarization_step,$(POLARIZATION_REPORTS)/timing_shift.rpt, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/timing.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) timing_shift $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/timing.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) MODE=shift OUTPUT=$(POLARIZATION_REPORTS)/timing_shift.rpt)
+	$(call polarization_step,$(POLARIZATION_REPORTS)/floorplan.txt, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/report_floorplan.py, \
+	    python3 $(POLARIZATION_SCRIPTS)/report_floorplan.py $(POLARIZATION_PLACED_ODB) \
+	        $(POLARIZATION_REPORTS)/floorplan.txt)
+
+# ABSTRACT FOR THE TOP
+# One session a corner, so that each view has its own corner's clock-to-output.
+POLARIZATION_VIEW_INPUTS = $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/abstract.tcl $(POLARIZATION_SDC) \
+                           $(POLARIZATION_COMMON)
+
+polarization-abstract: polarization-place
+	$(call polarization_step,$(POLARIZATION_ABSTRACT)/xpic_polarization.lef,$(POLARIZATION_VIEW_INPUTS), \
+	    $(POLARIZATION_RUN) abstract_lef $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/abstract.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) VIEW=lef OUTPUT=$(POLARIZATION_ABSTRACT)/xpic_polarization.lef)
+	$(call polarization_step,$(POLARIZATION_ABSTRACT)/xpic_polarization_slow.lib,$(POLARIZATION_VIEW_INPUTS), \
+	    $(POLARIZATION_RUN) abstract_slow $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/abstract.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) VIEW=liberty CORNER=slow \
+	        OUTPUT=$(POLARIZATION_ABSTRACT)/xpic_polarization_slow.lib)
+	$(call polarization_step,$(POLARIZATION_ABSTRACT)/xpic_polarization_typ.lib,$(POLARIZATION_VIEW_INPUTS), \
+	    $(POLARIZATION_RUN) abstract_typ $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/abstract.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) VIEW=liberty CORNER=typ \
+	        OUTPUT=$(POLARIZATION_ABSTRACT)/xpic_polarization_typ.lib)
+	$(call polarization_step,$(POLARIZATION_ABSTRACT)/xpic_polarization_fast.lib,$(POLARIZATION_VIEW_INPUTS), \
+	    $(POLARIZATION_RUN) abstract_fast $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/abstract.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) VIEW=liberty CORNER=fast \
+	        OUTPUT=$(POLARIZATION_ABSTRACT)/xpic_polarization_fast.lib)
+
+# LAYOUT PICTURE
+# The picture is cut to 64 colors, which keeps it small enough to commit.
+polarization-image: polarization-place
+	$(call polarization_step,doc/images/xpic_polarization_placed.png, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/image.tcl, \
+	    $(POLARIZATION_RUN) image $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/image.tcl \
+	        QT_QPA_PLATFORM=offscreen INPUT=$(POLARIZATION_PLACED_ODB) \
+	        OUTPUT=$(POLARIZATION_BUILD)/reports/placed.png && \
+	    convert $(POLARIZATION_BUILD)/reports/placed.png -colors 64 doc/images/xpic_polarization_placed.png)

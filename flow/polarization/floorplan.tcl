@@ -1,0 +1,153 @@
+source flow/common/views.tcl
+
+# NETLIST
+read_verilog $::env(NETLIST)
+link_design xpic_polarization
+read_sdc constraints/xpic_polarization_func.sdc
+
+# Synthesis leaves a buffer for nearly every gate. Remove them and let repair buffer what
+# placement shows is needed.
+remove_buffers
+
+# Each tie cell drives one pin, placed beside it.
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# OUTLINE
+set die_width 1040.0
+set die_height 790.0
+set site_width 0.48
+set row_height 3.78
+set core_left [expr {10 * $site_width}]
+set core_bottom $row_height
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$die_height - $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source flow/common/tracks.tcl
+source flow/common/routing.tcl
+
+# SRAM STRIP
+# The input buffer lies along the outer (north) edge with its pins facing the pin channel, and
+# the tap SRAM lies below the channel with its pins facing the logic. Both are centered, so
+# the channel opens at both ends.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+foreach inst [$block getInsts] {
+    switch -glob [[$inst getMaster] getName] {
+        RM_IHPSG13_2P_* { set buffer_sram $inst }
+        RM_IHPSG13_1P_* { set tap_sram $inst }
+    }
+}
+
+# The channel height comes from its track count: about 90 nets leave it at its ends on the
+# horizontal layers Metal3 and Metal5, half of whose tracks are usable (38 um at 0.42 um),
+# plus the capture flop rows and a row of margin at each SRAM.
+set channel_height 55.0
+
+proc place_sram {inst x y} {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    return [list $x $y [expr {$x + $width}] [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]]
+}
+
+proc centered_x {inst core_left core_width site_width} {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    return [expr {$core_left + round(($core_width - $width) / 2 / $site_width) * $site_width}]
+}
+
+# Each SRAM's lower edge is put on a row boundary, so that the rows below it stay whole.
+set buffer_height [ord::dbu_to_microns [[$buffer_sram getMaster] getHeight]]
+set buffer_y [expr {$core_bottom + floor(($core_top - $buffer_height - $core_bottom) / $row_height) * $row_height}]
+set buffer_box [place_sram $buffer_sram [centered_x $buffer_sram $core_left $core_width $site_width] $buffer_y]
+
+set tap_height [ord::dbu_to_microns [[$tap_sram getMaster] getHeight]]
+set tap_y [expr {$core_bottom + floor(($buffer_y - $channel_height - $tap_height - $core_bottom) / $row_height) * $row_height}]
+set tap_box [place_sram $tap_sram [centered_x $tap_sram $core_left $core_width $site_width] $tap_y]
+
+# KEEP-OUTS
+# Rows are cut 10 um beside each SRAM and one row above and below it, which leaves a free row
+# under each pin edge for the pins' escape on Metal2 and Metal3.
+cut_rows -halo_width_x 10.0 -halo_width_y 2.0
+
+# PIN CHANNEL
+# The channel holds only the input buffer's pin registers: the flops that load from its read
+# data and those that drive its write data, addresses and enables. Other logic is kept out,
+# since the channel's tracks carry these registers' nets out at its ends.
+set channel_registers {}
+foreach iterm [$buffer_sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $buffer_sram && [[$inst getMaster] isSequential]} {
+            lappend channel_registers $inst
+        }
+    }
+}
+set channel_registers [lsort -unique $channel_registers]
+
+set channel_region [odb::dbRegion_create $block pin_channel]
+$channel_region setRegionType EXCLUSIVE
+odb::dbBox_create $channel_region \
+    [ord::microns_to_dbu [lindex $buffer_box 0]] [ord::microns_to_dbu [lindex $tap_box 3]] \
+    [ord::microns_to_dbu [lindex $buffer_box 2]] [ord::microns_to_dbu [lindex $buffer_box 1]]
+set channel_group [odb::dbGroup_create $channel_region pin_channel]
+foreach inst $channel_registers {
+    $channel_group addInst $inst
+}
+puts "Pin channel: [llength $channel_registers] registers"
+
+# CHANNEL MOUTHS
+# The placer fills the ends of a channel between SRAMs with logic, and global routing then
+# overflows there. Soft blockages keep the mouths free for the channel's nets.
+set mouth_width 40.0
+foreach {left right} [list \
+        [expr {[lindex $tap_box 0] - $mouth_width}] [lindex $buffer_box 0] \
+        [lindex $buffer_box 2] [expr {[lindex $tap_box 2] + $mouth_width}]] {
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu $left] [ord::microns_to_dbu [lindex $tap_box 3]] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu [lindex $buffer_box 1]]]
+    $blockage setSoft
+}
+
+# PINS
+# Every signal pin lies on the spine (south) edge, grouped by what it meets in the top. The
+# spine edge is horizontal, so the pins are on the vertical layer Metal4.
+proc edge_span {from to} {
+    upvar die_width die_width
+    return "bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]"
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set pin_width 0.2
+set pin_depth 1.0
+place_pin -pin_name core_clk -layer Metal4 -location [list [expr {$die_width / 2}] 0.0] \
+    -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+
+set_io_pin_constraint -region [edge_span 0.02 0.22] -pin_names [port_names {rx_* core_rst_n rx_rst_n}]
+set_io_pin_constraint -region [edge_span 0.22 0.36] -pin_names [port_names tracker_*]
+set_io_pin_constraint -region [edge_span 0.36 0.40] -pin_names [port_names {scan_* test_mode}]
+set_io_pin_constraint -region [edge_span 0.40 0.62] -pin_names [port_names {partner_out_* partner_in_*}]
+set_io_pin_constraint -region [edge_span 0.62 0.78] -pin_names [port_names {config_* readback_*}]
+set_io_pin_constraint -region [edge_span 0.78 0.98] -pin_names [port_names {fec_* error_*}]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks
+
+write_db $::env(OUTPUT)

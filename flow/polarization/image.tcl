@@ -1,0 +1,2 @@
+read_db $::env(INPUT)
+save_image -width 800 -display_option {Misc/Instances/* false} $::env(OUTPUT)
