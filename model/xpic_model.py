@@ -22,16 +22,6 @@ class ModelError(Exception):
 
 
 # SYMBOL WORD
-def word_fields(word):
-    return {
-        "sof": (word >> 31) & 1,
-        "seq": (word >> 28) & 7,
-        "mode": (word >> 24) & 0xF,
-        "i": to_signed(word >> 12, 12),
-        "q": to_signed(word, 12),
-    }
-
-
 def make_word(i, q, sof=0, seq=0, mode=0):
     return ((sof & 1) << 31 | (seq & 7) << 28 | (mode & 0xF) << 24
             | to_unsigned(i, 12) << 12 | to_unsigned(q, 12))
@@ -249,6 +239,7 @@ class Plan:
     paired: list                   # per carrier, paired at the end
     readable: list                 # per stream, readable at the end
     fill: list                     # per stream, words held at the end
+    peak: list                     # per stream, most words held as seen by the read side
     slots: int
 
     def signature(self):
@@ -300,6 +291,7 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
 
     slot = 0
     readable = [False] * STREAMS
+    peak = [0] * STREAMS
     while True:
         now = (4 * slot + timing.slot_phase) * core
         if now > end_time:
@@ -329,6 +321,7 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
             while visible[stream] < len(times) and times[visible[stream]] <= limit:
                 visible[stream] += 1
             readable[stream] = visible[stream] - reads[stream] > LOOKAHEAD
+            peak[stream] = max(peak[stream], visible[stream] - reads[stream])
             if readable[stream]:
                 heads[stream] = accepted[stream][reads[stream]]
 
@@ -342,7 +335,7 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
     fill = [visible[stream] - reads[stream] for stream in range(STREAMS)]
     readable = [value > LOOKAHEAD for value in fill]
     return Plan(accepted, lost, [control.actions for control in controls],
-                [control.paired for control in controls], readable, fill, slot)
+                [control.paired for control in controls], readable, fill, peak, slot)
 
 
 # TOP LEVEL

@@ -57,13 +57,14 @@ def run_pair(words, cancellers, log=None):
     return outputs
 
 
-def test_lms_converges_on_synthetic_channel():
+@pytest.mark.parametrize("ntaps", [6, 8, 10])
+def test_lms_converges_on_synthetic_channel(ntaps):
     generator = random.Random(7)
     count = 3000
     modes = [1] * count
     levels = ([random_level(generator, 1) for _ in range(count)], [random_level(generator, 1) for _ in range(count)])
     words = (channel(generator, modes, levels[0], levels[1]), channel(generator, modes, levels[1], levels[0]))
-    outputs = run_pair(words, (Canceller(), Canceller()))
+    outputs = run_pair(words, (Canceller(ntaps), Canceller(ntaps)))
 
     for x in (0, 1):
         residual = [abs(complex(*z) - levels[x][n] * HALF_SPACING[1]) ** 2 for n, z in enumerate(outputs[x])]
