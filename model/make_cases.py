@@ -1,0 +1,710 @@
+#!/usr/bin/env python3
+
+import cmath
+import math
+import pathlib
+import random
+import sys
+from dataclasses import dataclass, field
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from xpic_arith import MODE_COUNT, RESET_SCALE, corner, half_spacing, levels
+from xpic_model import DELAY, LOOKAHEAD, ModelError, Timing, XpicTop, make_word, plan_reads
+from xpic_registers import (CONTROL, FRAME_COUNT, ID, PAIR_STATE, SCALE, STATUS, STEP, TAG_ERROR_COUNT,
+                            clear_packet, packet, packet_words, read_packet, tap_packet, write_packet)
+
+CASES_DIR = ROOT / "tests" / "cases"
+BOUND = 3.2                        # rx cycles per word at core_clk / 4
+FLAG_COMPARE = 1
+FLAG_WORKLOAD = 2
+
+# Coupling of the partner's earlier symbols, in level units, about -16 dB
+COUPLING = (
+    (0.15 * cmath.exp(0.5j), 0.06 * cmath.exp(-0.9j), 0.03j),
+    (0.14 * cmath.exp(-2.2j), 0.07 * cmath.exp(1.1j), -0.025),
+)
+NOISE = 2.0                        # rms per axis, in LSB
+
+# Timings under which every compared case must give the same symbol sequences
+TIMING_VARIANTS = (
+    Timing(visible_latency=4, return_latency=4, slot_phase=1, rx_start=3.1),
+    Timing(visible_latency=13, return_latency=12, slot_phase=3, rx_start=6.0),
+    Timing(core_period=7.142 * 1.003, visible_latency=6, slot_phase=2),
+    Timing(core_period=7.142 * 0.997, visible_latency=10, return_latency=5, rx_start=1.7),
+    Timing(rx_period=8.928 * 1.002, visible_latency=9, slot_phase=1, rx_start=4.4),
+)
+
+
+# FRAMES AND CHANNEL
+@dataclass
+class Frame:
+    length: int
+    modes: tuple                   # transmitted mode of H and V
+    seq: int = None                # forced sequence number, later frames count on from it
+    tags: tuple = (None, None)     # mode codes sent instead of the modes
+
+
+def frames(*items, length=None):
+    """Frames from (length, mode_h, mode_v) or (mode_h, mode_v) with a common length."""
+    result = []
+    for item in items:
+        if isinstance(item, Frame):
+            result.append(item)
+        elif len(item) == 2:
+            result.append(Frame(length, tuple(item)))
+        else:
+            result.append(Frame(item[0], tuple(item[1:])))
+    return result
+
+
+def random_level(generator, mode):
+    k_levels = levels(mode)
+    edge = k_levels - 1 - 2 * corner(mode)
+    while True:
+        u_i = 2 * generator.randrange(k_levels) - k_levels + 1
+        u_q = 2 * generator.randrange(k_levels) - k_levels + 1
+        if not (corner(mode) and abs(u_i) > edge and abs(u_q) > edge):
+            return complex(u_i, u_q)
+
+
+class Carrier:
+    """Symbols of one carrier on a common transmit timeline, t = 0 at the first frame after the prelude."""
+
+    def __init__(self, seed, prelude, body, coupling=COUPLING, noise=NOISE):
+        generator = random.Random(seed)
+        self.first = -sum(frame.length for frame in prelude)
+        items = list(prelude) + list(body)
+        self.sof = []
+        self.seq = []
+        self.tags = ([], [])
+        self.modes = ([], [])
+        seqs = []
+        seq = (-len(prelude)) % 8
+        for frame in items:
+            if frame.seq is not None:
+                seq = frame.seq
+            seqs.append(seq % 8)
+            seq += 1
+        for frame, seq in zip(items, seqs):
+            for offset in range(frame.length):
+                self.sof.append(offset == 0)
+                self.seq.append(seq)
+                for pol in (0, 1):
+                    tag = frame.tags[pol]
+                    self.tags[pol].append(frame.modes[pol] if tag is None else tag)
+                    self.modes[pol].append(frame.modes[pol])
+        count = len(self.sof)
+        self.levels = tuple([random_level(generator, mode) for mode in self.modes[pol]] for pol in (0, 1))
+        self.samples = ([], [])
+        for n in range(count):
+            for pol in (0, 1):
+                h = half_spacing(*RESET_SCALE[self.modes[pol][n]])
+                partner = self.levels[1 - pol]
+                value = self.levels[pol][n] * h
+                value += h * sum(g * partner[n - 1 - k] for k, g in enumerate(coupling[pol]) if n - 1 - k >= 0)
+                value += complex(generator.gauss(0, noise), generator.gauss(0, noise))
+                self.samples[pol].append((max(-2048, min(2047, round(value.real))),
+                                          max(-2048, min(2047, round(value.imag)))))
+
+    @property
+    def last(self):
+        return self.first + len(self.sof)
+
+    def word(self, pol, t):
+        n = t - self.first
+        i, q = self.samples[pol][n]
+        return make_word(i, q, sof=self.sof[n], seq=self.seq[n], mode=self.tags[pol][n])
+
+    def transmitted(self, pol, t):
+        n = t - self.first
+        return self.levels[pol][n] * half_spacing(*RESET_SCALE[self.modes[pol][n]])
+
+
+# RX PACING
+def paced(count, period=BOUND, phase=0.0):
+    """Start cycles of count words, period given as a number or as a function of the word index."""
+    cycles = []
+    time = 0.0
+    for k in range(count):
+        step = period(k) if callable(period) else period
+        if k:
+            time += step
+        cycle = math.floor(time + phase) - math.floor(phase)
+        cycles.append(max(cycle, cycles[-1] + 1) if cycles else cycle)
+    return cycles
+
+
+def bursty(count, seed):
+    """Bursts of 10 to 40 words every 3 cycles, each started late enough to stay at the bound."""
+    generator = random.Random(seed)
+    cycles = []
+    while len(cycles) < count:
+        size = min(generator.randint(10, 40), count - len(cycles))
+        first = len(cycles)
+        start = math.ceil(BOUND * first + 0.2 * (size - 1) - 1)
+        if cycles:
+            start = max(start, cycles[-1] + 3)
+        cycles += [start + 3 * j for j in range(size)]
+    return cycles
+
+
+def end_apart(streams):
+    """Drop the V word before the last frame start, so that both streams of each carrier end unpaired."""
+    for stream in streams[1::2]:
+        words = [stream.carrier.word(stream.pol, t) for t in stream.times]
+        last = max(n for n, word in enumerate(words) if word >> 31)
+        stream.remove(stream.times[last - 1], stream.times[last - 1] + 1)
+
+
+@dataclass
+class Stream:
+    carrier: Carrier
+    pol: int
+    times: list                    # transmit time of each word
+    cycles: list                   # rx cycle of each word
+
+    def entries(self):
+        result = []
+        previous = -1
+        for t, cycle in zip(self.times, self.cycles):
+            idle = cycle - previous - 1
+            if not 0 <= idle < 1 << 16:
+                raise ModelError("idle count %d out of range" % idle)
+            result.append((idle, self.carrier.word(self.pol, t)))
+            previous = cycle
+        return result
+
+    def remove(self, start, stop):
+        """Drop the words of transmit times start to stop - 1; later words keep their cycles."""
+        keep = [n for n, t in enumerate(self.times) if not start <= t < stop]
+        self.times = [self.times[n] for n in keep]
+        self.cycles = [self.cycles[n] for n in keep]
+
+
+def carrier_streams(carrier, skew, count, pacing):
+    """H and V of a carrier, count words each from the same rx cycle; skew > 0 puts V later."""
+    start_h = max(0, -skew)
+    start_v = max(0, skew)
+    streams = []
+    for pol, start in ((0, start_h), (1, start_v)):
+        times = list(range(-start, count - start))
+        if times[0] < carrier.first or times[-1] >= carrier.last:
+            raise ModelError("carrier timeline too short for the stream")
+        streams.append(Stream(carrier, pol, times, pacing[pol]))
+    return streams
+
+
+# CASE DESCRIPTION
+@dataclass
+class Case:
+    name: str
+    summary: str
+    streams: list
+    phase0: list = field(default_factory=list)
+    phase1: object = None          # packets, or a function of the model after the traffic
+    ready_seed: int = 0
+    compare: bool = True
+    workload: bool = False
+    timing_check: bool = True
+
+
+def status_reads(tag):
+    return [read_packet(tag, STATUS, 4)]
+
+
+def active_taps(tag):
+    return [tap_packet(tag + stream, stream, 0) for stream in range(4)]
+
+
+# CASES
+def case_workload():
+    body0 = frames((0, 0), (0, 0), (1, 1), (1, 1), (1, 3), (3, 3), (3, 3), (5, 3), (5, 5), (3, 5),
+                   (3, 3), (4, 3), (4, 4), (5, 4), (5, 5), length=256)
+    body1 = frames((0, 0), (1, 0), (1, 1), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (3, 4), (4, 4),
+                   (6, 4), (6, 6), (5, 6), (5, 5), (5, 5), length=256)
+    carrier0 = Carrier(101, frames((0, 0), length=256), body0)
+    carrier1 = Carrier(102, frames((0, 0), length=256), body1)
+    count = 3500
+
+    def period(k):
+        return 3.0 if 1400 <= k < 2200 else BOUND
+
+    streams = []
+    streams += carrier_streams(carrier0, 100, count, [paced(count, period, 0.0), paced(count, period, 0.4)])
+    streams += carrier_streams(carrier1, -60, count, [paced(count, period, 0.7), paced(count, period, 0.2)])
+    return Case(
+        "workload",
+        "All four streams at the rate bound with mode switches on every polarization, skew +100 on "
+        "carrier 0 and -60 on carrier 1, coupling near -15 dB, and 800 words per stream at one word "
+        "every 3 rx cycles to measure throughput.",
+        streams,
+        phase1=status_reads(1) + [read_packet(2, FRAME_COUNT, 16)],
+        workload=True)
+
+
+def case_mode_switch():
+    body0 = frames(
+        (320, 0, 0), (160, 1, 0), (160, 1, 1), (128, 3, 1), (128, 3, 3), (96, 4, 3), (96, 4, 2),
+        (64, 3, 2), (64, 3, 3), (32, 5, 3), (32, 5, 5), (32, 3, 5), (32, 3, 3), (32, 7, 3), (32, 8, 3),
+        (32, 7, 7), (64, 7, 8), (64, 8, 7), (64, 8, 8), (32, 7, 8), (96, 5, 5), (96, 5, 5), (64, 4, 4),
+        (64, 1, 4), (64, 1, 1), (96, 3, 3))
+    body1 = frames(
+        (320, 0, 0), (160, 0, 1), (160, 1, 1), (128, 1, 2), (128, 2, 2), (96, 3, 2), (96, 3, 3),
+        (64, 6, 3), (64, 6, 5), (32, 6, 6), (32, 5, 6), (32, 5, 5), (32, 9, 5), (32, 9, 9), (32, 8, 9),
+        (32, 8, 8), (64, 7, 8), (64, 8, 7), (64, 9, 9), (32, 9, 9), (96, 6, 6), (96, 2, 6), (64, 2, 2),
+        (64, 0, 2), (64, 0, 0), (96, 1, 1))
+    carrier0 = Carrier(201, [], body0)
+    carrier1 = Carrier(202, frames((0, 0), length=64), body1)
+    count = 2130
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.9)])
+    streams += carrier_streams(carrier1, -36, count, [paced(count, BOUND, 0.5), paced(count, BOUND, 0.1)])
+    end_apart(streams)
+
+    def phase1(top):
+        packets = active_taps(1)
+        tag = 10
+        for stream in range(4):
+            canceller = top.cancellers[stream]
+            valid = [mode for mode in range(MODE_COUNT) if canceller.valid[mode]]
+            chosen = valid[:2] + [canceller.mode] if canceller.valid[canceller.mode] else valid[:3]
+            for mode in dict.fromkeys(chosen):
+                packets.append(tap_packet(tag, stream, mode + 1))
+                tag += 1
+        return packets + [read_packet(tag, PAIR_STATE, 1)]
+
+    return Case(
+        "mode_switch",
+        "Own switches of every class (up, down, square to cross, cross to square, same mode, first "
+        "use after reset) with the partner steady, partner switches with the own stream steady, "
+        "back-to-back 32-symbol frames and 7 to 8 codes, then active and snapshot tap readback.",
+        streams, phase1=phase1)
+
+
+def case_skew():
+    modes = [(0, 0)] * 5 + [(1, 1)] * 4 + [(3, 1), (3, 3), (3, 3), (5, 3), (5, 5), (7, 5), (7, 7),
+                                            (8, 7), (7, 8), (8, 8), (7, 7), (5, 7), (5, 5), (3, 5)]
+    body = frames(*modes, length=128)
+    carrier0 = Carrier(301, frames((0, 0), (0, 0), length=128), body)
+    carrier1 = Carrier(302, frames((0, 0), (0, 0), length=128), body)
+    count = 2600
+    streams = []
+    streams += carrier_streams(carrier0, 200, count, [bursty(count, 11), bursty(count, 12)])
+    streams += carrier_streams(carrier1, -200, count, [bursty(count, 13), bursty(count, 14)])
+    return Case(
+        "skew",
+        "Skew +200 on carrier 0 and -200 on carrier 1 with 128-symbol frames, bursty input at the "
+        "rate bound, seq 3 to 4 transitions and 7 to 8 mode codes.",
+        streams, phase1=status_reads(1))
+
+
+def case_partner_stop():
+    body0 = frames((0, 0), (1, 1), (1, 1), (3, 1), (3, 3), (3, 3), (1, 3), (1, 1), (3, 3), (3, 3),
+                   (3, 3), (1, 1), length=256)
+    body1 = frames((0, 0), (1, 1), (1, 1), (1, 3), (3, 3), (3, 3), (3, 1), (1, 1), (3, 3), (3, 3),
+                   (1, 1), (1, 1), length=256)
+    carrier0 = Carrier(401, [], body0)
+    carrier1 = Carrier(402, [], body1)
+    count = 3000
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, BOUND, 0.8), paced(count, BOUND, 0.4)])
+    streams[1].remove(900, 7 * 256)
+    streams[2].remove(1700, 10 * 256)
+    streams[3].times += list(range(count, count + 40))
+    streams[3].cycles += [streams[3].cycles[-1] + 3 + 3 * j for j in range(40)]
+    return Case(
+        "partner_stop",
+        "Stream 1 stops mid-frame for about 2,850 rx cycles and resumes on frame 7, stream 2 stops "
+        "later and resumes on frame 10, and stream 3 ends 40 words after stream 2.",
+        streams, phase1=[read_packet(1, STATUS, 2)])
+
+
+def case_config():
+    body = frames((0, 0), (1, 1), (1, 1), (1, 1), (1, 1), length=128)
+    carrier0 = Carrier(501, [], body)
+    carrier1 = Carrier(502, [], body)
+    count = 600
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.5)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, BOUND, 0.9), paced(count, BOUND, 0.3)])
+    end_apart(streams)
+
+    bad_read = packet(0x02, 9, STATUS, bytes([1]), crc_error=0x00010000)
+    phase0 = [
+        read_packet(1, ID, 2),
+        read_packet(2, SCALE, 10),
+        read_packet(3, STEP, 10),
+        write_packet(4, STEP, [9, 9]),
+        write_packet(5, CONTROL, [0x0000002B]),
+        read_packet(6, CONTROL, 2),
+        tap_packet(7, 0, 0),
+        clear_packet(8, 0),
+        bad_read,
+        bytes([0x02, 10, 0x03, 0x00, 0x01]),
+        packet(0x05, 11, 0),
+        packet(0x02, 12, STATUS, bytes([1, 0])),
+        read_packet(13, STATUS, 17),
+        tap_packet(14, 1, 11),
+        write_packet(15, ID, [0x12345678]),
+        write_packet(16, STEP + 9, [12, 12]),
+        read_packet(17, 0x0007, 1),
+        read_packet(18, STATUS, 4),
+        clear_packet(19, 0x300000),
+        read_packet(20, STATUS, 1),
+        read_packet(21, STEP + 8, 2),
+    ]
+    phase1 = active_taps(30) + [tap_packet(34, 0, 1), tap_packet(35, 3, 1), read_packet(36, FRAME_COUNT, 16),
+                                read_packet(37, STATUS, 4), read_packet(38, CONTROL, 1)]
+    return Case(
+        "config",
+        "Register reads and writes (STEP, CONTROL with stream 2 disabled and stream 1 frozen), every "
+        "last-word length, bad CRC, short packet, unknown opcode, wrong length, read-only and "
+        "undefined addresses, clear-status, back-pressured responses, short traffic, readback.",
+        streams, phase0=phase0, phase1=phase1, ready_seed=0xACE1)
+
+
+def case_tag_errors():
+    def with_tag(frame, pol, code):
+        tags = list(frame.tags)
+        tags[pol] = code
+        return Frame(frame.length, frame.modes, frame.seq, tuple(tags))
+
+    body0 = frames((0, 0), (0, 0), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (3, 3), (3, 3), (3, 3),
+                   (3, 3), (3, 3), (3, 3), (1, 1), (1, 1), (1, 1), (1, 1), (3, 3), (3, 3), (3, 3),
+                   (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), length=96)
+    body0[4] = with_tag(body0[4], 0, 10)
+    body0[6] = with_tag(body0[6], 0, 11)
+    body0[5] = with_tag(body0[5], 1, 12)
+    body0[11] = Frame(96, (3, 3), seq=(11 + 2) % 8)
+    body1 = frames((0, 0), (0, 0), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1),
+                   (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), (1, 1), (1, 1), (1, 1), (1, 1),
+                   (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), length=96)
+    body1[7] = with_tag(body1[7], 0, 13)
+    body1[8] = with_tag(body1[8], 1, 14)
+    body1[9] = with_tag(body1[9], 1, 15)
+    body1[12] = Frame(20, (3, 3))
+    carrier0 = Carrier(601, [], body0)
+    carrier1 = Carrier(602, frames((0, 0), length=96), body1)
+    count = 2300
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.6), paced(count, BOUND, 0.2)])
+    streams += carrier_streams(carrier1, 40, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.7)])
+    slip = 15 * 96 + 50
+    streams[1].remove(slip, slip + 1)
+    return Case(
+        "tag_errors",
+        "Frame starts with mode codes 10 to 15, a seq gap on both streams of carrier 0, a 20-symbol "
+        "frame on carrier 1 that keeps the mode of its neighbours, and one word missing from stream 1 "
+        "so that the pair breaks and forms again on the next common frame.",
+        streams,
+        phase1=[read_packet(1, STATUS, 1), read_packet(2, TAG_ERROR_COUNT, 4), read_packet(3, FRAME_COUNT, 4)])
+
+
+def case_lookahead_drain():
+    body0 = frames((0, 0), (0, 0), (1, 1), (1, 1), (1, 3), (3, 3), (3, 1), (1, 1), (1, 3), (3, 3),
+                   (5, 3), (5, 5), (3, 5), (3, 3), (4, 3), (4, 4), (3, 4), (3, 3), (1, 3), (1, 1),
+                   (1, 1), (3, 1), (3, 3), (3, 3), (5, 3), (5, 5), (3, 5), (3, 3), (3, 3), (3, 3),
+                   length=80)
+    body1 = frames((0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (2, 1), (2, 2), (1, 2), (1, 1), (3, 1),
+                   (3, 3), (3, 2), (2, 2), (2, 3), (3, 3), (4, 3), (4, 4), (3, 4), (3, 3), (1, 3),
+                   (1, 1), (1, 1), (3, 1), (3, 3), (3, 3), (6, 3), (6, 5), (5, 5), (3, 5), (3, 3),
+                   length=80)
+    carrier0 = Carrier(701, [], body0)
+    carrier1 = Carrier(702, [], body1)
+    count = 2300
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, 3.3, 0.0), paced(count, 3.3, 0.5)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, 3.3, 0.25), paced(count, 3.3, 0.75)])
+    return Case(
+        "lookahead_drain",
+        "Every stream at one word per 3.3 rx cycles, just below the bound, so every buffer holds "
+        "close to 16 words while 80-symbol frames switch modes.",
+        streams, phase1=status_reads(1))
+
+
+def case_overflow():
+    body = frames((0, 0), (1, 1), (1, 1), (3, 1), (3, 3), (3, 3), (1, 3), (1, 1), (1, 1), (3, 3),
+                  (3, 3), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), length=128)
+    carrier0 = Carrier(801, [], body)
+    carrier1 = Carrier(802, frames((0, 0), length=128), body)
+    count = 1900
+
+    def fast(k):
+        return 2.0 if 500 <= k < 1100 else 3.8 if k >= 1100 else BOUND
+
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
+    streams += carrier_streams(carrier1, -60, count, [paced(count, BOUND, 0.8), paced(count, fast, 0.4)])
+    return Case(
+        "overflow",
+        "Stream 3 at one word per 2 rx cycles for 600 words, then below the bound, while the others "
+        "run at the bound. Losses depend on timing, so the outputs are not compared.",
+        streams, phase1=[], compare=False, timing_check=False)
+
+
+def plain_paired(seed, count, name, summary, compare):
+    body = frames((0, 0), (0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1),
+                  (1, 1), (1, 1), (1, 1), (1, 1), length=128)
+    carrier0 = Carrier(seed, [], body)
+    carrier1 = Carrier(seed + 1, [], body)
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.7)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, BOUND, 0.5), paced(count, BOUND, 0.9)])
+    return Case(name, summary, streams, phase1=[], compare=compare)
+
+
+def case_reset_rx():
+    return plain_paired(901, 1700, "reset_rx",
+                        "Paired traffic with one mode switch per stream for the rx_clk reset run. The "
+                        "expected files are those of the traffic without a reset.", False)
+
+
+def case_reset_core():
+    return plain_paired(911, 1700, "reset_core",
+                        "Paired traffic with one mode switch per stream for the core_clk reset run. The "
+                        "expected files are those of the traffic without a reset.", False)
+
+
+def case_reset_core_after():
+    return plain_paired(921, 1100, "reset_core_after",
+                        "Fresh paired traffic with one mode switch per stream from the reset state, "
+                        "for the traffic sent after the core_clk reset.", True)
+
+
+CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, case_config,
+                 case_tag_errors, case_lookahead_drain, case_overflow, case_reset_rx, case_reset_core,
+                 case_reset_core_after)
+
+
+# RUNNING A CASE
+def configuration_words(packets, phase, generator):
+    entries = []
+    for number, data in enumerate(packets):
+        for index, (tdata, tkeep, tlast) in enumerate(packet_words(data)):
+            idle = generator.randint(8, 40) if index == 0 and number else generator.randint(0, 2)
+            entries.append((phase, idle, tlast, tkeep, tdata))
+    return entries
+
+
+def check_timing(case, rx, nominal):
+    reference = nominal.signature()
+    for timing in TIMING_VARIANTS:
+        variant = plan_reads(rx, timing).signature()
+        if variant == reference:
+            continue
+        for stream, (expected, seen) in enumerate(zip(reference[0], variant[0])):
+            if expected != seen:
+                position = next(n for n, (a, b) in enumerate(zip(expected + " ", seen + " ")) if a != b)
+                raise ModelError("%s: stream %d reads differently under %s, from token %d (%r against %r)"
+                                 % (case.name, stream, timing, position, expected[position:position + 20],
+                                    seen[position:position + 20]))
+        raise ModelError("%s: end state differs under %s" % (case.name, timing))
+
+
+def check_ends(case, rx, top, phase1):
+    # The specification places the update of symbol m between the filters of m+D and m+D+1,
+    # so whether the last updates land once a stream stops is left open. Active taps are
+    # therefore read back only from streams whose last D+1 symbols made no update.
+    for data in phase1:
+        if data[0] == 0x03 and len(data) == 10 and data[5] == 0:
+            stream = data[4]
+            canceller = top.cancellers[stream]
+            adapting = canceller.enable and not canceller.freeze
+            if adapting and any(paired for _, paired, _ in top.trace[stream][-(DELAY + 1):]):
+                raise ModelError("%s: active taps of stream %d read with updates pending" % (case.name, stream))
+
+    # A frame start among the words left in a buffer could already be prefetched
+    for stream, entries in enumerate(rx):
+        if any(word >> 31 for _, word in entries[-LOOKAHEAD:]):
+            raise ModelError("%s: stream %d ends with a frame start among its last words" % (case.name, stream))
+
+
+def run_case(case):
+    rx = [stream.entries() for stream in case.streams]
+    top = XpicTop()
+    generator = random.Random(case.name)
+    cfg_in = configuration_words(case.phase0, 0, generator)
+    cfg_out = []
+    for data in case.phase0:
+        cfg_out += top.send_packet(data)
+
+    if case.compare:
+        for stream, entries in enumerate(rx):
+            pauses = [idle for idle, _ in entries if 4 * BOUND <= idle <= 2000]
+            if pauses:
+                raise ModelError("%s: stream %d pauses %d rx cycles" % (case.name, stream, pauses[0]))
+
+    plan = top.run_traffic(rx, Timing())
+    if case.compare:
+        if any(plan.lost):
+            raise ModelError("%s: words lost at the input" % case.name)
+        if max(plan.peak) > 240:
+            raise ModelError("%s: a buffer reaches %d words" % (case.name, max(plan.peak)))
+        if any(canceller.lost_updates for canceller in top.cancellers):
+            raise ModelError("%s: a pair formed with an update still pending" % case.name)
+    if case.timing_check:
+        check_timing(case, rx, plan)
+
+    phase1 = case.phase1(top) if callable(case.phase1) else list(case.phase1 or [])
+    if case.compare:
+        check_ends(case, rx, top, phase1)
+
+    cfg_in += configuration_words(phase1, 1, generator)
+    for data in phase1:
+        cfg_out += top.send_packet(data)
+    return rx, top, plan, cfg_in, cfg_out
+
+
+def watchdog(rx, cfg_in):
+    rx_cycles = max(sum(idle + 1 for idle, _ in entries) for entries in rx)
+    core_cycles = rx_cycles * 8.928 / 7.142 + 200 * len(cfg_in) + 20000
+    return math.ceil(2 * core_cycles / 1000)
+
+
+def write_hex(path, digits, values):
+    lines = ["%0*x" % (digits, len(values))] + ["%0*x" % (digits, value) for value in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, case, rx, top, cfg_in, cfg_out):
+    folder.mkdir(parents=True, exist_ok=True)
+    for stream in range(4):
+        write_hex(folder / ("rx%d.hex" % stream), 12, [idle << 32 | word for idle, word in rx[stream]])
+        write_hex(folder / ("fec%d.hex" % stream), 8, top.fec[stream])
+        write_hex(folder / ("err%d.hex" % stream), 4, top.errors[stream])
+    write_hex(folder / "cfg_in.hex", 15,
+              [phase << 56 | idle << 40 | last << 36 | keep << 32 | data for phase, idle, last, keep, data in cfg_in])
+    write_hex(folder / "cfg_out.hex", 9, [last << 32 | data for last, data in cfg_out])
+    flags = (FLAG_COMPARE if case.compare else 0) | (FLAG_WORKLOAD if case.workload else 0)
+    write_hex(folder / "control.hex", 8, [case.ready_seed, flags, watchdog(rx, cfg_in)])
+
+
+def residual_figures(case, top, plan, window=400):
+    """Residual interference and noise relative to the signal, first and last paired window of each stream."""
+    figures = []
+    for number, stream in enumerate(case.streams):
+        words = {word: t for word, t in zip((stream.carrier.word(stream.pol, t) for t in stream.times),
+                                            stream.times)}
+        errors = []
+        power = []
+        for (index, paired, _), (z, _) in zip(top.trace[number], top.outputs[number]):
+            if not paired:
+                continue
+            t = words[plan.accepted[number][index]]
+            sent = stream.carrier.transmitted(stream.pol, t)
+            errors.append(abs(complex(*z) - sent) ** 2)
+            power.append(abs(sent) ** 2)
+        if len(errors) < 2 * window:
+            figures.append(None)
+            continue
+        first = 10 * math.log10(sum(errors[:window]) / sum(power[:window]))
+        last = 10 * math.log10(sum(errors[-window:]) / sum(power[-window:]))
+        figures.append((first, last))
+    return figures
+
+
+# README
+README_HEAD = """Testbench cases
+===============
+
+Every file in the folders below is generated by ``model/make_cases.py`` from
+the reference model, with fixed seeds, so the same files come out on every
+run. Regenerate them from the project root with::
+
+    python3 model/make_cases.py
+
+Each folder holds one run of the testbench (``+test=NAME``). Every file is
+read by ``$readmemh``, holds one hexadecimal value per line, and starts with
+the number of entries that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Width
+     - Entry
+   * - ``rx0.hex`` to ``rx3.hex``
+     - 48
+     - 47:32 idle rx_clk cycles before the word, 31:0 the word, offered for
+       one cycle
+   * - ``fec0.hex`` to ``fec3.hex``
+     - 32
+     - expected FEC output words of the stream, in order
+   * - ``err0.hex`` to ``err3.hex``
+     - 16
+     - expected error-return words of the stream, in order
+   * - ``cfg_in.hex``
+     - 57
+     - 56 phase (0 before the traffic, 1 after it has drained), 55:40 idle
+       core_clk cycles before the word, 36 tlast, 35:32 tkeep, 31:0 tdata
+   * - ``cfg_out.hex``
+     - 33
+     - expected response words, 32 tlast, 31:0 tdata
+   * - ``control.hex``
+     - 32
+     - the m_axis_cfg_tready LFSR seed (0 for always ready), the flags (bit 0
+       compare the symbols, bit 1 sustained workload) and the watchdog in
+       thousands of core_clk cycles
+
+The expected outputs are symbol sequences, not cycle times. The generator
+replays each compared case under several clock ratios, latencies and slot
+phases and stops if the sequences would change, so they hold for any
+design that meets the specification's slot rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Compared
+     - What it exercises
+"""
+
+README_TAIL = """
+Every stream starts in mode 0, the mode in use after a reset. The 20-symbol
+frame of ``tag_errors`` has the mode of the frames around it, because
+cancellation across a frame shorter than 32 symbols is not specified. In
+``mode_switch`` and ``config`` stream 1 and stream 3 miss the word before
+their last frame start, so both pairs break and every stream ends with
+unpaired symbols. The active taps read back in phase 1 then hold every
+update, whether or not a design applies the last updates once a stream
+stops. Tap readback and clear-status packets carry address 0. The
+``overflow``, ``reset_rx`` and ``reset_core`` folders hold the outputs of
+their traffic without overflow or reset, and no configuration packets,
+because their results depend on timing.
+"""
+
+
+def write_readme(cases):
+    lines = [README_HEAD]
+    for case in cases:
+        lines.append("   * - ``%s``\n     - %s\n     - %s\n" % (case.name, "yes" if case.compare else "no", case.summary))
+    (CASES_DIR / "README.rst").write_text("".join(lines) + README_TAIL)
+
+
+def main(names):
+    cases = []
+    for builder in CASE_BUILDERS:
+        case = builder()
+        cases.append(case)
+        if names and case.name not in names:
+            continue
+        rx, top, plan, cfg_in, cfg_out = run_case(case)
+        write_case(CASES_DIR / case.name, case, rx, top, cfg_in, cfg_out)
+        counts = "/".join(str(len(entries)) for entries in rx)
+        print("%-18s rx %s  fec %s  cfg %d/%d  peak fill %d  lost %d"
+              % (case.name, counts, "/".join(str(len(words)) for words in top.fec), len(cfg_in), len(cfg_out),
+                 max(plan.peak), sum(plan.lost)))
+        if case.workload:
+            for stream, figure in enumerate(residual_figures(case, top, plan)):
+                if figure:
+                    print("    stream %d residual interference and noise %.1f dB, after convergence %.1f dB"
+                          % (stream, figure[0], figure[1]))
+    if not names:
+        write_readme(cases)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
