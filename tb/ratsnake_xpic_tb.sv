@@ -12,7 +12,7 @@ module ratsnake_xpic_tb;
     localparam int  QUIET_CYCLES      = 200;    // configuration port idle before a phase counts as answered
     localparam int  POLL_CYCLES       = 1000;
     localparam int  RESPONSE_TIMEOUT  = 5000;
-    localparam int  WINDOW_BACKLOG    = 24;     // words taken and not yet output, every stream
+    localparam int  WINDOW_BACKLOG    = 32;     // words taken and not yet output, every stream
     localparam int  WINDOW_SKIP       = 64;     // outputs at the start of the window left out
     localparam int  RX_RESET_CYCLES   = 64;
     localparam int  CORE_RESET_CYCLES = 24;
@@ -696,6 +696,8 @@ module ratsnake_xpic_tb;
         next_poll = cycle + POLL_CYCLES;
         while (!traffic_done()) begin
             tick();
+            if (test_name == "overflow" && lost_count[3] != lost_base[3])
+                exact_enable[3:2] = 2'b00;
             if (poll_enable && !drivers_done() && cycle >= next_poll) begin
                 poll_pair_state();
                 next_poll = cycle + POLL_CYCLES;
@@ -728,6 +730,7 @@ module ratsnake_xpic_tb;
     int          ntaps;
     logic [31:0] taps_before [4][16];
     logic [31:0] frozen_control;
+    logic [31:0] case_control;
 
     task automatic read_ntaps();
         read_registers(16'h0001, 1);
@@ -754,6 +757,7 @@ module ratsnake_xpic_tb;
         // freeze adaptation
         exact_enable = '0;
         read_registers(ADDRESS_CONTROL, 1);
+        case_control     = response_data[0];
         frozen_control   = response_data[0] | 32'h0000_00F0;
         write_values[0]  = frozen_control;
         write_registers(ADDRESS_CONTROL, 1);
@@ -813,6 +817,10 @@ module ratsnake_xpic_tb;
                     fail($sformatf("stream %0d tap %0d reads %h after the rx_clk reset, %h before",
                                    s, k, response_data[k], taps_before[s][k]));
         end
+
+        // The case expects its own CONTROL value back.
+        write_values[0] = case_control;
+        write_registers(ADDRESS_CONTROL, 1);
 
         disturbance_cycle = '{cycle, cycle};
         poll_enable       = 1'b1;
@@ -913,8 +921,10 @@ module ratsnake_xpic_tb;
         if (!traffic_present)
             return;
 
-        if (flags[0])
-            exact_enable = (test_name == "overflow") ? 4'b0011 : 4'b1111;
+        // The overflow and reset cases carry the outputs of their traffic
+        // without the disturbance, which hold until it begins. Carrier 0 of
+        // the overflow case is never disturbed.
+        exact_enable = (flags[0] || test_name == "overflow" || test_name == "reset_rx") ? 4'hF : 4'h0;
         set_driver_enable(4'hF);
 
         if (test_name == "overflow")
@@ -968,8 +978,7 @@ module ratsnake_xpic_tb;
         if (test_name == "reset_core") begin
             if (case_phase_words(1) != 0)
                 fail("reset_core: phase-1 packets of the interrupted case cannot be sent");
-            if (flags[0])
-                exact_enable = 4'hF;
+            exact_enable = 4'hF;
             set_driver_enable(4'hF);
             sequence_reset_core();
             if (cfg_out_index != cfg_out_count)

@@ -1,0 +1,341 @@
+Ratsnake-XPIC verification
+==========================
+
+The top level is verified by one self-checking testbench,
+``ratsnake_xpic_tb``, written from the specification and the interface note
+and driven by the cases that the reference model generates in
+``tests/cases/``. The bench sees the design only at its ports. It builds
+with Verilator (``--binary --timing``) and runs once per case, from the
+project root, with ``+test=NAME`` and ``+period_ns`` for ``core_clk``. A run
+passes when its last line is ``BENCH PASS``. Every check that fails prints
+``BENCH FAIL`` with the stream, the index and both values, raises ``$error``
+and ends the run.
+
+A short four-state simulation in Icarus Verilog covers what a two-state
+simulator cannot see, unknown control outputs after reset.
+
+Testbench
+---------
+
+The bench is made of three modules in ``tb/``:
+
+- ``ratsnake_xpic_tb`` holds the clocks, the resets, the design (``dut``),
+  the configuration packets, the port rules, the figures and the sequence of
+  each run.
+- ``rx_stream_driver``, one per stream, plays ``rxN.hex`` into
+  ``s_axis_rxN``. It counts every word offered, taken and lost.
+- ``fec_stream_checker``, one per stream, watches the same input port and
+  the stream's FEC and error outputs.
+
+``core_clk`` runs at ``+period_ns`` and ``rx_clk`` at 8.928 ns. The first
+``rx_clk`` edge comes 7.564 ns after time zero, so its edges fall between
+those of ``core_clk``. The two periods are within 0.03% of a 5:4 ratio, so
+the phase drifts by only about 2 ps every 36 ns. Both resets are active low.
+The bench changes its inputs 1 ns after a clock edge and samples the
+outputs at the edge.
+
+Order of a run
+~~~~~~~~~~~~~~
+
+1. Both resets are asserted together and released, ``rx_rst_n`` first.
+2. The phase-0 words of ``cfg_in.hex`` are sent with their idle gaps. The
+   phase ends once the configuration port has been idle for 200 cycles
+   (``m_axis_cfg_tvalid`` low, ``s_axis_cfg_tready`` high).
+3. All four drivers start at the same ``rx_clk`` edge.
+4. The traffic has drained when every driver has offered its last word,
+   every stream has output all words it took except the last 16, and every
+   compared stream has output all its expected words. The bench then waits
+   2,000 more ``core_clk`` cycles.
+5. The bench reads ``FRAME_COUNT`` and ``LOST_COUNT`` of every stream.
+6. The phase-1 words are sent and the port is again left idle for 200
+   cycles. The number of response words must equal that of
+   ``cfg_out.hex``.
+
+``m_axis_cfg_tready`` follows entry 0 of ``control.hex``. When it is not
+zero it is bit 0 of the 16-bit Fibonacci LFSR for x^16 + x^14 + x^13 + x^11
++ 1, seeded with the entry and stepped every ``core_clk`` cycle. The
+watchdog is entry 2 of ``control.hex`` in thousands of ``core_clk`` cycles,
+counted from time zero. ``reset_core`` adds the watchdog of its follow-on
+case.
+
+Packets of the bench's own
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some checks need registers that the case does not read. The bench then sends
+its own packets (read, write, tap readback) with their CRC-32, only while
+no case packet is in flight, and takes their responses out of the stream
+before the case's responses are compared. For each one it checks the
+header (opcode with bit 7 set, tag, status, word count), ``tlast`` on the
+CRC word alone and the CRC residue 0xDEBB20E3 over the whole response.
+These packets only read registers, except in the two reset runs, which
+write ``CONTROL``, ``SCALE`` and ``STEP`` as described below.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How it is made
+   * - Expected outputs
+     - Each FEC word and error word is compared, in order, with ``fecN.hex``
+       and ``errN.hex``. At the end the counts must be equal. Which streams
+       are compared in each run is given in the table of runs.
+   * - Order against the input
+     - A word is taken when ``tvalid`` and ``tready`` are high at an
+       ``rx_clk`` edge. Bits 31:24 (``sof``, ``seq``, ``mode``) of every FEC
+       word must equal those of the next word taken on the same stream. A
+       reset of either clock makes the first word taken after the
+       assertion the next one due, so a stale word cannot match. At the end
+       every stream must have output exactly the words it took since the
+       last reset less 16, so a duplicated, dropped or stale symbol changes
+       the count.
+   * - Configuration responses
+     - Every response word of the case is compared with ``cfg_out.hex``
+       (``tlast`` and ``tdata``). ``tkeep`` must be F. A word held back by
+       ``m_axis_cfg_tready`` must stay on the port unchanged.
+   * - Output pacing
+     - ``m_axis_fecN_tvalid`` and ``error_returnN_valid`` must be high in the
+       same cycles. Two outputs of one stream must be at least four cycles
+       apart.
+   * - Ports during reset
+     - Every ``s_axis_rxN_tready`` must be low at each ``rx_clk`` edge while
+       either reset is asserted and at the first two edges after both are
+       released. ``s_axis_cfg_tready``, ``m_axis_cfg_tvalid`` and the FEC and
+       error valids must be low while ``core_rst_n`` is low and at the first
+       two ``core_clk`` edges after its release.
+   * - Unknown values
+     - From the first release on, ``$isunknown`` is checked on every output
+       at every ``core_clk`` edge, on ``tready`` at every ``rx_clk`` edge and
+       on the data of every valid output.
+   * - Counters
+     - ``FRAME_COUNT[N]`` must equal the number of FEC words with ``sof``
+       set since the last core reset. ``LOST_COUNT[N]`` must equal, modulo
+       256, the words offered while ``tready`` was low since that reset.
+   * - Watchdog
+     - The run fails when it is still going after the case's watchdog.
+
+Runs
+----
+
+The ten runs are named after their case folders. The findings are those of
+the design review table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Compared with the expected files
+     - Checked beyond the common checks
+     - Findings
+   * - ``workload``
+     - every stream, whole run
+     - ``FIGURE cycles_per_symbol``. The run also gives the activity for
+       power.
+     - R1, R2, R5
+   * - ``mode_switch``
+     - every stream, whole run
+     - Own and partner switches of every class, tap readback of the active
+       taps and the snapshots in the case's responses.
+     - R1, R2, R3, R4
+   * - ``skew``
+     - every stream, whole run
+     - Skew of 200 symbols both ways with short frames and bursty input at
+       the rate bound.
+     - R4, R5
+   * - ``partner_stop``
+     - every stream, whole run
+     - A stream stopped for more than 2,000 ``rx_clk`` cycles and resumed,
+       the partner timeout and the pair formed again.
+     - R7
+   * - ``config``
+     - every stream, whole run
+     - Every packet length and error case of the decoder, through the
+       responses.
+     - none
+   * - ``tag_errors``
+     - every stream, whole run
+     - Invalid mode codes, a sequence gap, a short frame and a missing
+       word that breaks the pair.
+     - R4
+   * - ``lookahead_drain``
+     - every stream, whole run
+     - Every buffer close to 16 words while modes switch.
+     - R4, R5
+   * - ``overflow``
+     - streams 0 and 1, whole run. Streams 2 and 3 until stream 3 first
+       loses a word.
+     - Words lost on stream 3 against ``LOST_COUNT[3]``, the lost bit of
+       stream 3 in ``STATUS``, order of every output against the words
+       taken, carrier 1 seen paired in ``PAIR_STATE`` after the last loss.
+     - R7
+   * - ``reset_rx``
+     - every stream, until the bench freezes adaptation
+     - See below.
+     - R6
+   * - ``reset_core``
+     - every stream, until the bench writes the registers. The follow-on
+       case ``reset_core_after``, whole run
+     - See below.
+     - R6
+
+The cases of ``overflow``, ``reset_rx`` and ``reset_core`` carry the outputs
+of their traffic without the overflow or the reset. Up to the disturbance
+those outputs are exact, so the bench compares them that far even though
+the flags of these cases do not ask for a comparison. Carrier 0 is never
+disturbed in ``overflow``, so streams 0 and 1 are compared to the end.
+
+Figures
+-------
+
+Partner loop
+~~~~~~~~~~~~
+
+Every run with traffic prints ``FIGURE partner_loop_cycles N``. The FEC
+register of every stream lies exactly two cycles after the combiner register
+that computed the symbol, so the distance between two FEC outputs equals the
+distance between the two combiner loads. We measure it as follows:
+
+- A pair output is a ``core_clk`` cycle in which both streams of a carrier
+  have ``m_axis_fecN_tvalid`` high. Streams read in step output in the same
+  cycle.
+- Two pair outputs of one carrier are in consecutive slots when neither
+  stream output anything between them and they are less than eight cycles
+  (two slots) apart. A skipped slot puts them eight or more cycles apart.
+- For such two pair outputs, own symbol n of either stream and partner
+  symbol n-1 are those of the second and the first pair output. Their
+  distance in cycles is one sample of the loop.
+
+``N`` is the longest sample of the run, over both carriers. The run fails
+when it has traffic and gives no sample. The bench also prints how many
+samples fell on a frame start that switches a stream's mode. The ports do
+not show whether a symbol was read paired, so symbols read in step without
+cancellation (before a pair forms) are sampled too. They follow the same
+slot timing.
+
+The bench cannot see the partner exchange at the ports, so it does not print
+``partner_transport_cycles``. The transport (combiner register to the
+partner's ``partner_in_`` register, two cycles) is checked by an assertion in
+the top's RTL.
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run prints ``FIGURE cycles_per_symbol X.XX``. The bench
+keeps, for every stream, the number of words taken at its input and of
+words output. The window is the longest run of ``core_clk`` cycles in which
+every stream has at least 32 words taken and not yet output. At most a few
+of those words are in the rx edge registers or in the pipeline, so every
+buffer then holds well over the 16 words that a read needs. In the window
+each stream's first 64 outputs are left out, and the figure of a stream is
+the cycles from its 65th to its last output divided by the outputs between
+them. The printed figure is that of the slowest stream. The run fails when
+a stream has fewer than 64 outputs left to measure. The goal is 4.0 at most.
+
+Reset runs
+----------
+
+``reset_rx``
+~~~~~~~~~~~~
+
+Once every stream has offered half its words, the bench:
+
+1. reads ``CONTROL``, sets the four adaptation freeze bits and checks in
+   ``PAIR_STATE`` that both pairs are formed;
+2. stops the four drivers and waits until no output has come for 200
+   cycles, so every buffer holds 16 words and no symbol is being read;
+3. reads the active taps of every stream;
+4. pulls ``rx_rst_n`` low between two ``rx_clk`` edges and starts the
+   drivers again at the same moment, so words are offered during the reset
+   and lost;
+5. during the reset reads ``PAIR_STATE`` (no pair and no stream readable)
+   and ``CONTROL`` (the frozen value), which shows the configuration port
+   working;
+6. after 64 ``rx_clk`` cycles releases ``rx_rst_n`` between two ``rx_clk``
+   edges, with a word on every stream at each of the first two edges after
+   the release and the first word of a ``CONTROL`` read on
+   ``s_axis_cfg`` from the first ``core_clk`` cycle. The two words must be
+   refused (``tready`` low) and counted as lost, and the read must return
+   the frozen value;
+7. stops the drivers again, reads the active taps of every stream and
+   compares them with those of step 3;
+8. writes back the case's ``CONTROL`` value and restarts the drivers.
+
+From then on the bench reads ``PAIR_STATE`` every 1,000 cycles until the
+drivers finish, and each carrier must be seen paired after the release. The
+16 words held at the reset are stale and must never appear, the first
+output after the release must carry the first word taken after it, and
+``LOST_COUNT`` must include the words lost during and right after the reset.
+The drivers are stopped around the readbacks so that no symbol is read, and
+so no mode switch can swap the taps, between the two readbacks.
+
+``reset_core``
+~~~~~~~~~~~~~~
+
+Once every stream has offered half its words, the bench:
+
+1. writes ``CONTROL`` to 0xA5 and every ``SCALE`` and ``STEP`` entry to a
+   value other than its reset value, sends a packet with a bad CRC and one
+   with an unknown opcode (status 1), and checks that ``CONTROL``,
+   ``SCALE``, ``BAD_CRC_COUNT``, ``MALFORMED_COUNT`` and ``STATUS`` took
+   the new values and that both pairs are formed;
+2. pulls ``core_rst_n`` low between two ``rx_clk`` edges with the traffic
+   running;
+3. stops the drivers during the reset, so nothing is offered after the
+   release before the next case starts;
+4. releases ``core_rst_n`` with the first word of a read of registers 0 to
+   6 on ``s_axis_cfg`` from the first ``core_clk`` cycle after the
+   release;
+5. checks ``ID``, ``PARAMETERS``, ``CONTROL``, ``STATUS``, ``PAIR_STATE``,
+   the two packet counters, every ``SCALE`` and ``STEP`` entry and the
+   sixteen counters from 0x30 against their reset values, and the active
+   taps of every stream against zero;
+6. runs the case ``reset_core_after`` (its phase-0 packets, its traffic,
+   its drain and its phase-1 packets) and compares its outputs with its
+   expected files.
+
+``PAIR_STATE`` is read every 1,000 cycles during the follow-on traffic, and
+each carrier must be seen paired.
+
+Four-state simulation
+---------------------
+
+``tests/fourstate/run.sh`` builds the RTL with Icarus Verilog
+(``iverilog -g2012``) and the kit's SRAM and standard-cell Verilog models,
+and runs ``fourstate_tb``. Every data input (``tdata``, ``tkeep``,
+``tlast`` of the inputs, ``scan_in``) is unknown and every input valid is
+low. The bench asserts ``core_rst_n`` alone from power-up, releases it and
+runs 200 cycles, then asserts ``rx_rst_n`` alone, releases it and runs 200
+cycles more. From a few cycles into the first reset to the end, every
+``tready``, ``tvalid``, ``valid``, ``tlast`` and ``tkeep`` output is checked
+at every edge of both clocks. The script passes only on the closing line
+``FOURSTATE PASS``.
+
+What is not checked
+-------------------
+
+- In the disturbed parts of ``overflow``, ``reset_rx`` and ``reset_core``,
+  the cancelled I and Q and the error words are not checked. Only the
+  order, the tags and the count of the outputs are.
+- The transport part of the partner loop, which the ports do not show.
+- Unknown values in the main bench. Verilator is a two-state simulator, so
+  ``$isunknown`` never fires there. The four-state simulation covers the
+  control outputs after reset, but not the data outputs or the time after
+  traffic starts.
+- A sweep of the phase between the clocks. The ratio is close to 5:4 and
+  the drift small, so every run sees nearly the same pattern of edges.
+- Tap readback of an active stream while it adapts, whose result the
+  interface leaves free.
+- Scan, which has its own shift simulation.
+
+Running
+-------
+
+From the project root::
+
+    tests/bench/run_bench.sh                 # every run
+    tests/bench/run_bench.sh reset_rx        # some runs
+    tests/fourstate/run.sh
+
+The bench is built in ``build/bench/``, with one log per run.
