@@ -177,14 +177,14 @@ class Stream:
         return result
 
     def remove(self, start, stop):
-        """Drop the words of transmit times start to stop - 1; later words keep their cycles."""
+        """Drop the words of transmit times start to stop - 1. Later words keep their cycles."""
         keep = [n for n, t in enumerate(self.times) if not start <= t < stop]
         self.times = [self.times[n] for n in keep]
         self.cycles = [self.cycles[n] for n in keep]
 
 
 def carrier_streams(carrier, skew, count, pacing):
-    """H and V of a carrier, count words each from the same rx cycle; skew > 0 puts V later."""
+    """H and V of a carrier, count words each from the same rx cycle. A positive skew puts V later."""
     start_h = max(0, -skew)
     start_v = max(0, skew)
     streams = []
@@ -237,7 +237,7 @@ def case_workload():
     return Case(
         "workload",
         "All four streams at the rate bound with mode switches on every polarization, skew +100 on "
-        "carrier 0 and -60 on carrier 1, coupling near -15 dB, and 800 words per stream at one word "
+        "carrier 0 and -60 on carrier 1, coupling near -16 dB, and 800 words per stream at one word "
         "every 3 rx cycles to measure throughput.",
         streams,
         phase1=status_reads(1) + [read_packet(2, FRAME_COUNT, 16)],

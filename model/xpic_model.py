@@ -152,7 +152,7 @@ class PairControl:
         self.actions = []
 
     def slot(self, readable, heads):
-        """Decide one slot; returns the local streams read in it."""
+        """Decide one slot and return the local streams read in it."""
         if self.paired:
             return self.slot_paired(readable, heads)
         return self.slot_unpaired(readable, heads)

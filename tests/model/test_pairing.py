@@ -53,8 +53,8 @@ def check_aligned(top, plan, slipped=None):
 def test_skew_pairs_on_first_common_frame(skew):
     frames = 30
     common = frame_words(0, frames)
-    lead = frame_words(-2, 2)[2 * FRAME - abs(skew):] if skew else []
-    later = lead + common[:len(common) - abs(skew)]
+    prelude = frame_words(-2, 2)[2 * FRAME - abs(skew):] if skew else []
+    later = prelude + common[:len(common) - abs(skew)]
     h_words, v_words = (common, later) if skew >= 0 else (later, common)
     top, plan = run(paced(h_words), paced(v_words))
 
