@@ -1,0 +1,110 @@
+include flow/common/platform.mk
+
+.PHONY: top-synth top-floorplan top-place top-image
+
+TOP_BUILD   := build/top
+TOP_SCRIPTS := flow/top
+TOP_RUN     := $(TOP_SCRIPTS)/run_stage.sh
+TOP_SDC     := constraints/ratsnake_xpic_func.sdc constraints/ratsnake_xpic_shift.sdc
+TOP_COMMON  := flow/common/platform.mk flow/common/views.tcl flow/common/tracks.tcl \
+               flow/common/routing.tcl flow/common/dont_use.tcl $(TOP_RUN)
+
+TOP_SYNTH_NETLIST  := $(TOP_BUILD)/synth.v
+TOP_FLOORPLAN_ODB  := $(TOP_BUILD)/1_floorplan.odb
+TOP_SCAN_ODB       := $(TOP_BUILD)/2_scan_replace.odb
+TOP_PDN_ODB        := $(TOP_BUILD)/3_pdn.odb
+TOP_GLOBAL_ODB     := $(TOP_BUILD)/4_global_place.odb
+TOP_STITCHED_ODB   := $(TOP_BUILD)/5_scan_stitch.odb
+TOP_PLACED_ODB     := $(TOP_BUILD)/6_placed.odb
+TOP_REPORTS        := $(TOP_BUILD)/reports
+TOP_IMAGE          := doc/images/ratsnake_xpic_placed.png
+
+# The partition's placed abstract, from its own flow.
+TOP_PARTITION_TARGET ?= polarization-abstract
+TOP_PARTITION_LEF    ?= build/polarization/abstract/xpic_polarization.lef
+TOP_PARTITION_LIB    ?= build/polarization/abstract/xpic_polarization_slow.lib
+
+# A step runs when the content of its inputs, or its own command, differs from the hash kept
+# beside its output. File dates are not read.
+# $(1) output, $(2) input files, $(3) command
+define top_step
+	@mkdir -p $(dir $(1)) $(TOP_BUILD)/logs
+	@sum=$$( { echo "$(subst ",\",$(subst $(CURDIR)/,,$(3)))"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(1).sha256 && $(3) && echo "$$sum" > $(1).sha256; \
+	fi
+endef
+
+TOP_PARTITION_ENV = PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB)
+
+# SYNTHESIS
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/polarization/*.sv)) \
+           $(sort $(wildcard rtl/top/*.sv))
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_SCRIPTS)/config.mk PROJECT_ROOT=$(CURDIR) \
+    WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=1 YOSYS_MAX_THREADS=1 \
+    OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+TOP_ORFS_RESULTS = $(CURDIR)/$(TOP_BUILD)/orfs/results/$(PLATFORM)/top/base
+
+top-synth:
+	$(call top_step,$(TOP_SYNTH_NETLIST), \
+	    $(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_SDC) flow/common/platform.mk, \
+	    $(TOP_ORFS) clean_synth >/dev/null && \
+	    $(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 && \
+	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_SYNTH_NETLIST) && \
+	    cp $(TOP_BUILD)/orfs/reports/$(PLATFORM)/top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt)
+
+# FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
+top-floorplan: top-synth $(TOP_PARTITION_TARGET)
+	$(call top_step,$(TOP_FLOORPLAN_ODB), \
+	    $(TOP_SYNTH_NETLIST) $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) 1_floorplan $(TOP_SCRIPTS)/floorplan.tcl \
+	        TOP_NETLIST=$(TOP_SYNTH_NETLIST) $(TOP_PARTITION_ENV) OUTPUT_DB=$(TOP_FLOORPLAN_ODB))
+	$(call top_step,$(TOP_SCAN_ODB), \
+	    $(TOP_FLOORPLAN_ODB) $(TOP_SCRIPTS)/scan_replace.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) 2_scan_replace $(TOP_SCRIPTS)/scan_replace.tcl \
+	        INPUT_DB=$(TOP_FLOORPLAN_ODB) OUTPUT_DB=$(TOP_SCAN_ODB))
+	$(call top_step,$(TOP_PDN_ODB), \
+	    $(TOP_SCAN_ODB) $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) 3_pdn $(TOP_SCRIPTS)/pdn.tcl \
+	        INPUT_DB=$(TOP_SCAN_ODB) OUTPUT_DB=$(TOP_PDN_ODB))
+
+# PLACEMENT, SCAN STITCHING AND PLACED TIMING
+TOP_FUNC_ENV = SDC_FILE=constraints/ratsnake_xpic_func.sdc $(TOP_PARTITION_ENV)
+
+top-place: top-floorplan
+	$(call top_step,$(TOP_GLOBAL_ODB), \
+	    $(TOP_PDN_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/global_place.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_RUN) 4_global_place $(TOP_SCRIPTS)/global_place.tcl \
+	        INPUT_DB=$(TOP_PDN_ODB) OUTPUT_DB=$(TOP_GLOBAL_ODB) $(TOP_FUNC_ENV))
+	$(call top_step,$(TOP_STITCHED_ODB), \
+	    $(TOP_GLOBAL_ODB) $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) 5_scan_stitch $(TOP_SCRIPTS)/scan_stitch.tcl \
+	        INPUT_DB=$(TOP_GLOBAL_ODB) OUTPUT_DB=$(TOP_STITCHED_ODB))
+	$(call top_step,$(TOP_PLACED_ODB), \
+	    $(TOP_STITCHED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/detail_place.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_RUN) 6_detail_place $(TOP_SCRIPTS)/detail_place.tcl \
+	        INPUT_DB=$(TOP_STITCHED_ODB) OUTPUT_DB=$(TOP_PLACED_ODB) $(TOP_FUNC_ENV))
+	$(call top_step,$(TOP_REPORTS)/func/summary.txt, \
+	    $(TOP_PLACED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_RUN) 7_timing_func $(TOP_SCRIPTS)/timing.tcl \
+	        INPUT_DB=$(TOP_PLACED_ODB) SDC_FILE=constraints/ratsnake_xpic_func.sdc MODE=func \
+	        REPORT_DIR=$(TOP_REPORTS)/func $(TOP_PARTITION_ENV))
+	$(call top_step,$(TOP_REPORTS)/shift/summary.txt, \
+	    $(TOP_PLACED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_RUN) 7_timing_shift $(TOP_SCRIPTS)/timing.tcl \
+	        INPUT_DB=$(TOP_PLACED_ODB) SDC_FILE=constraints/ratsnake_xpic_shift.sdc MODE=shift \
+	        REPORT_DIR=$(TOP_REPORTS)/shift $(TOP_PARTITION_ENV))
+	$(call top_step,$(TOP_REPORTS)/floorplan.txt, \
+	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/report_floorplan.py, \
+	    openroad -python -exit -no_init $(TOP_SCRIPTS)/report_floorplan.py $(TOP_PLACED_ODB) \
+	        $(TOP_REPORTS)/floorplan.txt > $(TOP_BUILD)/logs/report_floorplan.log 2>&1)
+
+# LAYOUT PICTURE
+top-image: top-place
+	$(call top_step,$(TOP_IMAGE), \
+	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/image.tcl, \
+	    $(TOP_RUN) image $(TOP_SCRIPTS)/image.tcl \
+	        QT_QPA_PLATFORM=offscreen INPUT_DB=$(TOP_PLACED_ODB) IMAGE=$(TOP_IMAGE))

@@ -1,0 +1,60 @@
+# VIEWS
+source flow/common/views.tcl
+if {[info exists ::env(PARTITION_LIB)]} {
+    read_liberty $::env(PARTITION_LIB)
+}
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source flow/common/routing.tcl
+
+# ELECTRICAL REPAIR
+# Long spine nets, the scan enable and the stitched chains are buffered before legalization.
+source flow/common/dont_use.tcl
+estimate_parasitics -placement
+repair_design
+
+# FENCE MEMBERSHIP
+# Repair buffers belong to no group. Each joins the fence that it was placed in, or the nearest
+# fence when it landed off the rows (over a partition or in the north channel), so that
+# legalization keeps it close instead of searching the spine's gaps for a free site. The clock
+# strip takes only the trunk's buffers.
+set block [ord::get_db_block]
+proc distance {box x y} {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    return [expr {hypot($dx, $dy)}]
+}
+set joined 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set on_row 0
+    foreach row [$block getRows] {
+        if {[distance [$row getBBox] $x $y] == 0} {
+            set on_row 1
+            break
+        }
+    }
+    set nearest {}
+    foreach region [$block getRegions] {
+        if {[$region getName] eq "clock_strip"} continue
+        foreach box [$region getBoundaries] {
+            set gap [distance $box $x $y]
+            if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+                set nearest [list $gap $region]
+            }
+        }
+    }
+    lassign $nearest gap region
+    if {$gap == 0 || !$on_row} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+    }
+}
+puts "PLACE $joined repair buffers joined their fences"
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)
