@@ -71,6 +71,8 @@ module config_decoder #(
     // It captures the port only while tready is high, and then holds the word taken
     // in the last ready cycle until the decoder reads it. At most one word is taken
     // after the last word of a packet, since tready falls one cycle later.
+    // Every clock gate here also opens during reset, so the registers behind it take
+    // their reset values in a simulation that holds reset low from the first cycle.
     logic        capture_clock;
     logic [31:0] in_data_q;
     logic [3:0]  in_keep_q;
@@ -81,7 +83,7 @@ module config_decoder #(
 
     clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (s_axis_tready),
+        .enable    (s_axis_tready | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (capture_clock)
     );
@@ -142,7 +144,7 @@ module config_decoder #(
 
     clock_gate u_crc_gate (
         .clk       (clk),
-        .enable    (consume | (state_q == CHECK)),
+        .enable    (consume | (state_q == CHECK) | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (crc_clock)
     );
@@ -192,7 +194,7 @@ module config_decoder #(
 
     clock_gate u_header_gate (
         .clk       (clk),
-        .enable    (consume & (word_count_q == 4'd0)),
+        .enable    ((consume & (word_count_q == 4'd0)) | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (header_clock)
     );
@@ -231,7 +233,7 @@ module config_decoder #(
 
         clock_gate u_word_gate (
             .clk       (clk),
-            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & (index_q[2:0] == 3'(word)))),
+            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & (index_q[2:0] == 3'(word))) | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (word_clock)
         );

@@ -146,11 +146,13 @@ module exchange_rescale (
     endfunction
 
     // EXCHANGE REGISTER
+    // The gate also opens during reset, so the register takes its reset value in a
+    // simulation that holds reset low from the first cycle.
     logic sample_clock;
 
     clock_gate u_sample_gate (
         .clk       (clk),
-        .enable    (sample_valid),
+        .enable    (sample_valid | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (sample_clock)
     );

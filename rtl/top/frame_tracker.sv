@@ -27,7 +27,9 @@ module frame_tracker (
     localparam logic [5:0] SHORT_FRAME  = 6'd32;
 
     // HEAD TAGS OF THE DECIDE CYCLE
-    // They describe the symbol that a read in the next cycle takes.
+    // They describe the symbol that a read in the next cycle takes. Both clock gates
+    // of the tracker also open during reset, so the registers behind them take their
+    // reset values in a simulation that holds reset low from the first cycle.
     logic       tag_clock;
     logic       head_sof_q;
     logic [2:0] head_seq_q;
@@ -35,7 +37,7 @@ module frame_tracker (
 
     clock_gate u_tag_gate (
         .clk       (clk),
-        .enable    (slot_decide),
+        .enable    (slot_decide | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (tag_clock)
     );
@@ -95,7 +97,7 @@ module frame_tracker (
 
     clock_gate u_frame_gate (
         .clk       (clk),
-        .enable    (frame_start),
+        .enable    (frame_start | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (frame_clock)
     );

@@ -70,6 +70,8 @@ module register_bank #(
     assign write_step    = bank_write & address_low & (bank_address[5:4] == 2'b10);
 
     // CONFIGURATION TABLES
+    // The gate also opens during reset, so the tables take their reset values in a
+    // simulation that holds reset low from the first cycle.
     logic            table_clock;
     logic [7:0]      control;     // 3:0 cancellation enable, 7:4 adaptation freeze
     logic [9:0][3:0] step_table;
@@ -77,7 +79,7 @@ module register_bank #(
 
     clock_gate u_table_gate (
         .clk       (clk),
-        .enable    (bank_write),
+        .enable    (bank_write | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (table_clock)
     );

@@ -18,11 +18,13 @@ module stream_output_edge (
 );
 
     // DATA REGISTERS
+    // The gate also opens during reset, so the registers take their reset values in a
+    // simulation that holds reset low from the first cycle.
     logic data_clock;
 
     clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (fec_valid | error_valid),
+        .enable    (fec_valid | error_valid | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (data_clock)
     );
