@@ -12,10 +12,12 @@ export SDC_FILE       = $(PROJECT_ROOT)/constraints/ratsnake_xpic_func.sdc
 
 # PARTITION
 # The partition is hardened on its own and placed as a macro, so synthesis reads only its
-# ports and keeps its four instances as black boxes.
+# ports and keeps its four instances as black boxes. Its RTL still names the SRAMs, which the
+# reader knows from their Liberty views.
 export SYNTH_BLACKBOXES = xpic_polarization
+export ADDITIONAL_LIBS   = $(SRAM_LIBS_slow)
 
-export LIB_FILES = $(CELL_LIB_slow)
+export LIB_FILES = $(CELL_LIB_slow) $(SRAM_LIBS_slow)
 
 # SYNTHESIS
 # Module names survive into the netlist, which the floorplan uses to find the spine's units.
