@@ -286,7 +286,9 @@ Registers
      - stream N read a frame start with an invalid mode
    * - 7:4
      - stream N read a frame start whose ``seq`` is not one more than the
-       last (not checked on the first frame after a reset or a pair break)
+       last (not checked on the first frame after a reset or a pair break,
+       counting a frame start read in the slot that breaks the pair as the
+       first)
    * - 11:8
      - stream N lost a word at its input
    * - 15:12

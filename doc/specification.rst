@@ -287,7 +287,7 @@ Error quantizer
       f = 0:  e_q = sat8((e * 4) >>> E)
       f = 1:  e_q = sat8((e * 683) >>> (8 + E))
 
-   which is ``64 * e / h`` (683/256 stands for 8/3, 0.01% high). ``sat8``
+   which is ``64 * e / h`` (683/256 stands for 8/3, 0.05% high). ``sat8``
    saturates to [-128, 127].
 
 Update
@@ -307,6 +307,10 @@ Update
    An update is made only when symbol ``m`` was read paired, cancellation is
    enabled and adaptation is not frozen for the stream, and no own mode
    switch falls on symbols ``m+1`` to ``m+D`` (see below).
+
+The updates of the last D symbols read before a stream stops may or may not
+have reached the taps while the stream waits. A readback of active taps is
+exact once D more symbols have been read, or while adaptation is frozen.
 
 The delay line holds ``NTAPS + D`` references, since the update of symbol
 ``m`` still needs ``r(m-NTAPS)`` when symbol ``m+D`` is filtered.
