@@ -1,0 +1,48 @@
+include = "signoff/xpic_polarization.limits.toml"
+design = "designs/xpic_polarization.json"
+
+[files]
+synth = "build/polarization/synth.v"
+odb = "build/polarization/final.odb"
+gds = "build/polarization/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xpic_polarization_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpic_polarization_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_rst_n"]
+reason = "the read side takes the rx reset through a core_clk synchronizer and clears synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*wgray*", "*rgray*"]
+reason = "Gray write and read pointers of the input buffer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_buffer*"]
+reason = "buffer words, read only below the synchronized write pointer"
