@@ -78,10 +78,10 @@ set_max_delay 7.142 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # LOST COUNTERS
-set lost_counts [get_cells -hierarchical {*u_rx_edge/lost_gray_q*}]
+# The lost counts cross from rx_clk to core_clk in Gray code. Bounding every rx_clk path into
+# the first synchronizer stage by one core_clk period keeps the skew between bits under one
+# sample, so a read is never more than one count off.
 set lost_first_stages [get_pins -hierarchical {*u_rx_edge/u_lost_sync/stage1*/D}]
-# The lost counts cross from rx_clk to core_clk in Gray code. Bounding the path by one core_clk
-# period keeps the skew between bits under one sample, so a read is never more than one count off.
-set_max_delay 7.142 -ignore_clock_latency -from $lost_counts -to $lost_first_stages
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks rx_clk] -to $lost_first_stages
 # The clocks are asynchronous, so hold has no meaning on the crossing.
-set_false_path -hold -from $lost_counts -to $lost_first_stages
+set_false_path -hold -from [get_clocks rx_clk] -to $lost_first_stages

@@ -1,6 +1,6 @@
 # VIEWS
 source flow/common/views.tcl
-if {[info exists ::env(PARTITION_LIB)]} {
+if {[info exists ::env(PARTITION_LIB)] && $::env(PARTITION_LIB) ne ""} {
     read_liberty $::env(PARTITION_LIB)
 }
 read_db $::env(INPUT_DB)
@@ -9,9 +9,12 @@ source flow/common/routing.tcl
 
 # ELECTRICAL REPAIR
 # Long spine nets, the scan enable and the stitched chains are buffered before legalization.
+# The scan controls are freed from their case analysis first, since repair leaves a constant
+# net alone and each mode holds them constant.
+unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/common/dont_use.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # FENCE MEMBERSHIP
 # Repair buffers belong to no group. Each joins the fence that it was placed in, or the nearest

@@ -1,6 +1,6 @@
 # VIEWS
 source flow/common/views.tcl
-if {[info exists ::env(PARTITION_LIB)]} {
+if {[info exists ::env(PARTITION_LIB)] && $::env(PARTITION_LIB) ne ""} {
     read_liberty $::env(PARTITION_LIB)
 }
 read_db $::env(INPUT_DB)
