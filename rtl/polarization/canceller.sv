@@ -1,0 +1,889 @@
+// Complex LMS canceller with combiner, slicer and error quantizer, one symbol per read.
+module canceller #(
+    parameter int NTAPS = 8
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    // Symbol read
+    input  logic        read_request,
+    input  logic        read_paired,
+    input  logic [31:0] head_word,
+    input  logic        following_sof,
+    input  logic [3:0]  following_mode,
+    input  logic [3:0]  symbol_mode,
+    input  logic        symbol_switch,
+    input  logic [3:0]  mode_in_use,
+    input  logic        swap_restores,
+
+    // Partition registers
+    input  logic [39:0] scale_table,        // mode m: f in 4m+3, E in 4m+2:4m
+    input  logic [39:0] step_table,         // mode m: s in 4m+3:4m
+    input  logic        cancel_enable,
+    input  logic        adapt_freeze,
+
+    // Partner exchange
+    input  logic [15:0] partner_in_i,
+    input  logic [15:0] partner_in_q,
+    input  logic        partner_in_valid,
+    output logic [11:0] partner_out_i,
+    output logic [11:0] partner_out_q,
+    output logic [3:0]  partner_out_mode,
+    output logic [3:0]  partner_out_next_mode,
+    output logic        partner_out_valid,
+
+    // Results
+    output logic [31:0] fec_tdata,
+    output logic        fec_tvalid,
+    output logic [15:0] error_data,
+    output logic        error_valid,
+
+    // Taps
+    input  logic [31:0] taps [NTAPS],
+    input  logic [31:0] shadow [NTAPS],
+    output logic [31:0] tap_update_value [NTAPS],
+    output logic        tap_update_write [NTAPS],
+    output logic        tap_swap [NTAPS]
+);
+
+    // Cycle 1 is the cycle after tracker_read. Every tap product runs on one
+    // of the shared lanes: its reference is read in cycle 1 + g, rescaled and
+    // paired with its weight in cycle 2 + g, multiplied in cycle 3 + g and
+    // accumulated in cycle 4 + g, for groups g = 0 to 3. Tap 0 is lane 0 of
+    // group 3: the partner reference goes straight into the lane's operand
+    // register at the end of cycle 5, the carry-save product loads at the end
+    // of cycle 6, and cycle 7 adds it into the combiner register. The slicer
+    // decides in cycle 8 and the outputs load at the end of cycle 9. The
+    // update from symbol n-3 runs on its own lanes in cycles 1 to 7 of symbol
+    // n's slot, tap k in the same group as its filter product.
+
+    localparam int LANES        = (NTAPS + 3) / 4;
+    localparam int ENTRIES      = NTAPS + 2;
+    localparam int INDEX_BITS   = $clog2(ENTRIES);
+    localparam int ACC_WIDTH    = 34 + $clog2(NTAPS);
+    localparam int UPDATE_WIDTH = 26;
+    localparam int DELAY        = 3;
+    localparam int NONE         = -1;
+
+    // SCHEDULE
+    // Lane 0 of group 3 is tap 0. The other slots take the taps from the
+    // highest down, which puts tap 1, whose reference arrives last, in
+    // group 2 or 3.
+    function automatic int lane_tap(input int lane, input int group);
+        int position;
+        if (group == 3 && lane == 0) begin
+            return 0;
+        end
+        position = group * LANES + lane - ((group == 3) ? 1 : 0);
+        return (position <= NTAPS - 2) ? NTAPS - 1 - position : NONE;
+    endfunction
+
+    function automatic int tap_group(input int tap);
+        for (int group = 0; group < 4; group++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_tap(lane, group) == tap) begin
+                    return group;
+                end
+            end
+        end
+        return NONE;
+    endfunction
+
+    function automatic int tap_lane(input int tap);
+        for (int group = 0; group < 4; group++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_tap(lane, group) == tap) begin
+                    return lane;
+                end
+            end
+        end
+        return NONE;
+    endfunction
+
+    function automatic logic [INDEX_BITS-1:0] index_minus(input logic [INDEX_BITS-1:0] index,
+                                                          input int                    distance);
+        int value;
+        value = int'(index) + 2 * ENTRIES - distance;
+        return INDEX_BITS'(value % ENTRIES);
+    endfunction
+
+    function automatic logic [3:0] table_entry(input logic [39:0] table_bits, input logic [3:0] mode);
+        return table_bits[4*mode +: 4];
+    endfunction
+
+    // Booth rows add an offset of 2^16 * (4^digits - 1) / 3 per product.
+    localparam logic [ACC_WIDTH-1:0]    FILTER_OFFSET = ACC_WIDTH'(64'd21845 << 16);
+    localparam logic [UPDATE_WIDTH-1:0] UPDATE_OFFSET = UPDATE_WIDTH'(64'd85 << 16);
+    localparam int FILTER_PRODUCTS = 8 * LANES;
+
+    // y * 2^15 + 2^14 - 1 less the offsets, so that the combiner is
+    // floor(total / 2^15) = y - ((acc + 2^14) >>> 15) on the filter sum acc.
+    localparam logic [ACC_WIDTH-1:0] ACC_START = ACC_WIDTH'(16383) - ACC_WIDTH'(FILTER_PRODUCTS) * FILTER_OFFSET;
+
+    // SLOT STAGES
+    logic [9:0] stage;
+
+    assign stage[0] = read_request;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage[9:1] <= '0;
+        end else begin
+            stage[9:1] <= stage[8:0];
+        end
+    end
+
+    // SYMBOL INDEX AND PAIRING
+    logic [INDEX_BITS-1:0] symbol_index;
+    logic [1:0]            record_index;
+    logic                  last_paired;
+    logic                  clear_now;
+
+    assign clear_now = read_paired & ~last_paired;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_index <= '0;
+            record_index <= '0;
+            last_paired  <= 1'b0;
+        end else if (read_request) begin
+            symbol_index <= index_minus(symbol_index, ENTRIES - 1);
+            record_index <= record_index + 2'd1;
+            last_paired  <= read_paired;
+        end
+    end
+
+    // MODE PARAMETERS
+    logic [3:0]  scale_new;
+    logic [3:0]  scale_old;
+    logic [2:0]  exponent_now;
+    logic        fraction_now;
+    logic [5:0]  half_levels_now;
+    logic [3:0]  corner_blocks_now;
+    logic [17:0] outer_edge_full;
+    logic [17:0] corner_edge_full;
+    logic signed [4:0] exponent_step;
+    logic [3:0]  rescale_shift_now;
+    logic        rescale_half_now;
+    logic        rescale_quarter_now;
+
+    always_comb begin
+        scale_new    = table_entry(scale_table, symbol_mode);
+        scale_old    = table_entry(scale_table, mode_in_use);
+        exponent_now = scale_new[2:0];
+        fraction_now = scale_new[3];
+
+        case (symbol_mode)
+            4'd0:    begin half_levels_now = 6'd1;  corner_blocks_now = 4'd0; end
+            4'd1:    begin half_levels_now = 6'd2;  corner_blocks_now = 4'd0; end
+            4'd2:    begin half_levels_now = 6'd3;  corner_blocks_now = 4'd1; end
+            4'd3:    begin half_levels_now = 6'd4;  corner_blocks_now = 4'd0; end
+            4'd4:    begin half_levels_now = 6'd6;  corner_blocks_now = 4'd2; end
+            4'd5:    begin half_levels_now = 6'd8;  corner_blocks_now = 4'd0; end
+            4'd6:    begin half_levels_now = 6'd12; corner_blocks_now = 4'd4; end
+            4'd7:    begin half_levels_now = 6'd16; corner_blocks_now = 4'd0; end
+            4'd8:    begin half_levels_now = 6'd24; corner_blocks_now = 4'd8; end
+            default: begin half_levels_now = 6'd32; corner_blocks_now = 4'd0; end
+        endcase
+
+        // K*h = K/2 * 2h and (K-2c)*h = (K/2-c) * 2h, with 2h = (32 or 48) << E.
+        outer_edge_full  = ((18'(half_levels_now) << 5) + (fraction_now ? 18'(half_levels_now) << 4 : 18'd0)) << exponent_now;
+        corner_edge_full = ((18'(half_levels_now - 6'(corner_blocks_now)) << 5)
+                         + (fraction_now ? 18'(half_levels_now - 6'(corner_blocks_now)) << 4 : 18'd0)) << exponent_now;
+
+        // Own-switch rescale from the mode in use to the symbol's mode.
+        exponent_step       = $signed({2'b00, scale_new[2:0]}) - $signed({2'b00, scale_old[2:0]});
+        rescale_half_now    = symbol_switch & ~scale_old[3] & scale_new[3];
+        rescale_quarter_now = symbol_switch & scale_old[3] & ~scale_new[3];
+        if (!symbol_switch) begin
+            rescale_shift_now = 4'd7;
+        end else if (rescale_quarter_now) begin
+            rescale_shift_now = 4'(5'sd8 - exponent_step);
+        end else begin
+            rescale_shift_now = 4'(5'sd7 - exponent_step);
+        end
+    end
+
+    // SYMBOL REGISTERS
+    // The read stage holds cycles 2 to 5, the combine stage cycles 5 to 8
+    // and the output stage cycles 8 to 11, so three symbols can be in flight.
+    logic [11:0]           slot_y_i;
+    logic [11:0]           slot_y_q;
+    logic [7:0]            slot_tags;
+    logic [3:0]            slot_mode;
+    logic [3:0]            slot_next_mode;
+    logic                  slot_paired;
+    logic                  slot_use;
+    logic                  slot_switch;
+    logic                  slot_restores;
+    logic                  slot_clear;
+    logic [INDEX_BITS-1:0] slot_index;
+    logic [1:0]            slot_record;
+    logic [2:0]            slot_exponent;
+    logic                  slot_fraction;
+    logic [11:0]           slot_outer_edge;
+    logic [11:0]           slot_corner_edge;
+    logic [5:0]            slot_outer_level;
+    logic [5:0]            slot_corner_level;
+    logic                  slot_cross;
+    logic [3:0]            rescale_shift;
+    logic                  rescale_half;
+    logic                  rescale_quarter;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_y_i          <= '0;
+            slot_y_q          <= '0;
+            slot_tags         <= '0;
+            slot_mode         <= '0;
+            slot_next_mode    <= '0;
+            slot_paired       <= 1'b0;
+            slot_use          <= 1'b0;
+            slot_switch       <= 1'b0;
+            slot_restores     <= 1'b0;
+            slot_clear        <= 1'b0;
+            slot_index        <= '0;
+            slot_record       <= '0;
+            slot_exponent     <= '0;
+            slot_fraction     <= 1'b0;
+            slot_outer_edge   <= '0;
+            slot_corner_edge  <= '0;
+            slot_outer_level  <= '0;
+            slot_corner_level <= '0;
+            slot_cross        <= 1'b0;
+            rescale_shift     <= 4'd7;
+            rescale_half      <= 1'b0;
+            rescale_quarter   <= 1'b0;
+        end else begin
+            if (stage[0]) begin
+                slot_y_i          <= head_word[23:12];
+                slot_y_q          <= head_word[11:0];
+                slot_tags         <= head_word[31:24];
+                slot_mode         <= symbol_mode;
+                slot_paired       <= read_paired;
+                slot_use          <= read_paired & cancel_enable;
+                slot_switch       <= symbol_switch;
+                slot_restores     <= swap_restores;
+                slot_clear        <= clear_now;
+                slot_index        <= symbol_index;
+                slot_record       <= record_index;
+                slot_exponent     <= exponent_now;
+                slot_fraction     <= fraction_now;
+                slot_outer_edge   <= (outer_edge_full > 18'd2048) ? 12'd2048 : outer_edge_full[11:0];
+                slot_corner_edge  <= (corner_edge_full > 18'd2048) ? 12'd2048 : corner_edge_full[11:0];
+                slot_outer_level  <= 6'(2 * half_levels_now - 1);
+                slot_corner_level <= 6'(2 * half_levels_now - 1 - 2 * corner_blocks_now);
+                slot_cross        <= corner_blocks_now != 4'd0;
+                rescale_shift     <= rescale_shift_now;
+                rescale_half      <= rescale_half_now;
+                rescale_quarter   <= rescale_quarter_now;
+            end
+            // The word after the symbol is in place one cycle after the read.
+            if (stage[1]) begin
+                slot_next_mode <= (following_sof && following_mode < 4'd10) ? following_mode : slot_mode;
+            end
+        end
+    end
+
+    logic [11:0]           combine_y_i;
+    logic [11:0]           combine_y_q;
+    logic [7:0]            combine_tags;
+    logic [3:0]            combine_mode;
+    logic [3:0]            combine_next_mode;
+    logic                  combine_paired;
+    logic                  combine_use;
+    logic [INDEX_BITS-1:0] combine_index;
+    logic [1:0]            combine_record;
+    logic [2:0]            combine_exponent;
+    logic                  combine_fraction;
+    logic [11:0]           combine_outer_edge;
+    logic [11:0]           combine_corner_edge;
+    logic [5:0]            combine_outer_level;
+    logic [5:0]            combine_corner_level;
+    logic                  combine_cross;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            combine_y_i          <= '0;
+            combine_y_q          <= '0;
+            combine_tags         <= '0;
+            combine_mode         <= '0;
+            combine_next_mode    <= '0;
+            combine_paired       <= 1'b0;
+            combine_use          <= 1'b0;
+            combine_index        <= '0;
+            combine_record       <= '0;
+            combine_exponent     <= '0;
+            combine_fraction     <= 1'b0;
+            combine_outer_edge   <= '0;
+            combine_corner_edge  <= '0;
+            combine_outer_level  <= '0;
+            combine_corner_level <= '0;
+            combine_cross        <= 1'b0;
+        end else if (stage[3]) begin
+            combine_y_i          <= slot_y_i;
+            combine_y_q          <= slot_y_q;
+            combine_tags         <= slot_tags;
+            combine_mode         <= slot_mode;
+            combine_next_mode    <= slot_next_mode;
+            combine_paired       <= slot_paired;
+            combine_use          <= slot_use;
+            combine_index        <= slot_index;
+            combine_record       <= slot_record;
+            combine_exponent     <= slot_exponent;
+            combine_fraction     <= slot_fraction;
+            combine_outer_edge   <= slot_outer_edge;
+            combine_corner_edge  <= slot_corner_edge;
+            combine_outer_level  <= slot_outer_level;
+            combine_corner_level <= slot_corner_level;
+            combine_cross        <= slot_cross;
+        end
+    end
+
+    // REFERENCE BUFFER
+    logic                  clear_slot;
+    logic [INDEX_BITS-1:0] index_slot;
+    logic                  reference_store;
+    logic [INDEX_BITS-1:0] reference_store_index;
+    logic [31:0]           reference_store_value;
+    logic                  rewrite [LANES];
+    logic [INDEX_BITS-1:0] rewrite_index [LANES];
+    logic [31:0]           rewrite_value [LANES];
+    logic [INDEX_BITS-1:0] filter_read_index [LANES];
+    logic [31:0]           filter_read_value [LANES];
+    logic [INDEX_BITS-1:0] update_read_index [LANES];
+    logic [31:0]           update_read_value [LANES];
+
+    // Cycle 1 uses the live index and pair flag, cycles 2 to 4 their copies.
+    assign clear_slot            = stage[0] ? clear_now : slot_clear;
+    assign index_slot            = stage[0] ? symbol_index : slot_index;
+    assign reference_store       = stage[5];
+    assign reference_store_index = index_minus(combine_index, 1);
+
+    reference_buffer #(
+        .ENTRIES      (ENTRIES),
+        .FILTER_PORTS (LANES),
+        .UPDATE_PORTS (LANES),
+        .INDEX_BITS   (INDEX_BITS)
+    ) u_references (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .clear         (stage[3] & slot_clear),
+        .store         (reference_store),
+        .store_index   (reference_store_index),
+        .store_value   (reference_store_value),
+        .rewrite       (rewrite),
+        .rewrite_index (rewrite_index),
+        .rewrite_value (rewrite_value),
+        .filter_index  (filter_read_index),
+        .filter_value  (filter_read_value),
+        .update_index  (update_read_index),
+        .update_value  (update_read_value)
+    );
+
+    // PARTNER REFERENCE
+    // A reference that arrives before its symbol's tap-0 cycle waits here.
+    // In steady traffic it arrives in that cycle and goes straight from the
+    // port into the operand register of lane 0, which is then the partner_in
+    // register of the loop. Taking it clears the holding register, so a
+    // symbol whose partner symbol was not read paired sees a reference of zero.
+    logic [31:0] partner_held;
+    logic [31:0] partner_reference;
+
+    assign partner_reference = partner_in_valid ? {partner_in_q, partner_in_i} : partner_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partner_held <= '0;
+        end else if (stage[4]) begin
+            partner_held <= '0;
+        end else if (partner_in_valid) begin
+            partner_held <= {partner_in_q, partner_in_i};
+        end
+    end
+
+    // FILTER LANES
+    logic [ACC_WIDTH-1:0] lane_sum_i [LANES];
+    logic [ACC_WIDTH-1:0] lane_carry_i [LANES];
+    logic [ACC_WIDTH-1:0] lane_sum_q [LANES];
+    logic [ACC_WIDTH-1:0] lane_carry_q [LANES];
+    logic [31:0]          lane_weight [LANES][4];
+    logic [31:0]          lane_reference [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : filter_lane
+        logic [31:0]           raw_reference;
+        logic [INDEX_BITS-1:0] raw_index;
+        logic [31:0]           operand_reference;
+        logic [31:0]           operand_weight;
+        logic [31:0]           next_weight;
+        logic [31:0]           rescaled;
+        logic [INDEX_BITS-1:0] read_index;
+        logic                  read_active;
+        logic                  rescale_active;
+        logic                  first_tap;
+        logic [ACC_WIDTH-1:0]  product_sum_i;
+        logic [ACC_WIDTH-1:0]  product_carry_i;
+        logic [ACC_WIDTH-1:0]  product_sum_q;
+        logic [ACC_WIDTH-1:0]  product_carry_q;
+
+        // Reference read, cycles 1 to 4
+        always_comb begin
+            read_index  = '0;
+            read_active = 1'b0;
+            for (int group = 0; group < 4; group++) begin
+                if (stage[group] && lane_tap(lane, group) > 0) begin
+                    read_index  = index_minus(index_slot, lane_tap(lane, group) + 1);
+                    read_active = 1'b1;
+                end
+            end
+        end
+
+        assign filter_read_index[lane] = read_index;
+
+        // Weight and rescale, cycles 2 to 5. A tap that changes banks in this
+        // cycle is multiplied with its new value.
+        for (genvar group = 0; group < 4; group++) begin : weight_choice
+            if (lane_tap(lane, group) != NONE) begin : used
+                localparam int TAP = lane_tap(lane, group);
+                assign lane_weight[lane][group] = (slot_switch && slot_restores) ? shadow[TAP] : taps[TAP];
+            end else begin : unused
+                assign lane_weight[lane][group] = '0;
+            end
+        end
+
+        always_comb begin
+            next_weight    = '0;
+            rescale_active = 1'b0;
+            for (int group = 0; group < 4; group++) begin
+                if (stage[group+1]) begin
+                    next_weight    = lane_weight[lane][group];
+                    rescale_active = lane_tap(lane, group) > 0;
+                end
+            end
+        end
+
+        reference_rescaler u_rescale_i (
+            .value         (raw_reference[15:0]),
+            .right_shift   (rescale_shift),
+            .half_term     (rescale_half),
+            .quarter_terms (rescale_quarter),
+            .result        (rescaled[15:0])
+        );
+
+        reference_rescaler u_rescale_q (
+            .value         (raw_reference[31:16]),
+            .right_shift   (rescale_shift),
+            .half_term     (rescale_half),
+            .quarter_terms (rescale_quarter),
+            .result        (rescaled[31:16])
+        );
+
+        // An own switch writes every rescaled reference back in place.
+        assign rewrite[lane]       = slot_switch && rescale_active;
+        assign rewrite_index[lane] = raw_index;
+        assign rewrite_value[lane] = rescaled;
+
+        assign first_tap = (lane == 0) && stage[4];
+
+        complex_multiplier #(
+            .A_BITS    (16),
+            .B_BITS    (16),
+            .WIDTH     (ACC_WIDTH),
+            .NEGATE_II (1'b1),
+            .NEGATE_QQ (1'b0),
+            .NEGATE_IQ (1'b1),
+            .NEGATE_QI (1'b1)
+        ) u_product (
+            .a_i     (operand_weight[15:0]),
+            .a_q     (operand_weight[31:16]),
+            .b_i     (operand_reference[15:0]),
+            .b_q     (operand_reference[31:16]),
+            .sum_i   (product_sum_i),
+            .carry_i (product_carry_i),
+            .sum_q   (product_sum_q),
+            .carry_q (product_carry_q)
+        );
+
+        assign lane_reference[lane] = operand_reference;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                raw_reference      <= '0;
+                raw_index          <= '0;
+                operand_reference  <= '0;
+                operand_weight     <= '0;
+                lane_sum_i[lane]   <= '0;
+                lane_carry_i[lane] <= '0;
+                lane_sum_q[lane]   <= '0;
+                lane_carry_q[lane] <= '0;
+            end else begin
+                raw_reference      <= (read_active && !clear_slot) ? filter_read_value[lane] : '0;
+                raw_index          <= read_index;
+                operand_reference  <= first_tap ? partner_reference : rescaled;
+                operand_weight     <= next_weight;
+                lane_sum_i[lane]   <= product_sum_i;
+                lane_carry_i[lane] <= product_carry_i;
+                lane_sum_q[lane]   <= product_sum_q;
+                lane_carry_q[lane] <= product_carry_q;
+            end
+        end
+    end
+
+    // The reference of tap 0 is stored for the later taps in cycle 6.
+    assign reference_store_value = lane_reference[0];
+
+    // BANK EXCHANGE
+    // Tap k changes banks in the cycle its filter weight is taken, which lies
+    // after its last update of the old mode.
+    for (genvar tap = 0; tap < NTAPS; tap++) begin : exchange
+        assign tap_swap[tap] = slot_switch && stage[tap_group(tap) + 1];
+    end
+
+    // ACCUMULATOR AND COMBINER
+    // Groups 0 to 2 are accumulated in carry-save form in cycles 4 to 6.
+    // Cycle 7 adds group 3, which holds the tap-0 product, and rounds the
+    // carry-propagate sum into the combiner register.
+    logic [ACC_WIDTH-1:0]  acc_sum_i;
+    logic [ACC_WIDTH-1:0]  acc_carry_i;
+    logic [ACC_WIDTH-1:0]  acc_sum_q;
+    logic [ACC_WIDTH-1:0]  acc_carry_q;
+    logic [ACC_WIDTH-1:0]  acc_rows_i [2+2*LANES];
+    logic [ACC_WIDTH-1:0]  acc_rows_q [2+2*LANES];
+    logic [ACC_WIDTH-1:0]  acc_next_sum_i;
+    logic [ACC_WIDTH-1:0]  acc_next_carry_i;
+    logic [ACC_WIDTH-1:0]  acc_next_sum_q;
+    logic [ACC_WIDTH-1:0]  acc_next_carry_q;
+    logic [ACC_WIDTH-16:0] total_i;
+    logic [ACC_WIDTH-16:0] total_q;
+
+    always_comb begin
+        if (stage[3]) begin
+            acc_rows_i[0] = (ACC_WIDTH'($signed(slot_y_i)) << 15) + ACC_START;
+            acc_rows_i[1] = '0;
+            acc_rows_q[0] = (ACC_WIDTH'($signed(slot_y_q)) << 15) + ACC_START;
+            acc_rows_q[1] = '0;
+        end else begin
+            acc_rows_i[0] = acc_sum_i;
+            acc_rows_i[1] = acc_carry_i;
+            acc_rows_q[0] = acc_sum_q;
+            acc_rows_q[1] = acc_carry_q;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            acc_rows_i[2+2*lane] = lane_sum_i[lane];
+            acc_rows_i[3+2*lane] = lane_carry_i[lane];
+            acc_rows_q[2+2*lane] = lane_sum_q[lane];
+            acc_rows_q[3+2*lane] = lane_carry_q[lane];
+        end
+    end
+
+    carry_save_tree #(.ROWS(2 + 2 * LANES), .WIDTH(ACC_WIDTH)) u_accumulate_i (
+        .rows  (acc_rows_i),
+        .sum   (acc_next_sum_i),
+        .carry (acc_next_carry_i)
+    );
+
+    carry_save_tree #(.ROWS(2 + 2 * LANES), .WIDTH(ACC_WIDTH)) u_accumulate_q (
+        .rows  (acc_rows_q),
+        .sum   (acc_next_sum_q),
+        .carry (acc_next_carry_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_sum_i   <= '0;
+            acc_carry_i <= '0;
+            acc_sum_q   <= '0;
+            acc_carry_q <= '0;
+        end else begin
+            acc_sum_i   <= acc_next_sum_i;
+            acc_carry_i <= acc_next_carry_i;
+            acc_sum_q   <= acc_next_sum_q;
+            acc_carry_q <= acc_next_carry_q;
+        end
+    end
+
+    // Only the bits from 2^15 up are kept, so the low bits serve as carry in.
+    assign total_i = (ACC_WIDTH-15)'((acc_next_sum_i + acc_next_carry_i) >> 15);
+    assign total_q = (ACC_WIDTH-15)'((acc_next_sum_q + acc_next_carry_q) >> 15);
+
+    function automatic logic [11:0] saturate12(input logic [ACC_WIDTH-16:0] scaled);
+        if (!scaled[ACC_WIDTH-16] && |scaled[ACC_WIDTH-17:11]) begin
+            return 12'h7ff;
+        end else if (scaled[ACC_WIDTH-16] && !(&scaled[ACC_WIDTH-17:11])) begin
+            return 12'h800;
+        end
+        return scaled[11:0];
+    endfunction
+
+    logic [7:0]  output_tags;
+    logic [1:0]  output_record;
+    logic [2:0]  output_exponent;
+    logic        output_fraction;
+    logic [11:0] output_outer_edge;
+    logic [11:0] output_corner_edge;
+    logic [5:0]  output_outer_level;
+    logic [5:0]  output_corner_level;
+    logic        output_cross;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partner_out_i         <= '0;
+            partner_out_q         <= '0;
+            partner_out_mode      <= '0;
+            partner_out_next_mode <= '0;
+            partner_out_valid     <= 1'b0;
+            output_tags           <= '0;
+            output_record         <= '0;
+            output_exponent       <= '0;
+            output_fraction       <= 1'b0;
+            output_outer_edge     <= '0;
+            output_corner_edge    <= '0;
+            output_outer_level    <= '0;
+            output_corner_level   <= '0;
+            output_cross          <= 1'b0;
+        end else begin
+            partner_out_valid <= stage[6] & combine_paired;
+            if (stage[6]) begin
+                partner_out_i         <= combine_use ? saturate12(total_i) : combine_y_i;
+                partner_out_q         <= combine_use ? saturate12(total_q) : combine_y_q;
+                partner_out_mode      <= combine_mode;
+                partner_out_next_mode <= combine_next_mode;
+                output_tags           <= combine_tags;
+                output_record         <= combine_record;
+                output_exponent       <= combine_exponent;
+                output_fraction       <= combine_fraction;
+                output_outer_edge     <= combine_outer_edge;
+                output_corner_edge    <= combine_corner_edge;
+                output_outer_level    <= combine_outer_level;
+                output_corner_level   <= combine_corner_level;
+                output_cross          <= combine_cross;
+            end
+        end
+    end
+
+    // SLICER AND OUTPUTS
+    logic [7:0] error_i;
+    logic [7:0] error_q;
+
+    symbol_slicer u_slicer (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .decide       (stage[7]),
+        .quantize     (stage[8]),
+        .combined_i   (partner_out_i),
+        .combined_q   (partner_out_q),
+        .exponent     (output_exponent),
+        .fraction     (output_fraction),
+        .outer_edge   (output_outer_edge),
+        .corner_edge  (output_corner_edge),
+        .outer_level  (output_outer_level),
+        .corner_level (output_corner_level),
+        .cross_mode   (output_cross),
+        .error_i      (error_i),
+        .error_q      (error_q)
+    );
+
+    assign error_data = {error_i, error_q};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fec_tdata   <= '0;
+            fec_tvalid  <= 1'b0;
+            error_valid <= 1'b0;
+        end else begin
+            fec_tvalid  <= stage[8];
+            error_valid <= stage[8];
+            if (stage[8]) begin
+                fec_tdata <= {output_tags, partner_out_i, partner_out_q};
+            end
+        end
+    end
+
+    // UPDATE RECORDS
+    // One record per symbol, indexed by the symbol count modulo 4, holds
+    // whether its update is allowed, its step shift and its quantized error.
+    // A switch symbol cancels the updates of the three symbols before it.
+    logic       record_enable [4];
+    logic [3:0] record_step [4];
+    logic [7:0] record_error_i [4];
+    logic [7:0] record_error_q [4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                record_enable[entry]  <= 1'b0;
+                record_step[entry]    <= '0;
+                record_error_i[entry] <= '0;
+                record_error_q[entry] <= '0;
+            end
+        end else begin
+            if (stage[0]) begin
+                for (int entry = 0; entry < 4; entry++) begin
+                    if (2'(entry) == record_index) begin
+                        record_enable[entry] <= read_paired & cancel_enable & ~adapt_freeze;
+                        record_step[entry]   <= table_entry(step_table, symbol_mode);
+                    end else if (symbol_switch) begin
+                        record_enable[entry] <= 1'b0;
+                    end
+                end
+            end
+            if (stage[9]) begin
+                record_error_i[output_record] <= error_i;
+                record_error_q[output_record] <= error_q;
+            end
+        end
+    end
+
+    // UPDATE CONTROL
+    logic [1:0] update_record;
+    logic       update_enable_slot;
+    logic [3:0] update_step_slot;
+    logic [3:0] update_step;
+    logic       update_enable;
+    logic [7:0] error_operand_i;
+    logic [7:0] error_operand_q;
+
+    assign update_record = record_index + 2'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_enable_slot <= 1'b0;
+            update_step_slot   <= '0;
+            update_step        <= '0;
+            update_enable      <= 1'b0;
+            error_operand_i    <= '0;
+            error_operand_q    <= '0;
+        end else begin
+            if (stage[0]) begin
+                update_enable_slot <= record_enable[update_record] & ~symbol_switch;
+                update_step_slot   <= record_step[update_record];
+                error_operand_i    <= record_error_i[update_record];
+                error_operand_q    <= record_error_q[update_record];
+            end
+            if (stage[1]) begin
+                update_step <= update_step_slot;
+            end
+            if (stage[2]) begin
+                update_enable <= update_enable_slot;
+            end
+        end
+    end
+
+    // UPDATE LANES
+    localparam logic signed [UPDATE_WIDTH:0] WEIGHT_MAX = 32767;
+    localparam logic signed [UPDATE_WIDTH:0] WEIGHT_MIN = -32768;
+
+    function automatic logic [15:0] saturate16(input logic signed [UPDATE_WIDTH:0] value);
+        if (value > WEIGHT_MAX) begin
+            return 16'h7fff;
+        end else if (value < WEIGHT_MIN) begin
+            return 16'h8000;
+        end
+        return value[15:0];
+    endfunction
+
+    logic [31:0] lane_new_weight [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : update_lane
+        logic [31:0]             operand_reference;
+        logic [INDEX_BITS-1:0]   read_index;
+        logic                    read_active;
+        logic [UPDATE_WIDTH-1:0] product_sum_i;
+        logic [UPDATE_WIDTH-1:0] product_carry_i;
+        logic [UPDATE_WIDTH-1:0] product_sum_q;
+        logic [UPDATE_WIDTH-1:0] product_carry_q;
+        logic [UPDATE_WIDTH-1:0] held_sum_i;
+        logic [UPDATE_WIDTH-1:0] held_carry_i;
+        logic [UPDATE_WIDTH-1:0] held_sum_q;
+        logic [UPDATE_WIDTH-1:0] held_carry_q;
+        logic [UPDATE_WIDTH-1:0] correction;
+        logic [UPDATE_WIDTH-1:0] product_i;
+        logic [UPDATE_WIDTH-1:0] product_q;
+        logic [UPDATE_WIDTH-1:0] delta_i;
+        logic [UPDATE_WIDTH-1:0] delta_q;
+        logic [31:0]             current_weight;
+
+        // Reference read, cycles 1 to 4: r(n-1-D-k) for the update of n-D.
+        always_comb begin
+            read_index  = '0;
+            read_active = 1'b0;
+            for (int group = 0; group < 4; group++) begin
+                if (stage[group] && lane_tap(lane, group) != NONE) begin
+                    read_index  = index_minus(index_slot, lane_tap(lane, group) + DELAY + 1);
+                    read_active = 1'b1;
+                end
+            end
+        end
+
+        assign update_read_index[lane] = read_index;
+
+        complex_multiplier #(
+            .A_BITS    (8),
+            .B_BITS    (16),
+            .WIDTH     (UPDATE_WIDTH),
+            .NEGATE_II (1'b0),
+            .NEGATE_QQ (1'b0),
+            .NEGATE_IQ (1'b1),
+            .NEGATE_QI (1'b0)
+        ) u_product (
+            .a_i     (error_operand_i),
+            .a_q     (error_operand_q),
+            .b_i     (operand_reference[15:0]),
+            .b_q     (operand_reference[31:16]),
+            .sum_i   (product_sum_i),
+            .carry_i (product_carry_i),
+            .sum_q   (product_sum_q),
+            .carry_q (product_carry_q)
+        );
+
+        // (p + 2^(s-1)) >>> s, with the Booth offsets taken out.
+        assign correction = ((update_step == 4'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step - 4'd1)))
+                          - UPDATE_WIDTH'(2) * UPDATE_OFFSET;
+        assign product_i  = held_sum_i + held_carry_i + correction;
+        assign product_q  = held_sum_q + held_carry_q + correction;
+
+        // Tap read and write, cycles 4 to 7
+        always_comb begin
+            current_weight = '0;
+            for (int group = 0; group < 4; group++) begin
+                if (stage[group+3] && lane_tap(lane, group) != NONE) begin
+                    current_weight = taps[lane_tap(lane, group)];
+                end
+            end
+        end
+
+        assign lane_new_weight[lane][15:0]  = saturate16($signed({{(UPDATE_WIDTH-15){current_weight[15]}}, current_weight[15:0]})
+                                                       - $signed({delta_i[UPDATE_WIDTH-1], delta_i}));
+        assign lane_new_weight[lane][31:16] = saturate16($signed({{(UPDATE_WIDTH-15){current_weight[31]}}, current_weight[31:16]})
+                                                       - $signed({delta_q[UPDATE_WIDTH-1], delta_q}));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                operand_reference <= '0;
+                held_sum_i        <= '0;
+                held_carry_i      <= '0;
+                held_sum_q        <= '0;
+                held_carry_q      <= '0;
+                delta_i           <= '0;
+                delta_q           <= '0;
+            end else begin
+                operand_reference <= (read_active && !clear_slot) ? update_read_value[lane] : '0;
+                held_sum_i        <= product_sum_i;
+                held_carry_i      <= product_carry_i;
+                held_sum_q        <= product_sum_q;
+                held_carry_q      <= product_carry_q;
+                delta_i           <= UPDATE_WIDTH'($signed(product_i) >>> update_step);
+                delta_q           <= UPDATE_WIDTH'($signed(product_q) >>> update_step);
+            end
+        end
+    end
+
+    // TAP WRITES
+    for (genvar tap = 0; tap < NTAPS; tap++) begin : tap_write
+        assign tap_update_value[tap] = lane_new_weight[tap_lane(tap)];
+        assign tap_update_write[tap] = update_enable && stage[tap_group(tap) + 3];
+    end
+
+endmodule
