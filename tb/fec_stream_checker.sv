@@ -15,29 +15,38 @@ module fec_stream_checker #(
     input  logic        fec_tvalid,
     input  logic [15:0] error_data,
     input  logic        error_valid,
-    input  logic        use_after,      // expected files of the follow-on case
-    input  logic        exact_enable,   // compare with the expected files
+    input  logic        use_after,          // expected files of the follow-on case
+    input  logic        exact_enable,       // compare with the expected files
     input  logic        final_check,
+    input  logic        switch_request,     // look for a mode switch among the next words due
     output int          accepted_count,
     output int          output_count,
-    output int          frame_count,    // frame starts seen since the last core reset
+    output int          frame_count,        // frame starts seen since the last core reset
     output int          expected_count,
-    output logic        drained
+    output logic        drained,
+    output logic        switch_ahead,
+    output longint      last_switch_cycle   // last output that switched the mode in use
 );
 
-    localparam int CAPACITY = 1 << 17;
-    localparam int HELD     = 16;       // words that stay in the buffer when a stream stops
+    localparam int CAPACITY      = 1 << 17;
+    localparam int HELD          = 16;      // words that stay in the buffer when a stream stops
+    localparam int FLUSH_GRACE   = 40;      // cycles after a reset in which symbols already read may still leave
+    localparam int SWITCH_WINDOW = 48;      // words due at the output searched for a mode switch
 
     logic [31:0] accepted_words [0:CAPACITY-1];
+    logic [47:0] input_entries  [0:CAPACITY-1];
     logic [31:0] fec_expected   [0:CAPACITY-1];
     logic [15:0] error_expected [0:CAPACITY-1];
+    int          input_count;
     int          error_expected_count;
     int          fec_index;
     int          error_index;
     int          match_index;       // next input word the output must carry
     int          flush_index;       // first input word after the last flush
+    longint      flush_cycle;
     longint      cycle;
     longint      last_output_cycle;
+    logic [3:0]  mode_in_use;
     logic        expected_loaded;
     logic        after_loaded;
     logic        final_done;
@@ -67,8 +76,18 @@ module fec_stream_checker #(
     task automatic load(string folder);
         string fec_path;
         string error_path;
+        string input_path;
         int    fec_values;
         int    error_values;
+        int    input_values;
+
+        input_path   = $sformatf("tests/cases/%s/rx%0d.hex", folder, STREAM);
+        input_values = count_values(input_path);
+        if (input_values < 1 || input_values > CAPACITY)
+            fail($sformatf("cannot read %s", input_path));
+        $readmemh(input_path, input_entries, 0, input_values - 1);
+        input_count = input_values - 1;
+
         fec_path     = $sformatf("tests/cases/%s/fec%0d.hex", folder, STREAM);
         error_path   = $sformatf("tests/cases/%s/err%0d.hex", folder, STREAM);
         fec_values   = count_values(fec_path);
@@ -99,8 +118,12 @@ module fec_stream_checker #(
         frame_count       = 0;
         match_index       = 0;
         flush_index       = 0;
+        flush_cycle       = -1000;
         cycle             = 0;
         last_output_cycle = -100;
+        last_switch_cycle = -1;
+        mode_in_use       = 4'd0;
+        switch_ahead      = 1'b0;
         after_loaded      = 1'b0;
         final_done        = 1'b0;
         if (!$value$plusargs("test=%s", test_name))
@@ -119,15 +142,16 @@ module fec_stream_checker #(
     end
 
     // FLUSH
-    // Either reset empties the buffer, so the next output must be the first
-    // word taken after the reset. Words still held from before it are stale.
+    // Either reset empties the buffer. Symbols read before the read side
+    // stopped may still leave for FLUSH_GRACE cycles, and after them the
+    // next output must be the first word taken after the reset.
     always @(negedge rx_rst_n or negedge core_rst_n) begin
         flush_index = accepted_count;
-        if (match_index < flush_index)
-            match_index = flush_index;
+        flush_cycle = cycle;
         if (!core_rst_n) begin
             frame_count       = 0;
             last_output_cycle = -100;
+            mode_in_use       = 4'd0;
         end
     end
 
@@ -139,6 +163,22 @@ module fec_stream_checker #(
             target = flush_index;
         drained = (match_index >= target)
                && (!exact_enable || fec_index >= expected_count);
+    end
+
+    // MODE SWITCH AHEAD
+    // Valid while no word has been lost, so that input word k is case entry k + 1.
+    always @(posedge core_clk) begin
+        if (switch_request) begin
+            logic [3:0] mode;
+            mode         = mode_in_use;
+            switch_ahead = 1'b0;
+            for (int k = match_index + 1; k <= match_index + SWITCH_WINDOW && k <= input_count; k++)
+                if (input_entries[k][31] && input_entries[k][27:24] < 4'd10) begin
+                    if (input_entries[k][27:24] != mode)
+                        switch_ahead = 1'b1;
+                    mode = input_entries[k][27:24];
+                end
+        end
     end
 
     // OUTPUT CHECKS
@@ -160,15 +200,23 @@ module fec_stream_checker #(
                 fail($sformatf("outputs %0d and %0d only %0d cycles apart", output_count - 1, output_count, cycle - last_output_cycle));
             last_output_cycle = cycle;
 
-            // Position in the input: the tags must be those of the next word taken.
+            // Position in the input: the tags must be those of the next word due.
+            if (match_index < flush_index
+                && !(cycle <= flush_cycle + FLUSH_GRACE && fec_tdata[31:24] === accepted_words[match_index][31:24]))
+                match_index = flush_index;
             if (match_index >= accepted_count)
                 fail($sformatf("output %0d (%h) has no input word left to carry", output_count, fec_tdata));
             if (fec_tdata[31:24] !== accepted_words[match_index][31:24])
                 fail($sformatf("output %0d carries tags %h, input word %0d has %h (%h)", output_count,
                                fec_tdata[31:24], match_index, accepted_words[match_index][31:24], accepted_words[match_index]));
             match_index++;
-            if (fec_tdata[31])
+            if (fec_tdata[31]) begin
                 frame_count++;
+                if (fec_tdata[27:24] < 4'd10 && fec_tdata[27:24] != mode_in_use) begin
+                    mode_in_use       = fec_tdata[27:24];
+                    last_switch_cycle = cycle;
+                end
+            end
 
             if (exact_enable) begin
                 if (!expected_loaded)
@@ -186,6 +234,10 @@ module fec_stream_checker #(
             end
             output_count++;
         end
+
+        // Past the grace time the words held at the flush are stale.
+        if (match_index < flush_index && cycle > flush_cycle + FLUSH_GRACE)
+            match_index = flush_index;
 
         if (final_check && !final_done) begin
             final_done = 1'b1;

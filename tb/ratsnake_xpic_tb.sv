@@ -125,6 +125,7 @@ module ratsnake_xpic_tb;
     logic [3:0] exact_enable  = '0;
     logic       use_after     = 1'b0;
     logic       final_check   = 1'b0;
+    logic       switch_request = 1'b0;
 
     int         total_words    [4];
     int         offered_count  [4];
@@ -136,6 +137,8 @@ module ratsnake_xpic_tb;
     int         frame_count    [4];
     int         expected_count [4];
     logic       drained        [4];
+    logic       switch_ahead   [4];
+    longint     last_switch_cycle [4];
 
     for (genvar s = 0; s < 4; s++) begin : g_stream
         rx_stream_driver #(
@@ -172,11 +175,14 @@ module ratsnake_xpic_tb;
             .use_after      (use_after),
             .exact_enable   (exact_enable[s]),
             .final_check    (final_check),
+            .switch_request (switch_request),
             .accepted_count (accepted_count[s]),
             .output_count   (output_count[s]),
             .frame_count    (frame_count[s]),
             .expected_count (expected_count[s]),
-            .drained        (drained[s])
+            .drained        (drained[s]),
+            .switch_ahead   (switch_ahead[s]),
+            .last_switch_cycle (last_switch_cycle[s])
         );
     end
 
@@ -739,36 +745,41 @@ module ratsnake_xpic_tb;
             fail($sformatf("PARAMETERS gives NTAPS %0d", ntaps));
     endtask
 
-    task automatic wait_outputs_quiet(int cycles);
-        int quiet;
-        quiet = 0;
-        while (quiet < cycles) begin
-            tick();
-            quiet++;
-            for (int s = 0; s < 4; s++)
-                if (fec_tvalid[s] === 1'b1)
-                    quiet = 0;
-        end
-    endtask
-
     task automatic sequence_reset_rx();
+        bit     switch_near;
+        longint readback_cycle;
+
         wait_mid_traffic();
 
         // freeze adaptation
         exact_enable = '0;
         read_registers(ADDRESS_CONTROL, 1);
-        case_control     = response_data[0];
-        frozen_control   = response_data[0] | 32'h0000_00F0;
-        write_values[0]  = frozen_control;
+        case_control    = response_data[0];
+        frozen_control  = response_data[0] | 32'h0000_00F0;
+        write_values[0] = frozen_control;
         write_registers(ADDRESS_CONTROL, 1);
         read_registers(ADDRESS_PAIR_STATE, 1);
         if (response_data[0][1:0] != 2'b11)
             fail($sformatf("PAIR_STATE %h before the rx_clk reset: the pairs never formed", response_data[0]));
 
-        // Stop the input so that no symbol is read, and so no mode switch swaps
-        // the taps, between the readback and the reset.
-        set_driver_enable('0);
-        wait_outputs_quiet(QUIET_CYCLES);
+        // With adaptation frozen only a mode switch changes the active taps, so
+        // the readback and the reset wait for a stretch without one.
+        for (int s = 0; s < 4; s++)
+            if (lost_count[s] != 0)
+                fail($sformatf("stream %0d lost words before the rx_clk reset", s));
+        switch_request = 1'b1;
+        do begin
+            tick();
+            tick();
+            switch_near = 1'b0;
+            for (int s = 0; s < 4; s++)
+                if (switch_ahead[s])
+                    switch_near = 1'b1;
+            if (switch_near && drivers_done())
+                fail("the rx_clk reset case never leaves a stretch without a mode switch");
+        end while (switch_near);
+        switch_request = 1'b0;
+        readback_cycle = cycle;
         for (int s = 0; s < 4; s++) begin
             read_taps(s, 0);
             if (response_words != ntaps)
@@ -779,14 +790,17 @@ module ratsnake_xpic_tb;
 
         // reset in live traffic
         @(negedge rx_clk);
-        rx_rst_n      = 1'b0;
-        driver_enable = 4'hF;
+        rx_rst_n = 1'b0;
+        $display("rx_clk reset asserted at core_clk cycle %0d", cycle);
         wait_cycles(8);
         read_registers(ADDRESS_PAIR_STATE, 1);
         if (response_data[0][7:0] != 8'h00)
             fail($sformatf("PAIR_STATE %h during the rx_clk reset: pairs or readable streams remain", response_data[0]));
         read_registers(ADDRESS_CONTROL, 1);
         expect_register("CONTROL during the rx_clk reset", frozen_control, response_data[0]);
+        for (int s = 0; s < 4; s++)
+            if (last_switch_cycle[s] > readback_cycle)
+                fail($sformatf("stream %0d switched its mode between the tap readback and the rx_clk reset", s));
         repeat (RX_RESET_CYCLES) @(posedge rx_clk);
 
         // Release between two rx_clk edges, with a word on every stream at the
@@ -796,6 +810,8 @@ module ratsnake_xpic_tb;
         @(posedge rx_clk);
         tick();
         rx_rst_n = 1'b1;
+        $display("rx_clk reset released at core_clk cycle %0d, %0d %0d %0d %0d words lost so far",
+                 cycle, lost_count[0], lost_count[1], lost_count[2], lost_count[3]);
         fork
             begin
                 @(posedge rx_clk);
@@ -809,7 +825,7 @@ module ratsnake_xpic_tb;
             end
         join
 
-        // taps survive
+        // Taps survive. The drivers wait, so no symbol is read before the readback.
         for (int s = 0; s < 4; s++) begin
             read_taps(s, 0);
             for (int k = 0; k < ntaps; k++)
