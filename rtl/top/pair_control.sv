@@ -21,10 +21,11 @@ module pair_control (
     output logic [1:0]     readable
 );
 
-    localparam logic [3:0] ABSENT_WAIT = 4'd15;  // the sixteenth waiting slot declares the partner absent
+    localparam logic [3:0] LAST_WAIT = 4'd15;  // the sixteenth waiting slot declares the partner absent
 
-    logic [1:0]      absent_q;       // partner of stream s declared absent
-    logic [1:0][3:0] wait_count_q;   // slots in a row stream s waited on an unreadable partner
+    logic [3:0]      skip_count_q;  // slots in a row skipped by the pair, one stream readable
+    logic [1:0]      absent_q;      // partner of stream s declared absent
+    logic [1:0][3:0] wait_count_q;  // slots stream s held at a frame start with its partner unreadable
 
     // STATUS OF THE PAIR
     logic [1:0] partner_readable;
@@ -32,6 +33,7 @@ module pair_control (
     logic [2:0] seq_difference;
     logic       heads_agree;
     logic       both_at_frame_start;
+    logic       one_readable;
 
     assign readable            = ready & ~flush;
     assign partner_readable    = {readable[0], readable[1]};
@@ -39,33 +41,47 @@ module pair_control (
     assign seq_difference      = head_seq[0] - head_seq[1];
     assign heads_agree         = (head_sof[0] == head_sof[1]) & (~head_sof[0] | (seq_difference == 3'd0));
     assign both_at_frame_start = (&readable) & (&head_sof);
+    assign one_readable        = readable[0] ^ readable[1];
+
+    // PARTNER TIMEOUT
+    // A pair counts the slots it skips with one stream readable, and a slot with
+    // neither readable leaves the count alone. A stream out of a pair counts only
+    // the slots it holds at a frame start while its partner is unreadable.
+    logic       skip_timeout;
+    logic [1:0] hold;
+    logic [1:0] wait_more;
+    logic [1:0] wait_timeout;
+
+    assign skip_timeout = paired & ~(|flush) & one_readable & (skip_count_q == LAST_WAIT);
+    assign hold         = {2{~paired & ~both_at_frame_start}} & readable & head_sof & partner_present;
+    assign wait_more    = hold & ~partner_readable;
+    assign wait_timeout = wait_more & {wait_count_q[1] == LAST_WAIT, wait_count_q[0] == LAST_WAIT};
 
     // READ DECISION
     logic [1:0] read_next;
     logic [1:0] cancel_next;
-    logic       paired_kept;
     logic       paired_next;
     logic       disagree;
-    logic [1:0] waiting;
-    logic [1:0] declare_absent;
 
     always_comb begin
         read_next   = 2'b00;
         cancel_next = 2'b00;
-        paired_kept = paired;
+        paired_next = paired;
         disagree    = 1'b0;
 
         if (paired) begin
             if (|flush) begin
-                paired_kept = 1'b0;
+                paired_next = 1'b0;
             end else if (&readable) begin
                 read_next = 2'b11;
                 if (heads_agree) begin
                     cancel_next = 2'b11;
                 end else begin
                     disagree    = 1'b1;
-                    paired_kept = 1'b0;
+                    paired_next = 1'b0;
                 end
+            end else if (skip_timeout) begin
+                paired_next = 1'b0;
             end
         end else if (both_at_frame_start) begin
             // The stream whose seq is behind by 1 to 3 reads on to its next frame start.
@@ -73,7 +89,7 @@ module pair_control (
                 3'd0: begin
                     read_next   = 2'b11;
                     cancel_next = 2'b11;
-                    paired_kept = 1'b1;
+                    paired_next = 1'b1;
                 end
                 3'd1, 3'd2, 3'd3: begin
                     read_next = 2'b10;
@@ -86,30 +102,42 @@ module pair_control (
                 end
             endcase
         end else begin
-            read_next = readable & (~head_sof | ~partner_present);
+            read_next = readable & ~hold;
         end
-
     end
 
-    // PARTNER TIMEOUT
-    // A skipped slot in a pair and a hold at a frame start both count as waiting.
-    assign waiting        = readable & ~read_next & ~partner_readable;
-    assign declare_absent = waiting & {wait_count_q[1] == ABSENT_WAIT, wait_count_q[0] == ABSENT_WAIT};
-    assign paired_next    = paired_kept & ~(|declare_absent);
-
+    // TIMEOUT COUNTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            skip_count_q <= '0;
             absent_q     <= '0;
             wait_count_q <= '0;
         end else if (slot_decide) begin
-            for (int stream = 0; stream < 2; stream++) begin
-                if (waiting[stream] && !declare_absent[stream]) begin
-                    wait_count_q[stream] <= wait_count_q[stream] + 4'd1;
-                end else begin
-                    wait_count_q[stream] <= '0;
+            if (paired) begin
+                if ((&readable) || skip_timeout) begin
+                    skip_count_q <= '0;
+                end else if (one_readable && !(|flush)) begin
+                    skip_count_q <= skip_count_q + 4'd1;
+                end
+                if (skip_timeout) begin
+                    absent_q     <= readable;
+                    wait_count_q <= '0;
+                end
+            end else begin
+                if (paired_next) begin
+                    skip_count_q <= '0;
+                end
+                for (int stream = 0; stream < 2; stream++) begin
+                    if (partner_readable[stream]) begin
+                        absent_q[stream]     <= 1'b0;
+                        wait_count_q[stream] <= '0;
+                    end else if (wait_timeout[stream]) begin
+                        absent_q[stream] <= 1'b1;
+                    end else if (wait_more[stream]) begin
+                        wait_count_q[stream] <= wait_count_q[stream] + 4'd1;
+                    end
                 end
             end
-            absent_q <= ~partner_readable & (absent_q | declare_absent);
         end
     end
 
@@ -128,7 +156,7 @@ module pair_control (
             paired         <= paired_next;
             pair_break     <= paired & ~paired_next;
             disagree_event <= disagree;
-            absent_event   <= |declare_absent;
+            absent_event   <= skip_timeout | (|wait_timeout);
         end else begin
             read           <= '0;
             cancel         <= '0;
