@@ -40,24 +40,24 @@ endef
 TOP_PARTITION_ENV = PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB)
 
 # SYNTHESIS
-TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/polarization/*.sv)) \
-           $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(TOP_SCRIPTS)/config.mk PROJECT_ROOT=$(CURDIR) \
+    PARTITION_LEF=$(CURDIR)/$(TOP_PARTITION_LEF) PARTITION_LIB=$(CURDIR)/$(TOP_PARTITION_LIB) \
     WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=1 YOSYS_MAX_THREADS=1 \
     OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
 TOP_ORFS_RESULTS = $(CURDIR)/$(TOP_BUILD)/orfs/results/$(PLATFORM)/top/base
 
-top-synth:
+top-synth: $(TOP_PARTITION_TARGET)
 	$(call top_step,$(TOP_SYNTH_NETLIST), \
-	    $(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_SDC) flow/common/platform.mk, \
+	    $(TOP_RTL) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/config.mk $(TOP_SDC) flow/common/platform.mk, \
 	    $(TOP_ORFS) clean_synth >/dev/null && \
 	    $(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 && \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_SYNTH_NETLIST) && \
 	    cp $(TOP_BUILD)/orfs/reports/$(PLATFORM)/top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt)
 
 # FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
-top-floorplan: top-synth $(TOP_PARTITION_TARGET)
+top-floorplan: top-synth
 	$(call top_step,$(TOP_FLOORPLAN_ODB), \
 	    $(TOP_SYNTH_NETLIST) $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) 1_floorplan $(TOP_SCRIPTS)/floorplan.tcl \

@@ -5,19 +5,17 @@ export DESIGN_NAME     = ratsnake_xpic
 export DESIGN_NICKNAME = top
 export PLATFORM        = ihp-sg13g2
 
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/polarization/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE       = $(PROJECT_ROOT)/constraints/ratsnake_xpic_func.sdc
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/ratsnake_xpic_func.sdc
 
 # PARTITION
-# The partition is hardened on its own and placed as a macro, so synthesis reads only its
-# ports and keeps its four instances as black boxes. Its RTL still names the SRAMs, which the
-# reader knows from their Liberty views.
-export SYNTH_BLACKBOXES = xpic_polarization
-export ADDITIONAL_LIBS   = $(SRAM_LIBS_slow)
-
-export LIB_FILES = $(CELL_LIB_slow) $(SRAM_LIBS_slow)
+# The partition is a hardened macro, so synthesis maps the top against its Liberty view and its
+# four instances stay black boxes without parameters, as the netlist readers need them. The
+# common wrappers name the SRAMs, which the reader knows from their own views.
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_LIB) $(SRAM_LIBS_slow)
+export LIB_FILES       = $(CELL_LIB_slow) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # Module names survive into the netlist, which the floorplan uses to find the spine's units.
