@@ -243,10 +243,19 @@ fence stem $stem_insts $stem_x $south_y [expr {$stem_x + $stem_width}] $spine_y
 # so that no logic lands in the strip. The trunk's buffers join it when the tree is built. The
 # global placer can neither take an empty fence nor a placement blockage beside its fences (it
 # counts a blockage's area inside every fence).
-set root_x [expr {$core_x + $strip_width / 2}]
-insert_buffer -net core_clk -buffer_cell sg13g2_buf_16 -buffer_name core_clk_root -location [list $root_x [expr {$south_y + $row_height}]]
+insert_buffer -net core_clk -buffer_cell sg13g2_buf_16 -buffer_name core_clk_root
 set root [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {$iterm getInst}]
-fence clock_strip $root $core_x $south_y $west_x $spine_y
+set root [lindex $root 0]
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] == [dbu $core_x] && [[$row getBBox] yMin] == [dbu $core_y]} {
+        set first_row $row
+    }
+}
+set root_offset [snap [expr {($strip_width - [um [[$root getMaster] getWidth]]) / 2}] $site_width]
+$root setOrient [$first_row getOrient]
+$root setLocation [dbu [expr {$core_x + $root_offset}]] [dbu $core_y]
+$root setPlacementStatus PLACED
+fence clock_strip [list $root] $core_x $south_y $west_x $spine_y
 
 set core_right [expr {$core_x + $core_width}]
 set spine_fences [list [list west_edge $west_insts $core_x]]

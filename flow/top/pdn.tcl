@@ -75,23 +75,38 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells [[[lindex $partitions 0] getMaster] getName] -grid_over_pg_pins
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# The top's TopMetal1 stays over its own rows. Blockages over the partitions, whose straps and
-# pins use that layer, and over the rowless band of the north row hold the core grid off during
-# generation and are removed afterwards. The band starts a row above the spine, so that the
-# straps beside the north partitions still reach the spine's top rail.
+# KEEP-OUTS
+# The top's TopMetal1 stays out of the partitions, whose straps and pins use that layer, and
+# neither top layer may cross the die's north or south edge. Blockages hold the core grid off
+# these areas during generation and are removed afterwards. The TopMetal1 straps beside the
+# north partitions stay: they join the TopMetal2 straps over the north row to the rest of the
+# grid, which would otherwise reach them only through the partitions.
 set keepouts {}
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach inst $partitions {
     set box [$inst getBBox]
     lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$core xMin] [ord::microns_to_dbu [expr {$north_bottom + 3.78}]] \
-    [$core xMax] [$core yMax]]
+# The edge bands leave a micrometre beyond the core for the vias on its outer rails.
+set die [$block getDieArea]
+set clearance [ord::microns_to_dbu 1.0]
+foreach layer [list $topmetal2] {
+    lappend keepouts [odb::dbObstruction_create $block $layer [$die xMin] [expr {[$core yMax] + $clearance}] \
+        [$die xMax] [$die yMax]]
+    lappend keepouts [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
+        [$die xMax] [expr {[$core yMin] - $clearance}]]
+}
 
 pdngen
 
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
+
+# CONNECTIVITY
+# Every strap, rail and supply pin must reach the grid without passing through a partition.
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(OUTPUT_DB)

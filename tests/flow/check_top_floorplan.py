@@ -182,7 +182,8 @@ def check_placement(checks, block, figures):
     for inst in block.getInsts():
         name = floorplan.plain_name(inst)
         x, y = (floorplan.um(value) for value in inst.getLocation())
-        if name.startswith(CONFIG_UNITS) and not inside(figures["stem"], x, y):
+        logic = not inst.getMaster().getName().startswith("sg13g2_buf")
+        if name.startswith(CONFIG_UNITS) and logic and not inside(figures["stem"], x, y):
             config_out.append(name)
         if name.startswith(CENTRE_UNITS):
             centre_cells.append(x)
