@@ -131,16 +131,23 @@ module config_decoder #(
                                   : (in_keep_q == 4'hF);
 
     // PACKET CRC
-    logic        crc_clock;
-    logic [31:0] crc_q;
-    logic [31:0] crc_next;
+    // One update per byte count, and the word's count picks one.
+    logic             crc_clock;
+    logic [31:0]      crc_q;
+    logic [3:0][31:0] crc_candidate;
+    logic [31:0]      crc_next;
 
-    config_crc32 u_crc (
-        .crc       (crc_q),
-        .data      (in_data_q),
-        .last_byte (in_last_q ? keep_last_byte : 2'd3),
-        .next_crc  (crc_next)
-    );
+    for (genvar count = 1; count <= 4; count++) begin : g_crc
+        config_crc32 #(
+            .BYTES (count)
+        ) u_crc (
+            .crc      (crc_q),
+            .data     (in_data_q[8*count-1:0]),
+            .next_crc (crc_candidate[count-1])
+        );
+    end
+
+    assign crc_next = crc_candidate[in_last_q ? keep_last_byte : 2'd3];
 
     clock_gate u_crc_gate (
         .clk       (clk),

@@ -40,11 +40,12 @@ module config_encoder (
     logic        data_word_sent;
     logic [31:0] crc_final;
 
-    config_crc32 u_crc (
-        .crc       (crc_q),
-        .data      (m_axis_tdata),
-        .last_byte (2'd3),
-        .next_crc  (crc_with_word)
+    config_crc32 #(
+        .BYTES (4)
+    ) u_crc (
+        .crc      (crc_q),
+        .data     (m_axis_tdata),
+        .next_crc (crc_with_word)
     );
 
     assign data_word_sent = word_sent & ~m_axis_tlast;
