@@ -23,6 +23,7 @@ module fec_stream_checker #(
     output int          output_count,
     output int          frame_count,        // frame starts seen since the last core reset
     output int          expected_count,
+    output int          compared_count,     // outputs compared with expected files, over the run
     output logic        drained,
     output logic        switch_ahead,
     output longint      last_switch_cycle   // last output that switched the mode in use
@@ -116,6 +117,7 @@ module fec_stream_checker #(
         accepted_count    = 0;
         output_count      = 0;
         frame_count       = 0;
+        compared_count    = 0;
         match_index       = 0;
         flush_index       = 0;
         flush_cycle       = -1000;
@@ -231,6 +233,7 @@ module fec_stream_checker #(
                     fail($sformatf("error word %0d: expected %h, got %h", error_index, error_expected[error_index + 1], error_data));
                 fec_index++;
                 error_index++;
+                compared_count++;
             end
             output_count++;
         end

@@ -11,6 +11,7 @@ module ratsnake_xpic_tb;
     localparam int  SETTLE_CYCLES     = 2000;   // after the last expected output
     localparam int  QUIET_CYCLES      = 200;    // configuration port idle before a phase counts as answered
     localparam int  POLL_CYCLES       = 1000;
+    localparam int  STALL_CYCLES      = 10000;  // no output anywhere once the input has ended
     localparam int  RESPONSE_TIMEOUT  = 5000;
     localparam int  WINDOW_BACKLOG    = 32;     // words taken and not yet output, every stream
     localparam int  WINDOW_SKIP       = 64;     // outputs at the start of the window left out
@@ -20,8 +21,8 @@ module ratsnake_xpic_tb;
     localparam logic [31:0] ID_VALUE         = 32'h5850_4943;
     localparam logic [31:0] PARAMETERS_VALUE = 32'h0010_0308;
     localparam logic [31:0] CONTROL_VALUE    = 32'h0000_000F;
-    localparam logic [3:0]  SCALE_RESET [10] = '{4'hD, 4'hC, 4'h4, 4'hB, 4'h3, 4'hA, 4'h2, 4'h9, 4'h1, 4'h8};
-    localparam logic [3:0]  STEP_RESET  [10] = '{4'd10, 4'd10, 4'd11, 4'd11, 4'd12, 4'd12, 4'd13, 4'd13, 4'd14, 4'd14};
+    localparam logic [39:0] SCALE_RESET      = 40'h81_92_A3_B4_CD;  // nibble m is mode m
+    localparam logic [39:0] STEP_RESET       = 40'hEE_DD_CC_BB_AA;
 
     localparam logic [15:0] ADDRESS_ID          = 16'h0000;
     localparam logic [15:0] ADDRESS_CONTROL     = 16'h0002;
@@ -123,6 +124,7 @@ module ratsnake_xpic_tb;
     logic [3:0] driver_enable = '0;
     logic [3:0] force_offer   = '0;
     logic [3:0] exact_enable  = '0;
+    logic [3:0] exact_stop    = '0;     // set once stream 3 of the overflow case loses a word
     logic       use_after     = 1'b0;
     logic       final_check   = 1'b0;
     logic       switch_request = 1'b0;
@@ -136,6 +138,7 @@ module ratsnake_xpic_tb;
     int         output_count   [4];
     int         frame_count    [4];
     int         expected_count [4];
+    int         compared_count [4];
     logic       drained        [4];
     logic       switch_ahead   [4];
     longint     last_switch_cycle [4];
@@ -173,13 +176,14 @@ module ratsnake_xpic_tb;
             .error_data     (error_data[s]),
             .error_valid    (error_valid[s]),
             .use_after      (use_after),
-            .exact_enable   (exact_enable[s]),
+            .exact_enable   (exact_enable[s] & ~exact_stop[s]),
             .final_check    (final_check),
             .switch_request (switch_request),
             .accepted_count (accepted_count[s]),
             .output_count   (output_count[s]),
             .frame_count    (frame_count[s]),
             .expected_count (expected_count[s]),
+            .compared_count (compared_count[s]),
             .drained        (drained[s]),
             .switch_ahead   (switch_ahead[s]),
             .last_switch_cycle (last_switch_cycle[s])
@@ -331,7 +335,7 @@ module ratsnake_xpic_tb;
         if (m_cfg_tvalid === 1'b1 && m_cfg_tready) begin
             if (m_cfg_tkeep !== 4'hF)
                 fail($sformatf("response word %0d has tkeep %h", response_count, m_cfg_tkeep));
-            if ($isunknown({m_cfg_tlast, m_cfg_tdata}))
+            if ($isunknown(m_cfg_tlast) || $isunknown(m_cfg_tdata))
                 fail($sformatf("response word %0d carries unknown bits", response_count));
             if (response_count >= RESPONSE_CAPACITY)
                 fail("more response words than the bench can hold");
@@ -536,10 +540,12 @@ module ratsnake_xpic_tb;
         end
         if (released_once) begin
             for (int s = 0; s < 4; s++)
-                if ($isunknown({fec_tvalid[s], fec_tdata[s], error_valid[s], error_data[s], rx_tready[s]}))
+                if ($isunknown(fec_tvalid[s]) || $isunknown(fec_tdata[s]) || $isunknown(error_valid[s])
+                    || $isunknown(error_data[s]) || $isunknown(rx_tready[s]))
                     fail($sformatf("stream %0d output unknown: %b %h %b %h %b", s, fec_tvalid[s], fec_tdata[s],
                                    error_valid[s], error_data[s], rx_tready[s]));
-            if ($isunknown({s_cfg_tready, m_cfg_tvalid, m_cfg_tlast, m_cfg_tkeep, m_cfg_tdata, scan_out}))
+            if ($isunknown(s_cfg_tready) || $isunknown(m_cfg_tvalid) || $isunknown(m_cfg_tlast)
+                || $isunknown(m_cfg_tkeep) || $isunknown(m_cfg_tdata) || $isunknown(scan_out))
                 fail($sformatf("configuration output unknown: %b %b %b %h %h", s_cfg_tready, m_cfg_tvalid,
                                m_cfg_tlast, m_cfg_tkeep, m_cfg_tdata));
         end
@@ -702,14 +708,25 @@ module ratsnake_xpic_tb;
         next_poll = cycle + POLL_CYCLES;
         while (!traffic_done()) begin
             tick();
-            if (test_name == "overflow" && lost_count[3] != lost_base[3])
-                exact_enable[3:2] = 2'b00;
             if (poll_enable && !drivers_done() && cycle >= next_poll) begin
                 poll_pair_state();
                 next_poll = cycle + POLL_CYCLES;
             end
+            if (drivers_done() && outputs_idle_for(STALL_CYCLES)) begin
+                for (int s = 0; s < 4; s++)
+                    $display("stream %0d: %0d words taken, %0d output, %0d expected", s, accepted_count[s],
+                             output_count[s], expected_count[s]);
+                fail($sformatf("outputs stopped for %0d cycles before every stream drained", STALL_CYCLES));
+            end
         end
     endtask
+
+    function automatic bit outputs_idle_for(int cycles);
+        for (int s = 0; s < 4; s++)
+            if (cycle - last_output_cycle[s] < cycles)
+                return 1'b0;
+        return 1'b1;
+    endfunction
 
     // LOST WORDS
     // LOST_COUNT is cleared by a core reset, so the bench counts from its release.
@@ -717,15 +734,20 @@ module ratsnake_xpic_tb;
     longint last_loss_cycle [4] = '{-1, -1, -1, -1};
     int     lost_seen       [4] = '{0, 0, 0, 0};
 
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
         for (int s = 0; s < 4; s++)
             if (lost_count[s] != lost_seen[s]) begin
                 lost_seen[s]       = lost_count[s];
                 last_loss_cycle[s] = cycle;
             end
+        if (test_name == "overflow" && lost_count[3] != 0)
+            exact_stop[3:2] = 2'b11;
+    end
 
     task automatic check_counters();
         read_registers(ADDRESS_FRAME_COUNT, 8);
+        $display("FRAME_COUNT %0d %0d %0d %0d, LOST_COUNT %0d %0d %0d %0d", response_data[0], response_data[1],
+                 response_data[2], response_data[3], response_data[4], response_data[5], response_data[6], response_data[7]);
         for (int s = 0; s < 4; s++) begin
             expect_register($sformatf("FRAME_COUNT[%0d]", s), frame_count[s], response_data[s]);
             expect_register($sformatf("LOST_COUNT[%0d]", s), {24'd0, 8'(lost_count[s] - lost_base[s])}, response_data[4 + s]);
@@ -854,8 +876,8 @@ module ratsnake_xpic_tb;
         exact_enable = '0;
         read_ntaps();
         for (int m = 0; m < 10; m++) begin
-            scale_values[m] = {28'd0, SCALE_RESET[m] ^ 4'h8};
-            step_values[m]  = {28'd0, STEP_RESET[m] - 4'd1};
+            scale_values[m] = {28'd0, SCALE_RESET[4*m +: 4] ^ 4'h8};
+            step_values[m]  = {28'd0, STEP_RESET[4*m +: 4] - 4'd1};
         end
         write_values[0] = 32'h0000_00A5;
         write_registers(ADDRESS_CONTROL, 1);
@@ -913,10 +935,10 @@ module ratsnake_xpic_tb;
         expect_register("MALFORMED_COUNT after the core_clk reset", 32'd0, response_data[6]);
         read_registers(ADDRESS_SCALE, 10);
         for (int m = 0; m < 10; m++)
-            expect_register($sformatf("SCALE[%0d] after the core_clk reset", m), {28'd0, SCALE_RESET[m]}, response_data[m]);
+            expect_register($sformatf("SCALE[%0d] after the core_clk reset", m), {28'd0, SCALE_RESET[4*m +: 4]}, response_data[m]);
         read_registers(ADDRESS_STEP, 10);
         for (int m = 0; m < 10; m++)
-            expect_register($sformatf("STEP[%0d] after the core_clk reset", m), {28'd0, STEP_RESET[m]}, response_data[m]);
+            expect_register($sformatf("STEP[%0d] after the core_clk reset", m), {28'd0, STEP_RESET[4*m +: 4]}, response_data[m]);
         read_registers(ADDRESS_FRAME_COUNT, 16);
         for (int r = 0; r < 16; r++)
             expect_register($sformatf("counter at %h after the core_clk reset", ADDRESS_FRAME_COUNT + 16'(r)), 32'd0, response_data[r]);
@@ -1040,6 +1062,10 @@ module ratsnake_xpic_tb;
         for (int carrier = 0; carrier < 2; carrier++)
             if (disturbance_cycle[carrier] >= 0 && paired_poll_cycle[carrier] <= disturbance_cycle[carrier])
                 fail($sformatf("PAIR_STATE never showed carrier %0d paired after cycle %0d", carrier, disturbance_cycle[carrier]));
+
+        for (int s = 0; s < 4; s++)
+            $display("stream %0d: %0d words offered, %0d taken, %0d lost, %0d output, %0d of them compared with the expected files",
+                     s, offered_count[s], accepted_count[s], lost_count[s], output_count[s], compared_count[s]);
 
         // figures
         if (traffic_present) begin

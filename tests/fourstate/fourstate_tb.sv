@@ -85,7 +85,8 @@ module fourstate_tb;
 
     // CONTROL OUTPUTS
     task automatic check(string clock_name);
-        if ($isunknown({rx_tready, fec_tvalid, error_valid, s_cfg_tready, m_cfg_tvalid, m_cfg_tlast, m_cfg_tkeep})) begin
+        if ($isunknown(rx_tready) || $isunknown(fec_tvalid) || $isunknown(error_valid) || $isunknown(s_cfg_tready)
+            || $isunknown(m_cfg_tvalid) || $isunknown(m_cfg_tlast) || $isunknown(m_cfg_tkeep)) begin
             failures++;
             if (failures <= 10)
                 $display("FOURSTATE FAIL: %s, %s edge at %0t: rx tready %b, fec tvalid %b, error valid %b, cfg tready %b, cfg tvalid %b, tlast %b, tkeep %b",
