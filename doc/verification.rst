@@ -85,12 +85,15 @@ Checks in every run
    * - Order against the input
      - A word is taken when ``tvalid`` and ``tready`` are high at an
        ``rx_clk`` edge. Bits 31:24 (``sof``, ``seq``, ``mode``) of every FEC
-       word must equal those of the next word taken on the same stream. A
-       reset of either clock makes the first word taken after the
-       assertion the next one due, so a stale word cannot match. At the end
+       word must equal those of the next word taken on the same stream. When
+       either reset is asserted, symbols already read may still leave for
+       40 ``core_clk`` cycles. After that the next word due is the first one
+       taken after the assertion, so a stale word cannot match. At the end
        every stream must have output exactly the words it took since the
        last reset less 16, so a duplicated, dropped or stale symbol changes
-       the count.
+       the count. The cases carry zeros in bits 30:24 of words without
+       ``sof``, so the tags place the outputs at every frame start and the
+       count does the rest.
    * - Configuration responses
      - Every response word of the case is compared with ``cfg_out.hex``
        (``tlast`` and ``tdata``). ``tkeep`` must be F. A word held back by
@@ -114,7 +117,9 @@ Checks in every run
        set since the last core reset. ``LOST_COUNT[N]`` must equal, modulo
        256, the words offered while ``tready`` was low since that reset.
    * - Watchdog
-     - The run fails when it is still going after the case's watchdog.
+     - The run fails when it is still going after the case's watchdog, or
+       when no stream has output anything for 10,000 cycles after the input
+       ended while some stream still has words due.
 
 Runs
 ----
@@ -243,32 +248,32 @@ Once every stream has offered half its words, the bench:
 
 1. reads ``CONTROL``, sets the four adaptation freeze bits and checks in
    ``PAIR_STATE`` that both pairs are formed;
-2. stops the four drivers and waits until no output has come for 200
-   cycles, so every buffer holds 16 words and no symbol is being read;
-3. reads the active taps of every stream;
-4. pulls ``rx_rst_n`` low between two ``rx_clk`` edges and starts the
-   drivers again at the same moment, so words are offered during the reset
-   and lost;
+2. waits for a stretch in which none of the next 48 words due at any
+   output starts a frame in another mode, since with adaptation frozen only
+   an own mode switch changes the active taps;
+3. reads the active taps of every stream, with the traffic running;
+4. pulls ``rx_rst_n`` low between two ``rx_clk`` edges. The drivers keep
+   offering words, which are lost;
 5. during the reset reads ``PAIR_STATE`` (no pair and no stream readable)
    and ``CONTROL`` (the frozen value), which shows the configuration port
-   working;
-6. after 64 ``rx_clk`` cycles releases ``rx_rst_n`` between two ``rx_clk``
-   edges, with a word on every stream at each of the first two edges after
-   the release and the first word of a ``CONTROL`` read on
+   working, and checks that no output switched its mode after step 3;
+6. after 64 more ``rx_clk`` cycles releases ``rx_rst_n`` between two
+   ``rx_clk`` edges, with a word on every stream at each of the first two
+   edges after the release and the first word of a ``CONTROL`` read on
    ``s_axis_cfg`` from the first ``core_clk`` cycle. The two words must be
    refused (``tready`` low) and counted as lost, and the read must return
    the frozen value;
-7. stops the drivers again, reads the active taps of every stream and
-   compares them with those of step 3;
+7. stops the drivers, so that no symbol is read before the next readback,
+   reads the active taps of every stream again and compares them with
+   those of step 3;
 8. writes back the case's ``CONTROL`` value and restarts the drivers.
 
 From then on the bench reads ``PAIR_STATE`` every 1,000 cycles until the
 drivers finish, and each carrier must be seen paired after the release. The
-16 words held at the reset are stale and must never appear, the first
-output after the release must carry the first word taken after it, and
-``LOST_COUNT`` must include the words lost during and right after the reset.
-The drivers are stopped around the readbacks so that no symbol is read, and
-so no mode switch can swap the taps, between the two readbacks.
+words held at the reset are stale and must never appear, the first output
+after the grace time must carry the first word taken after the reset, and
+``LOST_COUNT`` must include every word offered during and right after the
+reset.
 
 ``reset_core``
 ~~~~~~~~~~~~~~
@@ -303,7 +308,9 @@ Four-state simulation
 
 ``tests/fourstate/run.sh`` builds the RTL with Icarus Verilog
 (``iverilog -g2012``) and the kit's SRAM and standard-cell Verilog models,
-and runs ``fourstate_tb``. Every data input (``tdata``, ``tkeep``,
+and runs ``fourstate_tb``. Icarus does not parse concurrent assertions, so
+the script simulates a copy of the RTL in ``build/`` from which the
+``assert property`` statements are removed. Nothing else is changed. Every data input (``tdata``, ``tkeep``,
 ``tlast`` of the inputs, ``scan_in``) is unknown and every input valid is
 low. The bench asserts ``core_rst_n`` alone from power-up, releases it and
 runs 200 cycles, then asserts ``rx_rst_n`` alone, releases it and runs 200
@@ -311,6 +318,121 @@ cycles more. From a few cycles into the first reset to the end, every
 ``tready``, ``tvalid``, ``valid``, ``tlast`` and ``tkeep`` output is checked
 at every edge of both clocks. The script passes only on the closing line
 ``FOURSTATE PASS``.
+
+Checks seen to fail
+-------------------
+
+Every check was made to fail once on a bad input, in scratch copies that
+are not kept: the cases with one file broken, the RTL with one line
+changed, and a small behavioural stand-in of the top for faults that the
+RTL does not have. The first failing line of each run is quoted in short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First failure
+   * - One FEC word changed in ``fec0.hex``
+     - ``mode_switch``
+     - stream 0 output: FEC word 500: expected 21169e8f, got 21169e8e
+   * - One error word changed in ``err3.hex``
+     - ``skew``
+     - stream 3 output: error word 299: expected fe0a, got fe07
+   * - Last entry of ``fec1.hex`` removed
+     - ``workload``
+     - FEC word 3483 (54d81582) is beyond the 3483 expected
+   * - One entry added to ``fec2.hex``
+     - ``partner_stop``
+     - outputs stopped for 10000 cycles before every stream drained
+   * - One entry added to ``err0.hex``
+     - ``tag_errors``
+     - 2284 FEC and 2284 error words seen, 2284 and 2285 expected
+   * - One response word changed, or one added, in ``cfg_out.hex``
+     - ``config``
+     - response word 10: expected 00000007a, got 00000000a; 166 response
+       words received, 167 expected
+   * - A CRC byte of the first packet changed in ``cfg_in.hex``
+     - ``config``
+     - response word 0: expected 002000182, got 00a000282
+   * - A phase-0 word after a phase-1 word, a wrong count in ``rx1.hex``,
+       ``rx3.hex`` or ``err2.hex`` missing, a seed of 0x10000
+     - several
+     - cfg_in.hex has a phase-0 word after a phase-1 word; announces 2599
+       entries and holds 2600; cannot read; no expected files to compare
+       with; leaves the LFSR stuck
+   * - Watchdog of 3,000 cycles
+     - ``lookahead_drain``
+     - watchdog: run still going after 3000 core_clk cycles
+   * - Throughput flag on a case without a sustained window
+     - ``config``
+     - workload window of 0 cycles gives stream 0 only 0 outputs
+   * - RTL: rx ``tready`` register on the raw reset, loaded with 1
+     - ``reset_rx``
+     - s_axis_rx0_tready high with rx_rst_n 1, core_rst_n 1, 2 rx_clk
+       edges after release
+   * - RTL: error valid register tied low
+     - ``mode_switch``
+     - FEC valid 1 and error valid 0 differ at output 0
+   * - RTL: lost-word counter stops at 5
+     - ``overflow``
+     - LOST_COUNT[3] reads 00000005, expected 00000076
+   * - RTL: read pointer not cleared by the ``rx_clk`` flush
+     - ``reset_rx``
+     - output 889 (61b4b1f6) has no input word left to carry
+   * - RTL: slot of five cycles
+     - ``config``, ``workload``
+     - FIGURE partner_loop_cycles 5; with the comparison off, FIGURE
+       cycles_per_symbol 8.11
+   * - Stand-in: one symbol read twice, or one word too many read at the
+       end
+     - ``overflow``, ``reset_rx``
+     - output 258 carries tags 7d, input word 258 has 07; 1358 words
+       output since the last flush, 1373 taken, of which 16 must stay held
+   * - Stand-in: stale words kept over an ``rx_clk`` reset
+     - ``reset_rx``
+     - output 1562 has no input word left to carry
+   * - Stand-in: slots of three cycles, pair outputs one cycle apart
+     - ``mode_switch``, ``workload``
+     - outputs 0 and 1 only 3 cycles apart; no paired symbols were output
+       in consecutive slots
+   * - Stand-in: FEC valid, or ``s_axis_cfg_tready``, high during core
+       reset
+     - ``reset_core``
+     - stream 0 output valid during core reset; configuration handshake
+       high during core reset
+   * - Stand-in: response with tkeep 7, changed while stalled, with a bad
+       CRC, or missing
+     - ``config``, ``reset_core``, ``overflow``
+     - response word 0 has tkeep 7; response word changed or withdrawn
+       while stalled; fails its CRC; no response to packet 02
+   * - Stand-in: ``FRAME_COUNT`` one high, ``STATUS`` without the lost bit,
+       stream 3 at the rate bound
+     - ``skew``, ``overflow``
+     - FRAME_COUNT[1] reads 00000019, expected 00000018; STATUS 00000000
+       lacks the lost bit of stream 3; stream 3 lost no word
+   * - Stand-in: carrier never paired, pair kept through an ``rx_clk``
+       reset, carrier 1 never paired again
+     - ``reset_rx``, ``overflow``
+     - the pairs never formed; PAIR_STATE 00000003 during the rx_clk
+       reset; PAIR_STATE never showed carrier 1 paired
+   * - Stand-in: a tap cleared by the ``rx_clk`` reset, configuration
+       port stalled during it, a mode switch in every frame
+     - ``reset_rx``
+     - stream 1 tap 3 reads 00000000 after the rx_clk reset; configuration
+       word not taken in 5000 cycles; leaves no stretch without a mode
+       switch
+   * - Stand-in: ``CONTROL`` or the taps kept through a core reset, bad
+       CRC not counted
+     - ``reset_core``
+     - CONTROL after the core_clk reset reads 000000a5; stream 0 tap 0
+       after the core_clk reset reads 000005f1; BAD_CRC_COUNT 00000000
+   * - Stand-in with unknown FEC data, main bench under Icarus
+     - ``config``
+     - stream 1 output unknown
+   * - Stand-in with an unknown ``tready``
+     - four-state run
+     - FOURSTATE FAIL: 750 edges with an unknown control output
 
 What is not checked
 -------------------
@@ -323,6 +445,11 @@ What is not checked
   ``$isunknown`` never fires there. The four-state simulation covers the
   control outputs after reset, but not the data outputs or the time after
   traffic starts.
+- The four-state run does not build yet. Icarus 13 rejects the
+  ``'{default: ...}`` patterns and whole unpacked-array assignments of
+  ``symbol_slicer``, the packed-array parameters of ``register_bank`` and a
+  ``?:`` between enumeration values in ``mode_switch_control``, and its
+  ``vvp`` stops with a segmentation fault while loading ``canceller``.
 - A sweep of the phase between the clocks. The ratio is close to 5:4 and
   the drift small, so every run sees nearly the same pattern of edges.
 - Tap readback of an active stream while it adapts, whose result the

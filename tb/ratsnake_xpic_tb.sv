@@ -559,7 +559,7 @@ module ratsnake_xpic_tb;
     int     loop_longest          = 0;
     int     loop_samples          = 0;
     int     loop_switch_samples   = 0;
-    logic [3:0] mode_in_output [4];
+    logic [3:0] mode_in_output [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
 
     always @(posedge core_clk) begin
         for (int pair = 0; pair < 2; pair++) begin
@@ -797,8 +797,8 @@ module ratsnake_xpic_tb;
             for (int s = 0; s < 4; s++)
                 if (switch_ahead[s])
                     switch_near = 1'b1;
-            if (switch_near && drivers_done())
-                fail("the rx_clk reset case never leaves a stretch without a mode switch");
+            if (drivers_done())
+                fail("the rx_clk reset case leaves no stretch without a mode switch before its input ends");
         end while (switch_near);
         switch_request = 1'b0;
         readback_cycle = cycle;
