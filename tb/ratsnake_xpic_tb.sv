@@ -131,7 +131,6 @@ module ratsnake_xpic_tb;
 
     int         total_words    [4];
     int         offered_count  [4];
-    int         taken_count    [4];
     int         lost_count     [4];
     logic       driver_done    [4];
     int         accepted_count [4];
@@ -156,7 +155,6 @@ module ratsnake_xpic_tb;
             .tready         (rx_tready[s]),
             .total_words    (total_words[s]),
             .offered_count  (offered_count[s]),
-            .accepted_count (taken_count[s]),
             .lost_count     (lost_count[s]),
             .done           (driver_done[s])
         );
@@ -343,7 +341,7 @@ module ratsnake_xpic_tb;
             response_count++;
         end
 
-        if (output_stalled && (m_cfg_tvalid !== 1'b1 || {m_cfg_tlast, m_cfg_tkeep, m_cfg_tdata} !== stalled_word))
+        if (output_stalled && core_rst_n && (m_cfg_tvalid !== 1'b1 || {m_cfg_tlast, m_cfg_tkeep, m_cfg_tdata} !== stalled_word))
             fail($sformatf("response word changed or withdrawn while stalled: %h became %b %h",
                            stalled_word, m_cfg_tvalid, {m_cfg_tlast, m_cfg_tkeep, m_cfg_tdata}));
         output_stalled = (m_cfg_tvalid === 1'b1) && !m_cfg_tready && core_rst_n;
@@ -951,7 +949,7 @@ module ratsnake_xpic_tb;
 
     // CASE RUN
     // Phase-0 packets, the traffic with its drain, then the phase-1 packets.
-    task automatic run_traffic_and_drain(string folder, bit resets_inside);
+    task automatic run_traffic_and_drain(bit resets_inside);
         traffic_present = 1'b0;
         for (int s = 0; s < 4; s++)
             if (total_words[s] > 0)
@@ -1032,9 +1030,9 @@ module ratsnake_xpic_tb;
             wait_config_idle();
             compare_case_responses({test_name, "_after"});
             poll_enable = 1'b1;
-            run_traffic_and_drain({test_name, "_after"}, 1'b0);
+            run_traffic_and_drain(1'b0);
         end else begin
-            run_traffic_and_drain(test_name, 1'b1);
+            run_traffic_and_drain(1'b1);
         end
 
         // bench reads after the drain

@@ -13,7 +13,6 @@ module rx_stream_driver #(
     input  logic        tready,
     output int          total_words,
     output int          offered_count,
-    output int          accepted_count,
     output int          lost_count,
     output logic        done
 );
@@ -68,7 +67,6 @@ module rx_stream_driver #(
         tvalid         = 1'b0;
         tdata          = '0;
         offered_count  = 0;
-        accepted_count = 0;
         lost_count     = 0;
         after_loaded   = 1'b0;
         if (!$value$plusargs("test=%s", test_name))
@@ -84,9 +82,7 @@ module rx_stream_driver #(
     always @(posedge rx_clk) begin
         if (tvalid) begin
             offered_count++;
-            if (tready)
-                accepted_count++;
-            else
+            if (!tready)
                 lost_count++;
         end
 
