@@ -28,8 +28,8 @@ The bench is made of three modules in ``tb/``:
   the stream's FEC and error outputs.
 
 ``core_clk`` runs at ``+period_ns`` and ``rx_clk`` at 8.928 ns. The first
-``rx_clk`` edge comes 7.564 ns after time zero, so its edges fall between
-those of ``core_clk``. The two periods are within 0.03% of a 5:4 ratio, so
+rising edge of ``rx_clk`` comes 7.564 ns after time zero, so its edges fall
+between those of ``core_clk``. The two periods are within 0.03% of a 5:4 ratio, so
 the phase drifts by only about 2 ps every 36 ns. Both resets are active low.
 The bench changes its inputs 1 ns after a clock edge and samples the
 outputs at the edge.
@@ -310,9 +310,10 @@ Four-state simulation
 (``iverilog -g2012``) and the kit's SRAM and standard-cell Verilog models,
 and runs ``fourstate_tb``. Icarus does not parse concurrent assertions, so
 the script simulates a copy of the RTL in ``build/`` from which the
-``assert property`` statements are removed. Nothing else is changed. Every data input (``tdata``, ``tkeep``,
-``tlast`` of the inputs, ``scan_in``) is unknown and every input valid is
-low. The bench asserts ``core_rst_n`` alone from power-up, releases it and
+``assert property`` statements are removed. Nothing else is changed.
+
+Every data input (``tdata``, ``tkeep``, ``tlast`` of the inputs,
+``scan_in``) is unknown and every input valid is low. The bench asserts ``core_rst_n`` alone from power-up, releases it and
 runs 200 cycles, then asserts ``rx_rst_n`` alone, releases it and runs 200
 cycles more. From a few cycles into the first reset to the end, every
 ``tready``, ``tvalid``, ``valid``, ``tlast`` and ``tkeep`` output is checked
