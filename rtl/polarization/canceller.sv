@@ -103,9 +103,9 @@ module canceller #(
 
     function automatic logic [INDEX_BITS-1:0] index_minus(input logic [INDEX_BITS-1:0] index,
                                                           input int                    distance);
-        int value;
-        value = int'(index) + 2 * ENTRIES - distance;
-        return INDEX_BITS'(value % ENTRIES);
+        logic [INDEX_BITS:0] total;
+        total = {1'b0, index} + (INDEX_BITS+1)'((ENTRIES - distance % ENTRIES) % ENTRIES);
+        return (total >= (INDEX_BITS+1)'(ENTRIES)) ? INDEX_BITS'(total - (INDEX_BITS+1)'(ENTRIES)) : total[INDEX_BITS-1:0];
     endfunction
 
     function automatic logic [3:0] table_entry(input logic [39:0] table_bits, input logic [3:0] mode);
@@ -555,15 +555,15 @@ module canceller #(
     logic [ACC_WIDTH-1:0]  acc_next_carry_i;
     logic [ACC_WIDTH-1:0]  acc_next_sum_q;
     logic [ACC_WIDTH-1:0]  acc_next_carry_q;
-    logic [ACC_WIDTH-16:0] total_i;
-    logic [ACC_WIDTH-16:0] total_q;
+    logic [ACC_WIDTH-1:15] total_i;
+    logic [ACC_WIDTH-1:15] total_q;
 
     always_comb begin
         if (stage[3]) begin
-            acc_rows_i[0] = (ACC_WIDTH'($signed(slot_y_i)) << 15) + ACC_START;
-            acc_rows_i[1] = '0;
-            acc_rows_q[0] = (ACC_WIDTH'($signed(slot_y_q)) << 15) + ACC_START;
-            acc_rows_q[1] = '0;
+            acc_rows_i[0] = ACC_WIDTH'($signed(slot_y_i)) << 15;
+            acc_rows_i[1] = ACC_START;
+            acc_rows_q[0] = ACC_WIDTH'($signed(slot_y_q)) << 15;
+            acc_rows_q[1] = ACC_START;
         end else begin
             acc_rows_i[0] = acc_sum_i;
             acc_rows_i[1] = acc_carry_i;
@@ -605,16 +605,27 @@ module canceller #(
     end
 
     // Only the bits from 2^15 up are kept, so the low bits serve as carry in.
-    assign total_i = (ACC_WIDTH-15)'((acc_next_sum_i + acc_next_carry_i) >> 15);
-    assign total_q = (ACC_WIDTH-15)'((acc_next_sum_q + acc_next_carry_q) >> 15);
+    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15)) u_round_i (
+        .a        (acc_next_sum_i),
+        .b        (acc_next_carry_i),
+        .carry_in (1'b0),
+        .sum      (total_i)
+    );
 
-    function automatic logic [11:0] saturate12(input logic [ACC_WIDTH-16:0] scaled);
-        if (!scaled[ACC_WIDTH-16] && |scaled[ACC_WIDTH-17:11]) begin
+    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15)) u_round_q (
+        .a        (acc_next_sum_q),
+        .b        (acc_next_carry_q),
+        .carry_in (1'b0),
+        .sum      (total_q)
+    );
+
+    function automatic logic [11:0] saturate12(input logic [ACC_WIDTH-1:15] scaled);
+        if (!scaled[ACC_WIDTH-1] && |scaled[ACC_WIDTH-2:26]) begin
             return 12'h7ff;
-        end else if (scaled[ACC_WIDTH-16] && !(&scaled[ACC_WIDTH-17:11])) begin
+        end else if (scaled[ACC_WIDTH-1] && !(&scaled[ACC_WIDTH-2:26])) begin
             return 12'h800;
         end
-        return scaled[11:0];
+        return scaled[26:15];
     endfunction
 
     logic [7:0]  output_tags;
@@ -799,8 +810,16 @@ module canceller #(
         logic [UPDATE_WIDTH-1:0] held_sum_q;
         logic [UPDATE_WIDTH-1:0] held_carry_q;
         logic [UPDATE_WIDTH-1:0] correction;
+        logic [UPDATE_WIDTH-1:0] correction_rows_i [3];
+        logic [UPDATE_WIDTH-1:0] correction_rows_q [3];
+        logic [UPDATE_WIDTH-1:0] corrected_sum_i;
+        logic [UPDATE_WIDTH-1:0] corrected_carry_i;
+        logic [UPDATE_WIDTH-1:0] corrected_sum_q;
+        logic [UPDATE_WIDTH-1:0] corrected_carry_q;
         logic [UPDATE_WIDTH-1:0] product_i;
         logic [UPDATE_WIDTH-1:0] product_q;
+        logic [UPDATE_WIDTH:0]   difference_i;
+        logic [UPDATE_WIDTH:0]   difference_q;
         logic [UPDATE_WIDTH-1:0] delta_i;
         logic [UPDATE_WIDTH-1:0] delta_q;
         logic [31:0]             current_weight;
@@ -841,8 +860,34 @@ module canceller #(
         // (p + 2^(s-1)) >>> s, with the Booth offsets taken out.
         assign correction = ((update_step == 4'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step - 4'd1)))
                           - UPDATE_WIDTH'(2) * UPDATE_OFFSET;
-        assign product_i  = held_sum_i + held_carry_i + correction;
-        assign product_q  = held_sum_q + held_carry_q + correction;
+        assign correction_rows_i = '{held_sum_i, held_carry_i, correction};
+        assign correction_rows_q = '{held_sum_q, held_carry_q, correction};
+
+        carry_save_tree #(.ROWS(3), .WIDTH(UPDATE_WIDTH)) u_correct_i (
+            .rows  (correction_rows_i),
+            .sum   (corrected_sum_i),
+            .carry (corrected_carry_i)
+        );
+
+        carry_save_tree #(.ROWS(3), .WIDTH(UPDATE_WIDTH)) u_correct_q (
+            .rows  (correction_rows_q),
+            .sum   (corrected_sum_q),
+            .carry (corrected_carry_q)
+        );
+
+        prefix_adder #(.WIDTH(UPDATE_WIDTH)) u_product_i (
+            .a        (corrected_sum_i),
+            .b        (corrected_carry_i),
+            .carry_in (1'b0),
+            .sum      (product_i)
+        );
+
+        prefix_adder #(.WIDTH(UPDATE_WIDTH)) u_product_q (
+            .a        (corrected_sum_q),
+            .b        (corrected_carry_q),
+            .carry_in (1'b0),
+            .sum      (product_q)
+        );
 
         // Tap read and write, cycles 4 to 7
         always_comb begin
@@ -854,10 +899,23 @@ module canceller #(
             end
         end
 
-        assign lane_new_weight[lane][15:0]  = saturate16($signed({{(UPDATE_WIDTH-15){current_weight[15]}}, current_weight[15:0]})
-                                                       - $signed({delta_i[UPDATE_WIDTH-1], delta_i}));
-        assign lane_new_weight[lane][31:16] = saturate16($signed({{(UPDATE_WIDTH-15){current_weight[31]}}, current_weight[31:16]})
-                                                       - $signed({delta_q[UPDATE_WIDTH-1], delta_q}));
+        // w - delta as w + ~delta + 1, one bit wider than delta
+        prefix_adder #(.WIDTH(UPDATE_WIDTH+1)) u_weight_i (
+            .a        ({{(UPDATE_WIDTH-15){current_weight[15]}}, current_weight[15:0]}),
+            .b        (~{delta_i[UPDATE_WIDTH-1], delta_i}),
+            .carry_in (1'b1),
+            .sum      (difference_i)
+        );
+
+        prefix_adder #(.WIDTH(UPDATE_WIDTH+1)) u_weight_q (
+            .a        ({{(UPDATE_WIDTH-15){current_weight[31]}}, current_weight[31:16]}),
+            .b        (~{delta_q[UPDATE_WIDTH-1], delta_q}),
+            .carry_in (1'b1),
+            .sum      (difference_q)
+        );
+
+        assign lane_new_weight[lane][15:0]  = saturate16($signed(difference_i));
+        assign lane_new_weight[lane][31:16] = saturate16($signed(difference_q));
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -884,6 +942,19 @@ module canceller #(
     for (genvar tap = 0; tap < NTAPS; tap++) begin : tap_write
         assign tap_update_value[tap] = lane_new_weight[tap_lane(tap)];
         assign tap_update_write[tap] = update_enable && stage[tap_group(tap) + 3];
+    end
+
+    // INVARIANTS
+    // The lanes rely on reads at least four cycles apart, and the schedule
+    // never updates a tap in the cycle it changes banks.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            assert (!(stage[0] && |stage[3:1]));
+            for (int tap = 0; tap < NTAPS; tap++) begin
+                assert (!(tap_update_write[tap] && tap_swap[tap]));
+            end
+        end
     end
 
 endmodule

@@ -313,6 +313,17 @@ module input_buffer_read (
         end
     end
 
+    // INVARIANTS
+    // A read finds a head word and no flush, and the head only advances onto
+    // a word already fetched or arriving.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            assert (!read_request || (head_valid && !flushing));
+            assert (!shift || next_valid || next_return);
+        end
+    end
+
     // TRACKER OUTPUTS
     assign tracker_head_sof  = head_word[31];
     assign tracker_head_seq  = head_word[30:28];

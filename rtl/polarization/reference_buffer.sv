@@ -34,14 +34,26 @@ module reference_buffer #(
         logic        write_enable;
         logic        entry_clk;
 
+        logic [$clog2(FILTER_PORTS+2)-1:0] writers;
+
         always_comb begin
             rewrite_hit  = 1'b0;
             rewrite_data = '0;
+            writers      = (store && store_index == INDEX_BITS'(index)) ? 1 : 0;
             for (int port = 0; port < FILTER_PORTS; port++) begin
                 if (rewrite[port] && rewrite_index[port] == INDEX_BITS'(index)) begin
                     rewrite_hit  = 1'b1;
                     rewrite_data = rewrite_value[port];
+                    writers      = writers + 1;
                 end
+            end
+        end
+
+        // The schedule gives every entry one writer at most in a cycle.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+            end else begin
+                assert (writers <= 1);
             end
         end
 

@@ -19,6 +19,9 @@ module reference_rescaler (
     logic signed [17:0] second_term;
     logic signed [17:0] third_term;
     logic signed [17:0] total;
+    logic [17:0]        terms [3];
+    logic [17:0]        terms_sum;
+    logic [17:0]        terms_carry;
     logic               beyond;
 
     assign widened     = {value, 7'd0};
@@ -27,7 +30,20 @@ module reference_rescaler (
     assign beyond      = (first_term[22:15] != {8{first_term[22]}});
     assign second_term = half_term ? 18'(first_short >>> 1) : (quarter_terms ? 18'(first_short >>> 2) : 18'sd0);
     assign third_term  = quarter_terms ? 18'(first_short >>> 4) : 18'sd0;
-    assign total       = 18'(first_short) + second_term + third_term;
+    assign terms       = '{18'(first_short), second_term, third_term};
+
+    carry_save_tree #(.ROWS(3), .WIDTH(18)) u_terms (
+        .rows  (terms),
+        .sum   (terms_sum),
+        .carry (terms_carry)
+    );
+
+    prefix_adder #(.WIDTH(18)) u_total (
+        .a        (terms_sum),
+        .b        (terms_carry),
+        .carry_in (1'b0),
+        .sum      (total)
+    );
 
     // SATURATION
     always_comb begin

@@ -30,117 +30,173 @@ module symbol_slicer (
     // absorbs the rounding of W. W depends on z alone and is formed in the
     // first stage, so the second holds one addition.
 
-    function automatic logic [11:0] ones_magnitude(input logic [11:0] sample);
-        return sample[11] ? {1'b0, ~sample[10:0]} : sample;
+    logic [11:0]        sample [2];
+    logic [11:0]        magnitude [2];
+    logic               outside_corner [2];
+    logic signed [6:0]  decided [2];
+    logic signed [20:0] offset_next [2];
+    logic signed [6:0]  level [2];
+    logic signed [20:0] offset [2];
+    logic               fraction_held;
+    logic [20:5]        error_sum [2];
+
+    function automatic logic [11:0] ones_magnitude(input logic [11:0] value);
+        return value[11] ? {1'b0, ~value[10:0]} : value;
     endfunction
 
-    function automatic logic signed [6:0] axis_level(input logic signed [11:0] sample,
-                                                      input logic [2:0]         shift,
-                                                      input logic               third,
-                                                      input logic [11:0]        edge_level,
-                                                      input logic [5:0]         top);
-        logic signed [7:0] halves;
-        logic signed [7:0] thirds;
-        logic signed [7:0] index;
-
-        halves = 8'(sample >>> (5 + shift));
-        thirds = 8'(($signed(sample[11:4]) * 16'sd85 + 16'sd42) >>> 8);
-        index  = third ? (thirds >>> shift) : halves;
-        if (ones_magnitude(sample) >= edge_level) begin
-            return sample[11] ? -$signed({1'b0, top}) : $signed({1'b0, top});
-        end
-        return 7'(2 * index + 8'sd1);
-    endfunction
-
-    function automatic logic signed [20:0] axis_offset(input logic signed [11:0] sample,
-                                                        input logic [2:0]         shift,
-                                                        input logic               third);
-        logic signed [22:0] thirds;
-        logic signed [22:0] halves;
-
-        thirds = -23'sd683 * 23'(sample);
-        halves = -(23'(sample) <<< 10);
-        return 21'((third ? thirds : halves) >>> (3 + shift));
-    endfunction
-
-    function automatic logic [7:0] saturate8(input logic signed [20:0] value);
-        if (value > 21'sd127) begin
+    function automatic logic [7:0] saturate8(input logic signed [20:5] value);
+        if (value > 16'sd127) begin
             return 8'h7f;
-        end else if (value < -21'sd128) begin
+        end else if (value < -16'sd128) begin
             return 8'h80;
-        end else begin
-            return value[7:0];
         end
+        return value[12:5];
     endfunction
 
-    // DECISION
-    logic signed [6:0]  decided_i;
-    logic signed [6:0]  decided_q;
-    logic signed [6:0]  cornered_i;
-    logic signed [6:0]  cornered_q;
-    logic signed [6:0]  corner;
-    logic [11:0]        magnitude_i;
-    logic [11:0]        magnitude_q;
-    logic               in_corner;
+    assign sample[0] = combined_i;
+    assign sample[1] = combined_q;
 
-    // floor(z / 48) is ((z >>> 4) * 85 + 42) >>> 8 over the 12-bit range.
-    assign decided_i   = axis_level(combined_i, exponent, fraction, outer_edge, outer_level);
-    assign decided_q   = axis_level(combined_q, exponent, fraction, outer_edge, outer_level);
-    assign corner      = $signed({1'b0, corner_level});
-    assign in_corner   = cross_mode && ones_magnitude(combined_i) >= corner_edge
-                                    && ones_magnitude(combined_q) >= corner_edge;
-    assign magnitude_i = combined_i[11] ? 12'(-combined_i) : combined_i;
-    assign magnitude_q = combined_q[11] ? 12'(-combined_q) : combined_q;
+    for (genvar axis = 0; axis < 2; axis++) begin : axis_path
+        // DIVISION BY 3
+        // floor(z / 48) is ((z >>> 4) * 85 + 42) >>> 8 over the 12-bit range.
+        logic [15:0]       thirds_rows [5];
+        logic [15:0]       thirds_sum;
+        logic [15:0]       thirds_carry;
+        logic [15:8]       thirds;
+        logic signed [7:0] index;
+        logic signed [7:0] halves;
 
-    // A point in a removed corner moves to the edge of the axis with the smaller sample.
-    always_comb begin
-        cornered_i = decided_i;
-        cornered_q = decided_q;
-        if (in_corner) begin
-            if (magnitude_i >= magnitude_q) begin
-                cornered_q = combined_q[11] ? -corner : corner;
+        assign thirds_rows[0] = 16'($signed(sample[axis][11:4]));
+        assign thirds_rows[1] = 16'($signed(sample[axis][11:4])) << 2;
+        assign thirds_rows[2] = 16'($signed(sample[axis][11:4])) << 4;
+        assign thirds_rows[3] = 16'($signed(sample[axis][11:4])) << 6;
+        assign thirds_rows[4] = 16'd42;
+
+        carry_save_tree #(.ROWS(5), .WIDTH(16)) u_thirds_tree (
+            .rows  (thirds_rows),
+            .sum   (thirds_sum),
+            .carry (thirds_carry)
+        );
+
+        prefix_adder #(.WIDTH(16), .DROP(8)) u_thirds (
+            .a        (thirds_sum),
+            .b        (thirds_carry),
+            .carry_in (1'b0),
+            .sum      (thirds)
+        );
+
+        assign halves = 8'($signed(sample[axis]) >>> (5 + exponent));
+        assign index  = fraction ? ($signed(thirds) >>> exponent) : halves;
+
+        // LEVEL DECISION
+        assign magnitude[axis]      = ones_magnitude(sample[axis]);
+        assign outside_corner[axis] = magnitude[axis] >= corner_edge;
+
+        always_comb begin
+            if (magnitude[axis] >= outer_edge) begin
+                decided[axis] = sample[axis][11] ? -$signed({1'b0, outer_level}) : $signed({1'b0, outer_level});
             end else begin
-                cornered_i = combined_i[11] ? -corner : corner;
+                decided[axis] = 7'(2 * index + 8'sd1);
+            end
+        end
+
+        // QUANTIZER OFFSET
+        // -M*z is M*~z + M, taken as shifted rows of ~z and one constant row.
+        logic [22:0] inverted;
+        logic [22:0] offset_rows [7];
+        logic [22:0] offset_sum;
+        logic [22:0] offset_carry;
+        logic [22:0] scaled;
+
+        assign inverted       = ~23'($signed(sample[axis]));
+        assign offset_rows[0] = fraction ? inverted : '0;
+        assign offset_rows[1] = fraction ? inverted << 1 : '0;
+        assign offset_rows[2] = fraction ? inverted << 3 : '0;
+        assign offset_rows[3] = fraction ? inverted << 5 : '0;
+        assign offset_rows[4] = fraction ? inverted << 7 : '0;
+        assign offset_rows[5] = fraction ? inverted << 9 : inverted << 10;
+        assign offset_rows[6] = fraction ? 23'd683 : 23'd1024;
+
+        carry_save_tree #(.ROWS(7), .WIDTH(23)) u_offset_tree (
+            .rows  (offset_rows),
+            .sum   (offset_sum),
+            .carry (offset_carry)
+        );
+
+        prefix_adder #(.WIDTH(23)) u_offset (
+            .a        (offset_sum),
+            .b        (offset_carry),
+            .carry_in (1'b0),
+            .sum      (scaled)
+        );
+
+        assign offset_next[axis] = 21'($signed(scaled) >>> (3 + exponent));
+
+        // ERROR SUM
+        logic [20:0] error_rows [3];
+        logic [20:0] error_row_sum;
+        logic [20:0] error_row_carry;
+
+        assign error_rows[0] = offset[axis];
+        assign error_rows[1] = 21'(level[axis]) << 11;
+        assign error_rows[2] = fraction_held ? 21'(level[axis]) : '0;
+
+        carry_save_tree #(.ROWS(3), .WIDTH(21)) u_error_tree (
+            .rows  (error_rows),
+            .sum   (error_row_sum),
+            .carry (error_row_carry)
+        );
+
+        prefix_adder #(.WIDTH(21), .DROP(5)) u_error (
+            .a        (error_row_sum),
+            .b        (error_row_carry),
+            .carry_in (1'b0),
+            .sum      (error_sum[axis])
+        );
+    end
+
+    // CORNERS
+    // A point in a removed corner moves to the edge of the axis with the smaller sample.
+    logic signed [6:0] cornered [2];
+    logic signed [6:0] corner;
+    logic [11:0]       absolute_i;
+    logic [11:0]       absolute_q;
+
+    assign corner     = $signed({1'b0, corner_level});
+    assign absolute_i = combined_i[11] ? 12'(-combined_i) : combined_i;
+    assign absolute_q = combined_q[11] ? 12'(-combined_q) : combined_q;
+
+    always_comb begin
+        cornered = decided;
+        if (cross_mode && outside_corner[0] && outside_corner[1]) begin
+            if (absolute_i >= absolute_q) begin
+                cornered[1] = combined_q[11] ? -corner : corner;
+            end else begin
+                cornered[0] = combined_i[11] ? -corner : corner;
             end
         end
     end
 
-    logic signed [6:0]  level_i;
-    logic signed [6:0]  level_q;
-    logic signed [20:0] offset_i;
-    logic signed [20:0] offset_q;
-    logic               fraction_held;
-
+    // STAGE REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            level_i       <= '0;
-            level_q       <= '0;
-            offset_i      <= '0;
-            offset_q      <= '0;
+            level         <= '{default: '0};
+            offset        <= '{default: '0};
             fraction_held <= 1'b0;
         end else if (decide) begin
-            level_i       <= cornered_i;
-            level_q       <= cornered_q;
-            offset_i      <= axis_offset(combined_i, exponent, fraction);
-            offset_q      <= axis_offset(combined_q, exponent, fraction);
+            level         <= cornered;
+            offset        <= offset_next;
             fraction_held <= fraction;
         end
     end
-
-    // QUANTIZER
-    logic signed [20:0] sum_i;
-    logic signed [20:0] sum_q;
-
-    assign sum_i = (offset_i + (21'(level_i) <<< 11) + (fraction_held ? 21'(level_i) : 21'sd0)) >>> 5;
-    assign sum_q = (offset_q + (21'(level_q) <<< 11) + (fraction_held ? 21'(level_q) : 21'sd0)) >>> 5;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_i <= '0;
             error_q <= '0;
         end else if (quantize) begin
-            error_i <= saturate8(sum_i);
-            error_q <= saturate8(sum_q);
+            error_i <= saturate8(error_sum[0]);
+            error_q <= saturate8(error_sum[1]);
         end
     end
 

@@ -67,6 +67,14 @@ module tap_banks #(
 
         assign taps[tap]   = tap_value;
         assign shadow[tap] = shadow_value;
+
+        // A prefetch never loads an entry that is changing banks.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+            end else begin
+                assert (!(swap[tap] && snapshot_load[tap]));
+            end
+        end
     end
 
 endmodule
