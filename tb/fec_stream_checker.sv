@@ -192,10 +192,11 @@ module fec_stream_checker #(
             load({test_name, "_after"});
         end
 
-        if (fec_tvalid !== error_valid)
+        // Outputs during a core reset are judged by the port rules of the top.
+        if (core_rst_n && fec_tvalid !== error_valid)
             fail($sformatf("FEC valid %b and error valid %b differ at output %0d", fec_tvalid, error_valid, output_count));
 
-        if (fec_tvalid === 1'b1) begin
+        if (core_rst_n && fec_tvalid === 1'b1) begin
             if ($isunknown(fec_tdata) || $isunknown(error_data))
                 fail($sformatf("output %0d carries unknown bits: %h %h", output_count, fec_tdata, error_data));
             if (cycle - last_output_cycle < 4)

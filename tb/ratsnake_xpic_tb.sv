@@ -35,8 +35,8 @@ module ratsnake_xpic_tb;
     // CLOCKS AND RESETS
     logic core_clk       = 1'b0;
     logic rx_clk         = 1'b0;
-    logic core_rst_n     = 1'b0;
-    logic rx_rst_n       = 1'b0;
+    logic core_rst_n     = 1'b1;
+    logic rx_rst_n       = 1'b1;
     real  core_period_ns = 7.142;
 
     initial begin
@@ -330,7 +330,7 @@ module ratsnake_xpic_tb;
 
     // The ready pattern is a Fibonacci LFSR for x^16 + x^14 + x^13 + x^11 + 1.
     always @(posedge core_clk) begin
-        if (m_cfg_tvalid === 1'b1 && m_cfg_tready) begin
+        if (core_rst_n && m_cfg_tvalid === 1'b1 && m_cfg_tready) begin
             if (m_cfg_tkeep !== 4'hF)
                 fail($sformatf("response word %0d has tkeep %h", response_count, m_cfg_tkeep));
             if ($isunknown(m_cfg_tlast) || $isunknown(m_cfg_tdata))
@@ -504,12 +504,17 @@ module ratsnake_xpic_tb;
 
     // PORT RULES AROUND RESET
     // tready and the configuration handshakes stay low while a reset is
-    // asserted and for the two edges of its release synchronizer.
+    // asserted and for the two edges of its release synchronizer. The first
+    // two edges of each clock are not judged: a flip-flop that powers up with
+    // its reset already low in simulation is cleared only by a clock edge.
     int  rx_edges_since_release   = 0;
     int  core_edges_since_release = 0;
+    int  rx_edges                 = 0;
+    int  core_edges               = 0;
     bit  released_once            = 1'b0;
 
     always @(posedge rx_clk) begin
+        rx_edges++;
         if (!rx_rst_n || !core_rst_n)
             rx_edges_since_release = 0;
         else
@@ -517,18 +522,19 @@ module ratsnake_xpic_tb;
         for (int s = 0; s < 4; s++) begin
             if (released_once && $isunknown(rx_tready[s]))
                 fail($sformatf("s_axis_rx%0d_tready is unknown", s));
-            if ((!rx_rst_n || !core_rst_n || rx_edges_since_release <= 2) && rx_tready[s] !== 1'b0)
+            if (rx_edges > 2 && (!rx_rst_n || !core_rst_n || rx_edges_since_release <= 2) && rx_tready[s] !== 1'b0)
                 fail($sformatf("s_axis_rx%0d_tready high with rx_rst_n %b, core_rst_n %b, %0d rx_clk edges after release",
                                s, rx_rst_n, core_rst_n, rx_edges_since_release));
         end
     end
 
     always @(posedge core_clk) begin
+        core_edges++;
         if (!core_rst_n)
             core_edges_since_release = 0;
         else
             core_edges_since_release++;
-        if (!core_rst_n || core_edges_since_release <= 2) begin
+        if (core_edges > 2 && (!core_rst_n || core_edges_since_release <= 2)) begin
             if (s_cfg_tready !== 1'b0 || m_cfg_tvalid !== 1'b0)
                 fail($sformatf("configuration handshake high during core reset: s_axis_cfg_tready %b, m_axis_cfg_tvalid %b",
                                s_cfg_tready, m_cfg_tvalid));
@@ -994,7 +1000,12 @@ module ratsnake_xpic_tb;
         load_case(test_name);
         ready_lfsr = ready_seed;
 
-        // power-up reset of both domains
+        // Power-up reset of both domains. The falling edge lets every
+        // asynchronous reset act before the first clock edge, whatever the
+        // flip-flops started with.
+        #(DRIVE_NS);
+        core_rst_n = 1'b0;
+        rx_rst_n   = 1'b0;
         wait_cycles(8);
         @(negedge rx_clk);
         rx_rst_n = 1'b1;
