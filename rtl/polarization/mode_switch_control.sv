@@ -226,17 +226,6 @@ module mode_switch_control #(
                                  && capture_word == 3'(tap / 2);
     end
 
-    // INVARIANTS
-    // A switch symbol is read only once its snapshot is in place, and a
-    // readback request never overtakes an outstanding one.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-        end else begin
-            assert (!symbol_switch || (state == READY && target_mode == head_mode));
-            assert (!(request && readback_pending));
-        end
-    end
-
     // READBACK
     // Active taps and the state word are answered from registers. A snapshot
     // read waits for a cycle that the switch sequence leaves free, and a
@@ -296,6 +285,17 @@ module mode_switch_control #(
                 readback_valid <= 1'b1;
                 readback_data  <= readback_upper ? capture[63:32] : capture[31:0];
             end
+        end
+    end
+
+    // INVARIANTS
+    // A switch symbol is read only once its snapshot is in place, and a
+    // readback request never overtakes an outstanding one.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            assert (!symbol_switch || (state == READY && target_mode == head_mode));
+            assert (!(request && readback_pending));
         end
     end
 
