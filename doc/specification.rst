@@ -658,7 +658,8 @@ multi-word read is sampled word by word. Active taps are sampled one at a
 time while the canceller runs, so a readback is coherent only while
 adaptation of that stream is frozen or the stream is idle. A snapshot
 readback reads the tap SRAM in cycles that the mode-switch control leaves
-free. When a switch needs the SRAM, the switch goes first and the readback
+free. A snapshot whose valid bit is clear reads as zeros, so power-up
+contents of the SRAM never leave the block. When a switch needs the SRAM, the switch goes first and the readback
 waits.
 
 Registers
