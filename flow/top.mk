@@ -60,15 +60,15 @@ top-synth: $(TOP_PARTITION_TARGET)
 top-floorplan: top-synth
 	$(call top_step,$(TOP_FLOORPLAN_ODB), \
 	    $(TOP_SYNTH_NETLIST) $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON), \
-	    $(TOP_RUN) 1_floorplan $(TOP_SCRIPTS)/floorplan.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/1_floorplan $(TOP_SCRIPTS)/floorplan.tcl \
 	        TOP_NETLIST=$(TOP_SYNTH_NETLIST) $(TOP_PARTITION_ENV) OUTPUT_DB=$(TOP_FLOORPLAN_ODB))
 	$(call top_step,$(TOP_SCAN_ODB), \
 	    $(TOP_FLOORPLAN_ODB) $(TOP_SCRIPTS)/scan_replace.tcl $(TOP_COMMON), \
-	    $(TOP_RUN) 2_scan_replace $(TOP_SCRIPTS)/scan_replace.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/2_scan_replace $(TOP_SCRIPTS)/scan_replace.tcl \
 	        INPUT_DB=$(TOP_FLOORPLAN_ODB) OUTPUT_DB=$(TOP_SCAN_ODB))
 	$(call top_step,$(TOP_PDN_ODB), \
 	    $(TOP_SCAN_ODB) $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON), \
-	    $(TOP_RUN) 3_pdn $(TOP_SCRIPTS)/pdn.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/3_pdn $(TOP_SCRIPTS)/pdn.tcl \
 	        INPUT_DB=$(TOP_SCAN_ODB) OUTPUT_DB=$(TOP_PDN_ODB))
 
 # PLACEMENT, SCAN STITCHING AND PLACED TIMING
@@ -77,26 +77,31 @@ TOP_FUNC_ENV = SDC_FILE=constraints/ratsnake_xpic_func.sdc $(TOP_PARTITION_ENV)
 top-place: top-floorplan
 	$(call top_step,$(TOP_GLOBAL_ODB), \
 	    $(TOP_PDN_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/global_place.tcl $(TOP_SDC) $(TOP_COMMON), \
-	    $(TOP_RUN) 4_global_place $(TOP_SCRIPTS)/global_place.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/4_global_place $(TOP_SCRIPTS)/global_place.tcl \
 	        INPUT_DB=$(TOP_PDN_ODB) OUTPUT_DB=$(TOP_GLOBAL_ODB) $(TOP_FUNC_ENV))
 	$(call top_step,$(TOP_STITCHED_ODB), \
 	    $(TOP_GLOBAL_ODB) $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON), \
-	    $(TOP_RUN) 5_scan_stitch $(TOP_SCRIPTS)/scan_stitch.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/5_scan_stitch $(TOP_SCRIPTS)/scan_stitch.tcl \
 	        INPUT_DB=$(TOP_GLOBAL_ODB) OUTPUT_DB=$(TOP_STITCHED_ODB))
 	$(call top_step,$(TOP_PLACED_ODB), \
 	    $(TOP_STITCHED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/detail_place.tcl $(TOP_SDC) $(TOP_COMMON), \
-	    $(TOP_RUN) 6_detail_place $(TOP_SCRIPTS)/detail_place.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/6_detail_place $(TOP_SCRIPTS)/detail_place.tcl \
 	        INPUT_DB=$(TOP_STITCHED_ODB) OUTPUT_DB=$(TOP_PLACED_ODB) $(TOP_FUNC_ENV))
 	$(call top_step,$(TOP_REPORTS)/func/summary.txt, \
 	    $(TOP_PLACED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC) $(TOP_COMMON), \
-	    $(TOP_RUN) 7_timing_func $(TOP_SCRIPTS)/timing.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/7_timing_func $(TOP_SCRIPTS)/timing.tcl \
 	        INPUT_DB=$(TOP_PLACED_ODB) SDC_FILE=constraints/ratsnake_xpic_func.sdc MODE=func \
 	        REPORT_DIR=$(TOP_REPORTS)/func $(TOP_PARTITION_ENV))
 	$(call top_step,$(TOP_REPORTS)/shift/summary.txt, \
 	    $(TOP_PLACED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC) $(TOP_COMMON), \
-	    $(TOP_RUN) 7_timing_shift $(TOP_SCRIPTS)/timing.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/7_timing_shift $(TOP_SCRIPTS)/timing.tcl \
 	        INPUT_DB=$(TOP_PLACED_ODB) SDC_FILE=constraints/ratsnake_xpic_shift.sdc MODE=shift \
 	        REPORT_DIR=$(TOP_REPORTS)/shift $(TOP_PARTITION_ENV))
+	$(call top_step,$(TOP_REPORTS)/congestion.txt, \
+	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/congestion.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/8_congestion $(TOP_SCRIPTS)/congestion.tcl \
+	        INPUT_DB=$(TOP_PLACED_ODB) REPORT_DIR=$(TOP_REPORTS) && \
+	    grep -A 10 GRT-0096 $(TOP_BUILD)/logs/8_congestion.log > $(TOP_REPORTS)/congestion.txt)
 	$(call top_step,$(TOP_REPORTS)/floorplan.txt, \
 	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/report_floorplan.py, \
 	    openroad -python -exit -no_init $(TOP_SCRIPTS)/report_floorplan.py $(TOP_PLACED_ODB) \
@@ -106,5 +111,5 @@ top-place: top-floorplan
 top-image: top-place
 	$(call top_step,$(TOP_IMAGE), \
 	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/image.tcl, \
-	    $(TOP_RUN) image $(TOP_SCRIPTS)/image.tcl \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/image $(TOP_SCRIPTS)/image.tcl \
 	        QT_QPA_PLATFORM=offscreen INPUT_DB=$(TOP_PLACED_ODB) IMAGE=$(TOP_IMAGE))

@@ -20,6 +20,9 @@ set row_height 3.78
 set edge_x 3.84             ;# die edge to the first site
 set edge_y 3.78             ;# die edge to the first row
 set pin_pitch 0.84          ;# two tracks of 0.42 um for each edge pin on one layer
+set track_pitch 0.42        ;# Metal3 and Metal5, the spine's horizontal layers
+set track_share 1.35        ;# usable share of Metal3 (0.5) and Metal5 (0.85) in global routing
+set crossing_share 0.75     ;# of those tracks, the rest being the fences' own wiring
 
 # Units of the spine and the stem, by instance name. Each carrier's pair control drives the
 # read of both its partitions in one cycle, so it sits with the exchange between them.
@@ -128,14 +131,15 @@ set top_insts [matching {*}]
 set stem_insts [concat [matching $stem_units] [edge_registers $south_ports]]
 set west_insts [edge_registers [get_ports {s_axis_rx* error_return*}]]
 set east_insts [edge_registers $east_ports]
+set centre_insts [matching $centre_units]
+set exchange_insts [lmap patterns $exchange_units {matching $patterns}]
 set top_area [placed_area $top_insts]
 set stem_area [placed_area $stem_insts]
 
-# SIZES
+# WIDTHS
 # Stem: its logic at the target utilization over the height of a south partition, no
 # narrower than the north channel and wide enough for the configuration pins on Metal2 and
-# Metal4. Spine: the rest of the top's logic over the core width, and tall enough for the
-# west edge's pins on Metal3 and Metal5.
+# Metal4. The south row is spread by half the difference between stem and channel on each side.
 set channel_width [expr {floor($channel_limit / $site_width) * $site_width}]
 set strip_width [snap $strip_width $site_width]
 set stem_for_area [expr {$stem_area / $utilization / $partition_height}]
@@ -143,9 +147,124 @@ set stem_for_pins [expr {[llength $south_ports] * $pin_pitch / 2}]
 set stem_width [snap [tcl::mathfunc::max $stem_for_area $stem_for_pins $channel_width] [expr {2 * $site_width}]]
 set offset [snap [expr {($stem_width - $channel_width) / 2}] $site_width]
 set core_width [expr {$strip_width + 2 * $partition_width + $stem_width}]
+
+set core_x $edge_x
+set core_y $edge_y
+set core_right [expr {$core_x + $core_width}]
+set west_x [expr {$core_x + $strip_width}]
+set stem_x [expr {$west_x + $partition_width}]
+set north_x [expr {$west_x + $offset}]
+set partition_x [list $north_x $west_x [expr {$north_x + $partition_width + $channel_width}] [expr {$stem_x + $stem_width}]]
+set centre [expr {$stem_x + $stem_width / 2}]
+
+# SPINE FENCES
+# Along the spine: the west edge registers, exchange 0 between its pair, the centre units,
+# exchange 1 and the east edge registers. A fence is as wide as its cells need at the target
+# utilization over the spine's height. Each is centred where it belongs, then the row is pushed
+# apart from west to east and back, so that neighbours keep equal gaps for the cells and
+# buffers of no fence. The edge fences stay at the ends.
+set spine_fences [list [list west_edge $west_insts $core_x]]
+foreach carrier {0 1} insts $exchange_insts {
+    set pair [lrange $partition_x [expr {2 * $carrier}] [expr {2 * $carrier + 1}]]
+    lappend spine_fences [list exchange$carrier $insts [expr {([tcl::mathop::+ {*}$pair] + $partition_width) / 2}]]
+    if {$carrier == 0} {
+        lappend spine_fences [list centre $centre_insts $centre]
+    }
+}
+lappend spine_fences [list east_edge $east_insts $core_right]
+
+proc spine_layout {height} {
+    upvar spine_fences spine_fences utilization utilization site_width site_width
+    upvar core_x core_x core_right core_right
+    set widths [lmap entry $spine_fences {
+        snap [expr {[placed_area [lindex $entry 1]] / $utilization / $height}] $site_width
+    }]
+    set gap [expr {floor(($core_right - $core_x - [tcl::mathop::+ {*}$widths]) / ([llength $widths] - 1) / $site_width) * $site_width}]
+    if {$gap < 0} {
+        error "the spine's fences need [tcl::mathop::+ {*}$widths] um of [format %.2f [expr {$core_right - $core_x}]] um"
+    }
+    set lows [lmap entry $spine_fences width $widths {snap [expr {[lindex $entry 2] - $width / 2}] $site_width}]
+    lset lows 0 $core_x
+    lset lows end [expr {$core_right - [lindex $widths end]}]
+    for {set index 1} {$index < [llength $lows] - 1} {incr index} {
+        set floor [expr {[lindex $lows [expr {$index - 1}]] + [lindex $widths [expr {$index - 1}]] + $gap}]
+        lset lows $index [tcl::mathfunc::max [lindex $lows $index] $floor]
+    }
+    for {set index [expr {[llength $lows] - 2}]} {$index > 0} {incr index -1} {
+        set ceiling [expr {[lindex $lows [expr {$index + 1}]] - $gap - [lindex $widths $index]}]
+        lset lows $index [tcl::mathfunc::min [lindex $lows $index] $ceiling]
+    }
+    return [lmap entry $spine_fences width $widths low $lows {list [lindex $entry 0] [lindex $entry 1] $low $width}]
+}
+
+# CROSSING NETS
+# The spine carries along its length every net between units at different places. With each
+# fenced cell at its fence's centre, each partition pin at its planned place and each port at its
+# edge, a net spans the spine between its outermost terminals. Clock, reset and scan control
+# nets are left out, since they become trees of their own.
+set port_x {}
+foreach port $west_ports { dict set port_x [get_full_name $port] $core_x }
+foreach port $east_ports { dict set port_x [get_full_name $port] $core_right }
+foreach port $south_ports { dict set port_x [get_full_name $port] $centre }
+set global_ports {core_clk rx_clk core_rst_n rx_rst_n scan_en test_mode}
+
+proc busiest_cut {layout} {
+    upvar partitions partitions partition_x partition_x stem_insts stem_insts centre centre
+    upvar port_x port_x global_ports global_ports core_x core_x core_right core_right
+    set place {}
+    foreach inst $stem_insts { dict set place [$inst getName] $centre }
+    foreach entry $layout {
+        lassign $entry name insts low width
+        foreach inst $insts { dict set place [$inst getName] [expr {$low + $width / 2}] }
+    }
+    foreach inst $partitions x $partition_x { dict set place [$inst getName] $x }
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        set skip 0
+        set xs {}
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $global_ports} { set skip 1 }
+            if {[dict exists $port_x [$bterm getName]]} { lappend xs [dict get $port_x [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} { set skip 1 }
+            if {![dict exists $place [$inst getName]]} continue
+            set x [dict get $place [$inst getName]]
+            if {[[$inst getMaster] isBlock]} {
+                set box [[$iterm getMTerm] getBBox]
+                set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            }
+            lappend xs $x
+        }
+        if {!$skip && [llength $xs] > 1} {
+            lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+        }
+    }
+    set busiest {0 0}
+    for {set cut [expr {$core_x + 5}]} {$cut < $core_right} {set cut [expr {$cut + 10}]} {
+        set count 0
+        foreach span $spans {
+            if {[lindex $span 0] < $cut && $cut < [lindex $span 1]} { incr count }
+        }
+        if {$count > [lindex $busiest 0]} { set busiest [list $count $cut] }
+    }
+    return $busiest
+}
+
+# SPINE HEIGHT
+# The largest of three needs: the top's logic outside the stem at the target utilization over
+# the core width, the west edge's pins on Metal3 and Metal5, and the horizontal tracks for the
+# nets across the spine's busiest cut. Those nets may take three quarters of the Metal3 and
+# Metal5 tracks that global routing uses, which left the placed trials free of overflow.
 set spine_for_area [expr {($top_area - $stem_area) / $utilization / $core_width}]
 set spine_for_pins [expr {[tcl::mathfunc::max [llength $west_ports] [llength $east_ports]] * $pin_pitch / 2}]
-set spine_height [snap [tcl::mathfunc::max $spine_for_area $spine_for_pins] $row_height]
+set height [tcl::mathfunc::max $spine_for_area $spine_for_pins]
+lassign [busiest_cut [spine_layout $height]] crossing cut
+set spine_for_routes [expr {$crossing * $track_pitch / $track_share / $crossing_share}]
+set spine_height [snap [tcl::mathfunc::max $height $spine_for_routes] $row_height]
+set layout [spine_layout $spine_height]
+lassign [busiest_cut $layout] crossing cut
 set core_height [expr {2 * $partition_height + $spine_height}]
 set die_width [snap [expr {$core_width + 2 * $edge_x}] $site_width]
 set die_height [snap [expr {$core_height + 2 * $edge_y}] $row_height]
@@ -153,12 +272,11 @@ set die_height [snap [expr {$core_height + 2 * $edge_y}] $row_height]
 puts "FLOORPLAN partition [format %.2f $partition_width] x [format %.2f $partition_height] um"
 puts "FLOORPLAN top cell area [format %.0f $top_area] um2, stem [format %.0f $stem_area] um2, west edge [format %.0f [placed_area $west_insts]] um2, east edge [format %.0f [placed_area $east_insts]] um2"
 puts "FLOORPLAN stem [format %.2f $stem_width] um (area [format %.1f $stem_for_area], pins [format %.1f $stem_for_pins]), north channel [format %.2f $channel_width] um, south row offset [format %.2f $offset] um"
-puts "FLOORPLAN spine [format %.2f $spine_height] um (area [format %.1f $spine_for_area], pins [format %.1f $spine_for_pins]), clock strip [format %.2f $strip_width] um"
+puts "FLOORPLAN spine [format %.2f $spine_height] um (area [format %.1f $spine_for_area], pins [format %.1f $spine_for_pins], routes [format %.1f $spine_for_routes]), clock strip [format %.2f $strip_width] um"
+puts "FLOORPLAN busiest cut at x [format %.0f $cut] um: $crossing nets"
 puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
 
 # DIE AND ROWS
-set core_x $edge_x
-set core_y $edge_y
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -170,16 +288,7 @@ source flow/common/tracks.tcl
 set south_y $core_y
 set spine_y [expr {$core_y + $partition_height}]
 set north_y [expr {$spine_y + $spine_height}]
-set west_x [expr {$core_x + $strip_width}]
-set stem_x [expr {$west_x + $partition_width}]
-set north_x [expr {$west_x + $offset}]
-set locations [list \
-    [list $north_x $north_y R0] \
-    [list $west_x $south_y MX] \
-    [list [expr {$north_x + $partition_width + $channel_width}] $north_y R0] \
-    [list [expr {$stem_x + $stem_width}] $south_y MX]]
-foreach inst $partitions location $locations {
-    lassign $location x y orientation
+foreach inst $partitions x $partition_x y [list $north_y $south_y $north_y $south_y] orientation {R0 MX R0 MX} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -225,7 +334,6 @@ place_pin -pin_name core_clk -layer Metal4 -location [list [snap [expr {$core_x 
 # REGIONS
 # Fences keep the configuration units in the stem, and along the spine the edge registers at
 # their pins, each exchange between its pair and the trackers and register bank at the centre.
-# A spine fence is as wide as its cells need at the target utilization over the spine's height.
 proc fence {name insts x_low y_low x_high y_high} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType EXCLUSIVE
@@ -257,45 +365,9 @@ $root setLocation [dbu [expr {$core_x + $root_offset}]] [dbu $core_y]
 $root setPlacementStatus PLACED
 fence clock_strip [list $root] $core_x $south_y $west_x $spine_y
 
-set core_right [expr {$core_x + $core_width}]
-set spine_fences [list [list west_edge $west_insts $core_x]]
-foreach carrier {0 1} patterns $exchange_units {
-    set north [[lindex $partitions [expr {2 * $carrier}]] getBBox]
-    set south [[lindex $partitions [expr {2 * $carrier + 1}]] getBBox]
-    set middle [expr {([um [$north xMin]] + [um [$north xMax]] + [um [$south xMin]] + [um [$south xMax]]) / 4}]
-    lappend spine_fences [list exchange$carrier [matching $patterns] $middle]
-    if {$carrier == 0} {
-        lappend spine_fences [list centre [matching $centre_units] [expr {$stem_x + $stem_width / 2}]]
-    }
-}
-lappend spine_fences [list east_edge $east_insts $core_right]
-
-# Each fence is centred where it belongs, then the row is pushed apart from west to east and
-# back, so that neighbours keep a gap for the cells and buffers that belong to no fence. The
-# edge fences stay at the ends of the spine.
-set widths [lmap entry $spine_fences {
-    snap [expr {[placed_area [lindex $entry 1]] / $utilization / $spine_height}] $site_width
-}]
-set gap [expr {floor(($core_width - [tcl::mathop::+ {*}$widths]) / ([llength $widths] - 1) / $site_width) * $site_width}]
-if {$gap < 0} {
-    error "the spine's fences need [tcl::mathop::+ {*}$widths] um of [format %.2f $core_width] um"
-}
-set lows {}
-foreach entry $spine_fences width $widths {
-    lappend lows [snap [expr {[lindex $entry 2] - $width / 2}] $site_width]
-}
-lset lows 0 $core_x
-lset lows end [expr {$core_right - [lindex $widths end]}]
-for {set index 1} {$index < [llength $lows] - 1} {incr index} {
-    set floor [expr {[lindex $lows [expr {$index - 1}]] + [lindex $widths [expr {$index - 1}]] + $gap}]
-    lset lows $index [tcl::mathfunc::max [lindex $lows $index] $floor]
-}
-for {set index [expr {[llength $lows] - 2}]} {$index > 0} {incr index -1} {
-    set ceiling [expr {[lindex $lows [expr {$index + 1}]] - $gap - [lindex $widths $index]}]
-    lset lows $index [tcl::mathfunc::min [lindex $lows $index] $ceiling]
-}
-foreach entry $spine_fences width $widths low $lows {
-    fence [lindex $entry 0] [lindex $entry 1] $low $spine_y [expr {$low + $width}] $north_y
+foreach entry $layout {
+    lassign $entry name insts low width
+    fence $name $insts $low $spine_y [expr {$low + $width}] $north_y
 }
 
 write_db $::env(OUTPUT_DB)
