@@ -19,7 +19,7 @@ import report_floorplan as floorplan  # noqa: E402
 ASPECT = (1.2, 1.4)            # landscape, about 1.3:1
 CHANNEL_MAX = 30.0             # plain channel between the north partitions
 STRIP_MIN = 40.0               # core_clk strip west of the southwest partition
-UTILIZATION = (0.45, 0.62)     # the top's rows, from 52% at the floorplan plus repair
+UTILIZATION = (0.47, 0.65)     # each fence, from 52% at the floorplan plus repair buffers
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYER = "TopMetal2"
 CONFIG_UNITS = ("u_config_decoder/", "u_config_encoder/")
@@ -158,11 +158,11 @@ def check_placement(checks, block, figures):
     usage = floorplan.utilization(block)
     strip = figures["strip"]
     regions = usage["regions"]
-    core_rows = usage["row_area"] - (strip[2] - strip[0]) * (strip[3] - strip[1])
-    logic = sum(region["area"] for name, region in regions.items() if name != "clock_strip")
-    free = usage["cell_area"] - logic - regions.get("clock_strip", {"area": 0})["area"]
-    fill = (logic + free) / core_rows
-    checks.expect("utilization of the spine and stem", UTILIZATION[0] <= fill <= UTILIZATION[1], f"{fill:.3f}")
+    fills = {name: region["area"] / region["region_area"] for name, region in regions.items()
+             if name != "clock_strip" and region["region_area"]}
+    crowded = {name: round(fill, 3) for name, fill in fills.items() if not UTILIZATION[0] <= fill <= UTILIZATION[1]}
+    checks.expect("fence utilization", fills and not crowded,
+                  ", ".join(f"{name} {fill:.3f}" for name, fill in sorted(fills.items())))
     outside = {name: region["outside"] for name, region in regions.items() if region["outside"]}
     checks.expect("fence members inside their fences", not outside, str(outside))
     in_strip = []
