@@ -155,55 +155,83 @@ module canceller #(
     end
 
     // MODE PARAMETERS
-    logic [3:0]  scale_new;
-    logic [3:0]  scale_old;
-    logic [2:0]  exponent_now;
-    logic        fraction_now;
-    logic [5:0]  half_levels_now;
-    logic [3:0]  corner_blocks_now;
-    logic [17:0] outer_edge_full;
-    logic [17:0] corner_edge_full;
+    // The own-switch rescale is worked out every cycle from the head word
+    // and the mode in use, which are both steady for at least a cycle before
+    // a read, and is copied when the read comes.
+    logic [3:0]        scale_now;
+    logic              head_switch;
+    logic [3:0]        scale_new;
+    logic [3:0]        scale_old;
     logic signed [4:0] exponent_step;
-    logic [3:0]  rescale_shift_now;
-    logic        rescale_half_now;
-    logic        rescale_quarter_now;
+    logic [3:0]        rescale_shift_next;
+    logic              rescale_half_next;
+    logic              rescale_quarter_next;
+    logic [3:0]        rescale_shift_ahead;
+    logic              rescale_half_ahead;
+    logic              rescale_quarter_ahead;
 
     always_comb begin
-        scale_new    = table_entry(scale_table, symbol_mode);
-        scale_old    = table_entry(scale_table, mode_in_use);
-        exponent_now = scale_new[2:0];
-        fraction_now = scale_new[3];
+        scale_now   = table_entry(scale_table, symbol_mode);
+        head_switch = head_word[31] && head_word[27:24] < 4'd10 && head_word[27:24] != mode_in_use;
+        scale_new   = table_entry(scale_table, head_word[27:24]);
+        scale_old   = table_entry(scale_table, mode_in_use);
 
-        case (symbol_mode)
-            4'd0:    begin half_levels_now = 6'd1;  corner_blocks_now = 4'd0; end
-            4'd1:    begin half_levels_now = 6'd2;  corner_blocks_now = 4'd0; end
-            4'd2:    begin half_levels_now = 6'd3;  corner_blocks_now = 4'd1; end
-            4'd3:    begin half_levels_now = 6'd4;  corner_blocks_now = 4'd0; end
-            4'd4:    begin half_levels_now = 6'd6;  corner_blocks_now = 4'd2; end
-            4'd5:    begin half_levels_now = 6'd8;  corner_blocks_now = 4'd0; end
-            4'd6:    begin half_levels_now = 6'd12; corner_blocks_now = 4'd4; end
-            4'd7:    begin half_levels_now = 6'd16; corner_blocks_now = 4'd0; end
-            4'd8:    begin half_levels_now = 6'd24; corner_blocks_now = 4'd8; end
-            default: begin half_levels_now = 6'd32; corner_blocks_now = 4'd0; end
-        endcase
-
-        // K*h = K/2 * 2h and (K-2c)*h = (K/2-c) * 2h, with 2h = (32 or 48) << E.
-        outer_edge_full  = ((18'(half_levels_now) << 5) + (fraction_now ? 18'(half_levels_now) << 4 : 18'd0)) << exponent_now;
-        corner_edge_full = ((18'(half_levels_now - 6'(corner_blocks_now)) << 5)
-                         + (fraction_now ? 18'(half_levels_now - 6'(corner_blocks_now)) << 4 : 18'd0)) << exponent_now;
-
-        // Own-switch rescale from the mode in use to the symbol's mode.
-        exponent_step       = $signed({2'b00, scale_new[2:0]}) - $signed({2'b00, scale_old[2:0]});
-        rescale_half_now    = symbol_switch & ~scale_old[3] & scale_new[3];
-        rescale_quarter_now = symbol_switch & scale_old[3] & ~scale_new[3];
-        if (!symbol_switch) begin
-            rescale_shift_now = 4'd7;
-        end else if (rescale_quarter_now) begin
-            rescale_shift_now = 4'(5'sd8 - exponent_step);
+        exponent_step        = $signed({2'b00, scale_new[2:0]}) - $signed({2'b00, scale_old[2:0]});
+        rescale_half_next    = head_switch & ~scale_old[3] & scale_new[3];
+        rescale_quarter_next = head_switch & scale_old[3] & ~scale_new[3];
+        if (!head_switch) begin
+            rescale_shift_next = 4'd7;
+        end else if (rescale_quarter_next) begin
+            rescale_shift_next = 4'(5'sd8 - exponent_step);
         end else begin
-            rescale_shift_now = 4'(5'sd7 - exponent_step);
+            rescale_shift_next = 4'(5'sd7 - exponent_step);
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rescale_shift_ahead   <= 4'd7;
+            rescale_half_ahead    <= 1'b0;
+            rescale_quarter_ahead <= 1'b0;
+        end else begin
+            rescale_shift_ahead   <= rescale_shift_next;
+            rescale_half_ahead    <= rescale_half_next;
+            rescale_quarter_ahead <= rescale_quarter_next;
+        end
+    end
+
+    // Slicer levels and edges of a mode: K*h = K/2 * 2h and (K-2c)*h =
+    // (K/2-c) * 2h, with 2h = (32 or 48) << E, limited to 2048.
+    function automatic logic [5:0] half_levels(input logic [3:0] mode);
+        case (mode)
+            4'd0:    return 6'd1;
+            4'd1:    return 6'd2;
+            4'd2:    return 6'd3;
+            4'd3:    return 6'd4;
+            4'd4:    return 6'd6;
+            4'd5:    return 6'd8;
+            4'd6:    return 6'd12;
+            4'd7:    return 6'd16;
+            4'd8:    return 6'd24;
+            default: return 6'd32;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] corner_blocks(input logic [3:0] mode);
+        case (mode)
+            4'd2:    return 4'd1;
+            4'd4:    return 4'd2;
+            4'd6:    return 4'd4;
+            4'd8:    return 4'd8;
+            default: return 4'd0;
+        endcase
+    endfunction
+
+    function automatic logic [11:0] level_edge(input logic [5:0] half, input logic [2:0] exponent, input logic fraction);
+        logic [17:0] edge_full;
+        edge_full = ((18'(half) << 5) + (fraction ? 18'(half) << 4 : 18'd0)) << exponent;
+        return (edge_full > 18'd2048) ? 12'd2048 : edge_full[11:0];
+    endfunction
 
     // SYMBOL REGISTERS
     // The read stage holds cycles 2 to 5, the combine stage cycles 5 to 8
@@ -222,11 +250,6 @@ module canceller #(
     logic [1:0]            slot_record;
     logic [2:0]            slot_exponent;
     logic                  slot_fraction;
-    logic [11:0]           slot_outer_edge;
-    logic [11:0]           slot_corner_edge;
-    logic [5:0]            slot_outer_level;
-    logic [5:0]            slot_corner_level;
-    logic                  slot_cross;
     logic [3:0]            rescale_shift;
     logic                  rescale_half;
     logic                  rescale_quarter;
@@ -247,11 +270,6 @@ module canceller #(
             slot_record       <= '0;
             slot_exponent     <= '0;
             slot_fraction     <= 1'b0;
-            slot_outer_edge   <= '0;
-            slot_corner_edge  <= '0;
-            slot_outer_level  <= '0;
-            slot_corner_level <= '0;
-            slot_cross        <= 1'b0;
             rescale_shift     <= 4'd7;
             rescale_half      <= 1'b0;
             rescale_quarter   <= 1'b0;
@@ -268,16 +286,11 @@ module canceller #(
                 slot_clear        <= clear_now;
                 slot_index        <= symbol_index;
                 slot_record       <= record_index;
-                slot_exponent     <= exponent_now;
-                slot_fraction     <= fraction_now;
-                slot_outer_edge   <= (outer_edge_full > 18'd2048) ? 12'd2048 : outer_edge_full[11:0];
-                slot_corner_edge  <= (corner_edge_full > 18'd2048) ? 12'd2048 : corner_edge_full[11:0];
-                slot_outer_level  <= 6'(2 * half_levels_now - 1);
-                slot_corner_level <= 6'(2 * half_levels_now - 1 - 2 * corner_blocks_now);
-                slot_cross        <= corner_blocks_now != 4'd0;
-                rescale_shift     <= rescale_shift_now;
-                rescale_half      <= rescale_half_now;
-                rescale_quarter   <= rescale_quarter_now;
+                slot_exponent     <= scale_now[2:0];
+                slot_fraction     <= scale_now[3];
+                rescale_shift     <= rescale_shift_ahead;
+                rescale_half      <= rescale_half_ahead;
+                rescale_quarter   <= rescale_quarter_ahead;
             end
             // The word after the symbol is in place one cycle after the read.
             if (stage[1]) begin
@@ -333,17 +346,16 @@ module canceller #(
             combine_record       <= slot_record;
             combine_exponent     <= slot_exponent;
             combine_fraction     <= slot_fraction;
-            combine_outer_edge   <= slot_outer_edge;
-            combine_corner_edge  <= slot_corner_edge;
-            combine_outer_level  <= slot_outer_level;
-            combine_corner_level <= slot_corner_level;
-            combine_cross        <= slot_cross;
+            combine_outer_edge   <= level_edge(half_levels(slot_mode), slot_exponent, slot_fraction);
+            combine_corner_edge  <= level_edge(half_levels(slot_mode) - 6'(corner_blocks(slot_mode)), slot_exponent, slot_fraction);
+            combine_outer_level  <= 6'(2 * half_levels(slot_mode) - 1);
+            combine_corner_level <= 6'(2 * half_levels(slot_mode) - 1 - 2 * corner_blocks(slot_mode));
+            combine_cross        <= corner_blocks(slot_mode) != 4'd0;
         end
     end
 
     // REFERENCE BUFFER
     logic                  clear_slot;
-    logic [INDEX_BITS-1:0] index_slot;
     logic                  reference_store;
     logic [INDEX_BITS-1:0] reference_store_index;
     logic [31:0]           reference_store_value;
@@ -355,9 +367,13 @@ module canceller #(
     logic [INDEX_BITS-1:0] update_read_index [LANES];
     logic [31:0]           update_read_value [LANES];
 
-    // Cycle 1 uses the live index and pair flag, cycles 2 to 4 their copies.
-    assign clear_slot            = stage[0] ? clear_now : slot_clear;
-    assign index_slot            = stage[0] ? symbol_index : slot_index;
+    // Cycle 1 uses the live pair flag, cycles 2 to 4 its copy. The reference
+    // reads of the next cycle belong to group g+1 while group g runs, and to
+    // group 0 otherwise, in case a read comes.
+    logic [3:0] next_group;
+
+    assign clear_slot = stage[0] ? clear_now : slot_clear;
+    assign next_group = {stage[2], stage[1], stage[0], ~|stage[2:0]};
     assign reference_store       = stage[5];
     assign reference_store_index = index_minus(combine_index, 1);
 
@@ -428,14 +444,21 @@ module canceller #(
         logic [ACC_WIDTH-1:0]  product_sum_q;
         logic [ACC_WIDTH-1:0]  product_carry_q;
 
-        // Reference read, cycles 1 to 4
-        always_comb begin
-            read_index  = '0;
-            read_active = 1'b0;
-            for (int group = 0; group < 4; group++) begin
-                if (stage[group] && lane_tap(lane, group) > 0) begin
-                    read_index  = index_minus(index_slot, lane_tap(lane, group) + 1);
-                    read_active = 1'b1;
+        // Reference read, cycles 1 to 4. The entry index is registered a
+        // cycle ahead, for group 0 whenever no slot is running.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_index  <= '0;
+                read_active <= 1'b0;
+            end else begin
+                read_index  <= '0;
+                read_active <= 1'b0;
+                for (int group = 0; group < 4; group++) begin
+                    if (next_group[group] && lane_tap(lane, group) > 0) begin
+                        read_index  <= index_minus(group == 0 || group == 1 ? symbol_index : slot_index,
+                                                   lane_tap(lane, group) + 1);
+                        read_active <= 1'b1;
+                    end
                 end
             end
         end
@@ -519,7 +542,7 @@ module canceller #(
                 lane_sum_q[lane]   <= '0;
                 lane_carry_q[lane] <= '0;
             end else begin
-                raw_reference      <= (read_active && !clear_slot) ? filter_read_value[lane] : '0;
+                raw_reference      <= (read_active && |stage[3:0] && !clear_slot) ? filter_read_value[lane] : '0;
                 raw_index          <= read_index;
                 operand_reference  <= first_tap ? partner_reference : rescaled;
                 operand_weight     <= next_weight;
@@ -542,9 +565,11 @@ module canceller #(
     end
 
     // ACCUMULATOR AND COMBINER
-    // Groups 0 to 2 are accumulated in carry-save form in cycles 4 to 6.
-    // Cycle 7 adds group 3, which holds the tap-0 product, and rounds the
-    // carry-propagate sum into the combiner register.
+    // The accumulator starts from y * 2^15 and the constant at the end of
+    // cycle 3, so that no select lies in front of the adder tree. Groups 0 to
+    // 2 are accumulated in carry-save form in cycles 4 to 6. Cycle 7 adds
+    // group 3, which holds the tap-0 product, and rounds the carry-propagate
+    // sum into the combiner register.
     logic [ACC_WIDTH-1:0]  acc_sum_i;
     logic [ACC_WIDTH-1:0]  acc_carry_i;
     logic [ACC_WIDTH-1:0]  acc_sum_q;
@@ -559,17 +584,10 @@ module canceller #(
     logic [ACC_WIDTH-1:15] total_q;
 
     always_comb begin
-        if (stage[3]) begin
-            acc_rows_i[0] = ACC_WIDTH'($signed(slot_y_i)) << 15;
-            acc_rows_i[1] = ACC_START;
-            acc_rows_q[0] = ACC_WIDTH'($signed(slot_y_q)) << 15;
-            acc_rows_q[1] = ACC_START;
-        end else begin
-            acc_rows_i[0] = acc_sum_i;
-            acc_rows_i[1] = acc_carry_i;
-            acc_rows_q[0] = acc_sum_q;
-            acc_rows_q[1] = acc_carry_q;
-        end
+        acc_rows_i[0] = acc_sum_i;
+        acc_rows_i[1] = acc_carry_i;
+        acc_rows_q[0] = acc_sum_q;
+        acc_rows_q[1] = acc_carry_q;
         for (int lane = 0; lane < LANES; lane++) begin
             acc_rows_i[2+2*lane] = lane_sum_i[lane];
             acc_rows_i[3+2*lane] = lane_carry_i[lane];
@@ -596,6 +614,11 @@ module canceller #(
             acc_carry_i <= '0;
             acc_sum_q   <= '0;
             acc_carry_q <= '0;
+        end else if (stage[2]) begin
+            acc_sum_i   <= ACC_WIDTH'($signed(slot_y_i)) << 15;
+            acc_carry_i <= ACC_START;
+            acc_sum_q   <= ACC_WIDTH'($signed(slot_y_q)) << 15;
+            acc_carry_q <= ACC_START;
         end else begin
             acc_sum_i   <= acc_next_sum_i;
             acc_carry_i <= acc_next_carry_i;
@@ -825,13 +848,19 @@ module canceller #(
         logic [31:0]             current_weight;
 
         // Reference read, cycles 1 to 4: r(n-1-D-k) for the update of n-D.
-        always_comb begin
-            read_index  = '0;
-            read_active = 1'b0;
-            for (int group = 0; group < 4; group++) begin
-                if (stage[group] && lane_tap(lane, group) != NONE) begin
-                    read_index  = index_minus(index_slot, lane_tap(lane, group) + DELAY + 1);
-                    read_active = 1'b1;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_index  <= '0;
+                read_active <= 1'b0;
+            end else begin
+                read_index  <= '0;
+                read_active <= 1'b0;
+                for (int group = 0; group < 4; group++) begin
+                    if (next_group[group] && lane_tap(lane, group) != NONE) begin
+                        read_index  <= index_minus(group == 0 || group == 1 ? symbol_index : slot_index,
+                                                   lane_tap(lane, group) + DELAY + 1);
+                        read_active <= 1'b1;
+                    end
                 end
             end
         end
@@ -927,7 +956,7 @@ module canceller #(
                 delta_i           <= '0;
                 delta_q           <= '0;
             end else begin
-                operand_reference <= (read_active && !clear_slot) ? update_read_value[lane] : '0;
+                operand_reference <= (read_active && |stage[3:0] && !clear_slot) ? update_read_value[lane] : '0;
                 held_sum_i        <= product_sum_i;
                 held_carry_i      <= product_carry_i;
                 held_sum_q        <= product_sum_q;

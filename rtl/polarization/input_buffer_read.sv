@@ -149,7 +149,13 @@ module input_buffer_read (
     logic        next_pending_after;
     logic        scan_pending_after;
     logic [8:0]  fill_after;
-    logic [8:0]  scan_distance;
+    logic [8:0]  fill_before;
+    logic [8:0]  scan_before;
+    logic [7:0]  read_pointer_next_word;
+    logic        holds_one;
+    logic        holds_two;
+    logic        holds_look_ahead;
+    logic        scan_within;
     logic        scan_behind;
     logic        scan_switch;
     logic        scan_advance;
@@ -190,6 +196,18 @@ module input_buffer_read (
         fill_after         = write_pointer - read_pointer_after;
     end
 
+    // Counts against the pointers before this cycle's shift, with the shift
+    // folded into the constants, keep the adder for the shift off the paths
+    // into the fetch decision.
+    assign fill_before            = write_pointer - read_pointer;
+    assign scan_before            = scan_pointer - read_pointer;
+    assign read_pointer_next_word = read_pointer[7:0] + (shift ? 8'd2 : 8'd1);
+    assign holds_one              = shift ? (fill_before >= 9'd2) : (fill_before >= 9'd1);
+    assign holds_two              = shift ? (fill_before >= 9'd3) : (fill_before >= 9'd2);
+    assign holds_look_ahead       = shift ? (fill_before >= 9'(LOOK_AHEAD + 2)) : (fill_before >= 9'(LOOK_AHEAD + 1));
+    assign scan_behind            = scan_before[8] | (shift & (scan_before == 9'd0));
+    assign scan_within            = shift ? (scan_before <= 9'(LOOK_AHEAD + 1)) : (scan_before <= 9'(LOOK_AHEAD));
+
     // SCAN EVALUATION
     // A switch is handed to the mode-switch control only when it can take
     // it, so the scan waits on the word of a second switch until the first
@@ -199,15 +217,13 @@ module input_buffer_read (
     assign offer_mode   = capture[27:24];
     assign scan_advance = scan_return & (~scan_switch | offer_accept);
 
-    assign scan_distance = scan_pointer - read_pointer_after;
-    assign scan_behind   = scan_distance[8];
 
     // FETCH DECISION
     always_comb begin
-        want_head = ~head_valid_after & ~head_pending_after & (fill_after != 9'd0);
-        want_next = ~next_valid_after & ~next_pending_after & (fill_after > 9'd1);
-        want_scan = ~scan_pending_after & ~scan_behind & ~scan_advance
-                  & (scan_distance <= 9'(LOOK_AHEAD)) & (scan_distance < fill_after);
+        want_head = ~head_valid_after & ~head_pending_after & holds_one;
+        want_next = ~next_valid_after & ~next_pending_after & holds_two;
+        want_scan = ~scan_pending_after & ~scan_behind & ~scan_advance & scan_within
+                  & (scan_before < fill_before);
 
         if (flushing || flush_request) begin
             decision         = FETCH_NONE;
@@ -217,7 +233,7 @@ module input_buffer_read (
             decision_pointer = read_pointer_after[7:0];
         end else if (want_next) begin
             decision         = FETCH_NEXT;
-            decision_pointer = read_pointer_after[7:0] + 8'd1;
+            decision_pointer = read_pointer_next_word;
         end else if (want_scan) begin
             decision         = FETCH_SCAN;
             decision_pointer = scan_pointer[7:0];
@@ -232,7 +248,7 @@ module input_buffer_read (
     // which in steady traffic is long before it reaches the head.
     always_comb begin
         ready_after = ~flush_request & ~flushing
-                    & (fill_after > 9'(LOOK_AHEAD))
+                    & holds_look_ahead
                     & head_valid_after
                     & (next_valid_after | next_pending_after | decision == FETCH_NEXT);
         if (is_switch(head_after[31], head_after[27:24], mode_in_use) && !(switch_ready && switch_target == head_after[27:24])) begin

@@ -27,17 +27,17 @@ module symbol_slicer (
     // ((2048 + f) * u + W) >>> 5, where W = (-M*z) >>> (3 + E) with M = 683
     // for f = 1 and M = 1024 for f = 0. This is exactly the specification's
     // (e * 683) >>> (8 + E) and (e * 4) >>> E, since the final shift by 5
-    // absorbs the rounding of W. W depends on z alone and is formed in the
-    // first stage, so the second holds one addition.
+    // absorbs the rounding of W. -M*z is formed in the first stage, the
+    // shift and the addition in the second. The mode parameters stay steady
+    // for both stages.
 
     logic [11:0]        sample [2];
     logic [11:0]        magnitude [2];
     logic               outside_corner [2];
     logic signed [6:0]  decided [2];
-    logic signed [20:0] offset_next [2];
+    logic [22:0]        product_next [2];
     logic signed [6:0]  level [2];
-    logic signed [20:0] offset [2];
-    logic               fraction_held;
+    logic [22:0]        product [2];
     logic [20:5]        error_sum [2];
 
     function automatic logic [11:0] ones_magnitude(input logic [11:0] value);
@@ -106,7 +106,6 @@ module symbol_slicer (
         logic [22:0] offset_rows [7];
         logic [22:0] offset_sum;
         logic [22:0] offset_carry;
-        logic [22:0] scaled;
 
         assign inverted       = ~23'($signed(sample[axis]));
         assign offset_rows[0] = fraction ? inverted : '0;
@@ -127,19 +126,17 @@ module symbol_slicer (
             .a        (offset_sum),
             .b        (offset_carry),
             .carry_in (1'b0),
-            .sum      (scaled)
+            .sum      (product_next[axis])
         );
-
-        assign offset_next[axis] = 21'($signed(scaled) >>> (3 + exponent));
 
         // ERROR SUM
         logic [20:0] error_rows [3];
         logic [20:0] error_row_sum;
         logic [20:0] error_row_carry;
 
-        assign error_rows[0] = offset[axis];
+        assign error_rows[0] = 21'($signed(product[axis]) >>> (3 + exponent));
         assign error_rows[1] = 21'(level[axis]) << 11;
-        assign error_rows[2] = fraction_held ? 21'(level[axis]) : '0;
+        assign error_rows[2] = fraction ? 21'(level[axis]) : '0;
 
         carry_save_tree #(.ROWS(3), .WIDTH(21)) u_error_tree (
             .rows  (error_rows),
@@ -180,13 +177,11 @@ module symbol_slicer (
     // STAGE REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            level         <= '{default: '0};
-            offset        <= '{default: '0};
-            fraction_held <= 1'b0;
+            level   <= '{default: '0};
+            product <= '{default: '0};
         end else if (decide) begin
-            level         <= cornered;
-            offset        <= offset_next;
-            fraction_held <= fraction;
+            level   <= cornered;
+            product <= product_next;
         end
     end
 
