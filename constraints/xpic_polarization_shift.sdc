@@ -77,18 +77,18 @@ set_max_delay -ignore_clock_latency 7.142 -from $resets
 set_false_path -hold -from $resets
 
 # GRAY POINTER CROSSINGS
-set write_gray [get_cells u_buffer_write/write_pointer_gray*]
+# Synthesis merges the top Gray bit with the equal binary bit, so the bound is set from the
+# source clock to each synchronizer's first stage rather than from the Gray register.
 set write_gray_stage1 [get_pins u_buffer_read/u_write_pointer_sync/stage1*/D]
-set read_gray [get_cells u_buffer_read/read_pointer_gray*]
 set read_gray_stage1 [get_pins u_buffer_write/u_read_pointer_sync/stage1*/D]
 
 # The path from a Gray pointer register to the first synchronizer stage keeps the functional
 # bound of one core_clk period (7.142 ns) with clock latency ignored, so that the skew between
 # pointer bits is held in both modes.
-set_max_delay -ignore_clock_latency 7.142 -from $write_gray -to $write_gray_stage1
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks rx_clk] -to $write_gray_stage1
 # Hold is not checked across the asynchronous boundary.
-set_false_path -hold -from $write_gray -to $write_gray_stage1
+set_false_path -hold -from [get_clocks rx_clk] -to $write_gray_stage1
 # The read pointer crosses back to rx_clk under the same bound.
-set_max_delay -ignore_clock_latency 7.142 -from $read_gray -to $read_gray_stage1
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks core_clk] -to $read_gray_stage1
 # Hold is not checked across the asynchronous boundary.
-set_false_path -hold -from $read_gray -to $read_gray_stage1
+set_false_path -hold -from [get_clocks core_clk] -to $read_gray_stage1

@@ -91,6 +91,11 @@ polarization-timing: polarization-place
 	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/timing.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) timing_shift $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/timing.tcl \
 	        INPUT=$(POLARIZATION_PLACED_ODB) MODE=shift OUTPUT=$(POLARIZATION_REPORTS)/timing_shift.rpt)
+	$(call polarization_step,$(POLARIZATION_REPORTS)/congestion.log, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/congestion.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) congestion $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/congestion.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) OUTPUT=$(POLARIZATION_REPORTS)/congestion && \
+	    cp $(POLARIZATION_BUILD)/logs/congestion.log $(POLARIZATION_REPORTS)/congestion.log)
 	$(call polarization_step,$(POLARIZATION_REPORTS)/floorplan.txt, \
 	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/report_floorplan.py, \
 	    python3 $(POLARIZATION_SCRIPTS)/report_floorplan.py $(POLARIZATION_PLACED_ODB) \

@@ -10,11 +10,18 @@ read_sdc constraints/xpic_polarization_func.sdc
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.60
 
 # ELECTRICAL REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Placement buffers long nets but sizes nothing. Gates on failing paths are sized and
+# buffered here, with the clocks still ideal.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
 check_power_grid -net VDD
