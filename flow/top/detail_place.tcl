@@ -16,6 +16,10 @@ source flow/common/dont_use.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
+# TIMING REPAIR
+# Sizing and buffering at the placed estimate, ahead of the tree.
+repair_timing -setup -repair_tns 100
+
 # FENCE MEMBERSHIP
 # Repair buffers belong to no group. Each joins the fence that it was placed in, or the nearest
 # fence when it landed off the rows (over a partition or in the north channel), so that
