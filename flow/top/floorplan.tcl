@@ -6,7 +6,6 @@ read_verilog $::env(TOP_NETLIST)
 link_design ratsnake_xpic
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
