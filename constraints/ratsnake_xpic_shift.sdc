@@ -5,6 +5,10 @@ create_clock -name rx_clk -period 40.0 [get_ports rx_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Until the tree is built the clocks are ideal. They get the clock nets' transition limit, so
+# that placed timing sees the slowest edge that the tree may deliver.
+set_clock_transition 0.35 [all_clocks]
+
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
