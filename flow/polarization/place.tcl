@@ -4,6 +4,11 @@ source flow/common/dont_use.tcl
 source flow/common/routing.tcl
 read_sdc constraints/xpic_polarization_func.sdc
 
+# Both modes hold the scan controls constant, and repair leaves a constant net alone, so the
+# enable of every scan flop would never be buffered. The controls are free for this stage.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # PORT BUFFERS
 # Every port drives or is driven by one buffer beside its pin, so the top sees the same load
 # and drive on all copies of the partition.
@@ -13,8 +18,9 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ELECTRICAL REPAIR AND LEGALIZATION
+# Repair stops at the limit itself, so it is given a margin of 20% on slew.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 
 # SETUP REPAIR

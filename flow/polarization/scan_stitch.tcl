@@ -3,6 +3,8 @@ read_db $::env(INPUT)
 source flow/common/dont_use.tcl
 source flow/common/routing.tcl
 read_sdc constraints/xpic_polarization_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 set block [ord::get_db_block]
 
@@ -144,7 +146,7 @@ close $report
 # REPAIR AND LEGALIZATION
 # The chain's new nets and its longest hop, to the scan output, may need buffers.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 check_placement
 

@@ -10,9 +10,9 @@ set digits 3
 # SUMMARY
 set summary [open $report w]
 puts $summary "mode $::env(MODE), corner $corner, placed, ideal clocks"
-puts $summary [format "setup_wns_ns %.3f" [expr {min(0.0, [sta::worst_slack_cmd max] * 1e9)}]]
+puts $summary [format "setup_worst_slack_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-puts $summary [format "hold_wns_ns %.3f" [expr {min(0.0, [sta::worst_slack_cmd min] * 1e9)}]]
+puts $summary [format "hold_worst_slack_ns %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $summary
 
 # CONSTRAINT COVERAGE
