@@ -13,6 +13,7 @@
     "rtl/polarization/input_buffer_read.sv",
     "rtl/polarization/input_buffer_write.sv",
     "rtl/polarization/mode_switch_control.sv",
+    "rtl/polarization/prefix_adder.sv",
     "rtl/polarization/reference_buffer.sv",
     "rtl/polarization/reference_rescaler.sv",
     "rtl/polarization/symbol_slicer.sv",
