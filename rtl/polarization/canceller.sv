@@ -55,8 +55,10 @@ module canceller #(
     // register at the end of cycle 5, the carry-save product loads at the end
     // of cycle 6, and cycle 7 adds it into the combiner register. The slicer
     // decides in cycle 8 and the outputs load at the end of cycle 9. The
-    // update from symbol n-3 runs on its own lanes in cycles 1 to 7 of symbol
-    // n's slot, tap k in the same group as its filter product.
+    // update from symbol n-3 runs on its own lanes in cycles 1 to 8 of symbol
+    // n's slot, tap k in the same group g as its filter product: reference
+    // read in 1 + g, product in 2 + g, sum in 3 + g, step shift in 4 + g and
+    // tap write at the end of 5 + g, in time for the next slot's weight.
 
     localparam int LANES        = (NTAPS + 3) / 4;
     localparam int ENTRIES      = NTAPS + 2;
@@ -429,7 +431,10 @@ module canceller #(
     logic [31:0]          lane_reference [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : filter_lane
-        logic [31:0]           raw_reference;
+        logic [22:0]           raw_first_i;
+        logic [22:0]           raw_first_q;
+        logic [31:0]           read_value;
+        logic [3:0]            read_shift;
         logic [INDEX_BITS-1:0] raw_index;
         logic [31:0]           operand_reference;
         logic [31:0]           operand_weight;
@@ -487,17 +492,20 @@ module canceller #(
             end
         end
 
+        // The first rescale term, floor(r * 2^p), is one arithmetic right
+        // shift of r * 2^7 and is taken with the read.
+        assign read_value = (read_active && |stage[3:0] && !clear_slot) ? filter_read_value[lane] : '0;
+        assign read_shift = stage[0] ? rescale_shift_ahead : rescale_shift;
+
         reference_rescaler u_rescale_i (
-            .value         (raw_reference[15:0]),
-            .right_shift   (rescale_shift),
+            .first_term    (raw_first_i),
             .half_term     (rescale_half),
             .quarter_terms (rescale_quarter),
             .result        (rescaled[15:0])
         );
 
         reference_rescaler u_rescale_q (
-            .value         (raw_reference[31:16]),
-            .right_shift   (rescale_shift),
+            .first_term    (raw_first_q),
             .half_term     (rescale_half),
             .quarter_terms (rescale_quarter),
             .result        (rescaled[31:16])
@@ -533,7 +541,8 @@ module canceller #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                raw_reference      <= '0;
+                raw_first_i        <= '0;
+                raw_first_q        <= '0;
                 raw_index          <= '0;
                 operand_reference  <= '0;
                 operand_weight     <= '0;
@@ -542,7 +551,8 @@ module canceller #(
                 lane_sum_q[lane]   <= '0;
                 lane_carry_q[lane] <= '0;
             end else begin
-                raw_reference      <= (read_active && |stage[3:0] && !clear_slot) ? filter_read_value[lane] : '0;
+                raw_first_i        <= 23'($signed({read_value[15:0], 7'd0}) >>> read_shift);
+                raw_first_q        <= 23'($signed({read_value[31:16], 7'd0}) >>> read_shift);
                 raw_index          <= read_index;
                 operand_reference  <= first_tap ? partner_reference : rescaled;
                 operand_weight     <= next_weight;
@@ -775,6 +785,7 @@ module canceller #(
     logic       update_enable_slot;
     logic [3:0] update_step_slot;
     logic [3:0] update_step;
+    logic [3:0] shift_step;
     logic       update_enable;
     logic [7:0] error_operand_i;
     logic [7:0] error_operand_q;
@@ -786,6 +797,7 @@ module canceller #(
             update_enable_slot <= 1'b0;
             update_step_slot   <= '0;
             update_step        <= '0;
+            shift_step         <= '0;
             update_enable      <= 1'b0;
             error_operand_i    <= '0;
             error_operand_q    <= '0;
@@ -800,6 +812,9 @@ module canceller #(
                 update_step <= update_step_slot;
             end
             if (stage[2]) begin
+                shift_step <= update_step;
+            end
+            if (stage[3]) begin
                 update_enable <= update_enable_slot;
             end
         end
@@ -841,6 +856,9 @@ module canceller #(
         logic [UPDATE_WIDTH-1:0] corrected_carry_q;
         logic [UPDATE_WIDTH-1:0] product_i;
         logic [UPDATE_WIDTH-1:0] product_q;
+        logic [UPDATE_WIDTH-1:0] product_held_i;
+        logic [UPDATE_WIDTH-1:0] product_held_q;
+        logic [31:0]             weight_held;
         logic [UPDATE_WIDTH:0]   difference_i;
         logic [UPDATE_WIDTH:0]   difference_q;
         logic [UPDATE_WIDTH-1:0] delta_i;
@@ -918,7 +936,9 @@ module canceller #(
             .sum      (product_q)
         );
 
-        // Tap read and write, cycles 4 to 7
+        // The tap is read in cycles 4 to 7 beside the step shift and written
+        // a cycle later. Nothing else changes it in between, since updates
+        // are off in the slots that exchange banks.
         always_comb begin
             current_weight = '0;
             for (int group = 0; group < 4; group++) begin
@@ -930,14 +950,14 @@ module canceller #(
 
         // w - delta as w + ~delta + 1, one bit wider than delta
         prefix_adder #(.WIDTH(UPDATE_WIDTH+1)) u_weight_i (
-            .a        ({{(UPDATE_WIDTH-15){current_weight[15]}}, current_weight[15:0]}),
+            .a        ({{(UPDATE_WIDTH-15){weight_held[15]}}, weight_held[15:0]}),
             .b        (~{delta_i[UPDATE_WIDTH-1], delta_i}),
             .carry_in (1'b1),
             .sum      (difference_i)
         );
 
         prefix_adder #(.WIDTH(UPDATE_WIDTH+1)) u_weight_q (
-            .a        ({{(UPDATE_WIDTH-15){current_weight[31]}}, current_weight[31:16]}),
+            .a        ({{(UPDATE_WIDTH-15){weight_held[31]}}, weight_held[31:16]}),
             .b        (~{delta_q[UPDATE_WIDTH-1], delta_q}),
             .carry_in (1'b1),
             .sum      (difference_q)
@@ -953,16 +973,22 @@ module canceller #(
                 held_carry_i      <= '0;
                 held_sum_q        <= '0;
                 held_carry_q      <= '0;
+                product_held_i    <= '0;
+                product_held_q    <= '0;
                 delta_i           <= '0;
                 delta_q           <= '0;
+                weight_held       <= '0;
             end else begin
                 operand_reference <= (read_active && |stage[3:0] && !clear_slot) ? update_read_value[lane] : '0;
                 held_sum_i        <= product_sum_i;
                 held_carry_i      <= product_carry_i;
                 held_sum_q        <= product_sum_q;
                 held_carry_q      <= product_carry_q;
-                delta_i           <= UPDATE_WIDTH'($signed(product_i) >>> update_step);
-                delta_q           <= UPDATE_WIDTH'($signed(product_q) >>> update_step);
+                product_held_i    <= product_i;
+                product_held_q    <= product_q;
+                delta_i           <= UPDATE_WIDTH'($signed(product_held_i) >>> shift_step);
+                delta_q           <= UPDATE_WIDTH'($signed(product_held_q) >>> shift_step);
+                weight_held       <= current_weight;
             end
         end
     end
@@ -970,7 +996,7 @@ module canceller #(
     // TAP WRITES
     for (genvar tap = 0; tap < NTAPS; tap++) begin : tap_write
         assign tap_update_value[tap] = lane_new_weight[tap_lane(tap)];
-        assign tap_update_write[tap] = update_enable && stage[tap_group(tap) + 3];
+        assign tap_update_write[tap] = update_enable && stage[tap_group(tap) + 4];
     end
 
     // INVARIANTS

@@ -1,31 +1,25 @@
 // Shift-and-add rescale of one reference sample from one mode's level spacing to another's.
 module reference_rescaler (
-    input  logic [15:0] value,
-    input  logic [3:0]  right_shift,     // 7 minus the exponent p of the first term
+    input  logic [22:0] first_term,      // floor(value * 2^p), p from -8 to 7
     input  logic        half_term,       // ratio 3/2: add the first term shifted right by 1
     input  logic        quarter_terms,   // ratio 2/3: add it shifted right by 2 and by 4
     output logic [15:0] result
 );
 
-    // The first term floor(value * 2^p), p from -8 to 7, is one arithmetic
-    // right shift of value * 2^7. The further terms are that term shifted
-    // right again, so each still rounds toward minus infinity exactly as the
-    // terms of the specification's form do. A first term beyond 16 bits
-    // saturates the result, since the further terms have its sign.
+    // The further terms are the first term shifted right again, so each still
+    // rounds toward minus infinity exactly as the terms of the specification's
+    // form do. A first term beyond 16 bits saturates the result, since the
+    // further terms have its sign.
 
-    logic signed [22:0] widened;
-    logic signed [22:0] first_term;
     logic signed [15:0] first_short;
     logic signed [17:0] second_term;
     logic signed [17:0] third_term;
-    logic signed [17:0] total;
     logic [17:0]        terms [3];
     logic [17:0]        terms_sum;
     logic [17:0]        terms_carry;
+    logic signed [17:0] total;
     logic               beyond;
 
-    assign widened     = {value, 7'd0};
-    assign first_term  = widened >>> right_shift;
     assign first_short = first_term[15:0];
     assign beyond      = (first_term[22:15] != {8{first_term[22]}});
     assign second_term = half_term ? 18'(first_short >>> 1) : (quarter_terms ? 18'(first_short >>> 2) : 18'sd0);
