@@ -60,15 +60,21 @@ set_output_delay {*}$core_outside -min 0.0 $config_outputs
 
 # SCAN PORTS
 # Chains 0, 2, 4, 6 and 8 shift on core_clk, the odd ones on rx_clk. The ports carry no data in
-# this mode and are timed with no outside delay only so that no path is left unconstrained.
+# this mode. They keep the share of the period that shift mode gives them (12 ns of 40 ns), so
+# that no path from or to them is left unconstrained.
+set scan_budget [expr {0.3 * 7.142}]
 set core_scan_ports [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
 set rx_scan_ports [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
-set_input_delay {*}$core_outside 0.0 $core_scan_ports
-set_input_delay {*}$rx_outside 0.0 $rx_scan_ports
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_ports
+set_input_delay {*}$core_outside -min 0.0 $core_scan_ports
+set_input_delay {*}$rx_outside -max $scan_budget $rx_scan_ports
+set_input_delay {*}$rx_outside -min 0.0 $rx_scan_ports
 set core_scan_ports [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
 set rx_scan_ports [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
-set_output_delay {*}$core_outside 0.0 $core_scan_ports
-set_output_delay {*}$rx_outside 0.0 $rx_scan_ports
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_ports
+set_output_delay {*}$core_outside -min 0.0 $core_scan_ports
+set_output_delay {*}$rx_outside -max $scan_budget $rx_scan_ports
+set_output_delay {*}$rx_outside -min 0.0 $rx_scan_ports
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers in each level.
