@@ -41,10 +41,10 @@ module canceller #(
 
     // Taps
     input  logic [31:0] taps [NTAPS],
-    input  logic [31:0] shadow [NTAPS],
     output logic [31:0] tap_update_value [NTAPS],
     output logic        tap_update_write [NTAPS],
-    output logic        tap_swap [NTAPS]
+    output logic        tap_swap [NTAPS],
+    output logic        tap_restores
 );
 
     // Cycle 1 is the cycle after tracker_read. Every tap product runs on one
@@ -437,7 +437,10 @@ module canceller #(
         logic [3:0]            read_shift;
         logic [INDEX_BITS-1:0] raw_index;
         logic [31:0]           operand_reference;
-        logic [31:0]           operand_weight;
+        logic [23:0]           operand_digits_i;
+        logic [23:0]           operand_digits_q;
+        logic [23:0]           next_digits_i;
+        logic [23:0]           next_digits_q;
         logic [31:0]           next_weight;
         logic [31:0]           rescaled;
         logic [INDEX_BITS-1:0] read_index;
@@ -470,12 +473,10 @@ module canceller #(
 
         assign filter_read_index[lane] = read_index;
 
-        // Weight and rescale, cycles 2 to 5. A tap that changes banks in this
-        // cycle is multiplied with its new value.
+        // Weight and rescale, cycles 2 to 5
         for (genvar group = 0; group < 4; group++) begin : weight_choice
             if (lane_tap(lane, group) != NONE) begin : used
-                localparam int TAP = lane_tap(lane, group);
-                assign lane_weight[lane][group] = (slot_switch && slot_restores) ? shadow[TAP] : taps[TAP];
+                assign lane_weight[lane][group] = taps[lane_tap(lane, group)];
             end else begin : unused
                 assign lane_weight[lane][group] = '0;
             end
@@ -496,6 +497,17 @@ module canceller #(
         // shift of r * 2^7 and is taken with the read.
         assign read_value = (read_active && |stage[3:0] && !clear_slot) ? filter_read_value[lane] : '0;
         assign read_shift = stage[0] ? rescale_shift_ahead : rescale_shift;
+
+        // The weight goes into the multiplier as Booth digits.
+        booth_encoder #(.BITS(16)) u_weight_digits_i (
+            .value  (next_weight[15:0]),
+            .digits (next_digits_i)
+        );
+
+        booth_encoder #(.BITS(16)) u_weight_digits_q (
+            .value  (next_weight[31:16]),
+            .digits (next_digits_q)
+        );
 
         reference_rescaler u_rescale_i (
             .first_term    (raw_first_i),
@@ -527,8 +539,8 @@ module canceller #(
             .NEGATE_IQ (1'b1),
             .NEGATE_QI (1'b1)
         ) u_product (
-            .a_i     (operand_weight[15:0]),
-            .a_q     (operand_weight[31:16]),
+            .a_i     (operand_digits_i),
+            .a_q     (operand_digits_q),
             .b_i     (operand_reference[15:0]),
             .b_q     (operand_reference[31:16]),
             .sum_i   (product_sum_i),
@@ -545,7 +557,8 @@ module canceller #(
                 raw_first_q        <= '0;
                 raw_index          <= '0;
                 operand_reference  <= '0;
-                operand_weight     <= '0;
+                operand_digits_i   <= '0;
+                operand_digits_q   <= '0;
                 lane_sum_i[lane]   <= '0;
                 lane_carry_i[lane] <= '0;
                 lane_sum_q[lane]   <= '0;
@@ -555,7 +568,8 @@ module canceller #(
                 raw_first_q        <= 23'($signed({read_value[31:16], 7'd0}) >>> read_shift);
                 raw_index          <= read_index;
                 operand_reference  <= first_tap ? partner_reference : rescaled;
-                operand_weight     <= next_weight;
+                operand_digits_i   <= next_digits_i;
+                operand_digits_q   <= next_digits_q;
                 lane_sum_i[lane]   <= product_sum_i;
                 lane_carry_i[lane] <= product_carry_i;
                 lane_sum_q[lane]   <= product_sum_q;
@@ -568,10 +582,16 @@ module canceller #(
     assign reference_store_value = lane_reference[0];
 
     // BANK EXCHANGE
-    // Tap k changes banks in the cycle its filter weight is taken, which lies
-    // after its last update of the old mode.
+    // Tap k of group g changes banks at the end of cycle 1 + g, the edge that
+    // also writes its last update of the old mode, and the cycle before its
+    // filter weight is taken. Cycle 1 uses the live switch flag.
+    logic switch_slot;
+
+    assign switch_slot = stage[0] ? symbol_switch : slot_switch;
+    assign tap_restores = stage[0] ? swap_restores : slot_restores;
+
     for (genvar tap = 0; tap < NTAPS; tap++) begin : exchange
-        assign tap_swap[tap] = slot_switch && stage[tap_group(tap) + 1];
+        assign tap_swap[tap] = switch_slot && stage[tap_group(tap)];
     end
 
     // ACCUMULATOR AND COMBINER
@@ -781,16 +801,29 @@ module canceller #(
     end
 
     // UPDATE CONTROL
-    logic [1:0] update_record;
-    logic       update_enable_slot;
-    logic [3:0] update_step_slot;
-    logic [3:0] update_step;
-    logic [3:0] shift_step;
-    logic       update_enable;
-    logic [7:0] error_operand_i;
-    logic [7:0] error_operand_q;
+    logic [1:0]  update_record;
+    logic        update_enable_slot;
+    logic [3:0]  update_step_slot;
+    logic [3:0]  update_step;
+    logic [3:0]  shift_step;
+    logic        update_enable;
+    logic [11:0] error_digits_i;
+    logic [11:0] error_digits_q;
+    logic [11:0] record_digits_i;
+    logic [11:0] record_digits_q;
 
     assign update_record = record_index + 2'd1;
+
+    // The error goes into the update multipliers as Booth digits.
+    booth_encoder #(.BITS(8)) u_error_digits_i (
+        .value  (record_error_i[update_record]),
+        .digits (record_digits_i)
+    );
+
+    booth_encoder #(.BITS(8)) u_error_digits_q (
+        .value  (record_error_q[update_record]),
+        .digits (record_digits_q)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -799,14 +832,14 @@ module canceller #(
             update_step        <= '0;
             shift_step         <= '0;
             update_enable      <= 1'b0;
-            error_operand_i    <= '0;
-            error_operand_q    <= '0;
+            error_digits_i     <= '0;
+            error_digits_q     <= '0;
         end else begin
             if (stage[0]) begin
                 update_enable_slot <= record_enable[update_record] & ~symbol_switch;
                 update_step_slot   <= record_step[update_record];
-                error_operand_i    <= record_error_i[update_record];
-                error_operand_q    <= record_error_q[update_record];
+                error_digits_i     <= record_digits_i;
+                error_digits_q     <= record_digits_q;
             end
             if (stage[1]) begin
                 update_step <= update_step_slot;
@@ -894,8 +927,8 @@ module canceller #(
             .NEGATE_IQ (1'b1),
             .NEGATE_QI (1'b0)
         ) u_product (
-            .a_i     (error_operand_i),
-            .a_q     (error_operand_q),
+            .a_i     (error_digits_i),
+            .a_q     (error_digits_q),
             .b_i     (operand_reference[15:0]),
             .b_q     (operand_reference[31:16]),
             .sum_i   (product_sum_i),
@@ -1000,15 +1033,11 @@ module canceller #(
     end
 
     // INVARIANTS
-    // The lanes rely on reads at least four cycles apart, and the schedule
-    // never updates a tap in the cycle it changes banks.
+    // The lanes rely on reads at least four cycles apart.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
             assert (!(stage[0] && |stage[3:1]));
-            for (int tap = 0; tap < NTAPS; tap++) begin
-                assert (!(tap_update_write[tap] && tap_swap[tap]));
-            end
         end
     end
 

@@ -1,6 +1,6 @@
 // Complex product a * b of signed operands in carry-save form, one sum and carry pair per axis.
 module complex_multiplier #(
-    parameter int A_BITS    = 16,
+    parameter int A_BITS    = 16,      // a arrives as Booth digits, three bits per two bits of a
     parameter int B_BITS    = 16,
     parameter int WIDTH     = 40,
     parameter bit NEGATE_II = 1'b0,   // I axis: a.i * b.i
@@ -8,14 +8,14 @@ module complex_multiplier #(
     parameter bit NEGATE_IQ = 1'b0,   // Q axis: a.i * b.q
     parameter bit NEGATE_QI = 1'b0    // Q axis: a.q * b.i
 ) (
-    input  logic [A_BITS-1:0] a_i,
-    input  logic [A_BITS-1:0] a_q,
-    input  logic [B_BITS-1:0] b_i,
-    input  logic [B_BITS-1:0] b_q,
-    output logic [WIDTH-1:0]  sum_i,
-    output logic [WIDTH-1:0]  carry_i,
-    output logic [WIDTH-1:0]  sum_q,
-    output logic [WIDTH-1:0]  carry_q
+    input  logic [3*(A_BITS/2)-1:0] a_i,
+    input  logic [3*(A_BITS/2)-1:0] a_q,
+    input  logic [B_BITS-1:0]       b_i,
+    input  logic [B_BITS-1:0]       b_q,
+    output logic [WIDTH-1:0]        sum_i,
+    output logic [WIDTH-1:0]        carry_i,
+    output logic [WIDTH-1:0]        sum_q,
+    output logic [WIDTH-1:0]        carry_q
 );
 
     // Each axis adds two Booth products, so sum + carry equals the axis value
@@ -31,29 +31,29 @@ module complex_multiplier #(
     logic [WIDTH-1:0] rows_axis_q [2*PRODUCT_ROWS];
 
     // PARTIAL PRODUCTS
-    booth_rows #(.MULTIPLIER_BITS(A_BITS), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_ii (
-        .multiplier   (a_i),
+    booth_rows #(.DIGITS(A_BITS / 2), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_ii (
+        .digits       (a_i),
         .multiplicand (b_i),
         .negate       (NEGATE_II),
         .rows         (rows_ii)
     );
 
-    booth_rows #(.MULTIPLIER_BITS(A_BITS), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_qq (
-        .multiplier   (a_q),
+    booth_rows #(.DIGITS(A_BITS / 2), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_qq (
+        .digits       (a_q),
         .multiplicand (b_q),
         .negate       (NEGATE_QQ),
         .rows         (rows_qq)
     );
 
-    booth_rows #(.MULTIPLIER_BITS(A_BITS), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_iq (
-        .multiplier   (a_i),
+    booth_rows #(.DIGITS(A_BITS / 2), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_iq (
+        .digits       (a_i),
         .multiplicand (b_q),
         .negate       (NEGATE_IQ),
         .rows         (rows_iq)
     );
 
-    booth_rows #(.MULTIPLIER_BITS(A_BITS), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_qi (
-        .multiplier   (a_q),
+    booth_rows #(.DIGITS(A_BITS / 2), .MULTIPLICAND_BITS(B_BITS), .WIDTH(WIDTH)) u_rows_qi (
+        .digits       (a_q),
         .multiplicand (b_i),
         .negate       (NEGATE_QI),
         .rows         (rows_qi)

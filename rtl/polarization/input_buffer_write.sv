@@ -44,7 +44,15 @@ module input_buffer_write (
         return binary;
     endfunction
 
-    assign read_pointer = gray_to_binary(read_pointer_sync);
+    // Decoded into a register of its own, so the count only sees a settled
+    // pointer. The extra cycle only makes the count more cautious.
+    always_ff @(posedge rx_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= gray_to_binary(read_pointer_sync);
+        end
+    end
 
     // INPUT REGISTER
     logic [31:0] word;

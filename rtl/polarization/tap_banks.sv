@@ -7,7 +7,7 @@ module tap_banks #(
     input  logic        test_mode,
     input  logic [31:0] update_value [NTAPS],   // Q in 31:16, I in 15:0
     input  logic        update_write [NTAPS],
-    input  logic        swap [NTAPS],           // exchange tap and shadow this cycle
+    input  logic        swap [NTAPS],           // exchange tap and shadow at the end of this cycle
     input  logic        swap_restores,          // the shadow holds the new mode's snapshot
     input  logic [63:0] snapshot_word,          // two taps, as stored in the tap memory
     input  logic        snapshot_load [NTAPS],
@@ -16,7 +16,9 @@ module tap_banks #(
 );
 
     // Both banks are clock gated per tap, since a tap changes once a slot at
-    // most and a shadow entry only around a mode switch.
+    // most and a shadow entry only around a mode switch. An update that lands
+    // in the exchange cycle goes with the old taps into the shadow, or stays
+    // in the tap when the old taps are kept.
 
     for (genvar tap = 0; tap < NTAPS; tap++) begin : bank
         logic [31:0] tap_value;
@@ -47,7 +49,7 @@ module tap_banks #(
         always_ff @(posedge tap_clk or negedge rst_n) begin
             if (!rst_n) begin
                 tap_value <= '0;
-            end else if (swap[tap]) begin
+            end else if (swap[tap] && swap_restores) begin
                 tap_value <= shadow[tap];
             end else begin
                 tap_value <= update_value[tap];
@@ -59,7 +61,7 @@ module tap_banks #(
             if (!rst_n) begin
                 shadow_value <= '0;
             end else if (swap[tap]) begin
-                shadow_value <= taps[tap];
+                shadow_value <= update_write[tap] ? update_value[tap] : taps[tap];
             end else begin
                 shadow_value <= snapshot_word[32*(tap%2) +: 32];
             end

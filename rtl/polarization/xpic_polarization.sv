@@ -237,6 +237,7 @@ module xpic_polarization #(
     logic [31:0] tap_update_value [NTAPS];
     logic        tap_update_write [NTAPS];
     logic        tap_swap [NTAPS];
+    logic        tap_restores;
 
     tap_banks #(.NTAPS(NTAPS)) u_taps (
         .clk           (core_clk),
@@ -245,7 +246,7 @@ module xpic_polarization #(
         .update_value  (tap_update_value),
         .update_write  (tap_update_write),
         .swap          (tap_swap),
-        .swap_restores (swap_restores),
+        .swap_restores (tap_restores),
         .snapshot_word (snapshot_word),
         .snapshot_load (snapshot_load),
         .taps          (taps),
@@ -283,10 +284,10 @@ module xpic_polarization #(
         .error_data            (error_data),
         .error_valid           (error_valid),
         .taps                  (taps),
-        .shadow                (shadow),
         .tap_update_value      (tap_update_value),
         .tap_update_write      (tap_update_write),
-        .tap_swap              (tap_swap)
+        .tap_swap              (tap_swap),
+        .tap_restores          (tap_restores)
     );
 
     // SCAN
