@@ -111,7 +111,7 @@ module canceller #(
     endfunction
 
     function automatic logic [3:0] table_entry(input logic [39:0] table_bits, input logic [3:0] mode);
-        return table_bits[4*mode +: 4];
+        return (mode < 4'd10) ? table_bits[4*mode +: 4] : 4'd0;
     endfunction
 
     // Booth rows add an offset of 2^16 * (4^digits - 1) / 3 per product.
@@ -119,8 +119,8 @@ module canceller #(
     localparam logic [UPDATE_WIDTH-1:0] UPDATE_OFFSET = UPDATE_WIDTH'(64'd85 << 16);
     localparam int FILTER_PRODUCTS = 8 * LANES;
 
-    // y * 2^15 + 2^14 - 1 less the offsets, so that the combiner is
-    // floor(total / 2^15) = y - ((acc + 2^14) >>> 15) on the filter sum acc.
+    // 2^14 - 1 less the offsets. With y * 2^15 beside it, the combiner is
+    // floor(total / 2^15) = y - ((acc + 2^14) >>> 15) for the filter sum acc.
     localparam logic [ACC_WIDTH-1:0] ACC_START = ACC_WIDTH'(16383) - ACC_WIDTH'(FILTER_PRODUCTS) * FILTER_OFFSET;
 
     // SLOT STAGES
@@ -301,13 +301,10 @@ module canceller #(
         end
     end
 
-    logic [11:0]           combine_y_i;
-    logic [11:0]           combine_y_q;
     logic [7:0]            combine_tags;
     logic [3:0]            combine_mode;
     logic [3:0]            combine_next_mode;
     logic                  combine_paired;
-    logic                  combine_use;
     logic [INDEX_BITS-1:0] combine_index;
     logic [1:0]            combine_record;
     logic [2:0]            combine_exponent;
@@ -320,13 +317,10 @@ module canceller #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            combine_y_i          <= '0;
-            combine_y_q          <= '0;
             combine_tags         <= '0;
             combine_mode         <= '0;
             combine_next_mode    <= '0;
             combine_paired       <= 1'b0;
-            combine_use          <= 1'b0;
             combine_index        <= '0;
             combine_record       <= '0;
             combine_exponent     <= '0;
@@ -337,13 +331,10 @@ module canceller #(
             combine_corner_level <= '0;
             combine_cross        <= 1'b0;
         end else if (stage[3]) begin
-            combine_y_i          <= slot_y_i;
-            combine_y_q          <= slot_y_q;
             combine_tags         <= slot_tags;
             combine_mode         <= slot_mode;
             combine_next_mode    <= slot_next_mode;
             combine_paired       <= slot_paired;
-            combine_use          <= slot_use;
             combine_index        <= slot_index;
             combine_record       <= slot_record;
             combine_exponent     <= slot_exponent;
@@ -376,7 +367,7 @@ module canceller #(
 
     assign clear_slot = stage[0] ? clear_now : slot_clear;
     assign next_group = {stage[2], stage[1], stage[0], ~|stage[2:0]};
-    assign reference_store       = stage[5];
+    assign reference_store       = stage[4];
     assign reference_store_index = index_minus(combine_index, 1);
 
     reference_buffer #(
@@ -428,7 +419,6 @@ module canceller #(
     logic [ACC_WIDTH-1:0] lane_sum_q [LANES];
     logic [ACC_WIDTH-1:0] lane_carry_q [LANES];
     logic [31:0]          lane_weight [LANES][4];
-    logic [31:0]          lane_reference [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : filter_lane
         logic [22:0]           raw_first_i;
@@ -549,8 +539,6 @@ module canceller #(
             .carry_q (product_carry_q)
         );
 
-        assign lane_reference[lane] = operand_reference;
-
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 raw_first_i        <= '0;
@@ -567,7 +555,7 @@ module canceller #(
                 raw_first_i        <= 23'($signed({read_value[15:0], 7'd0}) >>> read_shift);
                 raw_first_q        <= 23'($signed({read_value[31:16], 7'd0}) >>> read_shift);
                 raw_index          <= read_index;
-                operand_reference  <= first_tap ? partner_reference : rescaled;
+                operand_reference  <= !slot_use ? '0 : (first_tap ? partner_reference : rescaled);
                 operand_digits_i   <= next_digits_i;
                 operand_digits_q   <= next_digits_q;
                 lane_sum_i[lane]   <= product_sum_i;
@@ -578,8 +566,9 @@ module canceller #(
         end
     end
 
-    // The reference of tap 0 is stored for the later taps in cycle 6.
-    assign reference_store_value = lane_reference[0];
+    // The reference of tap 0 is stored for the later taps as it enters
+    // lane 0, whether or not this symbol cancels with it.
+    assign reference_store_value = partner_reference;
 
     // BANK EXCHANGE
     // Tap k of group g changes banks at the end of cycle 1 + g, the edge that
@@ -599,7 +588,8 @@ module canceller #(
     // cycle 3, so that no select lies in front of the adder tree. Groups 0 to
     // 2 are accumulated in carry-save form in cycles 4 to 6. Cycle 7 adds
     // group 3, which holds the tap-0 product, and rounds the carry-propagate
-    // sum into the combiner register.
+    // sum into the combiner register. A symbol that does not cancel
+    // multiplies zero references, so the same sum gives z = y.
     logic [ACC_WIDTH-1:0]  acc_sum_i;
     logic [ACC_WIDTH-1:0]  acc_carry_i;
     logic [ACC_WIDTH-1:0]  acc_sum_q;
@@ -710,8 +700,8 @@ module canceller #(
         end else begin
             partner_out_valid <= stage[6] & combine_paired;
             if (stage[6]) begin
-                partner_out_i         <= combine_use ? saturate12(total_i) : combine_y_i;
-                partner_out_q         <= combine_use ? saturate12(total_q) : combine_y_q;
+                partner_out_i         <= saturate12(total_i);
+                partner_out_q         <= saturate12(total_q);
                 partner_out_mode      <= combine_mode;
                 partner_out_next_mode <= combine_next_mode;
                 output_tags           <= combine_tags;
@@ -806,6 +796,7 @@ module canceller #(
     logic [3:0]  update_step_slot;
     logic [3:0]  update_step;
     logic [3:0]  shift_step;
+    logic [UPDATE_WIDTH-1:0] update_correction;
     logic        update_enable;
     logic [11:0] error_digits_i;
     logic [11:0] error_digits_q;
@@ -830,6 +821,7 @@ module canceller #(
             update_enable_slot <= 1'b0;
             update_step_slot   <= '0;
             update_step        <= '0;
+            update_correction  <= '0;
             shift_step         <= '0;
             update_enable      <= 1'b0;
             error_digits_i     <= '0;
@@ -841,8 +833,11 @@ module canceller #(
                 error_digits_i     <= record_digits_i;
                 error_digits_q     <= record_digits_q;
             end
+            // (p + 2^(s-1)) >>> s, with the Booth offsets taken out
             if (stage[1]) begin
-                update_step <= update_step_slot;
+                update_step       <= update_step_slot;
+                update_correction <= ((update_step_slot == 4'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step_slot - 4'd1)))
+                                   - UPDATE_WIDTH'(2) * UPDATE_OFFSET;
             end
             if (stage[2]) begin
                 shift_step <= update_step;
@@ -880,7 +875,6 @@ module canceller #(
         logic [UPDATE_WIDTH-1:0] held_carry_i;
         logic [UPDATE_WIDTH-1:0] held_sum_q;
         logic [UPDATE_WIDTH-1:0] held_carry_q;
-        logic [UPDATE_WIDTH-1:0] correction;
         logic [UPDATE_WIDTH-1:0] correction_rows_i [3];
         logic [UPDATE_WIDTH-1:0] correction_rows_q [3];
         logic [UPDATE_WIDTH-1:0] corrected_sum_i;
@@ -937,11 +931,8 @@ module canceller #(
             .carry_q (product_carry_q)
         );
 
-        // (p + 2^(s-1)) >>> s, with the Booth offsets taken out.
-        assign correction = ((update_step == 4'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step - 4'd1)))
-                          - UPDATE_WIDTH'(2) * UPDATE_OFFSET;
-        assign correction_rows_i = '{held_sum_i, held_carry_i, correction};
-        assign correction_rows_q = '{held_sum_q, held_carry_q, correction};
+        assign correction_rows_i = '{held_sum_i, held_carry_i, update_correction};
+        assign correction_rows_q = '{held_sum_q, held_carry_q, update_correction};
 
         carry_save_tree #(.ROWS(3), .WIDTH(UPDATE_WIDTH)) u_correct_i (
             .rows  (correction_rows_i),

@@ -196,9 +196,9 @@ module input_buffer_read (
         fill_after         = write_pointer - read_pointer_after;
     end
 
-    // Counts against the pointers before this cycle's shift, with the shift
-    // folded into the constants, keep the adder for the shift off the paths
-    // into the fetch decision.
+    // The fetch decision compares the counts before this cycle's shift, with
+    // the shift folded into the constants, to keep the pointer increment off
+    // its paths.
     assign fill_before            = write_pointer - read_pointer;
     assign scan_before            = scan_pointer - read_pointer;
     assign read_pointer_next_word = read_pointer[7:0] + (shift ? 8'd2 : 8'd1);
@@ -216,7 +216,6 @@ module input_buffer_read (
     assign offer_valid  = scan_switch;
     assign offer_mode   = capture[27:24];
     assign scan_advance = scan_return & (~scan_switch | offer_accept);
-
 
     // FETCH DECISION
     always_comb begin

@@ -59,9 +59,11 @@ module reference_buffer #(
 
         assign write_enable = clear | (store && store_index == INDEX_BITS'(index)) | rewrite_hit;
 
+        // The gate is open during reset, so that every entry clears even where a
+        // simulation starts with the reset already low and sees no edge on it.
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (write_enable),
+            .enable    (write_enable | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (entry_clk)
         );

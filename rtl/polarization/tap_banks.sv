@@ -31,16 +31,18 @@ module tap_banks #(
         assign tap_enable    = update_write[tap] | (swap[tap] & swap_restores);
         assign shadow_enable = swap[tap] | snapshot_load[tap];
 
+        // Both gates are open during reset, so that the banks clear even where a
+        // simulation starts with the reset already low and sees no edge on it.
         clock_gate u_tap_gate (
             .clk       (clk),
-            .enable    (tap_enable),
+            .enable    (tap_enable | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (tap_clk)
         );
 
         clock_gate u_shadow_gate (
             .clk       (clk),
-            .enable    (shadow_enable),
+            .enable    (shadow_enable | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (shadow_clk)
         );
