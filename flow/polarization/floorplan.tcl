@@ -113,16 +113,23 @@ puts "Pin channel: [llength $channel_registers] registers"
 
 # CHANNEL MOUTHS
 # The placer fills the ends of a channel between SRAMs with logic, and global routing then
-# overflows there. Soft blockages keep the mouths free for the channel's nets.
+# overflows there. Soft blockages keep the mouths free, down past the tap SRAM's ends, where
+# the channel's nets turn toward the logic.
 set mouth_width 40.0
-foreach {left right} [list \
-        [expr {[lindex $tap_box 0] - $mouth_width}] [lindex $buffer_box 0] \
-        [lindex $buffer_box 2] [expr {[lindex $tap_box 2] + $mouth_width}]] {
-    set blockage [odb::dbBlockage_create $block \
-        [ord::microns_to_dbu $left] [ord::microns_to_dbu [lindex $tap_box 3]] \
-        [ord::microns_to_dbu $right] [ord::microns_to_dbu [lindex $buffer_box 1]]]
-    $blockage setSoft
-}
+set escape_height 20.0
+set tap_left [lindex $tap_box 0]
+set tap_right [lindex $tap_box 2]
+set tap_bottom [lindex $tap_box 1]
+set buffer_bottom [lindex $buffer_box 1]
+create_blockage -soft -region [list [expr {$tap_left - $mouth_width}] [expr {$tap_bottom - $escape_height}] \
+    [lindex $buffer_box 0] $buffer_bottom]
+create_blockage -soft -region [list [lindex $buffer_box 2] [expr {$tap_bottom - $escape_height}] \
+    [expr {$tap_right + $mouth_width}] $buffer_bottom]
+
+# The tap SRAM's 342 pins leave its lower edge on Metal2, so the logic under it is kept to
+# 40% for their escape.
+create_blockage -max_density 40 -region [list $tap_left [expr {$tap_bottom - $escape_height}] \
+    $tap_right $tap_bottom]
 
 # PINS
 # Every signal pin lies on the spine (south) edge, grouped by what it meets in the top. The

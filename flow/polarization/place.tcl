@@ -15,6 +15,9 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
+# The placer reads the global router's layer adjustments. Those kept for detailed routing
+# made it inflate cells by 61% and pack the rest, so placement sees the platform's own.
+set_global_routing_layer_adjustment Metal2-Metal5 0.05
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ELECTRICAL REPAIR AND LEGALIZATION
@@ -24,10 +27,11 @@ repair_design -slew_margin 20
 detailed_placement
 
 # SETUP REPAIR
-# Placement buffers long nets but sizes nothing. Gates on failing paths are sized and
-# buffered here, with the clocks still ideal.
+# Placement buffers long nets but sizes nothing. Gates on failing paths are sized here, with
+# the clocks still ideal. The rebuffering move is left out: it strung 25 buffers on a side
+# path of the reference rescaler, which then became the worst path.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 check_placement
 check_power_grid -net VDD
