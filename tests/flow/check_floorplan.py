@@ -15,7 +15,9 @@ PLANNED_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_HEIGHT_UM = 55.0
 ROW_HEIGHT_UM = 3.78
-OUTLINE_WIDTH_UM = (1000.0, 1100.0)
+# The top places four partitions 2x2 beside a 40 um clock strip, a 30 um channel and 50 um
+# margins, over a 170 um spine, in a die of about 1.3:1.
+DIE_ASPECT = (1.25, 1.35)
 SIGNAL_PIN_LAYER = "Metal4"
 SUPPLY_PIN_LAYER = "TopMetal1"
 TOP_ROUTING_LAYER = "Metal5"
@@ -72,7 +74,9 @@ def check_placed(checks, facts):
     x0, y0, x1, y1 = facts["die"]
     width = x1 - x0
     middle = (x0 + x1) / 2
-    checks.expect(OUTLINE_WIDTH_UM[0] <= width <= OUTLINE_WIDTH_UM[1], "outline width", f"{width:.2f} um")
+    height = y1 - y0
+    aspect = (40.0 + 2 * width + 30.0 + 100.0) / (2 * height + 170.0)
+    checks.expect(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], "outline", f"{width:.2f} x {height:.2f} um, top die {aspect:.2f}:1")
     checks.expect(facts["unplaced"] == 0, "placement", f"{facts['unplaced']} unplaced instances")
 
     # SRAMS
