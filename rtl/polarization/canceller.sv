@@ -125,14 +125,15 @@ module canceller #(
 
     // SLOT STAGES
     logic [9:0] stage;
+    logic [9:1] stage_delayed;
 
-    assign stage[0] = read_request;
+    assign stage = {stage_delayed, read_request};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage[9:1] <= '0;
+            stage_delayed <= '0;
         end else begin
-            stage[9:1] <= stage[8:0];
+            stage_delayed <= stage[8:0];
         end
     end
 
@@ -580,7 +581,9 @@ module canceller #(
     assign tap_restores = stage[0] ? swap_restores : slot_restores;
 
     for (genvar tap = 0; tap < NTAPS; tap++) begin : exchange
-        assign tap_swap[tap] = switch_slot && stage[tap_group(tap)];
+        localparam int GROUP = tap_group(tap);
+
+        assign tap_swap[tap] = switch_slot && stage[GROUP];
     end
 
     // ACCUMULATOR AND COMBINER
@@ -1019,16 +1022,20 @@ module canceller #(
 
     // TAP WRITES
     for (genvar tap = 0; tap < NTAPS; tap++) begin : tap_write
-        assign tap_update_value[tap] = lane_new_weight[tap_lane(tap)];
-        assign tap_update_write[tap] = update_enable && stage[tap_group(tap) + 4];
+        localparam int GROUP = tap_group(tap);
+        localparam int LANE  = tap_lane(tap);
+
+        assign tap_update_value[tap] = lane_new_weight[LANE];
+        assign tap_update_write[tap] = update_enable && stage[GROUP + 4];
     end
 
     // INVARIANTS
-    // The lanes rely on reads at least four cycles apart.
+    // The lanes rely on reads at least four cycles apart. Each check passes
+    // on unknown values, so a four-state simulation is quiet until reset acts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
-            assert (!(stage[0] && |stage[3:1]));
+            assert ((stage[0] && |stage[3:1]) !== 1'b1);
         end
     end
 

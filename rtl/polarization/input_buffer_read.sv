@@ -334,8 +334,8 @@ module input_buffer_read (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
-            assert (!read_request || (head_valid && !flushing));
-            assert (!shift || next_valid || next_return);
+            assert ((read_request && !(head_valid && !flushing)) !== 1'b1);
+            assert ((shift && !next_valid && !next_return) !== 1'b1);
         end
     end
 

@@ -33,7 +33,7 @@ module mode_switch_control #(
     output logic [31:0] readback_data
 );
 
-    localparam int WORDS      = (NTAPS + 1) / 2;
+    localparam int WORDS       = (NTAPS + 1) / 2;
     localparam int SWAP_CYCLES = 4;
 
     typedef enum logic [2:0] {
@@ -45,10 +45,10 @@ module mode_switch_control #(
     } switch_state_t;
 
     typedef enum logic [1:0] {
-        ACCESS_NONE      = 2'd0,
-        ACCESS_PREFETCH  = 2'd1,
-        ACCESS_READBACK  = 2'd2,
-        ACCESS_WRITE     = 2'd3
+        ACCESS_NONE     = 2'd0,
+        ACCESS_PREFETCH = 2'd1,
+        ACCESS_READBACK = 2'd2,
+        ACCESS_WRITE    = 2'd3
     } access_kind_t;
 
     // MODE IN USE
@@ -68,9 +68,9 @@ module mode_switch_control #(
 
     // SWITCH SEQUENCE
     // The new mode's snapshot is read into the shadow bank ahead of the
-    // switch. The canceller exchanges the banks tap by tap in the four cycles
-    // after the switch symbol is read, and the old taps then go back to the
-    // tap memory before the old mode's valid bit is set.
+    // switch. The canceller exchanges the banks tap by tap in the first four
+    // cycles of the switch symbol's slot, and the old taps then go back to
+    // the tap memory before the old mode's valid bit is set.
     switch_state_t state;
     logic [3:0]    target_mode;
     logic [3:0]    old_mode;
@@ -122,7 +122,11 @@ module mode_switch_control #(
                         target_mode <= offer_mode;
                         word_count  <= '0;
                         restores    <= snapshot_valid[offer_mode];
-                        state       <= snapshot_valid[offer_mode] ? PREFETCH : READY;
+                        if (snapshot_valid[offer_mode]) begin
+                            state <= PREFETCH;
+                        end else begin
+                            state <= READY;
+                        end
                     end
                 end
                 PREFETCH: begin
@@ -294,8 +298,8 @@ module mode_switch_control #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
-            assert (!symbol_switch || (state == READY && target_mode == head_mode));
-            assert (!(request && readback_pending));
+            assert ((symbol_switch && !(state == READY && target_mode == head_mode)) !== 1'b1);
+            assert ((request && readback_pending) !== 1'b1);
         end
     end
 

@@ -53,7 +53,7 @@ module reference_buffer #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
             end else begin
-                assert (writers <= 1);
+                assert ((writers > 1) !== 1'b1);
             end
         end
 

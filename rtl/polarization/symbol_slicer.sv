@@ -164,7 +164,8 @@ module symbol_slicer (
     assign absolute_q = combined_q[11] ? 12'(-combined_q) : combined_q;
 
     always_comb begin
-        cornered = decided;
+        cornered[0] = decided[0];
+        cornered[1] = decided[1];
         if (cross_mode && outside_corner[0] && outside_corner[1]) begin
             if (absolute_i >= absolute_q) begin
                 cornered[1] = combined_q[11] ? -corner : corner;
@@ -177,11 +178,15 @@ module symbol_slicer (
     // STAGE REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            level   <= '{default: '0};
-            product <= '{default: '0};
+            level[0]   <= '0;
+            level[1]   <= '0;
+            product[0] <= '0;
+            product[1] <= '0;
         end else if (decide) begin
-            level   <= cornered;
-            product <= product_next;
+            level[0]   <= cornered[0];
+            level[1]   <= cornered[1];
+            product[0] <= product_next[0];
+            product[1] <= product_next[1];
         end
     end
 

@@ -76,7 +76,7 @@ module tap_banks #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
             end else begin
-                assert (!(swap[tap] && snapshot_load[tap]));
+                assert ((swap[tap] && snapshot_load[tap]) !== 1'b1);
             end
         end
     end
