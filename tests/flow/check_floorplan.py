@@ -89,7 +89,7 @@ def check_placed(checks, facts):
         core_top = facts["core"][3]
         for macro in (buffer, taps):
             checks.expect(macro["orient"] == "R0", f"orientation {macro['name']}",
-                          f"{macro['orient']}, pins on the lower edge facing south")
+                          f"{macro['orient']}, R0 faces the pins on its lower edge south")
             centre = (macro["box"][0] + macro["box"][2]) / 2
             checks.expect(abs(centre - middle) <= 1.0, f"centered {macro['name']}",
                           f"centre at {centre:.2f} um, outline middle {middle:.2f} um")
