@@ -20,6 +20,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout input_pin} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout input_pin} -digits 3 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/hold_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # PARTNER EXCHANGE
