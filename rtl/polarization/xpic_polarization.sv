@@ -88,11 +88,22 @@ module xpic_polarization #(
             config_write_held   <= config_write;
             config_address_held <= config_address;
             config_data_held    <= config_data[3:0];
+
+            // Table entries are written through constant slices. Yosys turns a variable
+            // part-select write into an over-wide select of the data, which Verilator misreads.
             if (config_write_held) begin
                 if (config_address_held[5:4] == 2'b00 && config_address_held[3:0] < 4'd10) begin
-                    scale_table[4*config_address_held[3:0] +: 4] <= config_data_held[3:0];
+                    for (int entry = 0; entry < 10; entry++) begin
+                        if (config_address_held[3:0] == 4'(entry)) begin
+                            scale_table[4*entry +: 4] <= config_data_held[3:0];
+                        end
+                    end
                 end else if (config_address_held[5:4] == 2'b01 && config_address_held[3:0] < 4'd10) begin
-                    step_table[4*config_address_held[3:0] +: 4] <= config_data_held[3:0];
+                    for (int entry = 0; entry < 10; entry++) begin
+                        if (config_address_held[3:0] == 4'(entry)) begin
+                            step_table[4*entry +: 4] <= config_data_held[3:0];
+                        end
+                    end
                 end else if (config_address_held == 6'h20) begin
                     cancel_enable <= config_data_held[0];
                     adapt_freeze  <= config_data_held[1];
