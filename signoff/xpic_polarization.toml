@@ -14,6 +14,41 @@ sdc = ["constraints/xpic_polarization_func.sdc"]
 name = "shift"
 sdc = ["constraints/xpic_polarization_shift.sdc"]
 
+# Port budgets of the partition. Every input comes from a register of the top and every output
+# goes to one, so each side of a boundary path gets half a period of its clock.
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 4.464]
+output_ns = [0.0, 4.464]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 4.464]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 4.464]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
