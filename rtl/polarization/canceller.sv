@@ -48,9 +48,9 @@ module canceller #(
 );
 
     // Cycle 1 is the cycle after tracker_read. Every tap product runs on one
-    // of the shared lanes: its reference is read in cycle 1 + g, rescaled and
-    // paired with its weight in cycle 2 + g, multiplied in cycle 3 + g and
-    // accumulated in cycle 4 + g, for groups g = 0 to 3. Tap 0 is lane 0 of
+    // of the time-multiplexed lanes: its reference is read in cycle 1 + g,
+    // rescaled and paired with its weight in cycle 2 + g, multiplied in
+    // cycle 3 + g and accumulated in cycle 4 + g, for groups g = 0 to 3. Tap 0 is lane 0 of
     // group 3: the partner reference goes straight into the lane's operand
     // register at the end of cycle 5, the carry-save product loads at the end
     // of cycle 6, and cycle 7 adds it into the combiner register. The slicer

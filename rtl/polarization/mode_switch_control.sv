@@ -88,9 +88,9 @@ module mode_switch_control #(
     logic [63:0]   capture;
 
     logic          prefetch_in_flight;
-    logic          prefetch_issue;
-    logic          write_issue;
-    logic          readback_issue;
+    logic          prefetch_access;
+    logic          write_access;
+    logic          readback_access;
     logic          readback_pending;
     logic [5:0]    readback_address;
     logic          readback_upper;
@@ -102,9 +102,9 @@ module mode_switch_control #(
     assign switch_target = target_mode;
     assign swap_restores = restores;
 
-    assign prefetch_issue = (state == PREFETCH) && !flushing && word_count < 3'(WORDS);
-    assign write_issue    = (state == WRITEBACK) && word_count < 3'(WORDS);
-    assign readback_issue = readback_pending && !prefetch_issue && !write_issue;
+    assign prefetch_access = (state == PREFETCH) && !flushing && word_count < 3'(WORDS);
+    assign write_access    = (state == WRITEBACK) && word_count < 3'(WORDS);
+    assign readback_access = readback_pending && !prefetch_access && !write_access;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -133,7 +133,7 @@ module mode_switch_control #(
                     if (flushing) begin
                         state <= IDLE;
                     end else begin
-                        if (prefetch_issue) begin
+                        if (prefetch_access) begin
                             word_count <= word_count + 3'd1;
                         end
                         if (capture_kind == ACCESS_PREFETCH && capture_word == 3'(WORDS - 1)) begin
@@ -199,16 +199,16 @@ module mode_switch_control #(
             capture_word      <= '0;
             capture           <= '0;
         end else begin
-            memory_enable <= prefetch_issue | write_issue | readback_issue;
-            memory_write  <= write_issue;
-            if (prefetch_issue) begin
+            memory_enable <= prefetch_access | write_access | readback_access;
+            memory_write  <= write_access;
+            if (prefetch_access) begin
                 memory_address <= 6'(target_mode * WORDS) + 6'(word_count);
                 port_kind      <= ACCESS_PREFETCH;
-            end else if (write_issue) begin
+            end else if (write_access) begin
                 memory_address    <= 6'(old_mode * WORDS) + 6'(word_count);
                 memory_write_data <= write_back_word;
                 port_kind         <= ACCESS_WRITE;
-            end else if (readback_issue) begin
+            end else if (readback_access) begin
                 memory_address <= readback_address;
                 port_kind      <= ACCESS_READBACK;
             end else begin
@@ -281,7 +281,7 @@ module mode_switch_control #(
                 end
             end
 
-            if (readback_issue) begin
+            if (readback_access) begin
                 readback_pending <= 1'b0;
             end
 
