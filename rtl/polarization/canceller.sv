@@ -50,15 +50,16 @@ module canceller #(
     // Cycle 1 is the cycle after tracker_read. Every tap product runs on one
     // of the time-multiplexed lanes: its reference is read in cycle 1 + g,
     // rescaled and paired with its weight in cycle 2 + g, multiplied in
-    // cycle 3 + g and accumulated in cycle 4 + g, for groups g = 0 to 3. Tap 0 is lane 0 of
-    // group 3: the partner reference goes straight into the lane's operand
-    // register at the end of cycle 5, the carry-save product loads at the end
-    // of cycle 6, and cycle 7 adds it into the combiner register. The slicer
-    // decides in cycle 8 and the outputs load at the end of cycle 9. The
-    // update from symbol n-3 runs on its own lanes in cycles 1 to 8 of symbol
-    // n's slot, tap k in the same group g as its filter product: reference
-    // read in 1 + g, product in 2 + g, sum in 3 + g, step shift in 4 + g and
-    // tap write at the end of 5 + g, in time for the next slot's weight.
+    // cycle 3 + g and accumulated in cycle 4 + g, for groups g = 0 to 3.
+    // Tap 0 is lane 0 of group 3: the partner reference goes straight into
+    // the lane's operand register at the end of cycle 5, the carry-save
+    // product loads at the end of cycle 6, and cycle 7 adds it into the
+    // combiner register. The slicer decides in cycle 8 and the outputs load
+    // at the end of cycle 9. The update from symbol n-3 runs on its own lanes
+    // in cycles 1 to 8 of symbol n's slot, tap k in the same group g as its
+    // filter product: reference read in 1 + g, product in 2 + g, sum in
+    // 3 + g, step shift in 4 + g and tap write at the end of 5 + g, in time
+    // for the next slot's weight.
 
     localparam int LANES        = (NTAPS + 3) / 4;
     localparam int ENTRIES      = NTAPS + 2;
