@@ -186,7 +186,9 @@ Handshakes and latencies
   ``tready`` is low while either reset is asserted or being released, and
   while the buffer holds 248 words or more.
 - ``m_axis_fecN_tvalid`` and ``error_returnN_valid`` are high for one cycle
-  per symbol, in the same cycle, and have no back-pressure.
+  per symbol, in the same cycle, and have no back-pressure. Between
+  transfers ``m_axis_fecN_tdata`` and ``error_returnN_data`` hold the last
+  word sent. They read 0 from a core reset until the first transfer.
 - The FEC output register of every stream lies exactly two cycles after the
   combiner register that computed the symbol (the partition's output
   register, then the top's edge register). So the partner loop can be
