@@ -83,9 +83,10 @@ cut_rows -halo_width_x 10.0 -halo_width_y 2.0
 
 # PIN CHANNEL
 # The channel holds only the input buffer's pin registers: the flops that load from its read
-# data and those that drive its write data, addresses and enables. Other logic is kept out,
-# since the channel's tracks carry these registers' nets out at its ends.
-set channel_registers {}
+# data and those that drive its write data, addresses and enables. Each tie cell of its tied
+# pins (bit masks, BIST and unused port inputs) joins them, or its net would cross the tap
+# SRAM. Other logic is kept out, since the channel's tracks carry these nets out at its ends.
+set channel_cells {}
 foreach iterm [$buffer_sram getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
@@ -93,12 +94,13 @@ foreach iterm [$buffer_sram getITerms] {
     }
     foreach other [$net getITerms] {
         set inst [$other getInst]
-        if {$inst ne $buffer_sram && [[$inst getMaster] isSequential]} {
-            lappend channel_registers $inst
+        set master [$inst getMaster]
+        if {$inst ne $buffer_sram && ([$master isSequential] || [string match sg13g2_tie* [$master getName]])} {
+            lappend channel_cells $inst
         }
     }
 }
-set channel_registers [lsort -unique $channel_registers]
+set channel_cells [lsort -unique $channel_cells]
 
 set channel_region [odb::dbRegion_create $block pin_channel]
 $channel_region setRegionType EXCLUSIVE
@@ -106,10 +108,10 @@ odb::dbBox_create $channel_region \
     [ord::microns_to_dbu [lindex $buffer_box 0]] [ord::microns_to_dbu [lindex $tap_box 3]] \
     [ord::microns_to_dbu [lindex $buffer_box 2]] [ord::microns_to_dbu [lindex $buffer_box 1]]
 set channel_group [odb::dbGroup_create $channel_region pin_channel]
-foreach inst $channel_registers {
+foreach inst $channel_cells {
     $channel_group addInst $inst
 }
-puts "Pin channel: [llength $channel_registers] registers"
+puts "Pin channel: [llength $channel_cells] cells"
 
 # CHANNEL MOUTHS
 # The placer fills the ends of a channel between SRAMs with logic, and global routing then

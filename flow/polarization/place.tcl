@@ -2,6 +2,7 @@ source flow/common/views.tcl
 read_db $::env(INPUT)
 source flow/common/dont_use.tcl
 source flow/common/routing.tcl
+source flow/polarization/channel_buffers.tcl
 read_sdc constraints/xpic_polarization_func.sdc
 
 # Both modes hold the scan controls constant, and repair leaves a constant net alone, so the
@@ -24,6 +25,7 @@ global_placement -timing_driven -routability_driven -density 0.60
 # Repair stops at the limit itself, so it is given a margin of 20% on slew.
 estimate_parasitics -placement
 repair_design -slew_margin 20
+join_channel_buffers
 detailed_placement
 
 # SETUP REPAIR
@@ -32,6 +34,7 @@ detailed_placement
 # path of the reference rescaler, which then became the worst path.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
+join_channel_buffers
 detailed_placement
 check_placement
 check_power_grid -net VDD

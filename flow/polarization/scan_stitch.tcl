@@ -2,6 +2,7 @@ source flow/common/views.tcl
 read_db $::env(INPUT)
 source flow/common/dont_use.tcl
 source flow/common/routing.tcl
+source flow/polarization/channel_buffers.tcl
 read_sdc constraints/xpic_polarization_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -147,6 +148,7 @@ close $report
 # The chain's new nets and its longest hop, to the scan output, may need buffers.
 estimate_parasitics -placement
 repair_design -slew_margin 20
+join_channel_buffers
 detailed_placement
 check_placement
 
