@@ -787,9 +787,11 @@ module canceller #(
                     end
                 end
             end
-            if (stage[9]) begin
-                record_error_i[output_record] <= error_i;
-                record_error_q[output_record] <= error_q;
+            for (int entry = 0; entry < 4; entry++) begin
+                if (stage[9] && output_record == 2'(entry)) begin
+                    record_error_i[entry] <= error_i;
+                    record_error_q[entry] <= error_q;
+                end
             end
         end
     end

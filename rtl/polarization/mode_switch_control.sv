@@ -160,8 +160,12 @@ module mode_switch_control #(
                 WRITEBACK: begin
                     word_count <= word_count + 3'd1;
                     if (word_count == 3'(WORDS - 1)) begin
-                        snapshot_valid[old_mode] <= 1'b1;
-                        state                    <= IDLE;
+                        for (int mode = 0; mode < 10; mode++) begin
+                            if (old_mode == 4'(mode)) begin
+                                snapshot_valid[mode] <= 1'b1;
+                            end
+                        end
+                        state <= IDLE;
                     end
                 end
                 default: begin
