@@ -80,7 +80,9 @@
       "+test=lookahead_drain",
       "+test=overflow",
       "+test=reset_rx",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=tables",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

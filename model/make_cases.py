@@ -72,8 +72,9 @@ def random_level(generator, mode):
 class Carrier:
     """Symbols of one carrier on a common transmit timeline, t = 0 at the first frame after the prelude."""
 
-    def __init__(self, seed, prelude, body, coupling=COUPLING, noise=NOISE):
+    def __init__(self, seed, prelude, body, coupling=COUPLING, noise=NOISE, scales=RESET_SCALE):
         generator = random.Random(seed)
+        self.scales = scales
         self.first = -sum(frame.length for frame in prelude)
         items = list(prelude) + list(body)
         self.sof = []
@@ -100,7 +101,7 @@ class Carrier:
         self.samples = ([], [])
         for n in range(count):
             for pol in (0, 1):
-                h = half_spacing(*RESET_SCALE[self.modes[pol][n]])
+                h = half_spacing(*scales[self.modes[pol][n]])
                 partner = self.levels[1 - pol]
                 value = self.levels[pol][n] * h
                 value += h * sum(g * partner[n - 1 - k] for k, g in enumerate(coupling[pol]) if n - 1 - k >= 0)
@@ -119,7 +120,7 @@ class Carrier:
 
     def transmitted(self, pol, t):
         n = t - self.first
-        return self.levels[pol][n] * half_spacing(*RESET_SCALE[self.modes[pol][n]])
+        return self.levels[pol][n] * half_spacing(*self.scales[self.modes[pol][n]])
 
 
 # RX PACING
@@ -216,6 +217,21 @@ def status_reads(tag):
 
 def active_taps(tag):
     return [tap_packet(tag + stream, stream, 0) for stream in range(4)]
+
+
+def settled_taps(tag):
+    """Active taps of the streams whose last symbols made no update, then every valid snapshot."""
+    def packets(top):
+        result = []
+        for stream in range(4):
+            if not any(paired for _, paired, _ in top.trace[stream][-(DELAY + 1):]):
+                result.append(tap_packet(tag + stream, stream, 0))
+        for stream in range(4):
+            canceller = top.cancellers[stream]
+            result += [tap_packet(tag + 4 + stream, stream, mode + 1)
+                       for mode in range(MODE_COUNT) if canceller.valid[mode]]
+        return result
+    return packets
 
 
 # CASES
@@ -355,6 +371,7 @@ def case_config():
         clear_packet(19, 0x300000),
         read_packet(20, STATUS, 1),
         read_packet(21, STEP + 8, 2),
+        read_packet(22, STATUS, 0),
     ]
     phase1 = active_taps(30) + [tap_packet(34, 0, 1), tap_packet(35, 3, 1), read_packet(36, FRAME_COUNT, 16),
                                 read_packet(37, STATUS, 4), read_packet(38, CONTROL, 1)]
@@ -427,21 +444,30 @@ def case_lookahead_drain():
 
 def case_overflow():
     body = frames((0, 0), (1, 1), (1, 1), (3, 1), (3, 3), (3, 3), (1, 3), (1, 1), (1, 1), (3, 3),
-                  (3, 3), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), length=128)
+                  (3, 3), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (3, 3), (3, 3), (1, 1), (1, 1),
+                  (1, 1), length=128)
     carrier0 = Carrier(801, [], body)
     carrier1 = Carrier(802, frames((0, 0), length=128), body)
-    count = 1900
+    count = 2500
 
-    def fast(k):
-        return 2.0 if 500 <= k < 1100 else 3.8 if k >= 1100 else BOUND
+    # Each stream runs above the bound for its own stretch, then below it to drain.
+    def fast(start, length):
+        def period(k):
+            if start <= k < start + length:
+                return 2.0
+            return 3.8 if start + length <= k < start + 2 * length else BOUND
+        return period
 
     streams = []
-    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
-    streams += carrier_streams(carrier1, -60, count, [paced(count, BOUND, 0.8), paced(count, fast, 0.4)])
+    streams += carrier_streams(carrier0, 0, count, [paced(count, fast(1000, 700), 0.2),
+                                                    paced(count, fast(100, 700), 0.6)])
+    streams += carrier_streams(carrier1, -60, count, [paced(count, fast(1300, 600), 0.8),
+                                                      paced(count, fast(500, 620), 0.4)])
     return Case(
         "overflow",
-        "Stream 3 at one word per 2 rx cycles for 600 words, then below the bound, while the others "
-        "run at the bound. Losses depend on timing, so the outputs are not compared.",
+        "Every stream at one word per 2 rx cycles for 600 to 700 words at its own time, then below "
+        "the bound, while the others run at the bound, so that each loses words. Losses depend on "
+        "timing, so the outputs are not compared.",
         streams, phase1=[], compare=False, timing_check=False)
 
 
@@ -474,9 +500,63 @@ def case_reset_core_after():
                         "for the traffic sent after the core_clk reset.", True)
 
 
+def table_writes(tag, address, values):
+    return [write_packet(tag, address, values[:8]), write_packet(tag + 1, address + 8, values[8:])]
+
+
+def case_tables():
+    # Every mode one exponent down (half the reset amplitude), fractions kept, and a step
+    # table that differs from the reset one in every entry and every bit.
+    scales = tuple((max(exponent - 1, 0), fraction) for exponent, fraction in RESET_SCALE)
+    steps = (8, 13, 9, 14, 7, 11, 12, 15, 6, 10)
+    body0 = frames((0, 0), (1, 1), (1, 3), (3, 3), (5, 3), (5, 5), (7, 5), (7, 7), (9, 7), (9, 9),
+                   (8, 9), (8, 8), length=128)
+    body1 = frames((0, 0), (2, 2), (2, 4), (4, 4), (6, 4), (6, 6), (8, 6), (8, 8), (9, 8), (9, 9),
+                   (9, 1), (1, 1), length=128)
+    carrier0 = Carrier(1001, frames((0, 0), length=128), body0, scales=scales)
+    carrier1 = Carrier(1002, frames((0, 0), length=128), body1, scales=scales)
+    count = 1400
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.4), paced(count, BOUND, 0.8)])
+    streams += carrier_streams(carrier1, -36, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
+    end_apart(streams)
+    phase0 = (table_writes(1, SCALE, [exponent | fraction << 3 for exponent, fraction in scales])
+              + table_writes(3, STEP, list(steps)))
+    taps = settled_taps(10)
+    return Case(
+        "tables",
+        "Scale and step tables rewritten before the traffic, every stream adapting through most "
+        "modes with the transmitted levels in the new scale, then tap readback.",
+        streams, phase0=phase0,
+        phase1=lambda top: taps(top) + [read_packet(20, SCALE, 10), read_packet(21, STEP, 10)])
+
+
+def case_saturation():
+    # A dense partner gives a receiver in QPSK references 24 or 32 times larger, which
+    # saturate at 16 bits, and own switches from 4096-QAM and 2048-QAM to QPSK
+    # rescale large stored references by the same ratios.
+    body0 = frames((9, 9), (9, 9), (9, 0), (9, 0), (9, 9), (0, 9), (0, 9), (8, 8), (8, 0), (8, 0),
+                   (0, 8), length=128)
+    body1 = frames((9, 9), (9, 9), (9, 0), (9, 0), (8, 8), (8, 0), (8, 8), (0, 8), (9, 9), (9, 0),
+                   (9, 0), length=128)
+    carrier0 = Carrier(1101, frames((0, 0), length=64), body0)
+    carrier1 = Carrier(1102, frames((0, 0), length=64), body1)
+    count = 1400
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.7), paced(count, BOUND, 0.3)])
+    streams += carrier_streams(carrier1, 12, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.5)])
+    end_apart(streams)
+    return Case(
+        "saturation",
+        "Own switches from 4096-QAM and 2048-QAM to QPSK with large references, and QPSK streams "
+        "whose partner is in a dense mode, so that rescaled references saturate and the updates "
+        "use the largest products, then tap readback.",
+        streams, phase1=settled_taps(1))
+
+
 CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, case_config,
                  case_tag_errors, case_lookahead_drain, case_overflow, case_reset_rx, case_reset_core,
-                 case_reset_core_after)
+                 case_reset_core_after, case_tables, case_saturation)
 
 
 # RUNNING A CASE
@@ -694,9 +774,9 @@ def main(names):
         rx, top, plan, cfg_in, cfg_out = run_case(case)
         write_case(CASES_DIR / case.name, case, rx, top, cfg_in, cfg_out)
         counts = "/".join(str(len(entries)) for entries in rx)
-        print("%-18s rx %s  fec %s  cfg %d/%d  peak fill %d  lost %d"
+        print("%-18s rx %s  fec %s  cfg %d/%d  peak fill %d  lost %s"
               % (case.name, counts, "/".join(str(len(words)) for words in top.fec), len(cfg_in), len(cfg_out),
-                 max(plan.peak), sum(plan.lost)))
+                 max(plan.peak), "/".join(str(lost) for lost in plan.lost)))
         if case.workload:
             for stream, figure in enumerate(residual_figures(case, top, plan)):
                 if figure:

@@ -51,6 +51,9 @@ module fec_stream_checker #(
     logic        expected_loaded;
     logic        after_loaded;
     logic        final_done;
+    logic [31:0] fec_held;          // data the outputs must show between transfers
+    logic [15:0] error_held;
+    logic        reset_seen;
     string       test_name;
 
     // CASE FILES
@@ -128,6 +131,9 @@ module fec_stream_checker #(
         switch_ahead      = 1'b0;
         after_loaded      = 1'b0;
         final_done        = 1'b0;
+        fec_held          = '0;
+        error_held        = '0;
+        reset_seen        = 1'b0;
         if (!$value$plusargs("test=%s", test_name))
             fail("no +test given");
         load(test_name);
@@ -151,6 +157,9 @@ module fec_stream_checker #(
         flush_index = accepted_count;
         flush_cycle = cycle;
         if (!core_rst_n) begin
+            fec_held          = '0;
+            error_held        = '0;
+            reset_seen        = 1'b1;
             frame_count       = 0;
             last_output_cycle = -100;
             mode_in_use       = 4'd0;
@@ -190,6 +199,19 @@ module fec_stream_checker #(
         if (use_after && !after_loaded) begin
             after_loaded = 1'b1;
             load({test_name, "_after"});
+        end
+
+        // Between transfers the data hold the last word sent, and 0 from a core reset on.
+        if (reset_seen && fec_tvalid !== 1'b1
+            && (fec_tdata !== fec_held || error_data !== error_held))
+            fail($sformatf("data between transfers read %h %h, expected %h %h after output %0d%s", fec_tdata,
+                           error_data, fec_held, error_held, output_count, core_rst_n ? "" : " in core reset"));
+        if (!core_rst_n) begin
+            fec_held   = '0;
+            error_held = '0;
+        end else if (fec_tvalid === 1'b1) begin
+            fec_held   = fec_tdata;
+            error_held = error_data;
         end
 
         // Outputs during a core reset are judged by the port rules of the top.

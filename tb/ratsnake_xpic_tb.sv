@@ -17,6 +17,7 @@ module ratsnake_xpic_tb;
     localparam int  WINDOW_SKIP       = 64;     // outputs at the start of the window left out
     localparam int  RX_RESET_CYCLES   = 64;
     localparam int  CORE_RESET_CYCLES = 24;
+    localparam int  OVERFLOW_LOST_MIN = 8;      // takes the Gray-coded LOST_COUNT past bit 3
 
     localparam logic [31:0] ID_VALUE         = 32'h5850_4943;
     localparam logic [31:0] PARAMETERS_VALUE = 32'h0010_0308;
@@ -124,7 +125,7 @@ module ratsnake_xpic_tb;
     logic [3:0] driver_enable = '0;
     logic [3:0] force_offer   = '0;
     logic [3:0] exact_enable  = '0;
-    logic [3:0] exact_stop    = '0;     // set once stream 3 of the overflow case loses a word
+    logic [3:0] exact_stop    = '0;     // set for a carrier once the overflow case loses one of its words
     logic       use_after     = 1'b0;
     logic       final_check   = 1'b0;
     logic       switch_request = 1'b0;
@@ -744,8 +745,9 @@ module ratsnake_xpic_tb;
                 lost_seen[s]       = lost_count[s];
                 last_loss_cycle[s] = cycle;
             end
-        if (test_name == "overflow" && lost_count[3] != 0)
-            exact_stop[3:2] = 2'b11;
+        for (int carrier = 0; carrier < 2; carrier++)
+            if (test_name == "overflow" && (lost_count[2 * carrier] != 0 || lost_count[2 * carrier + 1] != 0))
+                exact_stop[2 * carrier +: 2] = 2'b11;
     end
 
     task automatic check_counters();
@@ -964,8 +966,7 @@ module ratsnake_xpic_tb;
             return;
 
         // The overflow and reset cases carry the outputs of their traffic
-        // without the disturbance, which hold until it begins. Carrier 0 of
-        // the overflow case is never disturbed.
+        // without the disturbance, which hold until it begins.
         exact_enable = (flags[0] || test_name == "overflow" || test_name == "reset_rx") ? 4'hF : 4'h0;
         set_driver_enable(4'hF);
 
@@ -982,8 +983,8 @@ module ratsnake_xpic_tb;
     endtask
 
     function automatic bit known_test(string name);
-        string names [10] = '{"workload", "mode_switch", "skew", "partner_stop", "config", "tag_errors",
-                              "lookahead_drain", "overflow", "reset_rx", "reset_core"};
+        string names [12] = '{"workload", "mode_switch", "skew", "partner_stop", "config", "tag_errors",
+                              "lookahead_drain", "overflow", "reset_rx", "reset_core", "tables", "saturation"};
         foreach (names[i])
             if (name == names[i])
                 return 1'b1;
@@ -1050,13 +1051,13 @@ module ratsnake_xpic_tb;
         check_counters();
         if (test_name == "overflow") begin
             read_registers(ADDRESS_STATUS, 1);
-            if (lost_count[3] == 0)
-                fail("overflow: stream 3 lost no word, so the case never overflowed");
-            if (!response_data[0][11])
-                fail($sformatf("overflow: STATUS %h lacks the lost bit of stream 3", response_data[0]));
-            for (int s = 0; s < 3; s++)
-                if (lost_count[s] == 0 && response_data[0][8 + s])
-                    fail($sformatf("overflow: STATUS %h marks stream %0d lost, which lost nothing", response_data[0], s));
+            for (int s = 0; s < 4; s++) begin
+                if (lost_count[s] < OVERFLOW_LOST_MIN)
+                    fail($sformatf("overflow: stream %0d lost %0d words, the case must make every stream lose %0d",
+                                   s, lost_count[s], OVERFLOW_LOST_MIN));
+                if (!response_data[0][8 + s])
+                    fail($sformatf("overflow: STATUS %h lacks the lost bit of stream %0d", response_data[0], s));
+            end
         end
 
         send_case_phase(1);
@@ -1067,7 +1068,9 @@ module ratsnake_xpic_tb;
 
         // pairs formed again
         if (test_name == "overflow")
-            disturbance_cycle[1] = last_loss_cycle[3];
+            for (int carrier = 0; carrier < 2; carrier++)
+                disturbance_cycle[carrier] = (last_loss_cycle[2 * carrier] > last_loss_cycle[2 * carrier + 1])
+                                           ? last_loss_cycle[2 * carrier] : last_loss_cycle[2 * carrier + 1];
         for (int carrier = 0; carrier < 2; carrier++)
             if (disturbance_cycle[carrier] >= 0 && paired_poll_cycle[carrier] <= disturbance_cycle[carrier])
                 fail($sformatf("PAIR_STATE never showed carrier %0d paired after cycle %0d", carrier, disturbance_cycle[carrier]));

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 build=build/bench
 period_ns=7.142
-runs=(workload mode_switch skew partner_stop config tag_errors lookahead_drain overflow reset_rx reset_core)
+runs=(workload mode_switch skew partner_stop config tag_errors lookahead_drain overflow reset_rx reset_core tables saturation)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
