@@ -102,6 +102,11 @@ Checks in every run
      - ``m_axis_fecN_tvalid`` and ``error_returnN_valid`` must be high in the
        same cycles. Two outputs of one stream must be at least four cycles
        apart.
+   * - Output data between transfers
+     - In every ``core_clk`` cycle without a transfer, ``m_axis_fecN_tdata``
+       and ``error_returnN_data`` must hold the words of the last transfer.
+       From the assertion of ``core_rst_n`` until the next transfer they
+       must read 0, during the reset too.
    * - Ports during reset
      - Every ``s_axis_rxN_tready`` must be low at each ``rx_clk`` edge while
        either reset is asserted and at the first two edges after both are
@@ -124,7 +129,7 @@ Checks in every run
 Runs
 ----
 
-The ten runs are named after their case folders. The findings are those of
+The twelve runs are named after their case folders. The findings are those of
 the design review table.
 
 .. list-table::
@@ -169,11 +174,12 @@ the design review table.
      - Every buffer close to 16 words while modes switch.
      - R4, R5
    * - ``overflow``
-     - streams 0 and 1, whole run. Streams 2 and 3 until stream 3 first
-       loses a word.
-     - Words lost on stream 3 against ``LOST_COUNT[3]``, the lost bit of
-       stream 3 in ``STATUS``, order of every output against the words
-       taken, carrier 1 seen paired in ``PAIR_STATE`` after the last loss.
+     - both streams of a carrier until either of them first loses a word
+     - Every stream above the rate bound in its own stretch. Each must lose
+       at least 8 words, so that the Gray-coded ``LOST_COUNT`` passes bit
+       3, and each must have its lost bit in ``STATUS``. Order of every
+       output against the words taken, and each carrier seen paired in
+       ``PAIR_STATE`` after its last loss.
      - R7
    * - ``reset_rx``
      - every stream, until the bench freezes adaptation
@@ -184,12 +190,24 @@ the design review table.
        case ``reset_core_after``, whole run
      - See below.
      - R6
+   * - ``tables``
+     - every stream, whole run
+     - Every ``SCALE`` and ``STEP`` entry rewritten before the traffic, with
+       every stream adapting in most modes and the case transmitting in the
+       new scale. Tap readback and both tables read back at the end.
+     - none
+   * - ``saturation``
+     - every stream, whole run
+     - QPSK streams whose partner is in 4096-QAM or 2048-QAM, so the
+       exchange saturates the references at 16 bits and the updates use the
+       largest products, and own switches from those modes to QPSK with
+       large references in the delay line.
+     - none
 
 The cases of ``overflow``, ``reset_rx`` and ``reset_core`` carry the outputs
 of their traffic without the overflow or the reset. Up to the disturbance
 those outputs are exact, so the bench compares them that far even though
-the flags of these cases do not ask for a comparison. Carrier 0 is never
-disturbed in ``overflow``, so streams 0 and 1 are compared to the end.
+the flags of these cases do not ask for a comparison.
 
 Figures
 -------
@@ -385,6 +403,18 @@ RTL does not have. The first failing line of each run is quoted in short.
      - ``config``, ``workload``
      - FIGURE partner_loop_cycles 5; with the comparison off, FIGURE
        cycles_per_symbol 8.11
+   * - Streams 0 and 1 of ``overflow`` taken from the former case, in which
+       they stayed at the rate bound
+     - ``overflow``
+     - overflow: stream 0 lost 0 words, the case must make every stream
+       lose 8
+   * - One FEC word changed in ``fec1.hex``
+     - ``saturation``
+     - stream 1 output: FEC word 498: expected 12345678, got 3027c7ff
+   * - RTL: ``error_return_data`` of stream 0 left out of the core reset
+     - ``reset_core``
+     - stream 0 output: data between transfers read 00000000 cda9,
+       expected 00000000 0000 after output 863 in core reset
    * - Stand-in: one symbol read twice, or one word too many read at the
        end
      - ``overflow``, ``reset_rx``
@@ -451,6 +481,12 @@ What is not checked
   ``symbol_slicer``, the packed-array parameters of ``register_bank`` and a
   ``?:`` between enumeration values in ``mode_switch_control``, and its
   ``vvp`` stops with a segmentation fault while loading ``canceller``.
+- The phase of the ``rx_clk`` reset against the read slots. With the
+  assertion moved two ``rx_clk`` cycles later in ``reset_rx``, the read-side
+  assertion of ``input_buffer_read`` in partition 0 fails (a read request
+  while the buffer flushes), at 27,593 ns. The specification says the read
+  side stops reading at a slot boundary, so this is a fault of the RTL and
+  the run is kept at its old timing until it is fixed.
 - A sweep of the phase between the clocks. The ratio is close to 5:4 and
   the drift small, so every run sees nearly the same pattern of edges.
 - Tap readback of an active stream while it adapts, whose result the
