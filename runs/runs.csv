@@ -2,3 +2,6 @@ run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,commit
 polarization_first_placement,xpic_polarization,placed,-2.260,-253.134,-0.550,691,,809859,9e6ea8b,RTL 51d075b; outline 1446.00 x 1111.32; ideal clocks; area is placed cells
 polarization_second_placement,xpic_polarization,placed,-1.324,-300.094,-0.541,921,,658957,26c139b,RTL 1934ade; outline 1352.16 x 1020.60; shift +5.632; ideal clocks
 polarization_third_placement,xpic_polarization,placed,-0.290,-5.035,-0.558,843,,662958,483969d,RTL b43d3ae; shift +5.570; signoff --early PARTIAL; ideal clocks
+partition_ntaps6_synth,xpic_polarization,synthesis,,,,,,719151,6b9e6ee,NTAPS 6: 43867 logic cells (48829 with buffers and ties)
+partition_ntaps8_synth,xpic_polarization,synthesis,,,,,,709367,6b9e6ee,NTAPS 8: 44070 logic cells (47374 with buffers and ties); chosen
+partition_ntaps10_synth,xpic_polarization,synthesis,,,,,,968589,6b9e6ee,NTAPS 10: 63930 logic cells (71372 with buffers and ties)
