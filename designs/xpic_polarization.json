@@ -7,7 +7,6 @@
     "rtl/common/sram_taps_1p.sv",
     "rtl/common/sync_two_flop.sv",
     "rtl/polarization/booth_encoder.sv",
-    "rtl/polarization/booth_rows.sv",
     "rtl/polarization/canceller.sv",
     "rtl/polarization/carry_save_tree.sv",
     "rtl/polarization/complex_multiplier.sv",
