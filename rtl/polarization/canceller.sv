@@ -652,14 +652,15 @@ module canceller #(
     end
 
     // Only the bits from 2^15 up are kept, so the low bits serve as carry in.
-    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15)) u_round_i (
+    // The carry tree keeps its levels, since this add closes the partner loop.
+    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15), .KEEP_TREE(1'b1)) u_round_i (
         .a        (acc_next_sum_i),
         .b        (acc_next_carry_i),
         .carry_in (1'b0),
         .sum      (total_i)
     );
 
-    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15)) u_round_q (
+    prefix_adder #(.WIDTH(ACC_WIDTH), .DROP(15), .KEEP_TREE(1'b1)) u_round_q (
         .a        (acc_next_sum_q),
         .b        (acc_next_carry_q),
         .carry_in (1'b0),

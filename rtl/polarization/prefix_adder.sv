@@ -1,7 +1,10 @@
 // Two-operand adder with a Kogge-Stone carry tree, so its depth grows with log2 of the width.
 module prefix_adder #(
-    parameter int WIDTH = 32,
-    parameter int DROP  = 0      // low sum bits that are not needed
+    parameter int WIDTH     = 32,
+    parameter int DROP      = 0,      // low sum bits that are not needed
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit KEEP_TREE = 1'b0    // hold the tree's levels through mapping
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic [WIDTH-1:0]    a,
     input  logic [WIDTH-1:0]    b,
@@ -9,31 +12,52 @@ module prefix_adder #(
     output logic [WIDTH-1:DROP] sum
 );
 
-    localparam int LEVELS = $clog2(WIDTH);
+    // An area-driven mapper folds the tree back into a carry chain. Where
+    // the adder sits on a critical loop, KEEP_TREE marks the nets of every
+    // level as kept, so that the mapper builds each level on its own.
 
-    // Bit -1 of the tree is the carry in, so every carry comes out of it.
-    logic [WIDTH:0] generate_bits [LEVELS+1];
-    logic [WIDTH:0] propagate_bits [LEVELS+1];
-
-    assign generate_bits[0]  = {a & b, carry_in};
-    assign propagate_bits[0] = {a ^ b, 1'b0};
+    localparam int LEVELS    = $clog2(WIDTH);
+    localparam int LAST_SPAN = 1 << (LEVELS - 1);
 
     // CARRY TREE
+    // Bit -1 of the tree is the carry in, so every carry comes out of it.
     for (genvar level = 0; level < LEVELS; level++) begin : tree
-        localparam int SPAN = 1 << level;
+        (* keep = KEEP_TREE *) logic [WIDTH:0] carry_generate;
+        /* verilator lint_off UNUSEDSIGNAL */
+        (* keep = KEEP_TREE *) logic [WIDTH:0] carry_propagate;   // the lowest terms of the last level go unused
+        /* verilator lint_on UNUSEDSIGNAL */
 
-        for (genvar index = 0; index <= WIDTH; index++) begin : node
-            if (index < SPAN) begin : passed
-                assign generate_bits[level+1][index]  = generate_bits[level][index];
-                assign propagate_bits[level+1][index] = propagate_bits[level][index];
-            end else begin : combined
-                assign generate_bits[level+1][index]  = generate_bits[level][index]
-                                                      | (propagate_bits[level][index] & generate_bits[level][index-SPAN]);
-                assign propagate_bits[level+1][index] = propagate_bits[level][index] & propagate_bits[level][index-SPAN];
+        if (level == 0) begin : inputs
+            assign carry_generate  = {a & b, carry_in};
+            assign carry_propagate = {a ^ b, 1'b0};
+        end else begin : combine
+            localparam int SPAN = 1 << (level - 1);
+
+            for (genvar index = 0; index <= WIDTH; index++) begin : node
+                if (index < SPAN) begin : passed
+                    assign carry_generate[index]  = tree[level-1].carry_generate[index];
+                    assign carry_propagate[index] = tree[level-1].carry_propagate[index];
+                end else begin : joined
+                    assign carry_generate[index]  = tree[level-1].carry_generate[index]
+                                                  | (tree[level-1].carry_propagate[index] & tree[level-1].carry_generate[index-SPAN]);
+                    assign carry_propagate[index] = tree[level-1].carry_propagate[index] & tree[level-1].carry_propagate[index-SPAN];
+                end
             end
         end
     end
 
-    assign sum = propagate_bits[0][WIDTH:DROP+1] ^ generate_bits[LEVELS][WIDTH-1:DROP];
+    // The last level needs no propagate terms.
+    (* keep = KEEP_TREE *) logic [WIDTH-1:DROP] carry;
+
+    for (genvar index = DROP; index < WIDTH; index++) begin : last
+        if (index < LAST_SPAN) begin : passed
+            assign carry[index] = tree[LEVELS-1].carry_generate[index];
+        end else begin : joined
+            assign carry[index] = tree[LEVELS-1].carry_generate[index]
+                                | (tree[LEVELS-1].carry_propagate[index] & tree[LEVELS-1].carry_generate[index-LAST_SPAN]);
+        end
+    end
+
+    assign sum = tree[0].carry_propagate[WIDTH:DROP+1] ^ carry[WIDTH-1:DROP];
 
 endmodule
