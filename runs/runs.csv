@@ -5,3 +5,4 @@ polarization_third_placement,xpic_polarization,placed,-0.290,-5.035,-0.558,843,,
 partition_ntaps6_synth,xpic_polarization,synthesis,,,,,,719151,6b9e6ee,NTAPS 6: 43867 logic cells (48829 with buffers and ties)
 partition_ntaps8_synth,xpic_polarization,synthesis,,,,,,709367,6b9e6ee,NTAPS 8: 44070 logic cells (47374 with buffers and ties); chosen
 partition_ntaps10_synth,xpic_polarization,synthesis,,,,,,968589,6b9e6ee,NTAPS 10: 63930 logic cells (71372 with buffers and ties)
+polarization_fourth_placement,xpic_polarization,placed,-0.253,-2.585,-0.547,0,,667968,0961768,RTL 93b0a21; shift +6.030; start utilization 54.0% fails the check; ideal clocks

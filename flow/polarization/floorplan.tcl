@@ -14,9 +14,9 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # OUTLINE
-# Synthesis gives 517,495 um2 of cells without synthesis buffers, 41,818 um2 more for 2,881
-# scan flops, and 146,756 um2 of SRAM, so 1,357,825 um2 of core at 52%. The width keeps the
-# die of four partitions, the spine and the clock strip at 1.3:1, and the height follows.
+# Synthesis gives 517,135 um2 of cells without synthesis buffers, 45,273 um2 more for 3,119
+# scan flops, and 146,756 um2 of SRAM, so about 1,360,000 um2 of core at 52%. The width keeps
+# the die of four partitions, the spine and the clock strip at 1.3:1, and the height follows.
 set die_width 1352.16
 set die_height 1020.60
 set site_width 0.48
