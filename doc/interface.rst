@@ -189,9 +189,10 @@ Handshakes and latencies
   per symbol, in the same cycle, and have no back-pressure. Between
   transfers ``m_axis_fecN_tdata`` and ``error_returnN_data`` hold the last
   word sent. They read 0 from a core reset until the first transfer.
-- The FEC output register of every stream lies exactly two cycles after the
-  combiner register that computed the symbol (the partition's output
-  register, then the top's edge register). So the partner loop can be
+- The FEC output register of every stream lies exactly three cycles after
+  the combiner register that computed the symbol (the slicer and quantizer
+  register and the output register of the partition, then the top's edge
+  register). So the partner loop can be
   measured at the ports: for partner symbol ``n-1`` and own symbol ``n`` read
   in consecutive slots, the FEC outputs appear exactly the loop apart.
 - The configuration ports follow AXI4-Stream. ``s_axis_cfg_tready`` is low
@@ -408,7 +409,7 @@ flip-flops. Parameter: ``NTAPS`` (default 8).
      - out
      - 32
      - ``core_clk``
-     - output word, one cycle after the combiner register
+     - output word, two cycles after the combiner register
    * - ``fec_tvalid``
      - out
      - 1
@@ -513,7 +514,8 @@ Partition cycle rules:
   top issues the next read at T+4 at the earliest.
 - The combiner register loads the symbol at a fixed number of cycles after
   T, the same in every partition. ``partner_out_*`` are that register, and
-  ``fec_tdata`` and ``error_data`` follow it by one cycle.
+  ``fec_tdata`` and ``error_data`` follow it by two cycles, since the slicer
+  and the quantizer need a stage of their own.
 - ``partner_in_*`` loads the partition's ``partner_in_`` register, which is
   the input register of the tap-0 multiplier. A reference sent with
   ``partner_in_valid`` two cycles after the partner's combiner register

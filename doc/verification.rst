@@ -216,7 +216,7 @@ Partner loop
 ~~~~~~~~~~~~
 
 Every run with traffic prints ``FIGURE partner_loop_cycles N``. The FEC
-register of every stream lies exactly two cycles after the combiner register
+register of every stream lies exactly three cycles after the combiner register
 that computed the symbol, so the distance between two FEC outputs equals the
 distance between the two combiner loads. We measure it as follows:
 
