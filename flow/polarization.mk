@@ -97,6 +97,11 @@ polarization-timing: polarization-place
 	    $(POLARIZATION_RUN) congestion $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/congestion.tcl \
 	        INPUT=$(POLARIZATION_PLACED_ODB) OUTPUT=$(POLARIZATION_REPORTS)/congestion && \
 	    cp $(POLARIZATION_BUILD)/logs/congestion.log $(POLARIZATION_REPORTS)/congestion.log)
+	$(call polarization_step,$(POLARIZATION_REPORTS)/ir_drop.log, \
+	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/ir_drop.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) ir_drop $(POLARIZATION_THREADS) $(POLARIZATION_SCRIPTS)/ir_drop.tcl \
+	        INPUT=$(POLARIZATION_PLACED_ODB) CORNER=typ OUTPUT=$(POLARIZATION_REPORTS)/ir_drop && \
+	    cp $(POLARIZATION_BUILD)/logs/ir_drop.log $(POLARIZATION_REPORTS)/ir_drop.log)
 	$(call polarization_step,$(POLARIZATION_REPORTS)/floorplan.txt, \
 	    $(POLARIZATION_PLACED_ODB) $(POLARIZATION_SCRIPTS)/report_floorplan.py, \
 	    python3 $(POLARIZATION_SCRIPTS)/report_floorplan.py $(POLARIZATION_PLACED_ODB) \

@@ -12,10 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL GRID
 # Rails on Metal1 join the vertical TopMetal1 straps, which are the partition's supply pins.
-# The top joins them from its TopMetal2 straps.
+# The top joins them from its TopMetal2 straps. Most of the drop lies along the rails between
+# two straps, so the straps stand 50.4 um apart, and the pattern is centered so that the
+# cells at both ends of a row are as near a strap as the rest.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+set strap_width 2.2
+set strap_spacing 2.0
+set strap_pitch 50.4
+set strap_offset [expr {fmod($core_width - 2 * $strap_width - $strap_spacing, $strap_pitch) / 2}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

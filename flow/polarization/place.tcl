@@ -21,6 +21,31 @@ buffer_ports -inputs -outputs
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 global_placement -timing_driven -routability_driven -density 0.60
 
+# SRAM TIE CELLS
+# A tie cell holds only its SRAM pin, so the placer pushed some of them out of the dense band
+# under the tap SRAM to beyond it, and their nets crossed the SRAM. Each goes under its pin,
+# two rows below the SRAM's pin edge, and legalization spreads them along the row.
+set block [ord::get_db_block]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    set below [expr {[[$sram getBBox] yMin] - [ord::microns_to_dbu [expr {2 * $row_height}]]}]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set tie [$other getInst]
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                $tie setLocation [expr {[[$iterm getBBox] xMin] - [[$tie getMaster] getWidth] / 2}] $below
+            }
+        }
+    }
+}
+
 # ELECTRICAL REPAIR AND LEGALIZATION
 # Repair stops at the limit itself, so it is given a margin of 20% on slew.
 estimate_parasitics -placement

@@ -145,9 +145,12 @@ dict for {root members} $flops {
 close $report
 
 # REPAIR AND LEGALIZATION
-# The chain's new nets and its longest hop, to the scan output, may need buffers.
+# The chain's new nets and its longest hop, to the scan output, may need buffers, and every
+# flop output now also drives the next flop's scan input, which slows the paths it starts.
 estimate_parasitics -placement
 repair_design -slew_margin 20
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
 join_channel_buffers
 detailed_placement
 check_placement
