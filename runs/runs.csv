@@ -6,3 +6,4 @@ partition_ntaps6_synth,xpic_polarization,synthesis,,,,,,719151,6b9e6ee,NTAPS 6: 
 partition_ntaps8_synth,xpic_polarization,synthesis,,,,,,709367,6b9e6ee,NTAPS 8: 44070 logic cells (47374 with buffers and ties); chosen
 partition_ntaps10_synth,xpic_polarization,synthesis,,,,,,968589,6b9e6ee,NTAPS 10: 63930 logic cells (71372 with buffers and ties)
 polarization_fourth_placement,xpic_polarization,placed,-0.253,-2.585,-0.547,0,,667968,0961768,RTL 93b0a21; shift +6.030; start utilization 54.0% fails the check; ideal clocks
+polarization_fifth_placement,xpic_polarization,placed,-0.135,-1.595,-0.560,316,,634791,0961768,RTL 54dae66; shift +5.776; combiner path met; IR estimate 4.47%; ideal clocks
