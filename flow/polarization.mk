@@ -24,7 +24,7 @@ POLARIZATION_ABSTRACT      := $(POLARIZATION_BUILD)/abstract
 # already built from the same content.
 # $(1) output, $(2) input files, $(3) command
 define polarization_step
-	@mkdir -p $(dir $(1)) $(POLARIZATION_BUILD)/logs
+	@mkdir -p $(dir $(1)) $(POLARIZATION_BUILD)/logs $(POLARIZATION_BUILD)/reports
 	@sum=$$( { echo "$(subst ",\",$(subst $(CURDIR)/,,$(3)))"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged"; \
