@@ -96,16 +96,19 @@ module input_buffer_read (
 
     // TRACKER INPUTS
     logic read_second;
+    logic ready_last;   // tracker_ready one cycle late
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_request <= 1'b0;
             read_paired  <= 1'b0;
             read_second  <= 1'b0;
+            ready_last   <= 1'b0;
         end else begin
             read_request <= tracker_read;
             read_paired  <= tracker_cancel;
             read_second  <= read_request;
+            ready_last   <= tracker_ready;
         end
     end
 
@@ -297,9 +300,11 @@ module input_buffer_read (
             tracker_ready     <= 1'b0;
             tracker_fill      <= '0;
         end else begin
-            // Reads stop at a slot boundary: the flush starts only once ready
-            // is low and no read is in flight.
-            flushing          <= flush_request & ~tracker_ready & ~read_request & ~read_second;
+            // Reads stop at a slot boundary. A read decided on the last cycle of
+            // ready still sits in the top's read register one cycle later, where
+            // read_request cannot see it, so ready must have been low for two
+            // cycles before the flush starts.
+            flushing          <= flush_request & ~tracker_ready & ~ready_last & ~read_request & ~read_second;
             read_pointer      <= read_pointer_after;
             read_pointer_gray <= read_pointer_after ^ (read_pointer_after >> 1);
             head_word         <= head_after;
