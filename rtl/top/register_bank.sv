@@ -48,8 +48,10 @@ module register_bank #(
     localparam logic [31:0] PARAMETERS   = {8'd0, LOOK_AHEAD, UPDATE_DELAY, 8'(TAPS)};
 
     localparam logic [7:0]  CONTROL_RESET = 8'h0F;
-    localparam logic [9:0][3:0] SCALE_RESET = {4'h8, 4'h1, 4'h9, 4'h2, 4'hA, 4'h3, 4'hB, 4'h4, 4'hC, 4'hD};
-    localparam logic [9:0][3:0] STEP_RESET  = {4'hE, 4'hE, 4'hD, 4'hD, 4'hC, 4'hC, 4'hB, 4'hB, 4'hA, 4'hA};
+
+    // Reset tables, one nibble per mode, mode 9 in bits 39:36
+    localparam logic [39:0] SCALE_RESET = 40'h81_92_A3_B4_CD;
+    localparam logic [39:0] STEP_RESET  = 40'hEE_DD_CC_BB_AA;
 
     // Partition map
     localparam logic [5:0]  CONFIG_SCALE   = 6'h00;
