@@ -53,6 +53,8 @@ module config_decoder #(
 
     localparam logic [15:0] ADDRESS_STATUS  = 16'h0003;
     localparam logic [4:0]  TAP_WORDS       = 5'(TAPS);
+    localparam int          BUFFER_WORDS    = (TAPS > 8) ? TAPS : 8;
+    localparam int          INDEX_BITS      = $clog2(BUFFER_WORDS);
 
     typedef enum logic [2:0] {
         RECEIVE,
@@ -218,29 +220,32 @@ module config_decoder #(
     assign tag     = header_q[15:8];
     assign address = header_q[31:16];
 
-    // EIGHT-WORD BUFFER
+    // PAYLOAD AND READBACK BUFFER
     // It holds the payload words until the CRC is checked, and the taps of a readback
-    // until they are sent.
-    logic [4:0]       index_q;
-    logic [1:0]       readback_stream_q;
-    logic             readback_answer;
-    logic [31:0]      readback_word;
-    logic [31:0]      buffer_input;
-    logic [7:0][31:0] buffer_q;
-    logic [31:0]      buffer_word;
-    logic [21:0]      payload;
+    // until they are sent. Eight words cover a write, and a readback of more than
+    // eight taps widens it.
+    logic [4:0]                     index_q;
+    logic [INDEX_BITS-1:0]          buffer_index;
+    logic [1:0]                     readback_stream_q;
+    logic                           readback_answer;
+    logic [31:0]                    readback_word;
+    logic [31:0]                    buffer_input;
+    logic [2**INDEX_BITS-1:0][31:0] buffer_q;
+    logic [31:0]                    buffer_word;
+    logic [21:0]                    payload;
 
     assign readback_answer = (state_q == COLLECT) & readback_valid[readback_stream_q];
     assign readback_word   = readback_data[readback_stream_q];
     assign buffer_input    = (state_q == COLLECT) ? readback_word : in_data_q;
+    assign buffer_index    = index_q[INDEX_BITS-1:0];
 
-    for (genvar word = 0; word < 8; word++) begin : g_buffer
+    for (genvar word = 0; word < BUFFER_WORDS; word++) begin : g_buffer
         logic        word_clock;
         logic [31:0] word_q;
 
         clock_gate u_word_gate (
             .clk       (clk),
-            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & (index_q[2:0] == 3'(word))) | ~rst_n),
+            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & (buffer_index == INDEX_BITS'(word))) | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (word_clock)
         );
@@ -256,7 +261,11 @@ module config_decoder #(
         assign buffer_q[word] = word_q;
     end
 
-    assign buffer_word = buffer_q[index_q[2:0]];
+    for (genvar word = BUFFER_WORDS; word < 2**INDEX_BITS; word++) begin : g_buffer_unused
+        assign buffer_q[word] = '0;
+    end
+
+    assign buffer_word = buffer_q[buffer_index];
     assign payload     = buffer_q[0][21:0];
 
     // PACKET CHECK

@@ -1,5 +1,7 @@
 // Ratsnake-XPIC top level: four polarization partitions with their trackers, exchanges and configuration port.
-module ratsnake_xpic (
+module ratsnake_xpic #(
+    parameter int TAPS = 8   // must equal the NTAPS the partitions are built with
+) (
     input  logic        core_clk,
     input  logic        rx_clk,
     input  logic        core_rst_n,
@@ -72,8 +74,6 @@ module ratsnake_xpic (
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [9:0]  scan_out
 );
-
-    localparam int TAPS = 8;
 
     // RESETS
     // The rx_clk input registers and lost counters keep counting through an rx_clk
