@@ -471,9 +471,9 @@ def case_overflow():
         streams, phase1=[], compare=False, timing_check=False)
 
 
-def plain_paired(seed, count, name, summary, compare):
+def plain_paired(seed, count, name, summary, compare, extra_frames=0):
     body = frames((0, 0), (0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1),
-                  (1, 1), (1, 1), (1, 1), (1, 1), length=128)
+                  (1, 1), (1, 1), (1, 1), (1, 1), *([(1, 1)] * extra_frames), length=128)
     carrier0 = Carrier(seed, [], body)
     carrier1 = Carrier(seed + 1, [], body)
     streams = []
@@ -483,9 +483,10 @@ def plain_paired(seed, count, name, summary, compare):
 
 
 def case_reset_rx():
-    return plain_paired(901, 1700, "reset_rx",
-                        "Paired traffic with one mode switch per stream for the rx_clk reset run. The "
-                        "expected files are those of the traffic without a reset.", False)
+    return plain_paired(901, 2400, "reset_rx",
+                        "Paired traffic with one mode switch per stream for the rx_clk reset run, long "
+                        "enough for the resets at several phases that follow the first one. The "
+                        "expected files are those of the traffic without a reset.", False, extra_frames=6)
 
 
 def case_reset_core():
@@ -506,16 +507,23 @@ def table_writes(tag, address, values):
 
 def case_tables():
     # Every mode one exponent down (half the reset amplitude), fractions kept, and a step
-    # table that differs from the reset one in every entry and every bit.
+    # table that differs from the reset one in every entry. Bit 1 is set in every step
+    # entry and every stream passes through all ten modes, so each written bit is used.
     scales = tuple((max(exponent - 1, 0), fraction) for exponent, fraction in RESET_SCALE)
-    steps = (8, 13, 9, 14, 7, 11, 12, 15, 6, 10)
-    body0 = frames((0, 0), (1, 1), (1, 3), (3, 3), (5, 3), (5, 5), (7, 5), (7, 7), (9, 7), (9, 9),
-                   (8, 9), (8, 8), length=128)
-    body1 = frames((0, 0), (2, 2), (2, 4), (4, 4), (6, 4), (6, 6), (8, 6), (8, 8), (9, 8), (9, 9),
-                   (9, 1), (1, 1), length=128)
-    carrier0 = Carrier(1001, frames((0, 0), length=128), body0, scales=scales)
-    carrier1 = Carrier(1002, frames((0, 0), length=128), body1, scales=scales)
-    count = 1400
+    steps = (11, 15, 10, 14, 7, 11, 14, 15, 6, 10)
+
+    # Stream 0 also sees coupling out to tap 7 and makes own switches from a
+    # fraction-1 mode to a fraction-0 mode, the three-term rescale, with those taps grown.
+    long_coupling = (COUPLING[0] + (0.05 * cmath.exp(1.3j), 0.03, 0.06 * cmath.exp(-2.0j), 0.02j,
+                                    0.05 * cmath.exp(0.7j)), COUPLING[1])
+    modes0 = list(zip((1, 2, 2, 3, 4, 4, 5, 6, 6, 7, 8, 8, 9, 9, 8, 7, 4, 3, 2, 2),
+                      (0, 0, 2, 1, 1, 4, 3, 3, 6, 5, 5, 8, 7, 9, 9, 8, 8, 9, 9, 9)))
+    modes1 = list(zip((0, 2, 2, 4, 4, 6, 6, 8, 8, 9, 9, 1, 1, 3, 5, 7, 7, 5, 3, 3),
+                      (0, 0, 2, 2, 4, 4, 6, 6, 8, 8, 9, 9, 1, 1, 3, 3, 5, 7, 7, 7)))
+    carrier0 = Carrier(1001, frames((0, 0), length=128), frames(*modes0, length=112),
+                       coupling=long_coupling, scales=scales)
+    carrier1 = Carrier(1002, frames((0, 0), length=128), frames(*modes1, length=112), scales=scales)
+    count = 2200
     streams = []
     streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.4), paced(count, BOUND, 0.8)])
     streams += carrier_streams(carrier1, -36, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
@@ -525,8 +533,9 @@ def case_tables():
     taps = settled_taps(10)
     return Case(
         "tables",
-        "Scale and step tables rewritten before the traffic, every stream adapting through most "
-        "modes with the transmitted levels in the new scale, then tap readback.",
+        "Scale and step tables rewritten before the traffic, every stream adapting through all ten "
+        "modes with the transmitted levels in the new scale, stream 0 with coupling out to tap 7 "
+        "and seven own switches through the three-term rescale, then tap readback.",
         streams, phase0=phase0,
         phase1=lambda top: taps(top) + [read_packet(20, SCALE, 10), read_packet(21, STEP, 10)])
 

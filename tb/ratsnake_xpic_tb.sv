@@ -18,6 +18,11 @@ module ratsnake_xpic_tb;
     localparam int  RX_RESET_CYCLES   = 64;
     localparam int  CORE_RESET_CYCLES = 24;
     localparam int  OVERFLOW_LOST_MIN = 8;      // takes the Gray-coded LOST_COUNT past bit 3
+    localparam int  LOST_POLL_CYCLES  = 60;
+    localparam int  LOST_LAG          = 3;      // rx_clk cycles, so at most three words
+    localparam int  RX_RESET_PHASES   = 8;      // short rx_clk resets after the first one
+    localparam int  RX_RESET_SHORT    = 12;     // rx_clk cycles
+    localparam int  RX_RESET_SPACING  = 240;
 
     localparam logic [31:0] ID_VALUE         = 32'h5850_4943;
     localparam logic [31:0] PARAMETERS_VALUE = 32'h0010_0308;
@@ -32,6 +37,7 @@ module ratsnake_xpic_tb;
     localparam logic [15:0] ADDRESS_SCALE       = 16'h0010;
     localparam logic [15:0] ADDRESS_STEP        = 16'h0020;
     localparam logic [15:0] ADDRESS_FRAME_COUNT = 16'h0030;
+    localparam logic [15:0] ADDRESS_LOST_COUNT  = 16'h0034;
 
     // CLOCKS AND RESETS
     logic core_clk       = 1'b0;
@@ -710,12 +716,18 @@ module ratsnake_xpic_tb;
 
     task automatic wait_drained();
         longint next_poll;
-        next_poll = cycle + POLL_CYCLES;
+        longint next_lost_poll;
+        next_poll      = cycle + POLL_CYCLES;
+        next_lost_poll = cycle + LOST_POLL_CYCLES;
         while (!traffic_done()) begin
             tick();
             if (poll_enable && !drivers_done() && cycle >= next_poll) begin
                 poll_pair_state();
                 next_poll = cycle + POLL_CYCLES;
+            end
+            if (lost_poll_enable && !drivers_done() && cycle >= next_lost_poll) begin
+                poll_lost_count();
+                next_lost_poll = cycle + LOST_POLL_CYCLES;
             end
             if (drivers_done() && outputs_idle_for(STALL_CYCLES)) begin
                 for (int s = 0; s < 4; s++)
@@ -749,6 +761,32 @@ module ratsnake_xpic_tb;
             if (test_name == "overflow" && (lost_count[2 * carrier] != 0 || lost_count[2 * carrier + 1] != 0))
                 exact_stop[2 * carrier +: 2] = 2'b11;
     end
+
+    // LOST_COUNT may trail the bench's count by the synchronizer, LOST_LAG
+    // words at most, and must never run ahead of it.
+    bit         lost_poll_enable = 1'b0;
+    logic [7:0] lost_gray_seen [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
+    int         lost_polls       = 0;
+
+    task automatic poll_lost_count();
+        int         counted [4];
+        int         after;
+        logic [7:0] value;
+        logic [7:0] behind;
+        for (int s = 0; s < 4; s++)
+            counted[s] = lost_count[s] - lost_base[s];
+        read_registers(ADDRESS_LOST_COUNT, 4);
+        lost_polls++;
+        for (int s = 0; s < 4; s++) begin
+            after  = lost_count[s] - lost_base[s];
+            value  = response_data[s][7:0];
+            behind = value - 8'(counted[s] - LOST_LAG);
+            if (response_data[s][31:8] != 24'd0 || int'(behind) > after - counted[s] + LOST_LAG)
+                fail($sformatf("LOST_COUNT[%0d] reads %0d at cycle %0d, the bench counted %0d to %0d words lost during the read",
+                               s, response_data[s], cycle, counted[s], after));
+            lost_gray_seen[s] |= value ^ (value >> 1);
+        end
+    endtask
 
     task automatic check_counters();
         read_registers(ADDRESS_FRAME_COUNT, 8);
@@ -866,9 +904,31 @@ module ratsnake_xpic_tb;
         write_values[0] = case_control;
         write_registers(ADDRESS_CONTROL, 1);
 
-        disturbance_cycle = '{cycle, cycle};
-        poll_enable       = 1'b1;
+        poll_enable = 1'b1;
         set_driver_enable(4'hF);
+
+        // Short resets at other phases against the read slots. Each is timed
+        // from an output of stream 0, which keeps a fixed distance to its slot.
+        for (int phase = 0; phase < RX_RESET_PHASES; phase++) begin
+            wait_cycles(RX_RESET_SPACING);
+            poll_lost_count();
+            do
+                @(posedge core_clk);
+            while (fec_tvalid[0] !== 1'b1);
+            repeat (phase) @(posedge rx_clk);
+            @(negedge rx_clk);
+            if (drivers_done())
+                fail("the rx_clk reset case ends before the resets at other phases");
+            rx_rst_n = 1'b0;
+            repeat (RX_RESET_SHORT) @(posedge rx_clk);
+            @(negedge rx_clk);
+            rx_rst_n = 1'b1;
+            $display("rx_clk reset %0d rx_clk cycles after an output, released at core_clk cycle %0d", phase, cycle);
+            #(DRIVE_NS);
+        end
+        wait_cycles(RX_RESET_SPACING);
+        poll_lost_count();
+        disturbance_cycle = '{cycle, cycle};
     endtask
 
     // RESET OF CORE_CLK
@@ -970,16 +1030,19 @@ module ratsnake_xpic_tb;
         exact_enable = (flags[0] || test_name == "overflow" || test_name == "reset_rx") ? 4'hF : 4'h0;
         set_driver_enable(4'hF);
 
-        if (test_name == "overflow")
-            poll_enable = 1'b1;
+        if (test_name == "overflow") begin
+            poll_enable      = 1'b1;
+            lost_poll_enable = 1'b1;
+        end
         if (resets_inside && test_name == "reset_rx")
             sequence_reset_rx();
         wait_drained();
         wait_cycles(SETTLE_CYCLES);
         final_check = 1'b1;
         wait_cycles(2);
-        final_check = 1'b0;
-        poll_enable = 1'b0;
+        final_check      = 1'b0;
+        poll_enable      = 1'b0;
+        lost_poll_enable = 1'b0;
     endtask
 
     function automatic bit known_test(string name);
@@ -1058,6 +1121,14 @@ module ratsnake_xpic_tb;
                 if (!response_data[0][8 + s])
                     fail($sformatf("overflow: STATUS %h lacks the lost bit of stream %0d", response_data[0], s));
             end
+
+            // Every bit of the Gray count up to bit 3 must have been read high.
+            $display("overflow: LOST_COUNT read %0d times, Gray bits seen high %b %b %b %b", lost_polls,
+                     lost_gray_seen[0], lost_gray_seen[1], lost_gray_seen[2], lost_gray_seen[3]);
+            for (int s = 0; s < 4; s++)
+                if (lost_gray_seen[s][3:0] != 4'hF)
+                    fail($sformatf("overflow: LOST_COUNT[%0d] never read with Gray bits %b all high, only %b",
+                                   s, 4'hF, lost_gray_seen[s][3:0]));
         end
 
         send_case_phase(1);

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Usage: tests/bench/run_bench.sh [run ...]   (every run when none is named)
+# BENCH_BUILD moves the build folder (default build/bench).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=7.142
 runs=(workload mode_switch skew partner_stop config tag_errors lookahead_drain overflow reset_rx reset_core tables saturation)
 if [ $# -gt 0 ]; then
@@ -25,8 +26,9 @@ models=(
 )
 bench=(tb/rx_stream_driver.sv tb/fec_stream_checker.sv tb/ratsnake_xpic_tb.sv)
 
+# Assertions in the RTL are evaluated here, unlike in the sign-off build.
 mkdir -p "$build"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps +define+FUNCTIONAL \
     --top-module ratsnake_xpic_tb --Mdir "$build/obj_dir" -o ratsnake_xpic_tb \
     $packages $sources "${models[@]}" "${bench[@]}" > "$build/verilator.log" 2>&1 \
