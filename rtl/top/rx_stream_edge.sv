@@ -26,14 +26,19 @@ module rx_stream_edge (
     // rx_clk reset are still seen and counted as lost.
     logic [31:0] data_q;
     logic        valid_q;
+    logic        refused_q;    // offered while tready was low
 
+    // The refusal is taken on the same edge as the word. A word taken with tready
+    // high just before an rx reset is flushed with the buffer, not counted as lost.
     always_ff @(posedge rx_clk or negedge rx_count_rst_n) begin
         if (!rx_count_rst_n) begin
-            data_q  <= '0;
-            valid_q <= 1'b0;
+            data_q    <= '0;
+            valid_q   <= 1'b0;
+            refused_q <= 1'b0;
         end else begin
-            data_q  <= s_axis_tdata;
-            valid_q <= s_axis_tvalid;
+            data_q    <= s_axis_tdata;
+            valid_q   <= s_axis_tvalid;
+            refused_q <= s_axis_tvalid & ~s_axis_tready;
         end
     end
 
@@ -75,7 +80,7 @@ module rx_stream_edge (
     always_ff @(posedge rx_clk or negedge rx_count_rst_n) begin
         if (!rx_count_rst_n) begin
             lost_gray_q <= '0;
-        end else if (valid_q && !ready_seen_q) begin
+        end else if (refused_q) begin
             lost_gray_q <= lost_binary_next ^ (lost_binary_next >> 1);
         end
     end
