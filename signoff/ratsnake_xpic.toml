@@ -14,6 +14,43 @@ sdc = ["constraints/ratsnake_xpic_func.sdc"]
 name = "shift"
 sdc = ["constraints/ratsnake_xpic_shift.sdc"]
 
+# Budgets in the mode that the locked limits leave open. The SDC of each mode constrains every
+# port, so the scan ports keep shift mode's 12 ns share of the 40 ns period, scaled to the
+# functional period, and the data ports keep their functional budgets during shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.143]
+output_ns = [0.0, 2.143]
+
+[[timing.port]]
+name = "s_axis_rx*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "m_axis_fec*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "error_return*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "s_axis_cfg*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "m_axis_cfg*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
