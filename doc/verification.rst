@@ -5,7 +5,8 @@ The top level is verified by one self-checking testbench,
 ``ratsnake_xpic_tb``, written from the specification and the interface note
 and driven by the cases that the reference model generates in
 ``tests/cases/``. The bench sees the design only at its ports. It builds
-with Verilator (``--binary --timing``) and runs once per case, from the
+with Verilator (``--binary --timing --assert``), so the assertions of the
+RTL are evaluated too, and runs once per case, from the
 project root, with ``+test=NAME`` and ``+period_ns`` for ``core_clk``. A run
 passes when its last line is ``BENCH PASS``. Every check that fails prints
 ``BENCH FAIL`` with the stream, the index and both values, raises ``$error``
@@ -121,6 +122,9 @@ Checks in every run
      - ``FRAME_COUNT[N]`` must equal the number of FEC words with ``sof``
        set since the last core reset. ``LOST_COUNT[N]`` must equal, modulo
        256, the words offered while ``tready`` was low since that reset.
+       A read made while words are being lost may trail the bench's count
+       by the synchronizer, three words at most, and may never exceed the
+       count at the response.
    * - Watchdog
      - The run fails when it is still going after the case's watchdog, or
        when no stream has output anything for 10,000 cycles after the input
@@ -177,9 +181,11 @@ the design review table.
      - both streams of a carrier until either of them first loses a word
      - Every stream above the rate bound in its own stretch. Each must lose
        at least 8 words, so that the Gray-coded ``LOST_COUNT`` passes bit
-       3, and each must have its lost bit in ``STATUS``. Order of every
-       output against the words taken, and each carrier seen paired in
-       ``PAIR_STATE`` after its last loss.
+       3, and each must have its lost bit in ``STATUS``. ``LOST_COUNT`` of
+       every stream is read every 60 cycles while the input runs, and
+       every Gray bit up to bit 3 of every stream must be seen high in
+       those reads. Order of every output against the words taken, and
+       each carrier seen paired in ``PAIR_STATE`` after its last loss.
      - R7
    * - ``reset_rx``
      - every stream, until the bench freezes adaptation
@@ -193,8 +199,11 @@ the design review table.
    * - ``tables``
      - every stream, whole run
      - Every ``SCALE`` and ``STEP`` entry rewritten before the traffic, with
-       every stream adapting in most modes and the case transmitting in the
-       new scale. Tap readback and both tables read back at the end.
+       bit 1 set in every ``STEP`` entry, every stream adapting in all ten
+       modes and the case transmitting in the new scale. Stream 0 has
+       coupling out to tap 7 and makes seven own switches with the
+       three-term rescale (fraction bit 1 to 0). Tap readback and both
+       tables read back at the end.
      - none
    * - ``saturation``
      - every stream, whole run
@@ -286,12 +295,20 @@ Once every stream has offered half its words, the bench:
    those of step 3;
 8. writes back the case's ``CONTROL`` value and restarts the drivers.
 
-From then on the bench reads ``PAIR_STATE`` every 1,000 cycles until the
-drivers finish, and each carrier must be seen paired after the release. The
-words held at the reset are stale and must never appear, the first output
-after the grace time must carry the first word taken after the reset, and
-``LOST_COUNT`` must include every word offered during and right after the
-reset.
+The bench then asserts ``rx_rst_n`` alone eight more times, 240 cycles
+apart, to move the reset across the read slots. Reset ``k`` (0 to 7) is
+pulled low at the falling ``rx_clk`` edge that follows the ``k``-th rising
+edge after an output of stream 0, and released after 12 ``rx_clk`` cycles,
+again between two edges. The traffic keeps its case timing throughout.
+Before each of these resets and once after the last, the bench reads
+``LOST_COUNT`` of every stream.
+
+From the first release on the bench reads ``PAIR_STATE`` every 1,000
+cycles until the drivers finish, and each carrier must be seen paired after
+the last release. At every reset the words held are stale and must never
+appear, the first output after the grace time must carry the first word
+taken after the reset, and ``LOST_COUNT`` must count every word offered
+during and right after the reset and no word that was taken.
 
 ``reset_core``
 ~~~~~~~~~~~~~~
@@ -481,12 +498,11 @@ What is not checked
   ``symbol_slicer``, the packed-array parameters of ``register_bank`` and a
   ``?:`` between enumeration values in ``mode_switch_control``, and its
   ``vvp`` stops with a segmentation fault while loading ``canceller``.
-- The phase of the ``rx_clk`` reset against the read slots. With the
-  assertion moved two ``rx_clk`` cycles later in ``reset_rx``, the read-side
-  assertion of ``input_buffer_read`` in partition 0 fails (a read request
-  while the buffer flushes), at 27,593 ns. The specification says the read
-  side stops reading at a slot boundary, so this is a fault of the RTL and
-  the run is kept at its old timing until it is fixed.
+- A read that reaches the buffer while the read side flushes. The
+  ``reset_rx`` resets at eight phases bring it out in the read side of
+  ``input_buffer_read`` before commit df6f4db, but only through the RTL
+  assertion. With the assertion removed every check of the bench passes,
+  so the ports show nothing of it in this case.
 - A sweep of the phase between the clocks. The ratio is close to 5:4 and
   the drift small, so every run sees nearly the same pattern of edges.
 - Tap readback of an active stream while it adapts, whose result the
@@ -502,4 +518,5 @@ From the project root::
     tests/bench/run_bench.sh reset_rx        # some runs
     tests/fourstate/run.sh
 
-The bench is built in ``build/bench/``, with one log per run.
+The bench is built in ``build/bench/``, or in the folder given by
+``BENCH_BUILD``, with one log per run.
