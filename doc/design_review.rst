@@ -40,8 +40,10 @@ First round
      - The exchange scales each reference to the receiver's mode of its
        first user; at an own switch every stored reference is rescaled by
        the new to old spacing ratio with the same shift-and-add.
-     - Model unit test of the own-switch rescale; bench run ``mode_switch``
-       (every switch class, bit-exact against the model).
+     - Model unit test of the own-switch rescale; bench runs ``mode_switch``
+       (every switch class), ``tables`` (every mode on every stream) and
+       ``saturation`` (rescaled references at the 16-bit limit), bit-exact
+       against the model.
    * - R3
      - With delayed updates, updates driven by old-mode errors land on the
        restored taps, and the snapshot written back misses them.
@@ -76,9 +78,10 @@ First round
        uses the AND of both through its own synchronizer. The read side
        takes the rx reset through a core_clk synchronizer and clears
        synchronously (see Q4).
-     - Bench runs ``reset_rx`` and ``reset_core`` (mid-traffic, access in
-       the first cycle after release); four-state simulation after each
-       reset.
+     - Bench runs ``reset_rx`` (nine rx resets, eight of them spread over
+       every cycle of the read slot) and ``reset_core`` (mid-traffic, access
+       in the first cycle after release); Icarus four-state simulation
+       after each reset (``tests/fourstate``).
    * - R7
      - A missing partner stalls the healthy stream until its buffer
        overflows, and a source above the rate bound overflows after about
@@ -167,6 +170,7 @@ Second round
      - On the read side the rx reset passes through a two-flop core_clk
        synchronizer and clears the read side synchronously at a slot
        boundary. Only ``core_rst_n`` clears core_clk flops asynchronously.
-     - Bench run ``reset_rx`` (taps equal before and after); crossings
-       check at sign-off, which finds the rx reset only in synchronizer
-       chains in the core_clk domain.
+     - Bench run ``reset_rx`` (taps equal before and after, resets at
+       eight slot phases). The phase sweep found a read landing in the
+       flush, which the read side now prevents by waiting two cycles of
+       ready low. The crossings check at sign-off is not run yet.
