@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci test model-test cases bench early-polarization early-top signoff clean
+.PHONY: all ci test model-test cases bench fourstate function-polarization function-top \
+        early-polarization early-top floorplan-checks signoff views clean
 
 all: ci
 
@@ -41,6 +42,22 @@ floorplan-checks: polarization-place top-floorplan
 	$(PYTHON) tests/flow/check_top_floorplan.py
 
 ci: model-test function-polarization function-top early-polarization early-top floorplan-checks
+
+# OWN CHECKS OUTSIDE CI
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# WHOLE SIGN-OFF AND HAND-OFF
+# Clock trees, routing and GDS are not part of the flow yet, so both fail and say why.
+
+signoff: polarization-place top-place
+	$(SIGNOFF) run signoff/xpic_polarization.toml
+	$(SIGNOFF) run signoff/ratsnake_xpic.toml
+
+views:
+	@echo "views: the hand-off views need the routed databases, which the flow does not build yet" >&2
+	@false
 
 test: ci
 
