@@ -7,3 +7,4 @@ partition_ntaps8_synth,xpic_polarization,synthesis,,,,,,709367,6b9e6ee,NTAPS 8: 
 partition_ntaps10_synth,xpic_polarization,synthesis,,,,,,968589,6b9e6ee,NTAPS 10: 63930 logic cells (71372 with buffers and ties)
 polarization_fourth_placement,xpic_polarization,placed,-0.253,-2.585,-0.547,0,,667968,0961768,RTL 93b0a21; shift +6.030; start utilization 54.0% fails the check; ideal clocks
 polarization_fifth_placement,xpic_polarization,placed,-0.135,-1.595,-0.560,316,,634791,0961768,RTL 54dae66; shift +5.776; combiner path met; IR estimate 4.47%; ideal clocks
+polarization_sixth_placement,xpic_polarization,placed,0.017,0.000,-0.560,232,,635082,4064ded,RTL 54dae66; shift +5.904; tap-0 +0.745/+0.319; IR estimate 1.72%/2.88%; signoff --early PARTIAL; ideal clocks
