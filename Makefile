@@ -37,7 +37,7 @@ early-polarization: polarization-place
 early-top: top-synth
 	$(SIGNOFF) run signoff/ratsnake_xpic.toml --early $(TOP_SYNTH_NETLIST)
 
-floorplan-checks: polarization-place top-floorplan
+floorplan-checks: polarization-place top-place
 	$(PYTHON) tests/flow/check_floorplan.py
 	$(PYTHON) tests/flow/check_top_floorplan.py
 
