@@ -21,26 +21,36 @@ buffer_ports -inputs -outputs
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 global_placement -timing_driven -routability_driven -density 0.60
 
-# SRAM TIE CELLS
-# A tie cell holds only its SRAM pin, so the placer pushed some of them out of the dense band
-# under the tap SRAM to beyond it, and their nets crossed the SRAM. Each goes under its pin,
-# two rows below the SRAM's pin edge, and legalization spreads them along the row.
+# CELLS AT THE SRAM PINS
+# Every SRAM pin is on its lower edge, and no vertical layer crosses an SRAM. A tie cell holds
+# only its pin, so the placer pushed some of them out of the dense band under the tap SRAM to
+# beyond it, and cells that also serve the pin channel were put above the tap SRAM. The global
+# router then ran their nets straight across it. Each such cell goes under its pin, two rows
+# below the pin edge, and legalization spreads them along that row. The channel's registers
+# already lie below the input buffer's pins.
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} {
         continue
     }
-    set below [expr {[[$sram getBBox] yMin] - [ord::microns_to_dbu [expr {2 * $row_height}]]}]
+    set edge [[$sram getBBox] yMin]
+    set below [expr {$edge - [ord::microns_to_dbu [expr {2 * $row_height}]]}]
     foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
             continue
         }
         foreach other [$net getITerms] {
-            set tie [$other getInst]
-            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-                $tie setLocation [expr {[[$iterm getBBox] xMin] - [[$tie getMaster] getWidth] / 2}] $below
+            set cell [$other getInst]
+            set master [$cell getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            set tie [string match sg13g2_tie* [$master getName]]
+            set beyond [expr {[lindex [$cell getLocation] 1] >= $edge && [$cell getGroup] eq "NULL"}]
+            if {$tie || $beyond} {
+                $cell setLocation [expr {[[$iterm getBBox] xMin] - [$master getWidth] / 2}] $below
             }
         }
     }
