@@ -17,8 +17,26 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # TIMING REPAIR
-# Sizing and buffering at the placed estimate, ahead of the tree.
-repair_timing -setup -repair_tns 100
+# Sizing and buffering at the placed estimate, ahead of the tree. The buffering move mends the
+# long nets of the spine but also strings chains of up to 20 buffers in series on the exchange
+# rescale, which then become the worst paths. The chains are taken out (each buffer whose
+# only load is another of its kind) and repair runs again without buffering.
+repair_timing -setup -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+set chained {}
+foreach cell [get_cells -hierarchical *rebuffer*] {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match *rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+        lappend chained $cell
+    }
+}
+puts "PLACE [llength $chained] chained rebuffer cells removed"
+# An empty argument would make remove_buffers strip every buffer.
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
 
 # FENCE MEMBERSHIP
 # Repair buffers belong to no group. Each joins the fence that it was placed in, or the nearest

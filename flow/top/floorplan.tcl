@@ -21,7 +21,7 @@ set edge_y 3.78             ;# die edge to the first row
 set pin_pitch 0.84          ;# two tracks of 0.42 um for each edge pin on one layer
 set track_pitch 0.42        ;# Metal3 and Metal5, the spine's horizontal layers
 set track_share 1.35        ;# usable share of Metal3 (0.5) and Metal5 (0.85) in global routing
-set crossing_share 0.75     ;# of those tracks, the rest being the fences' own wiring
+set crossing_share 0.667    ;# of those tracks, the rest being the fences' own wiring
 
 # Units of the spine and the stem, by instance name. Each carrier's pair control drives the
 # read of both its partitions in one cycle, so it sits with the exchange between them.
@@ -160,8 +160,9 @@ set centre [expr {$stem_x + $stem_width / 2}]
 # Along the spine: the west edge registers, exchange 0 between its pair, the centre units,
 # exchange 1 and the east edge registers. A fence is as wide as its cells need at the target
 # utilization over the spine's height. Each is centred where it belongs, then the row is pushed
-# apart from west to east and back, so that neighbours keep equal gaps for the cells and
-# buffers of no fence. The edge fences stay at the ends.
+# apart from west to east and back where neighbours would come closer than a gap that holds,
+# shared out between the four gaps, the cells of no fence at the same utilization (or less,
+# where the spine is full). The edge fences stay at the ends.
 set spine_fences [list [list west_edge $west_insts $core_x]]
 foreach carrier {0 1} insts $exchange_insts {
     set pair [lrange $partition_x [expr {2 * $carrier}] [expr {2 * $carrier + 1}]]
@@ -171,17 +172,20 @@ foreach carrier {0 1} insts $exchange_insts {
     }
 }
 lappend spine_fences [list east_edge $east_insts $core_right]
+set fenced [concat $stem_insts {*}[lmap entry $spine_fences {lindex $entry 1}]]
+set free_area [expr {$top_area - [placed_area $fenced]}]
 
 proc spine_layout {height} {
     upvar spine_fences spine_fences utilization utilization site_width site_width
-    upvar core_x core_x core_right core_right
+    upvar core_x core_x core_right core_right free_area free_area
     set widths [lmap entry $spine_fences {
         snap [expr {[placed_area [lindex $entry 1]] / $utilization / $height}] $site_width
     }]
-    set gap [expr {floor(($core_right - $core_x - [tcl::mathop::+ {*}$widths]) / ([llength $widths] - 1) / $site_width) * $site_width}]
-    if {$gap < 0} {
-        error "the spine's fences need [tcl::mathop::+ {*}$widths] um of [format %.2f [expr {$core_right - $core_x}]] um"
+    set room [expr {($core_right - $core_x - [tcl::mathop::+ {*}$widths]) / ([llength $widths] - 1)}]
+    if {$room < 0} {
+        error "the spine's fences need more than its [format %.2f [expr {$core_right - $core_x}]] um"
     }
+    set gap [expr {floor(min($free_area / $utilization / $height / ([llength $widths] - 1), $room) / $site_width) * $site_width}]
     set lows [lmap entry $spine_fences width $widths {snap [expr {[lindex $entry 2] - $width / 2}] $site_width}]
     lset lows 0 $core_x
     lset lows end [expr {$core_right - [lindex $widths end]}]
@@ -210,6 +214,7 @@ set global_ports {core_clk rx_clk core_rst_n rx_rst_n scan_en test_mode}
 proc busiest_cut {layout} {
     upvar partitions partitions partition_x partition_x stem_insts stem_insts centre centre
     upvar port_x port_x global_ports global_ports core_x core_x core_right core_right
+    upvar stem_x stem_x stem_width stem_width
     set place {}
     foreach inst $stem_insts { dict set place [$inst getName] $centre }
     foreach entry $layout {
@@ -242,6 +247,7 @@ proc busiest_cut {layout} {
     }
     set busiest {0 0}
     for {set cut [expr {$core_x + 5}]} {$cut < $core_right} {set cut [expr {$cut + 10}]} {
+        if {$stem_x <= $cut && $cut <= $stem_x + $stem_width} continue
         set count 0
         foreach span $spans {
             if {[lindex $span 0] < $cut && $cut < [lindex $span 1]} { incr count }
@@ -254,8 +260,8 @@ proc busiest_cut {layout} {
 # SPINE HEIGHT
 # The largest of three needs: the top's logic outside the stem at the target utilization over
 # the core width, the west edge's pins on Metal3 and Metal5, and the horizontal tracks for the
-# nets across the spine's busiest cut. Those nets may take three quarters of the Metal3 and
-# Metal5 tracks that global routing uses, which left the placed trials free of overflow.
+# nets across the spine's busiest cut. Those nets may take two thirds of the Metal3 and Metal5
+# tracks that global routing uses. Placed trials overflowed at 0.82 and were clean at 0.66.
 set spine_for_area [expr {($top_area - $stem_area) / $utilization / $core_width}]
 set spine_for_pins [expr {[tcl::mathfunc::max [llength $west_ports] [llength $east_ports]] * $pin_pitch / 2}]
 set height [tcl::mathfunc::max $spine_for_area $spine_for_pins]
