@@ -108,8 +108,12 @@ top-place: top-floorplan
 	        $(TOP_REPORTS)/floorplan.txt > $(TOP_BUILD)/logs/report_floorplan.log 2>&1)
 
 # LAYOUT PICTURE
+# Drawn in the build folder, where its hash is kept, and copied to the documents.
+TOP_IMAGE_BUILD := $(TOP_BUILD)/$(notdir $(TOP_IMAGE))
+
 top-image: top-place
-	$(call top_step,$(TOP_IMAGE), \
+	$(call top_step,$(TOP_IMAGE_BUILD), \
 	    $(TOP_PLACED_ODB) $(TOP_SCRIPTS)/image.tcl, \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/image $(TOP_SCRIPTS)/image.tcl \
-	        QT_QPA_PLATFORM=offscreen INPUT_DB=$(TOP_PLACED_ODB) IMAGE=$(TOP_IMAGE))
+	        QT_QPA_PLATFORM=offscreen INPUT_DB=$(TOP_PLACED_ODB) IMAGE=$(TOP_IMAGE_BUILD))
+	cp $(TOP_IMAGE_BUILD) $(TOP_IMAGE)
