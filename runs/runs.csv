@@ -8,3 +8,6 @@ partition_ntaps10_synth,xpic_polarization,synthesis,,,,,,968589,6b9e6ee,NTAPS 10
 polarization_fourth_placement,xpic_polarization,placed,-0.253,-2.585,-0.547,0,,667968,0961768,RTL 93b0a21; shift +6.030; start utilization 54.0% fails the check; ideal clocks
 polarization_fifth_placement,xpic_polarization,placed,-0.135,-1.595,-0.560,316,,634791,0961768,RTL 54dae66; shift +5.776; combiner path met; IR estimate 4.47%; ideal clocks
 polarization_sixth_placement,xpic_polarization,placed,0.017,0.000,-0.560,232,,635082,4064ded,RTL 54dae66; shift +5.904; tap-0 +0.745/+0.319; IR estimate 1.72%/2.88%; signoff --early PARTIAL; ideal clocks
+top_spine_height_94,ratsnake_xpic,placed,-0.951,-53.540,0.110,197892,,246259,a466056,spine 94.50 um from cell area alone; partition abstract 1352.16 x 1020.60; ideal clocks; area is the top's placed cells
+top_spine_height_200,ratsnake_xpic,placed,-0.662,-6.686,0.135,16,,244975,a466056,spine 200.34 um from the crossing nets; repair with rebuffer chains; ideal clocks
+top_placed_timing,ratsnake_xpic,placed,-0.183,-3.145,0.094,10,,246149,24d79f3,func; shift +4.907; fences at their places; rebuffer chains removed; signoff --early PARTIAL; ideal clocks; partition by its placed abstract
