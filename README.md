@@ -10,11 +10,12 @@ top level (`ratsnake_xpic`: frame and mode trackers, pair control, partner
 exchanges, configuration packet port and register bank). The target is IHP
 SG13G2 at 140 MHz at the slow corner with the long-life derates.
 
-![Placed partition](doc/images/xpic_polarization_placed.png)
+![Placed top level](doc/images/ratsnake_xpic_placed.png)
 
-The picture is the placed partition (north edge: input buffer SRAM, pin
-channel, tap SRAM; logic toward the spine edge in the south, TopMetal1
-straps), from the sixth partition run.
+The placed top (2889.60 x 2249.10 um): the four partitions 2x2 around the
+spine, the stem down to the configuration pins on the south edge, the clock
+strip on the west side (`runs/top_placed_timing.rst`). The placed partition
+is in `doc/images/xpic_polarization_placed.png`.
 
 **The design is not signed off.** It has been taken to placement at both
 levels. Clock trees, routing, GDS and the layout and timing sign-off checks
@@ -35,7 +36,9 @@ the 3% aging derate and 0.21 ns setup uncertainty.
 | Partition setup, placed, `shift` | 0 ns | +5.904 ns | same |
 | Tap-0 path, two stages | met | +0.745 ns, +0.319 ns | same |
 | SRAM reads (input buffer, tap SRAM) | met, no logic on the path | +0.712 ns, +0.656 ns | same |
-| Top setup, placed, `func` | no worse than -0.36 ns at placement | not yet placed with the partition's real abstract | `runs/top_*.rst` |
+| Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.183 ns, TNS -3.145 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst` |
+| Top setup, placed, `shift` | 0 ns | +4.907 ns | same |
+| Die | about 1.3:1, 52% start | 2889.60 x 2249.10 um (1.285:1), 6.50 mm2 | `runs/top_spine_height.rst` |
 | Partition size | at most 48,000 logic cells (1.5 x 32,000) | 44,070 (NTAPS 8) | `runs/partition_ntaps_trial.rst` |
 | Top size, own logic | at most 33,000 (1.5 x 22,000) | 10,389 | trial synthesis of the top |
 | Starting utilization | 52% | 52.1% (partition) | `runs/polarization_fourth_placement.rst` |
@@ -58,10 +61,13 @@ Closed:
   mutation check passing at both levels.
 - Constraints by mode for both levels, held by `signoff --early`.
 - Partition floorplan, power grid, scan and placement, with placed timing met.
+- Top floorplan (T spine, clock strip, partitions R0 north and MX south),
+  power grid, scan and placement, within the placement stage's goal.
 
 Open:
 
-- Top placement with the partition's placed abstract.
+- Top setup at placement is -0.183 ns: the exchange's one-cycle rescale
+  from the partitions' pins and the lost-count read into the response encoder.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
   either level. `make signoff` therefore fails today.
 - Partition IR estimate over its 2.0% share (2.88% on VSS at one rail).
