@@ -127,7 +127,11 @@ proc placed_area {insts} {
 }
 
 set top_insts [matching {*}]
-set stem_insts [concat [matching $stem_units] [edge_registers $south_ports]]
+set stem_insts {}
+foreach inst [concat [matching $stem_units] [edge_registers $south_ports]] {
+    dict set stem_insts [$inst getName] $inst
+}
+set stem_insts [dict values $stem_insts]
 set west_insts [edge_registers [get_ports {s_axis_rx* error_return*}]]
 set east_insts [edge_registers $east_ports]
 set centre_insts [matching $centre_units]
