@@ -36,10 +36,11 @@ Spine (um)  Share of tracks crossing  Total overflow   Route time  func WNS (ns)
 
 The crossing nets now get two thirds of the tracks, the rest being the fences' own wiring:
 427 x 0.42 / 1.35 / 0.667 = 199.2 um, 200.34 um on the row grid. With the fences at their own
-places (next record) the same height leaves 10 edges of overflow, all in one column of the
-TopMetal1 strap beside the stem, where the strap's via stacks take Metal3 and Metal5 tracks. The
-die grew to 2889.60 x 2249.10 um and its aspect went from 1.38 to 1.285, since only its height
-grew. The slack in the table comes from an earlier setup repair whose buffer chains
+places (next record) the same height leaves at most 10 edges of overflow (1 in the final run),
+in the column of the TopMetal1 strap beside the stem, where the strap's via stacks take Metal3
+and Metal5 tracks. The
+die grew to 2880.96 x 2249.10 um (with the final stem) and its aspect went from 1.34 to 1.28,
+since only its height grew. The slack in the table comes from an earlier setup repair whose buffer chains
 (next record) decide it, so it says nothing about the height.
 
 A first version of this count ran on a temporary outline of the partition, before its abstract
