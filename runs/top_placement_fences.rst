@@ -50,9 +50,9 @@ channel, where repair had put them between two spine fences with no row of their
 legalizer's reach. A buffer that lands off the rows joins the nearest fence. After both rules
 legalization placed every cell with an average displacement of a few micrometres.
 
-The fences tile the spine, so their widths leave equal gaps between neighbours for the cells of
-no fence (reset synchronizers, glue, repair buffers). Each fence is first centred where it
-belongs and then pushed apart from west to east and back.
+Each spine fence is centred where it belongs and pushed apart from its neighbours only where
+the gap between them would not hold the cells of no fence (reset synchronizers, glue, repair
+buffers). The placed timing record gives the effect on the exchanges.
 
 ========================  =======================  ==========================
 Trial                     Global placement         Legalization
