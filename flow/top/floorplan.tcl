@@ -208,7 +208,8 @@ proc spine_layout {height} {
 # The spine carries along its length every net between units at different places. With each
 # fenced cell at its fence's centre, each partition pin at its planned place and each port at its
 # edge, a net spans the spine between its outermost terminals. Clock, reset and scan control
-# nets are left out, since they become trees of their own.
+# nets are left out, since they become trees of their own, and so are cuts across the stem,
+# where the nets between the stem and the centre run upright.
 set port_x {}
 foreach port $west_ports { dict set port_x [get_full_name $port] $core_x }
 foreach port $east_ports { dict set port_x [get_full_name $port] $core_right }
@@ -269,8 +270,8 @@ proc busiest_cut {layout} {
 set spine_for_area [expr {($top_area - $stem_area) / $utilization / $core_width}]
 set spine_for_pins [expr {[tcl::mathfunc::max [llength $west_ports] [llength $east_ports]] * $pin_pitch / 2}]
 set height [tcl::mathfunc::max $spine_for_area $spine_for_pins]
-lassign [busiest_cut [spine_layout $height]] crossing cut
-set spine_for_routes [expr {$crossing * $track_pitch / $track_share / $crossing_share}]
+lassign [busiest_cut [spine_layout $height]] first_crossing first_cut
+set spine_for_routes [expr {$first_crossing * $track_pitch / $track_share / $crossing_share}]
 set spine_height [snap [tcl::mathfunc::max $height $spine_for_routes] $row_height]
 set layout [spine_layout $spine_height]
 lassign [busiest_cut $layout] crossing cut
@@ -282,7 +283,7 @@ puts "FLOORPLAN partition [format %.2f $partition_width] x [format %.2f $partiti
 puts "FLOORPLAN top cell area [format %.0f $top_area] um2, stem [format %.0f $stem_area] um2, west edge [format %.0f [placed_area $west_insts]] um2, east edge [format %.0f [placed_area $east_insts]] um2"
 puts "FLOORPLAN stem [format %.2f $stem_width] um (area [format %.1f $stem_for_area], pins [format %.1f $stem_for_pins]), north channel [format %.2f $channel_width] um, south row offset [format %.2f $offset] um"
 puts "FLOORPLAN spine [format %.2f $spine_height] um (area [format %.1f $spine_for_area], pins [format %.1f $spine_for_pins], routes [format %.1f $spine_for_routes]), clock strip [format %.2f $strip_width] um"
-puts "FLOORPLAN busiest cut at x [format %.0f $cut] um: $crossing nets"
+puts "FLOORPLAN busiest cut $first_crossing nets at x [format %.0f $first_cut] um, $crossing nets at x [format %.0f $cut] um once the fences are placed"
 puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
 
 # DIE AND ROWS
