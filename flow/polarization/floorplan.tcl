@@ -133,17 +133,6 @@ create_blockage -soft -region [list [lindex $buffer_box 2] [expr {$tap_bottom - 
 create_blockage -max_density 40 -region [list $tap_left [expr {$tap_bottom - $escape_height}] \
     $tap_right $tap_bottom]
 
-# NORTH CORNERS
-# No vertical layer crosses an SRAM, so a net from logic beside the input buffer to logic
-# under the tap SRAM must pass a channel mouth, which the channel's own nets fill. The global
-# router ran about 200 such nets straight across the tap SRAM instead. The corners above the
-# tap SRAM are kept free by soft blockages: the global placer counts a hard one as fixed area
-# inside the pin channel's region too, and then diverges.
-set tap_top [lindex $tap_box 3]
-create_blockage -soft -region [list $core_left $tap_top [expr {$tap_left - $mouth_width}] $core_top]
-create_blockage -soft -region [list [expr {$tap_right + $mouth_width}] $tap_top \
-    [expr {$core_left + $core_width}] $core_top]
-
 # PINS
 # Every signal pin lies on the spine (south) edge, grouped by what it meets in the top. The
 # spine edge is horizontal, so the pins are on the vertical layer Metal4.
