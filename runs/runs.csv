@@ -12,3 +12,4 @@ top_spine_height_94,ratsnake_xpic,placed,-0.951,-53.540,0.110,197892,,246259,a46
 top_spine_height_200,ratsnake_xpic,placed,-0.662,-6.686,0.135,16,,244975,a466056,spine 200.34 um from the crossing nets; repair with rebuffer chains; ideal clocks
 top_placed_timing,ratsnake_xpic,placed,-0.183,-3.145,0.094,10,,246149,24d79f3,func; shift +4.907; fences at their places; rebuffer chains removed; signoff --early PARTIAL; ideal clocks; partition by its placed abstract
 top_placed_stem_once,ratsnake_xpic,placed,-0.139,-3.595,0.120,1,,245659,73f8aa2,func; shift +4.907; stem 128.64 um with its edge registers counted once; signoff --early PARTIAL; ideal clocks; partition by its placed abstract
+polarization_corner_blockages,xpic_polarization,global placement (failed),,,,,,,5592c59,RTL df6f4db; hard then soft blockages over the north corners; GPL-0305 in the pin channel's region; withdrawn
