@@ -493,11 +493,9 @@ What is not checked
   ``$isunknown`` never fires there. The four-state simulation covers the
   control outputs after reset, but not the data outputs or the time after
   traffic starts.
-- The four-state run does not build yet. Icarus 13 rejects the
-  ``'{default: ...}`` patterns and whole unpacked-array assignments of
-  ``symbol_slicer``, the packed-array parameters of ``register_bank`` and a
-  ``?:`` between enumeration values in ``mode_switch_control``, and its
-  ``vvp`` stops with a segmentation fault while loading ``canceller``.
+- The four-state run builds and passes in Icarus since the RTL dropped the
+  constructs Icarus 13 rejected (commits 7202a0b and 09860a0). It is not
+  part of CI.
 - A read that reaches the buffer while the read side flushes. The
   ``reset_rx`` resets at eight phases bring it out in the read side of
   ``input_buffer_read`` before commit df6f4db, but only through the RTL
@@ -507,7 +505,22 @@ What is not checked
   the drift small, so every run sees nearly the same pattern of edges.
 - Tap readback of an active stream while it adapts, whose result the
   interface leaves free.
-- Scan, which has its own shift simulation.
+- Scan. The shift simulation through every chain is not written yet.
+
+Surviving mutants
+-----------------
+
+The mutation check passes at both levels, and these mutants still survive
+(CI run of the landing commit; the draw follows the RTL's text):
+
+- Top: 14 (the saturation compare of a reference rescaler, bit 7 of the
+  18-bit total, which cannot change the compare's result), 25 (a write side
+  reset synchronizer's second stage not reset, one rx_clk edge late with
+  ``tready`` already low) and 99 (a partition's core reset released one
+  cycle early). No rule at the ports tells 25 and 99 apart from the RTL.
+- Partition: 31 (an update lane's delay-line index), 34 (the mode-switch
+  control's ``restores`` register not reset) and 101 (a scale-table entry
+  condition stuck at 1). They have no better test yet.
 
 Running
 -------
