@@ -303,8 +303,11 @@ foreach inst $partitions x $partition_x y [list $north_y $south_y $north_y $sout
     $inst setPlacementStatus FIRM
 }
 
-# Rows stay only where the top has cells: the spine, the stem and the clock strip.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows stay only where the top has cells: the spine, the stem and the clock strip. The row on
+# each side of the spine next to the partitions stays empty, so that the spine's outer rails lie
+# clear of the partitions, where the top's TopMetal1 may not go, and get their vias. Sitting on
+# the partitions' edges, those rails dropped 10% of the supply in the grid analysis.
+cut_rows -halo_width_x 0 -halo_width_y 1.0
 set north_rows_y [dbu $north_y]
 foreach row [$block getRows] {
     if {[[$row getBBox] yMin] >= $north_rows_y} {
