@@ -36,14 +36,14 @@ the 3% aging derate and 0.21 ns setup uncertainty.
 | Partition setup, placed, `shift` | 0 ns | +5.904 ns | same |
 | Tap-0 path, two stages | met | +0.745 ns, +0.319 ns | same |
 | SRAM reads (input buffer, tap SRAM) | met, no logic on the path | +0.712 ns, +0.656 ns | same |
-| Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.183 ns, TNS -3.145 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst` |
-| Top setup, placed, `shift` | 0 ns | +4.907 ns | same |
+| Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.244 ns, TNS -5.351 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst`, run `top_placed_grid_rows` |
+| Top setup, placed, `shift` | 0 ns | +4.839 ns | same |
 | Die | about 1.3:1, 52% start | 2889.60 x 2249.10 um (1.285:1), 6.50 mm2 | `runs/top_spine_height.rst` |
 | Partition size | at most 48,000 logic cells (1.5 x 32,000) | 44,070 (NTAPS 8) | `runs/partition_ntaps_trial.rst` |
 | Top size, own logic | at most 33,000 (1.5 x 22,000) | 10,389 | trial synthesis of the top |
 | Starting utilization | 52% | 52.1% (partition) | `runs/polarization_fourth_placement.rst` |
 | Port budgets, uncertainty, derates, transitions | as the locked limits | SDC held to them by `signoff --early`: PASS at both levels | CI |
-| Static IR drop | 2.0% partition share, 3% per rail | 2.88% (VSS, worst pin, typical corner estimate, 0.377 W) | `runs/polarization_sixth_placement.rst` |
+| Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 2.88% (VSS, worst pin, typical corner estimate, 0.377 W); top 1.36% (VDD, top cells only, before the tree) | `runs/polarization_sixth_placement.rst`, `runs/top_grid_drop.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
 | core_clk insertion, skew | 4.6 ns, 0.7 ns | not measured, no clock tree yet | |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | not built | |
@@ -66,8 +66,9 @@ Closed:
 
 Open:
 
-- Top setup at placement is -0.183 ns: the exchange's one-cycle rescale
+- Top setup at placement is -0.244 ns: the exchange's one-cycle rescale
   from the partitions' pins and the lost-count read into the response encoder.
+- Top IR estimate 1.36% on VDD against its 1.0% share, cause not settled.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
   either level. `make signoff` therefore fails today.
 - Partition IR estimate over its 2.0% share (2.88% on VSS at one rail).
