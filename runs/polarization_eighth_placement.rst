@@ -12,7 +12,8 @@ Chain 0 holds 3,039 ``core_clk`` flops and chain 1 the 81 ``rx_clk`` flops, and 
 check passed all 30 items.
 
 Congestion fell from 232 to 36 global route overflows (2 on Metal2, 10 on Metal3, 12 each on
-Metal4 and Metal5), in 299 s.
+Metal4 and Metal5), in 299 s. All 26 markers lie at the tap SRAM's east end (x 1000 to 1100 um,
+y 600 to 800 um), where the east mouth's nets turn down beside it.
 
 Timing
 ------
@@ -52,4 +53,4 @@ IR estimate, VDD / VSS      1.72% / 2.88%    1.42% / 1.93%
 place stage                 443 s            522 s
 ==========================  ===============  ===============
 
-Not checked: hold with a clock tree, the fast corner, and where the last 36 overflows lie.
+Not checked: hold with a clock tree and the fast corner.
