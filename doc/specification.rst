@@ -730,7 +730,26 @@ TopMetal2 straps and joins the partitions from them.
 Static IR drop is shared as 2.0% for the partition and 1.0% for the top, 3%
 per rail together, since the drops of the two levels add.
 
-The outline is recomputed from the first synthesis and fixed at RTL freeze.
+The outline was recomputed from the first synthesis. The partition came to
+about 44,000 logic cells and 516,000 um2 of logic (three times the first
+estimate, mostly the four complex multiplier lanes), so at 52% with its scan
+flops and SRAMs it needs 1.36 mm2 of core. We kept the die at 1.3:1 rather
+than the partition width near 1040 um, which would have made the die
+portrait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size after the first synthesis
+   * - Partition outline
+     - 1352.16 x 1020.60 um, pin channel 56.6 um
+   * - Spine
+     - 200.34 um high, sized from the nets that cross it
+   * - Die
+     - 2889.60 x 2249.10 um (1.285:1), 6.50 mm2
+
+These sizes are fixed at RTL freeze, which has not been declared yet.
 
 Clocking
 --------

@@ -74,10 +74,10 @@ reason = "the read side takes the rx reset through a core_clk synchronizer and c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*wgray*", "*rgray*"]
+from = ["*write_pointer_gray*", "*read_pointer_gray*"]
 reason = "Gray write and read pointers of the input buffer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_buffer*"]
+from = ["*u_input_memory*"]
 reason = "buffer words, read only below the synchronized write pointer"
