@@ -32,18 +32,19 @@ the 3% aging derate and 0.21 ns setup uncertainty.
 | Throughput | at most 4.0 core_clk cycles per symbol | 4.00 | bench `workload`, CI sign-off at both levels |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench, every run |
 | Partner transport | 2 cycles | checked by an assertion in the top RTL in `tests/bench/run_bench.sh` (built with `--assert`); not printed as a figure | bench |
-| Partition setup, placed, `func` | no worse than -0.36 ns at placement | +0.017 ns, TNS 0 | `runs/polarization_sixth_placement.rst` |
-| Partition setup, placed, `shift` | 0 ns | +5.904 ns | same |
-| Tap-0 path, two stages | met | +0.745 ns, +0.319 ns | same |
-| SRAM reads (input buffer, tap SRAM) | met, no logic on the path | +0.712 ns, +0.656 ns | same |
+| Partition setup, placed, `func` | no worse than -0.36 ns at placement | -0.096 ns, TNS -0.149 ns (two reference-store endpoints) | `runs/polarization_eighth_placement.rst` |
+| Partition setup, placed, `shift` | 0 ns | +5.783 ns | same |
+| Tap-0 path, two stages | met | +0.791 ns, +0.350 ns | same |
+| SRAM reads (input buffer, tap SRAM) | met, no logic on the path | +0.809 ns, +0.835 ns | same |
+| Partition global route after placement | no overflow | 36 overflows at the tap SRAM's east end | same |
 | Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.244 ns, TNS -5.351 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst`, run `top_placed_grid_rows` |
 | Top setup, placed, `shift` | 0 ns | +4.839 ns | same |
 | Die | about 1.3:1, 52% start | 2889.60 x 2249.10 um (1.285:1), 6.50 mm2 | `runs/top_spine_height.rst` |
 | Partition size | at most 48,000 logic cells (1.5 x 32,000) | 44,070 (NTAPS 8) | `runs/partition_ntaps_trial.rst` |
 | Top size, own logic | at most 33,000 (1.5 x 22,000) | 10,389 | trial synthesis of the top |
-| Starting utilization | 52% | 52.1% (partition) | `runs/polarization_fourth_placement.rst` |
+| Starting utilization | 52% | 52.4% (partition) | `runs/polarization_eighth_placement.rst` |
 | Port budgets, uncertainty, derates, transitions | as the locked limits | SDC held to them by `signoff --early`: PASS at both levels | CI |
-| Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 2.88% (VSS, worst pin, typical corner estimate, 0.377 W); top 1.36% (VDD, top cells only, before the tree) | `runs/polarization_sixth_placement.rst`, `runs/top_grid_drop.rst` |
+| Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 1.93% (VSS, worst pin, typical corner estimate); top 1.36% (VDD, top cells only, before the tree) | `runs/polarization_eighth_placement.rst`, `runs/top_grid_drop.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
 | core_clk insertion, skew | 4.6 ns, 0.7 ns | not measured, no clock tree yet | |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | not built | |
@@ -60,7 +61,8 @@ Closed:
 - Self-checking testbench, 12 runs, all passing on the RTL, with the
   mutation check passing at both levels.
 - Constraints by mode for both levels, held by `signoff --early`.
-- Partition floorplan, power grid, scan and placement, with placed timing met.
+- Partition floorplan, power grid, scan and placement, within the placement
+  stage's goal of -0.36 ns.
 - Top floorplan (T spine, clock strip, partitions R0 north and MX south),
   power grid, scan and placement, within the placement stage's goal.
 
@@ -71,7 +73,7 @@ Open:
 - Top IR estimate 1.36% on VDD against its 1.0% share, cause not settled.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
   either level. `make signoff` therefore fails today.
-- Partition IR estimate over its 2.0% share (2.88% on VSS at one rail).
+- Partition global route still has 36 overflows at the tap SRAM's east end.
 - Coverage, gate simulation, equivalence, crossings and the project's own
   scripts for insertion, skew, clock trunks and flat timing.
 - The partner dropout combined with 200 symbols of skew has no bench case yet
