@@ -8,11 +8,14 @@ read_sdc $::env(SDC_FILE)
 source flow/common/routing.tcl
 
 # ELECTRICAL REPAIR
-# Long spine nets, the scan enable and the stitched chains are buffered before legalization.
-# The scan controls are freed from their case analysis first, since repair leaves a constant
-# net alone and each mode holds them constant.
+# Every port gets a buffer, and long spine nets, the scan enable and the stitched chains are
+# buffered before legalization. The port buffers also carry the nets from the partitions' pins
+# to the die edge, which repair leaves unbuffered behind a macro pin (1.7 ns of slew on the
+# partitions' scan outputs without them). The scan controls are freed from their case analysis
+# first, since repair leaves a constant net alone and each mode holds them constant.
 unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/common/dont_use.tcl
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
@@ -20,7 +23,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # Sizing and buffering at the placed estimate, ahead of the tree. The buffering move mends the
 # long nets of the spine but also strings chains of up to 20 buffers in series on the exchange
 # rescale, which then become the worst paths. The chains are taken out (each buffer whose
-# only load is another of its kind) and repair runs again without buffering.
+# only load is another of its kind) and repair runs again without buffering. Electrical repair
+# follows once more for the nets whose buffers the timing repair took out.
 repair_timing -setup -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 set chained {}
 foreach cell [get_cells -hierarchical *rebuffer*] {
@@ -37,6 +41,7 @@ if {[llength $chained]} {
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
+repair_design -slew_margin 20 -cap_margin 20
 
 # FENCE MEMBERSHIP
 # Repair buffers belong to no group. Each joins the fence that it was placed in, or the nearest
