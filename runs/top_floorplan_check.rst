@@ -11,7 +11,7 @@ item:
    PASS north channel: 29.76 um
    PASS clock strip: 40.32 um
    PASS stem from the centre to the south edge: x 1396.32 to 1524.96, width 128.64 um
-   PASS fence utilization: centre 0.618, east_edge 0.546, exchange0 0.596, exchange1 0.618, stem 0.555, west_edge 0.551
+   PASS fence utilization: centre 0.622, east_edge 0.620, exchange0 0.600, exchange1 0.618, stem 0.559, west_edge 0.612
    PASS chain 8 stitched to scan_out[8]: 1378 flops, ends at scan_out[8]
    PASS chain 9 stitched to scan_out[9]: 180 flops, ends at scan_out[9]
    58 passed, 0 failed
