@@ -15,4 +15,4 @@ top_placed_stem_once,ratsnake_xpic,placed,-0.139,-3.595,0.120,1,,245659,73f8aa2,
 polarization_corner_blockages,xpic_polarization,global placement (failed),,,,,,,5592c59,RTL df6f4db; hard then soft blockages over the north corners; GPL-0305 in the pin channel's region; withdrawn
 top_placed_grid_rows,ratsnake_xpic,placed,-0.244,-5.351,0.146,0,,245782,d4cb8b6,func; shift +4.839; empty row beside each partition; static drop VDD 1.36% before the tree (top's cells only); signoff --early PARTIAL; ideal clocks
 polarization_eighth_placement,xpic_polarization,placed,-0.096,-0.149,-0.556,36,,633012,139b0bd,RTL df6f4db; shift +5.783; tap-0 +0.791/+0.350; SRAM reads +0.809/+0.835; IR estimate 1.42%/1.93%; signoff --early PARTIAL; ideal clocks
-top_placed_port_buffers,ratsnake_xpic,placed,-0.210,-4.936,0.274,0,,248827,00632b0,func; shift +4.850; buffer at every port; 23 pins up to 0.03 ns over the slew limit; partition view of 20:40; signoff --early PARTIAL; ideal clocks
+top_placed_port_buffers,ratsnake_xpic,placed,-0.210,-4.936,0.274,0,,248827,00632b0,func; shift +4.850; buffer at every port; 23 pins up to 0.03 ns over the slew limit; the partition's newer view; signoff --early PARTIAL; ideal clocks
