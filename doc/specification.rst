@@ -747,7 +747,7 @@ portrait.
    * - Spine
      - 200.34 um high, sized from the nets that cross it
    * - Die
-     - 2889.60 x 2249.10 um (1.285:1), 6.50 mm2
+     - 2880.96 x 2249.10 um (1.281:1), 6.48 mm2
 
 These sizes are fixed at RTL freeze, which has not been declared yet.
 

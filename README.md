@@ -12,7 +12,7 @@ SG13G2 at 140 MHz at the slow corner with the long-life derates.
 
 ![Placed top level](doc/images/ratsnake_xpic_placed.png)
 
-The placed top (2889.60 x 2249.10 um): the four partitions 2x2 around the
+The placed top (2880.96 x 2249.10 um): the four partitions 2x2 around the
 spine, the stem down to the configuration pins on the south edge, the clock
 strip on the west side (`runs/top_placed_timing.rst`). The placed partition
 is in `doc/images/xpic_polarization_placed.png`.
@@ -37,9 +37,11 @@ the 3% aging derate and 0.21 ns setup uncertainty.
 | Tap-0 path, two stages | met | +0.791 ns, +0.350 ns | same |
 | SRAM reads (input buffer, tap SRAM) | met, no logic on the path | +0.809 ns, +0.835 ns | same |
 | Partition global route after placement | no overflow | 36 overflows at the tap SRAM's east end | same |
-| Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.244 ns, TNS -5.351 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst`, run `top_placed_grid_rows` |
-| Top setup, placed, `shift` | 0 ns | +4.839 ns | same |
-| Die | about 1.3:1, 52% start | 2889.60 x 2249.10 um (1.285:1), 6.50 mm2 | `runs/top_spine_height.rst` |
+| Top setup, placed, `func` | no worse than -0.36 ns at placement | -0.210 ns, TNS -4.936 ns (exchange rescale and lost-count read) | `runs/top_placed_timing.rst`, run `top_placed_port_buffers` |
+| Top setup, placed, `shift` | 0 ns | +4.850 ns | same |
+| Top global route after placement | no overflow | 0 | same |
+| Die | about 1.3:1, 52% start | 2880.96 x 2249.10 um (1.281:1), 6.48 mm2 | `runs/top_spine_height.rst` |
+| North channel, clock strip | at most 30 um; 40 um | 29.76 um; 40.32 um | `tests/flow/check_top_floorplan.py`, 58 of 58 checks pass in CI |
 | Partition size | at most 48,000 logic cells (1.5 x 32,000) | 44,070 (NTAPS 8) | `runs/partition_ntaps_trial.rst` |
 | Top size, own logic | at most 33,000 (1.5 x 22,000) | 10,389 | trial synthesis of the top |
 | Starting utilization | 52% | 52.4% (partition) | `runs/polarization_eighth_placement.rst` |
@@ -48,7 +50,6 @@ the 3% aging derate and 0.21 ns setup uncertainty.
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
 | core_clk insertion, skew | 4.6 ns, 0.7 ns | not measured, no clock tree yet | |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | not built | |
-| Plain channels | at most 30 um | top floorplan check | `tests/flow/check_top_floorplan.py` |
 | Coverage | 90% of lines and branches | not measured | |
 
 ## Status
@@ -68,7 +69,7 @@ Closed:
 
 Open:
 
-- Top setup at placement is -0.244 ns: the exchange's one-cycle rescale
+- Top setup at placement is -0.210 ns: the exchange's one-cycle rescale
   from the partitions' pins and the lost-count read into the response encoder.
 - Top IR estimate 1.36% on VDD against its 1.0% share, cause not settled.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
