@@ -519,8 +519,12 @@ The mutation check passes at both levels, and these mutants still survive
   ``tready`` already low) and 99 (a partition's core reset released one
   cycle early). No rule at the ports tells 25 and 99 apart from the RTL.
 - Partition: 31 (an update lane's delay-line index), 34 (the mode-switch
-  control's ``restores`` register not reset) and 101 (a scale-table entry
-  condition stuck at 1). They have no better test yet.
+  control's ``restores`` register not reset), 101 (a scale-table entry
+  condition stuck at 1) and 103 (the slot term of the reference clear at
+  pairing stuck at 0). They have no better test yet.
+
+The counts were 28 of 30 and 18 of 20 at the partition, 28 of 30 and 19 of
+20 at the top.
 
 Running
 -------
