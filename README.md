@@ -23,9 +23,11 @@ are not built yet.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commits in `runs/runs.csv`. Placed
-timing is at the slow corner with ideal clocks, scan, clock gates, 5% OCV,
-the 3% aging derate and 0.21 ns setup uncertainty.
+Figures come from the runs named, at the commits in `runs/runs.csv`. The bench,
+mutant and early sign-off figures are from `make ci` on a clean clone of
+commit 16e5c6f (16 minutes), repeated on 25cb8c1 after the last change to the
+scripts. Placed timing is at the slow corner with ideal clocks, scan, clock
+gates, 5% OCV, the 3% aging derate and 0.21 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
