@@ -102,9 +102,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
 at both levels, the partition's flow through placement and its abstract, the
-top's synthesis and floorplan, `signoff run --early` on the placed partition
-and on the top's netlist, and the floorplan and scan checks. It takes about
-40 minutes on 15 cores.
+top's synthesis and placement, `signoff run --early` on the placed partition
+and on the top's netlist, and the floorplan and scan checks of both levels,
+four targets at a time. It takes about 16 minutes on 15 cores from a clean
+checkout.
 
 Other targets: `make bench` (every testbench run, Verilator), `make cases`
 (regenerates `tests/cases/` from the model), `make polarization-place`,
