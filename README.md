@@ -48,7 +48,7 @@ gates, 5% OCV, the 3% aging derate and 0.21 ns setup uncertainty.
 | Top size, own logic | at most 33,000 (1.5 x 22,000) | 10,389 | trial synthesis of the top |
 | Starting utilization | 52% | 52.4% (partition) | `runs/polarization_eighth_placement.rst` |
 | Port budgets, uncertainty, derates, transitions | as the locked limits | SDC held to them by `signoff --early`: PASS at both levels | CI |
-| Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 1.93% (VSS, worst pin, typical corner estimate); top 1.36% (VDD, top cells only, before the tree) | `runs/polarization_eighth_placement.rst`, `runs/top_grid_drop.rst` |
+| Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 1.93% (VSS, worst pin, typical corner estimate); top 1.36% on VDD and 3.2% on one VSS row of the stem (top cells only, before the tree) | `runs/polarization_eighth_placement.rst`, `runs/top_grid_drop.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
 | core_clk insertion, skew | 4.6 ns, 0.7 ns | not measured, no clock tree yet | |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | not built | |
@@ -73,7 +73,7 @@ Open:
 
 - Top setup at placement is -0.210 ns: the exchange's one-cycle rescale
   from the partitions' pins and the lost-count read into the response encoder.
-- Top IR estimate 1.36% on VDD against its 1.0% share, cause not settled.
+- Top IR estimate 1.36% on VDD and 3.2% on one VSS row against its 1.0% share; the VSS cause is not settled.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
   either level. `make signoff` therefore fails today.
 - Partition global route still has 36 overflows at the tap SRAM's east end.
