@@ -528,12 +528,16 @@ def case_tables():
     streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.4), paced(count, BOUND, 0.8)])
     streams += carrier_streams(carrier1, -36, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
     end_apart(streams)
-    phase0 = (table_writes(1, SCALE, [exponent | fraction << 3 for exponent, fraction in scales])
-              + table_writes(3, STEP, list(steps)))
+    # SCALE goes one entry at a time and ends on mode 8, the only entry with its value,
+    # so that an entry also written by its neighbours' packets is left wrong.
+    scale_words = [exponent | fraction << 3 for exponent, fraction in scales]
+    phase0 = [write_packet(40 + mode, SCALE + mode, [scale_words[mode]]) for mode in (9, *range(8), 8)]
+    phase0 += table_writes(3, STEP, list(steps))
     taps = settled_taps(10)
     return Case(
         "tables",
-        "Scale and step tables rewritten before the traffic, every stream adapting through all ten "
+        "Scale table rewritten one entry at a time ending on mode 8, step table rewritten, every "
+        "stream adapting through all ten "
         "modes with the transmitted levels in the new scale, stream 0 with coupling out to tap 7 "
         "and seven own switches through the three-term rescale, then tap readback.",
         streams, phase0=phase0,
