@@ -199,7 +199,10 @@ the design review table.
    * - ``tables``
      - every stream, whole run
      - Every ``SCALE`` and ``STEP`` entry rewritten before the traffic, with
-       bit 1 set in every ``STEP`` entry, every stream adapting in all ten
+       bit 1 set in every ``STEP`` entry. ``SCALE`` is written one entry at
+       a time and ends with mode 8, whose value no other entry shares, so a
+       write that also lands in another entry leaves it wrong. Every
+       stream adapts in all ten
        modes and the case transmitting in the new scale. Stream 0 has
        coupling out to tap 7 and makes seven own switches with the
        three-term rescale (fraction bit 1 to 0). Tap readback and both
@@ -518,13 +521,24 @@ The mutation check passes at both levels, and these mutants still survive
   reset synchronizer's second stage not reset, one rx_clk edge late with
   ``tready`` already low) and 99 (a partition's core reset released one
   cycle early). No rule at the ports tells 25 and 99 apart from the RTL.
-- Partition: 31 (an update lane's delay-line index), 34 (the mode-switch
-  control's ``restores`` register not reset), 101 (a scale-table entry
-  condition stuck at 1) and 103 (the slot term of the reference clear at
-  pairing stuck at 0). They have no better test yet.
+- Partition: 31, 34 and 103.
 
-The counts were 28 of 30 and 18 of 20 at the partition, 28 of 30 and 19 of
-20 at the top.
+  - 31 inverts bit 0 of the sum that an update lane's delay-line index
+    compares with 10. Because 10 is even, the sums 2n and 2n+1 always fall
+    on the same side, so the result never changes.
+  - 34 drops the reset of the mode-switch control's ``restores``. It is
+    written from the offer of every switch before the exchange reads it,
+    so a value left over from before a reset is never used.
+  - 103 stops the reference clear at pairing. Every pair in the cases forms
+    after its streams have read enough unpaired symbols to leave zeros in
+    the whole delay line (11 entries). A test needs a pair that forms again
+    within 10 unpaired symbols of a break, without a pause of 13 to 2,000
+    rx cycles, and with the same reads under every timing variant. We have
+    not found such traffic yet.
+
+101 (a ``SCALE`` entry condition stuck at 1) is caught by ``tables`` since
+its entries are written one at a time. The partition now catches 28 of 30
+and 19 of 20. The top caught 28 of 30 and 19 of 20 and was not run again.
 
 Running
 -------
