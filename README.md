@@ -25,8 +25,8 @@ are not built yet.
 
 Figures come from the runs named, at the commits in `runs/runs.csv`. The bench,
 mutant and early sign-off figures are from `make ci` on a clean clone of
-commit 16e5c6f (16 minutes), repeated on 25cb8c1 after the last change to the
-scripts. Placed timing is at the slow corner with ideal clocks, scan, clock
+commit 16e5c6f (16 minutes), repeated on 50f0d52 after the last change to the
+scripts and cases. Placed timing is at the slow corner with ideal clocks, scan, clock
 gates, 5% OCV, the 3% aging derate and 0.21 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
@@ -49,7 +49,7 @@ gates, 5% OCV, the 3% aging derate and 0.21 ns setup uncertainty.
 | Starting utilization | 52% | 52.4% (partition) | `runs/polarization_eighth_placement.rst` |
 | Port budgets, uncertainty, derates, transitions | as the locked limits | SDC held to them by `signoff --early`: PASS at both levels | CI |
 | Static IR drop | 2.0% partition and 1.0% top share, 3% per rail | partition 1.93% (VSS, worst pin, typical corner estimate); top 1.36% on VDD and 3.2% on one VSS row of the stem (top cells only, before the tree) | `runs/polarization_eighth_placement.rst`, `runs/top_grid_drop.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | CI sign-off |
 | core_clk insertion, skew | 4.6 ns, 0.7 ns | not measured, no clock tree yet | |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | not built | |
 | Coverage | 90% of lines and branches | not measured | |
