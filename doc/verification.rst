@@ -538,7 +538,7 @@ The mutation check passes at both levels, and these mutants still survive
 
 101 (a ``SCALE`` entry condition stuck at 1) is caught by ``tables`` since
 its entries are written one at a time. The partition now catches 28 of 30
-and 19 of 20. The top caught 28 of 30 and 19 of 20 and was not run again.
+and 19 of 20, and the top 28 of 30 and 19 of 20, in the CI run of 50f0d52.
 
 Running
 -------
