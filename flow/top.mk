@@ -90,7 +90,8 @@ top-place: top-floorplan
 	    $(TOP_RUN) $(TOP_BUILD)/logs/5_scan_stitch $(TOP_SCRIPTS)/scan_stitch.tcl \
 	        INPUT_DB=$(TOP_GLOBAL_ODB) OUTPUT_DB=$(TOP_STITCHED_ODB))
 	$(call top_step,$(TOP_PLACED_ODB), \
-	    $(TOP_STITCHED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/detail_place.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_STITCHED_ODB) $(TOP_PARTITION_LIB) $(TOP_SCRIPTS)/detail_place.tcl $(TOP_SCRIPTS)/fences.tcl \
+	    $(TOP_SDC) $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/6_detail_place $(TOP_SCRIPTS)/detail_place.tcl \
 	        INPUT_DB=$(TOP_STITCHED_ODB) OUTPUT_DB=$(TOP_PLACED_ODB) $(TOP_FUNC_ENV))
 	$(call top_step,$(TOP_REPORTS)/func/summary.txt, \

@@ -8,6 +8,7 @@ source flow/common/dont_use.tcl
 source flow/common/routing.tcl
 source flow/top/wire_values.tcl
 source flow/common/clock_tree.tcl
+source flow/top/fences.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set ::clock_tree_built 0
@@ -140,6 +141,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+keep_in_fences
 detailed_placement
 
 # CLOCK TREE
@@ -197,7 +199,6 @@ apply_trunk_rule
 # FENCE MEMBERSHIP
 # Tree buffers join no group. Each joins the fence it stands in, the clock strip's included, or
 # the nearest one when it landed off the rows, as the repair buffers did at placement.
-source flow/top/fences.tcl
 join_fences
 detailed_placement
 
@@ -261,6 +262,7 @@ while {1} {
         }
     }
     incr delay_cells
+    keep_in_fences
     detailed_placement
     estimate_parasitics -placement
 }
@@ -289,6 +291,7 @@ while {$skew_buffers < 12} {
         $clock_pin connect $delayed
     }
     incr skew_buffers
+    keep_in_fences
     detailed_placement
     estimate_parasitics -placement
 }

@@ -83,6 +83,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "PLACE $joined repair buffers joined their fences"
+source flow/top/fences.tcl
+keep_in_fences
 
 # LEGALIZATION
 detailed_placement

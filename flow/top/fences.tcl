@@ -31,4 +31,29 @@ proc join_fences {} {
             [lindex [$region getGroups] 0] addInst $inst
         }
     }
+    keep_in_fences
+}
+
+# The legalizer's fence pass places every member of a fence by a search without shifting, and
+# when one member fails it places the whole fence again from its edges. A tree buffer that
+# straddled the edge of the centre fence on a row cut by the partition's halo did that at the
+# tree stage: 281,226 um of displacement and 21% more wire. Every member is first moved fully
+# inside its fence.
+proc keep_in_fences {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$inst isFixed]} continue
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        if {$inside_x != $x || $inside_y != $y} {
+            $inst setLocation $inside_x $inside_y
+            incr moved
+        }
+    }
+    puts "FENCES $moved cells moved inside their fences"
 }
