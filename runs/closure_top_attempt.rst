@@ -3,8 +3,8 @@ Top on the rebuilt partition: the tree stage fails
 
 The top was built again on the RTL with the register bank's read registers (147e0fc) and on
 the rebuilt partition's views. Both attempts failed at the tree stage and were stopped at
-global route, so the top's last layout is still ``top_sixth_route_eco`` (RTL cd92233, the
-previous partition), and its figures in the README are from that run.
+global route. The cause was found later in the fence legalization (below), not in the
+partition's views.
 
 =====================================  ================  ================  ================
 Figure                                 sixth route       attempt 1         attempt 2
@@ -23,7 +23,8 @@ where the sixth route's moved 1,028 cells by 18,245 um. Among the cells moved fa
 clock gates: ``g_stream[0].u_output_edge/u_data_gate`` went from the spine to the west edge,
 over 1,100 um. Global routing then overflowed everywhere along the spine.
 
-Two runs to the tree stage in a scratch build, on the same RTL and flow, isolate the cause:
+Two runs to the tree stage in a scratch build, on the same RTL and flow, seemed to isolate the
+cause:
 
 - with the previous partition's LEF and Liberty views, legalization moved cells by 23,342 um
   and the exchange read -0.596 ns, as before;
@@ -33,8 +34,7 @@ Two runs to the tree stage in a scratch build, on the same RTL and flow, isolate
 The rebuilt partition's LEF differs from the previous one only in the positions of the 66
 pins of the partner group (``partner_out_*`` and ``partner_in_*``), each moved by 3.84 um
 when the pins beside ``core_clk`` were kept 4 um off it, and in its obstruction, which now
-ends 1.92 um further east. Why that LEF upsets the tree stage is not
-found yet. What was read so far, between the placed and the tree databases:
+ends 1.92 um further east. What was read between the placed and the tree databases:
 
 - The output edges' clock gates and their clones go to the west and east edges in both the
   sixth route and the failing run. That move is the tree stage's own and not the fault.
@@ -44,8 +44,23 @@ found yet. What was read so far, between the placed and the tree databases:
 - The fences' rows and cell areas after placement are alike in both (about 63% full), so the
   placed fences are not over-full.
 
-The next step is to read which new tree buffers land in the centre and the east exchange
-fences, and where the tree builder put them before legalization.
+Cause
+-----
 
-Not run on this RTL: the top's routing, ECO, GDS, sign-off, flat timing across the levels and
-the clock report.
+A script that saved the database between the tree builder and the legalizer reproduced the jump
+with ``detailed_placement`` alone (281,226 um again). Taking out the tree's new buffers in
+groups found one buffer in each failing fence: ``clkbuf_3_2_2_core_clk_top_net_regs`` at
+x 1210.10 um against the centre fence's edge at 1211.52 um, and
+``clkbuf_3_7_2_core_clk_top_net_regs`` at x 2016.36 um against the east exchange's at 2018.40
+um. Both stood on the spine's lowest row, which the partitions' row halo cuts beside them.
+
+The legalizer places a fence's members with a search that does not shift cells, and when one
+member finds no site it takes every member out and places the whole fence again from its edges
+before its swap passes. A buffer that straddles the fence's edge on a cut row is such a member.
+Which buffers land there depends on the placement, so the rebuilt partition's pins changed the
+outcome only by chance; the LEF is not at fault.
+
+With every member first moved fully inside its fence (32 cells), the same database legalized
+with 21,404 um of displacement. The flow now does that before each legalization of the top
+(``keep_in_fences`` in ``flow/top/fences.tcl``), and the top was rebuilt on this RTL
+(``runs/closure_top.rst``).

@@ -91,7 +91,7 @@ proc legalize_changed_cells {keep} {
     }
     legalize_unlocked $keep
 
-    set restored 0
+    set restored {}
     dict for {name location} $resized {
         set inst [$block findInst $name]
         lassign $location x0 y0 orient
@@ -100,12 +100,16 @@ proc legalize_changed_cells {keep} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_masters $name]]
             $inst setOrient $orient
             $inst setLocation $x0 $y0
-            incr restored
+            lappend restored $inst
         }
     }
-    puts "ECO: $restored of [dict size $resized] resized cells moved over 10 um and went back"
-    if {$restored > 0} {
-        legalize_unlocked $keep
+    puts "ECO: [llength $restored] of [dict size $resized] resized cells moved over 10 um and went back"
+
+    # A cell sent back has its old master again, so it would be locked like an unchanged one,
+    # and the top's ECO then stopped with 12 overlaps where new cells had taken its place. It
+    # stays free to move in the second legalization.
+    if {[llength $restored] > 0} {
+        legalize_unlocked [concat $keep $restored]
     }
     check_placement -verbose
 }
