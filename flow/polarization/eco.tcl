@@ -77,11 +77,13 @@ foreach net $kept {
 puts "ECO: [llength $kept] nets round the tap SRAM kept as routed"
 
 # ELECTRICAL AND TIMING REPAIR
-# Setup repair only sizes cells and swaps pins, so that it changes no net's pins but its own.
+# Setup repair only sizes cells, so that it changes no net's pins but its own. Pin swaps are
+# left out: on the copied Booth digits the swap move stopped with ODB-0372 on a net round the
+# tap SRAM that is held as routed.
 # Hold is repaired to 0.1 ns, since the first trial lost 0.08 ns of hold between repair and the
 # routed extraction (0.03 ns at repair, -0.051 ns routed, at an input buffer SRAM data pin).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup,swap"
+repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup"
 repair_timing -hold -hold_margin 0.1
 
 set restored 0

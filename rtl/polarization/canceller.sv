@@ -429,8 +429,8 @@ module canceller #(
         logic [3:0]            read_shift;
         logic [INDEX_BITS-1:0] raw_index;
         logic [31:0]           operand_reference;
-        logic [23:0]           operand_digits_i;
-        logic [23:0]           operand_digits_q;
+        logic [23:0]           operand_digits_i [2];
+        logic [23:0]           operand_digits_q [2];
         logic [23:0]           next_digits_i;
         logic [23:0]           next_digits_q;
         logic [31:0]           next_weight;
@@ -522,6 +522,22 @@ module canceller #(
 
         assign first_tap = (lane == 0) && stage[4];
 
+        // Each digit bit selects 17 partial-product bits on each axis, so each
+        // axis has its own copy of the digit registers. The keep stops
+        // synthesis from merging the copies again.
+        for (genvar axis = 0; axis < 2; axis++) begin : digit_copy
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    operand_digits_i[axis] <= '0;
+                    operand_digits_q[axis] <= '0;
+                end else begin
+                    operand_digits_i[axis] <= next_digits_i;
+                    operand_digits_q[axis] <= next_digits_q;
+                end
+            end
+        end
+
         complex_multiplier #(
             .A_BITS    (16),
             .B_BITS    (16),
@@ -547,8 +563,6 @@ module canceller #(
                 raw_first_q        <= '0;
                 raw_index          <= '0;
                 operand_reference  <= '0;
-                operand_digits_i   <= '0;
-                operand_digits_q   <= '0;
                 lane_sum_i[lane]   <= '0;
                 lane_carry_i[lane] <= '0;
                 lane_sum_q[lane]   <= '0;
@@ -558,8 +572,6 @@ module canceller #(
                 raw_first_q        <= 23'($signed({read_value[31:16], 7'd0}) >>> read_shift);
                 raw_index          <= read_index;
                 operand_reference  <= !slot_use ? '0 : (first_tap ? partner_reference : rescaled);
-                operand_digits_i   <= next_digits_i;
-                operand_digits_q   <= next_digits_q;
                 lane_sum_i[lane]   <= product_sum_i;
                 lane_carry_i[lane] <= product_carry_i;
                 lane_sum_q[lane]   <= product_sum_q;
@@ -928,8 +940,8 @@ module canceller #(
             .NEGATE_IQ (1'b1),
             .NEGATE_QI (1'b0)
         ) u_product (
-            .a_i     (error_digits_i),
-            .a_q     (error_digits_q),
+            .a_i     ('{error_digits_i, error_digits_i}),
+            .a_q     ('{error_digits_q, error_digits_q}),
             .b_i     (operand_reference[15:0]),
             .b_q     (operand_reference[31:16]),
             .sum_i   (product_sum_i),

@@ -8,8 +8,8 @@ module complex_multiplier #(
     parameter bit NEGATE_IQ = 1'b0,    // Q axis: a.i * b.q
     parameter bit NEGATE_QI = 1'b0     // Q axis: a.q * b.i
 ) (
-    input  logic [3*(A_BITS/2)-1:0] a_i,
-    input  logic [3*(A_BITS/2)-1:0] a_q,
+    input  logic [3*(A_BITS/2)-1:0] a_i [2],    // one copy of the digits for each axis
+    input  logic [3*(A_BITS/2)-1:0] a_q [2],
     input  logic [B_BITS-1:0]       b_i,
     input  logic [B_BITS-1:0]       b_q,
     output logic [WIDTH-1:0]        sum_i,
@@ -65,7 +65,7 @@ module complex_multiplier #(
             logic [B_BITS:0]     double;
             logic [WIDTH-1:0]    negation_row;
 
-            assign digits       = (product == 0) ? a_i : a_q;
+            assign digits       = (product == 0) ? a_i[axis] : a_q[axis];
             assign multiplicand = ((axis == 0) == (product == 0)) ? b_i : b_q;
             assign negate       = (axis == 0) ? ((product == 0) ? NEGATE_II : NEGATE_QQ)
                                               : ((product == 0) ? NEGATE_IQ : NEGATE_QI);
