@@ -56,7 +56,9 @@ set boundary [get_pins -of_objects [get_cells $partitions]]
 foreach {side name} {max setup min hold} {
     set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -endpoint_path_count 1]
     if {[llength $ends]} {
-        puts $report [format "%s_boundary_worst_slack_ns %.3f" $name [get_property [lindex $ends 0] slack]]
+        # One path comes back for each path group, the asynchronous group among them.
+        set slacks [lmap path $ends {get_property $path slack}]
+        puts $report [format "%s_boundary_worst_slack_ns %.3f" $name [tcl::mathfunc::min {*}$slacks]]
     } else {
         puts $report "${name}_boundary_worst_slack_ns none"
     }
