@@ -515,9 +515,10 @@ Requests that meet
        ``TAG_ERROR_COUNT`` count when the frame start is read, eleven
        cycles before its FEC word leaves. The packet counters do not change
        during a response. ``LOST_COUNT`` is counted on ``rx_clk`` in Gray
-       code and read through a two-flop synchronizer, so a read holds every
-       word refused at least one ``rx_clk`` period and two ``core_clk``
-       periods before its sample cycle, and no word refused after it.
+       code, read through a two-flop synchronizer and registered once more
+       in binary, so a read holds every word refused at least one ``rx_clk``
+       period and three ``core_clk`` periods before its sample cycle, and no
+       word refused after it.
    * - ``core_rst_n`` and ``rx_rst_n`` together, or one during the other
      - See the reset table below.
 

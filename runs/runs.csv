@@ -50,3 +50,8 @@ polarization_closure_route,xpic_polarization,routed,-1.327,-35.82,-0.023,,0,,4b5
 polarization_closure_eco1,xpic_polarization,eco routed,-2.630,-21.77,0.074,,,690850,4b5daaa,ECO run 1: resized cells legalized up to 181 um away; antenna nets rerouted whole; VSS short; whole sign-off FAIL (runs/closure_partition.rst)
 polarization_closure_eco8,xpic_polarization,eco routed,-0.881,-14.44,0.049,,0,,2e5f092,ECO run 8 in the chain: far-moved resized cells restored with their orientation; nets round the tap SRAM kept; 237 slew pins; whole sign-off in runs/closure_partition.rst
 top_closure_attempt,ratsnake_xpic,global route (failed),-9.70,-3120.22,-1.31,139757,,,50603e2,RTL 147e0fc on the rebuilt partition; tree-stage legalization moved 955 cells 281226 um; the rebuilt partition's LEF alone reproduces it (runs/closure_top_attempt.rst)
+top_fence_grt,ratsnake_xpic,global route,-0.87,-29.01,-0.11,113,,,3eb5240,RTL 147e0fc on polarization_closure_eco8; fence members moved inside their fences before each legalization; tree-stage displacement 21121 um; 11 useful-skew buffers at the exchange (runs/closure_top_attempt.rst)
+top_fence_eco,ratsnake_xpic,eco routed,-0.817,-19.23,,,,,f332346,same build to GDS; routed -1.518 before the ECO; 78 of 149 resized cells sent back; figures are flat top-only endpoints at the slow corner on the partition of ECO run 8; no sign-off run (runs/closure_top.rst)
+top_eco_limit30_trial,ratsnake_xpic,eco routed,-0.776,-17.43,,,,,f332346,scratch ECO on top_fence_eco's routed database with resized cells sent back only past 30 um (37 of 149); 4 antenna nets against 2; flat top-only endpoints; not adopted (runs/closure_top.rst)
+polarization_padding_trial,xpic_polarization,eco repair (stopped),-1.565,-44.74,0.103,,,,8e3c5f1,one free site each side of the canceller cells at placement; tree -0.66 ns; global route -1.22 ns; routed figures; ECO repair -0.543 ns with 72 of 167 resized cells sent back; stopped (runs/closure_partition_digits.rst)
+polarization_digits_trial,xpic_polarization,eco routed,-0.677,-12.07,0.082,,,,0bb2dc4,Booth digit registers copied per axis; tree -0.69 ns; global route -1.25 ns; routed -0.636 ns; ECO by sizing only; 253 slew pins; ECO figures on its own extraction (runs/closure_partition_digits.rst)

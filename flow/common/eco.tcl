@@ -76,11 +76,12 @@ proc start_eco {} {
 
 # LEGALIZATION
 # Only new and resized cells, and those that a level's script lets through (keep), move: the
-# others are locked around the placer. A resized cell that the placer moves more than 10 um
-# goes back to its old size, place and orientation, and the new cells are legalized again
-# around it. In the partition's dense canceller the placer moved resized cells up to 181 um,
-# and the ECO then read -2.63 ns where the routed database had read -1.33 ns.
-proc legalize_changed_cells {keep} {
+# others are locked around the placer. A resized cell that the placer moves more than the
+# limit (10 um unless a level gives its own) goes back to its old size, place and orientation,
+# and the new cells are legalized again around it. In the partition's dense canceller the
+# placer moved resized cells up to 181 um, and the ECO then read -2.63 ns where the routed
+# database had read -1.33 ns.
+proc legalize_changed_cells {keep {limit 10.0}} {
     set block [ord::get_db_block]
     set resized [dict create]
     foreach inst [$block getInsts] {
@@ -96,14 +97,14 @@ proc legalize_changed_cells {keep} {
         set inst [$block findInst $name]
         lassign $location x0 y0 orient
         lassign [$inst getLocation] x1 y1
-        if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 10.0]} {
+        if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu $limit]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_masters $name]]
             $inst setOrient $orient
             $inst setLocation $x0 $y0
             lappend restored $inst
         }
     }
-    puts "ECO: [llength $restored] of [dict size $resized] resized cells moved over 10 um and went back"
+    puts "ECO: [llength $restored] of [dict size $resized] resized cells moved over $limit um and went back"
 
     # A cell sent back has its old master again, so it would be locked like an unchanged one,
     # and the top's ECO then stopped with 12 overlaps where new cells had taken its place. It

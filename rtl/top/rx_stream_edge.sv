@@ -88,6 +88,8 @@ module rx_stream_edge (
     // CORE SIDE
     // rx_clk is slower than core_clk, so two samples in a row differ by at most one
     // count, and a change of the count's parity (binary bit 0) marks each lost word.
+    // The binary count is registered, since its conversion chain and the register
+    // bank's read select did not fit in one cycle.
     logic [7:0] lost_gray_sync;
     logic       lost_parity_q;
 
@@ -100,13 +102,14 @@ module rx_stream_edge (
         .q     (lost_gray_sync)
     );
 
-    assign lost_count = gray_to_binary(lost_gray_sync);
     assign lost_event = lost_count[0] ^ lost_parity_q;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            lost_count    <= '0;
             lost_parity_q <= 1'b0;
         end else begin
+            lost_count    <= gray_to_binary(lost_gray_sync);
             lost_parity_q <= lost_count[0];
         end
     end
