@@ -633,8 +633,10 @@ Further work that does not show at sign-off:
   to 12 buffers, since beyond that hold repair puts delay cells on the shared
   inputs. A change to the exchange is left for the next pass.
 - The top's global placement in routability mode can leave a fence at the
-  placer's snapshot, so the registered lost count was not taken
-  (``runs/top_routed_views.rst``).
+  placer's snapshot (``runs/top_routed_views.rst``). The registered lost
+  count, first held back for that reason, is now in the RTL; its placement
+  legalized without a jump once every fence member was moved inside its
+  fence first (``runs/closure_top_attempt.rst``).
 - The ECO stages' antenna round (``eco_antenna_round`` in
   ``flow/common/eco.tcl``) repeats the route stages' own. Making the route
   stages call it rebuilds both levels from the partition's route, so it
