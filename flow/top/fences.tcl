@@ -1,5 +1,7 @@
-# Cells that belong to no group join the fence they stand in, or the nearest one when they
-# landed off the rows, so that legalization keeps them close.
+# Cells that belong to no group join the fence that holds their centre, or the nearest one when
+# they landed off the rows, so that legalization keeps them close. A cell on the rows whose
+# corner only touches a fence's edge stays out: in the ECO such an antenna diode joined the east
+# exchange, was moved inside it and overlapped a locked neighbour (DPL-0033).
 proc distance {box x y} {
     set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
     set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
@@ -9,7 +11,9 @@ proc join_fences {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
+        set outline [$inst getBBox]
+        set x [expr {([$outline xMin] + [$outline xMax]) / 2}]
+        set y [expr {([$outline yMin] + [$outline yMax]) / 2}]
         set on_row 0
         foreach row [$block getRows] {
             if {[distance [$row getBBox] $x $y] == 0} {
