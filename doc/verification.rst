@@ -673,7 +673,8 @@ The mutation check passes at both levels, and these mutants still survive
   reset synchronizer's second stage not reset, one rx_clk edge late with
   ``tready`` already low) and 99 (a partition's core reset released one
   cycle early). No rule at the ports tells 25 and 99 apart from the RTL.
-- Partition: 31, 34 and 103.
+- Partition: 34, 35 and 103, and formerly 31, which the check now proves
+  equivalent by itself.
 
   - 31 inverts bit 0 of the sum that an update lane's delay-line index
     compares with 10. Because 10 is even, the sums 2n and 2n+1 always fall
@@ -681,6 +682,18 @@ The mutation check passes at both levels, and these mutants still survive
   - 34 drops the reset of the mode-switch control's ``restores``. It is
     written from the offer of every switch before the exchange reads it,
     so a value left over from before a reset is never used.
+  - 35 sets the read side's ``holds_two`` at every shift, where the RTL
+    asks for three words held. The top reads a stream only while
+    ``tracker_ready`` shows more than 16 words after the previous shift,
+    and the count cannot fall before the read's own shift two cycles later,
+    because the read side holds its copy of the write pointer while a flush
+    is requested and starts a flush only with no read in flight. The
+    tightest case, a read taken at exactly 17 words with nothing written
+    before its shift, still finds 17 words (also the lowest that a probe of
+    the twelve runs saw at any of 113,274 shifts), so the compare never
+    decides. Only an ``rx_rst_n`` pulse shorter than the six ``core_clk``
+    cycles that the integration notes require could pull the write pointer
+    back under a pending shift.
   - 103 stops the reference clear at pairing. Every pair in the cases forms
     after its streams have read enough unpaired symbols to leave zeros in
     the whole delay line (11 entries). A test needs a pair that forms again
@@ -691,6 +704,8 @@ The mutation check passes at both levels, and these mutants still survive
 101 (a ``SCALE`` entry condition stuck at 1) is caught by ``tables`` since
 its entries are written one at a time. The partition now catches 28 of 30
 and 19 of 20, and the top 28 of 30 and 19 of 20, in the CI run of 50f0d52.
+The partition keeps 28 of 30 and 19 of 20 on the RTL of 4b3c326, where 35
+takes the place of 31.
 The counts and survivors stay the same with ``dropout_skew`` in the
 ``partner_stop`` run.
 
