@@ -671,8 +671,10 @@ The mutation check passes at both levels, and these mutants still survive
 - Top: 14 (the saturation compare of a reference rescaler, bit 7 of the
   18-bit total, which cannot change the compare's result), 25 (a write side
   reset synchronizer's second stage not reset, one rx_clk edge late with
-  ``tready`` already low) and 99 (a partition's core reset released one
-  cycle early). No rule at the ports tells 25 and 99 apart from the RTL.
+  ``tready`` already low) and 103 (a partition's core reset synchronizer
+  with its first stage stuck at 1, so the reset is released one cycle
+  early; drawn as 99 before the last RTL change). No rule at the ports
+  tells 25 and 103 apart from the RTL.
 - Partition: 34, 35 and 103, and formerly 31, which the check now proves
   equivalent by itself.
 
