@@ -75,3 +75,40 @@ The digit copies went into the RTL (0bb2dc4). On trial 2 the ECO repaired setup 
 the rerouting of its changed nets took back 0.4 ns of it. The slew pins are the same class as
 before: nets between the pin channel and the logic under the tap SRAM, which the ECO keeps as
 routed, with the scan enable and chain nets of the channel's flops among them.
+
+Trial 3: buffers at the tap SRAM's corners
+------------------------------------------
+
+On the digit-copy rebuild (``polarization_digits``, sign-off OPEN with 26 checks passing) the
+worst path ran from an input buffer capture register in the pin channel to ``tracker_ready``
+under the tap SRAM (-0.696 ns), its Q net loaded with 347 fF and a slew of 2.2 ns, because
+Metal2 to Metal4 are closed over both SRAMs and the net goes out at a channel end and back.
+The placement estimate takes the straight line across the SRAM, so nothing buffered it.
+
+At placement each net with pins both in the channel and under the tap SRAM now gets an
+``sg13g2_buf_4`` 12 um beyond the SRAM's corner at the end its route passes (the end that gives
+the shorter path from the driver to the middle of the far pins), and that buffer drives the
+pins on the far side. There were 52 such nets at placement. The scan nets and the repair
+buffers come later and are not split this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (func slow)
+     - Digit copies
+     - With the corner buffers (trial)
+   * - global route
+     - -1.25 ns, TNS -315.3
+     - -1.08 ns, TNS -297.3
+   * - routed, extracted
+     - -0.624 ns, TNS -13.7
+     - -0.460 ns, TNS -15.4
+   * - after the ECO, extracted
+     - -0.697 ns, TNS -12.7
+     - -0.412 ns, TNS -13.3
+   * - slow slew and capacitance pins after the ECO
+     - 252 and 8
+     - 187 and 4
+
+The trial ran at its own thread counts, so the buffers went into the flow (765e26c) and the
+partition was built again at the flow's own counts.

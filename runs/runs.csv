@@ -55,3 +55,5 @@ top_fence_eco,ratsnake_xpic,eco routed,-0.817,-19.23,,,,,f332346,same build to G
 top_eco_limit30_trial,ratsnake_xpic,eco routed,-0.776,-17.43,,,,,f332346,scratch ECO on top_fence_eco's routed database with resized cells sent back only past 30 um (37 of 149); 4 antenna nets against 2; flat top-only endpoints; not adopted (runs/closure_top.rst)
 polarization_padding_trial,xpic_polarization,eco repair (stopped),-1.565,-44.74,0.103,,,,8e3c5f1,one free site each side of the canceller cells at placement; tree -0.66 ns; global route -1.22 ns; routed figures; ECO repair -0.543 ns with 72 of 167 resized cells sent back; stopped (runs/closure_partition_digits.rst)
 polarization_digits_trial,xpic_polarization,eco routed,-0.677,-12.07,0.082,,,,0bb2dc4,Booth digit registers copied per axis; tree -0.69 ns; global route -1.25 ns; routed -0.636 ns; ECO by sizing only; 253 slew pins; ECO figures on its own extraction (runs/closure_partition_digits.rst)
+polarization_digits,xpic_polarization,eco routed,-0.696,-12.69,0.070,0,,693758,9d26d1a,RTL 0bb2dc4 (digit copies); global route -1.25 ns TNS -315.26; routed -0.624 ns; ECO by sizing only; whole sign-off OPEN with 26 passing (runs/closure_partition_digits.rst)
+polarization_exits_trial,xpic_polarization,eco routed,-0.412,-13.32,0.082,,,,765e26c,52 buffers at the tap SRAM's corners at placement; own thread counts; global route -1.08 ns TNS -297.3; routed -0.460 ns; 187 slew and 4 capacitance pins; ECO figures on its own extraction (runs/closure_partition_digits.rst)
