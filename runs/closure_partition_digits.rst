@@ -111,4 +111,19 @@ buffers come later and are not split this way.
      - 187 and 4
 
 The trial ran at its own thread counts, so the buffers went into the flow (765e26c) and the
-partition was built again at the flow's own counts.
+partition was built again at the flow's own counts (``polarization_exits``). That build reached
+-0.417 ns after the ECO (110 endpoints, TNS -12.56 ns) with 187 slew pins, but the ECO rerouted
+two of the new nets, from buffers under the tap SRAM to write data registers in the pin channel,
+straight across the tap SRAM on Metal4:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:VSS net:channel_exit_22_net
+       bbox = (576.3800, 756.0000) - (576.5800, 820.3600) on Layer Metal4
+
+Sign-off failed routing (two shorts) and LVS (one short), so the buffers were taken out again
+(8de905f) and the partition is the digit-copy build. The ECO's reroute over the tap SRAM is the
+same fault that the ECO now avoids by keeping the nets round the SRAM as routed; these two nets
+were changed by the ECO's own repair, so they were not kept. Closing the slew class needs the
+corner buffers with an ECO that cannot cross the SRAM, which is left for the next pass.
