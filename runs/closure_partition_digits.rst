@@ -124,6 +124,7 @@ straight across the tap SRAM on Metal4:
 
 Sign-off failed routing (two shorts) and LVS (one short), so the buffers were taken out again
 (8de905f) and the partition is the digit-copy build. The ECO's reroute over the tap SRAM is the
-same fault that the ECO now avoids by keeping the nets round the SRAM as routed; these two nets
-were changed by the ECO's own repair, so they were not kept. Closing the slew class needs the
-corner buffers with an ECO that cannot cross the SRAM, which is left for the next pass.
+same fault that the ECO now avoids by keeping the nets round the SRAM as routed. Why these two
+nets were rerouted, and not kept, was not found before the rebuild: the ECO's log names neither
+of them. Closing the slew class needs the corner buffers with an ECO that cannot cross the
+SRAM, which is left for the next pass.
