@@ -11,11 +11,10 @@ pins are on the east edge, the configuration streams on the south edge, and
 Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
-The figures below are those of the last full build, on the RTL of commit
-cd92233. The partition is the run ``polarization_rebuild2`` (its stages as of
-commit c0c3eb7) and the top is ``top_sixth_route_eco`` (flow of commit
-48fd20d), both in ``runs/runs.csv``.
-Neither level is signed off. What is still open is listed at the end.
+The figures below are those of release 1.0, built from the design files of
+commit 8de905f (``polarization_digits`` and ``top_digits`` in
+``runs/runs.csv``). Neither level is signed off. What is still open is
+listed at the end.
 
 Outline
 -------
@@ -218,54 +217,54 @@ partitions' write sides.
      - Fast
      - Source
    * - ``core_clk`` mean arrival at the top's registers (port reference)
-     - 3.360 ns
-     - 2.186 ns
-     - 1.533 ns
+     - 3.490 ns
+     - 2.278 ns
+     - 1.603 ns
      - sign-off, top
    * - ``rx_clk`` mean arrival at the top's registers (port reference)
-     - 1.841 ns
-     - 1.153 ns
-     - 0.772 ns
+     - 1.957 ns
+     - 1.220 ns
+     - 0.815 ns
      - sign-off, top
-   * - Skew over the 351 ``core_clk`` port registers (limit 0.5 ns)
-     - 0.324 ns
-     - 0.262 ns
-     - 0.229 ns
+   * - Skew over the 316 ``core_clk`` port registers (limit 0.5 ns)
+     - 0.541 ns (MISS)
+     - 0.423 ns
+     - 0.348 ns
      - sign-off, top
    * - Skew over the 142 ``rx_clk`` port registers (limit 0.5 ns)
-     - 0.070 ns
-     - 0.044 ns
-     - 0.031 ns
+     - 0.061 ns
+     - 0.046 ns
+     - 0.037 ns
      - sign-off, top
    * - ``core_clk`` latest sink, flat (cap 4.6 ns)
-     - 4.370 ns
+     - 4.398 ns
      -
-     - 1.963 ns
+     - 2.070 ns
      - ``make clock-report``
    * - Top trunk to the partition pins (cap 2.2 ns)
-     - 1.912 ns
+     - 1.876 ns
      -
      -
      - ``make clock-report``
    * - Partition share, latest sink less its pin (cap 2.0 ns)
-     - 1.644 ns
+     - 1.746 ns
      -
      -
      - ``make clock-report``
    * - Skew, flat over all five instances (limit 0.7 ns)
-     - 1.338 ns
+     - 1.393 ns
      -
-     - 0.599 ns
+     - 0.723 ns
      - ``make clock-report``
    * - Partition view latency of ``core_clk``, min to max
-     - 1.020 to 1.484 ns
-     - 0.676 to 1.005 ns
-     - 0.472 to 0.733 ns
+     - 1.005 to 1.576 ns
+     - 0.657 to 1.096 ns
+     - 0.462 to 0.816 ns
      - partition Liberty
    * - Partition view latency of ``rx_clk``, min to max
-     - 0.551 to 0.679 ns
-     - 0.389 to 0.465 ns
-     - 0.292 to 0.344 ns
+     - 0.438 to 0.750 ns
+     - 0.290 to 0.547 ns
+     - 0.208 to 0.423 ns
      - partition Liberty
 
 Every port budget counts from the mean arrival of its clock at the top's own
@@ -299,77 +298,58 @@ run at 40 ns and the functional ports keep their functional budgets.
      - Clock
      - ``func``
      - ``shift``
-     - Setup slack, ``func`` slow
-     - Hold slack, ``func`` fast
    * - ``s_axis_rxN_tdata``, ``tvalid`` (in)
      - ``rx_clk``
      - 4.0 ns (44.8% of 8.928 ns)
      - 4.0 ns (10.0%)
-     - 2.622 ns
-     - 0.054 ns
    * - ``s_axis_rxN_tready`` (out)
      - ``rx_clk``
      - 4.0 ns (44.8%)
      - 4.0 ns (10.0%)
-     - 3.840 ns
-     - 0.200 ns
    * - ``m_axis_fecN_*`` (out)
      - ``core_clk``
      - 2.9 ns (40.6% of 7.142 ns)
      - 2.9 ns (7.3%)
-     - 3.028 ns
-     - 0.068 ns
    * - ``error_returnN_*`` (out)
      - ``core_clk``
      - 3.6 ns (50.4%)
      - 3.6 ns (9.0%)
-     - 2.177 ns
-     - 0.063 ns
    * - ``s_axis_cfg_*`` and ``m_axis_cfg_tready`` (in)
      - ``core_clk``
      - 2.5 ns (35.0%)
      - 2.5 ns (6.3%)
-     - -0.148 ns
-     - 0.280 ns
    * - ``m_axis_cfg_*`` and ``s_axis_cfg_tready`` (out)
      - ``core_clk``
      - 2.5 ns (35.0%)
      - 2.5 ns (6.3%)
-     - 3.076 ns
-     - 0.244 ns
    * - ``scan_in[*]`` (in)
      - even chains ``core_clk``, odd ``rx_clk``
      - 2.143 ns (30% of 7.142 ns)
      - 12.0 ns (30% of 40 ns)
-     - 1.940 ns
-     - 0.262 ns
    * - ``scan_out[*]`` (out)
      - as ``scan_in``
      - 2.143 ns (30%)
      - 12.0 ns (30%)
-     - 1.941 ns
-     - 0.084 ns
 
-The slacks were read for these notes with OpenSTA in OpenROAD, one session a
-mode and corner, on the routed top with the partition's Liberty views and the
-corner's SPEF, as sign-off times the top. They lie within 0.1 ns of
-sign-off's own worst figures. ``scan_en`` and ``test_mode`` are constants
-in each mode and have no budget. The only miss is on ``m_axis_cfg_tready``,
-which is not registered at the edge. Its path runs through a hold delay cell
-and the encoder's handshake into the decoder and ``STATUS``, and it is among
-the 80 endpoints of the top's open setup miss below.
+``scan_en`` and ``test_mode`` are constants in each mode and have no
+budget. The worst path of each interface, flat with the partitions'
+parasitics, is in ``runs/timing_reports.rst`` (``make timing-reports``).
 
-The reset ports have an input delay of 0 ns from the mean arrival and are
-bounded by ``set_max_delay`` of 7.142 ns with clock latency ignored, in both
-modes, so that a raw reset reaches the synchronizers of both levels within
-one ``core_clk`` period. Hold is not checked on them.
+In ``func`` the reset ports have an input delay of 0 ns from the mean
+arrival and are bounded by ``set_max_delay`` of 7.142 ns with clock latency
+ignored, so that a raw reset reaches the synchronizers of both levels within
+one ``core_clk`` period. Hold is not checked on them. In ``shift`` the
+synchronizers are bypassed, and the tester must change both reset ports only
+at a falling edge of the shift clocks. Each is then timed as an input with
+20 ns (half the shift period) at most and 0 ns at least.
 
 Inside the block each partition port has half the period on each side of
 the boundary (3.571 ns on ``core_clk``, 4.464 ns on ``rx_clk`` and 20 ns in
 ``shift``), counted from the partition's own mean arrival (``core_clk``
-1.618 ns and ``rx_clk`` 1.071 ns at the slow corner). Flat timing across the
-levels reads +1.613 ns of setup and +0.141 ns of hold on the boundary paths
-in ``func``.
+1.544 ns and ``rx_clk`` 1.190 ns at the slow corner). Flat timing across the
+levels reads -0.378 ns of setup at the slow corner and +0.142 ns of hold at
+the fast corner on the boundary paths in ``func``. The setup miss is the
+partner exchange's rescale (``runs/closure_top.rst``).
 
 Resets
 ------
@@ -438,7 +418,7 @@ the reset synchronizers. Both are held low in functional mode and high in
    * - 0, 2, 4, 6
      - ``scan_in[2N]``, ``scan_out[2N]``
      - ``core_clk``
-     - 3,039 each
+     - 3,135 each
      - partition N, its chain 0
    * - 1, 3, 5, 7
      - ``scan_in[2N+1]``, ``scan_out[2N+1]``
@@ -448,7 +428,7 @@ the reset synchronizers. Both are held low in functional mode and high in
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``core_clk``
-     - 1,378
+     - 1,477
      - the top
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
@@ -456,7 +436,7 @@ the reset synchronizers. Both are held low in functional mode and high in
      - 180
      - the top
 
-That is 14,038 scan flops. The longest chain takes 3,039 shift cycles, 121.6
+That is 14,521 scan flops. The longest chain takes 3,135 shift cycles, 125.4
 us a load at 25 MHz. In every chain a synchronizer's first stage is followed
 by its second. The scan shift simulation (``make scan-shift``) shifts every
 chain of both routed levels (PASS). Only ``func`` and ``shift`` are
@@ -492,8 +472,8 @@ the pair's outputs of the slot before when both slots were read.
 
 The exchange's rescale is the tightest path across the levels. It runs from
 a partition's ``partner_out_mode`` pins through some 30 logic levels, and the
-rescale registers' clock is delayed by useful-skew buffers (9 on each gate in
-the sixth route, by the tree stage's log).
+rescale registers' clock is delayed by useful-skew buffers (8 on each gate in
+the release build, by the tree stage's log).
 
 Hand-off views
 --------------
@@ -535,22 +515,21 @@ result is missing or its inputs have changed.
      - every trunk net's length by layer and width on the routed databases
      - ``make clock-trunk-report``
 
-No run record yet covers a build of the whole set of views. The partition's
-detailed route takes about 20 minutes on 8 threads, the top's about 17
-minutes and the top's ECO 5 to 6 minutes on the build machine
-(``runs/top_drc_rebuild.rst``). Built again on the same machine with the same
-thread count, the top's ECO gave the same DEF twice. On two other machines
-the partition came out close to, but not the same as, the third route
-(``func`` setup -0.930 and -0.865 ns against -0.857 ns, 12 and 13 antenna
-nets against 10).
+The release build's views, timing reports and trunk report are recorded in
+``runs/handoff_views.rst``, ``runs/timing_reports.rst`` and
+``runs/clock_trunks.rst``. On the build machine the partition goes from
+placement to its final database in about 30 minutes at its own thread counts
+(6 for placement and repair, 8 for routing), and the top in about 30. Built
+again at the same thread counts, both levels give the same figures. A trial
+at other thread counts differed (``runs/closure_partition_digits.rst``).
 
 What is open
 ------------
 
-Neither level passes sign-off. The last whole runs are OPEN, the partition
-with 22 checks passing and the top with 24. Each miss stands in
-``signoff/pending`` with its figure, and the records are in
-``runs/top_drc_rebuild.rst``.
+Neither level passes sign-off. Both whole runs are OPEN: the partition with
+26 checks passing, the top with 26. Each miss stands in
+``signoff/pending`` with its figure and cause, and the release runs are
+recorded in ``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -559,90 +538,58 @@ with 22 checks passing and the top with 24. Each miss stands in
      - Item
      - Figure
    * - partition
-     - routing and DRC
-     - one Metal4 spacing marker (M4.b) between ``core_clk`` and
-       ``partner_in_i[10]`` at (676.03, 0.91 um), seen at the top once in
-       each instance
+     - timing
+     - ``func`` setup -0.696 ns at the slow corner (109 endpoints, TNS
+       -12.69 ns), worst from the input buffer's capture registers, whose
+       nets leave the pin channel at its ends and turn back under the tap
+       SRAM; hold and ``shift`` met
+   * - partition
+     - slew and capacitance
+     - 252 slew pins at the slow corner (worst 2.371 ns) and 7 capacitance
+       pins (worst 371 fF), on the same nets and on hold buffers at the input
+       buffer SRAM's write address
    * - partition
      - antenna
-     - 13 nets over the ratio, worst 465.47 against 200 on Metal3 at the
-       input buffer SRAM's ``B_BIST_CLK``
-   * - partition
-     - timing
-     - ``func`` setup -0.865 ns (132 endpoints), hold -0.115 ns at the fast
-       corner at the input buffer SRAM's write port, ``shift`` recovery
-       -2.230 ns through the test-mode reset bypass
-   * - partition
-     - slew and clock transition
-     - 514 slew pins at the slow corner (worst 2.487 ns at the input buffer
-       SRAM), 10 ``rx_clk`` pins up to 240.1 ps against 150 ps, and
-       ``scan_in[1]`` and ``scan_out[0]`` without a port buffer
-   * - partition
-     - ECO stage
-     - not in the chain to GDS, since its routing shorts one net to a
-       Metal4 supply shape (its sign-off read ``func`` setup -0.609 ns)
+     - 6 nets over the ratio, worst 408.79 against 200 on Metal3 at the
+       input buffer SRAM's ``B_ADDR[3]``
    * - top
      - timing
-     - ``func`` setup -1.022 ns (80 endpoints, TNS -13.96 ns) on the reads
-       into the configuration encoder and from ``m_axis_cfg_tready``,
-       ``shift`` setup -0.189 ns and recovery -0.044 ns from
-       ``core_rst_n``
+     - ``func`` setup -0.745 ns at the slow corner (85 endpoints, TNS
+       -12.96 ns), worst from the configuration decoder into the encoder's
+       output data; hold and ``shift`` met
    * - top
-     - slew and clock transition
-     - 3 slew pins (worst 1.122 ns) and 3 clock pins up to 327.0 ps on a
-       level-4 branch net down the stem
+     - clocks and slew
+     - ``core_clk`` port register skew 0.541 ns against 0.5 ns, one clock pin
+       at 206.9 ps against 150 ps (typical), and 80 slew pins at the slow
+       corner (worst 1.333 ns at a partition's ``config_data`` pin)
    * - top
-     - DRC
-     - the partition's M4.b marker (4) and 4,096 vertices inside the kit's
-       SRAM cells 1 nm off the 5 nm grid, which the project's own grid check
-       finds nowhere else. The top runs the kit's main rules only, density
-       rules run at neither level and no metal fill is placed.
-   * - top
-     - LVS and antenna inside the partitions
-     - LVS inside a partition is not judged until the partition is signed
-       off, and antenna at the partitions' inputs is not checked, since
+     - antenna
+     - 3 nets over the ratio at the top's own gates, worst 339.46 against 200
+       on Metal3; antenna at the partitions' inputs is not checked, since
        their LEF has no gate area
    * - both
      - flat timing
-     - ``func`` setup -1.022 ns, hold -0.115 ns at the fast corner (inside
-       the partitions), ``shift`` setup -4.584 ns on the reset paths
+     - ``func`` setup -0.745 ns at the slow corner, ``func`` hold met at the
+       fast corner, ``shift`` removal -0.341 ns (slow) and -0.216 ns (fast) at
+       the top's own core reset synchronizer, where the reset's input delay
+       counts from the mean arrival over all five instances
    * - both
      - clock
-     - flat skew 1.338 ns against 0.7 ns, and each input buffer SRAM's read
-       clock up to 0.193 ns after its capture registers (tap SRAMs 0.003
-       ns), against no later
+     - flat skew 1.393 ns against 0.7 ns, behind the exchange's useful-skew
+       buffers, and each SRAM clock about 0.22 ns before its capture
+       registers, against no earlier than 0.1 ns (R10)
    * - both
      - clock trunks
-     - 120 of 195 trunk nets in the partition and 153 of 214 at the top have
+     - 124 of 183 trunk nets in the partition and 161 of 232 at the top have
        segments off Metal4 and Metal5 beyond 2 um of pin access
-   * - top
-     - floorplan
-     - the north row's outer ends are 49.44 and 53.28 um wide against 30 um,
-       and the top's utilization is 27.2% placed and 31.5% at the end
-       against 52%, both set by the specification's T floorplan
+   * - both
+     - utilization and floorplan
+     - the partition at 57.2% at the end against 52% within 5 points, the
+       top at 27.9% placed and 32.6% at the end, and the north row's outer
+       ends 49.44 and 53.28 um wide against 30 um, both of the last set by
+       the specification's T floorplan
 
-The shift-mode reset misses have two causes. The flow repairs timing with
-the scan and test controls free, so the reset bypass is repaired at the
-functional period. And the reset input delays count from the clock tree's
-mean arrival (``-reference_pin``), which charges the whole insertion against
-the reset's one-period bound.
-
-Further work that does not show at sign-off:
-
-- The exchange's rescale paths are long, and useful skew helps only up to 8
-  to 12 buffers, since beyond that hold repair puts delay cells on the shared
-  inputs. A change to the exchange is left for the next pass.
-- The top's global placement in routability mode can leave a fence at the
-  placer's snapshot (``runs/top_routed_views.rst``). The registered lost
-  count, first held back for that reason, is now in the RTL; its placement
-  legalized without a jump once every fence member was moved inside its
-  fence first (``runs/closure_top_attempt.rst``).
-- The ECO stages' antenna round (``eco_antenna_round`` in
-  ``flow/common/eco.tcl``) repeats the route stages' own. Making the route
-  stages call it rebuilds both levels from the partition's route, so it
-  waits for their next change.
-- ``complex_multiplier.sv`` repeats the carry-save tree of
-  ``carry_save_tree.sv``, which waits for a clean-up, since the RTL is
-  frozen.
-- The bench does not print ``FIGURE partner_transport_cycles``, because the
-  ports do not show the exchange. The assertion above checks it instead.
+DRC is clean at both levels (the partition with the kit's extra rules, the
+top with its main rules and the partitions read as the blocks that passed on
+their own), and LVS, grid and IR drop pass at both levels. Density rules run
+at neither level and no metal fill is placed.

@@ -64,4 +64,48 @@ useful skew stays, and with it the flat clock skew misses its target (``make clo
 Figures of the rebuilt top
 --------------------------
 
-To be filled from the sign-off run.
+The release build (``top_digits``, design files of 8de905f) on the digit-copy partition. Its
+whole sign-off is OPEN with 26 checks passing (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, slow unless named)
+     - Sixth route (cd92233)
+     - Release build
+   * - after the tree, estimated
+     - -0.47 ns
+     - -0.62 ns, TNS -26.94 ns, hold +0.05 ns
+   * - global route
+     - -0.82 ns, 33 overflows
+     - -0.94 ns, TNS -50.47 ns, 70 overflows
+   * - sign-off setup
+     - -1.022 ns (80 endpoints, TNS -13.96 ns)
+     - -0.745 ns (85 endpoints, TNS -12.96 ns)
+   * - sign-off hold, fast
+     - met
+     - +0.001 ns
+   * - ``shift``
+     - setup -0.189 ns, recovery -0.044 ns
+     - met
+   * - slew pins, slow
+     - 3
+     - 80
+   * - DRC
+     - M4.b (4) and 4,096 kit-cell vertices
+     - clean
+   * - flat ``func`` setup, slow
+     - -1.022 ns
+     - -0.745 ns
+   * - flat ``shift``
+     - setup -4.584 ns
+     - setup met, removal -0.341 ns at the top's core reset synchronizer
+   * - flat clock skew
+     - 1.338 ns
+     - 1.393 ns
+
+The worst top path is now the configuration decoder into the encoder's output data. The ECO's
+repair took it from -1.085 ns to -0.100 ns before legalization, and the legalizer then moved 93
+of its 177 resized cells over 10 um in the full fences, which sent them back. The 80 slew pins
+are new against the sixth route, 54 of them in the register bank and at the partitions'
+``config_data`` pins.
