@@ -1,5 +1,33 @@
+Clock trunk report
+==================
+
+Release 1.0
+-----------
+
+``make clock-trunk-report`` on the release build (design files of 8de905f). The summary:
+
+.. code-block:: text
+
+   clock trunks of xpic_polarization in build/polarization/final.odb, from core_clk, rx_clk
+     trunk nets: 183, 0 of them not routed
+     trunk length: 41330.0 um
+     on Metal4 and Metal5 at double width: 39294.7 um (95.1%), Metal4 16732.7 um, Metal5 22561.9 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 2035.3 um in 755 segments on 150 nets, 314 segments over 2 um (longest 28.8 um)
+   clock trunks of ratsnake_xpic in build/top/final.odb, from core_clk, rx_clk
+     trunk nets: 232, 0 of them not routed
+     trunk length: 48765.9 um
+     on Metal4 and Metal5 at double width: 45957.8 um (94.2%), Metal4 18001.1 um, Metal5 27956.7 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 2808.1 um in 962 segments on 189 nets, 393 segments over 2 um (longest 38.2 um)
+
+No trunk wire on Metal4 or Metal5 is below double width. The wire off those layers is 4.9% of
+the partition's trunk length and 5.8% of the top's, in stubs of at most 28.8 and 38.2 um, on
+124 of 183 and 161 of 232 trunk nets beyond 2 um of pin access (``make physical-checks``).
+
+
 Clock trunk report of the sixth top route
-=========================================
+-----------------------------------------
 
 We ran ``make clock-trunk-report`` (project at c4ae0cf with these targets) on the final
 databases of ``polarization_rebuild2`` (partition) and ``top_sixth_route_eco`` (top), flow

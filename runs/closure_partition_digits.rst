@@ -1,5 +1,5 @@
 Partition setup: padding in the canceller, then a copy of the Booth digits per axis
-=================================================================================
+===================================================================================
 
 After ECO run 8 the partition's worst setup paths ran from the lanes' Booth digit registers
 through the complex products into the carry-save registers (sign-off, func slow):
@@ -17,7 +17,7 @@ its 97 resized cells would have moved over 10 um in the full rows of the cancell
 sent back, which left -0.881 ns. Two trials were built side by side from the same floorplan.
 
 Trial 1: one free site each side of every canceller cell
--------------------------------------------------------
+--------------------------------------------------------
 
 ``set_placement_padding`` on the 38,177 canceller cells before global placement. The global
 placer does not read instance padding (its average cell area stayed at 14.192 um2), so only the
@@ -27,7 +27,7 @@ barely moved (278 bins against 305). The run was worse at every stage and was st
 ECO's repair. Not adopted.
 
 Trial 2: one copy of the digit registers for each axis
------------------------------------------------------
+------------------------------------------------------
 
 Each digit bit selects 17 partial-product bits on each axis of the complex product. With a
 register copy per axis (a keep on each copy's block, so that synthesis does not merge them

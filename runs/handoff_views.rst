@@ -1,5 +1,38 @@
-Hand-off views of the sixth top route
-=====================================
+Hand-off views
+==============
+
+Release 1.0
+-----------
+
+``make views`` on the release build (design files of 8de905f, runs ``polarization_digits`` and
+``top_digits``). Every flow stage reported its inputs unchanged, so only the view steps and the
+gathering ran. ``tests/physical/check_views.py`` found every view and passed:
+
+.. code-block:: text
+
+   xpic_polarization slowest clock-to-output: slow 3.840 ns, typ 2.410 ns, fast 1.574 ns
+   ratsnake_xpic slowest clock-to-output: slow 6.338 ns, typ 4.015 ns, fast 2.696 ns
+   view                         bytes       verdict
+   xpic_polarization.gds        67,154,686  ok
+   xpic_polarization.lef            41,912  ok
+   xpic_polarization_slow.lib      202,705  ok
+   xpic_polarization.v          12,664,871  ok
+   xpic_polarization_pg.v       14,275,791  ok
+   xpic_polarization_slow.spef  53,115,548  ok
+   ratsnake_xpic.gds            96,371,580  ok
+   ratsnake_xpic.lef                83,875  ok
+   ratsnake_xpic_slow.lib          369,881  ok
+   ratsnake_xpic.v               4,732,165  ok
+   ratsnake_xpic_pg.v            5,315,797  ok
+   ratsnake_xpic_slow.spef      22,363,161  ok
+   PASS (0 misses)
+
+(The typical and fast Liberty views, the fast SPEF and both SDCs of each level are in the same
+table and passed.) The sections below record how the targets were first built, on the sixth
+top route.
+
+Sixth top route
+---------------
 
 We built the hand-off views with ``make views``, on the project at commit c4ae0cf with these
 targets added, from the final databases of the runs ``polarization_rebuild2`` (partition) and
@@ -10,7 +43,7 @@ reported its inputs unchanged, and only the top's four view steps and the gather
 target took 16 s.
 
 Top Liberty without the output edges' clock gates
--------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first top views were written as the stage stood, with the SPEF read onto the final
 database. Every corner's log carried 86 warnings of this kind:
@@ -68,7 +101,7 @@ clock nets. The ECO stage is not changed here, and sign-off is not affected, sin
 its own parasitics (0 of 18,492 loaded nets without parasitics at each corner).
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +138,7 @@ Views
 The netlist without supply pins is byte for byte the final stage's ``final.v``.
 
 Failures and what is not checked
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The check was run on five bad inputs (``tests/physical/README.rst``). An emptied top fast
 Liberty failed ``make views``, and a fast Liberty carrying the slow corner's delays failed on

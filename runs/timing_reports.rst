@@ -1,5 +1,49 @@
+Flat timing reports
+===================
+
+Release 1.0
+-----------
+
+``make timing-reports`` on the release build (design files of 8de905f, runs
+``polarization_digits`` and ``top_digits``). Every session gave its figures, so the target
+passed, and it listed two misses:
+
+.. code-block:: text
+
+   RESULT func hold at fast: worst +0.034 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT func setup at slow: worst -0.745 ns, TNS -56.344 ns, 456 endpoints below 0 ns, MISS
+   RESULT shift hold at fast: worst -0.216 ns, TNS -0.610 ns, 4 endpoints below 0 ns, MISS
+   RESULT shift setup at slow: worst +5.869 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+
+The worst path of each group, ``func`` setup at the slow corner (excerpt):
+
+.. code-block:: text
+
+   kind      group           worst_ns  failing  worst path
+   clock     core_clk          -0.745      456  u_config_decoder/index_q[0]$_DFFE_PN0P_/Q -> u_config_encoder/m_axis_tdata[8]$_DFFE_PN0P_/D
+   clock     rx_clk             1.945        0  g_stream[3].u_rx_edge/lost_gray_q[6]$_DFFE_PN0P_/Q -> g_stream[3].u_rx_edge/lost_gray_q[6]$_DFFE_PN0P_/D
+   input     config_inputs      0.776        0  m_axis_cfg_tready -> u_config_decoder/index_q[2]$_DFFE_PN0P_/D
+   output    fec_outputs        2.080        0  g_stream[1].u_output_edge/m_axis_tvalid$_DFF_PN0_/Q -> m_axis_fec1_tvalid
+   output    error_outputs      1.474        0  g_stream[3].u_output_edge/error_return_data[3]$_DFF_PN0_/Q -> error_return3_data[3]
+   partition partner_out       -0.378       59  u_polarization3/u_canceller/partner_out_mode[2]$_DFFE_PN0P_/Q -> g_carrier[1].u_exchange/g_direction[0].u_rescale/reference_q[9]$_DFF_PN0_/D
+   partition partner_in         1.665        0  g_carrier[1].u_exchange/g_direction[1].u_rescale/reference_q[13]$_DFF_PN0_/Q -> u_polarization3/u_canceller/u_references/store_entry[8].value[29]$_DFF_PN0_
+   partition readback           1.738        0  u_polarization2/u_mode_switch/readback_valid$_DFF_PN0_/Q -> u_config_decoder/index_q[2]$_DFFE_PN0P_/D
+
+The lost-count read (-1.022 ns on the sixth route) now passes, since the count is registered in
+binary. The worst path is the configuration decoder into the encoder, as in the top's own
+sign-off. The flat TNS counts the partitions' own misses four times. The partner exchange
+misses by 0.378 ns on 59 endpoints behind its useful-skew buffers.
+
+In ``shift`` at the fast corner, four removal checks at the top's own core reset synchronizer
+miss by up to 0.216 ns (``core_rst_n`` to ``u_core_reset/stage2``). The reset's input delay of
+0 ns counts from the mean clock arrival over all five instances, and the top's synchronizer is
+clocked 0.46 ns after it. The top's own sign-off, which takes the mean over the top's
+registers, meets ``shift`` hold. ``func`` hold is met everywhere, the input buffer SRAMs' write
+data included (+0.098 ns).
+
+
 Flat timing reports of the sixth top route
-==========================================
+------------------------------------------
 
 We ran ``make timing-reports`` (project at c4ae0cf with these targets) on the final databases of
 ``polarization_rebuild2`` (partition) and ``top_sixth_route_eco`` (top), flow commit 48fd20d and
@@ -43,7 +87,7 @@ session gave its figures, and it listed four misses:
      - 36
 
 Setup, ``func``, slow
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The worst path lies inside the top, from the lost-count synchronizer through the register bank
 read into the configuration encoder, as in the top's own sign-off (-1.022 ns). The flat TNS and
@@ -85,7 +129,7 @@ exchange misses by 0.645 ns on 92 endpoints. Its worst path starts at a partitio
    partition reset              1.613        0  core_rst_n -> u_polarization3/u_buffer_write/u_reset/stage2$_DFF_PN0_/RESET_B
 
 Hold, ``func``, fast
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 All 36 failing endpoints are write port pins of the partitions' input buffer SRAMs (28
 ``A_DIN`` and 8 ``A_ADDR`` over the four instances), and the worst is the partition's own hold
@@ -117,7 +161,7 @@ figure of its last run (-0.115 ns). Every top interface and boundary group meets
    partition reset               none        0  -
 
 Setup, ``shift``, slow
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 All 8,767 failing endpoints are reached from the raw resets under the 7.142 ns bound of the
 top's SDC: 8,679 register ``RESET_B`` pins and the enables of 88 clock gates in the partitions'
@@ -149,12 +193,12 @@ or more.
    partition reset             -4.584     8767  core_rst_n -> u_polarization3/u_buffer_write/memory_data[17]$_DFF_PN0_/RESET_B
 
 Hold, ``shift``, fast
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The summary and every row of the table are those of ``func`` to the picosecond.
 
 Shift mode under the later reset constraints
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shift constraints changed after this run: each reset port is now timed as an input
 released half a shift period before the next edge (commit 27d0c01), in place of the 7.142 ns
@@ -196,7 +240,7 @@ input of ``u_rx_reset_sync/stage1`` on a partition's read side, a synchronizer c
 The other 36 are the input SRAM write port misses above.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The reports judge nothing, and the misses above stand as they are in ``signoff/pending`` and the
 flat timing. The target was also run with the fast Liberty missing
