@@ -113,7 +113,7 @@ It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` and `signoff run --early` at both levels,
 both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
-drawing-grid check on their bad inputs, which must fail. It passed on a clean clone of 007c3b5 in 429 s on 15 cores, while other runs shared the machine; the later commits change only documents, run records and `signoff/pending`.
+drawing-grid check on their bad inputs, which must fail. It passed on a clean clone of 2dc30f4 in 471 s on 15 cores, and the commit after it changes only this README.
 
 | Target | What it does |
 |---|---|
