@@ -87,8 +87,9 @@ Open, with figures and causes in `signoff/pending` and the records named:
   at the tap SRAM's corners gave -0.417 ns and 187 slew pins, but the ECO
   then routed two of their nets across the SRAM, so they are out again
   (`runs/closure_partition_digits.rst`).
-- Top setup (-0.745 ns) where the ECO sends back resized cells in the full
-  fences, 80 slew pins, port skew, one clock pin and 3 antenna nets.
+- Top setup (-0.745 ns), where the ECO sends back 93 of its 177 resized
+  cells that legalization would move over 10 um, 80 slew pins, port skew,
+  one clock pin and 3 antenna nets (`runs/closure_top.rst`).
 - Flat clock skew (1.393 ns), which the exchange's useful skew causes: its
   rescale path holds 6.4 ns of logic from the partner's mode, and moving the
   scale lookup into the partition changes the partition's pins
@@ -113,7 +114,8 @@ It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` and `signoff run --early` at both levels,
 both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
-drawing-grid check on their bad inputs, which must fail. It passed on a clean clone of 2dc30f4 in 471 s on 15 cores, and the commit after it changes only this README.
+drawing-grid check on their bad inputs, which must fail. It passed on a clean clone of 2dc30f4 in 471 s on 15 cores, and the
+commits after it change only this README.
 
 | Target | What it does |
 |---|---|
