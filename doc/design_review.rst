@@ -106,10 +106,10 @@ First round
      - A 40 um clock strip west of the west partitions.
      - Top floorplan check; ``tests/physical/check_clock_trunks.py`` and
        ``tests/timing/clock_report.py``. The trunk runs in the strip from the
-       first route on. On the sixth route with its ECO the flat report reads
-       4.376 ns of insertion (met) and 1.344 ns of skew at the slow corner,
-       with the exchange's useful-skew registers as the latest sinks (open,
-       ``runs/top_drc_rebuild.rst``).
+       first route on. On the release build the flat report reads 4.398 ns
+       of insertion (met) and 1.393 ns of skew at the slow corner, with the
+       exchange's useful-skew registers as the latest sinks (open,
+       ``runs/closure_top.rst``).
    * - R10
      - The SRAM read path closes only with local skew under control: a tree
        legal under the 0.7 ns skew limit can leave 0.01 ns.
@@ -118,10 +118,10 @@ First round
        the same branch; no logic on the path.
      - Placed timing of every SRAM read path (reported by name);
        ``tests/timing/clock_report.py``. After the tree each read port has
-       its own branch. On the sixth route with its ECO, flat at the slow
-       corner, each input buffer SRAM is still up to 0.193 ns and each tap
-       SRAM up to 0.003 ns late against its capture registers (open,
-       ``runs/top_drc_rebuild.rst``).
+       its own branch. On the release build, flat at the slow corner, each
+       input buffer SRAM clock is 0.220 ns and each tap SRAM clock 0.222 ns
+       early against its capture registers, outside the 0.1 ns window on
+       the other side (open, ``make clock-report``).
    * - R11
      - Tap SRAM pins faced the back of the input buffer, so up to 202 nets
        ran along the channel.
