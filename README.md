@@ -34,6 +34,9 @@ project's own flow, and both whole sign-off runs are OPEN:
 (`runs/release.rst`). Every open item stands in `signoff/pending` with its
 figure and cause.
 
+
+A partition trial after the release (branch `partition-closure`, `runs/closure_partition_channel.rst`) reached sign-off setup -0.451 ns, 20 slew pins and 2 antenna nets, against -0.696 ns, 252 and 6 on the release. It is not on main, and the figures in this README are still those of the release build (design files of 8de905f).
+
 ## Targets and measured results
 
 Slow corner unless named.
