@@ -173,7 +173,8 @@ polarization-grt: polarization-cts
 # DETAILED ROUTE
 polarization-route: polarization-grt
 	$(call polarization_step,$(POLARIZATION_ROUTE_ODB), \
-	    $(POLARIZATION_GRT_ODB) $(POLARIZATION_SCRIPTS)/detail_route.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_GRT_ODB) $(POLARIZATION_SCRIPTS)/detail_route.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+	    $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) detail_route $(POLARIZATION_ROUTE_THREADS) $(POLARIZATION_SCRIPTS)/detail_route.tcl \
 	        INPUT=$(POLARIZATION_GRT_ODB) OUTPUT=$(POLARIZATION_ROUTE_ODB) REPORTS=$(POLARIZATION_REPORTS))
 

@@ -270,6 +270,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
             }
         }
         repair_antennas sg13g2_antennanp -iterations 1
+        move_diodes_to_gates 20.0
         foreach inst $placed {
             $inst setPlacementStatus LOCKED
         }
@@ -278,18 +279,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
         foreach inst $placed {
             $inst setPlacementStatus PLACED
         }
-        set far [far_diodes 20.0]
-        puts "ECO: [llength $far] new diodes over 20 um from their nearest gate pin taken out"
-        foreach entry [lrange $far 0 9] {
-            puts [format "ECO diode %.1f um %s" [lindex $entry 0] [lindex $entry 1]]
-        }
-        foreach entry $far {
-            set diode [lindex $entry 2]
-            foreach iterm [$diode getITerms] {
-                $iterm disconnect
-            }
-            odb::dbInst_destroy $diode
-        }
+        remove_far_diodes 20.0
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route -droute_end_iter 10 \
@@ -300,30 +290,110 @@ proc eco_antenna_round {reports {before_legalization {}}} {
 
 # DIODE DISTANCES
 # The new diodes farther than the limit from the nearest gate pin on their net, the farthest
-# first, each as its distance, net name and instance.
+# first, each as its distance, net name, instance and that gate pin. The distance runs from the
+# diode's origin to the centre of the gate pin's box: measured to the gate's instance origin,
+# an SRAM's pin up to 780 um along its edge counted as near.
 proc far_diodes {limit} {
     set far {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $::eco_masters [$inst getName]]} {
             continue
         }
-        set net [[$inst findITerm A] getNet]
-        lassign [$inst getLocation] x y
-        set nearest ""
-        foreach iterm [$net getITerms] {
-            set other [$iterm getInst]
-            if {$other eq $inst || [$iterm isOutputSignal] || [[$other getMaster] getName] eq "sg13g2_antennanp"} {
-                continue
-            }
-            lassign [$other getLocation] px py
-            set distance [expr {(abs($px - $x) + abs($py - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-            }
-        }
+        lassign [nearest_gate $inst] nearest gate
         if {$nearest ne "" && $nearest > $limit} {
-            lappend far [list $nearest [$net getName] $inst]
+            lappend far [list $nearest [[[$inst findITerm A] getNet] getName] $inst $gate]
         }
     }
     return [lsort -real -decreasing -index 0 $far]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The distance in um from a diode to the nearest gate pin on its net, and that pin.
+proc nearest_gate {diode} {
+    set net [[$diode findITerm A] getNet]
+    lassign [$diode getLocation] x y
+    set nearest ""
+    set gate ""
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $diode || [$iterm isOutputSignal] || [[$other getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        lassign [pin_centre $iterm] px py
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set gate $iterm
+        }
+    }
+    return [list $nearest $gate]
+}
+
+# DIODES TO THEIR GATES
+# repair_antennas puts each diode at the origin of its gate's instance, which for an SRAM is
+# its lower-left corner, up to 780 um from the pin, and the legalizer then finds it a site
+# there. Each new diode over the limit from its gate goes to the gate pin before legalization:
+# beside a standard cell's pin, or two rows outside the nearest edge of a block. It joins the
+# group of the fence or channel that then holds it whole, so that legalization keeps it there.
+proc move_diodes_to_gates {limit} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set moved 0
+    foreach entry [far_diodes $limit] {
+        lassign $entry distance net_name diode gate
+        set width [[$diode getMaster] getWidth]
+        lassign [pin_centre $gate] px py
+        set cell [$gate getInst]
+        if {[[$cell getMaster] isBlock]} {
+            set box [$cell getBBox]
+            set gap [expr {2 * $row_height}]
+            set edges [list \
+                [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap - $row_height}]] \
+                [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]] \
+                [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $py] \
+                [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+        } else {
+            set x [expr {$px - $width / 2}]
+            set y [lindex [$cell getLocation] 1]
+        }
+        $diode setLocation $x $y
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL" || [$diode getGroup] ne "NULL"} {
+                continue
+            }
+            foreach boundary [$region getBoundaries] {
+                if {$x >= [$boundary xMin] && $x + $width <= [$boundary xMax]
+                    && $y >= [$boundary yMin] && $y + $row_height <= [$boundary yMax]} {
+                    $group addInst $diode
+                    break
+                }
+            }
+        }
+        incr moved
+    }
+    puts "Antenna: $moved new diodes over $limit um from their gate moved to it"
+}
+
+# FAR DIODES OUT
+# A new diode that is still over the limit from its gate after legalization is taken out, and
+# its net stays over the ratio.
+proc remove_far_diodes {limit} {
+    set far [far_diodes $limit]
+    puts "Antenna: [llength $far] new diodes over $limit um from their nearest gate pin taken out"
+    foreach entry [lrange $far 0 9] {
+        puts [format "Antenna: diode %.1f um %s" [lindex $entry 0] [lindex $entry 1]]
+    }
+    foreach entry $far {
+        set diode [lindex $entry 2]
+        foreach iterm [$diode getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $diode
+    }
 }

@@ -1,3 +1,62 @@
+# VIOLATING NETS
+# The nets of the pins that report_check_types names over the slew or capacitance limit, at
+# any corner. A line of the report that names a pin but cannot be read stops the stage.
+proc violating_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $report "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)} $line -> name]} {
+            error "cannot read the violation line: $line"
+        }
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] == 1} {
+            set net [get_nets -quiet -of_objects $pins]
+        } elseif {[llength [set ports [get_ports -quiet $name]]] == 1} {
+            set net [get_nets -quiet -of_objects $ports]
+        } else {
+            error "cannot read the violation line: $line"
+        }
+        if {[llength $net] == 1} {
+            dict set nets [[sta::sta_to_db_net $net] getName] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+# join: the level's script that puts the repair's new cells in their groups before legalization.
+proc repair_violating_nets_on_global_routes {reports join} {
+    set block [ord::get_db_block]
+    set targets [violating_nets]
+    puts "GRT repair: [llength $targets] nets over the slew or capacitance limit"
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getName] in $targets} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    uplevel #0 $join
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 20 -allow_congestion -verbose \
+        -congestion_report_file $reports/global_route_repair_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "GRT repair: [llength [violating_nets]] nets over the limit after repair"
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+}
+
 # TRUNK RULE OFF FOR GLOBAL ROUTING
 # The global router counts the trunks' double rule against the tracks and, where they are short,
 # drops it one net per round of congestion repair, twenty rounds at a time, in antenna repair
@@ -20,12 +79,16 @@ report_tns
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
-# Not run. Electrical repair on the partition's global routes had not finished its first
-# iteration over 54,000 nets after 20 minutes. Setup and hold repair between an incremental
-# start and end made no move on the rebuilt partition, whose worst path was then the reset
-# tree, and the incremental end stopped with GRT-0232 (congestion too high). The routes go to
-# the detailed router with the repair made after the tree, and the ECO repairs the routed
-# database.
+# Electrical repair over all nets on global routes had not finished its first iteration over the
+# partition's 54,000 nets after 20 minutes, and setup and hold repair between an incremental
+# start and end made no move on the rebuilt partition. A level that sets repair_violating_nets
+# (to its script that puts new cells in their groups) repairs only the nets that break the slew or capacitance limit on their global routes: every
+# other net is held, the repair's new cells are legalized, and the incremental router routes
+# the changed nets. The placement estimate takes a straight line across an SRAM, so the nets
+# that the router takes round the tap SRAM's ends were never buffered before this stage.
+if {[info exists ::repair_violating_nets]} {
+    repair_violating_nets_on_global_routes $reports $::repair_violating_nets
+}
 report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded -digits 3
 
 # ANTENNAS

@@ -16,23 +16,55 @@ proc join_channel_buffers {} {
     set joined 0
 
     # DATA NETS
+    # A repair chain can be several cells long (hold delays in series, a buffer behind a
+    # delay), so the join follows each chain from the channel's flops and from the input buffer
+    # SRAM's signal pins through every buffer or delay cell in the channel, until no new net is
+    # reached. In the first trial a chain's middle delay cell, two cells from the SRAM's
+    # B_ADDR[7], joined no group and was legalized under the tap SRAM.
+    set pending {}
     foreach member [$group getInsts] {
         foreach iterm [$member getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {D Q L_HI L_LO}} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    foreach sram $channel_srams {
+        foreach iterm [$sram getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q L_HI L_LO}} {
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+                lappend pending $net
+            }
+        }
+    }
+    set visited [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set inst [$other getInst]
-                if {[$inst getGroup] ne "NULL"
-                    || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-                    && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            if {[$inst getGroup] eq "NULL"} {
+                lassign [$inst getLocation] x y
+                if {$x < [$channel xMin] || $x > [$channel xMax] || $y < $tap_bottom || $y > [$channel yMax]} {
                     continue
                 }
-                lassign [$inst getLocation] x y
-                if {$x >= [$channel xMin] && $x <= [$channel xMax] && $y >= $tap_bottom && $y <= [$channel yMax]} {
-                    $group addInst $inst
-                    incr joined
+                $group addInst $inst
+                incr joined
+            } elseif {[$inst getGroup] ne $group} {
+                continue
+            }
+            foreach pin {A X} {
+                set chain_net [[$inst findITerm $pin] getNet]
+                if {$chain_net ne "NULL" && ![dict exists $visited [$chain_net getName]]} {
+                    lappend pending $chain_net
                 }
             }
         }

@@ -10,14 +10,22 @@ detailed_route -droute_end_iter 10 \
     -output_drc $::env(REPORTS)/detail_route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS AFTER ROUTING
-# Each remaining violation gets a diode, and the router runs again on the changed nets, once.
-# Every other cell is locked while the diodes are legalized: in the second route the placer
-# moved cells beside them (710 um in all), and three rounds of routing then ended at 70
-# markers where the router had left 2.
+# Up to two rounds: each remaining violation gets a diode, and the router runs again on the
+# changed nets. Every other cell is locked while the diodes are legalized: in the second route
+# the placer moved cells beside them (710 um in all), and three rounds of routing then ended at
+# 70 markers where the router had left 2. repair_antennas puts a diode at its gate instance's
+# origin, which for an SRAM is up to 780 um from the pin, so each far diode is first moved to
+# its gate pin (flow/common/eco.tcl), and one still over 20 um away after legalization is taken
+# out. The release build's single round left 6 nets over the ratio, each at an SRAM pin.
+source flow/common/eco.tcl
 set block [ord::get_db_block]
-set violations [check_antennas -report_file $::env(REPORTS)/antenna_round1.rpt]
-if {$violations > 0} {
+foreach round {1 2} {
+    set violations [check_antennas -report_file $::env(REPORTS)/antenna_round$round.rpt]
+    if {$violations == 0} {
+        break
+    }
     remove_fillers
+    snapshot_masters
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -25,6 +33,7 @@ if {$violations > 0} {
         }
     }
     repair_antennas sg13g2_antennanp -iterations 1
+    move_diodes_to_gates 20.0
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
@@ -32,10 +41,11 @@ if {$violations > 0} {
     foreach inst $placed {
         $inst setPlacementStatus PLACED
     }
+    remove_far_diodes 20.0
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -droute_end_iter 10 \
-        -output_drc $::env(REPORTS)/detail_route_drc_round1.rpt -verbose 1
+        -output_drc $::env(REPORTS)/detail_route_drc_round$round.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 

@@ -22,24 +22,6 @@ set_propagated_clock [all_clocks]
 start_eco
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
-# PORT BUFFERS
-# Scan stitching joined scan_in[1] and scan_out[0] straight to their flops after the ports
-# were buffered at placement.
-foreach port {scan_in[1] scan_out[0]} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set net [$bterm getNet]
-    set first [lindex [$net getITerms] 0]
-    if {[$net getITermCount] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
-        continue
-    }
-    set pin [$bterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-    set y [expr {[ord::dbu_to_microns [$pin yMax]] + 5.0}]
-    set name [string map {[ _ ] {}} $port]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
-        -buffer_name port_buffer_$name -net_name ${name}_buffered
-}
-
 # NETS ROUND THE TAP SRAM
 # A net with pins both above the tap SRAM and below it runs round one of its ends. Given new
 # global routes by the ECO, two such nets were routed across the SRAM over its Metal4 supply

@@ -35,6 +35,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
+# The nets over the slew or capacitance limit on their global routes are repaired in this
+# stage (flow/common/global_route.tcl). On the release build most of the 252 slow slew pins
+# were nets taken round the tap SRAM's ends, which placement had seen as straight lines.
+set ::repair_violating_nets join_channel_buffers
 set reports $::env(REPORTS)
 source flow/common/global_route.tcl
 

@@ -63,6 +63,85 @@ foreach sram [$block getInsts] {
     }
 }
 
+# CHANNEL EXITS
+# Metal2 to Metal4 are closed over both SRAMs, so a net between the pin channel and the logic
+# under the tap SRAM leaves the channel at one of its ends and turns back under the SRAM, where
+# the placement estimate takes the straight line across it. Routed, such nets broke the slew
+# limit by up to 1.6 ns and gave the partition's worst setup path. Each gets a buffer just
+# beyond the tap SRAM's corner at the end that its route passes, which drives the pins on the
+# far side from the driver.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set channel [lindex [[$block findRegion pin_channel] getBoundaries] 0]
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+        set tap [$inst getBBox]
+    }
+}
+set exit_margin [ord::microns_to_dbu 12.0]
+set exit_y [expr {[$tap yMin] - $exit_margin}]
+set exit_xs [list [expr {[$tap xMin] - $exit_margin}] [expr {[$tap xMax] + $exit_margin}]]
+set exit_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set exit_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 40} {
+        continue
+    }
+    set driver {}
+    set inside {}
+    set outside {}
+    set under 0
+    foreach iterm [$net getITerms] {
+        lassign [pin_point $iterm] x y
+        set in_channel [expr {$y >= [$tap yMax] && $x >= [$channel xMin] && $x <= [$channel xMax]}]
+        if {[$iterm isOutputSignal]} {
+            set driver [list $iterm $x $y $in_channel]
+        } elseif {$in_channel} {
+            lappend inside [list $iterm $x $y]
+        } else {
+            lappend outside [list $iterm $x $y]
+        }
+        if {$y < [$tap yMin] + [ord::microns_to_dbu 1.0] && $x > [$tap xMin] && $x < [$tap xMax]} {
+            set under 1
+        }
+    }
+    if {$driver eq "" || !$under} {
+        continue
+    }
+    lassign $driver driver_pin driver_x driver_y driver_in_channel
+    set far [expr {$driver_in_channel ? $outside : $inside}]
+    if {![llength $far]} {
+        continue
+    }
+    set far_x [expr {[tcl::mathfunc::min {*}[lmap pin $far {lindex $pin 1}]] / 2 + [tcl::mathfunc::max {*}[lmap pin $far {lindex $pin 1}]] / 2}]
+    set best {}
+    foreach exit_x $exit_xs {
+        set length [expr {abs($driver_x - $exit_x) + abs($exit_x - $far_x)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $exit_x]
+        }
+    }
+    set exit_x [lindex $best 1]
+    set name "channel_exit_$exit_count"
+    set buffer [odb::dbInst_create $block $exit_buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach pin $far {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation [expr {$exit_x - [$exit_buffer getWidth] / 2}] $exit_y
+    $buffer setPlacementStatus PLACED
+    incr exit_count
+}
+puts "PLACE channel exit buffers: $exit_count"
+
 # ELECTRICAL REPAIR AND LEGALIZATION
 # Repair stops at the limit itself, so it is given a margin of 20% on slew.
 estimate_parasitics -placement

@@ -144,6 +144,59 @@ dict for {root members} $flops {
 }
 close $report
 
+# PORT BUFFERS
+# After the stitch a scan port can reach its flops with no port buffer between, or share its
+# buffer with the chain's functional loads (the release build's electrical check named
+# scan_in[1] and scan_out[0]). Each scan port whose net holds anything but one buffer gets its
+# own sg13g2_buf_2 beside its pin: an input's buffer drives all its loads, and an output's
+# buffer drives the port alone, from the chain's last flop.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set die [$block getDieArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+    } else {
+        $bterm disconnect
+        $bterm connect $new_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+    }
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [ord::microns_to_dbu 5.0]
+    set edges [list \
+        [list [expr {$py - [$die yMin]}] $px [expr {[$pin yMax] + $gap}]] \
+        [list [expr {[$die yMax] - $py}] $px [expr {[$pin yMin] - $gap - [$buffer_master getHeight]}]] \
+        [list [expr {$px - [$die xMin]}] [expr {[$pin xMax] + $gap}] $py] \
+        [list [expr {[$die xMax] - $px}] [expr {[$pin xMin] - $gap - [$buffer_master getWidth]}] $py]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Scan port [$bterm getName]: buffer $name"
+    incr port_buffers
+}
+puts "Scan ports buffered after the stitch: $port_buffers"
+
 # REPAIR AND LEGALIZATION
 # The chain's new nets and its longest hop, to the scan output, may need buffers, and every
 # flop output now also drives the next flop's scan input, which slows the paths it starts.
