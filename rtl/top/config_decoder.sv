@@ -58,6 +58,7 @@ module config_decoder #(
     localparam logic [4:0]  TAP_WORDS       = 5'(TAPS);
     localparam int          BUFFER_WORDS    = (TAPS > 8) ? TAPS : 8;
     localparam int          INDEX_BITS      = $clog2(BUFFER_WORDS);
+    localparam logic [2**INDEX_BITS-1:0] SELECT_FIRST = 1;
 
     typedef enum logic [2:0] {
         RECEIVE,
@@ -227,20 +228,25 @@ module config_decoder #(
     // It holds the payload words until the CRC is checked, and the taps of a readback
     // until they are sent. Eight words cover a write, and a readback of more than
     // eight taps widens it.
+    // The word is picked by word_select_q, a one-hot copy of the low bits of index_q that
+    // loads with it. This keeps index_q[0] off a 32-bit mux tree, whose path into the
+    // encoder's data register was the top's worst setup path.
     logic [4:0]                     index_q;
-    logic [INDEX_BITS-1:0]          buffer_index;
+    logic [2**INDEX_BITS-1:0]       word_select_q;     // one-hot of index_q[INDEX_BITS-1:0]
+    logic [2**INDEX_BITS-1:0]       word_select_step;  // the same after index_q + 1
     logic [1:0]                     readback_stream_q;
     logic                           readback_answer;
     logic [31:0]                    readback_word;
     logic [31:0]                    buffer_input;
-    logic [2**INDEX_BITS-1:0][31:0] buffer_q;
+    logic [BUFFER_WORDS-1:0][31:0]  buffer_q;
     logic [31:0]                    buffer_word;
     logic [21:0]                    payload;
 
     assign readback_answer = (state_q == COLLECT) & readback_valid[readback_stream_q];
     assign readback_word   = readback_data[readback_stream_q];
     assign buffer_input    = (state_q == COLLECT) ? readback_word : in_data_q;
-    assign buffer_index    = index_q[INDEX_BITS-1:0];
+
+    assign word_select_step = {word_select_q[2**INDEX_BITS-2:0], word_select_q[2**INDEX_BITS-1]};
 
     for (genvar word = 0; word < BUFFER_WORDS; word++) begin : g_buffer
         logic        word_clock;
@@ -248,7 +254,7 @@ module config_decoder #(
 
         clock_gate u_word_gate (
             .clk       (clk),
-            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & (buffer_index == INDEX_BITS'(word))) | ~rst_n),
+            .enable    ((consume & (word_count_q == 4'(word + 1))) | (readback_answer & word_select_q[word]) | ~rst_n),
             .test_mode (test_mode),
             .gated_clk (word_clock)
         );
@@ -264,12 +270,14 @@ module config_decoder #(
         assign buffer_q[word] = word_q;
     end
 
-    for (genvar word = BUFFER_WORDS; word < 2**INDEX_BITS; word++) begin : g_buffer_unused
-        assign buffer_q[word] = '0;
+    always_comb begin
+        buffer_word = '0;
+        for (int word = 0; word < BUFFER_WORDS; word++) begin
+            buffer_word = buffer_word | (buffer_q[word] & {32{word_select_q[word]}});
+        end
     end
 
-    assign buffer_word = buffer_q[buffer_index];
-    assign payload     = buffer_q[0][21:0];
+    assign payload = buffer_q[0][21:0];
 
     // PACKET CHECK
     logic        long_enough;
@@ -465,6 +473,7 @@ module config_decoder #(
             readback_stream_q <= '0;
             readback_bank_q   <= '0;
             index_q           <= '0;
+            word_select_q     <= SELECT_FIRST;
             header_pending_q  <= 1'b0;
         end else begin
             state_q <= state_next;
@@ -476,6 +485,7 @@ module config_decoder #(
                     readback_stream_q <= payload[1:0];
                     readback_bank_q   <= payload[11:8];
                     index_q           <= '0;
+                    word_select_q     <= SELECT_FIRST;
                     header_pending_q  <= 1'b1;
                     if (opcode == OPCODE_CLEAR) begin
                         access_address_q <= ADDRESS_STATUS;
@@ -486,16 +496,20 @@ module config_decoder #(
                 WRITE: begin
                     access_address_q <= access_address_q + 16'd1;
                     if (state_next == RESPOND) begin
-                        index_q <= '0;
+                        index_q       <= '0;
+                        word_select_q <= SELECT_FIRST;
                     end else begin
-                        index_q <= index_q + 5'd1;
+                        index_q       <= index_q + 5'd1;
+                        word_select_q <= word_select_step;
                     end
                 end
                 COLLECT: begin
                     if (state_next == RESPOND) begin
-                        index_q <= '0;
+                        index_q       <= '0;
+                        word_select_q <= SELECT_FIRST;
                     end else if (readback_answer) begin
-                        index_q <= index_q + 5'd1;
+                        index_q       <= index_q + 5'd1;
+                        word_select_q <= word_select_step;
                     end
                 end
                 RESPOND: begin
@@ -505,7 +519,8 @@ module config_decoder #(
                     if (token_taken) begin
                         header_pending_q <= 1'b0;
                         if (data_token) begin
-                            index_q <= index_q + 5'd1;
+                            index_q       <= index_q + 5'd1;
+                            word_select_q <= word_select_step;
                         end
                     end
                 end
