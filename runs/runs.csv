@@ -59,3 +59,5 @@ polarization_digits,xpic_polarization,eco routed,-0.696,-12.69,0.070,0,,693758,9
 polarization_exits_trial,xpic_polarization,eco routed,-0.412,-13.32,0.082,,,,765e26c,52 buffers at the tap SRAM's corners at placement; own thread counts; global route -1.08 ns TNS -297.3; routed -0.460 ns; 187 slew and 4 capacitance pins; ECO figures on its own extraction (runs/closure_partition_digits.rst)
 polarization_exits,xpic_polarization,eco routed,-0.417,-12.56,0.082,,4,,765e26c,corner buffers at the flow's thread counts; routed -0.460 ns; 187 slew and 4 capacitance pins; 8 antenna nets; the ECO rerouted two corner-buffer nets across the tap SRAM on Metal4: sign-off FAIL on routing (2 shorts) and LVS (1 short); reverted in 8de905f (runs/closure_partition_digits.rst)
 top_digits,ratsnake_xpic,eco routed,-0.745,-12.96,0.001,70,0,300062,8de905f,release 1.0 build: RTL 9d26d1a on polarization_digits; tree -0.62 ns; global route -0.94 ns TNS -50.47; routed -1.085 ns; ECO sent back 93 of 177 resized cells; sign-off slack figures; whole sign-off OPEN with 26 passing (runs/closure_top.rst; runs/release.rst)
+polarization_channel_trial,xpic_polarization,eco routed,-0.451,-11.26,0.072,,,,0cedc3c,trial on a branch after the release: corner buffers; repair of the violating nets on global routes; diodes moved to their gates; global route -1.08 ns TNS -283.7; routed -0.445 ns; sign-off 20 slew pins and 2 antenna nets (runs/closure_partition_channel.rst)
+polarization_closure,xpic_polarization,eco routed,-0.391,-15.12,0.069,,0,695614,94dbbd0,the channel trial's fixes with the chain-following channel join and scan port buffers at stitching; global route -1.08 ns TNS -306.73 (51 violating nets repaired, 2 left); routed -0.596 ns; 12 slew pins; 2 antenna nets; whole sign-off OPEN with 26 passing (runs/closure_partition_rebuild.rst)
