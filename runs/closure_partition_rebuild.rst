@@ -75,6 +75,6 @@ What is left
   mostly on single-strength cells, with the launching and capturing flops in the canceller.
   The ECO sizes cells only and sends back those that would move over 10 um.
 - Slew. The worst 5 pins are one net (``u_canceller/u_accumulate_i/_0600_``, 1.037 ns) whose
-  ``sg13g2_xnor2_1`` driver lies about 245 um from its loads. Repair on global routes and in
-  the ECO left it over the limit.
+  ``sg13g2_xnor2_1`` driver lies about 245 um from its loads. The ECO's repair left it over the
+  limit. Which two nets repair on global routes left was not read.
 - The top was rebuilt on this build's views (``runs/closure_top_rebuild.rst``).
