@@ -251,3 +251,55 @@ signal pins 4 um off ``core_clk``.
      - Not fixed in this change. It goes with the floorplan's stem and
        channel work, which is still open.
      - Open.
+
+The second change held the top's stem at its frozen width. The one-hot
+readback select had grown the stem's cells, so the stem derived from area
+at 52% came to 131.52 um and the die to 6,486,044 um2, over its goal. The
+change as first given capped the derived stem at the width a 2880.96 um die
+leaves. The reviewer's pass ran while the first capped build was going, and
+its two faults were fixed in the script before anything was recorded from
+that build. The fixed script writes a floorplan database that is byte for
+byte the same as the one that build used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The cap held only the width. The spine was still derived: at 430
+       nets across the busiest cut (427 today) it snaps to 204.12 um and
+       the die to 6,490,457 um2 with no error, and at 421 or fewer the
+       spine and the die shrink, so the outline handed over moves after
+       freeze. A stem area 1,574 um2 smaller moves the partitions too.
+     - serious
+     - The stem (128.64 um) and the spine (200.34 um) keep their frozen
+       sizes, and the floorplan fails when a need (pins, channel, crossing
+       nets) exceeds them.
+     - Top floorplan stage. A copy with the spine frozen at 196.56 um
+       fails (the spine needs 199.17 um).
+   * - C7
+     - Nothing bounded the capped stem's utilization. Above 85,339 um2 of
+       cells the stem would break the placement check's 65% per fence, and
+       the floorplan would still be written.
+     - serious
+     - The floorplan fails above 57% in the stem, the partition's own
+       tolerance of 5 points, and the specification states it.
+     - Top floorplan stage. A copy with a 50% bound fails (52.8%).
+   * - C8
+     - The specification derives the stem at 52% and does not give the
+       stem's utilization after the cap.
+     - minor
+     - The specification gives 52.8% and the 57% bound.
+     - Reading of the specification.
+   * - C9
+     - The north row's outer ends (49.44 and 53.28 um) do not add up to
+       the 98.88 um by which the row is shorter, since the east figure is
+       measured to the die edge and holds its 3.84 um margin.
+     - minor
+     - The specification says where each figure is measured.
+     - Reading of the specification.

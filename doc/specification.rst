@@ -779,8 +779,15 @@ portrait.
 
 The north row is 98.88 um shorter than the south row, because the stem is
 wider than the north channel, and that length is left empty at the north
-row's two outer ends (49.44 um beyond the clock strip's column in the west
-and 53.28 um in the east).
+row's two outer ends (49.44 um beyond the clock strip's column in the west,
+and 53.28 um to the die edge in the east, which holds the 3.84 um edge
+margin).
+
+The floorplan keeps the stem and the spine at these sizes and fails when a
+need exceeds them. The configuration logic has grown since the freeze (the
+one-hot readback select), so the stem's cells stand at 52.8% of its area
+rather than 52%. We allow up to 57% there, the same 5 points that the
+partition's utilization is allowed.
 
 Clocking
 --------

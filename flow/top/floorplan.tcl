@@ -147,7 +147,20 @@ set channel_width [expr {floor($channel_limit / $site_width) * $site_width}]
 set strip_width [snap $strip_width $site_width]
 set stem_for_area [expr {$stem_area / $utilization / $partition_height}]
 set stem_for_pins [expr {[llength $south_ports] * $pin_pitch / 2}]
-set stem_width [snap [tcl::mathfunc::max $stem_for_area $stem_for_pins $channel_width] [expr {2 * $site_width}]]
+
+# FROZEN STEM
+# The outline is fixed, so the stem keeps its frozen width and each need is checked against it.
+# Its logic stands above 52% there (52.8% with the one-hot readback select), and the bound is
+# the partition's own tolerance of 5 points.
+set frozen_stem 128.64
+set stem_utilization_limit 0.57
+set stem_utilization [expr {$stem_area / $frozen_stem / $partition_height}]
+if {[tcl::mathfunc::max $stem_for_pins $channel_width] > $frozen_stem || $stem_utilization > $stem_utilization_limit} {
+    error [format "the stem needs %.2f um for its pins and %.2f um for the channel, and stands at %.1f%%,\
+        against the frozen %.2f um and %.0f%%" $stem_for_pins $channel_width [expr {100 * $stem_utilization}] \
+        $frozen_stem [expr {100 * $stem_utilization_limit}]]
+}
+set stem_width $frozen_stem
 set offset [snap [expr {($stem_width - $channel_width) / 2}] $site_width]
 set core_width [expr {$strip_width + 2 * $partition_width + $stem_width}]
 
@@ -272,7 +285,14 @@ set spine_for_pins [expr {[tcl::mathfunc::max [llength $west_ports] [llength $ea
 set height [tcl::mathfunc::max $spine_for_area $spine_for_pins]
 lassign [busiest_cut [spine_layout $height]] first_crossing first_cut
 set spine_for_routes [expr {$first_crossing * $track_pitch / $track_share / $crossing_share}]
-set spine_height [snap [tcl::mathfunc::max $height $spine_for_routes] $row_height]
+
+# The spine keeps its frozen height, and a need above it fails the floorplan.
+set frozen_spine 200.34
+set spine_need [tcl::mathfunc::max $height $spine_for_routes]
+if {$spine_need > $frozen_spine} {
+    error [format "the spine needs %.2f um against the frozen %.2f um" $spine_need $frozen_spine]
+}
+set spine_height $frozen_spine
 set layout [spine_layout $spine_height]
 lassign [busiest_cut $layout] crossing cut
 set core_height [expr {2 * $partition_height + $spine_height}]
@@ -281,7 +301,7 @@ set die_height [snap [expr {$core_height + 2 * $edge_y}] $row_height]
 
 puts "FLOORPLAN partition [format %.2f $partition_width] x [format %.2f $partition_height] um"
 puts "FLOORPLAN top cell area [format %.0f $top_area] um2, stem [format %.0f $stem_area] um2, west edge [format %.0f [placed_area $west_insts]] um2, east edge [format %.0f [placed_area $east_insts]] um2"
-puts "FLOORPLAN stem [format %.2f $stem_width] um (area [format %.1f $stem_for_area], pins [format %.1f $stem_for_pins]), north channel [format %.2f $channel_width] um, south row offset [format %.2f $offset] um"
+puts "FLOORPLAN stem [format %.2f $stem_width] um (area at 52% [format %.1f $stem_for_area], pins [format %.1f $stem_for_pins]), utilization [format %.1f [expr {100.0 * $stem_utilization}]]%, north channel [format %.2f $channel_width] um, south row offset [format %.2f $offset] um"
 puts "FLOORPLAN spine [format %.2f $spine_height] um (area [format %.1f $spine_for_area], pins [format %.1f $spine_for_pins], routes [format %.1f $spine_for_routes]), clock strip [format %.2f $strip_width] um"
 puts "FLOORPLAN busiest cut $first_crossing nets at x [format %.0f $first_cut] um, $crossing nets at x [format %.0f $cut] um once the fences are placed"
 puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
