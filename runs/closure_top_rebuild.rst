@@ -1,0 +1,92 @@
+Top: rebuilt on the closure partition
+=====================================
+
+The top was built twice on the views of the closure partition
+(``runs/closure_partition_rebuild.rst``), with the one-hot readback select in the configuration
+decoder (f5d79b2) and the closure flow's repair on global routes and diodes moved to their
+gates (94dbbd0). Each build was judged by a whole ``signoff run --record``.
+
+First build: stem derived from area
+-----------------------------------
+
+The decoder's new register and its AND-OR select grew the stem's cells to 69,335 um2, and the
+floorplan derived the stem at 52% over the partition height.
+
+.. code-block:: text
+
+   FLOORPLAN stem 131.52 um (area 130.6, pins 32.8), north channel 29.76 um, south row offset 50.88 um
+   FLOORPLAN die 2883.84 x 2249.10 um, aspect 1.282
+   FAIL  goals        2 of 3 items passed
+           fail die_area_um2: 6.486e+06 (at most 6.48e+06)
+   SIGNOFF FAIL ratsnake_xpic (not signed off): 24 passed; failed: antenna, clocks, goals; open: slack, electrical, levels
+
+Antenna and clocks failed only because their pending rows no longer had anything to hold: the
+top's antenna nets and its clock items were met. Setup read -0.588 ns (44 endpoints), worst
+from a partition's ``partner_out_mode`` into an exchange rescale register, and 47 slew pins
+were left. The floorplan now keeps the stem and the spine at their frozen sizes (af6abaa,
+review C6 to C9 in ``doc/design_review.rst``).
+
+Second build: frozen stem and spine
+-----------------------------------
+
+.. code-block:: text
+
+   FLOORPLAN stem 128.64 um (area at 52% 130.6, pins 32.8), utilization 52.8%, north channel 29.76 um, south row offset 49.44 um
+   FLOORPLAN die 2880.96 x 2249.10 um, aspect 1.281
+   GRT repair: 10 nets over the slew or capacitance limit
+   GRT repair: 0 nets over the limit after repair
+   ECO slow: setup -0.628 ns, TNS -24.924 ns, hold 0.085 ns      (routed, before repair)
+   ECO: 64 of 137 resized cells moved over 10.0 um and went back
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func slow unless named)
+     - Release (8de905f)
+     - First build (f5d79b2)
+     - Second build (af6abaa)
+   * - global route
+     - -0.94 ns, TNS -50.47
+     - -0.92 ns, TNS -52.68
+     - -0.96 ns, TNS -63.12
+   * - sign-off setup
+     - -0.745 ns, 85 endpoints
+     - -0.588 ns, 44 endpoints
+     - -0.518 ns, 55 endpoints, TNS -6.23 ns
+   * - shift removal (fast)
+     - met
+     - met
+     - -0.032 ns at ``u_core_reset/stage1``
+   * - slew pins (slow)
+     - 80
+     - 47
+     - 84
+   * - antenna nets
+     - 3
+     - 0
+     - 1
+   * - clocks (port skew, clock transition)
+     - 0.541 ns skew, one pin at 206.9 ps
+     - met
+     - met
+   * - die
+     - 6,479,567 um2
+     - 6,486,044 um2 (over the goal)
+     - 6,479,567 um2
+
+The decoder's index path is gone from the worst paths. The worst setup path is now the
+partition's ``partner_out_q[0]`` of ``u_polarization0`` into the exchange rescale register
+``g_carrier[0].u_exchange/g_direction[1].u_rescale/reference_q[9]``. The ECO's repair still
+sends back about half of its resized cells, which the legalizer would move over 10 um.
+
+Of the 84 slew pins, 36 are the partitions' ``config_data`` pins and their input diodes, and 36
+are in the configuration decoder and the register bank. The ECO leaves nets into partition
+inputs as routed and only sizes their single drivers. The one antenna net
+(``u_config_decoder/net1624``, 221.03 against 200 on Metal3) is a net that the ECO rerouted;
+its two new diodes were legalized 27 and 30 um from the gate and taken out.
+
+The shift removal miss is the reset port's path to the top's own synchronizer at the fast
+corner, as the flat shift timing has reported since the release (-0.192 ns flat).
+
+Not run on this build: ``make views``, ``make timing-reports`` and ``make clock-trunk-report``
+(the hand-off records stay those of the release build).
