@@ -15,27 +15,28 @@ corner with the long-life derates.
 The routed top: four partitions around the spine, the stem down to the
 configuration pins in the south, and the clock strip in the west.
 
-## Release 1.0
+## Current build
 
-Release 1.0 is the tag `v1.0`. Its design files (RTL, constraints and flow)
-are those of commit 8de905f, and the commits after it up to the tag change
-only documents, run records and `signoff/pending`. Every figure below comes
-from that build (`polarization_digits` and `top_digits` in `runs/runs.csv`)
-and its sign-off runs.
+Every figure below comes from the closure build: the partition from the
+design files of 94dbbd0 (`polarization_closure` in `runs/runs.csv`) and the
+top from those of af6abaa (`top_closure`), each judged by a whole
+`signoff run --record`, and the own checks on the same databases. The
+commits after af6abaa change only documents, run records and
+`signoff/pending`.
 
 **The design is not signed off.** Both levels go to GDS through the
 project's own flow, and both whole sign-off runs are OPEN:
 
-- partition: 26 checks passing, with antenna, slack and electrical open;
-- top: 26 checks passing, with antenna, slack, clocks, electrical and levels
-  open.
+- partition: 26 checks passing, with antenna, slack and electrical open
+  (`runs/closure_partition_rebuild.rst`);
+- top: 26 checks passing, with antenna, slack, electrical and levels open
+  (`runs/closure_top_rebuild.rst`).
 
-`signoff run --release` fails at both levels on exactly those items
-(`runs/release.rst`). Every open item stands in `signoff/pending` with its
-figure and cause.
-
-
-A partition trial after the release (branch `partition-closure`, `runs/closure_partition_channel.rst`) reached sign-off setup -0.451 ns, 20 slew pins and 2 antenna nets, against -0.696 ns, 252 and 6 on the release. It is not on main, and the figures in this README are still those of the release build (design files of 8de905f).
+Every open item stands in `signoff/pending` with its figure and cause.
+Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
+`runs/release.rst`, and the integration notes and hand-off records
+(`runs/handoff_views.rst`, `runs/timing_reports.rst`,
+`runs/clock_trunks.rst`) describe that build.
 
 ## Targets and measured results
 
@@ -45,26 +46,26 @@ Slow corner unless named.
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
-| Coverage, lines and branches | 90% | partition 98.26% and 96.53%, top 98.55% and 97.15% | sign-off |
+| Coverage, lines and branches | 90% | partition 98.26% and 96.53%, top 98.56% and 97.15% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 at both levels | sign-off |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Setup and hold after the tree | met | partition -0.69 and +0.05 ns, top -0.62 and +0.05 ns, estimated (setup MISS) | tree stage logs |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition `func` setup -0.696 ns (109 endpoints), top -0.745 ns (85); hold and `shift` met at both (MISS) | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition 252 slew and 7 capacitance pins, clocks met; top 80 slew pins, 206.9 ps on one clock pin, `core_clk` port skew 0.541 ns (MISS) | sign-off |
+| Setup and hold after the tree | met | partition -0.69 and +0.05 ns, top -0.50 and +0.05 ns, estimated (setup MISS) | tree stage logs |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition `func` setup -0.391 ns (138 endpoints), top -0.518 ns (55); hold met at both; `shift` met in the partition, top removal -0.032 ns at the fast corner (MISS) | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition 12 slew pins, no capacitance pin, clocks met; top 84 slew pins at the slow corner and 2 at the typical one, clocks met (MISS) | sign-off |
 | DRC and LVS | clean | clean at both levels (partition with the kit's extra rules) | sign-off |
-| Antenna | every net under the ratio | partition 6 nets, top 3 nets (MISS) | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.10% and 0.11%, top 0.29% and 0.23%; 0.39% on VDD and 0.34% on VSS in all | `make physical-checks` |
-| Power, workload | recorded, no limit | partition 57.8 mW, top 246.9 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.398 ns; skew 1.393 ns (MISS) | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.220 and 0.222 ns early (MISS) | `make clock-report` |
-| Flat timing across the levels | met | `func` setup -0.745 ns, hold +0.034 ns; `shift` setup met, removal -0.341 ns (MISS) | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 124 of 183 and 161 of 232 trunk nets with stubs off them (MISS) | `make physical-checks` |
-| Die | about 1.3:1 | 2880.96 x 2249.10 um (1.281:1) | fixed at RTL freeze |
+| Antenna | every net under the ratio | partition 2 nets, top 1 net (MISS) | sign-off |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.10% and 0.10%, top 0.34% and 0.25%; 0.44% on VDD and 0.36% on VSS in all | `make physical-checks` |
+| Power, workload | recorded, no limit | partition 57.7 mW, top 247.1 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.475 ns; skew 1.475 ns (MISS) | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.212 and 0.221 ns early (MISS) | `make clock-report` |
+| Flat timing across the levels | met | `func` setup -0.578 ns, hold +0.041 ns; `shift` setup met, removal -0.285 ns (MISS) | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 116 of 183 and 173 of 248 trunk nets with stubs off them (MISS) | `make physical-checks` |
+| Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Channels and clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; north row's outer ends 49.44 and 53.28 um (MISS) | `make physical-checks` |
-| Starting utilization | 52% | partition 57.0% after the tree and 57.2% at the end, top 27.9% and 32.6% (MISS) | `make physical-checks` |
-| Scan shift through every chain | every chain shifts | PASS, 10 chains, 14,521 flops | `make scan-shift` |
+| Starting utilization | 52% | partition 53.7% at placement, 57.1% after the tree and 57.3% at the end; top 28.0% and 32.8%; the stem 52.8% (MISS) | `make physical-checks`, top floorplan log |
+| Scan shift through every chain | every chain shifts | PASS, 14,529 flops at the top, 3,216 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,885,992 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,947,250 shapes | `make physical-checks` |
 
 ## Status
 
@@ -79,27 +80,34 @@ Closed:
   whole sign-off at both levels, and the own checks.
 - In the partition: routing, DRC (kit deck with its extra rules), LVS, grid,
   IR drop, hold, shift mode and clock transition pass.
+- In the top: routing, DRC (kit main rules), LVS, grid, IR drop, hold in
+  `func`, clock transition and port skew, and the die goal pass.
 - Hand-off: `make views`, `make timing-reports` and `make clock-trunk-report`
   on the release build (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`).
 
 Open, with figures and causes in `signoff/pending` and the records named:
 
-- Partition setup (-0.696 ns) and slew (252 pins) on the nets between the
-  pin channel and the logic under the tap SRAM, and 6 antenna nets. Buffers
-  at the tap SRAM's corners gave -0.417 ns and 187 slew pins, but the ECO
-  then routed two of their nets across the SRAM, so they are out again
-  (`runs/closure_partition_digits.rst`).
-- Top setup (-0.745 ns), where the ECO sends back 93 of its 177 resized
-  cells that legalization would move over 10 um, 80 slew pins, port skew,
-  one clock pin and 3 antenna nets (`runs/closure_top.rst`).
-- Flat clock skew (1.393 ns), which the exchange's useful skew causes: its
+- Partition setup (-0.391 ns), now the canceller combiner into
+  `partner_out`: 6.2 ns of logic on mostly single-strength cells, which the
+  ECO sizes only where a cell moves less than 10 um. 12 slew pins, 5 of them
+  on one net whose driver lies 245 um from its loads, and 2 antenna nets
+  whose diodes could not be legalized within 20 um of the gate
+  (`runs/closure_partition_rebuild.rst`).
+- Top setup (-0.518 ns), from a partition's `partner_out` into the exchange
+  rescale registers, where the ECO sends back 64 of its 137 resized cells;
+  shift removal at the top's own reset synchronizer (-0.032 ns); 84 slew
+  pins on the `config_data` nets into the partitions and their drivers; one
+  antenna net (`runs/closure_top_rebuild.rst`).
+- Flat clock skew (1.475 ns), which the exchange's useful skew causes: its
   rescale path holds 6.4 ns of logic from the partner's mode, and moving the
   scale lookup into the partition changes the partition's pins
-  (`runs/closure_top.rst`). R10 (each SRAM clock 0.22 ns early), the flat
-  `shift` removal at the top's reset synchronizer, the trunk stubs, and the
-  utilization and channels that the T floorplan sets.
+  (`runs/closure_top.rst`). R10 (each SRAM clock 0.21 to 0.22 ns early),
+  the flat `shift` removal at the top's reset synchronizer, the trunk stubs,
+  and the utilization and channels that the T floorplan sets.
 - Surviving mutants, each argued in `doc/verification.rst`.
+- Hand-off views, timing reports and the trunk report were not run on the
+  closure build.
 
 ## Documents
 
