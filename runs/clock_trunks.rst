@@ -1,6 +1,30 @@
 Clock trunk report
 ==================
 
+Closure build
+-------------
+
+``make clock-trunk-report`` on the closure build (partition design files of 94dbbd0, top of
+af6abaa):
+
+.. code-block:: text
+
+   clock trunks of xpic_polarization in build/polarization/final.odb, from core_clk, rx_clk
+     trunk nets: 183, 0 of them not routed
+     trunk length: 42021.3 um
+     on Metal4 and Metal5 at double width: 39940.6 um (95.0%), Metal4 17398.9 um, Metal5 22541.7 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 2080.8 um in 773 segments on 149 nets, 308 segments over 2 um (longest 26.6 um)
+   clock trunks of ratsnake_xpic in build/top/final.odb, from core_clk, rx_clk
+     trunk nets: 248, 0 of them not routed
+     trunk length: 43324.6 um
+     on Metal4 and Metal5 at double width: 39915.5 um (92.1%), Metal4 16640.7 um, Metal5 23274.8 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 3409.1 um in 1008 segments on 206 nets, 444 segments over 2 um (longest 97.0 um)
+
+No trunk wire on Metal4 or Metal5 is below double width. The top's wire off those layers grew
+from 5.8% to 7.9% of its trunk length, with a longest stub of 97.0 um.
+
 Release 1.0
 -----------
 

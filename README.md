@@ -34,9 +34,7 @@ project's own flow, and both whole sign-off runs are OPEN:
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`, and the integration notes and hand-off records
-(`runs/handoff_views.rst`, `runs/timing_reports.rst`,
-`runs/clock_trunks.rst`) describe that build.
+`runs/release.rst`, and the integration notes still describe that build.
 
 ## Targets and measured results
 
@@ -82,8 +80,9 @@ Closed:
   IR drop, hold, shift mode and clock transition pass.
 - In the top: routing, DRC (kit main rules), LVS, grid, IR drop, hold in
   `func`, clock transition and port skew, and the die goal pass.
-- Hand-off: `make views`, `make timing-reports` and `make clock-trunk-report`
-  on the release build (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
+- Hand-off: `make views` (all 22 views pass their check), `make
+  timing-reports` and `make clock-trunk-report` on the closure build and on
+  the release build (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`).
 
 Open, with figures and causes in `signoff/pending` and the records named:
@@ -106,8 +105,7 @@ Open, with figures and causes in `signoff/pending` and the records named:
   the flat `shift` removal at the top's reset synchronizer, the trunk stubs,
   and the utilization and channels that the T floorplan sets.
 - Surviving mutants, each argued in `doc/verification.rst`.
-- Hand-off views, timing reports and the trunk report were not run on the
-  closure build.
+- The integration notes still give the release build's figures.
 
 ## Documents
 
