@@ -2,8 +2,8 @@ Partition: corner buffers, repair on global routes and diodes at their gates
 ===========================================================================
 
 This trial was built on the branch ``partition-closure`` (flow commits after 0aca7e8) and judged
-by a whole ``signoff run`` of the partition. It is not on main, and main's release figures still
-come from the design files of 8de905f.
+by a whole ``signoff run`` of the partition. The branch was not kept. Its fixes were written
+again on main in 94dbbd0 and rebuilt (``runs/closure_partition_rebuild.rst``).
 
 Causes found
 ------------
