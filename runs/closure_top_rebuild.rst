@@ -84,7 +84,7 @@ are in the configuration decoder and the register bank. The ECO sizes the single
 drive partition inputs to ``sg13g2_buf_4`` (59 on this build), but a resized cell that
 legalization would move over 10 um goes back, and 39 such nets are still driven by an
 ``sg13g2_buf_1`` or ``sg13g2_buf_2`` in the final database. ``config_data[7]`` of
-``u_polarization3`` (1.558 ns) is driven by a register bank ``sg13g2_buf_1`` 666 um from the
+``u_polarization3`` (1.558 ns) is driven by a register bank ``sg13g2_buf_1`` about 700 um from the
 pin. Sizing these drivers before routing, where the legalizer is free, is the next step. The one antenna net
 (``u_config_decoder/net1624``, 221.03 against 200 on Metal3) is a net that the ECO rerouted;
 its two new diodes were legalized 27 and 30 um from the gate and taken out.
