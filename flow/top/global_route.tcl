@@ -51,7 +51,30 @@ foreach inst [$block getInsts] {
 }
 puts "GRT $diodes antenna cells beside the partitions"
 
-# The diodes join the fence nearest to them, as the tree and repair buffers did.
+# DRIVERS OF PARTITION INPUTS
+# Each single sg13g2_buf_1 or sg13g2_buf_2 that drives a partition input becomes an
+# sg13g2_buf_4 here, while the legalizer may still move it. Sized only in the ECO, 39 of them
+# went back, since legalization would have moved them over 10 um, and config_data[7] of
+# u_polarization3 kept 1.558 ns of slew from a register bank sg13g2_buf_1.
+set partition_drivers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xpic_polarization"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            set cell [$driver getInst]
+            if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_[12]$} [[$cell getMaster] getName]]} {
+                replace_cell [get_cells [$cell getName]] sg13g2_buf_4
+                incr partition_drivers
+            }
+        }
+    }
+}
+puts "GRT $partition_drivers drivers of partition inputs sized to sg13g2_buf_4"
+
+# The diodes and the sized drivers join the fence nearest to them, as the tree and repair
+# buffers did.
 source flow/top/fences.tcl
 join_fences
 global_connect
