@@ -109,8 +109,8 @@ First round
        first route on. On the release build the flat report reads 4.398 ns
        of insertion (met) and 1.393 ns of skew at the slow corner, with the
        exchange's useful-skew registers as the latest sinks (open,
-       ``runs/closure_top.rst``). The closure build (af6abaa) reads
-       4.475 ns and 1.475 ns, with the same latest sinks.
+       ``runs/closure_top.rst``). The closure build (3fb11a6) reads
+       4.495 ns and 1.501 ns, with the same latest sinks.
    * - R10
      - The SRAM read path closes only with local skew under control: a tree
        legal under the 0.7 ns skew limit can leave 0.01 ns.
@@ -123,7 +123,7 @@ First round
        input buffer SRAM clock is 0.220 ns and each tap SRAM clock 0.222 ns
        early against its capture registers, outside the 0.1 ns window on
        the other side (open, ``make clock-report``). The closure build
-       (af6abaa) reads 0.212 ns and 0.221 ns.
+       (3fb11a6) reads 0.212 ns and 0.222 ns.
    * - R11
      - Tap SRAM pins faced the back of the input buffer, so up to 202 nets
        ran along the channel.

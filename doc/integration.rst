@@ -16,7 +16,7 @@ commit 8de905f (``polarization_digits`` and ``top_digits`` in
 ``runs/runs.csv``). Neither level is signed off. What is still open is
 listed at the end.
 
-A later build (``polarization_closure`` and ``top_closure``) keeps the same
+A later build (``polarization_closure`` and ``top_closure_drivers``) keeps the same
 outline, pins and partition placement. Its timing, clock and electrical
 figures are in the README and in ``runs/closure_partition_rebuild.rst`` and
 ``runs/closure_top_rebuild.rst``, and its views in

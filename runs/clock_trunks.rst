@@ -5,7 +5,7 @@ Closure build
 -------------
 
 ``make clock-trunk-report`` on the closure build (partition design files of 94dbbd0, top of
-af6abaa):
+3fb11a6):
 
 .. code-block:: text
 
@@ -17,13 +17,13 @@ af6abaa):
      off Metal4 and Metal5: 2080.8 um in 773 segments on 149 nets, 308 segments over 2 um (longest 26.6 um)
    clock trunks of ratsnake_xpic in build/top/final.odb, from core_clk, rx_clk
      trunk nets: 248, 0 of them not routed
-     trunk length: 43324.6 um
-     on Metal4 and Metal5 at double width: 39915.5 um (92.1%), Metal4 16640.7 um, Metal5 23274.8 um
+     trunk length: 43374.9 um
+     on Metal4 and Metal5 at double width: 39639.9 um (91.4%), Metal4 16372.9 um, Metal5 23267.0 um
      on Metal4 and Metal5 below double width: 0.0 um
-     off Metal4 and Metal5: 3409.1 um in 1008 segments on 206 nets, 444 segments over 2 um (longest 97.0 um)
+     off Metal4 and Metal5: 3735.1 um in 1055 segments on 211 nets, 464 segments over 2 um (longest 115.2 um)
 
 No trunk wire on Metal4 or Metal5 is below double width. The top's wire off those layers grew
-from 5.8% to 7.9% of its trunk length, with a longest stub of 97.0 um.
+from 5.8% to 8.6% of its trunk length, with a longest stub of 115.2 um.
 
 Release 1.0
 -----------

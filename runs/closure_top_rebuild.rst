@@ -1,7 +1,7 @@
 Top: rebuilt on the closure partition
 =====================================
 
-The top was built twice on the views of the closure partition
+The top was built three times on the views of the closure partition
 (``runs/closure_partition_rebuild.rst``), with the one-hot readback select in the configuration
 decoder (f5d79b2) and the closure flow's repair on global routes and diodes moved to their
 gates (94dbbd0). Each build was judged by a whole ``signoff run --record``.
@@ -92,5 +92,53 @@ its two new diodes were legalized 27 and 30 um from the gate and taken out.
 The shift removal miss is the reset port's path to the top's own synchronizer at the fast
 corner, as the flat shift timing has reported since the release (-0.192 ns flat).
 
-Not run on this build: ``make views``, ``make timing-reports`` and ``make clock-trunk-report``
-(the hand-off records stay those of the release build).
+Third build: partition input drivers sized before routing
+---------------------------------------------------------
+
+The 59 single buffers that drive partition inputs are sized to ``sg13g2_buf_4`` at global
+route (3fb11a6), where they are legalized with the partition diodes and routed as they are.
+The top was built again from global route and judged by two whole sign-off runs. The first
+failed only on the antenna row of ``signoff/pending``, which no longer held anything, and the
+second, with the row taken out, reads:
+
+.. code-block:: text
+
+   GRT 59 drivers of partition inputs sized to sg13g2_buf_4
+   ECO: 0 drivers of partition inputs sized to sg13g2_buf_4
+   ECO slow: setup -0.744 ns, TNS -28.533 ns, hold 0.100 ns      (routed, before repair)
+   ECO: 28 of 88 resized cells moved over 10.0 um and went back
+   SIGNOFF OPEN ratsnake_xpic (not signed off): 27 passed; open: slack, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func slow unless named)
+     - Second build (af6abaa)
+     - Third build (3fb11a6)
+   * - sign-off setup
+     - -0.518 ns, 55 endpoints, TNS -6.23 ns
+     - -0.401 ns, 42 endpoints, TNS -5.29 ns
+   * - shift removal (fast)
+     - -0.032 ns
+     - -0.012 ns
+   * - slew pins (slow / typical)
+     - 84 / 2, worst 1.558 ns
+     - 23 / 0, worst 0.962 ns
+   * - antenna nets
+     - 1
+     - 0
+   * - checks passing
+     - 26
+     - 27
+
+The routed database before the ECO read worse setup (-0.744 against -0.628 ns), but the ECO
+sent back fewer cells and finished better. The worst path is still a partition's
+``partner_out_mode`` into an exchange rescale register. The 23 slew pins are spread over a scan
+net of an output edge, a ``partner_in`` net, the ``tracker_head_mode`` nets into two
+partitions, a pair-control net and one fanout buffer of the configuration decoder.
+
+The first two builds' figures above stay as measured. The rows of ``signoff/pending`` and the
+README give the third build's.
+
+``make views``, ``make timing-reports`` and ``make clock-trunk-report`` were run on the third
+build (``runs/handoff_views.rst``, ``runs/timing_reports.rst``, ``runs/clock_trunks.rst``).

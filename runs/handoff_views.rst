@@ -4,17 +4,17 @@ Hand-off views
 Closure build
 -------------
 
-``make views`` on the closure build (partition design files of 94dbbd0, top of af6abaa, runs
-``polarization_closure`` and ``top_closure``). ``tests/physical/check_views.py`` found every
+``make views`` on the closure build (partition design files of 94dbbd0, top of 3fb11a6, runs
+``polarization_closure`` and ``top_closure_drivers``). ``tests/physical/check_views.py`` found every
 view and passed:
 
 .. code-block:: text
 
    xpic_polarization slowest clock-to-output: slow 3.876 ns, typ 2.451 ns, fast 1.620 ns
-   ratsnake_xpic slowest clock-to-output: slow 6.096 ns, typ 3.888 ns, fast 2.623 ns
+   ratsnake_xpic slowest clock-to-output: slow 6.059 ns, typ 3.864 ns, fast 2.603 ns
    xpic_polarization.gds        67,083,736  ok
    xpic_polarization.lef            41,912  ok
-   ratsnake_xpic.gds            96,096,424  ok
+   ratsnake_xpic.gds            96,089,926  ok
    ratsnake_xpic.lef                83,875  ok
    PASS (0 misses)
 

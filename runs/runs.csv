@@ -63,3 +63,4 @@ polarization_channel_trial,xpic_polarization,eco routed,-0.451,-11.26,0.072,,,,0
 polarization_closure,xpic_polarization,eco routed,-0.391,-15.12,0.069,,0,695614,94dbbd0,the channel trial's fixes with the chain-following channel join and scan port buffers at stitching; global route -1.08 ns TNS -306.73 (51 violating nets repaired, 2 left); routed -0.596 ns; 12 slew pins; 2 antenna nets; whole sign-off OPEN with 26 passing (runs/closure_partition_rebuild.rst)
 top_closure_wide,ratsnake_xpic,eco routed,-0.588,-8.48,0.026,,0,298650,f5d79b2,RTL f5d79b2 (one-hot readback select) on polarization_closure; stem derived from area at 131.52 um; global route -0.92 ns TNS -52.68 (3 violating nets repaired); routed -0.761 ns; whole sign-off FAIL on the die goal (6,486,044 um2) and two stale pending rows; antenna and clocks met (runs/closure_top_rebuild.rst)
 top_closure,ratsnake_xpic,eco routed,-0.518,-6.23,-0.032,,0,302010,af6abaa,stem and spine at their frozen sizes; tree -0.50 ns; global route -0.96 ns TNS -63.12 (10 violating nets repaired); routed -0.628 ns; ECO sent back 64 of 137 resized cells; shift removal -0.032 ns (fast); 84 slew pins; 1 antenna net; clocks met (runs/closure_top_rebuild.rst)
+top_closure_drivers,ratsnake_xpic,eco routed,-0.401,-5.29,-0.012,,0,302040,3fb11a6,single buffers that drive partition inputs sized to sg13g2_buf_4 at global route (59); global route -0.97 ns TNS -63.09; routed -0.744 ns; ECO sent back 28 of 88 resized cells; shift removal -0.012 ns (fast); 23 slew pins; no antenna net; whole sign-off OPEN with 27 passing (runs/closure_top_rebuild.rst)

@@ -5,28 +5,28 @@ Closure build
 -------------
 
 ``make timing-reports`` on the closure build (partition design files of 94dbbd0, top of
-af6abaa). Every session gave its figures, and two misses are listed:
+3fb11a6). Every session gave its figures, and two misses are listed:
 
 .. code-block:: text
 
-   RESULT func hold at fast: worst +0.041 ns, TNS 0.000 ns, 0 endpoints below 0 ns
-   RESULT func setup at slow: worst -0.578 ns, TNS -55.439 ns, 488 endpoints below 0 ns, MISS
-   RESULT shift hold at fast: worst -0.192 ns, TNS -0.958 ns, 8 endpoints below 0 ns, MISS
-   RESULT shift setup at slow: worst +5.867 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT func hold at fast: worst +0.010 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT func setup at slow: worst -0.465 ns, TNS -53.783 ns, 487 endpoints below 0 ns, MISS
+   RESULT shift hold at fast: worst -0.176 ns, TNS -0.758 ns, 8 endpoints below 0 ns, MISS
+   RESULT shift setup at slow: worst +5.856 ns, TNS 0.000 ns, 0 endpoints below 0 ns
 
 .. code-block:: text
 
    kind      group           worst_ns  failing  worst path
-   clock     core_clk          -0.578      488  u_polarization0/u_canceller/partner_out_q[0]$_DFFE_PN0P_/Q -> g_carrier[0].u_exchange/g_direction[1].u_rescale/reference_q[9]$_DFF_PN0_/D
-   input     config_inputs      0.422        0  m_axis_cfg_tready -> u_config_decoder/word_select_q[3]$_DFFE_PN0P_/D
-   partition partner_out       -0.578       57  u_polarization0/u_canceller/partner_out_q[0]$_DFFE_PN0P_/Q -> g_carrier[0].u_exchange/g_direction[1].u_rescale/reference_q[9]$_DFF_PN0_/D
-   partition readback           1.337        0  u_polarization3/u_mode_switch/readback_valid$_DFF_PN0_/Q -> u_config_decoder/word_select_q[3]$_DFFE_PN0P_/D
+   clock     core_clk          -0.465      487  u_polarization0/u_canceller/partner_out_mode[3]$_DFFE_PN0P_/Q -> g_carrier[0].u_exchange/g_direction[1].u_rescale/reference_q[9]$_DFF_PN0_/D
+   input     config_inputs      0.359        0  m_axis_cfg_tready -> u_config_decoder/word_select_q[3]$_DFFE_PN0P_/D
+   partition partner_out       -0.465       46  u_polarization0/u_canceller/partner_out_mode[3]$_DFFE_PN0P_/Q -> g_carrier[0].u_exchange/g_direction[1].u_rescale/reference_q[9]$_DFF_PN0_/D
+   partition readback           1.344        0  u_polarization2/u_mode_switch/readback_valid$_DFF_PN0_/Q -> u_config_decoder/word_select_q[3]$_DFFE_PN0P_/D
 
 The configuration decoder no longer holds a failing path, and the worst path is now the partner
-exchange behind its useful-skew buffers (57 endpoints). The flat TNS counts the partitions' own
+exchange behind its useful-skew buffers (46 endpoints). The flat TNS counts the partitions' own
 misses four times (the partition's worst, -0.391 ns, is the combiner into ``partner_out_i``).
-In ``shift`` at the fast corner, eight removal checks miss by up to 0.192 ns, from
-``core_rst_n`` to the top's own synchronizer and to four exchange rescale registers.
+In ``shift`` at the fast corner, eight removal checks miss by up to 0.176 ns, from
+``core_rst_n`` to the top's own synchronizer and to exchange rescale registers.
 
 Release 1.0
 -----------

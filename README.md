@@ -19,9 +19,9 @@ configuration pins in the south, and the clock strip in the west.
 
 Every figure below comes from the closure build: the partition from the
 design files of 94dbbd0 (`polarization_closure` in `runs/runs.csv`) and the
-top from those of af6abaa (`top_closure`), each judged by a whole
+top from those of 3fb11a6 (`top_closure_drivers`), each judged by a whole
 `signoff run --record`, and the own checks on the same databases. The
-commits after af6abaa change only documents, run records and
+commits after 3fb11a6 change only documents, run records and
 `signoff/pending`.
 
 **The design is not signed off.** Both levels go to GDS through the
@@ -29,7 +29,7 @@ project's own flow, and both whole sign-off runs are OPEN:
 
 - partition: 26 checks passing, with antenna, slack and electrical open
   (`runs/closure_partition_rebuild.rst`);
-- top: 26 checks passing, with antenna, slack, electrical and levels open
+- top: 27 checks passing, with slack, electrical and levels open
   (`runs/closure_top_rebuild.rst`).
 
 Every open item stands in `signoff/pending` with its figure and cause.
@@ -48,22 +48,22 @@ Slow corner unless named.
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 at both levels | sign-off |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
 | Setup and hold after the tree | met | partition -0.69 and +0.05 ns, top -0.50 and +0.05 ns, estimated (setup MISS) | tree stage logs |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition `func` setup -0.391 ns (138 endpoints), top -0.518 ns (55); hold met at both; `shift` met in the partition, top removal -0.032 ns at the fast corner (MISS) | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition 12 slew pins, no capacitance pin, clocks met; top 84 slew pins at the slow corner and 2 at the typical one, clocks met (MISS) | sign-off |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition `func` setup -0.391 ns (138 endpoints), top -0.401 ns (42); hold met at both; `shift` met in the partition, top removal -0.012 ns at the fast corner (MISS) | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition 12 slew pins, no capacitance pin, clocks met; top 23 slew pins at the slow corner (worst 0.962 ns), clocks met (MISS) | sign-off |
 | DRC and LVS | clean | clean at both levels (partition with the kit's extra rules) | sign-off |
-| Antenna | every net under the ratio | partition 2 nets, top 1 net (MISS) | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.10% and 0.10%, top 0.34% and 0.25%; 0.44% on VDD and 0.36% on VSS in all | `make physical-checks` |
+| Antenna | every net under the ratio | partition 2 nets (MISS), top none | sign-off |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.10% and 0.10%, top 0.34% and 0.26%; 0.44% on VDD and 0.36% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 57.7 mW, top 247.1 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.475 ns; skew 1.475 ns (MISS) | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.212 and 0.221 ns early (MISS) | `make clock-report` |
-| Flat timing across the levels | met | `func` setup -0.578 ns, hold +0.041 ns; `shift` setup met, removal -0.285 ns (MISS) | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 116 of 183 and 173 of 248 trunk nets with stubs off them (MISS) | `make physical-checks` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.495 ns; skew 1.501 ns (MISS) | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.212 and 0.222 ns early (MISS) | `make clock-report` |
+| Flat timing across the levels | met | `func` setup -0.465 ns, hold +0.010 ns; `shift` setup met, removal -0.256 ns (MISS) | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 116 of 183 and 178 of 248 trunk nets with stubs off them (MISS) | `make physical-checks` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Channels and clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; north row's outer ends 49.44 and 53.28 um (MISS) | `make physical-checks` |
 | Starting utilization | 52% | partition 53.7% at placement, 57.1% after the tree and 57.3% at the end; top 28.0% and 32.8%; the stem 52.8% (MISS) | `make physical-checks`, top floorplan log |
 | Scan shift through every chain | every chain shifts | PASS, 14,529 flops at the top, 3,216 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,947,250 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,946,505 shapes | `make physical-checks` |
 
 ## Status
 
@@ -78,8 +78,8 @@ Closed:
   whole sign-off at both levels, and the own checks.
 - In the partition: routing, DRC (kit deck with its extra rules), LVS, grid,
   IR drop, hold, shift mode and clock transition pass.
-- In the top: routing, DRC (kit main rules), LVS, grid, IR drop, hold in
-  `func`, clock transition and port skew, and the die goal pass.
+- In the top: routing, DRC (kit main rules), LVS, antenna, grid, IR drop,
+  hold in `func`, clock transition and port skew, and the die goal pass.
 - Hand-off: `make views` (all 22 views pass their check), `make
   timing-reports` and `make clock-trunk-report` on the closure build and on
   the release build (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
@@ -93,12 +93,11 @@ Open, with figures and causes in `signoff/pending` and the records named:
   on one net whose driver lies 245 um from its loads, and 2 antenna nets
   whose diodes could not be legalized within 20 um of the gate
   (`runs/closure_partition_rebuild.rst`).
-- Top setup (-0.518 ns), from a partition's `partner_out` into the exchange
-  rescale registers, where the ECO sends back 64 of its 137 resized cells;
-  shift removal at the top's own reset synchronizer (-0.032 ns); 84 slew
-  pins on the `config_data` nets into the partitions and their drivers; one
-  antenna net (`runs/closure_top_rebuild.rst`).
-- Flat clock skew (1.475 ns), which the exchange's useful skew causes: its
+- Top setup (-0.401 ns), from a partition's `partner_out_mode` into the
+  exchange rescale registers, where the ECO sends back 28 of its 88 resized
+  cells; shift removal at the top's own reset synchronizer (-0.012 ns); 23
+  slew pins on scattered nets (`runs/closure_top_rebuild.rst`).
+- Flat clock skew (1.501 ns), which the exchange's useful skew causes: its
   rescale path holds 6.4 ns of logic from the partner's mode, and moving the
   scale lookup into the partition changes the partition's pins
   (`runs/closure_top.rst`). R10 (each SRAM clock 0.21 to 0.22 ns early),
