@@ -123,7 +123,7 @@ lock,design,bench,mutants,coverage` and `signoff run --early` at both levels,
 both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail. It passed on a
-clean clone of 0b97478 in 817 s on 15 cores, and the commits after it change
+clean clone of db9f8c3 in 728 s on 15 cores, and the commits after it change
 only documents.
 
 | Target | What it does |
