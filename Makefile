@@ -63,11 +63,14 @@ floorplan-checks: polarization-place top-early-place
 ci: model-test function-polarization function-top early-polarization early-top floorplan-checks \
     scan-shift-placed physical-trunk-sample kit-grid-sample logic-proofs
 
-# The combiner's round and saturate against the specification's form, proved for every input,
-# and once on a design that is wrong on purpose, which must fail.
+# The combiner's round and saturate against the specification's form, and the exchange
+# rescale's datapath against its earlier form, each proved for every input and once on a design
+# that is wrong on purpose, which must fail.
 logic-proofs:
 	bash tests/logic/check_round_saturate.sh
 	! bash tests/logic/check_round_saturate.sh tests/cases/round_saturate_wrong_carry.sv >/dev/null
+	bash tests/logic/check_exchange_rescale.sh
+	! bash tests/logic/check_exchange_rescale.sh tests/cases/exchange_rescale_wrong_saturation.sv >/dev/null
 
 # OWN CHECKS
 # The scan shift simulation traces and shifts every chain of both levels. CI runs it on the
