@@ -481,6 +481,15 @@ a partition's ``partner_out_mode`` pins through some 30 logic levels, and the
 rescale registers' clock is delayed by useful-skew buffers (8 on each gate in
 the release build, by the tree stage's log).
 
+In that build the lookup fed a subtractor and a binary shifter, and the lost
+carries and the saturation were worked out after the shift. The datapath is
+now a module of its own, ``exchange_rescale_datapath``, with a one-hot net
+shift, the saturation compared on the sample beside the shifter and the
+decrement by the lost carries selected with the shift. It is proved equal to
+the earlier form for every input (``make logic-proofs``). On its own it is
+about 1 ns shallower and 50% larger (``runs/rescale_depth.rst``). The top has
+not yet been rebuilt on it.
+
 Hand-off views
 --------------
 
