@@ -88,6 +88,24 @@ takes about 6 s and is not split. ``make logic-proofs`` runs it and expects it t
 (sample -1776, the two-thirds form at ``k`` = 5). The registers, reset, clock gate and
 latency are written as before and are not inside the proof, and the testbench covers them.
 
-The top's function checks were run with ``signoff run signoff/ratsnake_xpic.toml --only
-lock,design,bench,mutants,coverage``. The top has not been placed or routed on this RTL, so
-the routed slack of the exchange is not yet known.
+The top's function checks were run on 31437dd with ``signoff run signoff/ratsnake_xpic.toml
+--only lock,design,bench,mutants,coverage``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 58 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 546 s
+   lines 98.607 %, 1416 of 1436; branches 97.173 %, 550 of 566
+   all 90 %, 27 of 30 caught (1 others proved equivalent); control 95 %, 19 of 20 caught (1 set aside)
+   figures: bench_partner_loop_cycles=4 bench_cycles_per_symbol=4
+
+The survivors are 7, 14, 27 and 103. Survivor 7 is new and sits in this datapath. It inverts
+``~three_halves`` in the plain form's saturation select, so the plain form (equal fractions)
+never saturates at ``k`` of 5 and above, and no run of the bench reaches that case. The proof
+above covers it, and the bench is still to get a case for it.
+
+The top has not been placed or routed on this RTL, so the routed slack of the exchange is not
+yet known.
