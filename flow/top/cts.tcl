@@ -194,6 +194,53 @@ proc split_clock_fanout {limit} {
     return $split
 }
 puts "CTS fanout: [split_clock_fanout 8] clock nets split"
+
+# FAR CLOCK SINKS
+# The tree builder's clusters can hold sinks far from their buffer. In the last build one leaf of
+# rx_clk had its sg13g2_buf_16 about 1,050 um from its four lost-count registers, which broke the
+# clock transition limit at the typical corner (155.9 ps against 150 ps). Registers and gates
+# over 400 um from the buffer of their leaf get a buffer of their own at their centre.
+proc split_far_clock_sinks {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $limit} {
+                lappend far [list $iterm [um $x] [um $y]]
+            }
+        }
+        if {$far eq ""} continue
+        set xs [lmap member $far {lindex $member 1}]
+        set ys [lmap member $far {lindex $member 2}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        set name [string map {\\ {} / _ . _ [ _ ] _} [$net getName]]_far
+        set output [trunk_buffer $name $net $x $y sg13g2_buf_8]
+        foreach member $far {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        puts "CTS far sinks: [llength $far] of [$net getName] moved to $name"
+        incr split
+    }
+    return $split
+}
+puts "CTS far sinks: [split_far_clock_sinks 400.0] clock nets given a buffer at their far sinks"
 apply_trunk_rule
 
 # FENCE MEMBERSHIP
@@ -327,6 +374,26 @@ puts "CTS $weak_buffers weak buffers sized to sg13g2_buf_4"
 
 repair_timing -setup -skip_last_gasp -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.05
+
+# CORE RESET REMOVAL IN SHIFT MODE
+# In shift mode core_rst_n is timed from the registers' mean clock arrival, and the top's own
+# synchronizer stands 0.33 ns later on the tree, so removal missed by 0.086 ns at the fast
+# corner. The flow's constraints leave the reset untimed and hold repair skips removal checks,
+# so a delay cell goes ahead of the synchronizer's two reset pins. Recovery in shift mode has
+# over 18 ns to spare.
+set reset_pins {}
+foreach stage {stage1 stage2} {
+    lappend reset_pins [[$block findInst "u_core_reset/${stage}\$_DFF_PN0_"] findITerm RESET_B]
+}
+set reset_net [[lindex $reset_pins 0] getNet]
+lassign [[lindex $reset_pins 0] getAvgXY] ok reset_x reset_y
+set delayed_reset [trunk_buffer core_reset_removal_delay $reset_net [um $reset_x] [expr {[um $reset_y] + 4.0}] \
+                       sg13g2_dlygate4sd3_1]
+$delayed_reset setSigType SIGNAL
+foreach iterm $reset_pins {
+    $iterm disconnect
+    $iterm connect $delayed_reset
+}
 join_fences
 detailed_placement
 check_placement
