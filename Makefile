@@ -64,8 +64,8 @@ ci: model-test function-polarization function-top early-polarization early-top f
     scan-shift-placed physical-trunk-sample kit-grid-sample logic-proofs
 
 # The combiner's round and saturate against the specification's form, and the exchange
-# rescale's datapath against its earlier form, each proved for every input and once on a design
-# that is wrong on purpose, which must fail.
+# rescale's two stages against its earlier one-cycle form, each proved for every input and once
+# on a design that is wrong on purpose, which must fail.
 logic-proofs:
 	bash tests/logic/check_round_saturate.sh
 	! bash tests/logic/check_round_saturate.sh tests/cases/round_saturate_wrong_carry.sv >/dev/null

@@ -24,7 +24,8 @@
     "rtl/top/config_decoder.sv",
     "rtl/top/config_encoder.sv",
     "rtl/top/exchange_rescale.sv",
-    "rtl/top/exchange_rescale_datapath.sv",
+    "rtl/top/exchange_rescale_saturate.sv",
+    "rtl/top/exchange_rescale_shift.sv",
     "rtl/top/frame_tracker.sv",
     "rtl/top/pair_control.sv",
     "rtl/top/partner_exchange.sv",

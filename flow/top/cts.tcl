@@ -320,7 +320,7 @@ while {1} {
 # not pay: aimed at 0.6 ns, 14 buffers made hold repair put three delay cells on the paths from
 # partner_out_mode, and global route read -1.37 ns on them against -0.88 ns with 11 buffers.
 set rescale_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_rescale/u_sample_gate/u_cell]
-set rescale_data [get_pins -hierarchical *u_rescale/reference_*/D]
+set rescale_data [get_pins -hierarchical {*u_rescale/rounded_*/D *u_rescale/lost_*/D}]
 set skew_buffers 0
 while {$skew_buffers < 12} {
     set slack [get_property [lindex [find_timing_paths -path_delay max -to $rescale_data] 0] slack]

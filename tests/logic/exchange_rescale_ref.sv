@@ -1,4 +1,4 @@
-// Earlier form of the exchange rescale, kept as the reference for the proof of its datapath.
+// Earlier one-cycle form of the exchange rescale, kept as the reference for the proof of its two stages.
 module exchange_rescale_ref (
     input  logic [9:0][3:0] scale_table,
     input  logic [11:0]     sample_i,
