@@ -315,17 +315,22 @@ while {1} {
 }
 # USEFUL SKEW AT THE EXCHANGE
 # The exchange's rescale registers take the partitions' partner_out pins, which come out of
-# each partition's tree, and pass their result on with over 3 ns to spare. Their gates' clock
-# is delayed, one buffer at a time, until the worst path into them meets setup. More skew does
-# not pay: aimed at 0.6 ns, 14 buffers made hold repair put three delay cells on the paths from
-# partner_out_mode, and global route read -1.37 ns on them against -0.88 ns with 11 buffers.
+# each partition's tree, and their saturation logic drives the partner_in pins. Their gates'
+# clock is delayed, one buffer at a time, while the worst path into them misses setup and the
+# worst path out of them has at least 0.2 ns more slack, so that the two sides end about even.
+# More skew does not pay: aimed at 0.6 ns, 14 buffers made hold repair put three delay cells on
+# the paths from partner_out_mode, and global route read -1.37 ns on them against -0.88 ns with
+# 11 buffers.
 set rescale_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_rescale/u_sample_gate/u_cell]
-set rescale_data [get_pins -hierarchical {*u_rescale/rounded_*/D *u_rescale/lost_*/D}]
+set rescale_registers [get_cells -hierarchical {*u_rescale/rounded_* *u_rescale/lost_*}]
+set rescale_data [get_pins -of_objects $rescale_registers -filter "lib_pin_name == D"]
 set skew_buffers 0
 while {$skew_buffers < 12} {
     set slack [get_property [lindex [find_timing_paths -path_delay max -to $rescale_data] 0] slack]
-    puts [format "CTS exchange: worst setup into the rescale registers %.3f ns, %d buffers on each gate's clock" $slack $skew_buffers]
-    if {$slack >= 0.05} {
+    set slack_out [get_property [lindex [find_timing_paths -path_delay max -from $rescale_registers] 0] slack]
+    puts [format "CTS exchange: worst setup into the rescale registers %.3f ns, out of them %.3f ns, %d buffers on each gate's clock" \
+        $slack $slack_out $skew_buffers]
+    if {$slack >= 0.05 || $slack_out - $slack < 0.2} {
         break
     }
     foreach gate $rescale_gates {
