@@ -64,13 +64,16 @@ ci: model-test function-polarization function-top early-polarization early-top f
     scan-shift-placed physical-trunk-sample kit-grid-sample logic-proofs
 
 # The combiner's round and saturate against the specification's form, and the exchange
-# rescale's two stages against its earlier one-cycle form, each proved for every input and once
-# on a design that is wrong on purpose, which must fail.
+# rescale's two stages against its earlier one-cycle form, joined and over time with their
+# register, each proved for every input and once on a design that is wrong on purpose, which
+# must fail.
 logic-proofs:
 	bash tests/logic/check_round_saturate.sh
 	! bash tests/logic/check_round_saturate.sh tests/cases/round_saturate_wrong_carry.sv >/dev/null
 	bash tests/logic/check_exchange_rescale.sh
 	! bash tests/logic/check_exchange_rescale.sh tests/cases/exchange_rescale_wrong_saturation.sv >/dev/null
+	bash tests/logic/check_exchange_sequence.sh
+	! bash tests/logic/check_exchange_sequence.sh tests/cases/exchange_rescale_swapped_axes.sv >/dev/null
 
 # OWN CHECKS
 # The scan shift simulation traces and shifts every chain of both levels. CI runs it on the
