@@ -358,3 +358,80 @@ were answered.
        is among the failing ones. The walk is to report its end cell with
        its next functional change.
      - Open.
+
+The fourth change splits the exchange rescale over the two transport cycles.
+The exchange register holds the shifted sum and the count of lost carries,
+and the correction and saturation follow it on the way to the partner's
+``partner_in_`` register. The reviewer's pass was made on the change before
+the build, and its findings were answered before the top was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C14
+     - The top's side of ``partner_in_`` was over its half-period budget
+       as first mapped: the decrement came out as a 16-deep ripple, and
+       clock to pin read 3.07 to 3.43 ns on its own against 3.571 ns.
+     - serious
+     - The borrow is a zero detect of the low bits and each limit a test
+       of the bits at and above 15. The path out of the register is timed
+       at every stage with the partition's view.
+     - ``runs/rescale_depth.rst``, sign-off slack of the top.
+   * - C15
+     - The tree stage still delayed the rescale registers' clock until the
+       path into them met setup, and every buffer now also delays the
+       launch into the saturation.
+     - serious
+     - The skew stops once the path out has less than 0.2 ns more slack
+       than the path in (``flow/top/cts.tcl``).
+     - The tree stage's log in ``runs/rescale_depth.rst``.
+   * - C16
+     - The specification's cycle table, the interface's ``partner_in_``
+       rows and the integration notes described a register that holds the
+       saturated reference.
+     - moderate
+     - The specification says how the function spans the two cycles, and
+       the interface says that the top's saturation drives ``partner_in_``.
+       The requirements name a one-cycle shift-and-add rescale. We read
+       the shift-and-add as done in cycle 1, with its saturation after the
+       register, and the owner has not yet confirmed that reading.
+     - Open for the owner's reading.
+   * - C17
+     - The proof joined the two stages in a copy of the wiring, so an
+       exchanged axis, a narrowed register or a wrong reset value in
+       ``exchange_rescale`` itself would pass.
+     - moderate
+     - ``tests/logic/check_exchange_sequence.sh`` proves the module with its
+       register, gate and reset equal in every cycle to the one-cycle form
+       by temporal induction, and fails on a design whose I saturation
+       reads the Q register.
+     - ``make logic-proofs``.
+   * - C18
+     - Inside the partition ``partner_in_`` does not go straight into a
+       flop. ``partner_in_valid`` selects between the port and the held
+       reference on the way to the operand register.
+     - minor
+     - The half-period split of ``partner_in_`` stays, so the partition
+       keeps its half for that select.
+     - Reading of the partition RTL.
+   * - C19
+     - The saturation logic is tested only by scan patterns that launch in
+       the top and capture in the partition, and ``partner_in_`` may now
+       glitch within a cycle.
+     - minor
+     - Noted for integration. The exchange adds 48 scan flops.
+     - ``doc/integration.rst``.
+   * - C20
+     - The proofs compare with the earlier RTL, not with the specification's
+       formula, and do not show that the partition's own-switch rescaler is
+       the same function.
+     - minor
+     - Noted. The bench compares both with the model at every symbol.
+     - Open.
+

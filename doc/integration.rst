@@ -476,19 +476,15 @@ levels' sign-off (goal at most 4, passed). At the ports the loop shows as
 the FEC outputs of a pair, which leave in the same cycle, four cycles after
 the pair's outputs of the slot before when both slots were read.
 
-The exchange's rescale is the tightest path across the levels. It runs from
-a partition's ``partner_out_mode`` pins through some 30 logic levels, and the
-rescale registers' clock is delayed by useful-skew buffers (8 on each gate in
-the release build, by the tree stage's log).
-
-In that build the lookup fed a subtractor and a binary shifter, and the lost
-carries and the saturation were worked out after the shift. The datapath is
-now a module of its own, ``exchange_rescale_datapath``, with a one-hot net
-shift, the saturation compared on the sample beside the shifter and the
-decrement by the lost carries selected with the shift. It is proved equal to
-the earlier form for every input (``make logic-proofs``). On its own it is
-about 1 ns shallower and 50% larger (``runs/rescale_depth.rst``). The top has
-not yet been rebuilt on it.
+The exchange's rescale spans the two transport cycles. The scale lookup and
+the shift-and-add load the exchange register from a partition's
+``partner_out_`` pins, and the correction by the lost carries and the
+saturation run from that register to the partner's ``partner_in_`` pins.
+The tree stage delays the rescale registers' clock by useful-skew buffers
+only while the path into them misses setup and the path out of them has at
+least 0.2 ns more slack. Note for test that the saturation logic is covered
+only by scan patterns that launch in the top and capture in a partition, and
+that ``partner_in_`` may change more than once within a cycle.
 
 Hand-off views
 --------------

@@ -700,7 +700,7 @@ parameter ``NTAPS`` (default 8) must equal the top's ``TAPS``.
      - in
      - 16
      - ``core_clk``
-     - rescaled reference from the exchange
+     - rescaled reference from the exchange, saturated by top logic after the exchange register
    * - ``partner_in_valid``
      - in
      - 1

@@ -243,6 +243,14 @@ one least significant bit per term on top of the error of the form. We use
 the same function, written ``rescale(x, a, b)`` below, in the partner
 exchange and in the own-switch rescale of the delay line.
 
+In the exchange the function spans the two transport cycles. The exchange
+register holds the shifted sum (20 bits) and the count of carries lost at
+the cut (0 to 2) for each axis. The count is taken off and the result is
+saturated after the register, on the way to the partner's ``partner_in_``
+register. The lookup and the shift-and-add follow the partition's output
+register, whose path starts late at the end of its clock tree, while the
+path out of the exchange register is otherwise a spine crossing.
+
 Canceller
 ---------
 
@@ -470,9 +478,9 @@ register to the partner's combiner register is four cycles:
    * - 0
      - combiner register of stream s (drives ``partner_out_``)
    * - 1
-     - rescale register of the exchange in the top
+     - exchange register in the top (shifted sum and lost carries)
    * - 2
-     - ``partner_in_`` register of the partner (input of the tap-0 multiplier)
+     - ``partner_in_`` register of the partner (input of the tap-0 multiplier), after the top's correction and saturation
    * - 3
      - tap-0 complex product in carry-save form
    * - 4

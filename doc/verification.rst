@@ -697,12 +697,6 @@ The mutation check passes at both levels, and these mutants still survive
   not reset) is no longer drawn on the RTL of f11ab35, where 25 is a
   ``STEP`` entry bit that ``tables`` catches. We have not yet looked at 26
   on its own. No rule at the ports tells 103 apart from the RTL.
-- On the RTL with ``exchange_rescale_datapath`` (31437dd) the top's survivors
-  are 7, 14, 27 and 103, with 27 of 30 and 19 of 20 caught. The new 7 inverts
-  ``~three_halves`` in the plain form's saturation select of an exchange
-  rescale, so the plain form never saturates at ``k`` of 5 and above, which no
-  run reaches. The proof of ``make logic-proofs`` covers that case. Coverage is
-  1416 of 1436 lines and 550 of 566 branches.
 - The top's 20 (bit 31 of the combiner total stuck at 1 in the range test
   of stream 0's Q axis) survived on f11ab35. That bit decides only for a
   total in -2^31 - 2^26 to -2^31, and the earlier ``saturation`` traffic
