@@ -79,6 +79,7 @@ foreach entry [far_diodes 20.0] {
 # The route stage's round stands. A round here rerouted nets that gained a diode across the tap
 # SRAM, where they shorted to VSS.
 detail_route_changed_nets $::env(REPORTS)
+release_sram_routing
 write_db $::env(OUTPUT)
 
 # TIMING AFTER THE ECO
