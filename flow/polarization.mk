@@ -193,13 +193,15 @@ polarization-eco: polarization-route
 	    $(POLARIZATION_RUN) extract_route $(POLARIZATION_ECO_THREADS) flow/common/extract.tcl \
 	        INPUT=$(POLARIZATION_ROUTE_ODB) OUTPUT=$(POLARIZATION_ROUTE_SPEF))
 	$(call polarization_step,$(POLARIZATION_ECO_REPAIR_ODB), \
-	    $(POLARIZATION_ROUTE_ODB) $(POLARIZATION_ROUTE_SPEF) $(POLARIZATION_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+	    $(POLARIZATION_ROUTE_ODB) $(POLARIZATION_ROUTE_SPEF) $(POLARIZATION_SCRIPTS)/eco.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
+	    flow/common/eco.tcl flow/common/parasitics.tcl \
 	    $(POLARIZATION_SCRIPTS)/channel_buffers.tcl flow/common/clock_tree.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco.tcl \
 	        INPUT=$(POLARIZATION_ROUTE_ODB) OUTPUT=$(POLARIZATION_ECO_REPAIR_ODB) REPORTS=$(POLARIZATION_REPORTS) \
 	        SPEF=$(POLARIZATION_ROUTE_SPEF) CORNERS="slow fast")
 	$(call polarization_step,$(POLARIZATION_ECO_ODB), \
-	    $(POLARIZATION_ECO_REPAIR_ODB) $(POLARIZATION_SCRIPTS)/eco_route.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+	    $(POLARIZATION_ECO_REPAIR_ODB) $(POLARIZATION_SCRIPTS)/eco_route.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
+	    flow/common/eco.tcl flow/common/parasitics.tcl \
 	    $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco_route $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco_route.tcl \
 	        INPUT=$(POLARIZATION_ECO_REPAIR_ODB) OUTPUT=$(POLARIZATION_ECO_ODB) REPORTS=$(POLARIZATION_REPORTS) \

@@ -5,6 +5,7 @@ source flow/common/routing.tcl
 source flow/polarization/channel_buffers.tcl
 source flow/common/clock_tree.tcl
 source flow/common/eco.tcl
+source flow/polarization/eco_repair.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The changed nets are routed globally over the other nets' guides, with each layer's whole
 # track capacity, as in the top's ECO (flow/top/eco.tcl), so that no net goes round the

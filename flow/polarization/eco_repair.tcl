@@ -1,0 +1,100 @@
+# SRAM ROUTING BLOCKAGES
+# The ECO's router crossed the tap SRAM on Metal4 in earlier trials and shorted to its supply,
+# since the SRAM's LEF leaves gaps on Metal4 that its layout does not. While the ECO routes,
+# every SRAM is blocked on Metal2 to Metal4 except a band of 3 um along its pin edge (the
+# bottom edge, placed R0), and the blockages are taken out before the database is written.
+proc sram_routing_boxes {} {
+    set block [ord::get_db_block]
+    set band [ord::microns_to_dbu 3.0]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[$inst getOrient] ne "R0"} {
+            error "ECO: SRAM [$inst getName] is placed [$inst getOrient], its pin edge is not the bottom"
+        }
+        set box [$inst getBBox]
+        foreach layer {Metal2 Metal3 Metal4} {
+            lappend boxes [list $layer [$box xMin] [expr {[$box yMin] + $band}] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+proc block_sram_routing {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach entry [sram_routing_boxes] {
+        lassign $entry layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    puts "ECO: [llength [sram_routing_boxes]] routing blockages over the SRAMs"
+}
+proc release_sram_routing {} {
+    set block [ord::get_db_block]
+    set wanted [sram_routing_boxes]
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set entry [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$entry in $wanted} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    if {$removed != [llength $wanted]} {
+        error "ECO: $removed of [llength $wanted] SRAM routing blockages found to take out"
+    }
+    puts "ECO: $removed SRAM routing blockages taken out"
+}
+# REMAINING SLEW
+# repair_design leaves a net over the slew limit where its driver has no stronger size
+# (sg13g2_a22oi_1, sg13g2_xnor2_1), since it adds no buffer on a routed net, and where the
+# size it chose still falls short. Each such driver takes the next stronger size of its cell
+# that the library has, and where there is none a buffer goes at its output.
+proc stronger_master {name} {
+    if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+        return ""
+    }
+    foreach stronger {2 4 8 16} {
+        if {$stronger > $size && [[ord::get_db] findMaster ${base}_$stronger] ne "NULL"} {
+            return ${base}_$stronger
+        }
+    }
+    return ""
+}
+proc repair_remaining_slew {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] $net
+        }
+    }
+    set resized 0
+    set buffered 0
+    dict for {driver net} $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+        set master [stronger_master [[$inst getMaster] getName]]
+        if {$master ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr resized
+        } else {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr buffered
+        }
+    }
+    puts "ECO: [dict size $drivers] drivers still over the slew limit, $resized resized, $buffered buffered"
+}
