@@ -51,7 +51,8 @@ proc release_sram_routing {} {
 # repair_design leaves a net over the slew limit where its driver has no stronger size
 # (sg13g2_a22oi_1, sg13g2_xnor2_1), since it adds no buffer on a routed net, and where the
 # size it chose still falls short. Each such driver takes the next stronger size of its cell
-# that the library has, and where there is none a buffer goes at its output.
+# that the library has, and where there is none a buffer goes at its output. insert_buffer
+# is given the names, since it stopped with a segmentation fault while making one.
 proc stronger_master {name} {
     if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
         return ""
@@ -92,7 +93,8 @@ proc repair_remaining_slew {} {
         } else {
             lassign [$inst getLocation] x y
             insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered
             incr buffered
         }
     }
