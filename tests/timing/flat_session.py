@@ -45,6 +45,7 @@ def run_sta(script, arguments, log, extra=None):
                        TOP_SPEF=arguments.top_spef,
                        PARTITION_SPEF=arguments.partition_spef,
                        SDC=arguments.sdc,
+                       MODE=getattr(arguments, "mode", ""),
                        **(extra or {}))
     os.makedirs(os.path.dirname(os.path.abspath(log)), exist_ok=True)
     command = ["sta", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, script)]

@@ -38,6 +38,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# PARTITION EXCEPTION ACROSS THE BOUNDARY
+# In shift mode the top's constraints time rx_rst_n into the partitions, where the read side
+# takes it through a core_clk synchronizer that test mode does not bypass. The partition's own
+# shift constraints give that first stage no hold check, since it is a crossing, and flat timing
+# reads only the top's constraints, so the same exception is set here on each instance.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+    foreach instance $partitions {
+        set first_stages [get_pins -quiet $instance/u_buffer_read/u_rx_reset_sync/stage1*/D]
+        if {[llength $first_stages] == 0} {
+            error "flat session: no read-side rx reset synchronizer in $instance"
+        }
+        set_false_path -hold -from [get_ports rx_rst_n] -to $first_stages
+    }
+    puts "flat: rx_rst_n first-stage hold exception set on [llength $partitions] partitions"
+}
+
 # UNANNOTATED DRIVERS
 # A driver with loads but no parasitics would be timed as an ideal wire. Only the placement
 # estimate leaves clock nets out, so a clock driver is let through there alone.
