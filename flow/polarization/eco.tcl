@@ -50,6 +50,8 @@ foreach inst [$channel_group getInsts] {
     }
 }
 legalize_changed_cells $joined
+repair_remaining_slew 0
+legalize_changed_cells $joined
 
 global_route_changed_nets $::env(REPORTS)
 write_db $::env(OUTPUT)

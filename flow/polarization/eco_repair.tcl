@@ -52,7 +52,8 @@ proc release_sram_routing {} {
 # (sg13g2_a22oi_1, sg13g2_xnor2_1), since it adds no buffer on a routed net, and where the
 # size it chose still falls short. Each such driver takes the next stronger size of its cell
 # that the library has, and where there is none a buffer goes at its output. insert_buffer
-# is given the names, since it stopped with a segmentation fault while making one.
+# is given the names, since it stopped with a segmentation fault while making one. After
+# legalization, a driver whose new size went back gets a buffer (resize 0).
 proc stronger_master {name} {
     if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
         return ""
@@ -64,7 +65,7 @@ proc stronger_master {name} {
     }
     return ""
 }
-proc repair_remaining_slew {} {
+proc repair_remaining_slew {{resize 1}} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -87,7 +88,7 @@ proc repair_remaining_slew {} {
     dict for {driver net} $drivers {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
         set master [stronger_master [[$inst getMaster] getName]]
-        if {$master ne ""} {
+        if {$resize && $master ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             incr resized
         } else {

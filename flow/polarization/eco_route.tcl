@@ -76,10 +76,11 @@ foreach entry [far_diodes 20.0] {
     odb::dbInst_destroy $diode
 }
 
-# The ECO adds no round of diodes of its own, and the nets still over the ratio are reported.
-# The route stage's round stands. A round here rerouted nets that gained a diode across the tap
-# SRAM, where they shorted to VSS.
+# One round of diodes on the nets still over the ratio. A round here once rerouted nets that
+# gained a diode across the tap SRAM, where they shorted to VSS; the blockages over the SRAMs
+# now keep them off it.
 detail_route_changed_nets $::env(REPORTS)
+eco_antenna_round $::env(REPORTS)
 release_sram_routing
 write_db $::env(OUTPUT)
 
