@@ -2,6 +2,7 @@ source flow/common/views.tcl
 read_db $::env(INPUT)
 source flow/common/routing.tcl
 source flow/common/eco.tcl
+source flow/polarization/eco_repair.tcl
 
 # SRAM PINS
 # The tie nets on the SRAMs' pins are routed again whole. On the rebuilt partition, with 1,066
@@ -75,10 +76,12 @@ foreach entry [far_diodes 20.0] {
     odb::dbInst_destroy $diode
 }
 
-# The ECO adds no round of diodes of its own, and the nets still over the ratio are reported.
-# The route stage's round stands. A round here rerouted nets that gained a diode across the tap
-# SRAM, where they shorted to VSS.
+# One round of diodes on the nets still over the ratio. A round here once rerouted nets that
+# gained a diode across the tap SRAM, where they shorted to VSS; the blockages over the SRAMs
+# now keep them off it.
 detail_route_changed_nets $::env(REPORTS)
+eco_antenna_round $::env(REPORTS)
+release_sram_routing
 write_db $::env(OUTPUT)
 
 # TIMING AFTER THE ECO
