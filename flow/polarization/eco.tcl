@@ -32,6 +32,7 @@ read_route_parasitics $::env(SPEF) $::env(CORNERS)
 # Nets round the tap SRAM were held as routed while the ECO's router could cross the SRAM, and
 # the last build's slew and setup misses were on such nets. The blockages over the SRAMs now
 # keep the new routes off them, so every net may change.
+record_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_remaining_slew
 repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup"
@@ -50,7 +51,7 @@ foreach inst [$channel_group getInsts] {
     }
 }
 legalize_changed_cells $joined
-repair_remaining_slew 0
+buffer_restored_slew_drivers
 legalize_changed_cells $joined
 
 global_route_changed_nets $::env(REPORTS)

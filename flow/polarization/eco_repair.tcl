@@ -52,8 +52,7 @@ proc release_sram_routing {} {
 # (sg13g2_a22oi_1, sg13g2_xnor2_1), since it adds no buffer on a routed net, and where the
 # size it chose still falls short. Each such driver takes the next stronger size of its cell
 # that the library has, and where there is none a buffer goes at its output. insert_buffer
-# is given the names, since it stopped with a segmentation fault while making one. After
-# legalization, a driver whose new size went back gets a buffer (resize 0).
+# is given the names, since it stopped with a segmentation fault while making one.
 proc stronger_master {name} {
     if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
         return ""
@@ -65,7 +64,8 @@ proc stronger_master {name} {
     }
     return ""
 }
-proc repair_remaining_slew {{resize 1}} {
+
+proc slew_drivers {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -80,24 +80,71 @@ proc repair_remaining_slew {{resize 1}} {
         }
         set net [get_nets -of_objects $pin]
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name $driver] $net
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            dict set drivers [$inst getName] $net
         }
     }
+    return $drivers
+}
+
+proc buffer_driver_output {inst net} {
+    lassign [$inst getLocation] x y
+    set index [incr ::eco_slew_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+}
+
+proc repair_remaining_slew {} {
+    set ::eco_slew_buffers 0
+    set block [ord::get_db_block]
     set resized 0
-    set buffered 0
-    dict for {driver net} $drivers {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    dict for {name net} [slew_drivers] {
+        set inst [$block findInst $name]
         set master [stronger_master [[$inst getMaster] getName]]
-        if {$resize && $master ne ""} {
+        if {$master ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             incr resized
         } else {
-            lassign [$inst getLocation] x y
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered
-            incr buffered
+            buffer_driver_output $inst $net
         }
     }
-    puts "ECO: [dict size $drivers] drivers still over the slew limit, $resized resized, $buffered buffered"
+    puts "ECO: drivers still over the slew limit after repair: $resized resized, $::eco_slew_buffers buffered"
+}
+
+# SLEW DRIVERS SENT BACK
+# A driver that was over the slew limit on the routed parasitics, and whose new size went back
+# at legalization, gets a buffer at its output. Its net then carries placement estimates, which
+# read under the limit for a route round the tap SRAM, so the drivers are taken from the list
+# made on the routed parasitics before repair (record_slew_drivers).
+proc record_slew_drivers {} {
+    set ::eco_slew_drivers [slew_drivers]
+}
+
+proc buffer_restored_slew_drivers {} {
+    set block [ord::get_db_block]
+    set buffered 0
+    dict for {name net} $::eco_slew_drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $::eco_masters $name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        if {[llength $loads] == 1 && [string match eco_slew_buffer_* [lindex $loads 0]]} {
+            continue
+        }
+        buffer_driver_output $inst $net
+        incr buffered
+    }
+    puts "ECO: $buffered slew drivers sent back at legalization buffered"
 }
