@@ -685,68 +685,164 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutation check passes at both levels, and these mutants still survive
-(CI run of the landing commit; the draw follows the RTL's text):
+The mutation check passes at both levels. The top's figures below come
+from ``signoff run signoff/ratsnake_xpic.toml --only
+lock,design,bench,mutants,coverage -j 4`` on commit 9631f88, whose RTL and
+bench are those of f410065. Every group printed PASS and the verdict was
+``SIGNOFF PARTIAL`` (only these groups run).
 
-- Top: 14 (the saturation compare of a reference rescaler, bit 7 of the
-  18-bit total, which cannot change the compare's result), 26 (the second
-  stage of partition 2's core reset synchronizer not reset) and 103 (a
-  partition's core reset synchronizer with its first stage stuck at 1, so
-  the reset is released one cycle early; drawn as 99 before an earlier RTL
-  change). The former 25 (a write side reset synchronizer's second stage
-  not reset) is no longer drawn on the RTL of f11ab35, where 25 is a
-  ``STEP`` entry bit that ``tables`` catches. We have not yet looked at 26
-  on its own. No rule at the ports tells 103 apart from the RTL.
-- The top's 20 (bit 31 of the combiner total stuck at 1 in the range test
-  of stream 0's Q axis) survived on f11ab35. That bit decides only for a
-  total in -2^31 - 2^26 to -2^31, and the earlier ``saturation`` traffic
-  reached that range only once on stream 0's Q axis, which did not show the
-  mutant. The mutant sits in only one of the two range tests, and the carry
-  into bit 26 picks between them. With
-  ``STEP`` of QPSK at 6 in ``saturation`` such totals occur on both axes of
-  every stream, and ``saturation`` catches 20. The top then catches 28 of
-  30 and 19 of 20, against 27 of 30 and 19 of 20 before (``signoff run
-  signoff/ratsnake_xpic.toml --only lock,design,bench,mutants,coverage -j
-  4`` on f11ab35 with and without the new case). Coverage stays at 1376 of
-  1396 lines and 551 of 567 branches.
-- Partition: 34, 35 and 103, and formerly 31, which the check now proves
-  equivalent by itself. On the RTL with ``round_saturate`` and the copied
-  rescale controls (85b8f4e) the same three faults survive as 33, 34 and
-  103 (``signoff run ... --only lock,design,bench,mutants,coverage`` on that
-  commit): 34 and 35 below are drawn as 33 and 34 there.
+.. list-table::
+   :header-rows: 1
 
-  - 31 inverts bit 0 of the sum that an update lane's delay-line index
-    compares with 10. Because 10 is even, the sums 2n and 2n+1 always fall
-    on the same side, so the result never changes.
-  - 34 drops the reset of the mode-switch control's ``restores``. It is
-    written from the offer of every switch before the exchange reads it,
-    so a value left over from before a reset is never used.
-  - 35 sets the read side's ``holds_two`` at every shift, where the RTL
-    asks for three words held. The top reads a stream only while
-    ``tracker_ready`` shows more than 16 words after the previous shift,
-    and the count cannot fall before the read's own shift two cycles later,
-    because the read side holds its copy of the write pointer while a flush
-    is requested and starts a flush only with no read in flight. The
-    tightest case, a read taken at exactly 17 words with nothing written
-    before its shift, still finds 17 words (also the lowest that a probe of
-    the twelve runs saw at any of 113,274 shifts), so the compare never
-    decides. Only an ``rx_rst_n`` pulse shorter than the six ``core_clk``
-    cycles that the integration notes require could pull the write pointer
-    back under a pending shift.
-  - 103 stops the reference clear at pairing. Every pair in the cases forms
-    after its streams have read enough unpaired symbols to leave zeros in
-    the whole delay line (11 entries). A test needs a pair that forms again
-    within 10 unpaired symbols of a break, without a pause of 13 to 2,000
-    rx cycles, and with the same reads under every timing variant. We have
-    not found such traffic yet.
+   * - Check
+     - Result
+   * - ``bench``
+     - 16 of 16 items
+   * - ``coverage``
+     - lines 98.567% (1376 of 1396), branches 97.183% (552 of 568)
+   * - ``mutants``, all
+     - 27 of 30 caught, 1 more proved equivalent
+   * - ``mutants``, control
+     - 19 of 20 caught, 1 set aside (104, redrawn)
 
-101 (a ``SCALE`` entry condition stuck at 1) is caught by ``tables`` since
-its entries are written one at a time. The partition now catches 28 of 30
-and 19 of 20, and the top 28 of 30 and 19 of 20, in the CI run of 50f0d52.
-The partition keeps 28 of 30 and 19 of 20 on the RTL of 4b3c326, where 35
-takes the place of 31.
-The counts and survivors stay the same with ``dropout_skew`` in the
-``partner_stop`` run.
+The survivors are listed below with the reason that no run catches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 7
+     - ``exchange_rescale_saturate.sv:43``, Q axis of exchange
+       ``g_carrier[0].g_direction[0]``
+     - bit 18 of ``rounded`` stuck at 0 in the lower limit test for two
+       lost carries
+   * - 14
+     - ``reference_rescaler.sv:46``, ``u_polarization3``, lane 1, Q axis
+     - bit 7 of ``total`` stuck at 0 in ``total > 18'sd32767``
+   * - 28
+     - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
+     - ``stage2`` never reset
+   * - 103 (control)
+     - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
+     - ``stage1`` stuck at 1
+
+Mutant 7
+~~~~~~~~
+
+The mutant would make the exchange pass ``rounded - lost`` unsaturated
+when ``rounded`` is -32768 or -32767 with two lost carries (0x7FFE or
+0x7FFF in place of 0x8000). The first stage never gives such a sum, for
+any partner output, pair of modes or scale table. It computes ``rounded =
+floor(m * x * 2^(k-5))`` with ``m`` = 32, 48 or 21 for the three forms,
+``k`` = ``E_b - E_a`` and ``x`` the 12-bit combiner output. A carry is lost
+only where at least two terms are shifted right:
+
+- The 3/2 form loses one carry at most, and only for ``k <= 0``, where
+  ``|rounded| <= 3072``.
+- The 2/3 form loses one carry for ``k <= 2``, where ``|rounded| <= 5376``,
+  and two only for ``k <= 0``, where ``|rounded| <= 1344``.
+
+The limits need ``|rounded| >= 32767``, so no limit test in the arms for
+one or two lost carries ever decides. A writable ``SCALE`` entry changes
+``k`` but not these bounds, so no traffic can reach the mutant on any axis
+of any exchange. ``make logic-proofs`` proves this for every input:
+``tests/logic/check_exchange_saturate_reach.sh`` shows that the second
+stage with those limit tests taken out
+(``tests/cases/exchange_rescale_unreached_limit.sv``) gives the same
+references behind the real first stage, and it fails on
+``tests/cases/exchange_rescale_reached_limit.sv``, which drops the same
+bit where no carry is lost. A copy with exactly mutant 7 also proves
+equal. The register between the stages only holds the first stage's
+outputs (zero after reset), and ``check_exchange_sequence.sh`` covers it.
+
+Mutant 14
+~~~~~~~~~
+
+``total`` is 18 bits signed, so ``total > 32767`` holds exactly when bit
+17 is 0 and bit 16 or 15 is 1. Bits 14 to 0, bit 7 among them, cannot
+change the result. The same holds in every rescaler of every partition,
+and the draw picks one of them.
+
+Mutant 28
+~~~~~~~~~
+
+With ``stage2`` not reset, the synchronizer still releases partition 2 at
+the same edge, since ``stage2`` takes the reset value of ``stage1`` at the
+first edge of every reset. Only the assertion moves. Partition 2 stays out
+of reset from the fall of ``core_rst_n`` to the next ``core_clk`` edge,
+takes that edge as a normal cycle and is reset right after it. A pulse of
+``core_rst_n`` shorter than a cycle gives the same picture with a
+one-cycle partition reset. No port rule can tell this apart from the RTL:
+
+- Every register of both levels has an asynchronous reset. At that edge
+  every register that reads partition 2 is already held in reset by a
+  synchronizer that asserts at once from ``core_rst_n``: the top's core
+  domain, the rx_clk domains of the top and partition 2's own write side.
+  Whatever partition 2 computes at that edge is cleared in the same
+  cycle.
+- Its SRAMs keep what is written at that edge. A tap snapshot written then
+  is never read, because the reset clears ``snapshot_valid``, and the core
+  port of the input buffer only reads.
+- Every output port is driven by a register of the top, and the bench
+  samples at the clock edges, so the old values of partition 2 before the
+  edge reach no port.
+
+``reset_core`` and the core reset between ``partner_stop`` and
+``dropout_skew`` already assert ``core_rst_n`` with ``stage2`` at 1 while
+traffic runs, which is the only case where the mutant differs, and both
+pass with it.
+
+Mutant 103
+~~~~~~~~~~
+
+With ``stage1`` at 1, partition 2 is released at the first ``core_clk``
+edge after ``core_rst_n`` rises, one edge ahead of the top's own
+synchronizer. The assertion is unchanged. In that extra cycle every input
+of the partition still holds the top's reset value (no read, no
+configuration write, no partner sample), because the stream readers, the
+configuration decoder and the exchanges are all in the top. The partition
+only starts its own synchronizers one cycle early, and the bench compares
+symbol sequences, not cycle times. No rule at the ports tells it apart.
+
+Partition
+~~~~~~~~~
+
+The partition's bench is unchanged since its last run, which left 34, 35
+and 103, and formerly 31, which the check now proves equivalent by itself.
+On the RTL with ``round_saturate`` and the copied rescale controls
+(85b8f4e) the same three faults survive as 33, 34 and 103 (``signoff run
+... --only lock,design,bench,mutants,coverage`` on that commit): 34 and 35
+below are drawn as 33 and 34 there.
+
+- 31 inverts bit 0 of the sum that an update lane's delay-line index
+  compares with 10. Because 10 is even, the sums 2n and 2n+1 always fall
+  on the same side, so the result never changes.
+- 34 drops the reset of the mode-switch control's ``restores``. It is
+  written from the offer of every switch before the exchange reads it, so
+  a value left over from before a reset is never used.
+- 35 sets the read side's ``holds_two`` at every shift, where the RTL asks
+  for three words held. The top reads a stream only while
+  ``tracker_ready`` shows more than 16 words after the previous shift, and
+  the count cannot fall before the read's own shift two cycles later,
+  because the read side holds its copy of the write pointer while a flush
+  is requested and starts a flush only with no read in flight. The
+  tightest case, a read taken at exactly 17 words with nothing written
+  before its shift, still finds 17 words (also the lowest that a probe of
+  the twelve runs saw at any of 113,274 shifts), so the compare never
+  decides. Only an ``rx_rst_n`` pulse shorter than the six ``core_clk``
+  cycles that the integration notes require could pull the write pointer
+  back under a pending shift.
+- 103 stops the reference clear at pairing. Every pair in the cases forms
+  after its streams have read enough unpaired symbols to leave zeros in
+  the whole delay line (11 entries). A test needs a pair that forms again
+  within 10 unpaired symbols of a break, without a pause of 13 to 2,000
+  rx cycles, and with the same reads under every timing variant. We have
+  not found such traffic yet.
+
+The partition catches 28 of 30 and 19 of 20 in the CI run of 50f0d52, and
+keeps these counts on the RTL of 4b3c326, where 35 takes the place of 31.
 
 Running
 -------

@@ -45,7 +45,7 @@ Slow corner unless named.
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
 | Coverage, lines and branches | 90% | partition 98.28% and 96.58%, top 98.57% and 97.18% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 at both levels | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Combiner round and saturate | equal to the specification's form | proved for every input at widths 37 and 28 | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
 | Setup and hold after the tree | met | partition -0.20 and +0.05 ns, top -0.63 and +0.05 ns, estimated (setup MISS) | tree stage logs |
