@@ -173,6 +173,7 @@ top-eco: top-route
 	        INPUT=$(TOP_ROUTE_ODB) OUTPUT=$(TOP_ROUTE_SPEF) STAGE_THREADS=8)
 	$(call top_step,$(TOP_ECO_ODB), \
 	    $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+	    flow/polarization/eco_repair.tcl \
 	    $(TOP_SCRIPTS)/fences.tcl flow/common/clock_tree.tcl $(TOP_SDC) $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco $(TOP_SCRIPTS)/eco.tcl \
 	        INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) REPORT_DIR=$(TOP_REPORTS) \

@@ -9,6 +9,7 @@ source flow/common/routing.tcl
 source flow/top/wire_values.tcl
 source flow/common/clock_tree.tcl
 source flow/common/eco.tcl
+source flow/polarization/eco_repair.tcl
 source flow/top/fences.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The changed nets are routed globally over the other nets' guides, which fill the spine with the
@@ -59,7 +60,11 @@ read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells and swaps pins, so that it changes no net's pins but its own.
+# The slew passes are the partition's (flow/polarization/eco_repair.tcl): in the first build
+# on the two-stage exchange, 38 pins in the stem stayed over the limit after the ECO.
+record_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
+repair_remaining_slew
 repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup,swap"
 # Hold is repaired to 0.06 ns: at 0.03 ns the sixth route's ECO left -0.010 ns at three scan
 # inputs of the register bank once routed.
@@ -67,6 +72,9 @@ repair_timing -hold -hold_margin 0.06
 
 # LEGALIZATION
 # New cells join the fence they stand in, or the nearest one.
+join_fences
+legalize_changed_cells {}
+buffer_restored_slew_drivers
 join_fences
 legalize_changed_cells {}
 

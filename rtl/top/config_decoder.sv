@@ -409,6 +409,16 @@ module config_decoder #(
         end
     end
 
+    // LAST WORD
+    // The index registers test these directly rather than state_next, which also carries the
+    // header checks of CHECK: through state_next the header register's path into index_q and
+    // word_select_q was 7 ns of logic at the slow corner.
+    logic last_write;
+    logic last_tap;
+
+    assign last_write = index_q == item_count_q - 5'd1;
+    assign last_tap   = index_q == TAP_WORDS - 5'd1;
+
     always_comb begin
         state_next = state_q;
         case (state_q)
@@ -431,7 +441,7 @@ module config_decoder #(
                 end
             end
             WRITE: begin
-                if (index_q == item_count_q - 5'd1) begin
+                if (last_write) begin
                     state_next = RESPOND;
                 end
             end
@@ -440,7 +450,7 @@ module config_decoder #(
             end
             COLLECT: begin
                 if (readback_answer) begin
-                    if (index_q == TAP_WORDS - 5'd1) begin
+                    if (last_tap) begin
                         state_next = RESPOND;
                     end else begin
                         state_next = REQUEST;
@@ -495,7 +505,7 @@ module config_decoder #(
                 end
                 WRITE: begin
                     access_address_q <= access_address_q + 16'd1;
-                    if (state_next == RESPOND) begin
+                    if (last_write) begin
                         index_q       <= '0;
                         word_select_q <= SELECT_FIRST;
                     end else begin
@@ -504,7 +514,7 @@ module config_decoder #(
                     end
                 end
                 COLLECT: begin
-                    if (state_next == RESPOND) begin
+                    if (readback_answer && last_tap) begin
                         index_q       <= '0;
                         word_select_q <= SELECT_FIRST;
                     end else if (readback_answer) begin
