@@ -66,9 +66,10 @@ record_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_remaining_slew
 repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup,swap"
-# Hold is repaired to 0.06 ns: at 0.03 ns the sixth route's ECO left -0.010 ns at three scan
-# inputs of the register bank once routed.
-repair_timing -hold -hold_margin 0.06
+# Hold is repaired to 0.1 ns. At 0.06 ns the first build on the two-stage exchange left
+# -0.011 ns at the output m_axis_fec1_tdata[10] once routed (fast corner), and at 0.03 ns the
+# sixth route's ECO left -0.010 ns at three scan inputs of the register bank.
+repair_timing -hold -hold_margin 0.1
 
 # LEGALIZATION
 # New cells join the fence they stand in, or the nearest one.
