@@ -72,3 +72,9 @@ polarization_outputs,xpic_polarization,eco routed,-0.085,-0.085,0.041,,0,689780,
 top_rtl_first,ratsnake_xpic,eco (failed),-0.803,-165.04,0.088,,,,f11ab35,on polarization_rtl (85b8f4e); 527 weak buffers sized at the tree; global route -0.99 ns TNS -60.90; routed figures; the ECO's antenna round stopped with GRT-0232 (runs/closure_top_rtl.rst)
 top_rtl_second,ratsnake_xpic,global route (failed),-0.97,-59.71,-0.21,35,,,0bc6cd2,on polarization_outputs; the incremental route after the repair of violating nets stopped with GRT-0232 (runs/closure_top_rtl.rst)
 top_rtl,ratsnake_xpic,eco routed,-0.307,-4.95,-0.086,,0,301810,dd723e1,on polarization_outputs; every net routed again after the repair on global routes; tree -0.63 ns TNS -70.23; global route -0.97 ns TNS -59.55; routed -0.517 ns; ECO sent back 30 of 94 resized cells; 6 slew pins; 4 rx_clk pins at 155.94 ps (typical); no antenna net; whole sign-off OPEN (runs/closure_top_rtl.rst)
+top_onehot_datapath,ratsnake_xpic,global route (stopped),-0.70,-12.62,-0.23,,,,31437dd,on polarization_outputs; one-hot rescale datapath; 11 skew buffers on each rescale gate (7 before); tree stage into the rescale registers -0.818 ns with no skew buffer (runs/rescale_depth.rst)
+polarization_eco_blockages_first,xpic_polarization,eco routed,0.069,0.000,0.094,,,,747e036,ECO on the routed database of 0bc6cd2 with blockages over the SRAMs and no held nets; 2 slew pins on a driver whose size went back; 1 antenna net at 213.39 against 200 (runs/closure_partition_eco.rst)
+polarization_eco_blockages_second,xpic_polarization,eco routed,0.069,0.000,0.094,,,,56f7acf,antenna round under the blockages (0 nets); slew pass on placement estimates found nothing; 2 slew pins
+polarization_eco_blockages,xpic_polarization,eco routed,0.069,0.000,0.041,,0,689940,5a6ae86,slew drivers listed before repair; 3 buffered after legalization; no slew pin; no antenna net; whole sign-off PASS with 29 passing (runs/closure_partition_eco.rst)
+top_two_stage_first,ratsnake_xpic,eco routed,-0.086,-0.435,0.000,,,,f410065,on polarization_eco_blockages_second; two-stage exchange; 6 skew buffers a gate; global route -0.48 ns TNS -3.33; 8 config decoder endpoints from header_q; 38 slew pins in the stem; clocks met; sign-off slack electrical and clocks only
+top_two_stage_second,ratsnake_xpic,eco routed,-0.177,-1.101,-0.011,,,,8b52ae3,on polarization_eco_blockages; 8 config decoder endpoints from header_q[2]; output hold -0.011 ns at m_axis_fec1_tdata[10] (fast); 25 slew pins in the stem; clocks met; sign-off slack electrical and clocks only
