@@ -162,9 +162,17 @@ top-route: top-grt
 # Repair with the extracted parasitics, then incremental global and detailed routing of the
 # changed nets. It reads the partition's views after its tree, as the tree and routing did. The
 # routed database is extracted in a session of its own, since the extraction rewrites the wires
-# that the detailed router later reads.
-TOP_ROUTE_SPEF := $(TOP_BUILD)/route.spef
-TOP_ECO_ODB    := $(TOP_BUILD)/8_3_eco.odb
+# that the detailed router later reads. A second round repairs what the first one's routing
+# left: after the first round of the build on the two-stage exchange, two hold misses at scan
+# inputs in the stem (-0.075 ns, fast corner) and 4 slew pins.
+TOP_ROUTE_SPEF  := $(TOP_BUILD)/route.spef
+TOP_ECO_ODB     := $(TOP_BUILD)/8_3_eco.odb
+TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
+TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
+TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
+TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+                   flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl flow/common/clock_tree.tcl $(TOP_SDC) \
+                   $(TOP_COMMON)
 
 top-eco: top-route
 	$(call top_step,$(TOP_ROUTE_SPEF), \
@@ -172,20 +180,31 @@ top-eco: top-route
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_extract_route flow/common/extract.tcl \
 	        INPUT=$(TOP_ROUTE_ODB) OUTPUT=$(TOP_ROUTE_SPEF) STAGE_THREADS=8)
 	$(call top_step,$(TOP_ECO_ODB), \
-	    $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
-	    flow/polarization/eco_repair.tcl \
-	    $(TOP_SCRIPTS)/fences.tcl flow/common/clock_tree.tcl $(TOP_SDC) $(TOP_COMMON), \
+	    $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_ECO_INPUTS), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco $(TOP_SCRIPTS)/eco.tcl \
 	        INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) REPORT_DIR=$(TOP_REPORTS) \
 	        SPEF=$(TOP_ROUTE_SPEF) $(TOP_ROUTE_ENV))
+	$(call top_step,$(TOP_ECO_SPEF), \
+	    $(TOP_ECO_ODB) flow/common/extract.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/12_extract_eco flow/common/extract.tcl \
+	        INPUT=$(TOP_ECO_ODB) OUTPUT=$(TOP_ECO_SPEF) STAGE_THREADS=8)
+	$(call top_step,$(TOP_RENAMED_ODB), \
+	    $(TOP_ECO_ODB) $(TOP_SCRIPTS)/eco_rename.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco_rename $(TOP_SCRIPTS)/eco_rename.tcl \
+	        INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_RENAMED_ODB))
+	$(call top_step,$(TOP_SECOND_ODB), \
+	    $(TOP_RENAMED_ODB) $(TOP_ECO_SPEF) $(TOP_ECO_INPUTS), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco_second $(TOP_SCRIPTS)/eco.tcl \
+	        INPUT_DB=$(TOP_RENAMED_ODB) OUTPUT_DB=$(TOP_SECOND_ODB) REPORT_DIR=$(TOP_REPORTS) \
+	        SPEF=$(TOP_ECO_SPEF) $(TOP_ROUTE_ENV))
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partition's GDS brings its SRAMs along.
 top-final: top-eco polarization-final
 	$(call top_step,$(TOP_FINAL).odb, \
-	    $(TOP_ECO_ODB) flow/common/finish.tcl flow/common/parasitics.tcl $(TOP_COMMON), \
+	    $(TOP_SECOND_ODB) flow/common/finish.tcl flow/common/parasitics.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/13_finish flow/common/finish.tcl \
-	        INPUT=$(TOP_ECO_ODB) OUTPUT_PREFIX=$(TOP_FINAL) STAGE_THREADS=8)
+	        INPUT=$(TOP_SECOND_ODB) OUTPUT_PREFIX=$(TOP_FINAL) STAGE_THREADS=8)
 	$(call top_step,$(TOP_FINAL).gds, \
 	    $(TOP_FINAL).odb $(POLARIZATION_FINAL).gds flow/common/gds.sh, \
 	    flow/common/gds.sh ratsnake_xpic $(TOP_FINAL).def $(TOP_FINAL).gds \
