@@ -84,6 +84,19 @@ detail_route_changed_nets $::env(REPORT_DIR)
 
 # ANTENNAS AFTER THE ECO
 # A second round of diodes on the nets still over the ratio: the route stage's one round left 3
-# nets over it (worst 217.08 against 200 on Metal3). The diodes join the nearest fence.
+# nets over it (worst 217.08 against 200 on Metal3). The diodes join the nearest fence. Every
+# placed cell is locked first, since repair_antennas legalizes on its own: on the build with
+# the two-stage exchange it moved 1,229 routed cells, stopped with DPL-0036 on three diodes,
+# and left 1,458 nets open once its diodes were taken out.
+set antenna_locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend antenna_locked $inst
+    }
+}
 eco_antenna_round $::env(REPORT_DIR) join_fences
+foreach inst $antenna_locked {
+    $inst setPlacementStatus PLACED
+}
 write_db $::env(OUTPUT_DB)
