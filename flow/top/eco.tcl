@@ -10,6 +10,26 @@ source flow/top/wire_values.tcl
 source flow/common/clock_tree.tcl
 source flow/common/eco.tcl
 source flow/polarization/eco_repair.tcl
+
+# SLEW BUFFERS AT THE TOP
+# The partition's procedure puts a slew buffer at its driver's origin. At the top a driver can
+# be a partition, whose origin is a corner of the block: the second round's buffer on
+# u_polarization3/tracker_flush went there, with 1.8 ns of slew and -1.0 ns of setup behind it.
+# Here the buffer goes at the driver's pin, and a partition's pin gets none.
+proc buffer_driver_output {inst net} {
+    if {[[$inst getMaster] isBlock]} {
+        return
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+        }
+    }
+    set index [incr ::eco_slew_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+}
 source flow/top/fences.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The changed nets are routed globally over the other nets' guides, which fill the spine with the
