@@ -78,3 +78,6 @@ polarization_eco_blockages_second,xpic_polarization,eco routed,0.069,0.000,0.094
 polarization_eco_blockages,xpic_polarization,eco routed,0.069,0.000,0.041,,0,689940,5a6ae86,slew drivers listed before repair; 3 buffered after legalization; no slew pin; no antenna net; whole sign-off PASS with 29 passing (runs/closure_partition_eco.rst)
 top_two_stage_first,ratsnake_xpic,eco routed,-0.086,-0.435,0.000,,,,f410065,on polarization_eco_blockages_second; two-stage exchange; 6 skew buffers a gate; global route -0.48 ns TNS -3.33; 8 config decoder endpoints from header_q; 38 slew pins in the stem; clocks met; sign-off slack electrical and clocks only
 top_two_stage_second,ratsnake_xpic,eco routed,-0.177,-1.101,-0.011,,,,8b52ae3,on polarization_eco_blockages; 8 config decoder endpoints from header_q[2]; output hold -0.011 ns at m_axis_fec1_tdata[10] (fast); 25 slew pins in the stem; clocks met; sign-off slack electrical and clocks only
+top_config_decoder,ratsnake_xpic,eco routed,0.000,0.000,-0.075,,,,2db75f6,on polarization_eco_blockages; config decoder index registers off state_next; ECO slew passes; setup met; 2 hold misses at scan inputs in the stem; 4 slew pins; 1458 nets open after the antenna round's legalization moved 1229 routed cells (DPL-0036); sign-off slack electrical clocks and parasitics only (runs/closure_top_two_stage.rst)
+top_second_round_locked,ratsnake_xpic,eco routed,-1.016,-15.71,0.000,,,,3b55712,second ECO round; cells locked around the antenna round; a slew buffer on u_polarization3/tracker_flush at the block's corner; 4 slew pins; 8 antenna nets
+top_second_round,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,1dc90c7,slew buffers at the driver's pin; tree 6 skew buffers a gate; global route -0.69 ns TNS -63.46; 3 slew pins at 0.911 ns; 6 antenna nets on Metal4; whole sign-off in runs/closure_top_two_stage.rst
