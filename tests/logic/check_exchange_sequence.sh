@@ -14,7 +14,7 @@ command -v yosys >/dev/null || { echo "FAIL: yosys is not on PATH"; exit 1; }
 
 log=$out/exchange_sequence_$(basename "$design" .sv).log
 if timeout 600 yosys -p "read_slang tests/logic/exchange_rescale_sequence.sv tests/logic/slgcp_model.sv \
-                 rtl/common/clock_gate.sv tests/logic/exchange_rescale_one_cycle.sv $design \
+                 rtl/common/clock_gate.sv tests/logic/exchange_rescale_one_cycle.sv tests/logic/exchange_rescale_ref.sv $design \
                  rtl/top/exchange_rescale_shift.sv rtl/top/exchange_rescale_saturate.sv --top exchange_rescale_sequence; \
              proc; flatten; opt_clean; clk2fflogic; opt_clean; \
              sat -tempinduct -prove-asserts -set-init-zero -seq 1 -maxsteps 6 -verify" > "$log" 2>&1 \
