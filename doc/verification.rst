@@ -689,7 +689,9 @@ The mutation check passes at both levels. The top's figures below come
 from ``signoff run signoff/ratsnake_xpic.toml --only
 lock,design,bench,mutants,coverage -j 4`` on commit 9631f88, whose RTL and
 bench are those of f410065. Every group printed PASS and the verdict was
-``SIGNOFF PARTIAL`` (only these groups run).
+``SIGNOFF PARTIAL`` (only these groups run). The whole sign-off of the top on
+1dc90c7, whose configuration decoder differs, draws the same four survivors
+with the same counts.
 
 .. list-table::
    :header-rows: 1

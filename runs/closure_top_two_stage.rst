@@ -88,3 +88,26 @@ What is open
   (DPL-0036), and without the lock it moves routed cells and leaves their nets open. A round
   that frees only the cells next to each violating gate and routes their nets again is the
   next step.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/ratsnake_xpic.toml --record`` on 1dc90c7, after the partition's
+whole run on the same design files (``SIGNOFF PASS xpic_polarization: 29 passed``):
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+   OPEN  electrical   17 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN ratsnake_xpic (not signed off): 28 passed; open: antenna, electrical
+   setup_slack_ns=0.048228 hold_slack_ns=0.09117 power_mw=243.48
+
+The own checks on the same databases (``make scan-shift flat-timing clock-report
+physical-checks fourstate``): scan shift, four-state, the drawing grid, IR drop and flat
+timing pass (``func`` setup +0.096 ns at the slow corner). The flat clock report misses skew
+(1.135 ns against 0.7 ns) and R10 (0.214 and 0.228 ns early), and the trunk, channel and
+top utilization checks miss as before.
+
