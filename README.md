@@ -17,24 +17,29 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from the build of this session's closure work: the
-partition from the design files of 0bc6cd2 (`polarization_outputs` in
-`runs/runs.csv`) and the top from those of dd723e1 (`top_rtl`), each judged
-by a whole `signoff run --record`, and the own checks on the same databases.
-The commits after dd723e1 change only documents, run records and
+Every figure below comes from one build: the design files of 1dc90c7, with
+the partition's ECO as settled at 5a6ae86 (`polarization_eco_blockages` in
+`runs/runs.csv`) and the top on it (`top_second_round`). Each level was
+judged by a whole `signoff run --record`, and the own checks ran on the same
+databases. The commits after 1dc90c7 change only documents, run records and
 `signoff/pending`.
 
-**The design is not signed off.** Both levels go to GDS through the
-project's own flow, and both whole sign-off runs are OPEN:
+**The partition is signed off. The top is not.**
 
-- partition: 27 checks passing, with slack (1 endpoint, -0.085 ns) and
-  electrical (19 slew pins) open (`runs/closure_partition_rtl.rst`);
-- top: 26 checks passing, with slack, clocks, electrical and levels open
-  (`runs/closure_top_rtl.rst`).
+- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.069 ns and hold
+  +0.041 ns (`runs/closure_partition_eco.rst`).
+- Top: OPEN with 28 checks passing. Setup, hold, shift mode, clocks, DRC,
+  LVS, levels and every other timing check pass. Antenna (6 nets) and
+  electrical (3 slew pins at 0.911 ns against 0.9 ns) are open
+  (`runs/closure_top_two_stage.rst`).
+- Own checks: scan shift, four-state, the drawing grid, IR drop and flat
+  timing in both modes pass. The flat clock skew, R10, the clock trunks,
+  the north row's outer ends and the top's utilization miss.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`, and the integration notes still describe that build.
+`runs/release.rst`, and the integration notes still give that build's
+figures.
 
 ## Targets and measured results
 
@@ -46,25 +51,24 @@ Slow corner unless named.
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
 | Coverage, lines and branches | 90% | partition 98.28% and 96.58%, top 98.57% and 97.18% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
-| Combiner round and saturate | equal to the specification's form | proved for every input at widths 37 and 28 | `make logic-proofs` |
+| Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Setup and hold after the tree | met | partition -0.20 and +0.05 ns, top -0.63 and +0.05 ns, estimated (setup MISS) | tree stage logs |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition `func` setup -0.085 ns (1 endpoint), top -0.307 ns (51, all into exchange rescale registers); hold met at both; `shift` met in the partition, top removal -0.086 ns at the fast corner (MISS) | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition 19 slew pins, no capacitance pin, clocks met; top 6 slew pins at the slow corner (worst 1.031 ns), 4 rx_clk pins at 155.94 ps at the typical corner, port skew met (MISS) | sign-off |
-| DRC and LVS | clean | clean at both levels (partition with the kit's extra rules) | sign-off |
-| Antenna | every net under the ratio | met at both levels | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.09% and 0.13%, top 0.23% and 0.24%; 0.31% on VDD and 0.37% on VSS in all | `make physical-checks` |
-| Power, workload | recorded, no limit | partition 56.9 mW, top 243.2 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.120 ns; skew 1.122 ns (MISS); fast corner 1.852 and 0.506 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.212 and 0.231 ns early (MISS) | `make clock-report` |
-| Flat timing across the levels | met | `func` setup -0.373 ns, hold +0.026 ns; `shift` setup met, hold -0.618 ns at the partitions' rx reset synchronizers, removal -0.292 ns (MISS) | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 116 of 191 and 166 of 220 trunk nets with stubs off them (MISS) | `make physical-checks` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.069 ns, hold +0.041 ns; top setup +0.048 ns, hold +0.091 ns; `shift` met at both | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition met; top 3 slew pins at 0.911 ns (MISS), capacitance, clocks and port skew met | sign-off |
+| DRC and LVS | clean | clean at both levels | sign-off |
+| Antenna | every net under the ratio | partition met; top 6 nets on Metal4, worst 318.27 against 200 (MISS) | sign-off |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.09% and 0.13%, top 0.19% and 0.35%; 0.27% on VDD and 0.48% on VSS in all | `make physical-checks` |
+| Power, workload | recorded, no limit | partition 56.9 mW, top 243.5 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.183 ns; skew 1.135 ns (MISS); fast corner 1.867 and 0.489 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.214 ns (input buffer) and 0.228 ns (tap) early (MISS) | `make clock-report` |
+| Flat timing across the levels | met | `func` setup +0.096 ns and hold met; `shift` met | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 115 of 191 and 164 of 231 trunk nets with stubs off them (MISS) | `make physical-checks` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Channels and clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; north row's outer ends 49.44 and 53.28 um (MISS) | `make physical-checks` |
-| Starting utilization | 52% | partition 53.3% at placement, 56.7% after the tree and 56.9% at the end; top 28.0% and 32.8%; the stem 52.8% (MISS at the top) | `make physical-checks`, top floorplan log |
-| Scan shift through every chain | every chain shifts | PASS, 14,553 flops at the top, 3,222 in the partition | `make scan-shift` |
+| Starting utilization | 52% | partition 53.3% at placement, 56.7% after the tree and 56.9% at the end; top 28.7% and 34.2% (MISS at the top) | `make physical-checks` |
+| Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,674,805 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,830,041 shapes | `make physical-checks` |
 
 ## Status
 
@@ -74,39 +78,41 @@ Closed:
   model and the RTL of both levels at full size.
 - A self-checking testbench of 12 runs, all passing, with coverage and
   mutants above their bars at both levels, the response latency (4 cycles)
-  and the partner loop (4 cycles) checked.
+  and the partner loop (4 cycles) checked. Every surviving mutant has its
+  reason in `doc/verification.rst`.
 - Constraints by mode, both levels to GDS with their post-route ECOs, the
   whole sign-off at both levels, and the own checks.
-- In the partition: routing, DRC (kit deck with its extra rules), LVS,
-  antenna, grid, IR drop, hold, shift mode, clocks and utilization pass.
-- In the top: routing, DRC (kit main rules), LVS, antenna, grid, IR drop,
-  hold in `func`, port skew and the die goal pass.
-- The canceller's rescale controls and combiner (85b8f4e): the partition's
-  failing endpoints went from 138 to 1, and the top's config decoder paths
-  from 9 of its failing endpoints to none (f11ab35).
+- The partition: signed off. Its ECO routes under blockages over the SRAMs
+  instead of holding the nets round the tap SRAM as routed, and repairs the
+  slew that repair_design leaves (`runs/closure_partition_eco.rst`).
+- The top: setup and hold in both modes at every corner, clocks, DRC, LVS,
+  IR drop, power and the die goal. The exchange rescale spans its two
+  transport cycles (`runs/rescale_depth.rst`, review C14 to C20), far clock
+  sinks get their own buffer, the core reset synchronizer gets a delay cell
+  for shift removal, and the configuration decoder's index registers no
+  longer wait for the header checks (`runs/closure_top_two_stage.rst`).
+- Flat timing in both modes, with the partition's hold exception on the
+  read side's rx reset synchronizer carried across the boundary.
 - Hand-off: `make views`, `make timing-reports` and `make
-  clock-trunk-report` run on this build and on the release build
-  (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
+  clock-trunk-report` (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`; the records' figures are from the builds they
   name).
 
-Open, with figures and causes in `signoff/pending` and the records named:
+Open, with figures and causes in `signoff/pending`:
 
-- Partition setup (-0.085 ns, 1 endpoint) behind the lane 1 multiplier,
-  where the ECO sent back 2 of its 6 resized cells, and 19 slew pins on
-  single-strength drivers (`runs/closure_partition_rtl.rst`).
-- Top setup (-0.307 ns), every failing endpoint an exchange rescale
-  register: the rescale holds about 6.5 ns of logic after the partition's
-  half-period output budget, and splitting that boundary from the logic on
-  its two sides is open (review C10). Shift removal at the top's own reset
-  synchronizer (-0.086 ns), 6 slew pins in the stem, and 4 rx_clk pins
-  over the clock transition limit at the typical corner on a leaf net that
-  the tree builder stretched over 1 mm (`runs/closure_top_rtl.rst`).
-- Flat clock skew (1.122 ns), which the exchange's useful skew causes, R10
-  (each SRAM clock 0.21 to 0.23 ns early), the flat `shift` hold and
-  removal at the reset synchronizers, the trunk stubs, and the top's
-  utilization and channels that the T floorplan sets.
-- Surviving mutants, each argued in `doc/verification.rst`.
+- Top antenna: 6 nets on Metal4, four of them inputs of hold delay cells.
+  The ECO's antenna round cannot place its diodes with every cell locked
+  (DPL-0036), and without the lock it moved routed cells and left their
+  nets open.
+- Top slew: 3 pins at 0.911 ns on one output-edge net after the second ECO
+  round.
+- Flat clock skew (1.135 ns against 0.7 ns), from the exchange's useful skew
+  (6 buffers a gate), and R10 (each SRAM clock 0.21 to 0.23 ns early).
+- Clock trunk stubs off Metal4 and Metal5, and the top's utilization and
+  the north row's outer ends, which the T floorplan sets.
+- Review C16: the requirements name a one-cycle shift-and-add rescale, and
+  the exchange now saturates after its register. The owner has not yet
+  confirmed that reading.
 - The integration notes still give the release build's figures.
 
 ## Documents
@@ -126,9 +132,8 @@ lock,design,bench,mutants,coverage` and `signoff run --early` at both levels,
 both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
-combiner's round and saturate, also on its bad input. It passed on a clean
-clone of 1974f16 in 592 s on 15 cores, and the commits after it change only
-documents.
+combiner's round and saturate and of the exchange rescale, each also on
+its bad input. A clean clone of an earlier commit of this build (0d69171) passed it in 668 s on 15 cores.
 
 | Target | What it does |
 |---|---|
