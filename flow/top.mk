@@ -171,7 +171,8 @@ TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
 TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
 TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
 TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
-                   flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl flow/common/clock_tree.tcl $(TOP_SDC) \
+                   flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/antenna.tcl flow/common/clock_tree.tcl \
+                   $(TOP_SDC) \
                    $(TOP_COMMON)
 
 top-eco: top-route

@@ -15,20 +15,54 @@ source flow/polarization/eco_repair.tcl
 # The partition's procedure puts a slew buffer at its driver's origin. At the top a driver can
 # be a partition, whose origin is a corner of the block: the second round's buffer on
 # u_polarization3/tracker_flush went there, with 1.8 ns of slew and -1.0 ns of setup behind it.
-# Here the buffer goes at the driver's pin, and a partition's pin gets none.
+# Here the buffer goes at the driver's output pin on the net, a partition's too: in the build of
+# 1dc90c7, u_polarization1/fec_tdata[0] drove its net at 0.911 ns against 0.9 ns through the
+# second round, since repair_design sizes no partition and the buffer was left out.
 proc buffer_driver_output {inst net} {
+    set output ""
     if {[[$inst getMaster] isBlock]} {
-        return
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] ok x y
+        # A partition has many outputs: the one on the net is found from the timer's driver
+        # pins, since the timer's net can be a net of the hierarchy, whose name the flat net
+        # need not carry.
+        foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && $iterm ne "" && [$iterm getInst] eq $inst} {
+                set output $iterm
+            }
         }
+    } else {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+    }
+    if {$output eq ""} {
+        error "slew buffer: [$inst getName] drives no [get_full_name $net]"
+    }
+    lassign [$output getAvgXY] ok x y
+    if {!$ok} {
+        error "slew buffer: [$inst getName]/[[$output getMTerm] getName] has no pin shape"
     }
     set index [incr ::eco_slew_buffers]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    puts "ECO: slew buffer eco_slew_buffer_$index at [$inst getName]/[[$output getMTerm] getName]"
+}
+# A partition never changes size, so it is never sent back at legalization: the partition's pass
+# over the drivers sent back would give its output a second buffer, on a pin that the last
+# output of the block names, not the one on the net. Partitions leave that pass's list.
+rename buffer_restored_slew_drivers partition_buffer_restored_slew_drivers
+proc buffer_restored_slew_drivers {} {
+    set block [ord::get_db_block]
+    dict for {name net} $::eco_slew_drivers {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            dict unset ::eco_slew_drivers $name
+        }
+    }
+    partition_buffer_restored_slew_drivers
 }
 source flow/top/fences.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -103,20 +137,9 @@ global_route_changed_nets $::env(REPORT_DIR)
 detail_route_changed_nets $::env(REPORT_DIR)
 
 # ANTENNAS AFTER THE ECO
-# A second round of diodes on the nets still over the ratio: the route stage's one round left 3
-# nets over it (worst 217.08 against 200 on Metal3). The diodes join the nearest fence. Every
-# placed cell is locked first, since repair_antennas legalizes on its own: on the build with
-# the two-stage exchange it moved 1,229 routed cells, stopped with DPL-0036 on three diodes,
-# and left 1,458 nets open once its diodes were taken out.
-set antenna_locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend antenna_locked $inst
-    }
-}
-eco_antenna_round $::env(REPORT_DIR) join_fences
-foreach inst $antenna_locked {
-    $inst setPlacementStatus PLACED
-}
+# A round of diodes on the nets still over the ratio, placed by the top's own procedure
+# (flow/top/antenna.tcl): the route stage's one round left 3 nets over it (worst 217.08
+# against 200 on Metal3), and each ECO round's repair adds nets of its own.
+source flow/top/antenna.tcl
+top_antenna_round $::env(REPORT_DIR)
 write_db $::env(OUTPUT_DB)
