@@ -797,6 +797,22 @@ one-hot readback select), so the stem's cells stand at 52.8% of its area
 rather than 52%. We allow up to 57% there, the same 5 points that the
 partition's utilization is allowed.
 
+The outer ends lie between a partition and the die's edge, so they are not
+plain channels, and the 30 um limit holds the north channel alone. The stem
+keeps its width for these reasons:
+
+- It holds the configuration decoder, the response encoder and their edge
+  registers, and those cells already fill 52.8% of it. At the 57% allowed,
+  the stem could narrow by about 9 um only.
+- Both rows span the same die, so a narrower stem alone moves the same length
+  to the south row's outer ends. Only a narrower die gains the area, and at
+  9 um that is about 0.02 mm2, for a new outline after the freeze.
+
+The top's own utilization is reported rather than held to 52%. Its spine is
+sized from the nets that cross it and its stem from the configuration logic,
+so its cells fill under a third of the core less the partitions (28.7% at
+placement in the build of 1dc90c7).
+
 Clocking
 --------
 

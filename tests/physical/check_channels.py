@@ -20,22 +20,25 @@ SITE_WIDTH = 0.48
 def channels(figures):
     """Every gap around the partitions that is not the spine or the stem, as (name, kind, width).
 
-    The clock strip is the column from the die's west edge to the southwest partition. It runs
-    on north beside the northwest partition, so only what lies beyond it there is a plain channel.
+    The north channel is the one plain channel between partitions. The clock strip is the column
+    from the die's west edge to the southwest partition, and it runs on north beside the
+    northwest partition. The other gaps lie between a partition and the die's edge and are
+    reported only: the outline is fixed, so each row spends the same width on its gaps, and the
+    north row's outer ends take what the stem is wider than the north channel.
     """
     die = figures["die"]
     north_west, south_west, north_east, south_east = (part["box"] for part in figures["partitions"])
     return [
-        ("north channel, northwest to northeast", "north", figures["north_channel"]),
+        ("north channel, northwest to northeast", "plain", figures["north_channel"]),
         ("clock strip, core edge to southwest", "strip", figures["strip_width"]),
-        ("die west edge to the clock strip", "plain", figures["strip"][0] - die[0]),
-        ("northwest, west of the strip column", "plain", north_west[0] - south_west[0]),
-        ("northwest to the die's north edge", "plain", die[3] - north_west[3]),
-        ("northeast to the die's north edge", "plain", die[3] - north_east[3]),
-        ("northeast to the die's east edge", "plain", die[2] - north_east[2]),
-        ("southeast to the die's east edge", "plain", die[2] - south_east[2]),
-        ("southwest to the die's south edge", "plain", south_west[1] - die[1]),
-        ("southeast to the die's south edge", "plain", south_east[1] - die[1]),
+        ("die west edge to the clock strip", "edge", figures["strip"][0] - die[0]),
+        ("northwest, west of the strip column", "edge", north_west[0] - south_west[0]),
+        ("northwest to the die's north edge", "edge", die[3] - north_west[3]),
+        ("northeast to the die's north edge", "edge", die[3] - north_east[3]),
+        ("northeast to the die's east edge", "edge", die[2] - north_east[2]),
+        ("southeast to the die's east edge", "edge", die[2] - south_east[2]),
+        ("southwest to the die's south edge", "edge", south_west[1] - die[1]),
+        ("southeast to the die's south edge", "edge", south_east[1] - die[1]),
     ]
 
 
@@ -70,8 +73,8 @@ def main():
             status = verdict.judge(width <= strip_max + 1e-6,
                                    f"{name}: {width:.2f} um, wider than {STRIP:.0f} um on the site grid")
         else:
-            limit = f"at most {PLAIN_MAX:.2f}"
-            status = "in check_top_floorplan.py"
+            limit = "none"
+            status = "reported, not between partitions"
         rows.append([name, kind, f"{width:.2f}", limit, status])
 
     print(f"database {arguments.database}")

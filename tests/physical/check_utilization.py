@@ -9,19 +9,22 @@ import common  # noqa: E402
 common.in_openroad(__file__)
 
 # TARGETS
-# The outline is sized for 52% at the floorplan. Placement, the tree and hold repair add
-# buffers, so a level may sit up to 5 points either side and still fit its outline. Beyond that
+# The partition's outline is sized for 52% at the floorplan. Placement, the tree and hold repair
+# add buffers, so it may sit up to 5 points either side and still fit its outline. Beyond that
 # the outline no longer matches the design: too dense for four signal layers, or area to spare.
 GOAL = 0.52
 TOLERANCE = 0.05
 
-# Later stages are reported once they are built; the placed databases must be there.
+# Later stages are reported once they are built; the placed databases must be there. The top's
+# figures are printed and not judged, since its spine is sized from the nets that cross it and
+# its stem from the configuration logic, not its whole core from its cells. A database named on
+# the command line is judged, whichever level it holds.
 DEFAULT_DATABASES = [
-    ("build/polarization/3_2_placed.odb", True),
-    ("build/polarization/4_cts.odb", False),
-    ("build/polarization/final.odb", False),
-    ("build/top/6_placed.odb", True),
-    ("build/top/final.odb", False),
+    ("build/polarization/3_2_placed.odb", True, True),
+    ("build/polarization/4_cts.odb", False, True),
+    ("build/polarization/final.odb", False, True),
+    ("build/top/6_placed.odb", True, False),
+    ("build/top/final.odb", False, False),
 ]
 STAGES = {"3_2_placed": "placement", "6_placed": "placement", "4_cts": "clock tree", "final": "end"}
 
@@ -51,13 +54,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("databases", nargs="*", help="databases to measure; default: both levels' stages")
     arguments = parser.parse_args()
-    databases = [(path, True) for path in arguments.databases] or \
-        [(os.path.join(common.ROOT, path), required) for path, required in DEFAULT_DATABASES]
+    databases = [(path, True, True) for path in arguments.databases] or \
+        [(os.path.join(common.ROOT, path), required, judged) for path, required, judged in DEFAULT_DATABASES]
 
     verdict = common.Verdict()
     rows = []
     low, high = GOAL - TOLERANCE, GOAL + TOLERANCE
-    for path, required in databases:
+    for path, required, judged in databases:
         name = os.path.relpath(path, common.ROOT) if path.startswith(common.ROOT) else path
         stage = STAGES.get(os.path.basename(path).removesuffix(".odb"), os.path.basename(path))
         if not os.path.isfile(path) and not required:
@@ -69,9 +72,12 @@ def main():
         if cells <= 0.0 or free <= 0.0:
             raise common.Unreadable(f"{name}: {cells:.0f} um2 of cells in {free:.0f} um2")
         utilization = cells / free
-        status = verdict.judge(low <= utilization <= high,
-                               f"{block.getName()} at {stage}: {100 * utilization:.1f}%, "
-                               f"outside {100 * low:.0f}% to {100 * high:.0f}%")
+        if judged:
+            status = verdict.judge(low <= utilization <= high,
+                                   f"{block.getName()} at {stage}: {100 * utilization:.1f}%, "
+                                   f"outside {100 * low:.0f}% to {100 * high:.0f}%")
+        else:
+            status = "reported, spine sized from its nets"
         rows.append([block.getName(), stage, name, f"{cells:.0f}", f"{free:.0f}", f"{100 * utilization:.1f}%", status])
 
     print(f"standard cells over the core less its macros, goal {100 * GOAL:.0f}%, "
