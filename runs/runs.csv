@@ -81,3 +81,4 @@ top_two_stage_second,ratsnake_xpic,eco routed,-0.177,-1.101,-0.011,,,,8b52ae3,on
 top_config_decoder,ratsnake_xpic,eco routed,0.000,0.000,-0.075,,,,2db75f6,on polarization_eco_blockages; config decoder index registers off state_next; ECO slew passes; setup met; 2 hold misses at scan inputs in the stem; 4 slew pins; 1458 nets open after the antenna round's legalization moved 1229 routed cells (DPL-0036); sign-off slack electrical clocks and parasitics only (runs/closure_top_two_stage.rst)
 top_second_round_locked,ratsnake_xpic,eco routed,-1.016,-15.71,0.000,,,,3b55712,second ECO round; cells locked around the antenna round; a slew buffer on u_polarization3/tracker_flush at the block's corner; 4 slew pins; 8 antenna nets
 top_second_round,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,1dc90c7,slew buffers at the driver's pin; tree 6 skew buffers a gate; global route -0.69 ns TNS -63.46; 3 slew pins at 0.911 ns; 6 antenna nets on Metal4; whole sign-off in runs/closure_top_two_stage.rst
+top_antenna_diodes,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,6d95f2d,own diodes beside each violating gate in both ECO rounds (6); slew buffer at the partition output pin; sign-off setup +0.042 ns hold +0.098 ns; no slew pin; no antenna net; SIGNOFF PASS (runs/closure_top_antenna.rst)
