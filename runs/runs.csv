@@ -82,3 +82,6 @@ top_config_decoder,ratsnake_xpic,eco routed,0.000,0.000,-0.075,,,,2db75f6,on pol
 top_second_round_locked,ratsnake_xpic,eco routed,-1.016,-15.71,0.000,,,,3b55712,second ECO round; cells locked around the antenna round; a slew buffer on u_polarization3/tracker_flush at the block's corner; 4 slew pins; 8 antenna nets
 top_second_round,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,1dc90c7,slew buffers at the driver's pin; tree 6 skew buffers a gate; global route -0.69 ns TNS -63.46; 3 slew pins at 0.911 ns; 6 antenna nets on Metal4; whole sign-off in runs/closure_top_two_stage.rst
 top_antenna_diodes,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,6d95f2d,own diodes beside each violating gate in both ECO rounds (6); slew buffer at the partition output pin; sign-off setup +0.042 ns hold +0.098 ns; no slew pin; no antenna net; SIGNOFF PASS (runs/closure_top_antenna.rst)
+scale_copy_trial,ratsnake_xpic,detailed route,-0.42,-8.88,,51,,,333a69a,branch scale-copy-final; exchange scale table copy; tree 0 useful-skew buffers (+0.075 ns into the rescale registers); global route figures; route stage antenna round stopped with DPL-0036 on 1 of 49 diodes (runs/skew_scale_copy_attempt.rst)
+scale_copy_final,ratsnake_xpic,eco routed,-0.187,,,,,,a28221f,branch scale-copy-final; own antenna round in the route stage and antenna buffers in the ECO; no antenna net; sign-off FAIL on slack (13 endpoints) clocks (port skew 0.910 ns) and electrical (9 clock slew pins); flat skew 1.921 ns after the ECO rerouted trunks with 508 um detours
+scale_copy_kept_trunks,ratsnake_xpic,eco,,,,,,,e585c50,branch scale-copy-final; trunks kept through the ECO; detailed route stopped with DRT-0206 (pins not visited by the trunks' guides)

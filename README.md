@@ -103,7 +103,11 @@ Closed:
 Open, with figures and causes in `signoff/pending`:
 
 - Flat clock skew (1.140 ns against 0.7 ns), from the exchange's useful skew
-  (6 buffers a gate), and R10 (each SRAM clock 0.21 to 0.23 ns early).
+  (6 buffers a gate), and R10 (each SRAM clock 0.21 to 0.23 ns early). An
+  attempt that gives each exchange its own copy of the scale table needed no
+  useful skew at the tree, but its routed top failed sign-off once the ECO
+  had routed the clock trunks again with detours of up to 508 um. It stays
+  on the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
 - Clock trunk stubs off Metal4 and Metal5 at both levels.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
