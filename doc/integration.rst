@@ -11,16 +11,21 @@ pins are on the east edge, the configuration streams on the south edge, and
 Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
-The figures below are those of release 1.0, built from the design files of
-commit 8de905f (``polarization_digits`` and ``top_digits`` in
-``runs/runs.csv``). Neither level is signed off. What is still open is
-listed at the end.
+The figures below come from the current build: the partition of commit
+1dc90c7 with its ECO as settled at 5a6ae86 (``polarization_eco_blockages`` in
+``runs/runs.csv``), and the top of 6d95f2d on it (``top_antenna_diodes``).
+It keeps the outline, pins and partition placement of release 1.0. Both
+levels are signed off, each with SIGNOFF PASS from a whole ``signoff run``
+(``build/signoff/xpic_polarization/report.json`` and
+``build/signoff/ratsnake_xpic/report.json``).
 
-A later build (``polarization_closure`` and ``top_closure_drivers``) keeps the same
-outline, pins and partition placement. Its timing, clock and electrical
-figures are in the README and in ``runs/closure_partition_rebuild.rst`` and
-``runs/closure_top_rebuild.rst``, and its views in
-``runs/handoff_views.rst``. These notes have not been brought up to it.
+Three items of the project's own checks are still open, each in
+``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew is
+1.140 ns against 0.7 ns. Each SRAM clock arrives 0.214 ns (input buffer) or
+0.228 ns (tap snapshots) before its capture registers, outside the 0.1 ns
+window of design review R10. Clock trunk segments leave Metal4 and Metal5 at
+both levels. The items are set out at the end. Release 1.0 (design files of
+8de905f) keeps its figures in ``runs/release.rst``.
 
 Outline
 -------
@@ -188,14 +193,16 @@ The block has one supply, VDD and VSS, with no switch and no second domain.
 
 The chip joins the block on TopMetal2 at both ends of every strap.
 Sign-off takes the supply as ideal over the straps' whole length, and reads
-a static drop of 0.11% (VDD) and 0.17% (VSS) in the partition and 0.25% and
-0.25% at the top, 0.36% and 0.42% together, inside the specification's
-shares for each level and per rail.
+a static drop of 0.09% (VDD) and 0.13% (VSS) in the partition and 0.19% and
+0.35% at the top, 0.27% and 0.48% together, inside the specification's
+shares for each level and per rail (sign-off ``ir`` at both levels, sums from
+``make physical-checks``).
 A strap fed only at its two ends adds drop along its length. A 10 um strap
 across the 2.9 mm die is 3.34 ohm, and one loaded evenly with 20 mA drops
-8.4 mV (0.8%) in its middle. At the 244.6 mW that sign-off reads on the
-workload, 226 mA a net over 29 VDD straps gives 7.8 mA a strap and about
-3.3 mV (0.3%), which keeps the top near 0.55%, inside its 1.0% share. Any
+8.4 mV (0.8%) in its middle. At the 243.5 mW that sign-off reads on the
+workload, 225 mA a net over 29 VDD straps gives 7.8 mA a strap and about
+3.3 mV (0.3%), which keeps the top near 0.65% on VSS, its worse rail, inside
+its 1.0% share. Any
 drop in the chip's grid up to the strap ends comes on top of these
 figures.
 
@@ -208,7 +215,9 @@ strip to the spine's centre line, east along it to the middle between the
 two pairs, and then as an H to a buffer between the two clock pins of each
 pair. The top's own registers hang from a buffer at the H centre, delayed
 until their mean arrival matches that of the partitions' registers. Trunk
-nets are routed on Metal4 and Metal5 with double width and spacing.
+nets are routed on Metal4 and Metal5 with double width and spacing, though
+global routing still leaves segments of most of them off those layers (see
+the end).
 
 ``rx_clk`` enters on the west edge at y 1123.92 um (Metal3). It feeds the
 top's ``rx_clk`` registers at the west end of the spine and the four
@@ -223,55 +232,60 @@ partitions' write sides.
      - Fast
      - Source
    * - ``core_clk`` mean arrival at the top's registers (port reference)
-     - 3.490 ns
-     - 2.278 ns
-     - 1.603 ns
+     - 3.342 ns
+     - 2.177 ns
+     - 1.525 ns
      - sign-off, top
    * - ``rx_clk`` mean arrival at the top's registers (port reference)
-     - 1.957 ns
-     - 1.220 ns
-     - 0.815 ns
+     - 2.110 ns
+     - 1.313 ns
+     - 0.876 ns
      - sign-off, top
-   * - Skew over the 316 ``core_clk`` port registers (limit 0.5 ns)
-     - 0.541 ns (MISS)
-     - 0.423 ns
-     - 0.348 ns
+   * - Skew over the 324 ``core_clk`` port registers (limit 0.5 ns)
+     - 0.362 ns
+     - 0.268 ns
+     - 0.195 ns
      - sign-off, top
    * - Skew over the 142 ``rx_clk`` port registers (limit 0.5 ns)
-     - 0.061 ns
-     - 0.046 ns
-     - 0.037 ns
+     - 0.175 ns
+     - 0.108 ns
+     - 0.071 ns
      - sign-off, top
    * - ``core_clk`` latest sink, flat (cap 4.6 ns)
-     - 4.398 ns
+     - 4.187 ns
      -
-     - 2.070 ns
+     - 1.873 ns
      - ``make clock-report``
    * - Top trunk to the partition pins (cap 2.2 ns)
-     - 1.876 ns
+     - 1.925 ns
      -
-     -
+     - 0.886 ns
      - ``make clock-report``
    * - Partition share, latest sink less its pin (cap 2.0 ns)
-     - 1.746 ns
+     - 1.636 ns
      -
-     -
+     - 0.790 ns
      - ``make clock-report``
    * - Skew, flat over all five instances (limit 0.7 ns)
-     - 1.393 ns
+     - 1.140 ns (MISS)
      -
-     - 0.723 ns
+     - 0.494 ns
      - ``make clock-report``
    * - Partition view latency of ``core_clk``, min to max
-     - 1.005 to 1.576 ns
-     - 0.657 to 1.096 ns
-     - 0.462 to 0.816 ns
+     - 1.010 to 1.473 ns
+     - 0.658 to 0.998 ns
+     - 0.466 to 0.727 ns
      - partition Liberty
    * - Partition view latency of ``rx_clk``, min to max
-     - 0.438 to 0.750 ns
-     - 0.290 to 0.547 ns
-     - 0.208 to 0.423 ns
+     - 0.523 to 0.866 ns
+     - 0.348 to 0.615 ns
+     - 0.251 to 0.467 ns
      - partition Liberty
+
+The sign-off figures are those of ``build/signoff/ratsnake_xpic/report.json``,
+the flat ones those of ``build/timing/clock_slow.rpt`` and
+``build/timing/clock_fast.rpt``, and the view latencies the rising edge in
+``build/polarization/abstract/xpic_polarization_*.lib``.
 
 Every port budget counts from the mean arrival of its clock at the top's own
 registers, so the chip's tree must balance to that figure. The chip treats
@@ -339,7 +353,8 @@ run at 40 ns and the functional ports keep their functional budgets.
 
 ``scan_en`` and ``test_mode`` are constants in each mode and have no
 budget. The worst path of each interface, flat with the partitions'
-parasitics, is in ``runs/timing_reports.rst`` (``make timing-reports``).
+parasitics, is recorded in ``runs/timing_reports.rst`` (``make
+timing-reports``) for the current build, the closure build and release 1.0.
 
 In ``func`` the reset ports have an input delay of 0 ns from the mean
 arrival and are bounded by ``set_max_delay`` of 7.142 ns with clock latency
@@ -352,10 +367,14 @@ at a falling edge of the shift clocks. Each is then timed as an input with
 Inside the block each partition port has half the period on each side of
 the boundary (3.571 ns on ``core_clk``, 4.464 ns on ``rx_clk`` and 20 ns in
 ``shift``), counted from the partition's own mean arrival (``core_clk``
-1.544 ns and ``rx_clk`` 1.190 ns at the slow corner). Flat timing across the
-levels reads -0.378 ns of setup at the slow corner and +0.142 ns of hold at
-the fast corner on the boundary paths in ``func``. The setup miss is the
-partner exchange's rescale (``runs/closure_top.rst``).
+1.535 ns and ``rx_clk`` 1.104 ns at the slow corner, partition sign-off).
+Flat timing across the levels (``make flat-timing``) reads +0.118 ns of
+setup at the slow corner and +0.174 ns of hold at the fast corner on the
+boundary paths in ``func``, and +0.096 ns and +0.092 ns over all paths
+(``build/timing/flat_func_slow.rpt`` and ``build/timing/flat_func_fast.rpt``).
+In ``shift`` it is met at both corners, with the partition's hold exception
+on the first stage of the read side's ``rx_rst_n`` synchronizer carried
+across the boundary.
 
 Resets
 ------
@@ -424,7 +443,7 @@ the reset synchronizers. Both are held low in functional mode and high in
    * - 0, 2, 4, 6
      - ``scan_in[2N]``, ``scan_out[2N]``
      - ``core_clk``
-     - 3,135 each
+     - 3,141 each
      - partition N, its chain 0
    * - 1, 3, 5, 7
      - ``scan_in[2N+1]``, ``scan_out[2N+1]``
@@ -434,7 +453,7 @@ the reset synchronizers. Both are held low in functional mode and high in
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``core_clk``
-     - 1,477
+     - 1,533
      - the top
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
@@ -442,11 +461,11 @@ the reset synchronizers. Both are held low in functional mode and high in
      - 180
      - the top
 
-That is 14,521 scan flops. The longest chain takes 3,135 shift cycles, 125.4
+That is 14,601 scan flops. The longest chain takes 3,141 shift cycles, 125.6
 us a load at 25 MHz. In every chain a synchronizer's first stage is followed
 by its second. The scan shift simulation (``make scan-shift``) shifts every
-chain of both routed levels (PASS). Only ``func`` and ``shift`` are
-constrained. No capture mode is timed.
+chain of both routed levels (PASS, ``build/scan/top.log``). Only ``func`` and
+``shift`` are constrained. No capture mode is timed.
 
 SRAM BIST pins
 --------------
@@ -459,9 +478,7 @@ each by a tie cell of its own placed beside the pin. The delay pins
 (``A_DLY``, ``B_DLY``) are tied high as the datasheet asks and the write bit
 masks are tied open. The input buffer's port A only writes and its port B
 only reads, and their unused pins are tied off. No BIST or SRAM test reaches
-the block's ports, and the SRAM arrays lie outside the scan chains. The net
-of the input buffer SRAM's ``B_BIST_CLK`` tie is the worst antenna net of
-the partition (below).
+the block's ports, and the SRAM arrays lie outside the scan chains.
 
 Partner loop
 ------------
@@ -526,21 +543,26 @@ result is missing or its inputs have changed.
      - every trunk net's length by layer and width on the routed databases
      - ``make clock-trunk-report``
 
-The release build's views, timing reports and trunk report are recorded in
-``runs/handoff_views.rst``, ``runs/timing_reports.rst`` and
-``runs/clock_trunks.rst``. On the build machine the partition goes from
-placement to its final database in about 30 minutes at its own thread counts
-(6 for placement and repair, 8 for routing), and the top in about 30. Built
-again at the same thread counts, both levels give the same figures. A trial
-at other thread counts differed (``runs/closure_partition_digits.rst``).
+The views, timing reports and trunk reports of the current build, of
+release 1.0 and of the closure build (partition 94dbbd0, top 3fb11a6) are
+recorded in ``runs/handoff_views.rst``, ``runs/timing_reports.rst`` and
+``runs/clock_trunks.rst``. For the release build the partition went from
+placement to its final database in about 30 minutes at its own thread
+counts (6 for placement and repair, 8 for routing), and the top in about 30.
+Built again at the same thread counts, both levels gave the same figures. A
+trial at other thread counts differed (``runs/closure_partition_digits.rst``).
 
-What is open
-------------
+Sign-off and open items
+-----------------------
 
-Neither level passes sign-off. Both whole runs are OPEN: the partition with
-26 checks passing, the top with 26. Each miss stands in
-``signoff/pending`` with its figure and cause, and the release runs are
-recorded in ``runs/release.rst``.
+Both levels pass sign-off. The whole runs give SIGNOFF PASS with 29 checks
+passing in the partition and 30 at the top
+(``build/signoff/xpic_polarization/report.json`` and
+``build/signoff/ratsnake_xpic/report.json``, recorded in
+``runs/closure_partition_eco.rst`` and ``runs/closure_top_antenna.rst``). The
+project's own checks ran on the same databases. The items marked open below
+stand in ``signoff/pending`` with their figures and causes, and the release
+runs are recorded in ``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -548,57 +570,77 @@ recorded in ``runs/release.rst``.
    * - Level
      - Item
      - Figure
+     - State
    * - partition
      - timing
-     - ``func`` setup -0.696 ns at the slow corner (109 endpoints, TNS
-       -12.69 ns), worst from the input buffer's capture registers, whose
-       nets leave the pin channel at its ends and turn back under the tap
-       SRAM; hold and ``shift`` met
+     - ``func`` setup +0.069 ns at the slow corner, hold +0.041 ns in
+       ``shift`` at the fast corner, every mode and corner met
+     - met
    * - partition
      - slew and capacitance
-     - 252 slew pins at the slow corner (worst 2.371 ns) and 7 capacitance
-       pins (worst 371 fF), on the same nets and on hold buffers at the input
-       buffer SRAM's write address
+     - no pin over a limit, worst slew 0.870 ns against 0.9 ns at the slow
+       corner, worst load 48.1 fF against 64 fF at the tap SRAM's
+       ``A_DOUT[32]``
+     - met
    * - partition
      - antenna
-     - 6 nets over the ratio, worst 408.79 against 200 on Metal3 at the
-       input buffer SRAM's ``B_ADDR[3]``
+     - no net over the ratio
+     - met
    * - top
      - timing
-     - ``func`` setup -0.745 ns at the slow corner (85 endpoints, TNS
-       -12.96 ns), worst from the configuration decoder into the encoder's
-       output data; hold and ``shift`` met
+     - ``func`` setup +0.042 ns at the slow corner, from ``m_axis_cfg_tready``
+       into the configuration decoder, hold +0.098 ns at the fast corner,
+       every mode and corner met
+     - met
    * - top
      - clocks and slew
-     - ``core_clk`` port register skew 0.541 ns against 0.5 ns, one clock pin
-       at 206.9 ps against 150 ps (typical), and 80 slew pins at the slow
-       corner (worst 1.333 ns at a partition's ``config_data`` pin)
+     - ``core_clk`` port register skew 0.362 ns against 0.5 ns, worst clock pin
+       111.0 ps against 150 ps (typical), no slew pin (worst 0.89 ns against
+       0.9 ns at the slow corner)
+     - met
    * - top
      - antenna
-     - 3 nets over the ratio at the top's own gates, worst 339.46 against 200
-       on Metal3; antenna at the partitions' inputs is not checked, since
-       their LEF has no gate area
+     - no net over the ratio at the top's own gates, after the ECO's own
+       diodes. Antenna at the partitions' inputs is not checked, since their
+       LEF has no gate area.
+     - met
    * - both
      - flat timing
-     - ``func`` setup -0.745 ns at the slow corner, ``func`` hold met at the
-       fast corner, ``shift`` removal -0.341 ns (slow) and -0.216 ns (fast) at
-       the top's own core reset synchronizer, where the reset's input delay
-       counts from the mean arrival over all five instances
+     - ``func`` setup +0.096 ns at the slow corner and hold +0.092 ns at the
+       fast corner. ``shift`` setup +5.779 ns (slow) and hold +0.089 ns
+       (fast), with removal at the top's own core reset synchronizer
+       +0.648 ns (slow) and +0.117 ns (fast).
+     - met
    * - both
      - clock
-     - flat skew 1.393 ns against 0.7 ns, behind the exchange's useful-skew
-       buffers, and each SRAM clock about 0.22 ns before its capture
-       registers, against no earlier than 0.1 ns (R10)
+     - flat insertion 4.187 ns against 4.6 ns, skew 1.140 ns against 0.7 ns
+       behind the exchange's useful-skew buffers (6 a gate). Each input
+       buffer SRAM clock is 0.214 ns and each tap SRAM clock 0.228 ns before
+       its capture registers at the slow corner, against no earlier than
+       0.1 ns (R10). The fast corner is recorded only, with 0.494 ns of
+       skew and each tap SRAM clock up to 0.112 ns early.
+     - open (skew, R10)
    * - both
      - clock trunks
-     - 124 of 183 trunk nets in the partition and 161 of 232 at the top have
-       segments off Metal4 and Metal5 beyond 2 um of pin access
+     - 115 of 191 trunk nets in the partition and 164 of 230 at the top have
+       segments off Metal4 and Metal5 beyond 2 um of pin access, since global
+       routing drops the trunks' rule and layers
+     - open
    * - both
      - utilization and floorplan
-     - the partition at 57.2% at the end against 52% within 5 points, the
-       top at 27.9% placed and 32.6% at the end, and the north row's outer
-       ends 49.44 and 53.28 um wide against 30 um, both of the last set by
-       the specification's T floorplan
+     - the partition at 53.3% placed, 56.7% after the tree and 56.9% at the
+       end, against 52% within 5 points. The north channel (29.76 um against
+       30 um) and the clock strip (40.32 um) are within their limits. The
+       top's own 28.7% placed and 34.1% at the end, and the north row's
+       outer ends (49.44 and 53.28 um), are printed and no longer judged.
+       The outer ends lie between a partition and the die's edge, so they
+       are not plain channels, and the specification's floorplan section
+       gives the stem's reasons.
+     - met, the top and the outer ends printed
+
+The flat figures are from ``build/timing/flat_*.rpt``,
+``build/timing/clock_slow.rpt`` and ``build/timing/clock_fast.rpt``, and the
+trunk, channel and utilization figures from ``make physical-checks``.
 
 DRC is clean at both levels (the partition with the kit's extra rules, the
 top with its main rules and the partitions read as the blocks that passed on

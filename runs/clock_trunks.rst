@@ -1,6 +1,30 @@
 Clock trunk report
 ==================
 
+Current build
+-------------
+
+``make clock-trunk-report`` on the current build (partition design files of 1dc90c7 with its ECO
+of 5a6ae86, top of 6d95f2d):
+
+.. code-block:: text
+
+   clock trunks of xpic_polarization in build/polarization/final.odb, from core_clk, rx_clk
+     trunk nets: 191, 0 of them not routed
+     trunk length: 43369.6 um
+     on Metal4 and Metal5 at double width: 40753.5 um (94.0%), Metal4 18883.5 um, Metal5 21870.1 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 2616.1 um in 752 segments on 152 nets, 305 segments over 2 um (longest 167.0 um)
+   clock trunks of ratsnake_xpic in build/top/final.odb, from core_clk, rx_clk
+     trunk nets: 230, 0 of them not routed
+     trunk length: 44711.7 um
+     on Metal4 and Metal5 at double width: 41572.6 um (93.0%), Metal4 16310.7 um, Metal5 25261.9 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 3139.1 um in 994 segments on 191 nets, 465 segments over 2 um (longest 28.8 um)
+
+No trunk wire on Metal4 or Metal5 is below double width. The wire off those layers is 6.0% of
+the partition's trunk length and 7.0% of the top's.
+
 Closure build
 -------------
 

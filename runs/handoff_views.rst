@@ -1,6 +1,25 @@
 Hand-off views
 ==============
 
+Current build
+-------------
+
+``make views`` on the current build (partition design files of 1dc90c7 with its ECO of
+5a6ae86, top of 6d95f2d, runs ``polarization_eco_blockages`` and ``top_antenna_diodes``).
+``tests/physical/check_views.py`` found every view and passed:
+
+.. code-block:: text
+
+   xpic_polarization slowest clock-to-output: slow 3.767 ns, typ 2.392 ns, fast 1.590 ns
+   ratsnake_xpic slowest clock-to-output: slow 5.916 ns, typ 3.780 ns, fast 2.556 ns
+   xpic_polarization.gds        66,315,914  ok
+   xpic_polarization.lef            41,906  ok
+   ratsnake_xpic.gds            97,053,402  ok
+   ratsnake_xpic.lef                83,875  ok
+   PASS (0 misses)
+
+(All 22 views of the two levels are in the same table and passed.)
+
 Closure build
 -------------
 

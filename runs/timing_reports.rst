@@ -1,6 +1,30 @@
 Flat timing reports
 ===================
 
+Current build
+-------------
+
+``make timing-reports`` on the current build (partition design files of 1dc90c7 with its ECO of
+5a6ae86, top of 6d95f2d). Every session gave its figures, and nothing misses:
+
+.. code-block:: text
+
+   RESULT func hold at fast: worst +0.092 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT func setup at slow: worst +0.096 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT shift hold at fast: worst +0.089 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT shift setup at slow: worst +5.779 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+
+.. code-block:: text
+
+   kind      group           worst_ns  failing  worst path
+   clock     core_clk           0.096        0  u_polarization1/u_canceller/update_lane[0].delta_i[1]$_DFF_PN0_/Q -> u_polarization1/u_taps/bank[3].tap_value[11]$_DFF_PN0_/D
+   input     config_inputs      0.346        0  m_axis_cfg_tready -> u_config_decoder/index_q[4]$_DFFE_PN0P_/D
+   partition partner_out        0.478        0  u_polarization3/u_canceller/partner_out_mode[1]$_DFFE_PN0P_/Q -> g_carrier[1].u_exchange/g_direction[0].u_rescale/rounded_q_q[0]$_DFF_PN0_/D
+   partition partner_in         0.118        0  g_carrier[1].u_exchange/g_direction[0].u_rescale/rounded_i_q[12]$_DFF_PN0_/Q -> u_polarization2/u_canceller/u_references/store_entry[9].value[8]$_DFF_PN0_/D
+
+The worst flat path is now inside a partition, between its update lane and its taps. Of the
+boundaries, ``partner_in`` has the least slack, behind the rescale registers' delayed clock.
+
 Closure build
 -------------
 

@@ -35,8 +35,7 @@ files did not change between the two. Each level was judged by a whole
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`, and the integration notes still give that build's
-figures.
+`runs/release.rst`. The integration notes give the current build's figures.
 
 ## Targets and measured results
 
@@ -112,7 +111,6 @@ Open, with figures and causes in `signoff/pending`:
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
-- The integration notes still give the release build's figures.
 
 ## Documents
 
