@@ -85,3 +85,5 @@ top_antenna_diodes,ratsnake_xpic,eco routed,0.000,0.000,0.000,,,,6d95f2d,own dio
 scale_copy_trial,ratsnake_xpic,detailed route,-0.42,-8.88,,51,,,333a69a,branch scale-copy-final; exchange scale table copy; tree 0 useful-skew buffers (+0.075 ns into the rescale registers); global route figures; route stage antenna round stopped with DPL-0036 on 1 of 49 diodes (runs/skew_scale_copy_attempt.rst)
 scale_copy_final,ratsnake_xpic,eco routed,-0.187,,,,,,a28221f,branch scale-copy-final; own antenna round in the route stage and antenna buffers in the ECO; no antenna net; sign-off FAIL on slack (13 endpoints) clocks (port skew 0.910 ns) and electrical (9 clock slew pins); flat skew 1.921 ns after the ECO rerouted trunks with 508 um detours
 scale_copy_kept_trunks,ratsnake_xpic,eco,,,,,,,e585c50,branch scale-copy-final; trunks kept through the ECO; detailed route stopped with DRT-0206 (pins not visited by the trunks' guides)
+sram_read_clock_partition,xpic_polarization,eco routed,0.044,0.000,0.044,,,,25c858e,branch sram-read-clock; partition ECO sets each SRAM read clock back (own leaf sg13g2_buf_4 and a new sg13g2_buf_8; tap branch_1 sg13g2_buf_8); offsets 0.041 to 0.052 and 0.057 to 0.084 ns after the edit; sign-off FAIL on electrical only (2 slew pins on one ECO slew buffer net; 1.086 ns); runs/sram_read_clock_attempt.rst
+sram_read_clock_top,ratsnake_xpic,eco routed,0.092,0.000,0.091,,,,25c858e,branch sram-read-clock; top on that partition; sign-off FAIL on levels only; R10 flat met (0.032 to 0.075 ns); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns

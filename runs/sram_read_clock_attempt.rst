@@ -1,0 +1,142 @@
+SRAM read clocks set back in the partition ECO (attempt, not in main)
+=====================================================================
+
+This is the third attempt on R10 (each SRAM clock no later than its capture registers, within
+0.1 ns). It was built on the branch ``sram-read-clock`` (commit 25c858e, on top of dd66f00,
+whose design files are those of the signed-off build) and is not merged: the partition did not
+pass sign-off. Main keeps the signed-off build of the partition of 1dc90c7 and the top of
+6d95f2d.
+
+Earlier attempts
+----------------
+
+1. The SRAM clock pin on the leaf of its launch registers: each input buffer SRAM clock came
+   0.171 ns and each tap SRAM clock 0.004 ns late (``runs/top_routed_views.rst``).
+2. A branch of its own for each read port, with the SRAM clock pin one buffer level above its
+   capture registers (flow/common/clock_tree.tcl, the signed-off build): 0.214 ns and
+   0.228 ns early, flat at the slow corner (``make clock-report``).
+
+Change
+------
+
+The partition's ECO, on the routed database, gives back most of that level
+(flow/polarization/eco_repair.tcl, section SRAM READ CLOCKS):
+
+- each SRAM's own leaf buffer (``*_leaf_sram``, sg13g2_buf_16) becomes an sg13g2_buf_4, with a
+  new sg13g2_buf_8 between it and the SRAM clock pin;
+- the tap's lighter branch buffer (``u_tap_memory_u_macro_A_CLK_branch_1``, 4 leaves against
+  6 on the other) becomes an sg13g2_buf_8, which brings the tap's two groups of capture
+  registers together.
+
+The cells were chosen on the routed partition with its extracted parasitics, before the
+change went into the flow. Two other leaves were tried there and dropped:
+an sg13g2_dlygate4sd1_1 leaf left the input buffer's read 0.088 to 0.099 ns early, at the
+window's edge, and an sg13g2_dlygate4sd2_1 leaf made the SRAM clock late.
+
+The first build of the change stopped in the ECO with EST-0104 (inconsistent parasitics state)
+at the first repair command after the edit: the database edit leaves nets that the estimator
+has not seen. The ECO now estimates and reads the routed parasitics again after the edit.
+The SPEF still names each SRAM clock pin on its old net; OpenSTA warns (STA-1651, four lines a
+corner) and the new nets carry placement estimates until the ECO's extraction.
+
+Results
+-------
+
+The partition's route stage repeated the signed-off build exactly (detailed route 3,575 s at
+8 threads, as in ``runs/top_routed_views.rst``). Offsets of the capture registers behind each
+SRAM clock pin, partition alone, slow corner, from the ECO's log:
+
+.. code-block:: text
+
+   ECO before: u_input_memory/u_macro/B_CLK 32 capture registers 0.206 to 0.216 ns behind the SRAM
+   ECO before: u_tap_memory/u_macro/A_CLK 64 capture registers 0.143 to 0.227 ns behind the SRAM
+   ECO after: u_input_memory/u_macro/B_CLK 32 capture registers 0.041 to 0.052 ns behind the SRAM
+   ECO after: u_tap_memory/u_macro/A_CLK 64 capture registers 0.057 to 0.084 ns behind the SRAM
+
+The later SRAM clock cost hold on the SRAMs' inputs: the ECO read -0.141 ns (slow) and
+-0.090 ns (fast) after the edit, worst at ``u_tap_memory/u_macro/A_DIN[51]``, and the hold
+repair reached +0.091 ns against its 0.1 ns margin. Delay cells (sg13g2_dlygate4sd3_1) now
+drive 11 tap SRAM pins (10 of A_DIN and A_REN) and the input buffer's B_ADDR[0], B_ADDR[3]
+and B_REN/B_MEN; 31 of the input buffer's write-side A pins also have one. Whether the
+signed-off build had the write-side cells was not read, since its databases were lost with
+the old build machine.
+
+``signoff run signoff/xpic_polarization.toml -j 4 --record`` on the ECO's final database
+(2,612 s):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 551 s
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_buffer_read/eco_slew_buffer_515882/A 1.086 ns (at most 0.9), u_buffer_read/capture[12]$_DFF_PN0_/Q 1.082 ns (at most 0.9)
+         fail slew/shift/slow_1p08V_125C: 2 pins over; worst u_buffer_read/eco_slew_buffer_515882/A 1.086 ns (at most 0.9), u_buffer_read/capture[12]$_DFF_PN0_/Q 1.082 ns (at most 0.9)
+   figures: ... power_mw=56.843 period_ns=7.142 setup_slack_ns=0.044133 hold_slack_ns=0.044425 ...
+   SIGNOFF FAIL xpic_polarization (not signed off): 28 passed; failed: electrical
+
+Every other check passed, slack, clocks, DRC, LVS and antenna among them. The two pins are
+one net: the register ``u_buffer_read/capture[12]`` (sg13g2_sdfrbpq_1 at 542.40, 850.50, just
+south of the input buffer SRAM) drives an ECO slew buffer (sg13g2_buf_4) that sits at 564.00,
+725.76, 125 um to the south, in the database after repair and legalization as well as in the
+final one. The script inserts that buffer at its driver's location, and neither legalization
+in that ECO moved a cell more than 41.5 um, so the cause of the distance was not found in this
+run. The ECO's global route reported the buffer's input net 268.8 um and its output net
+246.7 um beyond their pins. The signed-off build had no slew pin at that register.
+
+The top was built again on this partition's views (``make top-final``, about 60 minutes,
+detailed route 1,727 s) and judged with the same sign-off and the own flat checks.
+
+``signoff run signoff/ratsnake_xpic.toml -j 8 --record`` (about 25 minutes):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail xpic_polarization: build/signoff/xpic_polarization/report.json says FAIL
+   figures: ... power_mw=243.34 period_ns=7.142 setup_slack_ns=0.091728 hold_slack_ns=0.091382 ...
+   SIGNOFF FAIL ratsnake_xpic (not signed off): 29 passed; failed: levels
+
+The top's own checks all passed; it fails only since its partition is not signed off.
+
+``make clock-report`` (flat, ``func``):
+
+.. code-block:: text
+
+   slow: insertion_ns 4.097 (limit 4.600, met); skew_ns 1.054 (limit 0.700, MISS)
+   slow: each input buffer SRAM clock 0.032 to 0.047 ns and each tap SRAM clock 0.044 to 0.075 ns
+         before its capture registers: met in all four partitions
+   fast (recorded only): insertion 1.823 ns, skew 0.455 ns; 0.015 to 0.019 ns and 0.014 to 0.046 ns
+
+``make flat-timing``: ``func`` setup +0.072 ns (slow) and hold +0.076 ns (fast); ``shift``
+setup +5.740 ns (slow) and hold +0.076 ns (fast); PASS. The flat skew still misses, for the
+cause in ``signoff/pending`` (the exchange's useful-skew buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off build (main)
+     - This attempt
+   * - R10 flat, slow: input buffer / tap SRAM clock before its capture registers
+     - 0.214 / 0.228 ns (MISS)
+     - 0.032 to 0.047 / 0.044 to 0.075 ns (met)
+   * - Partition sign-off
+     - PASS, setup +0.069 ns, hold +0.041 ns
+     - FAIL (electrical, 2 slew pins), setup +0.044 ns, hold +0.044 ns
+   * - Top sign-off
+     - PASS, setup +0.042 ns, hold +0.098 ns
+     - FAIL (levels only), setup +0.092 ns, hold +0.091 ns
+   * - Flat ``func`` setup / hold
+     - +0.096 / +0.092 ns
+     - +0.072 / +0.076 ns
+   * - Flat skew, slow
+     - 1.140 ns
+     - 1.054 ns
+
+A fix of the one slew net was not built for this record: it needs the partition's ECO, its
+sign-off and the top's sign-off again, about two hours.
+
+Outcome
+-------
+
+R10 stays open in ``signoff/pending``. The approach brings both SRAM clocks into the window
+at the partition, but the build that carries it is not signed off, so main is unchanged. The
+next build of it should first find why the slew buffer of ``capture[12]`` is placed away from
+its driver, and check each ECO slew buffer's distance to its driver in the stage.

@@ -107,6 +107,12 @@ Open, with figures and causes in `signoff/pending`:
   useful skew at the tree, but its routed top failed sign-off once the ECO
   had routed the clock trunks again with detours of up to 508 um. It stays
   on the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
+  A third attempt on R10 sets each SRAM read clock back in the partition's
+  ECO: flat at the slow corner each SRAM clock then came 0.032 to 0.075 ns
+  before its capture registers (met), but that partition failed sign-off on
+  two slew pins of one ECO slew buffer placed 125 um from its driver. It
+  stays on the branch `sram-read-clock`
+  (`runs/sram_read_clock_attempt.rst`).
 - Clock trunk stubs off Metal4 and Metal5 at both levels.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
