@@ -76,10 +76,12 @@ Every other check passed, slack, clocks, DRC, LVS and antenna among them. The tw
 one net: the register ``u_buffer_read/capture[12]`` (sg13g2_sdfrbpq_1 at 542.40, 850.50, just
 south of the input buffer SRAM) drives an ECO slew buffer (sg13g2_buf_4) that sits at 564.00,
 725.76, 125 um to the south, in the database after repair and legalization as well as in the
-final one. The script inserts that buffer at its driver's location, and neither legalization
-in that ECO moved a cell more than 41.5 um, so the cause of the distance was not found in this
-run. The ECO's global route reported the buffer's input net 268.8 um and its output net
-246.7 um beyond their pins. The signed-off build had no slew pin at that register.
+final one. The register is a member of the pin channel's group, and the buffer, made at
+the register's output after the ECO had joined the channel's buffers to that group, was not.
+A rerun of the ECO's repair stage with the buffers' places printed showed the buffer made at
+its register (542.40, 850.50) and the last legalization (maximum displacement 146.3 um)
+taking it out of the channel to 564.00, 725.76. The ECO's global route reported the buffer's
+input net 268.8 um and its output net 246.7 um beyond their pins. The signed-off build had no slew pin at that register.
 
 The top was built again on this partition's views (``make top-final``, about 60 minutes,
 detailed route 1,727 s) and judged with the same sign-off and the own flat checks.
@@ -138,5 +140,5 @@ Outcome
 
 R10 stays open in ``signoff/pending``. The approach brings both SRAM clocks into the window
 at the partition, but the build that carries it is not signed off, so main is unchanged. The
-next build of it should first find why the slew buffer of ``capture[12]`` is placed away from
-its driver, and check each ECO slew buffer's distance to its driver in the stage.
+branch now joins such buffers to the channel before the last legalization (commit 6537f81),
+which is not yet built.

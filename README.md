@@ -110,7 +110,8 @@ Open, with figures and causes in `signoff/pending`:
   A third attempt on R10 sets each SRAM read clock back in the partition's
   ECO: flat at the slow corner each SRAM clock then came 0.032 to 0.075 ns
   before its capture registers (met), but that partition failed sign-off on
-  two slew pins of one ECO slew buffer placed 125 um from its driver. It
+  two slew pins of one ECO slew buffer that legalization took out of the
+  pin channel, 146 um from its flop. It
   stays on the branch `sram-read-clock`
   (`runs/sram_read_clock_attempt.rst`).
 - Clock trunk stubs off Metal4 and Metal5 at both levels.
@@ -136,7 +137,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 47126f8 in 1030 s on 15 cores, and the commit after it changes only this line.
+its bad input. It passed on a clean clone of 47126f8 in 1030 s on 15 cores, and the commits after it change only this line and the record `runs/sram_read_clock_attempt.rst`.
 
 | Target | What it does |
 |---|---|
