@@ -24,6 +24,16 @@ block_sram_routing
 start_eco
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
+# SRAM READ CLOCKS
+# Each SRAM's read clock is set back into its window ahead of its capture registers (R10) before
+# the repair, so that hold on its inputs is repaired with the clock that it will have. The edit
+# leaves the estimator with nets it has not seen, and the next repair command then stopped with
+# EST-0104 (inconsistent parasitics state), so the parasitics are estimated and read again.
+report_sram_read_offsets before
+balance_sram_read_clocks
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
+report_sram_read_offsets after
+
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells, so that it changes no net's pins but its own. Pin swaps are
 # left out: on the copied Booth digits the swap move stopped with ODB-0372.

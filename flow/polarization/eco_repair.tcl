@@ -148,3 +148,99 @@ proc buffer_restored_slew_drivers {} {
     }
     puts "ECO: $buffered slew drivers sent back at legalization buffered"
 }
+
+# SRAM READ CLOCKS (R10)
+# The tree gives each SRAM read port a branch of its own and hangs the SRAM clock pin one
+# buffer level above its capture registers (flow/common/clock_tree.tcl), for the SRAMs' hold
+# times on address and data. On the routed partition of 1dc90c7 that level put each SRAM
+# 0.203 to 0.214 ns (input buffer) and 0.140 to 0.228 ns (tap) ahead of its capture registers
+# at the slow corner, against at most 0.1 ns. The tap's second branch buffer drives 4 leaves
+# and the first 6, which spreads the tap's registers by 0.09 ns. Here each SRAM's own leaf
+# becomes an sg13g2_buf_4 with an sg13g2_buf_8 between it and the SRAM pin, which gives back
+# most of the level, and the tap's lighter branch becomes an sg13g2_buf_8. A trial on the
+# routed database with its extracted parasitics read 0.041 to 0.051 ns and 0.053 to 0.086 ns
+# at the slow corner, 0.019 to 0.024 ns and 0.014 to 0.051 ns at the fast corner, and
+# 0.727 ns of setup left on the tap's read path. Hold on the SRAM inputs then reads 0.046 ns
+# (tap) at the fast corner, under the 0.1 ns to which the hold repair below works.
+set ::sram_read_clocks {
+    u_input_memory/u_macro/B_CLK {}
+    u_tap_memory/u_macro/A_CLK {u_tap_memory_u_macro_A_CLK_branch_1}
+}
+
+# Latest arrival of the rising clock at a pin, in ns, from the clock's own paths.
+proc clock_arrival {pin} {
+    set best ""
+    set paths [[lindex [[get_pins $pin] vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*clock prop*" [$path tag]]} {
+            set time [expr {[$path arrival] * 1e9}]
+            if {$best eq "" || $time > $best} {
+                set best $time
+            }
+        }
+    }
+    $paths finish
+    if {$best eq ""} {
+        error "ECO: no clock arrival at $pin"
+    }
+    return $best
+}
+
+# Offsets of each SRAM read port's capture registers behind its clock pin, slowest corner
+# loaded first.
+proc report_sram_read_offsets {label} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    foreach {pin branches} $::sram_read_clocks {
+        regexp {^(.*)/([AB])_CLK$} $pin -> sram port
+        set sram_time [clock_arrival $pin]
+        set offsets {}
+        foreach register [sram_port_registers [$block findInst $sram] $port] {
+            lappend offsets [expr {[clock_arrival [$register getName]/CLK] - $sram_time}]
+        }
+        if {![llength $offsets]} {
+            error "ECO: no capture register found for $pin"
+        }
+        set offsets [lsort -real $offsets]
+        puts [format "ECO %s: %s %d capture registers %.3f to %.3f ns behind the SRAM" \
+            $label $pin [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+    }
+}
+
+proc balance_sram_read_clocks {} {
+    set block [ord::get_db_block]
+    foreach {pin branches} $::sram_read_clocks {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "ECO: no SRAM clock pin $pin"
+        }
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match *_leaf_sram [$leaf getName]]} {
+            error "ECO: $pin is driven by [$leaf getName], not by its own SRAM leaf"
+        }
+        $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        lassign [$leaf getLocation] x y
+        set name eco_sram_clock_[string map {/ _} $pin]
+        # Made in the database itself: insert_buffer stops with EST-0104 once the routed
+        # parasitics are read.
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set upper [$iterm getNet]
+        $iterm disconnect
+        [$stage findITerm A] connect $upper
+        [$stage findITerm X] connect $net
+        $iterm connect $net
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        foreach branch $branches {
+            set inst [$block findInst $branch]
+            if {$inst eq "NULL"} {
+                error "ECO: no branch buffer $branch"
+            }
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        }
+        puts "ECO: $pin now behind [[[$net getFirstOutput] getInst] getName] on [$net getName]; [llength $branches] branch buffers resized"
+    }
+}
