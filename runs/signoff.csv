@@ -1,31 +1,31 @@
 name,figure,value
 ratsnake_xpic,bench_cycles_per_symbol,4
 ratsnake_xpic,bench_partner_loop_cycles,4
-ratsnake_xpic,cell_area_um2,314347
+ratsnake_xpic,cell_area_um2,313577
 ratsnake_xpic,core_area_um2,6.44057e+06
 ratsnake_xpic,die_area_um2,6.47957e+06
-ratsnake_xpic,excepted_endpoints,180
+ratsnake_xpic,excepted_endpoints,178
 ratsnake_xpic,exceptions,10
-ratsnake_xpic,hold_slack_ns,0.098369
+ratsnake_xpic,hold_slack_ns,0.091382
 ratsnake_xpic,max_delays_ns,7.142
 ratsnake_xpic,period_ns,7.142
-ratsnake_xpic,power_mw,243.471
-ratsnake_xpic,setup_slack_ns,0.042397
+ratsnake_xpic,power_mw,243.341
+ratsnake_xpic,setup_slack_ns,0.091728
 ratsnake_xpic,synth_cells,14664
-ratsnake_xpic,timed_endpoints,11582
-ratsnake_xpic,wire_length_um,1.72171e+06
+ratsnake_xpic,timed_endpoints,11581
+ratsnake_xpic,wire_length_um,1.70908e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,689944
+xpic_polarization,cell_area_um2,690058
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.040583
+xpic_polarization,hold_slack_ns,0.044425
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.8692
-xpic_polarization,setup_slack_ns,0.069275
+xpic_polarization,power_mw,56.8425
+xpic_polarization,setup_slack_ns,0.044133
 xpic_polarization,synth_cells,47454
 xpic_polarization,timed_endpoints,19906
-xpic_polarization,wire_length_um,2.70335e+06
+xpic_polarization,wire_length_um,2.70484e+06
