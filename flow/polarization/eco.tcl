@@ -62,6 +62,16 @@ foreach inst [$channel_group getInsts] {
 }
 legalize_changed_cells $joined
 buffer_restored_slew_drivers
+# A slew buffer made here at a channel flop's output joins the channel too. Left out, the
+# legalization took the buffer of u_buffer_read/capture[12] out of the channel, 146 um away
+# from its flop, and the partition failed sign-off on that net's slew (1.086 ns).
+set members_before [$channel_group getInsts]
+join_channel_buffers
+foreach inst [$channel_group getInsts] {
+    if {$inst ni $members_before} {
+        lappend joined $inst
+    }
+}
 legalize_changed_cells $joined
 
 global_route_changed_nets $::env(REPORTS)
