@@ -9,7 +9,7 @@ ratsnake_xpic,exceptions,10
 ratsnake_xpic,hold_slack_ns,0.091382
 ratsnake_xpic,max_delays_ns,7.142
 ratsnake_xpic,period_ns,7.142
-ratsnake_xpic,power_mw,243.341
+ratsnake_xpic,power_mw,243.317
 ratsnake_xpic,setup_slack_ns,0.091728
 ratsnake_xpic,synth_cells,14664
 ratsnake_xpic,timed_endpoints,11581
@@ -21,11 +21,11 @@ xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.044425
+xpic_polarization,hold_slack_ns,0.044479
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.8425
+xpic_polarization,power_mw,56.8365
 xpic_polarization,setup_slack_ns,0.044133
 xpic_polarization,synth_cells,47454
 xpic_polarization,timed_endpoints,19906
-xpic_polarization,wire_length_um,2.70484e+06
+xpic_polarization,wire_length_um,2.70352e+06
