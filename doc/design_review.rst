@@ -123,11 +123,12 @@ First round
        input buffer SRAM clock is 0.220 ns and each tap SRAM clock 0.222 ns
        early against its capture registers, outside the 0.1 ns window on
        the other side (open, ``make clock-report``). The closure build
-       (3fb11a6) reads 0.212 ns and 0.222 ns. A third attempt sets each
-       SRAM clock back in the partition's ECO and reads 0.032 to 0.075 ns
-       flat at the slow corner (met), but its partition failed sign-off on
-       two slew pins and it is not in the current build
-       (``runs/sram_read_clock_attempt.rst``).
+       (3fb11a6) reads 0.212 ns and 0.222 ns. The partition's ECO now sets
+       each SRAM clock back. On the current build (6537f81) each input
+       buffer SRAM clock is 0.034 to 0.051 ns and each tap SRAM clock 0.044
+       to 0.075 ns before its capture registers, flat at the slow corner,
+       and both levels pass sign-off (closed,
+       ``runs/sram_read_clock_attempt.rst``).
    * - R11
      - Tap SRAM pins faced the back of the input buffer, so up to 202 nets
        ran along the channel.

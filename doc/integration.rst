@@ -12,20 +12,23 @@ Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
 The figures below come from the current build: the partition of commit
-1dc90c7 with its ECO as settled at 5a6ae86 (``polarization_eco_blockages`` in
-``runs/runs.csv``), and the top of 6d95f2d on it (``top_antenna_diodes``).
-It keeps the outline, pins and partition placement of release 1.0. Both
-levels are signed off, each with SIGNOFF PASS from a whole ``signoff run``
+6537f81 (``polarization_sram_read_clock`` in ``runs/runs.csv``), merged into
+main at 25698d5, and the top rebuilt on that partition's views
+(``top_sram_read_clock``). The partition's ECO in this build sets each SRAM
+read clock back into the window of design review R10
+(``runs/sram_read_clock_attempt.rst``). The build keeps the outline, pins and
+partition placement of release 1.0. Both levels are signed off, each with
+SIGNOFF PASS from a whole ``signoff run``
 (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``).
 
-Three items of the project's own checks are still open, each in
+Two items of the project's own checks are still open, each in
 ``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew is
-1.140 ns against 0.7 ns. Each SRAM clock arrives 0.214 ns (input buffer) or
-0.228 ns (tap snapshots) before its capture registers, outside the 0.1 ns
-window of design review R10. Clock trunk segments leave Metal4 and Metal5 at
-both levels. The items are set out at the end. Release 1.0 (design files of
-8de905f) keeps its figures in ``runs/release.rst``.
+1.054 ns against 0.7 ns, and clock trunk segments leave Metal4 and Metal5 at
+both levels. R10 is now met, since each SRAM clock arrives 0.034 to 0.075 ns
+before its capture registers, flat at the slow corner. The items are set out
+at the end. Release 1.0 (design files of 8de905f) keeps its figures in
+``runs/release.rst``.
 
 Outline
 -------
@@ -193,13 +196,13 @@ The block has one supply, VDD and VSS, with no switch and no second domain.
 
 The chip joins the block on TopMetal2 at both ends of every strap.
 Sign-off takes the supply as ideal over the straps' whole length, and reads
-a static drop of 0.09% (VDD) and 0.13% (VSS) in the partition and 0.19% and
-0.35% at the top, 0.27% and 0.48% together, inside the specification's
+a static drop of 0.08% (VDD) and 0.13% (VSS) in the partition and 0.18% and
+0.35% at the top, 0.26% and 0.48% together, inside the specification's
 shares for each level and per rail (sign-off ``ir`` at both levels, sums from
 ``make physical-checks``).
 A strap fed only at its two ends adds drop along its length. A 10 um strap
 across the 2.9 mm die is 3.34 ohm, and one loaded evenly with 20 mA drops
-8.4 mV (0.8%) in its middle. At the 243.5 mW that sign-off reads on the
+8.4 mV (0.8%) in its middle. At the 243.3 mW that sign-off reads on the
 workload, 225 mA a net over 29 VDD straps gives 7.8 mA a strap and about
 3.3 mV (0.3%), which keeps the top near 0.65% on VSS, its worse rail, inside
 its 1.0% share. Any
@@ -216,8 +219,8 @@ two pairs, and then as an H to a buffer between the two clock pins of each
 pair. The top's own registers hang from a buffer at the H centre, delayed
 until their mean arrival matches that of the partitions' registers. Trunk
 nets are routed on Metal4 and Metal5 with double width and spacing, though
-global routing still leaves segments of most of them off those layers (see
-the end).
+the detailed router still leaves short segments of most of them on Metal2
+and Metal3 next to buffer pins (see the end).
 
 ``rx_clk`` enters on the west edge at y 1123.92 um (Metal3). It feeds the
 top's ``rx_clk`` registers at the west end of the spine and the four
@@ -232,54 +235,54 @@ partitions' write sides.
      - Fast
      - Source
    * - ``core_clk`` mean arrival at the top's registers (port reference)
-     - 3.342 ns
-     - 2.177 ns
-     - 1.525 ns
+     - 3.235 ns
+     - 2.105 ns
+     - 1.473 ns
      - sign-off, top
    * - ``rx_clk`` mean arrival at the top's registers (port reference)
-     - 2.110 ns
-     - 1.313 ns
-     - 0.876 ns
+     - 2.082 ns
+     - 1.299 ns
+     - 0.869 ns
      - sign-off, top
    * - Skew over the 324 ``core_clk`` port registers (limit 0.5 ns)
-     - 0.362 ns
-     - 0.268 ns
-     - 0.195 ns
+     - 0.347 ns
+     - 0.244 ns
+     - 0.185 ns
      - sign-off, top
    * - Skew over the 142 ``rx_clk`` port registers (limit 0.5 ns)
-     - 0.175 ns
-     - 0.108 ns
-     - 0.071 ns
+     - 0.163 ns
+     - 0.097 ns
+     - 0.068 ns
      - sign-off, top
    * - ``core_clk`` latest sink, flat (cap 4.6 ns)
-     - 4.187 ns
+     - 4.097 ns
      -
-     - 1.873 ns
+     - 1.823 ns
      - ``make clock-report``
    * - Top trunk to the partition pins (cap 2.2 ns)
-     - 1.925 ns
+     - 1.926 ns
      -
-     - 0.886 ns
+     - 0.884 ns
      - ``make clock-report``
    * - Partition share, latest sink less its pin (cap 2.0 ns)
-     - 1.636 ns
+     - 1.578 ns
      -
-     - 0.790 ns
+     - 0.741 ns
      - ``make clock-report``
    * - Skew, flat over all five instances (limit 0.7 ns)
-     - 1.140 ns (MISS)
+     - 1.054 ns (MISS)
      -
-     - 0.494 ns
+     - 0.455 ns
      - ``make clock-report``
    * - Partition view latency of ``core_clk``, min to max
-     - 1.010 to 1.473 ns
-     - 0.658 to 0.998 ns
-     - 0.466 to 0.727 ns
+     - 1.011 to 1.422 ns
+     - 0.659 to 0.948 ns
+     - 0.466 to 0.684 ns
      - partition Liberty
    * - Partition view latency of ``rx_clk``, min to max
-     - 0.523 to 0.866 ns
-     - 0.348 to 0.615 ns
-     - 0.251 to 0.467 ns
+     - 0.523 to 0.852 ns
+     - 0.348 to 0.604 ns
+     - 0.251 to 0.458 ns
      - partition Liberty
 
 The sign-off figures are those of ``build/signoff/ratsnake_xpic/report.json``,
@@ -296,6 +299,18 @@ partition's, which give the pin-to-register latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (the partition's values
 are in the table). The flat figures are late arrivals with the slow corner's
 1.0815 derate.
+
+Inside each partition the two SRAM read ports have their own clock branches.
+After routing, the partition's ECO makes each SRAM's own leaf buffer an
+``sg13g2_buf_4`` and adds an ``sg13g2_buf_8`` before the SRAM clock pin, and
+the tap SRAM's lighter branch buffer becomes an ``sg13g2_buf_8``. This sets
+each SRAM clock back to just ahead of its capture registers, as R10 asks. On
+the partition alone at the slow corner, the ECO's log reads the capture
+registers 0.041 to 0.052 ns (input buffer) and 0.057 to 0.084 ns (tap)
+behind the SRAM clock, where they were 0.206 to 0.216 ns and 0.143 to
+0.227 ns behind it before the edit. The slew buffers that the ECO adds at
+pin channel flops join the pin channel's group, so that the last
+legalization keeps them beside their flops.
 
 The two clocks are asynchronous. The input buffers' words cross through the
 SRAMs, and their Gray pointers and the Gray lost-word counts through two-flop
@@ -354,7 +369,9 @@ run at 40 ns and the functional ports keep their functional budgets.
 ``scan_en`` and ``test_mode`` are constants in each mode and have no
 budget. The worst path of each interface, flat with the partitions'
 parasitics, is recorded in ``runs/timing_reports.rst`` (``make
-timing-reports``) for the current build, the closure build and release 1.0.
+timing-reports``) for the earlier build named there (partition of 1dc90c7,
+top of 6d95f2d), the closure build and release 1.0. It was not rerun on the
+current build, so its paths are not this build's.
 
 In ``func`` the reset ports have an input delay of 0 ns from the mean
 arrival and are bounded by ``set_max_delay`` of 7.142 ns with clock latency
@@ -367,10 +384,10 @@ at a falling edge of the shift clocks. Each is then timed as an input with
 Inside the block each partition port has half the period on each side of
 the boundary (3.571 ns on ``core_clk``, 4.464 ns on ``rx_clk`` and 20 ns in
 ``shift``), counted from the partition's own mean arrival (``core_clk``
-1.535 ns and ``rx_clk`` 1.104 ns at the slow corner, partition sign-off).
-Flat timing across the levels (``make flat-timing``) reads +0.118 ns of
-setup at the slow corner and +0.174 ns of hold at the fast corner on the
-boundary paths in ``func``, and +0.096 ns and +0.092 ns over all paths
+1.532 ns and ``rx_clk`` 1.082 ns at the slow corner, partition sign-off).
+Flat timing across the levels (``make flat-timing``) reads +0.305 ns of
+setup at the slow corner and +0.194 ns of hold at the fast corner on the
+boundary paths in ``func``, and +0.072 ns and +0.076 ns over all paths
 (``build/timing/flat_func_slow.rpt`` and ``build/timing/flat_func_fast.rpt``).
 In ``shift`` it is met at both corners, with the partition's hold exception
 on the first stage of the read side's ``rx_rst_n`` synchronizer carried
@@ -464,8 +481,9 @@ the reset synchronizers. Both are held low in functional mode and high in
 That is 14,601 scan flops. The longest chain takes 3,141 shift cycles, 125.6
 us a load at 25 MHz. In every chain a synchronizer's first stage is followed
 by its second. The scan shift simulation (``make scan-shift``) shifts every
-chain of both routed levels (PASS, ``build/scan/top.log``). Only ``func`` and
-``shift`` are constrained. No capture mode is timed.
+chain of both routed levels of the current build (PASS,
+``build/scan/top.log``). Only ``func`` and ``shift`` are constrained. No
+capture mode is timed.
 
 SRAM BIST pins
 --------------
@@ -543,14 +561,22 @@ result is missing or its inputs have changed.
      - every trunk net's length by layer and width on the routed databases
      - ``make clock-trunk-report``
 
-The views, timing reports and trunk reports of the current build, of
-release 1.0 and of the closure build (partition 94dbbd0, top 3fb11a6) are
-recorded in ``runs/handoff_views.rst``, ``runs/timing_reports.rst`` and
-``runs/clock_trunks.rst``. For the release build the partition went from
-placement to its final database in about 30 minutes at its own thread
-counts (6 for placement and repair, 8 for routing), and the top in about 30.
-Built again at the same thread counts, both levels gave the same figures. A
-trial at other thread counts differed (``runs/closure_partition_digits.rst``).
+The views, timing reports and trunk reports in ``runs/handoff_views.rst``,
+``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` are recorded for
+three builds. The newest is the earlier build of the partition of 1dc90c7
+with its ECO of 5a6ae86 and the top of 6d95f2d, which those records still
+head as the current build. The others are the closure build (partition
+94dbbd0, top 3fb11a6) and release 1.0. ``make views``,
+``make timing-reports`` and ``make clock-trunk-report`` were not rerun on
+the current build, so their figures are the earlier build's. The
+partition's abstract and Liberty views that the current top was built on
+are the current build's (``build/polarization/abstract/``).
+
+For the release build the partition went from placement to its final
+database in about 30 minutes at its own thread counts (6 for placement and
+repair, 8 for routing), and the top in about 30. Built again at the same
+thread counts, both levels gave the same figures. A trial at other thread
+counts differed (``runs/closure_partition_digits.rst``).
 
 Sign-off and open items
 -----------------------
@@ -558,11 +584,11 @@ Sign-off and open items
 Both levels pass sign-off. The whole runs give SIGNOFF PASS with 29 checks
 passing in the partition and 30 at the top
 (``build/signoff/xpic_polarization/report.json`` and
-``build/signoff/ratsnake_xpic/report.json``, recorded in
-``runs/closure_partition_eco.rst`` and ``runs/closure_top_antenna.rst``). The
-project's own checks ran on the same databases. The items marked open below
-stand in ``signoff/pending`` with their figures and causes, and the release
-runs are recorded in ``runs/release.rst``.
+``build/signoff/ratsnake_xpic/report.json``, both recorded in
+``runs/sram_read_clock_attempt.rst``). The project's own checks ran on the
+same databases. The items marked open below stand in ``signoff/pending``
+with their figures and causes, and the release runs are recorded in
+``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -573,13 +599,14 @@ runs are recorded in ``runs/release.rst``.
      - State
    * - partition
      - timing
-     - ``func`` setup +0.069 ns at the slow corner, hold +0.041 ns in
-       ``shift`` at the fast corner, every mode and corner met
+     - ``func`` setup +0.044 ns at the slow corner, hold +0.044 ns in
+       ``shift`` at the fast corner (removal at the core reset
+       synchronizer), every mode and corner met
      - met
    * - partition
      - slew and capacitance
-     - no pin over a limit, worst slew 0.870 ns against 0.9 ns at the slow
-       corner, worst load 48.1 fF against 64 fF at the tap SRAM's
+     - no pin over a limit, worst slew 0.863 ns against 0.9 ns at the slow
+       corner, worst load 48.3 fF against 64 fF at the tap SRAM's
        ``A_DOUT[32]``
      - met
    * - partition
@@ -588,14 +615,14 @@ runs are recorded in ``runs/release.rst``.
      - met
    * - top
      - timing
-     - ``func`` setup +0.042 ns at the slow corner, from ``m_axis_cfg_tready``
-       into the configuration decoder, hold +0.098 ns at the fast corner,
+     - ``func`` setup +0.092 ns at the slow corner, from ``m_axis_cfg_tready``
+       into the configuration decoder, hold +0.091 ns at the fast corner,
        every mode and corner met
      - met
    * - top
      - clocks and slew
-     - ``core_clk`` port register skew 0.362 ns against 0.5 ns, worst clock pin
-       111.0 ps against 150 ps (typical), no slew pin (worst 0.89 ns against
+     - ``core_clk`` port register skew 0.347 ns against 0.5 ns, worst clock pin
+       112.9 ps against 150 ps (typical), no slew pin (worst 0.89 ns against
        0.9 ns at the slow corner)
      - met
    * - top
@@ -606,25 +633,36 @@ runs are recorded in ``runs/release.rst``.
      - met
    * - both
      - flat timing
-     - ``func`` setup +0.096 ns at the slow corner and hold +0.092 ns at the
-       fast corner. ``shift`` setup +5.779 ns (slow) and hold +0.089 ns
-       (fast), with removal at the top's own core reset synchronizer
-       +0.648 ns (slow) and +0.117 ns (fast).
+     - ``func`` setup +0.072 ns at the slow corner and hold +0.076 ns at the
+       fast corner. ``shift`` setup +5.743 ns (slow) and hold +0.076 ns
+       (fast). Removal at the top's own core reset synchronizer is
+       +0.226 ns at the fast corner. At the slow corner it is not among the
+       20 worst asynchronous checks that the report lists, the last of
+       which is +0.779 ns.
      - met
    * - both
      - clock
-     - flat insertion 4.187 ns against 4.6 ns, skew 1.140 ns against 0.7 ns
-       behind the exchange's useful-skew buffers (6 a gate). Each input
-       buffer SRAM clock is 0.214 ns and each tap SRAM clock 0.228 ns before
-       its capture registers at the slow corner, against no earlier than
-       0.1 ns (R10). The fast corner is recorded only, with 0.494 ns of
-       skew and each tap SRAM clock up to 0.112 ns early.
-     - open (skew, R10)
+     - flat insertion 4.097 ns against 4.6 ns, skew 1.054 ns against 0.7 ns
+       behind the exchange's useful-skew buffers (6 a gate). The fast
+       corner is recorded only, with 1.823 ns of insertion and 0.455 ns of
+       skew.
+     - open (skew)
+   * - both
+     - SRAM read clocks (R10)
+     - each input buffer SRAM clock 0.034 to 0.051 ns and each tap SRAM
+       clock 0.044 to 0.075 ns before its capture registers at the slow
+       corner, in all four partitions, against no earlier than 0.1 ns. At
+       the fast corner 0.016 to 0.021 ns and 0.014 to 0.046 ns.
+     - met
    * - both
      - clock trunks
-     - 115 of 191 trunk nets in the partition and 164 of 230 at the top have
-       segments off Metal4 and Metal5 beyond 2 um of pin access, since global
-       routing drops the trunks' rule and layers
+     - 124 of 193 trunk nets in the partition and 160 of 230 at the top have
+       segments off Metal4 and Metal5 beyond 2 um of pin access. Global
+       routing keeps 190 of the 191 trunk nets in the partition's guides on
+       Metal4 and Metal5, with no Metal2 or Metal3 beyond the pins' cells.
+       The stubs are the detailed router's, which leaves the guides for
+       short hops on Metal2 and Metal3 between a buffer pin and the trunk,
+       because such a hop takes fewer vias than one on Metal5.
      - open
    * - both
      - utilization and floorplan

@@ -811,7 +811,7 @@ keeps its width for these reasons:
 The top's own utilization is reported rather than held to 52%. Its spine is
 sized from the nets that cross it and its stem from the configuration logic,
 so its cells fill under a third of the core less the partitions (28.7% at
-placement in the build of 1dc90c7).
+placement in the builds of 1dc90c7 and 6537f81).
 
 Clocking
 --------
@@ -862,7 +862,10 @@ An SRAM read takes 5.39 ns clock to output at the slow corner, 5.83 ns
 derated. With 0.26 ns of capture setup, 0.84 ns remains for the wire, local
 skew and clock-path OCV, so no logic is allowed on a read path, and each
 SRAM's clock pin must arrive no later than its capture flops (within
-0.1 ns).
+0.1 ns). Each SRAM read port has its own clock branch in the partition.
+After routing, the partition's ECO gives the SRAM pin its own small leaf and
+buffer, which places it 0.03 to 0.08 ns ahead of its capture flops at the
+slow corner.
 
 The canceller's multiplier and adder trees are pipelined in stages of at most
 5 ns at the slow corner.

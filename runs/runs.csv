@@ -87,3 +87,5 @@ scale_copy_final,ratsnake_xpic,eco routed,-0.187,,,,,,a28221f,branch scale-copy-
 scale_copy_kept_trunks,ratsnake_xpic,eco,,,,,,,e585c50,branch scale-copy-final; trunks kept through the ECO; detailed route stopped with DRT-0206 (pins not visited by the trunks' guides)
 sram_read_clock_partition,xpic_polarization,eco routed,0.044,0.000,0.044,,,,25c858e,branch sram-read-clock; partition ECO sets each SRAM read clock back (own leaf sg13g2_buf_4 and a new sg13g2_buf_8; tap branch_1 sg13g2_buf_8); offsets 0.041 to 0.052 and 0.057 to 0.084 ns after the edit; sign-off FAIL on electrical only (2 slew pins on one ECO slew buffer net; 1.086 ns); runs/sram_read_clock_attempt.rst
 sram_read_clock_top,ratsnake_xpic,eco routed,0.092,0.000,0.091,,,,25c858e,branch sram-read-clock; top on that partition; sign-off FAIL on levels only; R10 flat met (0.032 to 0.075 ns); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns
+polarization_sram_read_clock,xpic_polarization,eco routed,0.044,0.000,0.044,,0,690058,6537f81,SRAM read clocks set back in the ECO and its slew buffers joined to the pin channel (1 joined; last legalization max displacement 23.8 um); no slew pin; ECO 150 s and route 2632 s; whole sign-off PASS with 29 passing (runs/sram_read_clock_attempt.rst)
+top_sram_read_clock,ratsnake_xpic,eco routed,0.092,0.000,0.091,,0,313577,6537f81,top on polarization_sram_read_clock; whole sign-off PASS with 30 passing; R10 flat met (0.034 to 0.075 ns slow); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns

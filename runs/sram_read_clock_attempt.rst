@@ -1,11 +1,11 @@
-SRAM read clocks set back in the partition ECO (attempt, not in main)
-=====================================================================
+SRAM read clocks set back in the partition ECO
+==============================================
 
 This is the third attempt on R10 (each SRAM clock no later than its capture registers, within
-0.1 ns). It was built on the branch ``sram-read-clock`` (commit 25c858e, on top of dd66f00,
-whose design files are those of the signed-off build) and is not merged: the partition did not
-pass sign-off. Main keeps the signed-off build of the partition of 1dc90c7 and the top of
-6d95f2d.
+0.1 ns). Its first build (branch ``sram-read-clock``, commit 25c858e) met R10 but failed the
+partition's sign-off on one slew net. The fix of that net (6537f81) was built and both levels
+passed sign-off, so the change was merged into main at 25698d5 and that build is now the
+current build.
 
 Earlier attempts
 ----------------
@@ -132,13 +132,87 @@ cause in ``signoff/pending`` (the exchange's useful-skew buffers).
      - 1.140 ns
      - 1.054 ns
 
-A fix of the one slew net was not built for this record: it needs the partition's ECO, its
-sign-off and the top's sign-off again, about two hours.
+Fix build
+---------
+
+After the slew buffers are made at the drivers that legalization had sent back, the ECO now
+joins the pin channel's group again, so a buffer made at a channel flop moves with the
+channel (flow/polarization/eco.tcl, commit 6537f81). In the ECO's log one buffer joined, and
+the last legalization moved no cell more than 23.8 um (146.3 um before). The route stages
+were reused from the first build, since their inputs had not changed. The ECO took 150 s
+and its detailed route 2,632 s. The SRAM clock offsets after the edit are those of the first
+build (0.041 to 0.052 ns and 0.057 to 0.084 ns), and the ECO ends with no slew or capacitance
+pin.
+
+``signoff run signoff/xpic_polarization.toml -j 4 --record`` (2,331 s):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 381 s
+   PASS  slack        42 of 42 items passed, 386 s
+   figures: ... power_mw=56.837 period_ns=7.142 setup_slack_ns=0.044133 hold_slack_ns=0.044479 ...
+   SIGNOFF PASS xpic_polarization: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make top-final`` placed, built the tree and routed the top globally again on the new
+views. The global route came out as before, so the detailed route was reused, and the two
+ECO rounds (965 s and 494 s) gave the same final database as the first build.
+``signoff run signoff/ratsnake_xpic.toml -j 8 --record``:
+
+.. code-block:: text
+
+   figures: ... power_mw=243.32 period_ns=7.142 setup_slack_ns=0.091728 hold_slack_ns=0.091382 ...
+   SIGNOFF PASS ratsnake_xpic: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make clock-report`` on this build, slow corner:
+
+.. code-block:: text
+
+   insertion_ns 4.097 (limit 4.600, met)
+   skew_ns 1.054 (limit 0.700, MISS)
+   u_polarization0/u_input_memory/u_macro/B_CLK           32    32   3.337      0.034      0.051  met
+   u_polarization0/u_tap_memory/u_macro/A_CLK             64    64   3.237      0.044      0.075  met
+
+Every partition reads the same to within 0.001 ns. At the fast corner the offsets are 0.016
+to 0.021 ns and 0.014 to 0.046 ns, with insertion 1.823 ns and skew 0.455 ns. ``make
+flat-timing`` passes with ``func`` setup +0.072 ns (slow) and hold +0.076 ns (fast), and
+``shift`` setup +5.743 ns. ``make physical-checks`` and ``make scan-shift`` give the same
+verdicts as on the signed-off build before it. Utilization, channels, the drawing grid and
+the IR split pass, and the clock trunks miss (124 of 193 partition trunk nets and 160 of 230
+at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of 1dc90c7 and 6d95f2d
+     - First build (25c858e)
+     - Fix build (6537f81)
+   * - R10 flat, slow: input buffer / tap SRAM clock before its capture registers
+     - 0.214 / 0.228 ns (MISS)
+     - 0.032 to 0.047 / 0.044 to 0.075 ns
+     - 0.034 to 0.051 / 0.044 to 0.075 ns (met)
+   * - Partition sign-off
+     - PASS, setup +0.069 ns, hold +0.041 ns
+     - FAIL (electrical), setup +0.044 ns, hold +0.044 ns
+     - PASS, setup +0.044 ns, hold +0.044 ns
+   * - Top sign-off
+     - PASS, setup +0.042 ns, hold +0.098 ns
+     - FAIL (levels only)
+     - PASS, setup +0.092 ns, hold +0.091 ns
+   * - Flat ``func`` setup / hold
+     - +0.096 / +0.092 ns
+     - +0.072 / +0.076 ns
+     - +0.072 / +0.076 ns
+   * - Flat skew, slow
+     - 1.140 ns
+     - 1.054 ns
+     - 1.054 ns
 
 Outcome
 -------
 
-R10 stays open in ``signoff/pending``. The approach brings both SRAM clocks into the window
-at the partition, but the build that carries it is not signed off, so main is unchanged. The
-branch now joins such buffers to the channel before the last legalization (commit 6537f81),
-which is not yet built.
+R10 is closed: both SRAM clocks sit inside the window at both corners in every partition,
+and both levels are signed off. The partition's setup slack is +0.044 ns against +0.069 ns
+before. Its worst path is a canceller path into
+``u_canceller/u_references/store_entry[8].value[18]``, not an SRAM read path, and we did not
+trace why it moved. The flat skew stays open for its own cause.
