@@ -369,9 +369,7 @@ run at 40 ns and the functional ports keep their functional budgets.
 ``scan_en`` and ``test_mode`` are constants in each mode and have no
 budget. The worst path of each interface, flat with the partitions'
 parasitics, is recorded in ``runs/timing_reports.rst`` (``make
-timing-reports``) for the earlier build named there (partition of 1dc90c7,
-top of 6d95f2d), the closure build and release 1.0. It was not rerun on the
-current build, so its paths are not this build's.
+timing-reports``) for the current build and the builds before it.
 
 In ``func`` the reset ports have an input delay of 0 ns from the mean
 arrival and are bounded by ``set_max_delay`` of 7.142 ns with clock latency
@@ -562,18 +560,11 @@ result is missing or its inputs have changed.
      - ``make clock-trunk-report``
 
 The views, timing reports and trunk reports in ``runs/handoff_views.rst``,
+``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` arThe views, timing reports and trunk reports in ``runs/handoff_views.rst``,
 ``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` are recorded for
-three builds. The newest is the earlier build of the partition of 1dc90c7
-with its ECO of 5a6ae86 and the top of 6d95f2d, which those records still
-head as the current build. The others are the closure build (partition
-94dbbd0, top 3fb11a6) and release 1.0. ``make views``,
-``make timing-reports`` and ``make clock-trunk-report`` were not rerun on
-the current build, so their figures are the earlier build's. The
-partition's abstract and Liberty views that the current top was built on
-are the current build's (``build/polarization/abstract/``).
+the current build, with those of the earlier builds below them.
 
-For the release build the partition went from placement to its final
-database in about 30 minutes at its own thread counts (6 for placement and
+ment and
 repair, 8 for routing), and the top in about 30. Built again at the same
 thread counts, both levels gave the same figures. A trial at other thread
 counts differed (``runs/closure_partition_digits.rst``).

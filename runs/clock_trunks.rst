@@ -4,8 +4,33 @@ Clock trunk report
 Current build
 -------------
 
-``make clock-trunk-report`` on the current build (partition design files of 1dc90c7 with its ECO
-of 5a6ae86, top of 6d95f2d):
+``make clock-trunk-report`` on the current build (design files of 6537f81, runs
+``polarization_sram_read_clock`` and ``top_sram_read_clock``):
+
+.. code-block:: text
+
+   clock trunks of xpic_polarization in build/polarization/final.odb, from core_clk, rx_clk
+     trunk nets: 193, 0 of them not routed
+     trunk length: 42834.8 um
+     on Metal4 and Metal5 at double width: 39790.7 um (92.9%), Metal4 18729.4 um, Metal5 21061.3 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 3044.1 um in 810 segments on 160 nets, 339 segments over 2 um (longest 145.0 um)
+   clock trunks of ratsnake_xpic in build/top/final.odb, from core_clk, rx_clk
+     trunk nets: 230, 0 of them not routed
+     trunk length: 46667.9 um
+     on Metal4 and Metal5 at double width: 43198.1 um (92.6%), Metal4 16970.9 um, Metal5 26227.2 um
+     on Metal4 and Metal5 below double width: 0.0 um
+     off Metal4 and Metal5: 3469.8 um in 974 segments on 189 nets, 437 segments over 2 um (longest 133.9 um)
+
+The partition has two trunk nets more than before (the ECO's new SRAM clock buffers), and its
+wire off Metal4 and Metal5 grew from 6.0% to 7.1% of the trunk length. Where that wire comes
+from is traced in ``runs/clock_trunk_route_trial.rst``.
+
+Build of 1dc90c7 and 6d95f2d
+----------------------------
+
+``make clock-trunk-report`` on the build of the partition of 1dc90c7 with its ECO of 5a6ae86
+and the top of 6d95f2d:
 
 .. code-block:: text
 

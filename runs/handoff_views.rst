@@ -4,8 +4,27 @@ Hand-off views
 Current build
 -------------
 
-``make views`` on the current build (partition design files of 1dc90c7 with its ECO of
-5a6ae86, top of 6d95f2d, runs ``polarization_eco_blockages`` and ``top_antenna_diodes``).
+``make views`` on the current build (design files of 6537f81, runs
+``polarization_sram_read_clock`` and ``top_sram_read_clock``). ``tests/physical/check_views.py``
+found every view and passed:
+
+.. code-block:: text
+
+   xpic_polarization slowest clock-to-output: slow 3.780 ns, typ 2.398 ns, fast 1.592 ns
+   ratsnake_xpic slowest clock-to-output: slow 5.909 ns, typ 3.776 ns, fast 2.554 ns
+   xpic_polarization.gds        66,298,790  ok
+   xpic_polarization.lef            41,906  ok
+   ratsnake_xpic.gds            96,577,262  ok
+   ratsnake_xpic.lef                83,875  ok
+   PASS (0 misses)
+
+(All 22 views of the two levels are in the same table and passed.)
+
+Build of 1dc90c7 and 6d95f2d
+----------------------------
+
+``make views`` on the build of the partition of 1dc90c7 with its ECO of 5a6ae86 and the top
+of 6d95f2d (runs ``polarization_eco_blockages`` and ``top_antenna_diodes``).
 ``tests/physical/check_views.py`` found every view and passed:
 
 .. code-block:: text

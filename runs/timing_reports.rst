@@ -4,8 +4,33 @@ Flat timing reports
 Current build
 -------------
 
-``make timing-reports`` on the current build (partition design files of 1dc90c7 with its ECO of
-5a6ae86, top of 6d95f2d). Every session gave its figures, and nothing misses:
+``make timing-reports`` on the current build (design files of 6537f81, runs
+``polarization_sram_read_clock`` and ``top_sram_read_clock``). Every session gave its figures,
+and nothing misses:
+
+.. code-block:: text
+
+   RESULT func hold at fast: worst +0.076 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT func setup at slow: worst +0.072 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT shift hold at fast: worst +0.076 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+   RESULT shift setup at slow: worst +5.743 ns, TNS 0.000 ns, 0 endpoints below 0 ns
+
+.. code-block:: text
+
+   kind      group           worst_ns  failing  worst path
+   clock     core_clk           0.072        0  u_polarization1/u_canceller/filter_lane[0].rescale_quarter[1]$_DFFE_PN0P_/Q -> u_polarization1/u_canceller/u_references/store_entry[8].value[18]$_DFF_PN0_/D
+   input     config_inputs      0.289        0  m_axis_cfg_tready -> u_config_decoder/index_q[4]$_DFFE_PN0P_/D
+   partition partner_out        0.563        0  u_polarization3/u_canceller/partner_out_i[6]$_DFFE_PN0P_/Q -> g_carrier[1].u_exchange/g_direction[0].u_rescale/rounded_i_q[8]$_DFF_PN0_/D
+   partition partner_in         0.305        0  g_carrier[1].u_exchange/g_direction[0].u_rescale/rounded_i_q[1]$_DFF_PN0_/Q -> u_polarization2/u_canceller/u_references/store_entry[8].value[12]$_DFF_PN0_/D
+
+The worst flat path stays inside a partition, now from a rescale register into the reference
+store, as in the partition's own sign-off. ``partner_in`` is again the tightest boundary.
+
+Build of 1dc90c7 and 6d95f2d
+----------------------------
+
+``make timing-reports`` on the build of the partition of 1dc90c7 with its ECO of 5a6ae86 and
+the top of 6d95f2d. Every session gave its figures, and nothing misses:
 
 .. code-block:: text
 
