@@ -1,0 +1,19 @@
+read_db build/trunk_trial/trunks_held.odb
+set block [ord::get_db_block]
+read_guides build/trunk_trial/grt.guide
+set held {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net clearGuides
+        set wire [$net getWire]
+        $wire detach
+        lappend held $net $wire
+    }
+}
+puts "trunks held as obstructions, wires detached: [expr {[llength $held] / 2}]"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -droute_end_iter 10 -output_drc build/trunk_trial/rest_held_drc.rpt -verbose 1
+foreach {net wire} $held {
+    $wire attach $net
+}
+write_db build/trunk_trial/rest_held.odb

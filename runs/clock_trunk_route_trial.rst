@@ -1,0 +1,91 @@
+Clock trunks routed first (trial, not in the flow)
+==================================================
+
+The trunk check fails at both levels because trunk nets carry wire on Metal2 and Metal3 beyond
+2 um of their pins (``make physical-checks``, 124 of 193 partition trunk nets on the current
+build). The pending row had put this down to global routing. We read the guides and the
+wires of the current build's partition to find where the wire comes from, and tried routing
+the trunks first on its global route database (``5_1_grt.odb`` of 6537f81). The trial is not
+part of the flow or CI. Its scripts are in ``flow/trials/trunks_first`` (``run.sh`` from the
+repository's root, after ``make polarization-grt``), which we ran by hand. The scripts of
+passes 2b and 2c were not kept, and ``stub_guides.py`` lists each stub with the guides under
+it.
+
+Cause
+-----
+
+The global router keeps the trunks on Metal4 and Metal5. Of the partition's 191 trunk nets
+at global route, 190 have no Metal2 or Metal3 guide beyond the pins' own cells. The one
+exception, ``clknet_6_23__leaf_core_clk_regs``, runs 333 um along the pin channel on Metal3.
+
+The stubs are the detailed router's. Near a buffer pin it leaves the guides and takes the
+short hop to the trunk on Metal3, with three vias, in place of a hop on Metal5 with five.
+On ``clknet_6_3__leaf_core_clk_regs`` the driver's output at x 279.84 um reaches the Metal4
+trunk at x 301.44 um over 21.6 um of Metal3, where the guides hold only Metal1 at the pin and
+Metal4 at the trunk:
+
+.. code-block:: text
+
+   clknet_6_3__leaf_core_clk_regs  Metal3  21.60 at (290.6,322.6) guides here: ['Metal4']
+   clknet_6_3__leaf_core_clk_regs  Metal3   7.68 at (274.1,326.3) guides here: ['Metal1', ...]
+   clknet_6_23__leaf_core_clk_regs Metal3 333.60 at (489.8,852.2) guides here: ['Metal3']
+
+Trial
+-----
+
+The trunks are routed alone first. Every other signal net is made special and its guides
+are cleared for this pass, and the routing layers are Metal4 to Metal5, so that only the via
+stacks at the pins reach below Metal4. Everything else is then routed with the stock
+settings on the guides of the global route.
+
+- Pass 1 (trunks alone, 4 threads) took 3 min 46 s and ended with no violation. All 43,243 um
+  of trunk wire lay on Metal4 and Metal5, and the trunk check passed on that database.
+- Pass 2a, the other nets with the trunks free (4 threads, 41 min 28 s), ended with no
+  violation. The router had rerouted trunks to clear its markers, though. 36,755 of 39,441 um
+  of trunk wire were left on Metal4 and Metal5, and 64 of 191 nets had stubs.
+- Pass 2b held the trunks as special wires copied from their shapes. The router reached no
+  violation in its seventh round and then crashed (signal 11) while writing the database.
+- Pass 2c held them as routing obstructions instead (Metal4 and Metal5 shapes grown by one
+  spacing, for the double rule), with the trunk nets special. It also reached no violation
+  and crashed in ``drt::io::Writer::updateDbAccessPoints``.
+- Pass 2d is pass 2c with each trunk's wire detached from its net during the route and
+  attached again after it. It reached no violation in 22 minutes at 8 threads and crashed in
+  the same place, so the crash does not come from the trunks' wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk nets with stubs over 2 um
+     - Trunk wire on Metal4 and Metal5
+     - Router violations
+   * - Route stage of the flow (``5_2_route.odb``)
+     - 116 of 191
+     - 40,732 of 43,292 um
+     - 0
+   * - Pass 1, trunks alone
+     - 0 of 191
+     - 43,243 of 43,243 um
+     - 0
+   * - Pass 2a, trunks free
+     - 64 of 191
+     - 36,755 of 39,441 um
+     - 0
+
+Outcome
+-------
+
+Routing the trunks first keeps them whole on Metal4 and Metal5, but only while the second
+pass cannot move them, and every way we held them crashed the router as it wrote its result.
+A trunk wire marked FIXED would keep the nets regular, and the router leaves a fixed net in
+place. OpenROAD's Python wire decoder does not return the operands of a RECT, and the trunks
+carry 2,498 of them, so we could not rewrite the wires that way here. The trunk item stays
+open with this as its first recorded attempt.
+
+Not done
+--------
+
+No pass was extracted, timed, repaired or judged by sign-off, and the antenna round of the
+route stage was not run. The partition's ECO destroys every trunk's wire and routes it again
+(flow/common/eco.tcl), and the top routes its own trunks, so both need the same treatment
+before the check can pass on a final database. The top was not tried.

@@ -17,21 +17,23 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from one build: the partition of 1dc90c7, with its
-ECO as settled at 5a6ae86 (`polarization_eco_blockages` in `runs/runs.csv`),
-and the top of 6d95f2d on it (`top_antenna_diodes`). The partition's design
-files did not change between the two. Each level was judged by a whole
-`signoff run --record`, and the own checks ran on the same databases.
+Every figure below comes from one build of the design files of 6537f81,
+merged into main at 25698d5: the partition (`polarization_sram_read_clock`
+in `runs/runs.csv`) and the top on its views (`top_sram_read_clock`). The
+partition's ECO now sets each SRAM read clock back into the window of
+design review R10. Each level was judged by a whole `signoff run --record`,
+and the own checks ran on the same databases.
 
 **Both levels are signed off.**
 
-- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.069 ns and hold
-  +0.041 ns (`runs/closure_partition_eco.rst`, build of 1dc90c7).
-- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.042 ns and hold
-  +0.098 ns (`runs/closure_top_antenna.rst`, build of 6d95f2d).
-- Own checks: scan shift, four-state, the drawing grid, IR drop, flat timing
-  in both modes, the channels and the partition's utilization pass. The flat
-  clock skew, R10 and the clock trunks miss.
+- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.044 ns and hold
+  +0.044 ns (`runs/sram_read_clock_attempt.rst`).
+- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.092 ns and hold
+  +0.091 ns (same record).
+- Own checks: scan shift, the drawing grid, IR drop, flat timing in both
+  modes, R10, the channels and the partition's utilization pass. The flat
+  clock skew and the clock trunks miss. The four-state run is a testbench
+  run and does not depend on the layout.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
@@ -49,22 +51,22 @@ Slow corner unless named.
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.069 ns, hold +0.041 ns; top setup +0.042 ns, hold +0.098 ns; `shift` met at both | sign-off |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.044 ns, hold +0.044 ns; top setup +0.092 ns, hold +0.091 ns; `shift` met at both | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
 | Antenna | every net under the ratio | met at both levels | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.09% and 0.13%, top 0.19% and 0.35%; 0.27% on VDD and 0.48% on VSS in all | `make physical-checks` |
-| Power, workload | recorded, no limit | partition 56.9 mW, top 243.5 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.187 ns; skew 1.140 ns (MISS); fast corner 1.873 and 0.494 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.214 ns (input buffer) and 0.228 ns (tap) early (MISS) | `make clock-report` |
-| Flat timing across the levels | met | `func` setup +0.096 ns and hold met; `shift` met | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 115 of 191 and 164 of 230 trunk nets with stubs off them (MISS) | `make physical-checks` |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.13%, top 0.18% and 0.35%; 0.26% on VDD and 0.48% on VSS in all | `make physical-checks` |
+| Power, workload | recorded, no limit | partition 56.8 mW, top 243.3 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.097 ns; skew 1.054 ns (MISS); fast corner 1.823 and 0.455 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.034 to 0.051 ns (input buffer) and 0.044 to 0.075 ns (tap) before them; fast corner 0.014 to 0.046 ns | `make clock-report` |
+| Flat timing across the levels | met | `func` setup +0.072 ns and hold +0.076 ns; `shift` met | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 124 of 193 and 160 of 230 trunk nets with stubs off them (MISS) | `make physical-checks` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
 | Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.1% printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,830,324 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,807,556 shapes | `make physical-checks` |
 
 ## Status
 
@@ -88,6 +90,9 @@ Closed:
   sinks get their own buffer, the core reset synchronizer gets a delay cell
   for shift removal, and the configuration decoder's index registers no
   longer wait for the header checks (`runs/closure_top_two_stage.rst`).
+- R10: the partition's ECO sets each SRAM read clock back, so each SRAM
+  clock arrives 0.034 to 0.075 ns before its capture registers, flat at the
+  slow corner (`runs/sram_read_clock_attempt.rst`).
 - Flat timing in both modes, with the partition's hold exception on the
   read side's rx reset synchronizer carried across the boundary.
 - Channels and utilization. The north row's outer ends lie at the die's
@@ -101,20 +106,17 @@ Closed:
 
 Open, with figures and causes in `signoff/pending`:
 
-- Flat clock skew (1.140 ns against 0.7 ns), from the exchange's useful skew
-  (6 buffers a gate), and R10 (each SRAM clock 0.21 to 0.23 ns early). An
-  attempt that gives each exchange its own copy of the scale table needed no
-  useful skew at the tree, but its routed top failed sign-off once the ECO
-  had routed the clock trunks again with detours of up to 508 um. It stays
-  on the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
-  A third attempt on R10 sets each SRAM read clock back in the partition's
-  ECO: flat at the slow corner each SRAM clock then came 0.032 to 0.075 ns
-  before its capture registers (met), but that partition failed sign-off on
-  two slew pins of one ECO slew buffer that legalization took out of the
-  pin channel, 146 um from its flop. It
-  stays on the branch `sram-read-clock`
-  (`runs/sram_read_clock_attempt.rst`).
-- Clock trunk stubs off Metal4 and Metal5 at both levels.
+- Flat clock skew (1.054 ns against 0.7 ns), from the exchange's useful skew
+  (6 buffers a gate). An attempt that gives each exchange its own copy of
+  the scale table needed no useful skew at the tree, but its routed top
+  failed sign-off once the ECO had routed the clock trunks again with
+  detours of up to 508 um. It stays on the branch `scale-copy-final`
+  (`runs/skew_scale_copy_attempt.rst`).
+- Clock trunk stubs off Metal4 and Metal5 at both levels. Global routing
+  keeps the trunks on those layers, and the detailed router takes short
+  hops on Metal2 and Metal3 between a buffer pin and the trunk. A trial
+  that routes the trunks first, alone on Metal4 and Metal5, is recorded in
+  `runs/clock_trunk_route_trial.rst` and is not in the flow.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
