@@ -8,7 +8,7 @@ wires of the current build's partition to find where the wire comes from, and tr
 the trunks first on its global route database (``5_1_grt.odb`` of 6537f81). The trial is not
 part of the flow or CI. Its scripts are in ``flow/trials/trunks_first`` (``run.sh`` from the
 repository's root, after ``make polarization-grt``), which we ran by hand. The scripts of
-passes 2b and 2c were not kept, and ``stub_guides.py`` lists each stub with the guides under
+passes 2b to 2d were not kept (2e's is ``route_rest_held.tcl``), and ``stub_guides.py`` lists each stub with the guides under
 it.
 
 Cause
@@ -49,8 +49,12 @@ settings on the guides of the global route.
   spacing, for the double rule), with the trunk nets special. It also reached no violation
   and crashed in ``drt::io::Writer::updateDbAccessPoints``.
 - Pass 2d is pass 2c with each trunk's wire detached from its net during the route and
-  attached again after it. It reached no violation in 22 minutes at 8 threads and crashed in
-  the same place, so the crash does not come from the trunks' wires.
+  attached again after it. It reached no violation and crashed in the same place, so the
+  crash does not come from the trunks' wires.
+- Pass 2e is pass 2d with the access points that pass 1 had left on the trunks' pins cleared
+  first. It reached no violation in its sixth round (about 30 minutes at 8 threads) and wrote
+  its database. With the obstructions removed and the trunks regular nets again, the trunk
+  check passed on the fully routed partition.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +75,28 @@ settings on the guides of the global route.
      - 64 of 191
      - 36,755 of 39,441 um
      - 0
+   * - Pass 2e, trunks held
+     - 0 of 191
+     - 43,243 of 43,243 um
+     - 0
 
 Outcome
 -------
 
-Routing the trunks first keeps them whole on Metal4 and Metal5, but only while the second
-pass cannot move them, and every way we held them crashed the router as it wrote its result.
-A trunk wire marked FIXED would keep the nets regular, and the router leaves a fixed net in
-place. OpenROAD's Python wire decoder does not return the operands of a RECT, and the trunks
-carry 2,498 of them, so we could not rewrite the wires that way here. The trunk item stays
-open with this as its first recorded attempt.
+Routing the trunks first, alone on Metal4 and Metal5, and holding them while the rest is
+routed removes every stub, with no router violation. The trunk item stays open with this as
+its first recorded attempt, since the trial is not yet in the flow.
+
+.. code-block:: text
+
+   trunk length 43242.6 um, 43242.6 um on Metal4 and Metal5
+   PASS (0 misses)
 
 Not done
 --------
 
 No pass was extracted, timed, repaired or judged by sign-off, and the antenna round of the
-route stage was not run. The partition's ECO destroys every trunk's wire and routes it again
-(flow/common/eco.tcl), and the top routes its own trunks, so both need the same treatment
-before the check can pass on a final database. The top was not tried.
+route stage was not run. Opens and shorts were counted only by the router itself, and the
+leaf nets' figures were not compared. The partition's ECO destroys every trunk's wire and
+routes it again (flow/common/eco.tcl), and the top routes its own trunks, so both need the
+same treatment before the check can pass on a final database. The top was not tried.

@@ -89,4 +89,4 @@ sram_read_clock_partition,xpic_polarization,eco routed,0.044,0.000,0.044,,,,25c8
 sram_read_clock_top,ratsnake_xpic,eco routed,0.092,0.000,0.091,,,,25c858e,branch sram-read-clock; top on that partition; sign-off FAIL on levels only; R10 flat met (0.032 to 0.075 ns); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns
 polarization_sram_read_clock,xpic_polarization,eco routed,0.044,0.000,0.044,,0,690058,6537f81,SRAM read clocks set back in the ECO and its slew buffers joined to the pin channel (1 joined; last legalization max displacement 23.8 um); no slew pin; ECO 150 s and route 2632 s; whole sign-off PASS with 29 passing (runs/sram_read_clock_attempt.rst)
 top_sram_read_clock,ratsnake_xpic,eco routed,0.092,0.000,0.091,,0,313577,6537f81,top on polarization_sram_read_clock; whole sign-off PASS with 30 passing; R10 flat met (0.034 to 0.075 ns slow); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns
-trunks_first_trial,xpic_polarization,detailed route,,,,,0,,6537f81,trial on the global route database (flow/trials/trunks_first); trunks alone on Metal4 and Metal5 then the rest; trunks free: 64 of 191 trunk nets with stubs (route stage 116); trunks held: router crashed writing its result (runs/clock_trunk_route_trial.rst)
+trunks_first_trial,xpic_polarization,detailed route,,,,,0,,6537f81,trial on the global route database (flow/trials/trunks_first); trunks alone on Metal4 and Metal5 then the rest; trunks free: 64 of 191 trunk nets with stubs (route stage 116); trunks held as obstructions with their pins' access points cleared: 0 of 191 with stubs and 0 router violations; trunk check PASS (runs/clock_trunk_route_trial.rst)

@@ -115,8 +115,10 @@ Open, with figures and causes in `signoff/pending`:
 - Clock trunk stubs off Metal4 and Metal5 at both levels. Global routing
   keeps the trunks on those layers, and the detailed router takes short
   hops on Metal2 and Metal3 between a buffer pin and the trunk. A trial
-  that routes the trunks first, alone on Metal4 and Metal5, is recorded in
-  `runs/clock_trunk_route_trial.rst` and is not in the flow.
+  on the partition that routes the trunks first, alone on Metal4 and
+  Metal5, and holds them while the rest is routed left no stub and no
+  router violation (`runs/clock_trunk_route_trial.rst`). It is not yet in
+  the flow or the ECO.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
