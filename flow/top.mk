@@ -152,11 +152,20 @@ top-grt: top-cts
 	        INPUT_DB=$(TOP_CTS_ODB) OUTPUT_DB=$(TOP_GRT_ODB) REPORT_DIR=$(TOP_REPORTS) $(TOP_ROUTE_ENV))
 
 # DETAILED ROUTE
+# The clock trunks are routed alone first, in a session of their own, and held while the rest
+# is routed (flow/common/trunks.tcl).
+TOP_TRUNKS_ODB := $(TOP_BUILD)/8_0_trunks.odb
+
 top-route: top-grt
+	$(call top_step,$(TOP_TRUNKS_ODB), \
+	    $(TOP_GRT_ODB) flow/common/route_trunks.tcl flow/common/trunks.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/11_route_trunks flow/common/route_trunks.tcl \
+	        INPUT=$(TOP_GRT_ODB) OUTPUT=$(TOP_TRUNKS_ODB) REPORTS=$(TOP_REPORTS) TAG=route \
+	        LEVEL_TCL=flow/top/wire_values.tcl STAGE_THREADS=8)
 	$(call top_step,$(TOP_ROUTE_ODB), \
-	    $(TOP_GRT_ODB) $(TOP_SCRIPTS)/detail_route.tcl $(TOP_COMMON), \
+	    $(TOP_TRUNKS_ODB) $(TOP_SCRIPTS)/detail_route.tcl flow/common/trunks.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/11_detail_route $(TOP_SCRIPTS)/detail_route.tcl \
-	        INPUT_DB=$(TOP_GRT_ODB) OUTPUT_DB=$(TOP_ROUTE_ODB) REPORT_DIR=$(TOP_REPORTS) STAGE_THREADS=8)
+	        INPUT_DB=$(TOP_TRUNKS_ODB) OUTPUT_DB=$(TOP_ROUTE_ODB) REPORT_DIR=$(TOP_REPORTS) STAGE_THREADS=8)
 
 # ECO ON THE ROUTED DATABASE
 # Repair with the extracted parasitics, then incremental global and detailed routing of the
@@ -170,7 +179,8 @@ TOP_ECO_ODB     := $(TOP_BUILD)/8_3_eco.odb
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
 TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
 TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
-TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/parasitics.tcl \
+TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/trunks.tcl \
+                   flow/common/parasitics.tcl \
                    flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/antenna.tcl flow/common/clock_tree.tcl \
                    $(TOP_SDC) \
                    $(TOP_COMMON)

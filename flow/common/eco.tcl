@@ -1,4 +1,5 @@
 source flow/common/parasitics.tcl
+source flow/common/trunks.tcl
 
 # ROUTED PARASITICS
 # The SPEF is written by a session of its own (flow/common/extract.tcl). Extraction rewrites
@@ -133,16 +134,16 @@ proc legalize_unlocked {keep} {
 
 # CHANGED WIRES
 # The wires of every changed net are removed, and the incremental global router gives those
-# nets new guides. The clock trunks are routed again whole on the guides of the route stage.
-# Kept, 61 of the partition's 195 were rerouted by the detailed router in the first trial, with
-# 4,400 um less on Metal4 and Metal5, and core_clk and rx_clk were left with no wire on their
-# port pins.
+# nets new guides. An unchanged clock trunk keeps its wire, and the detailed router holds it
+# (flow/common/trunks.tcl). Before trunks were held, they were all routed again whole here:
+# kept but free, 61 of the partition's 195 were rerouted by the detailed router in the first
+# trial, with 4,400 um less on Metal4 and Metal5, and core_clk and rx_clk were left with no
+# wire on their port pins.
 proc destroy_changed_wires {} {
     set block [ord::get_db_block]
     set ::eco_changed {}
     dict for {name pins} [net_signatures] {
-        if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq $pins
-            && $name ni $::eco_trunks} {
+        if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq $pins} {
             continue
         }
         set wire [[$block findNet $name] getWire]
@@ -244,7 +245,8 @@ proc detail_route_changed_nets {reports} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -droute_end_iter 10 -output_drc $reports/eco_route_drc.rpt -save_guide_updates -verbose 1
+    detailed_route_trunks_held eco -droute_end_iter 10 -output_drc $reports/eco_route_drc.rpt \
+        -save_guide_updates -verbose 1
     check_antennas -report_file $reports/eco_antenna.rpt
 }
 
@@ -303,7 +305,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
         remove_far_diodes 20.0
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -droute_end_iter 10 \
+        detailed_route_trunks_held eco_antenna -droute_end_iter 10 \
             -output_drc $reports/eco_route_drc_round1.rpt -verbose 1
     }
     check_antennas -report_file $reports/eco_antenna.rpt

@@ -3,10 +3,13 @@ read_db $::env(INPUT)
 source flow/common/routing.tcl
 
 # DETAILED ROUTE
+# The clock trunks, routed alone on Metal4 and Metal5 by the session before this one, are held
+# while the rest is routed (flow/common/trunks.tcl), here and in the antenna rounds.
 # The router stops after its tenth round. In the first run the count stood at 149 from the
 # ninth round to the fourteenth, on shorts against the tap SRAM's supply pins, which the
 # blockages of the global route now keep clear. The rounds after the fifth take a few minutes.
-detailed_route -droute_end_iter 10 \
+source flow/common/trunks.tcl
+detailed_route_trunks_held route -droute_end_iter 10 \
     -output_drc $::env(REPORTS)/detail_route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS AFTER ROUTING
@@ -44,7 +47,7 @@ foreach round {1 2} {
     remove_far_diodes 20.0
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -droute_end_iter 10 \
+    detailed_route_trunks_held antenna$round -droute_end_iter 10 \
         -output_drc $::env(REPORTS)/detail_route_drc_round$round.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/antenna.rpt

@@ -6,7 +6,10 @@ source flow/top/wire_values.tcl
 # DETAILED ROUTE
 # The router stops after its sixth round. In the first run the count of violations went from
 # 8,872 to 1,726 and 1,630 in the first three rounds and to none in the sixth.
-detailed_route -droute_end_iter 6 \
+# The clock trunks, routed alone on Metal4 and Metal5 by the session before this one, are held
+# while the rest is routed (flow/common/trunks.tcl), here and in the antenna rounds.
+source flow/common/trunks.tcl
+detailed_route_trunks_held route -droute_end_iter 6 \
     -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS AFTER ROUTING
@@ -53,7 +56,7 @@ if {$violations > 0} {
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -droute_end_iter 10 \
+    detailed_route_trunks_held antenna1 -droute_end_iter 10 \
         -output_drc $::env(REPORT_DIR)/detail_route_drc_round1.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt

@@ -1,0 +1,216 @@
+# CLOCK TRUNKS ROUTED FIRST AND HELD
+# Global routing keeps almost every clock trunk (the nets with the clock_trunk rule) on Metal4
+# and Metal5, but the detailed router, routing every net at once, takes short Metal3 hops
+# between a buffer pin and the trunk, since they cost fewer vias. The trunks are therefore
+# routed alone first, on Metal4 and Metal5, and then held while the rest is routed: each trunk
+# shape becomes a routing obstruction (Metal4 and Metal5 shapes grown by one spacing, so that
+# the other nets keep the trunk's double spacing), the trunk's wire is detached and its net is
+# made special, so that the router neither moves it nor routes it again. Afterwards the wires
+# are attached again and the obstructions removed. The trial that settled this is recorded in
+# runs/clock_trunk_route_trial.rst: without clearing the access points that the first pass
+# leaves on the trunks' pins, the second router crashed while writing its result.
+
+proc trunk_nets {} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# The pins of a net, so that a trunk whose pins changed since it was routed is routed again.
+proc trunk_pin_key {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc record_trunk_pins {} {
+    set ::trunk_routed_pins [dict create]
+    foreach net [trunk_nets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set ::trunk_routed_pins [$net getName] [trunk_pin_key $net]
+        }
+    }
+}
+
+# A trunk keeps its wire only while its pins are those it was routed with. A pin joins a trunk
+# in an antenna round (a diode) or in an ECO.
+proc clear_changed_trunks {} {
+    if {![info exists ::trunk_routed_pins]} {
+        record_trunk_pins
+    }
+    set cleared 0
+    foreach net [trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $::trunk_routed_pins $name] || [dict get $::trunk_routed_pins $name] ne [trunk_pin_key $net]} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# FIRST PASS
+# Every trunk without a wire is routed on Metal4 and Metal5 only, with every other signal net
+# that has no wire yet made special and stripped of its guides, so that the router leaves it
+# for the second pass. Nets already routed (in an ECO) stay as they are. The guides are written
+# first and read again afterwards.
+proc route_unrouted_trunks {reports tag} {
+    set block [ord::get_db_block]
+    set unrouted 0
+    foreach net [trunk_nets] {
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "Trunks ($tag): [llength [trunk_nets]] nets, $unrouted without a wire"
+    if {$unrouted == 0} {
+        return
+    }
+    set guides $reports/trunk_guides_$tag.guide
+    write_guides $guides
+    set marked {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} {
+            continue
+        }
+        $net setSpecial
+        $net clearGuides
+        lappend marked $net
+    }
+    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    detailed_route -droute_end_iter 10 -output_drc $reports/trunk_route_drc_$tag.rpt -verbose 1
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    foreach net $marked {
+        $net clearSpecial
+    }
+    read_guides $guides
+    file delete $guides
+    record_trunk_pins
+}
+
+# HOLD
+proc wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $shape]} {
+            set s [odb::dbWirePathShape_shape_get $shape]
+            if {[$s isVia]} {
+                set via [$s getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$s getVia]
+                }
+                set point [odb::dbWirePathShape_point_get $shape]
+                set x [$point x]
+                set y [$point y]
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL"} {
+                        continue
+                    }
+                    lappend shapes [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+            } else {
+                lappend shapes [list [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathShape $shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $itr
+    return $shapes
+}
+
+# Returns what release_trunks needs: each held net with its wire, and the obstructions.
+proc hold_trunks {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set obstructions {}
+    set guides {}
+    foreach net [trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        foreach entry [wire_shapes $wire] {
+            lassign $entry layer x0 y0 x1 y1
+            set name [$layer getName]
+            if {$name eq "Metal1"} {
+                continue
+            }
+            set grow [expr {$name eq "Metal4" || $name eq "Metal5" ? [$layer getSpacing] : 0}]
+            lappend obstructions [odb::dbObstruction_create $block $layer \
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net setSpecial
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $wire detach
+        lappend nets $net $wire
+    }
+    puts "Trunks held: [expr {[llength $nets] / 2}] nets, [llength $obstructions] obstructions"
+    return [list $nets $obstructions $guides]
+}
+
+# The trunks' guides come back too: a trunk that gains a diode in an antenna round, or a pin in
+# an ECO, is routed again on them. Without them, four trunks that gained diodes in the route
+# stage's antenna round were left with no wire.
+proc release_trunks {held} {
+    lassign $held nets obstructions guides
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    foreach {net wire} $nets {
+        $wire attach $net
+        $net clearSpecial
+    }
+    foreach entry $guides {
+        lassign $entry net layer via_layer x0 y0 x1 y1 congested jumper connected
+        # dbGuide_create crashes on an empty via layer.
+        if {$via_layer eq "NULL"} {
+            set via_layer $layer
+        }
+        set guide [odb::dbGuide_create $net $layer $via_layer [set box [odb::new_Rect $x0 $y0 $x1 $y1]] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+        odb::delete_Rect $box
+    }
+}
+
+# DETAILED ROUTE WITH THE TRUNKS HELD
+# Trunks whose pins changed lose their wires and are routed with the rest, and the rest is
+# routed with every other trunk held. The first pass (route_unrouted_trunks) runs in a session
+# of its own (flow/common/route_trunks.tcl): run in the routing session, it left the router's
+# pin access computed only for the trunks' pins, and the second pass then stopped with DRT-0218
+# (guide not connected to design) on over a thousand nets.
+proc detailed_route_trunks_held {tag args} {
+    puts "Trunks ($tag): [clear_changed_trunks] with changed pins lose their wires and are routed with the rest"
+    set held [hold_trunks]
+    detailed_route {*}$args
+    release_trunks $held
+    record_trunk_pins
+}
