@@ -174,18 +174,23 @@ polarization-grt: polarization-cts
 # The clock trunks are routed alone first, in a session of their own, and held while the rest
 # is routed (flow/common/trunks.tcl).
 POLARIZATION_TRUNKS_ODB := $(POLARIZATION_BUILD)/5_2_trunks.odb
+POLARIZATION_HELD_ODB   := $(POLARIZATION_BUILD)/5_2_held.odb
 
 polarization-route: polarization-grt
 	$(call polarization_step,$(POLARIZATION_TRUNKS_ODB), \
 	    $(POLARIZATION_GRT_ODB) flow/common/route_trunks.tcl flow/common/trunks.tcl $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) route_trunks $(POLARIZATION_ROUTE_THREADS) flow/common/route_trunks.tcl \
 	        INPUT=$(POLARIZATION_GRT_ODB) OUTPUT=$(POLARIZATION_TRUNKS_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=route)
-	$(call polarization_step,$(POLARIZATION_ROUTE_ODB), \
+	$(call polarization_step,$(POLARIZATION_HELD_ODB), \
 	    $(POLARIZATION_TRUNKS_ODB) $(POLARIZATION_SCRIPTS)/detail_route.tcl flow/common/eco.tcl flow/common/trunks.tcl \
 	    flow/common/parasitics.tcl \
 	    $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) detail_route $(POLARIZATION_ROUTE_THREADS) $(POLARIZATION_SCRIPTS)/detail_route.tcl \
-	        INPUT=$(POLARIZATION_TRUNKS_ODB) OUTPUT=$(POLARIZATION_ROUTE_ODB) REPORTS=$(POLARIZATION_REPORTS))
+	        INPUT=$(POLARIZATION_TRUNKS_ODB) OUTPUT=$(POLARIZATION_HELD_ODB) REPORTS=$(POLARIZATION_REPORTS))
+	$(call polarization_step,$(POLARIZATION_ROUTE_ODB), \
+	    $(POLARIZATION_HELD_ODB) flow/common/route_trunks.tcl flow/common/trunks.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) route_trunks_after $(POLARIZATION_ROUTE_THREADS) flow/common/route_trunks.tcl \
+	        INPUT=$(POLARIZATION_HELD_ODB) OUTPUT=$(POLARIZATION_ROUTE_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=route_after)
 
 # ECO ON THE ROUTED DATABASE
 # The routed database is extracted in a session of its own. The repair session reads only that
@@ -194,8 +199,9 @@ polarization-route: polarization-grt
 POLARIZATION_ROUTE_SPEF      := $(POLARIZATION_BUILD)/route.spef
 POLARIZATION_ECO_REPAIR_ODB  := $(POLARIZATION_BUILD)/5_3_eco_repair.odb
 POLARIZATION_ECO_TRUNKS_ODB  := $(POLARIZATION_BUILD)/5_3_eco_trunks.odb
+POLARIZATION_ECO_HELD_ODB    := $(POLARIZATION_BUILD)/5_3_eco_held.odb
 POLARIZATION_ECO_ODB         := $(POLARIZATION_BUILD)/5_3_eco.odb
-POLARIZATION_ECO_THREADS     := 4
+POLARIZATION_ECO_THREADS     := 8
 
 polarization-eco: polarization-route
 	$(call polarization_step,$(POLARIZATION_ROUTE_SPEF), \
@@ -213,13 +219,17 @@ polarization-eco: polarization-route
 	    $(POLARIZATION_ECO_REPAIR_ODB) flow/common/route_trunks.tcl flow/common/trunks.tcl $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco_route_trunks $(POLARIZATION_ECO_THREADS) flow/common/route_trunks.tcl \
 	        INPUT=$(POLARIZATION_ECO_REPAIR_ODB) OUTPUT=$(POLARIZATION_ECO_TRUNKS_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=eco)
-	$(call polarization_step,$(POLARIZATION_ECO_ODB), \
+	$(call polarization_step,$(POLARIZATION_ECO_HELD_ODB), \
 	    $(POLARIZATION_ECO_TRUNKS_ODB) $(POLARIZATION_SCRIPTS)/eco_route.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
 	    flow/common/eco.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
 	    $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco_route $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco_route.tcl \
-	        INPUT=$(POLARIZATION_ECO_TRUNKS_ODB) OUTPUT=$(POLARIZATION_ECO_ODB) REPORTS=$(POLARIZATION_REPORTS) \
+	        INPUT=$(POLARIZATION_ECO_TRUNKS_ODB) OUTPUT=$(POLARIZATION_ECO_HELD_ODB) REPORTS=$(POLARIZATION_REPORTS) \
 	        SPEF=$(POLARIZATION_BUILD)/eco.spef CORNERS="slow fast")
+	$(call polarization_step,$(POLARIZATION_ECO_ODB), \
+	    $(POLARIZATION_ECO_HELD_ODB) flow/common/route_trunks.tcl flow/common/trunks.tcl $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_RUN) eco_route_trunks_after $(POLARIZATION_ECO_THREADS) flow/common/route_trunks.tcl \
+	        INPUT=$(POLARIZATION_ECO_HELD_ODB) OUTPUT=$(POLARIZATION_ECO_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=eco_after)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 POLARIZATION_FINAL := $(POLARIZATION_BUILD)/final

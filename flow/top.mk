@@ -155,6 +155,16 @@ top-grt: top-cts
 # The clock trunks are routed alone first, in a session of their own, and held while the rest
 # is routed (flow/common/trunks.tcl).
 TOP_TRUNKS_ODB := $(TOP_BUILD)/8_0_trunks.odb
+TOP_HELD_ODB   := $(TOP_BUILD)/8_2_held.odb
+
+# The trunks left without a wire by a routing session (flow/common/trunks.tcl), routed alone.
+# $(1) input, $(2) output, $(3) log, $(4) tag
+define top_trunks_after
+	$(call top_step,$(2), \
+	    $(1) flow/common/route_trunks.tcl flow/common/trunks.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/$(3) flow/common/route_trunks.tcl \
+	        INPUT=$(1) OUTPUT=$(2) REPORTS=$(TOP_REPORTS) TAG=$(4) LEVEL_TCL=flow/top/wire_values.tcl STAGE_THREADS=8)
+endef
 
 top-route: top-grt
 	$(call top_step,$(TOP_TRUNKS_ODB), \
@@ -162,10 +172,11 @@ top-route: top-grt
 	    $(TOP_RUN) $(TOP_BUILD)/logs/11_route_trunks flow/common/route_trunks.tcl \
 	        INPUT=$(TOP_GRT_ODB) OUTPUT=$(TOP_TRUNKS_ODB) REPORTS=$(TOP_REPORTS) TAG=route \
 	        LEVEL_TCL=flow/top/wire_values.tcl STAGE_THREADS=8)
-	$(call top_step,$(TOP_ROUTE_ODB), \
+	$(call top_step,$(TOP_HELD_ODB), \
 	    $(TOP_TRUNKS_ODB) $(TOP_SCRIPTS)/detail_route.tcl flow/common/trunks.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/11_detail_route $(TOP_SCRIPTS)/detail_route.tcl \
-	        INPUT_DB=$(TOP_TRUNKS_ODB) OUTPUT_DB=$(TOP_ROUTE_ODB) REPORT_DIR=$(TOP_REPORTS) STAGE_THREADS=8)
+	        INPUT_DB=$(TOP_TRUNKS_ODB) OUTPUT_DB=$(TOP_HELD_ODB) REPORT_DIR=$(TOP_REPORTS) STAGE_THREADS=8)
+	$(call top_trunks_after,$(TOP_HELD_ODB),$(TOP_ROUTE_ODB),11_route_trunks_after,route_after)
 
 # ECO ON THE ROUTED DATABASE
 # Repair with the extracted parasitics, then incremental global and detailed routing of the
@@ -175,7 +186,9 @@ top-route: top-grt
 # left: after the first round of the build on the two-stage exchange, two hold misses at scan
 # inputs in the stem (-0.075 ns, fast corner) and 4 slew pins.
 TOP_ROUTE_SPEF  := $(TOP_BUILD)/route.spef
+TOP_ECO_HELD_ODB    := $(TOP_BUILD)/8_3_eco_held.odb
 TOP_ECO_ODB     := $(TOP_BUILD)/8_3_eco.odb
+TOP_SECOND_HELD_ODB := $(TOP_BUILD)/8_4_eco_held.odb
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
 TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
 TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
@@ -190,11 +203,12 @@ top-eco: top-route
 	    $(TOP_ROUTE_ODB) flow/common/extract.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_extract_route flow/common/extract.tcl \
 	        INPUT=$(TOP_ROUTE_ODB) OUTPUT=$(TOP_ROUTE_SPEF) STAGE_THREADS=8)
-	$(call top_step,$(TOP_ECO_ODB), \
+	$(call top_step,$(TOP_ECO_HELD_ODB), \
 	    $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_ECO_INPUTS), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco $(TOP_SCRIPTS)/eco.tcl \
-	        INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) REPORT_DIR=$(TOP_REPORTS) \
+	        INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_HELD_ODB) REPORT_DIR=$(TOP_REPORTS) \
 	        SPEF=$(TOP_ROUTE_SPEF) $(TOP_ROUTE_ENV))
+	$(call top_trunks_after,$(TOP_ECO_HELD_ODB),$(TOP_ECO_ODB),12_eco_trunks_after,eco_after)
 	$(call top_step,$(TOP_ECO_SPEF), \
 	    $(TOP_ECO_ODB) flow/common/extract.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_extract_eco flow/common/extract.tcl \
@@ -203,11 +217,12 @@ top-eco: top-route
 	    $(TOP_ECO_ODB) $(TOP_SCRIPTS)/eco_rename.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco_rename $(TOP_SCRIPTS)/eco_rename.tcl \
 	        INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_RENAMED_ODB))
-	$(call top_step,$(TOP_SECOND_ODB), \
+	$(call top_step,$(TOP_SECOND_HELD_ODB), \
 	    $(TOP_RENAMED_ODB) $(TOP_ECO_SPEF) $(TOP_ECO_INPUTS), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco_second $(TOP_SCRIPTS)/eco.tcl \
-	        INPUT_DB=$(TOP_RENAMED_ODB) OUTPUT_DB=$(TOP_SECOND_ODB) REPORT_DIR=$(TOP_REPORTS) \
+	        INPUT_DB=$(TOP_RENAMED_ODB) OUTPUT_DB=$(TOP_SECOND_HELD_ODB) REPORT_DIR=$(TOP_REPORTS) \
 	        SPEF=$(TOP_ECO_SPEF) $(TOP_ROUTE_ENV))
+	$(call top_trunks_after,$(TOP_SECOND_HELD_ODB),$(TOP_SECOND_ODB),12_eco_second_trunks_after,eco_second_after)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partition's GDS brings its SRAMs along.

@@ -99,9 +99,22 @@ proc route_unrouted_trunks {reports tag} {
     read_guides $guides
     file delete $guides
     record_trunk_pins
+    set left {}
+    foreach net [trunk_nets] {
+        if {[$net getWire] eq "NULL"} {
+            lappend left [$net getName]
+        }
+    }
+    if {[llength $left] > 0} {
+        error "Trunks ($tag): [llength $left] still without a wire: [lrange $left 0 9]"
+    }
 }
 
 # HOLD
+# A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
+# well and left unrouted: the router keeps the nets it read at its first run in a session, and
+# a trunk that was special then and regular in a later run stopped it with DRT-0053 (frNet not
+# found). The trunk session after the stage (flow/common/route_trunks.tcl) routes it alone.
 proc wire_shapes {wire} {
     set shapes {}
     set itr [odb::new_dbWirePathItr]
@@ -144,9 +157,19 @@ proc hold_trunks {} {
     set nets {}
     set obstructions {}
     set guides {}
+    set unrouted 0
     foreach net [trunk_nets] {
         set wire [$net getWire]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net setSpecial
+        $net clearGuides
         if {$wire eq "NULL"} {
+            lappend nets $net $wire
+            incr unrouted
             continue
         }
         foreach entry [wire_shapes $wire] {
@@ -159,33 +182,29 @@ proc hold_trunks {} {
             lappend obstructions [odb::dbObstruction_create $block $layer \
                 [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
         }
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net setSpecial
-        $net clearGuides
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
         $wire detach
         lappend nets $net $wire
     }
-    puts "Trunks held: [expr {[llength $nets] / 2}] nets, [llength $obstructions] obstructions"
+    puts "Trunks held: [expr {[llength $nets] / 2 - $unrouted}] nets, [llength $obstructions] obstructions;\
+        $unrouted without a wire left to the next trunk session"
     return [list $nets $obstructions $guides]
 }
 
-# The trunks' guides come back too: a trunk that gains a diode in an antenna round, or a pin in
-# an ECO, is routed again on them. Without them, four trunks that gained diodes in the route
-# stage's antenna round were left with no wire.
+# The trunks' guides come back too, for the next global route and for the trunk session that
+# routes the trunks left without a wire. Without them, four trunks that gained diodes in the
+# route stage's antenna round had no guide and were not routed.
 proc release_trunks {held} {
     lassign $held nets obstructions guides
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
     foreach {net wire} $nets {
-        $wire attach $net
+        if {$wire ne "NULL"} {
+            $wire attach $net
+        }
         $net clearSpecial
     }
     foreach entry $guides {
@@ -202,13 +221,13 @@ proc release_trunks {held} {
 }
 
 # DETAILED ROUTE WITH THE TRUNKS HELD
-# Trunks whose pins changed lose their wires and are routed with the rest, and the rest is
-# routed with every other trunk held. The first pass (route_unrouted_trunks) runs in a session
-# of its own (flow/common/route_trunks.tcl): run in the routing session, it left the router's
-# pin access computed only for the trunks' pins, and the second pass then stopped with DRT-0218
-# (guide not connected to design) on over a thousand nets.
+# Trunks whose pins changed lose their wires, and the rest is routed with every trunk held.
+# The trunks without a wire are routed alone in a session of their own before and after each
+# routing stage (flow/common/route_trunks.tcl): run in the routing session, the first pass left
+# the router's pin access computed only for the trunks' pins, and the second pass then stopped
+# with DRT-0218 (guide not connected to design) on over a thousand nets.
 proc detailed_route_trunks_held {tag args} {
-    puts "Trunks ($tag): [clear_changed_trunks] with changed pins lose their wires and are routed with the rest"
+    puts "Trunks ($tag): [clear_changed_trunks] with changed pins lose their wires"
     set held [hold_trunks]
     detailed_route {*}$args
     release_trunks $held
