@@ -63,10 +63,13 @@ proc clear_changed_trunks {} {
 }
 
 # FIRST PASS
-# Every trunk without a wire is routed on Metal4 and Metal5 only, with every other signal net
-# that has no wire yet made special and stripped of its guides, so that the router leaves it
-# for the second pass. Nets already routed (in an ECO) stay as they are. The guides are written
-# first and read again afterwards.
+# Every trunk without a wire is routed on Metal4 and Metal5 only, with the trunks that have
+# wires held, and every other signal net that has no wire yet made special and stripped of its
+# guides, so that the router leaves it for the next pass. Other nets already routed stay as
+# they are. With the routed trunks free, the partition's trunk session after the antenna round
+# (4 trunks to route) began at 268 violations, 204 of them spacing on Metal4 and Metal5, and
+# stood at 262 for two more rounds. The guides are written first and read again afterwards, each net's in place of
+# its own.
 proc route_unrouted_trunks {reports tag} {
     set block [ord::get_db_block]
     set unrouted 0
@@ -79,6 +82,7 @@ proc route_unrouted_trunks {reports tag} {
     if {$unrouted == 0} {
         return
     }
+    set held [hold_trunks 1]
     set guides $reports/trunk_guides_$tag.guide
     write_guides $guides
     set marked {}
@@ -96,8 +100,14 @@ proc route_unrouted_trunks {reports tag} {
     foreach net $marked {
         $net clearSpecial
     }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            $net clearGuides
+        }
+    }
     read_guides $guides
     file delete $guides
+    release_trunks $held
     record_trunk_pins
     set left {}
     foreach net [trunk_nets] {
@@ -151,8 +161,9 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
-# Returns what release_trunks needs: each held net with its wire, and the obstructions.
-proc hold_trunks {} {
+# Returns what release_trunks needs: each held net with its wire, the obstructions and the
+# guides. With leave_unrouted, a trunk without a wire is left as it is, to be routed.
+proc hold_trunks {{leave_unrouted 0}} {
     set block [ord::get_db_block]
     set nets {}
     set obstructions {}
@@ -160,6 +171,9 @@ proc hold_trunks {} {
     set unrouted 0
     foreach net [trunk_nets] {
         set wire [$net getWire]
+        if {$wire eq "NULL" && $leave_unrouted} {
+            continue
+        }
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
