@@ -62,64 +62,6 @@ proc clear_changed_trunks {} {
     return $cleared
 }
 
-# FIRST PASS
-# Every trunk without a wire is routed on Metal4 and Metal5 only, with the trunks that have
-# wires held, and every other signal net that has no wire yet made special and stripped of its
-# guides, so that the router leaves it for the next pass. Other nets already routed stay as
-# they are. With the routed trunks free, the partition's trunk session after the antenna round
-# (4 trunks to route) began at 268 violations, 204 of them spacing on Metal4 and Metal5, and
-# stood at 262 for two more rounds. The guides are written first and read again afterwards, each net's in place of
-# its own.
-proc route_unrouted_trunks {reports tag} {
-    set block [ord::get_db_block]
-    set unrouted 0
-    foreach net [trunk_nets] {
-        if {[$net getWire] eq "NULL"} {
-            incr unrouted
-        }
-    }
-    puts "Trunks ($tag): [llength [trunk_nets]] nets, $unrouted without a wire"
-    if {$unrouted == 0} {
-        return
-    }
-    set held [hold_trunks 1]
-    set guides $reports/trunk_guides_$tag.guide
-    write_guides $guides
-    set marked {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} {
-            continue
-        }
-        $net setSpecial
-        $net clearGuides
-        lappend marked $net
-    }
-    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-    detailed_route -droute_end_iter 10 -output_drc $reports/trunk_route_drc_$tag.rpt -verbose 1
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    foreach net $marked {
-        $net clearSpecial
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            $net clearGuides
-        }
-    }
-    read_guides $guides
-    file delete $guides
-    release_trunks $held
-    record_trunk_pins
-    set left {}
-    foreach net [trunk_nets] {
-        if {[$net getWire] eq "NULL"} {
-            lappend left [$net getName]
-        }
-    }
-    if {[llength $left] > 0} {
-        error "Trunks ($tag): [llength $left] still without a wire: [lrange $left 0 9]"
-    }
-}
-
 # HOLD
 # A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
 # well and left unrouted: the router keeps the nets it read at its first run in a session, and
@@ -237,7 +179,7 @@ proc release_trunks {held} {
 # DETAILED ROUTE WITH THE TRUNKS HELD
 # Trunks whose pins changed lose their wires, and the rest is routed with every trunk held.
 # The trunks without a wire are routed alone in a session of their own before and after each
-# routing stage (flow/common/route_trunks.tcl): run in the routing session, the first pass left
+# routing stage (flow/common/route_trunks.tcl): run in the routing session, that pass left
 # the router's pin access computed only for the trunks' pins, and the second pass then stopped
 # with DRT-0218 (guide not connected to design) on over a thousand nets.
 proc detailed_route_trunks_held {tag args} {
