@@ -2,13 +2,15 @@
 # Global routing keeps almost every clock trunk (the nets with the clock_trunk rule) on Metal4
 # and Metal5, but the detailed router, routing every net at once, takes short Metal3 hops
 # between a buffer pin and the trunk, since they cost fewer vias. The trunks are therefore
-# routed alone first, on Metal4 and Metal5, and then held while the rest is routed: each trunk
-# shape becomes a routing obstruction (Metal4 and Metal5 shapes grown by one spacing, so that
-# the other nets keep the trunk's double spacing), the trunk's wire is detached and its net is
-# made special, so that the router neither moves it nor routes it again. Afterwards the wires
-# are attached again and the obstructions removed. The trial that settled this is recorded in
-# runs/clock_trunk_route_trial.rst: without clearing the access points that the first pass
-# leaves on the trunks' pins, the second router crashed while writing its result.
+# routed alone first, on Metal4 and Metal5, and then held while the rest is routed: each
+# trunk's wire is copied into a special wire of its net and detached, its pins' access points
+# are cleared and its net is made special, so that the router neither moves it nor routes it
+# again, and keeps the other nets clear of it. Afterwards the special wires go and the wires
+# are attached again. Held as routing obstructions instead (runs/clock_trunks_in_flow.rst),
+# the trunks did not keep the other nets off: the router reported no violation, and sign-off
+# found 26 shorts and 47 spacing violations between trunks and other nets on the partition.
+# Without clearing the access points that the first pass leaves on the trunks' pins, the
+# router crashed while writing its result (runs/clock_trunk_route_trial.rst).
 
 proc trunk_nets {} {
     set trunks {}
@@ -63,52 +65,47 @@ proc clear_changed_trunks {} {
 }
 
 # HOLD
-# A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
+# Each trunk's wire, copied shape by shape (segments as rectangles, vias as vias) into a
+# special wire. A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
 # well and left unrouted: the router keeps the nets it read at its first run in a session, and
 # a trunk that was special then and regular in a later run stopped it with DRT-0053 (frNet not
 # found). The trunk session after the stage (flow/common/route_trunks.tcl) routes it alone.
-proc wire_shapes {wire} {
-    set shapes {}
+proc copy_as_special {net wire} {
+    set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set shape [odb::new_dbWirePathShape]
     odb::dbWirePathItr_begin $itr $wire
+    set boxes 0
     while {[odb::dbWirePathItr_getNextPath $itr $path]} {
         while {[odb::dbWirePathItr_getNextShape $itr $shape]} {
             set s [odb::dbWirePathShape_shape_get $shape]
             if {[$s isVia]} {
+                set point [odb::dbWirePathShape_point_get $shape]
                 set via [$s getTechVia]
                 if {$via eq "NULL"} {
                     set via [$s getVia]
                 }
-                set point [odb::dbWirePathShape_point_get $shape]
-                set x [$point x]
-                set y [$point y]
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {$layer eq "NULL"} {
-                        continue
-                    }
-                    lappend shapes [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                }
+                odb::dbSBox_create $swire $via [$point x] [$point y] NONE
             } else {
-                lappend shapes [list [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
+                odb::dbSBox_create $swire [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax] NONE
             }
+            incr boxes
         }
     }
     odb::delete_dbWirePathShape $shape
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $itr
-    return $shapes
+    return [list $swire $boxes]
 }
 
-# Returns what release_trunks needs: each held net with its wire, the obstructions and the
+# Returns what release_trunks needs: each held net with its wire, the special wires and the
 # guides. With leave_unrouted, a trunk without a wire is left as it is, to be routed.
 proc hold_trunks {{leave_unrouted 0}} {
     set block [ord::get_db_block]
     set nets {}
-    set obstructions {}
+    set specials {}
+    set shapes 0
     set guides {}
     set unrouted 0
     foreach net [trunk_nets] {
@@ -128,34 +125,27 @@ proc hold_trunks {{leave_unrouted 0}} {
             incr unrouted
             continue
         }
-        foreach entry [wire_shapes $wire] {
-            lassign $entry layer x0 y0 x1 y1
-            set name [$layer getName]
-            if {$name eq "Metal1"} {
-                continue
-            }
-            set grow [expr {$name eq "Metal4" || $name eq "Metal5" ? [$layer getSpacing] : 0}]
-            lappend obstructions [odb::dbObstruction_create $block $layer \
-                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-        }
+        lassign [copy_as_special $net $wire] swire boxes
+        lappend specials $swire
+        incr shapes $boxes
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
         $wire detach
         lappend nets $net $wire
     }
-    puts "Trunks held: [expr {[llength $nets] / 2 - $unrouted}] nets, [llength $obstructions] obstructions;\
+    puts "Trunks held: [expr {[llength $nets] / 2 - $unrouted}] nets, $shapes special shapes;\
         $unrouted without a wire left to the next trunk session"
-    return [list $nets $obstructions $guides]
+    return [list $nets $specials $guides]
 }
 
 # The trunks' guides come back too, for the next global route and for the trunk session that
 # routes the trunks left without a wire. Without them, four trunks that gained diodes in the
 # route stage's antenna round had no guide and were not routed.
 proc release_trunks {held} {
-    lassign $held nets obstructions guides
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
+    lassign $held nets specials guides
+    foreach swire $specials {
+        odb::dbSWire_destroy $swire
     }
     foreach {net wire} $nets {
         if {$wire ne "NULL"} {
