@@ -16,16 +16,16 @@ ratsnake_xpic,timed_endpoints,11581
 ratsnake_xpic,wire_length_um,1.70908e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,690129
+xpic_polarization,cell_area_um2,690131
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.042257
+xpic_polarization,hold_slack_ns,0.041204
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.7991
-xpic_polarization,setup_slack_ns,0.048065
+xpic_polarization,power_mw,56.7961
+xpic_polarization,setup_slack_ns,0.025462
 xpic_polarization,synth_cells,47454
 xpic_polarization,timed_endpoints,19906
-xpic_polarization,wire_length_um,2.70161e+06
+xpic_polarization,wire_length_um,2.70195e+06
