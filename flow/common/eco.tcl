@@ -250,15 +250,24 @@ proc detail_route_changed_nets {reports} {
     check_antennas -report_file $reports/eco_antenna.rpt
 }
 
+# DIODE REACH
+# A new diode that legalization leaves further than this from its gate pin is taken out. At
+# 20 um, the partition's leaf net clknet_4_13__leaf_rx_clk lost its diode (22.6 um away, beside
+# full rows) in both antenna rounds of the route stage and in the ECO's round, and sign-off
+# found it over the ratio on Metal4 (217.91 against 200 at the synchronizer u_buffer_write/
+# u_reset/stage1). The diodes that lay across the tap SRAM from their gates are taken out by
+# their own test (flow/polarization/eco_route.tcl).
+set ::diode_reach 25.0
+
 # ANTENNAS AFTER THE ECO
-# One round of diodes on the nets still over the ratio, as in the route stages: every other
-# cell is locked while the diodes are legalized. A level may give a script that runs before the
+# One round of diodes on the nets still over the ratio, as in the route stages: every other cell
+# is locked while the diodes are legalized. A level may give a script that runs before the
 # legalization (the top's joins the diodes to the nearest fence). A diode that the legalizer
-# puts more than 20 um from the nearest gate on its net is taken out again, and its net stays
-# over the ratio. The partition's fifth trial routed such a diode 190 um away across the tap
-# SRAM, and a later run, which routed the diodes' nets again whole on new global routes,
-# shorted one to VSS over the same SRAM, since those nets run from the pin channel to below
-# the SRAM. Near diodes are joined by the detailed router alone, as in the route stage.
+# puts further than the diode reach from the nearest gate on its net is taken out again, and its
+# net stays over the ratio. The partition's fifth trial routed such a diode 190 um away across
+# the tap SRAM, and a later run, which routed the diodes' nets again whole on new global routes,
+# shorted one to VSS over the same SRAM, since those nets run from the pin channel to below the
+# SRAM. Near diodes are joined by the detailed router alone, as in the route stage.
 proc eco_antenna_round {reports {before_legalization {}}} {
     set block [ord::get_db_block]
     set violations [check_antennas -report_file $reports/eco_antenna_round1.rpt]
@@ -293,7 +302,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
             check_antennas -report_file $reports/eco_antenna.rpt
             return
         }
-        move_diodes_to_gates 20.0
+        move_diodes_to_gates $::diode_reach
         foreach inst $placed {
             $inst setPlacementStatus LOCKED
         }
@@ -302,7 +311,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
         foreach inst $placed {
             $inst setPlacementStatus PLACED
         }
-        remove_far_diodes 20.0
+        remove_far_diodes $::diode_reach
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route_trunks_held eco_antenna -droute_end_iter 10 \

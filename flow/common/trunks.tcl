@@ -65,11 +65,80 @@ proc clear_changed_trunks {} {
 }
 
 # HOLD
-# Each trunk's wire, copied shape by shape (segments as rectangles, vias as vias) into a
-# special wire. A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
+# Each trunk's wire, copied shape by shape (segments as rectangles, vias as vias, and the
+# router's patches) into a special wire. A trunk without a wire (one that lost it to an antenna round or an ECO) is made special as
 # well and left unrouted: the router keeps the nets it read at its first run in a session, and
 # a trunk that was special then and regular in a later run stopped it with DRT-0053 (frNet not
 # found). The trunk session after the stage (flow/common/route_trunks.tcl) routes it alone.
+#
+# The patches are rectangles that the router adds to a wire, such as the minimum-area patches
+# on the middle layers of a via stack. They are not path shapes, so the path iterator does not
+# give them: copied without them, the trunks held as special wires (and before that as
+# obstructions) let the router put other nets against them, and sign-off found 26 Metal3 shorts
+# and 47 Metal2 and Metal4 spacing violations at exactly those patches
+# (runs/clock_trunks_in_flow.rst). They are read here from the wire's opcodes.
+#
+# On the layers where the trunk rule sets a wider spacing (Metal4 and Metal5, double), each
+# shape is held grown by the difference, so that the router keeps the other nets at the rule's
+# spacing from the trunk, as it does for a trunk that it routes itself.
+
+# Opcodes of a wire: a patch is a RECT opcode whose value and the three operands after it are
+# its corners relative to the last point.
+set ::trunk_wire_rect_opcode 0x0e
+set ::trunk_wire_opcode_mask 0x1f
+
+proc wire_patches {wire} {
+    set raw {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & $::trunk_wire_opcode_mask) == $::trunk_wire_rect_opcode} {
+            lappend raw [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+        }
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set patches {}
+    set x ""
+    set y ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            if {[llength $patches] >= [llength $raw] || $x eq ""} {
+                error "Trunk [[$wire getNet] getName]: a patch without its opcode or its point"
+            }
+            lassign [lindex $raw [llength $patches]] dx0 dy0 dx1 dy1
+            lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    if {[llength $patches] != [llength $raw]} {
+        error "Trunk [[$wire getNet] getName]: [llength $raw] patch opcodes, [llength $patches] patches decoded"
+    }
+    return $patches
+}
+
+# The growth of a layer's shapes for a net's rule: the rule's spacing less the layer's.
+proc trunk_growth {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
+proc hold_box {swire layer x0 y0 x1 y1} {
+    set grow [trunk_growth [$swire getNet] $layer]
+    odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
+}
+
 proc copy_as_special {net wire} {
     set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::new_dbWirePathItr]
@@ -87,8 +156,16 @@ proc copy_as_special {net wire} {
                     set via [$s getVia]
                 }
                 odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+                # The via's pads on the rule's layers, grown.
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[trunk_growth $net $layer] > 0} {
+                        hold_box $swire $layer [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
+                            [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]
+                    }
+                }
             } else {
-                odb::dbSBox_create $swire [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax] NONE
+                hold_box $swire [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax]
             }
             incr boxes
         }
@@ -96,7 +173,12 @@ proc copy_as_special {net wire} {
     odb::delete_dbWirePathShape $shape
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $itr
-    return [list $swire $boxes]
+    set patches 0
+    foreach patch [wire_patches $wire] {
+        hold_box $swire {*}$patch
+        incr patches
+    }
+    return [list $swire $boxes $patches]
 }
 
 # Returns what release_trunks needs: each held net with its wire, the special wires and the
@@ -106,6 +188,7 @@ proc hold_trunks {{leave_unrouted 0}} {
     set nets {}
     set specials {}
     set shapes 0
+    set patches 0
     set guides {}
     set unrouted 0
     foreach net [trunk_nets] {
@@ -125,16 +208,17 @@ proc hold_trunks {{leave_unrouted 0}} {
             incr unrouted
             continue
         }
-        lassign [copy_as_special $net $wire] swire boxes
+        lassign [copy_as_special $net $wire] swire boxes net_patches
         lappend specials $swire
         incr shapes $boxes
+        incr patches $net_patches
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
         $wire detach
         lappend nets $net $wire
     }
-    puts "Trunks held: [expr {[llength $nets] / 2 - $unrouted}] nets, $shapes special shapes;\
+    puts "Trunks held: [expr {[llength $nets] / 2 - $unrouted}] nets, $shapes special shapes and $patches patches;\
         $unrouted without a wire left to the next trunk session"
     return [list $nets $specials $guides]
 }

@@ -18,8 +18,9 @@ detailed_route_trunks_held route -droute_end_iter 10 \
 # the placer moved cells beside them (710 um in all), and three rounds of routing then ended at
 # 70 markers where the router had left 2. repair_antennas puts a diode at its gate instance's
 # origin, which for an SRAM is up to 780 um from the pin, so each far diode is first moved to
-# its gate pin (flow/common/eco.tcl), and one still over 20 um away after legalization is taken
-# out. The release build's single round left 6 nets over the ratio, each at an SRAM pin.
+# its gate pin (flow/common/eco.tcl), and one still further away after legalization than the
+# diode reach set there is taken out. The release build's single round left 6 nets over the
+# ratio, each at an SRAM pin.
 source flow/common/eco.tcl
 set block [ord::get_db_block]
 foreach round {1 2} {
@@ -36,7 +37,7 @@ foreach round {1 2} {
         }
     }
     repair_antennas sg13g2_antennanp -iterations 1
-    move_diodes_to_gates 20.0
+    move_diodes_to_gates $::diode_reach
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
@@ -44,7 +45,7 @@ foreach round {1 2} {
     foreach inst $placed {
         $inst setPlacementStatus PLACED
     }
-    remove_far_diodes 20.0
+    remove_far_diodes $::diode_reach
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route_trunks_held antenna$round -droute_end_iter 10 \

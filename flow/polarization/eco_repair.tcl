@@ -65,10 +65,33 @@ proc stronger_master {name} {
     return ""
 }
 
+# SLEW MARGIN
+# Drivers are listed from 5% under the design's slew limit, since the ECO's own route can make a
+# net that it reroutes longer: in the fourth trunk attempt on the partition, the net of
+# u_canceller/u_accumulate_i/_2466_ (sg13g2_a21oi_1, 320 um to its load) read 0.862 ns on the
+# routed parasitics before the ECO, which repair_design (at a 10% margin) left as it was, and
+# 0.921 ns after the ECO's route, against 0.9 ns. The limit is read from the level's
+# constraints, and is set there again after the listing.
+set ::eco_slew_margin 0.05
+
+proc design_slew_limit {} {
+    set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/xpic_polarization_func.sdc"}]
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {\nset_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+        error "ECO: no design slew limit in $sdc"
+    }
+    return $limit
+}
+
 proc slew_drivers {} {
+    set limit [design_slew_limit]
+    set_max_transition [expr {$limit * (1 - $::eco_slew_margin)}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
+    set_max_transition $limit [current_design]
     set drivers [dict create]
     foreach line [split $text "\n"] {
         if {![string match *VIOLATED* $line]} {
