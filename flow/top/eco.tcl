@@ -111,6 +111,19 @@ puts "ECO: $partition_drivers drivers of partition inputs sized to sg13g2_buf_4"
 
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
+# PORT REFERENCES ON THE ROUTED PARASITICS
+# The constraints take each port's reference from the registers' mean clock arrival at the time
+# they are read, which above was before any parasitics. In the top built on the fourth trunk
+# attempt's partition, core_clk's reference then fell on u_config_decoder/crc_q[0], whose routed
+# arrival stands 0.45 ns after the registers' mean (3.62 against 3.17 ns at the slow corner);
+# the ECO read -0.21 ns of hold at the FEC outputs, put in 489 hold buffers, and legalization
+# could not fit them in the east edge's fence (DPL-0016). The constraints are read again on the
+# routed parasitics, so that the reference stands at the routed mean.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+report_eco_figures $::env(CORNERS)
+
 
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells and swaps pins, so that it changes no net's pins but its own.
