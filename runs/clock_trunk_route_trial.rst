@@ -100,3 +100,10 @@ route stage was not run. Opens and shorts were counted only by the router itself
 leaf nets' figures were not compared. The partition's ECO destroys every trunk's wire and
 routes it again (flow/common/eco.tcl), and the top routes its own trunks, so both need the
 same treatment before the check can pass on a final database. The top was not tried.
+
+Later
+-----
+
+The method was then put into the flow at both levels (``runs/clock_trunks_in_flow.rst``).
+Sign-off of those builds found shorts and spacing violations between the held trunks and
+other nets, which the router's own count, the only one this trial read, had not shown.

@@ -90,3 +90,7 @@ sram_read_clock_top,ratsnake_xpic,eco routed,0.092,0.000,0.091,,,,25c858e,branch
 polarization_sram_read_clock,xpic_polarization,eco routed,0.044,0.000,0.044,,0,690058,6537f81,SRAM read clocks set back in the ECO and its slew buffers joined to the pin channel (1 joined; last legalization max displacement 23.8 um); no slew pin; ECO 150 s and route 2632 s; whole sign-off PASS with 29 passing (runs/sram_read_clock_attempt.rst)
 top_sram_read_clock,ratsnake_xpic,eco routed,0.092,0.000,0.091,,0,313577,6537f81,top on polarization_sram_read_clock; whole sign-off PASS with 30 passing; R10 flat met (0.034 to 0.075 ns slow); flat skew 1.054 ns; flat func setup +0.072 ns hold +0.076 ns
 trunks_first_trial,xpic_polarization,detailed route,,,,,0,,6537f81,trial on the global route database (flow/trials/trunks_first); trunks alone on Metal4 and Metal5 then the rest; trunks free: 64 of 191 trunk nets with stubs (route stage 116); trunks held as obstructions with their pins' access points cleared: 0 of 191 with stubs and 0 router violations; trunk check PASS (runs/clock_trunk_route_trial.rst)
+trunks_held_obstructions,xpic_polarization,eco routed,0.048,0.000,0.042,,,,6bf4db0,branch trunks-held; trunks routed alone first and held as obstructions in every detailed route; final trunk check 8 of 193 with stubs (124 in the flow of 6537f81); sign-off FAIL on routing drc lvs (26 shorts on Metal3 and 47 spacing violations between trunks and other nets that the router did not report) (runs/clock_trunks_in_flow.rst)
+trunks_held_obstructions_top,ratsnake_xpic,detailed route,-0.676,-110.168,-0.218,,,,6bf4db0,branch trunks-held; top on trunks_held_obstructions; route stage trunk check 1 of 224 with stubs (160 of 230 in the flow of 6537f81); slacks read by the first ECO before repair; ECO stopped in legalization (DPL-0016)
+trunks_held_special,xpic_polarization,eco routed,0.025,0.000,0.041,,,,9e222d8,branch trunks-held; trunks held as special wires instead; final trunk check 8 of 193 with stubs; sign-off FAIL on routing antenna drc lvs (23 shorts on Metal3 and 47 spacing violations as before; one leaf net at antenna ratio 342); the router kept other nets clear of neither hold (runs/clock_trunks_in_flow.rst)
+trunks_held_special_top,ratsnake_xpic,detailed route,-0.709,-130.660,-0.212,,,,9e222d8,branch trunks-held; top on trunks_held_special; route stage trunk check 2 of 224 with stubs; slacks read by the first ECO before repair; ECO stopped in legalization (DPL-0016)

@@ -1,0 +1,203 @@
+Clock trunks routed first and held, in the flow (second and third attempts)
+==========================================================================
+
+The first attempt (``runs/clock_trunk_route_trial.rst``) routed the partition's trunks alone on
+Metal4 and Metal5 and held them while the rest was routed, by hand on one global route
+database, and the trunk check passed on that database. The second attempt put the same method
+into the flow at both levels, through every detailed route: the route stage, its antenna
+rounds, the ECO and the ECO's antenna round. The partition and the top were rebuilt from
+synthesis with it. Sign-off then showed that the router had not kept the other nets off the
+trunks held as obstructions, so the third attempt holds them as special wires. The flow of
+these attempts is on the branch ``trunks-held`` and not on main: main's flow and figures stay
+those of the build of 6537f81 until both levels pass with it.
+
+What the flow does
+------------------
+
+- ``flow/common/route_trunks.tcl``, a session of its own before each routing stage: every trunk
+  without a wire (a net with the ``clock_trunk`` rule) is routed alone, the trunks that have
+  wires held, and every other net without a wire made special and stripped of its guides for
+  the pass. Before the rest is routed the trunks take Metal4 and Metal5 only; once other nets
+  are routed, Metal2 to Metal5.
+- ``flow/common/trunks.tcl``, in every detailed route: the trunk is held. In the second
+  attempt each trunk shape became a routing obstruction (Metal4 and Metal5 shapes grown by
+  the layer's spacing); in the third, the trunk's wire is copied into a special wire of its
+  net. In both, the wire is detached, its pins' access points are cleared and its net is made
+  special; afterwards the wires, guides and nets come back and the obstructions or special
+  wires go. A trunk whose pins changed since it was
+  routed (a pin in an ECO) loses its wire. A trunk without a wire is kept special and left
+  unrouted, and the same trunk session routes it after the stage.
+- The ECO (``flow/common/eco.tcl``) no longer destroys every trunk: only trunks whose pins
+  changed are routed again.
+
+Runs that decided the form
+--------------------------
+
+All on the partition of this build, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - Cause and change
+   * - Trunk pass in the routing session, then the rest
+     - The second route stopped with DRT-0218 (guide not connected to design) on over a
+       thousand nets.
+     - The router's pin access, computed in its first run of the session, covered only the
+       trunks' pins (1,245 pins against 165,376). The trunk pass became a session of its own.
+   * - Separate trunk session, trunks' guides cleared at the hold
+     - Route stage ended with no violation and no antenna violation, but 4 trunks had no wire
+       after the antenna round (trunk check: 4 of 191 not routed).
+     - None of the 4 is in the antenna report or gained a diode; their wires were gone after
+       ``repair_antennas`` (cause inside it not traced), and without guides the router
+       skipped them. The guides come back after each hold.
+   * - Guides restored, changed trunks free in the antenna round's route
+     - The router stopped with DRT-0053 (frNet not found).
+     - A trunk that was special in the session's first route came back as a regular net. Such
+       trunks stay special, unrouted, and a trunk session after the stage routes them.
+   * - Trunk session after the stage, routed trunks free, Metal4 and Metal5
+     - 268 violations in the first round (204 spacing on Metal4 and Metal5), 262 for two more
+       rounds; stopped.
+     - The routed trunks were checked again with the rest. The session now holds them.
+   * - Same, routed trunks held, Metal4 and Metal5
+     - 30, 17, 16 and 14 violations in the first four rounds; the fourth had not ended after
+       ten minutes on one thread; stopped.
+     - Confined to Metal4 and Metal5 among routed nets, the new trunks' via stacks had no way
+       down. Once other nets are routed the session uses Metal2 to Metal5.
+   * - Same on Metal2 to Metal5
+     - 24 violations in the first round, none in the second (209 s).
+     - Kept.
+
+Figures
+-------
+
+``tests/physical/check_clock_trunks.py`` on each database, run by hand; the figures of the
+build of 6537f81 are those of ``signoff/pending``. The top's routed databases of the second
+and third attempts were not read for their lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk nets with stubs over 2 um
+     - Trunk wire on Metal4 and Metal5
+   * - Partition, route stage, flow of 6537f81
+     - 116 of 191
+     - 40,732 of 43,292 um
+   * - Partition, route stage (``5_2_route.odb``), second attempt
+     - 3 of 191
+     - 43,084 of 43,262 um
+   * - Partition, final (``final.odb``), build of 6537f81
+     - 124 of 193
+     - (``signoff/pending``)
+   * - Partition, final, second attempt
+     - 8 of 193
+     - 41,666 of 42,672 um
+   * - Partition, final, third attempt
+     - 8 of 193
+     - 42,291 of 42,681 um
+   * - Top, route stage, second attempt
+     - 1 of 224
+     - not read
+   * - Top, route stage, third attempt
+     - 2 of 224
+     - not read
+   * - Top, final, build of 6537f81
+     - 160 of 230
+     - (``signoff/pending``)
+
+Two of the three nets left, ``clknet_0_u_canceller/u_references/store_entry[2].entry_clk``
+and ``u_tap_memory_u_macro_A_CLK_branch_0_net``, are among the four that lost their wires in
+the antenna round and were routed again after the stage on Metal2 to Metal5. The third,
+``clknet_6_20__leaf_core_clk_regs``, has 9.2 um on Metal3; whether it was the fourth was not
+recorded.
+
+The partition's detailed route took 934 s in the second attempt (first pass 51 s, trunk
+session after it 209 s), against about 3,575 s in the flow of 6537f81, at the same thread count.
+Why it was faster was not traced.
+
+Second attempt: partition to sign-off, top to its ECO
+-----------------------------------------------------
+
+The partition (trunks held as obstructions, the flow of 6bf4db0 on the branch) went through its ECO to the final database. The ECO rerouted 5 trunks whose pins it
+changed (the SRAM read clock edits of R10), in the trunk session on Metal2 to Metal5. Its own
+figures at the end of the ECO: setup +0.048 ns at the slow corner, hold +0.075 ns at the fast
+corner, no slew pin. The ECO's detailed route took 622 s at 8 threads (2,632 s at 4 threads in
+the flow of 6537f81).
+
+- Trunk check on ``final.odb``: 8 of 193 trunk nets with stubs (124 in the build of 6537f81),
+  41,666 of 42,672 um on Metal4 and Metal5. Two of the eight are the ECO's new nets between a
+  buffer and an SRAM clock pin (5.8 um on Metal3, no Metal4 or Metal5 at all); two ECO trunks
+  (``clknet_5_26_0_core_clk_regs``, ``clknet_5_11_0_core_clk_regs``) took 106 and 527 um of
+  Metal3.
+- ``signoff run --record``: SIGNOFF FAIL, 26 passed; routing, drc and lvs failed. Setup
+  +0.048 ns, hold +0.042 ns, power 56.80 mW. Sign-off found 26 shorts on Metal3 and 35
+  Metal2 and 12 Metal4 spacing violations, each between a trunk and another net, which the
+  router had not reported. On ``clknet_5_10_0_core_clk_regs`` the trunk's via stack at
+  (241.92, 738.78) um and ``filter_lane[1].operand_digits_q[45]``'s Metal3 at x 241.34 to
+  241.54 um overlap; the other net was routed so in the route stage (``5_2_route.odb``), with
+  the trunk held. The router read the obstructions (``DRT-0023``) but did not keep other nets
+  out of them; their growth by ``getSpacing`` was also nothing on layers whose spacing the
+  technology LEF gives as a table.
+
+.. code-block:: text
+
+   FAIL  routing      4 of 8 items passed
+         fail rules/Metal_Spacing/Metal2: 35 ... fail rules/Metal_Spacing/Metal4: 12
+         fail rules/Short/Metal3: 26
+   FAIL  drc          3 of 5 items passed   (M2.b: 35, M4.b: 12)
+   FAIL  lvs          10 of 11 items passed (21 shorts)
+   SIGNOFF FAIL xpic_polarization (not signed off): 26 passed; failed: routing, drc, lvs
+
+The top was rebuilt on that partition's views. Its route stage (trunks held as obstructions)
+left 1 of 224 trunk nets with stubs (160 of 230 in the build of 6537f81). Its first ECO read
+setup -0.676 ns (TNS -110.168 ns) and hold -0.218 ns before repair, 93 slew pins, and stopped
+in legalization (``DPL-0016``, cannot place ``g_stream[3].u_output_edge/m_axis_tdata[30]``).
+The cause of the setup figure was not traced; the top's route holds the same unkept
+obstructions.
+
+Third attempt: trunks held as special wires
+-------------------------------------------
+
+Held as obstructions, the trunks had not kept the other nets off, so the third attempt (flow of
+9e222d8 on the branch) copies each trunk's wire into a special wire of its net (segments as
+rectangles, vias as vias) for each detailed route, in place of the obstructions; the rest is
+unchanged. The partition was rebuilt from its global route database.
+
+- Route stage: 1,148 s; trunk check on ``5_2_route.odb`` 3 of 191 nets with stubs, the same
+  three nets as in the second attempt.
+- ECO: setup +0.025 ns (slow) and hold +0.100 ns (fast) by its own figures, no slew pin.
+- Trunk check on ``final.odb``: 8 of 193 nets with stubs, 42,291 of 42,681 um on Metal4 and
+  Metal5. The eight are the nets of the second attempt; ``clknet_5_11_0_core_clk_regs`` has
+  223 um of Metal3 (527 um before).
+- ``signoff run --record``: SIGNOFF FAIL, 25 passed; routing, antenna, drc and lvs failed.
+  Setup +0.025 ns, hold +0.041 ns, power 56.80 mW. Routing, drc and lvs fail as before (23
+  shorts on Metal3, 40 Metal2 and 7 Metal4 spacing violations, 20 shorts in LVS), and the
+  antenna check fails on one leaf net, ``clknet_4_13__leaf_rx_clk`` (ratio 342.18 on Metal4 at
+  ``u_buffer_write/u_reset/stage1``, at most 200).
+- The top, rebuilt on this partition's views: its route stage left 2 of 224 trunk nets with
+  stubs. Its first ECO read setup -0.709 ns (TNS -130.660 ns) and hold -0.212 ns before
+  repair and stopped in legalization as before (``DPL-0016``, now at
+  ``g_stream[2].u_output_edge/m_axis_tdata[7]``).
+
+The short of the second attempt at (356.645, 47.460) um, between the via stack of
+``clknet_0_u_canceller/u_references/store_entry[1].entry_clk`` and ``net11711`` on Metal3, is
+there again with the other net's route unchanged. The router therefore kept the other nets
+clear of neither form of hold, while it reported no violation. Why it does not was not found:
+in the second attempt its log counts the obstructions among its blockages (``DRT-0023``), and
+in the third the trunk nets were special with their special wires in the database it read.
+The first attempt's trial had judged its result only by the router's own count, and so had not
+seen this.
+
+Outcome
+-------
+
+Routing the trunks alone first keeps them on Metal4 and Metal5: the trunk misses fell from
+124 of 193 to 8 of 193 on the partition, and from 160 of 230 to 1 or 2 of 224 at the top's route
+stage. But neither hold tried keeps the other nets off the trunks in the detailed route, so
+both partitions built this way fail sign-off on shorts, and the flow stays off main. The
+trunk item stays open with these as its second and third recorded attempts. What would be
+tried next: find why the router ignores the held shapes (a small case with one held net), or
+route the trunks last, on Metal4 and Metal5, among the routed nets with stubs accepted where
+the via stacks find no way down.

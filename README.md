@@ -114,11 +114,17 @@ Open, with figures and causes in `signoff/pending`:
   (`runs/skew_scale_copy_attempt.rst`).
 - Clock trunk stubs off Metal4 and Metal5 at both levels. Global routing
   keeps the trunks on those layers, and the detailed router takes short
-  hops on Metal2 and Metal3 between a buffer pin and the trunk. A trial
-  on the partition that routes the trunks first, alone on Metal4 and
-  Metal5, and holds them while the rest is routed left no stub and no
-  router violation (`runs/clock_trunk_route_trial.rst`). It is not yet in
-  the flow or the ECO.
+  hops on Metal2 and Metal3 between a buffer pin and the trunk. Routing the
+  trunks first, alone on Metal4 and Metal5, and holding them while the rest
+  is routed has been tried three times: as a trial on the partition
+  (`runs/clock_trunk_route_trial.rst`), then in the flow at both levels,
+  holding them as obstructions and as special wires
+  (`runs/clock_trunks_in_flow.rst`). In the flow, the partition's misses
+  fell to 8 of 193 and the top's route stage to 1 or 2 of 224. But the
+  router did not keep other nets off the held trunks, so sign-off found
+  shorts between them, and the top's ECO stopped in legalization. That
+  flow stays on the branch `trunks-held`, and main's flow and figures are
+  unchanged.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
