@@ -197,7 +197,10 @@ Routing the trunks alone first keeps them on Metal4 and Metal5: the trunk misses
 124 of 193 to 8 of 193 on the partition, and from 160 of 230 to 1 or 2 of 224 at the top's route
 stage. But neither hold tried keeps the other nets off the trunks in the detailed route, so
 both partitions built this way fail sign-off on shorts, and the flow stays off main. The
-trunk item stays open with these as its second and third recorded attempts. What would be
-tried next: find why the router ignores the held shapes (a small case with one held net), or
-route the trunks last, on Metal4 and Metal5, among the routed nets with stubs accepted where
-the via stacks find no way down.
+trunk item stays open with these as its second and third recorded attempts. One clue to the
+cause: in the antenna round, a trunk that had been special in the session's first route
+stopped the router with DRT-0053 (frNet not found), which suggests that the router builds no
+net at all for a special net of signal type, and so none of its shapes. What would be tried
+next: a small case with one held net to settle that; if it holds, keep the held shapes on a
+net the router does read, or route the trunks last, on Metal4 and Metal5, among the routed
+nets.
