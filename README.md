@@ -147,7 +147,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of c75539d in 1077 s on 15 cores, and the commit after it changes only this line.
+its bad input. It passed on a clean clone of 9c382f1 in 566 s on 15 cores; the commits after it change only a run record and this line.
 
 | Target | What it does |
 |---|---|
