@@ -197,10 +197,14 @@ Routing the trunks alone first keeps them on Metal4 and Metal5: the trunk misses
 124 of 193 to 8 of 193 on the partition, and from 160 of 230 to 1 or 2 of 224 at the top's route
 stage. But neither hold tried keeps the other nets off the trunks in the detailed route, so
 both partitions built this way fail sign-off on shorts, and the flow stays off main. The
-trunk item stays open with these as its second and third recorded attempts. One clue to the
-cause: in the antenna round, a trunk that had been special in the session's first route
-stopped the router with DRT-0053 (frNet not found), which suggests that the router builds no
-net at all for a special net of signal type, and so none of its shapes. What would be tried
-next: a small case with one held net to settle that; if it holds, keep the held shapes on a
-net the router does read, or route the trunks last, on Metal4 and Metal5, among the routed
-nets.
+trunk item stays open with these as its second and third recorded attempts. A probe after the
+builds (``flow/trials/trunks_first/probe_held.tcl`` on the branch, run by hand): one router
+round (``-droute_end_iter 1``, 7 threads) on the partition's trunk database
+with the trunks held as special wires named a held trunk in 53 of its 3,706 violations (20
+shorts on Metal4, 14 Metal2 spacing, 9 shorts on Metal5 and others), so the router does read
+the held shapes and counts conflicts with them; the same with the held nets typed as ground
+named one in 43 of 3,734. The shorts that sign-off found sit beside the trunks' via stacks at
+their pins, and why the router's later rounds end at no violation with them in place was not
+found. What would be tried next: read one such place round by round on a small case, then
+either keep the other nets further from the held via stacks or route the trunks last, on
+Metal4 and Metal5, among the routed nets.
