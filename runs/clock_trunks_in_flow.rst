@@ -1,5 +1,5 @@
-Clock trunks routed first and held, in the flow (second and third attempts)
-==========================================================================
+Clock trunks routed first and held, in the flow (second to fourth attempts)
+===========================================================================
 
 The first attempt (``runs/clock_trunk_route_trial.rst``) routed the partition's trunks alone on
 Metal4 and Metal5 and held them while the rest was routed, by hand on one global route
@@ -7,9 +7,10 @@ database, and the trunk check passed on that database. The second attempt put th
 into the flow at both levels, through every detailed route: the route stage, its antenna
 rounds, the ECO and the ECO's antenna round. The partition and the top were rebuilt from
 synthesis with it. Sign-off then showed that the router had not kept the other nets off the
-trunks held as obstructions, so the third attempt holds them as special wires. The flow of
-these attempts is on the branch ``trunks-held`` and not on main: main's flow and figures stay
-those of the build of 6537f81 until both levels pass with it.
+trunks held as obstructions, so the third attempt holds them as special wires. The fourth
+found why neither hold kept the other nets off: the held copy lacked the router's patches on
+the trunks' via stacks. With them held too, both levels passed sign-off, and the flow went to
+main with the build of 953e78c (section "Fourth attempt" below).
 
 What the flow does
 ------------------
@@ -208,3 +209,93 @@ their pins, and why the router's later rounds end at no violation with them in p
 found. What would be tried next: read one such place round by round on a small case, then
 either keep the other nets further from the held via stacks or route the trunks last, on
 Metal4 and Metal5, among the routed nets.
+
+Fourth attempt: the router's patches held too
+----------------------------------------------
+
+One violation of the third attempt's partition was read shape by shape, on the databases of
+each stage and on the nets that sign-off's routing check reads back. Sign-off's marker for
+``net669`` against ``clknet_0_u_canceller/u_references/store_entry[0].entry_clk`` on Metal2
+spans (436.22, 65.20) to (436.42, 65.37) um. ``net669`` ends at y 65.20 um, and the trunk's
+via stack to its pin at (436.32, 65.94) um has its Metal2 pad from y 65.795 um, so the shapes
+that the hold had copied lay 0.595 um apart. But in the nets that sign-off reads, the trunk
+also has ``NEW Metal2 TAPER ( 436320 65940 ) RECT ( -100 -570 100 0 )``: a Metal2 patch from y
+65.37 to 65.94 um, and a Metal3 one beside it, which the router adds to a via stack's middle
+layers for their minimum area. In the database a patch is a ``RECT`` opcode of the wire, and
+odb's path iterator (``dbWirePathItr``), from which both holds built their shapes, does not
+return it. Every trunk's patches were therefore missing from what the router saw: 2,498 on the
+partition's 191 trunks. The Metal4 markers are the same (a Metal4 patch of a Via3 and Via4
+stack), and so are the Metal3 shorts.
+
+Changes (``flow/common/trunks.tcl``, flow of 5569a01):
+
+- The hold reads each trunk's patches from the wire's opcodes (a ``RECT`` opcode, its value
+  and the three operands after it, relative to the decoder's last point) and holds them with
+  the path shapes. It stops with an error where the opcodes and the decoder's patches do not
+  match in number.
+- On Metal4 and Metal5, where the trunk rule doubles the spacing, each held shape is grown by
+  the rule's spacing less the layer's (0.21 um), so that the other nets keep the rule's
+  spacing from the trunk, as they do from a trunk that the router routes itself.
+
+The partition was rebuilt from its global route database. The first build failed sign-off on
+two items that the routing did not cause (``signoff run --record``, 27 passed):
+
+.. code-block:: text
+
+   FAIL  antenna      clknet_4_13__leaf_rx_clk on Metal4 at u_buffer_write/u_reset/stage1$_DFF_PN0_/CLK
+                      (ratio 217.91, at most 200.00)
+   FAIL  electrical   slew: u_canceller/u_accumulate_i/_2470_/A 0.9209 ns, _2466_/Y 0.9207 ns (at most 0.9)
+   PASS  routing, drc, lvs
+
+- Antenna: the leaf net's diode landed 22.6 um from its gate, beside full rows, in both
+  antenna rounds of the route stage and in the ECO's, and each time was taken out as over the
+  20 um reach. The reach is now 25 um (``flow/common/eco.tcl``).
+- Slew: the net of ``_2466_`` (``sg13g2_a21oi_1``, 320 um to its load) read 0.862 ns on the
+  routed parasitics before the ECO, which repair_design (at a 10% margin) left as it was, and
+  0.921 ns after the ECO's route. The ECO now lists its slew drivers from 5% under the limit
+  (``flow/polarization/eco_repair.tcl``): 15 drivers on that database instead of 8.
+
+The second build (flow of 5569a01, from the route stage):
+
+- Route stage 1,148 s at 8 threads; the antenna rounds kept every diode within 25 um but two
+  (132.3 and 38.0 um); the ECO's round found 2 nets and left none.
+- ECO's own figures at its end: setup +0.103 ns (slow), hold +0.096 ns (fast), no slew pin.
+- ``signoff run --record``: **SIGNOFF PASS**, 29 passed. Setup +0.1035 ns, hold +0.0370 ns,
+  power 56.81 mW.
+- Trunk check on ``final.odb``: 8 of 193 trunk nets with stubs (124 in the build of 6537f81).
+
+The top was rebuilt on this partition's views (flow of 953e78c). Its first ECO stopped in
+legalization again (``DPL-0016``) in a trial on the third attempt's databases, and the cause
+was found there: the ECO read its constraints before the routed parasitics, and the
+constraints take each port's reference from the registers' mean clock arrival at the time they
+are read. ``core_clk``'s reference fell on ``u_config_decoder/crc_q[0]``, whose routed arrival
+stands 0.45 ns after the registers' mean (3.62 against 3.17 ns, slow), so the ECO read -0.21
+ns of hold at the FEC outputs and put in 489 hold buffers, which the east edge's fence could not
+hold. Read again on the routed parasitics, the same database read setup -0.251 ns (not -0.714)
+and hold -0.097 ns (not -0.195). The top's ECO (``flow/top/eco.tcl``) now reads its
+constraints again after the parasitics.
+
+- Route stage: 637 s, and 115 s for the trunks after it.
+- First ECO: before repair setup -0.651 ns and hold -0.201 ns, read again -0.170 ns and
+  -0.063 ns; 269 hold buffers; legalization passed. Second ECO: -0.025 ns and +0.100 ns.
+- ``signoff run --record``: **SIGNOFF PASS**, 30 passed. Setup +0.0694 ns, hold +0.1010 ns,
+  power 242.81 mW.
+- Trunk check on ``final.odb``: 3 of 224 trunk nets with stubs (160 of 230 in the build of
+  6537f81).
+
+The trunks still with stubs are those routed in a trunk session after other nets were routed,
+on Metal2 to Metal5: the four that lost their wires in the partition's antenna rounds, and the
+nets that the partition's ECO made or changed at the SRAM read clocks (R10). Two of the eight
+(``u_tap_memory_u_macro_A_CLK_leaf_sram_net`` and ``u_input_memory_u_macro_B_CLK_leaf_sram_net``)
+became trunks only when the ECO put a buffer between them and the SRAM clock pin, and are 5 to
+7 um long. The trunk item therefore stays open, with this build's figures as its best.
+
+A rebuild of main's flow (design files of 7f07a9a, without the trunk hold) ran beside these
+builds for comparison, through the top's final database. Its top ECO read setup -1.620 ns
+before repair (-1.509 ns with the constraints read again on the routed parasitics), where the
+top's earlier builds had recorded -0.52 to -0.80 ns before repair (``runs/closure_top_rtl.rst``,
+``runs/closure_top_rebuild.rst``; that of 6537f81 was not recorded). Its worst paths were reset
+and clock-gate enable paths of the register bank and the trackers. Its second ECO read -0.333
+ns before repair. Its sign-off was not run, and the cause was not traced; the figures of the
+build of 6537f81 are therefore not known to come again from main's flow on this machine, which
+is a further reason to replace them with this build's.

@@ -94,3 +94,7 @@ trunks_held_obstructions,xpic_polarization,eco routed,0.048,0.000,0.042,,,,6bf4d
 trunks_held_obstructions_top,ratsnake_xpic,detailed route,-0.676,-110.168,-0.218,,,,6bf4db0,branch trunks-held; top on trunks_held_obstructions; route stage trunk check 1 of 224 with stubs (160 of 230 in the flow of 6537f81); slacks read by the first ECO before repair; ECO stopped in legalization (DPL-0016)
 trunks_held_special,xpic_polarization,eco routed,0.025,0.000,0.041,,,,9e222d8,branch trunks-held; trunks held as special wires instead; final trunk check 8 of 193 with stubs; sign-off FAIL on routing antenna drc lvs (23 shorts on Metal3 and 47 spacing violations as before; one leaf net at antenna ratio 342); the router kept other nets clear of neither hold (runs/clock_trunks_in_flow.rst)
 trunks_held_special_top,ratsnake_xpic,detailed route,-0.709,-130.660,-0.212,,,,9e222d8,branch trunks-held; top on trunks_held_special; route stage trunk check 2 of 224 with stubs; slacks read by the first ECO before repair; ECO stopped in legalization (DPL-0016)
+trunks_patches_first,xpic_polarization,eco routed,0.093,0.000,0.037,,0,690093,5569a01,trunks held with the router's patches (flow of 5569a01 before its diode reach and slew margin); final trunk check 8 of 193 with stubs (9 by the report); sign-off FAIL on antenna (one leaf net at ratio 217.91 its diode 22.6 um away taken out) and electrical (2 slew pins at 0.921 ns); routing drc and lvs PASS (runs/clock_trunks_in_flow.rst)
+polarization_trunks_patches,xpic_polarization,eco routed,0.104,0.000,0.037,,0,690214,953e78c,trunks held with the router's patches; diode reach 25 um; ECO slew drivers listed from 5% under the limit; whole sign-off PASS with 29 passing; final trunk check 8 of 193 with stubs (runs/clock_trunks_in_flow.rst)
+top_trunks_patches,ratsnake_xpic,eco routed,0.069,0.000,0.101,,0,313387,953e78c,top on polarization_trunks_patches; ECO reads its constraints again on the routed parasitics; whole sign-off PASS with 30 passing; trunk check 3 of 224 with stubs; flat skew 0.871 ns; flat func setup +0.069 ns hold +0.096 ns (runs/clock_trunks_in_flow.rst)
+main_flow_rebuild_top,ratsnake_xpic,eco routed,-1.620,-358.973,0.087,,,,7f07a9a,main's flow rebuilt beside the trunk builds for comparison; slacks read by its first ECO before repair (-1.509 ns with the constraints read again on the routed parasitics); its second ECO read -0.333 ns before repair; sign-off not run; cause not traced (runs/clock_trunks_in_flow.rst)

@@ -1,31 +1,31 @@
 name,figure,value
 ratsnake_xpic,bench_cycles_per_symbol,4
 ratsnake_xpic,bench_partner_loop_cycles,4
-ratsnake_xpic,cell_area_um2,313577
+ratsnake_xpic,cell_area_um2,313387
 ratsnake_xpic,core_area_um2,6.44057e+06
 ratsnake_xpic,die_area_um2,6.47957e+06
 ratsnake_xpic,excepted_endpoints,178
 ratsnake_xpic,exceptions,10
-ratsnake_xpic,hold_slack_ns,0.091382
+ratsnake_xpic,hold_slack_ns,0.100952
 ratsnake_xpic,max_delays_ns,7.142
 ratsnake_xpic,period_ns,7.142
-ratsnake_xpic,power_mw,243.317
-ratsnake_xpic,setup_slack_ns,0.091728
+ratsnake_xpic,power_mw,242.814
+ratsnake_xpic,setup_slack_ns,0.069435
 ratsnake_xpic,synth_cells,14664
 ratsnake_xpic,timed_endpoints,11581
-ratsnake_xpic,wire_length_um,1.70908e+06
+ratsnake_xpic,wire_length_um,1.74124e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,690131
+xpic_polarization,cell_area_um2,690214
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.041204
+xpic_polarization,hold_slack_ns,0.037037
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.7961
-xpic_polarization,setup_slack_ns,0.025462
+xpic_polarization,power_mw,56.8062
+xpic_polarization,setup_slack_ns,0.103495
 xpic_polarization,synth_cells,47454
 xpic_polarization,timed_endpoints,19906
-xpic_polarization,wire_length_um,2.70195e+06
+xpic_polarization,wire_length_um,2.70263e+06

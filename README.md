@@ -17,27 +17,28 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from one build of the design files of 6537f81,
-merged into main at 25698d5: the partition (`polarization_sram_read_clock`
-in `runs/runs.csv`) and the top on its views (`top_sram_read_clock`). The
-partition's ECO now sets each SRAM read clock back into the window of
-design review R10. Each level was judged by a whole `signoff run --record`,
-and the own checks ran on the same databases.
+Every figure below comes from one build of the design files of 953e78c:
+the partition (`polarization_trunks_patches` in `runs/runs.csv`) and the
+top on its views (`top_trunks_patches`). The flow routes the clock trunks
+first, alone on Metal4 and Metal5, and holds them while the rest is routed
+(`runs/clock_trunks_in_flow.rst`). Each level was judged by a whole
+`signoff run --record`, and the own checks ran on the same databases.
 
 **Both levels are signed off.**
 
-- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.044 ns and hold
-  +0.044 ns (`runs/sram_read_clock_attempt.rst`).
-- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.092 ns and hold
-  +0.091 ns (same record).
-- Own checks: scan shift, the drawing grid, IR drop, flat timing in both
-  modes, R10, the channels and the partition's utilization pass. The flat
-  clock skew and the clock trunks miss. The four-state run is a testbench
-  run and does not depend on the layout.
+- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
+  +0.037 ns (`runs/clock_trunks_in_flow.rst`).
+- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.069 ns and hold
+  +0.101 ns (same record).
+- Own checks: scan shift, IR drop, flat timing in both modes, R10, the
+  channels and the partition's utilization pass. The flat clock skew and
+  the clock trunks miss. The four-state run is a testbench run and does not
+  depend on the layout. DRAWING_GRID_LINE
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The integration notes give the current build's figures.
+`runs/release.rst`. The integration notes give the figures of the build of
+6537f81, the one before this.
 
 ## Targets and measured results
 
@@ -51,19 +52,19 @@ Slow corner unless named.
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.044 ns, hold +0.044 ns; top setup +0.092 ns, hold +0.091 ns; `shift` met at both | sign-off |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.069 ns, hold +0.101 ns; `shift` met at both | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
 | Antenna | every net under the ratio | met at both levels | sign-off |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.13%, top 0.18% and 0.35%; 0.26% on VDD and 0.48% on VSS in all | `make physical-checks` |
-| Power, workload | recorded, no limit | partition 56.8 mW, top 243.3 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 4.097 ns; skew 1.054 ns (MISS); fast corner 1.823 and 0.455 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.034 to 0.051 ns (input buffer) and 0.044 to 0.075 ns (tap) before them; fast corner 0.014 to 0.046 ns | `make clock-report` |
-| Flat timing across the levels | met | `func` setup +0.072 ns and hold +0.076 ns; `shift` met | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 124 of 193 and 160 of 230 trunk nets with stubs off them (MISS) | `make physical-checks` |
+| Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.874 ns; skew 0.871 ns (MISS); fast corner 1.792 and 0.446 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
+| Flat timing across the levels | met | `func` setup +0.069 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 8 of 193 and 3 of 224 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
-| Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.1% printed, since its spine is sized from its nets | `make physical-checks` |
+| Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
 | Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,807,556 shapes | `make physical-checks` |
@@ -91,14 +92,19 @@ Closed:
   for shift removal, and the configuration decoder's index registers no
   longer wait for the header checks (`runs/closure_top_two_stage.rst`).
 - R10: the partition's ECO sets each SRAM read clock back, so each SRAM
-  clock arrives 0.034 to 0.075 ns before its capture registers, flat at the
-  slow corner (`runs/sram_read_clock_attempt.rst`).
+  clock arrives 0.036 to 0.082 ns before its capture registers, flat at the
+  slow corner (`runs/sram_read_clock_attempt.rst`; figures of this build).
 - Flat timing in both modes, with the partition's hold exception on the
   read side's rx reset synchronizer carried across the boundary.
 - Channels and utilization. The north row's outer ends lie at the die's
   edge and are printed, and the top's utilization is printed, each with its
   reason in the specification's floorplan section. The checks judge the
   north channel, the strip and the partition's utilization.
+- Clock trunks held: the hold copies each trunk's wire with the router's
+  patches, which the earlier attempts had left out and which caused every
+  short that sign-off found beside the trunks; the top's ECO reads its
+  constraints again on the routed parasitics, which ended the hold buffers
+  that had stopped its legalization (`runs/clock_trunks_in_flow.rst`).
 - Hand-off: `make views`, `make timing-reports` and `make
   clock-trunk-report` (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`; the records' figures are from the builds they
@@ -106,25 +112,23 @@ Closed:
 
 Open, with figures and causes in `signoff/pending`:
 
-- Flat clock skew (1.054 ns against 0.7 ns), from the exchange's useful skew
-  (6 buffers a gate). An attempt that gives each exchange its own copy of
-  the scale table needed no useful skew at the tree, but its routed top
-  failed sign-off once the ECO had routed the clock trunks again with
-  detours of up to 508 um. It stays on the branch `scale-copy-final`
-  (`runs/skew_scale_copy_attempt.rst`).
-- Clock trunk stubs off Metal4 and Metal5 at both levels. Global routing
-  keeps the trunks on those layers, and the detailed router takes short
-  hops on Metal2 and Metal3 between a buffer pin and the trunk. Routing the
-  trunks first, alone on Metal4 and Metal5, and holding them while the rest
-  is routed has been tried three times: as a trial on the partition
-  (`runs/clock_trunk_route_trial.rst`), then in the flow at both levels,
-  holding them as obstructions and as special wires
-  (`runs/clock_trunks_in_flow.rst`). In the flow, the partition's misses
-  fell to 8 of 193 and the top's route stage to 1 or 2 of 224. But the
-  router did not keep other nets off the held trunks, so sign-off found
-  shorts between them, and the top's ECO stopped in legalization. That
-  flow stays on the branch `trunks-held`, and main's flow and figures are
-  unchanged.
+- Flat clock skew (0.871 ns against 0.7 ns). The latest sinks are now the
+  configuration decoder's CRC registers, whose clock gate hangs about
+  1,230 um from one far-sink buffer of the top's tree, together with three
+  other gates (two of them at the west edge). In the build of 6537f81 the
+  exchange's useful skew (6 buffers a gate) set it at 1.054 ns. An attempt
+  that gives each exchange its own copy of the scale table needed no useful
+  skew at the tree, but its routed top failed sign-off once the ECO had
+  routed the clock trunks again with detours of up to 508 um. It stays on
+  the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
+- Clock trunk stubs off Metal4 and Metal5: 8 of 193 partition and 3 of 224
+  top trunk nets. The trunks are routed first, alone on Metal4 and Metal5,
+  and held while the rest is routed, at both levels and in every ECO
+  (`runs/clock_trunks_in_flow.rst`, four attempts recorded with
+  `runs/clock_trunk_route_trial.rst`). Those left are trunks routed again
+  after other nets, on Metal2 to Metal5: those that lost their wire in an
+  antenna round and those that the partition's ECO made or changed at the
+  SRAM read clocks.
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
