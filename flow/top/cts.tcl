@@ -200,6 +200,33 @@ puts "CTS fanout: [split_clock_fanout 8] clock nets split"
 # rx_clk had its sg13g2_buf_16 about 1,050 um from its four lost-count registers, which broke the
 # clock transition limit at the typical corner (155.9 ps against 150 ps). Registers and gates
 # over 400 um from the buffer of their leaf get a buffer of their own at their centre.
+#
+# The far sinks of a leaf go in groups, each within the limit of its first member, and each
+# group gets its own buffer. In the build of 953e78c the four far gates of one leaf shared one
+# buffer: the configuration decoder's CRC and capture gates in the stem and two output-edge gates
+# at the west edge, about 1,450 um apart. The buffer stood at their centre, about 1,230 um from the
+# CRC gate, whose registers were then the latest sinks of the flat tree and set its skew (0.871
+# ns against 0.7 ns at the slow corner).
+proc far_sink_groups {far limit} {
+    set groups {}
+    foreach member $far {
+        lassign $member iterm x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex [lindex $groups $index] 0] - x0 y0
+            if {abs($x - $x0) + abs($y - $y0) <= $limit} {
+                lset groups $index [concat [lindex $groups $index] [list $member]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $member]
+        }
+    }
+    return $groups
+}
+
 proc split_far_clock_sinks {limit} {
     set block [ord::get_db_block]
     set split 0
@@ -224,18 +251,24 @@ proc split_far_clock_sinks {limit} {
             }
         }
         if {$far eq ""} continue
-        set xs [lmap member $far {lindex $member 1}]
-        set ys [lmap member $far {lindex $member 2}]
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-        set name [string map {\\ {} / _ . _ [ _ ] _} [$net getName]]_far
-        set output [trunk_buffer $name $net $x $y sg13g2_buf_8]
-        foreach member $far {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $output
+        set groups [far_sink_groups $far $limit]
+        set index 0
+        foreach group $groups {
+            set xs [lmap member $group {lindex $member 1}]
+            set ys [lmap member $group {lindex $member 2}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+            # The first group keeps the name that a single far buffer had.
+            set name [string map {\\ {} / _ . _ [ _ ] _} [$net getName]]_far[expr {$index == 0 ? "" : "_$index"}]
+            set output [trunk_buffer $name $net $x $y sg13g2_buf_8]
+            foreach member $group {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            puts "CTS far sinks: [llength $group] of [$net getName] moved to $name"
+            incr index
         }
-        puts "CTS far sinks: [llength $far] of [$net getName] moved to $name"
         incr split
     }
     return $split
