@@ -32,8 +32,9 @@ first, alone on Metal4 and Metal5, and holds them while the rest is routed
   +0.101 ns (same record).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
   channels and the partition's utilization pass. The flat clock skew and
-  the clock trunks miss. The four-state run is a testbench run and does not
-  depend on the layout. DRAWING_GRID_LINE
+  the clock trunks miss. The drawing grid passes outside the kit's SRAM
+  cells. The four-state run is a testbench run and does not depend on the
+  layout.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
@@ -56,7 +57,7 @@ Slow corner unless named.
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
 | Antenna | every net under the ratio | met at both levels | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.13%, top 0.18% and 0.35%; 0.26% on VDD and 0.48% on VSS in all | `make physical-checks` |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.22% and 0.18%; 0.30% on VDD and 0.30% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.874 ns; skew 0.871 ns (MISS); fast corner 1.792 and 0.446 ns | `make clock-report` |
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
@@ -67,7 +68,7 @@ Slow corner unless named.
 | Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,807,556 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,857,571 shapes | `make physical-checks` |
 
 ## Status
 
