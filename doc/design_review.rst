@@ -124,10 +124,11 @@ First round
        early against its capture registers, outside the 0.1 ns window on
        the other side (open, ``make clock-report``). The closure build
        (3fb11a6) reads 0.212 ns and 0.222 ns. The partition's ECO now sets
-       each SRAM clock back. On the current build (6537f81) each input
-       buffer SRAM clock is 0.034 to 0.051 ns and each tap SRAM clock 0.044
-       to 0.075 ns before its capture registers, flat at the slow corner,
-       and both levels pass sign-off (closed,
+       each SRAM clock back. On the build of 6537f81 each input buffer SRAM
+       clock was 0.034 to 0.051 ns and each tap SRAM clock 0.044 to
+       0.075 ns before its capture registers, flat at the slow corner, and
+       on the current build (74f0874) 0.037 to 0.052 ns and 0.036 to
+       0.082 ns; both levels pass sign-off (closed,
        ``runs/sram_read_clock_attempt.rst``).
    * - R11
      - Tap SRAM pins faced the back of the input buffer, so up to 202 nets

@@ -11,12 +11,13 @@ pins are on the east edge, the configuration streams on the south edge, and
 Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
-The figures below come from the current build: the partition of commit
-6537f81 (``polarization_sram_read_clock`` in ``runs/runs.csv``), merged into
-main at 25698d5, and the top rebuilt on that partition's views
-(``top_sram_read_clock``). The partition's ECO in this build sets each SRAM
-read clock back into the window of design review R10
-(``runs/sram_read_clock_attempt.rst``). The build keeps the outline, pins and
+The figures below come from the current build, of the design files of
+74f0874: the partition (``polarization_trunks_patches`` in
+``runs/runs.csv``) and the top on its views (``top_far_sinks``). The build
+routes the clock trunks first and holds them while the rest is routed, and
+the partition's ECO sets each SRAM read clock back into the window of
+design review R10 (``runs/clock_trunks_in_flow.rst``,
+``runs/sram_read_clock_attempt.rst``). The build keeps the outline, pins and
 partition placement of release 1.0. Both levels are signed off, each with
 SIGNOFF PASS from a whole ``signoff run``
 (``build/signoff/xpic_polarization/report.json`` and
@@ -24,9 +25,10 @@ SIGNOFF PASS from a whole ``signoff run``
 
 Two items of the project's own checks are still open, each in
 ``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew is
-1.054 ns against 0.7 ns, and clock trunk segments leave Metal4 and Metal5 at
-both levels. R10 is now met, since each SRAM clock arrives 0.034 to 0.075 ns
-before its capture registers, flat at the slow corner. The items are set out
+0.793 ns against 0.7 ns, and clock trunk segments leave Metal4 and Metal5 on
+8 of 193 trunk nets in the partition and 4 of 226 at the top. R10 is met,
+since each SRAM clock arrives 0.036 to 0.082 ns before its capture
+registers, flat at the slow corner. The items are set out
 at the end. Release 1.0 (design files of 8de905f) keeps its figures in
 ``runs/release.rst``.
 
@@ -196,15 +198,15 @@ The block has one supply, VDD and VSS, with no switch and no second domain.
 
 The chip joins the block on TopMetal2 at both ends of every strap.
 Sign-off takes the supply as ideal over the straps' whole length, and reads
-a static drop of 0.08% (VDD) and 0.13% (VSS) in the partition and 0.18% and
-0.35% at the top, 0.26% and 0.48% together, inside the specification's
+a static drop of 0.08% (VDD) and 0.12% (VSS) in the partition and 0.19% and
+0.21% at the top, 0.27% and 0.34% together, inside the specification's
 shares for each level and per rail (sign-off ``ir`` at both levels, sums from
 ``make physical-checks``).
 A strap fed only at its two ends adds drop along its length. A 10 um strap
 across the 2.9 mm die is 3.34 ohm, and one loaded evenly with 20 mA drops
-8.4 mV (0.8%) in its middle. At the 243.3 mW that sign-off reads on the
+8.4 mV (0.8%) in its middle. At the 242.8 mW that sign-off reads on the
 workload, 225 mA a net over 29 VDD straps gives 7.8 mA a strap and about
-3.3 mV (0.3%), which keeps the top near 0.65% on VSS, its worse rail, inside
+3.3 mV (0.3%), which keeps the top near 0.5% on VSS, its worse rail, inside
 its 1.0% share. Any
 drop in the chip's grid up to the strap ends comes on top of these
 figures.
@@ -218,9 +220,9 @@ strip to the spine's centre line, east along it to the middle between the
 two pairs, and then as an H to a buffer between the two clock pins of each
 pair. The top's own registers hang from a buffer at the H centre, delayed
 until their mean arrival matches that of the partitions' registers. Trunk
-nets are routed on Metal4 and Metal5 with double width and spacing, though
-the detailed router still leaves short segments of most of them on Metal2
-and Metal3 next to buffer pins (see the end).
+nets are routed first, alone, on Metal4 and Metal5 with double width and
+spacing, and held while the rest is routed; a few trunks routed again later
+keep segments on Metal2 and Metal3 (see the end).
 
 ``rx_clk`` enters on the west edge at y 1123.92 um (Metal3). It feeds the
 top's ``rx_clk`` registers at the west end of the spine and the four
@@ -235,54 +237,54 @@ partitions' write sides.
      - Fast
      - Source
    * - ``core_clk`` mean arrival at the top's registers (port reference)
-     - 3.235 ns
-     - 2.105 ns
-     - 1.473 ns
+     - 3.156 ns
+     - 2.046 ns
+     - 1.427 ns
      - sign-off, top
    * - ``rx_clk`` mean arrival at the top's registers (port reference)
-     - 2.082 ns
-     - 1.299 ns
-     - 0.869 ns
+     - 2.114 ns
+     - 1.321 ns
+     - 0.886 ns
      - sign-off, top
    * - Skew over the 324 ``core_clk`` port registers (limit 0.5 ns)
-     - 0.347 ns
-     - 0.244 ns
-     - 0.185 ns
+     - 0.363 ns
+     - 0.279 ns
+     - 0.207 ns
      - sign-off, top
    * - Skew over the 142 ``rx_clk`` port registers (limit 0.5 ns)
-     - 0.163 ns
-     - 0.097 ns
-     - 0.068 ns
+     - 0.186 ns
+     - 0.121 ns
+     - 0.082 ns
      - sign-off, top
    * - ``core_clk`` latest sink, flat (cap 4.6 ns)
-     - 4.097 ns
+     - 3.789 ns
      -
-     - 1.823 ns
+     - 1.759 ns
      - ``make clock-report``
    * - Top trunk to the partition pins (cap 2.2 ns)
-     - 1.926 ns
+     - 1.863 ns
      -
-     - 0.884 ns
+     - 0.836 ns
      - ``make clock-report``
    * - Partition share, latest sink less its pin (cap 2.0 ns)
-     - 1.578 ns
+     - 1.533 ns
      -
-     - 0.741 ns
+     - 0.722 ns
      - ``make clock-report``
    * - Skew, flat over all five instances (limit 0.7 ns)
-     - 1.054 ns (MISS)
+     - 0.793 ns (MISS)
      -
-     - 0.455 ns
+     - 0.418 ns
      - ``make clock-report``
    * - Partition view latency of ``core_clk``, min to max
-     - 1.011 to 1.422 ns
-     - 0.659 to 0.948 ns
-     - 0.466 to 0.684 ns
+     - 1.010 to 1.378 ns
+     - 0.660 to 0.919 ns
+     - 0.467 to 0.665 ns
      - partition Liberty
    * - Partition view latency of ``rx_clk``, min to max
-     - 0.523 to 0.852 ns
-     - 0.348 to 0.604 ns
-     - 0.251 to 0.458 ns
+     - 0.522 to 0.842 ns
+     - 0.348 to 0.595 ns
+     - 0.251 to 0.449 ns
      - partition Liberty
 
 The sign-off figures are those of ``build/signoff/ratsnake_xpic/report.json``,
@@ -382,10 +384,10 @@ at a falling edge of the shift clocks. Each is then timed as an input with
 Inside the block each partition port has half the period on each side of
 the boundary (3.571 ns on ``core_clk``, 4.464 ns on ``rx_clk`` and 20 ns in
 ``shift``), counted from the partition's own mean arrival (``core_clk``
-1.532 ns and ``rx_clk`` 1.082 ns at the slow corner, partition sign-off).
-Flat timing across the levels (``make flat-timing``) reads +0.305 ns of
-setup at the slow corner and +0.194 ns of hold at the fast corner on the
-boundary paths in ``func``, and +0.072 ns and +0.076 ns over all paths
+1.530 ns and ``rx_clk`` 1.079 ns at the slow corner, partition sign-off).
+Flat timing across the levels (``make flat-timing``) reads +0.081 ns of
+setup at the slow corner and +0.197 ns of hold at the fast corner on the
+boundary paths in ``func``, and +0.049 ns and +0.096 ns over all paths
 (``build/timing/flat_func_slow.rpt`` and ``build/timing/flat_func_fast.rpt``).
 In ``shift`` it is met at both corners, with the partition's hold exception
 on the first stage of the read side's ``rx_rst_n`` synchronizer carried
@@ -560,11 +562,13 @@ result is missing or its inputs have changed.
      - ``make clock-trunk-report``
 
 The views, timing reports and trunk reports in ``runs/handoff_views.rst``,
-``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` arThe views, timing reports and trunk reports in ``runs/handoff_views.rst``,
 ``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` are recorded for
-the current build, with those of the earlier builds below them.
+the build of 6537f81 and the builds before it. ``make views``,
+``make timing-reports`` and ``make clock-trunk-report`` were not run again
+on the current build, so those records' figures are not its figures.
 
-ment and
+For the release build the partition went from placement to its final
+database in about 30 minutes at its own thread counts (6 for placement and
 repair, 8 for routing), and the top in about 30. Built again at the same
 thread counts, both levels gave the same figures. A trial at other thread
 counts differed (``runs/closure_partition_digits.rst``).
@@ -576,7 +580,7 @@ Both levels pass sign-off. The whole runs give SIGNOFF PASS with 29 checks
 passing in the partition and 30 at the top
 (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``, both recorded in
-``runs/sram_read_clock_attempt.rst``). The project's own checks ran on the
+``runs/clock_trunks_in_flow.rst``). The project's own checks ran on the
 same databases. The items marked open below stand in ``signoff/pending``
 with their figures and causes, and the release runs are recorded in
 ``runs/release.rst``.
@@ -590,13 +594,12 @@ with their figures and causes, and the release runs are recorded in
      - State
    * - partition
      - timing
-     - ``func`` setup +0.044 ns at the slow corner, hold +0.044 ns in
-       ``shift`` at the fast corner (removal at the core reset
-       synchronizer), every mode and corner met
+     - ``func`` setup +0.104 ns at the slow corner, hold +0.037 ns at the
+       fast corner, every mode and corner met
      - met
    * - partition
      - slew and capacitance
-     - no pin over a limit, worst slew 0.863 ns against 0.9 ns at the slow
+     - no pin over a limit, worst slew 0.824 ns against 0.9 ns at the slow
        corner, worst load 48.3 fF against 64 fF at the tap SRAM's
        ``A_DOUT[32]``
      - met
@@ -606,14 +609,14 @@ with their figures and causes, and the release runs are recorded in
      - met
    * - top
      - timing
-     - ``func`` setup +0.092 ns at the slow corner, from ``m_axis_cfg_tready``
-       into the configuration decoder, hold +0.091 ns at the fast corner,
-       every mode and corner met
+     - ``func`` setup +0.049 ns at the slow corner, from the register bank's
+       scale table into an exchange rescale register, hold +0.100 ns at the
+       fast corner, every mode and corner met
      - met
    * - top
      - clocks and slew
-     - ``core_clk`` port register skew 0.347 ns against 0.5 ns, worst clock pin
-       112.9 ps against 150 ps (typical), no slew pin (worst 0.89 ns against
+     - ``core_clk`` port register skew 0.363 ns against 0.5 ns, worst clock pin
+       80.9 ps against 150 ps (typical), no slew pin (worst 0.855 ns against
        0.9 ns at the slow corner)
      - met
    * - top
@@ -624,43 +627,39 @@ with their figures and causes, and the release runs are recorded in
      - met
    * - both
      - flat timing
-     - ``func`` setup +0.072 ns at the slow corner and hold +0.076 ns at the
-       fast corner. ``shift`` setup +5.743 ns (slow) and hold +0.076 ns
-       (fast). Removal at the top's own core reset synchronizer is
-       +0.226 ns at the fast corner. At the slow corner it is not among the
-       20 worst asynchronous checks that the report lists, the last of
-       which is +0.779 ns.
+     - ``func`` setup +0.049 ns at the slow corner and hold +0.096 ns at the
+       fast corner. ``shift`` setup +5.732 ns (slow) and hold +0.096 ns
+       (fast).
      - met
    * - both
      - clock
-     - flat insertion 4.097 ns against 4.6 ns, skew 1.054 ns against 0.7 ns
-       behind the exchange's useful-skew buffers (6 a gate). The fast
-       corner is recorded only, with 1.823 ns of insertion and 0.455 ns of
-       skew.
+     - flat insertion 3.789 ns against 4.6 ns, skew 0.793 ns against 0.7 ns
+       at the configuration decoder's CRC registers, whose clock gate's
+       buffer stands about 1,360 um from its leaf buffer. The fast corner is
+       recorded only, with 1.759 ns of insertion and 0.418 ns of skew.
      - open (skew)
    * - both
      - SRAM read clocks (R10)
-     - each input buffer SRAM clock 0.034 to 0.051 ns and each tap SRAM
-       clock 0.044 to 0.075 ns before its capture registers at the slow
+     - each input buffer SRAM clock 0.037 to 0.052 ns and each tap SRAM
+       clock 0.036 to 0.082 ns before its capture registers at the slow
        corner, in all four partitions, against no earlier than 0.1 ns. At
-       the fast corner 0.016 to 0.021 ns and 0.014 to 0.046 ns.
+       the fast corner 0.019 to 0.024 ns and 0.000 to 0.042 ns.
      - met
    * - both
      - clock trunks
-     - 124 of 193 trunk nets in the partition and 160 of 230 at the top have
-       segments off Metal4 and Metal5 beyond 2 um of pin access. Global
-       routing keeps 190 of the 191 trunk nets in the partition's guides on
-       Metal4 and Metal5, with no Metal2 or Metal3 beyond the pins' cells.
-       The stubs are the detailed router's, which leaves the guides for
-       short hops on Metal2 and Metal3 between a buffer pin and the trunk,
-       because such a hop takes fewer vias than one on Metal5.
+     - 8 of 193 trunk nets in the partition and 4 of 226 at the top have
+       segments off Metal4 and Metal5 beyond 2 um of pin access (124 and 160
+       before the trunks were routed first and held). Those left are trunks
+       routed again after the other nets, on Metal2 to Metal5: those that
+       lost their wire in an antenna round, and those that the partition's
+       ECO made or changed at the SRAM read clocks.
      - open
    * - both
      - utilization and floorplan
      - the partition at 53.3% placed, 56.7% after the tree and 56.9% at the
        end, against 52% within 5 points. The north channel (29.76 um against
        30 um) and the clock strip (40.32 um) are within their limits. The
-       top's own 28.7% placed and 34.1% at the end, and the north row's
+       top's own 28.7% placed and 34.0% at the end, and the north row's
        outer ends (49.44 and 53.28 um), are printed and no longer judged.
        The outer ends lie between a partition and the die's edge, so they
        are not plain channels, and the specification's floorplan section

@@ -10,7 +10,9 @@ synthesis with it. Sign-off then showed that the router had not kept the other n
 trunks held as obstructions, so the third attempt holds them as special wires. The fourth
 found why neither hold kept the other nets off: the held copy lacked the router's patches on
 the trunks' via stacks. With them held too, both levels passed sign-off, and the flow went to
-main with the build of 953e78c (section "Fourth attempt" below).
+main with the build of 953e78c (section "Fourth attempt" below). The top was then built again
+with the far sinks of its tree in groups (74f0874, last section), and that build's figures are
+main's.
 
 What the flow does
 ------------------
@@ -299,3 +301,35 @@ and clock-gate enable paths of the register bank and the trackers. Its second EC
 ns before repair. Its sign-off was not run, and the cause was not traced; the figures of the
 build of 6537f81 are therefore not known to come again from main's flow on this machine, which
 is a further reason to replace them with this build's.
+
+Far clock sinks in groups (top, 74f0874)
+----------------------------------------
+
+The flat clock report of the build of 953e78c read 0.871 ns of skew at the slow corner, its
+latest sink ``u_config_decoder/crc_q[29]`` (3.874 ns). The CRC registers' clock gate hung on
+``clknet_leaf_7_core_clk_top_net_far``, the buffer that the top's tree stage gives a leaf's
+sinks over 400 um from the leaf buffer. That buffer drove all four far gates of the leaf from
+the centre of their bounding box: the CRC and capture gates of the configuration decoder in the
+stem and two output-edge gates at the west edge, about 1,450 um apart, and stood about
+1,230 um from the CRC gate. ``flow/top/cts.tcl`` now puts a leaf's far sinks in groups, each
+within 400 um of its first member, and gives each group its own buffer.
+
+Only the top was built again, from its tree stage, on the same partition views.
+
+- Tree stage: the leaf's far gates went to two buffers, one at the west edge and one beside
+  the decoder's gates; one rx_clk leaf and one more core_clk leaf split the same way.
+- ECO: first round before repair setup -0.602 ns and hold -0.204 ns (-0.170 and -0.045 ns with
+  the constraints read again), legalization passed; second round -0.153 ns and +0.099 ns.
+- ``signoff run --record``: **SIGNOFF PASS**, 30 passed. Setup +0.0495 ns, hold +0.1002 ns,
+  power 242.83 mW.
+- Flat clock report: skew 0.793 ns at the slow corner (MISS, 0.871 before), insertion
+  3.789 ns; fast corner 0.418 ns and 1.759 ns. R10 as before.
+- Flat timing: ``func`` setup +0.049 ns (slow), hold +0.096 ns (fast); ``shift`` met.
+- Trunk check: 4 of 226 top trunk nets with stubs (3 of 224 before); the partition's 8 of 193
+  are unchanged.
+
+The CRC registers are still the latest sinks (3.789 ns). Their far buffer now stands beside
+the gate, about 1,360 um from the leaf buffer (at 761, 1028 um) that drives it, and that stage
+reads 0.553 ns at the slow corner, most of it the leaf's long net. The tree builder had put the
+gate in a leaf whose buffer is far from it. What would be tried next: hang each far sink on the
+nearest leaf buffer of its clock that stands within the limit, instead of its own leaf.

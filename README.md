@@ -17,19 +17,21 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from one build of the design files of 953e78c:
-the partition (`polarization_trunks_patches` in `runs/runs.csv`) and the
-top on its views (`top_trunks_patches`). The flow routes the clock trunks
-first, alone on Metal4 and Metal5, and holds them while the rest is routed
-(`runs/clock_trunks_in_flow.rst`). Each level was judged by a whole
-`signoff run --record`, and the own checks ran on the same databases.
+Every figure below comes from one build of the design files of 74f0874: the
+partition (`polarization_trunks_patches` in `runs/runs.csv`, whose stages
+are those of 953e78c) and the top on its views (`top_far_sinks`). The flow
+routes the clock trunks first, alone on Metal4 and Metal5, and holds them
+while the rest is routed (`runs/clock_trunks_in_flow.rst`). Each level was
+judged by a whole `signoff run --record`, and the own checks ran on the
+same databases.
 
 **Both levels are signed off.**
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
-- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.069 ns and hold
-  +0.101 ns (same record).
+- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.049 ns and hold
+  +0.100 ns (same record; the top of 953e78c, before the far-sink groups,
+  passed with +0.069 ns and +0.101 ns).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
   channels and the partition's utilization pass. The flat clock skew and
   the clock trunks miss. The drawing grid passes outside the kit's SRAM
@@ -38,8 +40,9 @@ first, alone on Metal4 and Metal5, and holds them while the rest is routed
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The integration notes give the figures of the build of
-6537f81, the one before this.
+`runs/release.rst`. The integration notes give this build's figures. The
+hand-off records (`make views`, `make timing-reports`, `make
+clock-trunk-report`) were not run again on it and give the build of 6537f81.
 
 ## Targets and measured results
 
@@ -53,22 +56,22 @@ Slow corner unless named.
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.069 ns, hold +0.101 ns; `shift` met at both | sign-off |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.049 ns, hold +0.100 ns; `shift` met at both | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
 | Antenna | every net under the ratio | met at both levels | sign-off |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.22% and 0.18%; 0.30% on VDD and 0.30% on VSS in all | `make physical-checks` |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.874 ns; skew 0.871 ns (MISS); fast corner 1.792 and 0.446 ns | `make clock-report` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
-| Flat timing across the levels | met | `func` setup +0.069 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 8 of 193 and 3 of 224 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
+| Flat timing across the levels | met | `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
 | Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,857,571 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,858,292 shapes | `make physical-checks` |
 
 ## Status
 
@@ -113,16 +116,20 @@ Closed:
 
 Open, with figures and causes in `signoff/pending`:
 
-- Flat clock skew (0.871 ns against 0.7 ns). The latest sinks are now the
-  configuration decoder's CRC registers, whose clock gate hangs about
-  1,230 um from one far-sink buffer of the top's tree, together with three
-  other gates (two of them at the west edge). In the build of 6537f81 the
-  exchange's useful skew (6 buffers a gate) set it at 1.054 ns. An attempt
+- Flat clock skew (0.793 ns against 0.7 ns). The latest sinks are the
+  configuration decoder's CRC registers. Their clock gate hung on one
+  far-sink buffer of the top's tree with three other gates up to 1,450 um
+  away (0.871 ns); the far sinks of a leaf now go in groups with a buffer
+  each, but that buffer stands about 1,360 um from the leaf buffer that
+  drives it, whose long net then carries the delay
+  (`runs/clock_trunks_in_flow.rst`). In the
+  build of 6537f81 the exchange's useful skew (6 buffers a gate) set it at
+  1.054 ns. An attempt
   that gives each exchange its own copy of the scale table needed no useful
   skew at the tree, but its routed top failed sign-off once the ECO had
   routed the clock trunks again with detours of up to 508 um. It stays on
   the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
-- Clock trunk stubs off Metal4 and Metal5: 8 of 193 partition and 3 of 224
+- Clock trunk stubs off Metal4 and Metal5: 8 of 193 partition and 4 of 226
   top trunk nets. The trunks are routed first, alone on Metal4 and Metal5,
   and held while the rest is routed, at both levels and in every ECO
   (`runs/clock_trunks_in_flow.rst`, four attempts recorded with
