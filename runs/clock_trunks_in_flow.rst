@@ -331,5 +331,16 @@ Only the top was built again, from its tree stage, on the same partition views.
 The CRC registers are still the latest sinks (3.789 ns). Their far buffer now stands beside
 the gate, about 1,360 um from the leaf buffer (at 761, 1028 um) that drives it, and that stage
 reads 0.553 ns at the slow corner, most of it the leaf's long net. The tree builder had put the
-gate in a leaf whose buffer is far from it. What would be tried next: hang each far sink on the
-nearest leaf buffer of its clock that stands within the limit, instead of its own leaf.
+gate in a leaf whose buffer is far from it.
+
+That next step was tried (branch ``nearest-leaf``, e55a64e, not merged): each far sink moved
+first to the nearest other leaf of its tree whose buffer stood within 400 um and drove fewer
+than 8 pins. The CRC gate went to ``clknet_leaf_3_core_clk_top_net`` (304 um from its buffer);
+the capture gate found no such leaf and kept a far buffer. Only the top was built again, to its
+final database. The flat clock report read 0.813 ns of skew at the slow corner, worse than
+0.793 ns: the latest sink became ``g_carrier[1].u_exchange/g_direction[0].u_rescale/rounded_i_q[11]``
+(3.811 ns), behind the exchange's useful-skew buffers, and at the fast corner
+``u_register_bank/read_word[11]`` (0.452 ns). Its sign-off was stopped unfinished, and main
+keeps the build of 74f0874. With the decoder's registers no longer the latest, the skew now
+rests on the exchange's useful skew (4 buffers a gate), the cause that the scale-table copy
+(``runs/skew_scale_copy_attempt.rst``) addressed.

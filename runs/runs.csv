@@ -99,3 +99,4 @@ polarization_trunks_patches,xpic_polarization,eco routed,0.104,0.000,0.037,,0,69
 top_trunks_patches,ratsnake_xpic,eco routed,0.069,0.000,0.101,,0,313387,953e78c,top on polarization_trunks_patches; ECO reads its constraints again on the routed parasitics; whole sign-off PASS with 30 passing; trunk check 3 of 224 with stubs; flat skew 0.871 ns; flat func setup +0.069 ns hold +0.096 ns (runs/clock_trunks_in_flow.rst)
 main_flow_rebuild_top,ratsnake_xpic,eco routed,-1.620,-358.973,0.087,,,,7f07a9a,main's flow rebuilt beside the trunk builds for comparison; slacks read by its first ECO before repair (-1.509 ns with the constraints read again on the routed parasitics); its second ECO read -0.333 ns before repair; sign-off not run; cause not traced (runs/clock_trunks_in_flow.rst)
 top_far_sinks,ratsnake_xpic,eco routed,0.049,0.000,0.100,,0,313158,74f0874,top on polarization_trunks_patches; far sinks of a leaf in groups with a buffer each; whole sign-off PASS with 30 passing; trunk check 4 of 226 with stubs; flat skew 0.793 ns (0.871 before); flat func setup +0.049 ns hold +0.096 ns (runs/clock_trunks_in_flow.rst)
+top_nearest_leaf,ratsnake_xpic,eco routed,,,,,,,e55a64e,branch nearest-leaf; far sinks moved first to the nearest other leaf of their tree within 400 um; flat skew 0.813 ns (0.793 on main) the latest sink now an exchange rescale register; sign-off stopped unfinished; not merged (runs/clock_trunks_in_flow.rst)
