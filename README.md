@@ -122,7 +122,9 @@ Open, with figures and causes in `signoff/pending`:
   away (0.871 ns); the far sinks of a leaf now go in groups with a buffer
   each, but that buffer stands about 1,360 um from the leaf buffer that
   drives it, whose long net then carries the delay
-  (`runs/clock_trunks_in_flow.rst`). In the
+  (`runs/clock_trunks_in_flow.rst`). Moving far sinks to the nearest other
+  leaf instead read 0.813 ns, with the exchange's useful skew then the
+  limit; it stays on the branch `nearest-leaf`. In the
   build of 6537f81 the exchange's useful skew (6 buffers a gate) set it at
   1.054 ns. An attempt
   that gives each exchange its own copy of the scale table needed no useful
