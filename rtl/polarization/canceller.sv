@@ -155,6 +155,8 @@ module canceller #(
             symbol_index <= index_minus(symbol_index, ENTRIES - 1);
             record_index <= record_index + 2'd1;
             last_paired  <= read_paired;
+        end else if (read_paired) begin
+            last_paired  <= 1'b0;  // cancel alone: the pair has broken
         end
     end
 

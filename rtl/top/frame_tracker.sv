@@ -24,7 +24,7 @@ module frame_tracker (
 );
 
     localparam logic [3:0] LAST_MODE    = 4'd9;
-    localparam logic [5:0] SHORT_FRAME  = 6'd32;
+    localparam logic [6:0] SHORT_FRAME  = 7'd64;
 
     // HEAD TAGS OF THE DECIDE CYCLE
     // They describe the symbol that a read in the next cycle takes. Both clock gates
@@ -60,7 +60,7 @@ module frame_tracker (
     logic [2:0] last_seq_q;
     logic       seq_known_q;     // cleared by a reset, a flush or a pair break
     logic       in_frame_q;
-    logic [5:0] symbol_count_q;  // symbols of the frame read so far, up to 32
+    logic [6:0] symbol_count_q;  // symbols of the frame read so far, up to 64
 
     assign frame_start        = read & head_sof_q;
     assign mode_invalid       = head_mode_q > LAST_MODE;
@@ -81,13 +81,13 @@ module frame_tracker (
         end else if (frame_start) begin
             seq_known_q    <= 1'b1;
             in_frame_q     <= 1'b1;
-            symbol_count_q <= 6'd1;
+            symbol_count_q <= 7'd1;
         end else begin
             if (pair_break) begin
                 seq_known_q <= 1'b0;
             end
             if (read && symbol_count_q != SHORT_FRAME) begin
-                symbol_count_q <= symbol_count_q + 6'd1;
+                symbol_count_q <= symbol_count_q + 7'd1;
             end
         end
     end

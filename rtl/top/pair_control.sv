@@ -26,22 +26,62 @@ module pair_control (
     logic [3:0]      skip_count_q;  // slots in a row skipped by the pair, one stream readable
     logic [1:0]      absent_q;      // partner of stream s declared absent
     logic [1:0][3:0] wait_count_q;  // slots stream s held at a frame start with its partner unreadable
+    logic [1:0]      position_valid_q;
+    logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
+
+    // FLUSH HELD TO THE DECISION
+    // A flush can rise and fall between two decision cycles, so it is held until the next one.
+    logic [1:0] flush_held_q;
+    logic [1:0] flushing;
+
+    assign flushing = flush | flush_held_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_held_q <= '0;
+        end else if (slot_decide) begin
+            flush_held_q <= '0;
+        end else begin
+            flush_held_q <= flush_held_q | flush;
+        end
+    end
 
     // STATUS OF THE PAIR
     logic [1:0] partner_readable;
-    logic [1:0] partner_present;
     logic [2:0] seq_difference;
     logic       heads_agree;
     logic       both_at_frame_start;
     logic       one_readable;
 
-    assign readable            = ready & ~flush;
+    assign readable            = ready & ~flushing;
     assign partner_readable    = {readable[0], readable[1]};
-    assign partner_present     = ~absent_q | partner_readable;
     assign seq_difference      = head_seq[0] - head_seq[1];
     assign heads_agree         = (head_sof[0] == head_sof[1]) & (~head_sof[0] | (seq_difference == 3'd0));
     assign both_at_frame_start = (&readable) & (&head_sof);
     assign one_readable        = readable[0] ^ readable[1];
+
+    // PARTNER BEHIND
+    // A stream at a frame start holds only while its partner is known to be behind: at an
+    // earlier frame start, or inside a frame 1 to 4 frames earlier. A partner whose position
+    // is unknown, or which is ahead, lets the stream read on, so the lagging stream never
+    // builds a backlog that the skew would have to fit beside.
+    logic [1:0]      partner_behind;
+    logic [1:0][2:0] position_difference;
+
+    assign position_difference[0] = head_seq[0] - position_seq_q[1];
+    assign position_difference[1] = head_seq[1] - position_seq_q[0];
+
+    always_comb begin
+        for (int stream = 0; stream < 2; stream++) begin
+            if (both_at_frame_start) begin
+                partner_behind[stream] = (stream == 0) ? (seq_difference inside {3'd1, 3'd2, 3'd3})
+                                                       : (seq_difference inside {3'd5, 3'd6, 3'd7});
+            end else begin
+                partner_behind[stream] = position_valid_q[1 - stream]
+                                       & (position_difference[stream] inside {3'd1, 3'd2, 3'd3, 3'd4});
+            end
+        end
+    end
 
     // PARTNER TIMEOUT
     // A pair counts the slots it skips with one stream readable, and a slot with
@@ -52,8 +92,8 @@ module pair_control (
     logic [1:0] wait_more;
     logic [1:0] wait_timeout;
 
-    assign skip_timeout = paired & ~(|flush) & one_readable & (skip_count_q == LAST_WAIT);
-    assign hold         = {2{~paired & ~both_at_frame_start}} & readable & head_sof & partner_present;
+    assign skip_timeout = paired & ~(|flushing) & one_readable & (skip_count_q == LAST_WAIT);
+    assign hold         = {2{~paired}} & readable & head_sof & partner_behind;
     assign wait_more    = hold & ~partner_readable;
     assign wait_timeout = wait_more & {wait_count_q[1] == LAST_WAIT, wait_count_q[0] == LAST_WAIT};
 
@@ -70,7 +110,7 @@ module pair_control (
         disagree    = 1'b0;
 
         if (paired) begin
-            if (|flush) begin
+            if (|flushing) begin
                 paired_next = 1'b0;
             end else if (&readable) begin
                 read_next = 2'b11;
@@ -83,44 +123,57 @@ module pair_control (
             end else if (skip_timeout) begin
                 paired_next = 1'b0;
             end
-        end else if (both_at_frame_start) begin
-            // The stream whose seq is behind by 1 to 3 reads on to its next frame start.
-            case (seq_difference)
-                3'd0: begin
-                    read_next   = 2'b11;
-                    cancel_next = 2'b11;
-                    paired_next = 1'b1;
-                end
-                3'd1, 3'd2, 3'd3: begin
-                    read_next = 2'b10;
-                end
-                3'd5, 3'd6, 3'd7: begin
-                    read_next = 2'b01;
-                end
-                default: begin
-                    read_next = 2'b11;
-                end
-            endcase
+        end else if (both_at_frame_start && seq_difference == 3'd0) begin
+            read_next   = 2'b11;
+            cancel_next = 2'b11;
+            paired_next = 1'b1;
         end else begin
             read_next = readable & ~hold;
         end
+
+        // A break with no read is passed to both partitions as a cancel alone, so that
+        // each clears its delay line on the next formation.
+        if (paired && !paired_next && read_next == 2'b00) begin
+            cancel_next = 2'b11;
+        end
     end
 
-    // TIMEOUT COUNTERS
+    // TIMEOUT COUNTERS AND POSITIONS
+    logic [1:0] absent_next;
+
+    always_comb begin
+        absent_next = absent_q;
+        if (paired) begin
+            if (skip_timeout) begin
+                absent_next = readable;
+            end
+        end else begin
+            for (int stream = 0; stream < 2; stream++) begin
+                if (partner_readable[stream]) begin
+                    absent_next[stream] = 1'b0;
+                end else if (wait_timeout[stream]) begin
+                    absent_next[stream] = 1'b1;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skip_count_q <= '0;
-            absent_q     <= '0;
-            wait_count_q <= '0;
+            skip_count_q     <= '0;
+            absent_q         <= '0;
+            wait_count_q     <= '0;
+            position_valid_q <= '0;
+            position_seq_q   <= '0;
         end else if (slot_decide) begin
+            absent_q <= absent_next;
             if (paired) begin
                 if ((&readable) || skip_timeout) begin
                     skip_count_q <= '0;
-                end else if (one_readable && !(|flush)) begin
+                end else if (one_readable && !(|flushing)) begin
                     skip_count_q <= skip_count_q + 4'd1;
                 end
                 if (skip_timeout) begin
-                    absent_q     <= readable;
                     wait_count_q <= '0;
                 end
             end else begin
@@ -129,13 +182,20 @@ module pair_control (
                 end
                 for (int stream = 0; stream < 2; stream++) begin
                     if (partner_readable[stream]) begin
-                        absent_q[stream]     <= 1'b0;
                         wait_count_q[stream] <= '0;
-                    end else if (wait_timeout[stream]) begin
-                        absent_q[stream] <= 1'b1;
-                    end else if (wait_more[stream]) begin
+                    end else if (wait_more[stream] && !wait_timeout[stream]) begin
                         wait_count_q[stream] <= wait_count_q[stream] + 4'd1;
                     end
+                end
+            end
+
+            // A stream's position is lost with a flush and when it is declared absent.
+            for (int stream = 0; stream < 2; stream++) begin
+                if (flushing[stream] || (absent_next[1 - stream] && !absent_q[1 - stream])) begin
+                    position_valid_q[stream] <= 1'b0;
+                end else if (read_next[stream] && head_sof[stream]) begin
+                    position_valid_q[stream] <= 1'b1;
+                    position_seq_q[stream]   <= head_seq[stream];
                 end
             end
         end
