@@ -623,7 +623,9 @@ parameter ``NTAPS`` (default 8) must equal the top's ``TAPS``.
      - in
      - 1
      - ``core_clk``
-     - with ``tracker_read``, the symbol is read paired
+     - with ``tracker_read``, the symbol is read paired. Alone, for one
+       cycle, the stream's pair has broken, so the next paired read forms a
+       pair and clears the delay line
    * - ``tracker_ready``
      - out
      - 1
@@ -828,6 +830,11 @@ Partition cycle rules
      - from T + 3
    * - The next read at the earliest
      - T + 4
+   * - A paired read forms a pair, and clears every reference of the delay
+       line, when the stream's last read was unpaired or ``tracker_cancel``
+       has been high alone since. ``tracker_cancel`` alone may come in any
+       cycle without a read.
+     - T
    * - The partner's reference for this symbol arrives with
        ``partner_in_valid`` after the previous symbol's cycle T + 5, in
        steady traffic exactly in its own. A symbol with none uses zero.

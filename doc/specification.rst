@@ -89,9 +89,11 @@ Modes 0 to 9 are QPSK, 16, 32, 64, 128, 256, 512, 1024, 2048 and 4096-QAM.
 Codes 10 to 15 are tag errors. A frame whose ``sof`` word carries a code of
 10 or more keeps the mode in use, and the tracker counts a tag error.
 
-A frame is at least 32 symbols long. A shorter frame sets the stream's
-short-frame status bit. Cancellation across a frame shorter than 32 symbols
-is not specified, but no symbol is lost or duplicated.
+A frame is at least 64 symbols long. A shorter frame sets the stream's
+short-frame status bit. Cancellation across a frame shorter than 64 symbols
+is not specified, but no symbol is lost or duplicated. The minimum follows
+from pairing on a 3-bit ``seq``: 200 symbols of skew, plus the few symbols
+that the lagging buffer holds, must stay under four frames.
 
 Constellations and level spacing
 --------------------------------
@@ -495,7 +497,14 @@ Pairing
 
 Each carrier has a pair controller in the top. It reads the two streams of
 the pair in step, symbol for symbol, from the first frame start with the same
-sequence number in both buffers, and adapts only while the pair holds.
+sequence number in both buffers, and adapts only while the pair holds. It
+decides once per slot. A flush of either stream that is seen in any cycle
+since the last decision counts at the next one, so an rx reset of the
+minimum length always breaks the pair.
+
+The position of a stream is the ``seq`` of the last frame start read from
+it, paired or not. It is known from that read until the stream is flushed or
+declared absent.
 
 Paired
    In every slot where both streams are readable, both head symbols are read
@@ -509,23 +518,32 @@ Paired
    symbols, which still fits beside 200 symbols of skew.
 
 Unpaired
-   Each stream is read on its own, without cancellation, up to its next
-   frame start, and holds there while its partner is present. A partner is
-   absent once the stream has waited 16 slots in a row with the partner not
-   readable, and is present again as soon as it is readable. When both heads
-   are frame starts and both are readable:
+   A stream whose head is not a frame start is read whenever it is readable.
+   A stream whose head is a frame start holds there only while its partner
+   is known to be behind, and otherwise reads on. So only the leading stream
+   ever waits, and the lagging one builds no backlog that the skew would
+   have to fit beside. With ``k`` the ``seq`` of the stream's head:
 
-   - equal ``seq``: the pair forms and both are read with cancellation;
-   - ``(seq_a - seq_b) mod 8`` in 1 to 3: stream b lags, so b reads on;
-   - in 5 to 7: stream a reads on;
-   - 4: both read on.
+   - the partner's head is a readable frame start with ``seq`` j: with
+     ``d = (k - j) mod 8``, 0 forms the pair and both are read with
+     cancellation, 1 to 3 hold the stream while the partner reads on, 5 to 7
+     let the stream read on, and 4 lets both read on;
+   - otherwise the stream holds when the partner's position is known and
+     ``(k - position) mod 8`` is 1 to 4, and reads on when the position is
+     unknown or the partner is ahead.
 
-   A stream whose partner is absent does not hold at frame starts.
+   A partner is absent once the stream has held 16 slots with the partner
+   not readable, counted since the partner was last readable. The stream
+   then reads on, and the partner's position is forgotten. The partner is
+   present again as soon as it is readable. An rx reset keeps the count and
+   the declaration.
 
-When a pair forms, the references of both delay lines are cleared, since
-the partner's earlier symbols were not read in step. Taps, snapshots and
-modes are kept. Symbols read without cancellation use references of zero
-and make no update.
+When a pair forms, the references of both delay lines are cleared, including
+those that updates still pending need, so those updates change nothing. The
+partner's earlier symbols were not read in step. This holds for every
+formation after every break, whether or not the stream was read unpaired in
+between. Taps, snapshots and modes are kept. Symbols read without
+cancellation use references of zero and make no update.
 
 A stream whose cancellation is disabled in the control register still pairs,
 and its partner's reference still flows, but its own symbols leave with
