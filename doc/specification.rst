@@ -529,8 +529,10 @@ Unpaired
      cancellation, 1 to 3 hold the stream while the partner reads on, 5 to 7
      let the stream read on, and 4 lets both read on;
    - otherwise the stream holds when the partner's position is known and
-     ``(k - position) mod 8`` is 1 to 4, and reads on when the position is
-     unknown or the partner is ahead.
+     ``(k - position) mod 8`` is 1 to 4, or when nothing has been read from
+     the partner since its position was lost and it is not declared absent.
+     It reads on when the partner is ahead, or is being read before its
+     first frame start.
 
    A partner is absent once the stream has held 16 slots with the partner
    not readable, counted since the partner was last readable. The stream

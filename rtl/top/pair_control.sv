@@ -28,6 +28,7 @@ module pair_control (
     logic [1:0][3:0] wait_count_q;  // slots stream s held at a frame start with its partner unreadable
     logic [1:0]      position_valid_q;
     logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
+    logic [1:0]      started_q;       // stream s read since its position was lost
 
     // FLUSH HELD TO THE DECISION
     // A flush can rise and fall between two decision cycles, so it is held until the next one.
@@ -62,9 +63,10 @@ module pair_control (
 
     // PARTNER BEHIND
     // A stream at a frame start holds only while its partner is known to be behind: at an
-    // earlier frame start, or inside a frame 1 to 4 frames earlier. A partner whose position
-    // is unknown, or which is ahead, lets the stream read on, so the lagging stream never
-    // builds a backlog that the skew would have to fit beside.
+    // earlier frame start, inside a frame 1 to 4 frames earlier, or not yet started and not
+    // declared absent. A partner that is ahead, or that is being read before its first frame
+    // start, lets the stream read on, so the lagging stream never builds a backlog that the
+    // skew would have to fit beside.
     logic [1:0]      partner_behind;
     logic [1:0][2:0] position_difference;
 
@@ -78,7 +80,8 @@ module pair_control (
                                                        : (seq_difference inside {3'd5, 3'd6, 3'd7});
             end else begin
                 partner_behind[stream] = position_valid_q[1 - stream]
-                                       & (position_difference[stream] inside {3'd1, 3'd2, 3'd3, 3'd4});
+                                       ? (position_difference[stream] inside {3'd1, 3'd2, 3'd3, 3'd4})
+                                       : (~started_q[1 - stream] & ~absent_q[stream]);
             end
         end
     end
@@ -165,6 +168,7 @@ module pair_control (
             wait_count_q     <= '0;
             position_valid_q <= '0;
             position_seq_q   <= '0;
+            started_q        <= '0;
         end else if (slot_decide) begin
             absent_q <= absent_next;
             if (paired) begin
@@ -193,9 +197,13 @@ module pair_control (
             for (int stream = 0; stream < 2; stream++) begin
                 if (flushing[stream] || (absent_next[1 - stream] && !absent_q[1 - stream])) begin
                     position_valid_q[stream] <= 1'b0;
-                end else if (read_next[stream] && head_sof[stream]) begin
-                    position_valid_q[stream] <= 1'b1;
-                    position_seq_q[stream]   <= head_seq[stream];
+                    started_q[stream]        <= 1'b0;
+                end else if (read_next[stream]) begin
+                    started_q[stream] <= 1'b1;
+                    if (head_sof[stream]) begin
+                        position_valid_q[stream] <= 1'b1;
+                        position_seq_q[stream]   <= head_seq[stream];
+                    end
                 end
             end
         end
