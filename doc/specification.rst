@@ -572,7 +572,10 @@ and is released through a two-flop synchronizer in every level that uses it.
        counters are kept. The demodulator ``tready`` outputs are low. The
        configuration port keeps working.
    * - Release of either
-     - Each pair is formed again on the next common frame.
+     - Each pair forms again by the rules of pairing: on the first common
+       frame start when both demodulators restart on it, otherwise on the
+       first one that the leading stream reaches after the lagging stream
+       has passed a frame start.
 
 The write side of every input buffer is reset by either reset: it takes the
 AND of the two raw resets through its own ``rx_clk`` synchronizer, so the
