@@ -26,6 +26,7 @@ module canceller #(
     // Partner exchange
     input  logic [15:0] partner_in_i,
     input  logic [15:0] partner_in_q,
+    input  logic [4:0]  partner_in_step,
     input  logic        partner_in_valid,
     output logic [11:0] partner_out_i,
     output logic [11:0] partner_out_q,
@@ -59,7 +60,9 @@ module canceller #(
     // in cycles 1 to 8 of symbol n's slot, tap k in the same group g as its
     // filter product: reference read in 1 + g, product in 2 + g, sum in
     // 3 + g, step shift in 4 + g and tap write at the end of 5 + g, in time
-    // for the next slot's weight.
+    // for the next slot's weight. The step shift of a symbol is recorded at
+    // the end of its cycle 5, with the step correction that came beside its
+    // tap-0 reference.
 
     localparam int LANES        = (NTAPS + 3) / 4;
     localparam int ENTRIES      = NTAPS + 2;
@@ -246,6 +249,7 @@ module canceller #(
     logic [11:0]           slot_y_q;
     logic [7:0]            slot_tags;
     logic [3:0]            slot_mode;
+    logic [3:0]            slot_step;
     logic [3:0]            slot_next_mode;
     logic                  slot_paired;
     logic                  slot_use;
@@ -264,6 +268,7 @@ module canceller #(
             slot_y_q          <= '0;
             slot_tags         <= '0;
             slot_mode         <= '0;
+            slot_step         <= '0;
             slot_next_mode    <= '0;
             slot_paired       <= 1'b0;
             slot_use          <= 1'b0;
@@ -281,6 +286,7 @@ module canceller #(
                 slot_y_q          <= head_word[11:0];
                 slot_tags         <= head_word[31:24];
                 slot_mode         <= symbol_mode;
+                slot_step         <= table_entry(step_table, symbol_mode);
                 slot_paired       <= read_paired;
                 slot_use          <= read_paired & cancel_enable;
                 slot_switch       <= symbol_switch;
@@ -394,20 +400,28 @@ module canceller #(
     // A reference that arrives before its symbol's tap-0 cycle waits here.
     // In steady traffic it arrives in that cycle and goes straight from the
     // port into the operand register of lane 0, which is then the partner_in
-    // register of the loop. Taking it clears the holding register, so a
-    // symbol whose partner symbol was not read paired sees a reference of zero.
+    // register of the loop. The step correction that comes with it is held
+    // and taken in the same way. Taking them clears the holding registers, so
+    // a symbol whose partner symbol was not read paired sees a reference of
+    // zero and a correction of zero.
     logic [31:0] partner_held;
     logic [31:0] partner_reference;
+    logic [4:0]  partner_step_held;
+    logic [4:0]  partner_step;
 
     assign partner_reference = partner_in_valid ? {partner_in_q, partner_in_i} : partner_held;
+    assign partner_step      = partner_in_valid ? partner_in_step : partner_step_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            partner_held <= '0;
+            partner_held      <= '0;
+            partner_step_held <= '0;
         end else if (stage[4]) begin
-            partner_held <= '0;
+            partner_held      <= '0;
+            partner_step_held <= '0;
         end else if (partner_in_valid) begin
-            partner_held <= {partner_in_q, partner_in_i};
+            partner_held      <= {partner_in_q, partner_in_i};
+            partner_step_held <= partner_in_step;
         end
     end
 
@@ -784,9 +798,24 @@ module canceller #(
     // whether its update is allowed, its step shift and its quantized error.
     // A switch symbol cancels the updates of the three symbols before it.
     logic       record_enable [4];
-    logic [3:0] record_step [4];
+    logic [4:0] record_step [4];
     logic [7:0] record_error_i [4];
     logic [7:0] record_error_q [4];
+
+    // The step shift is the table's plus the partner's correction, limited
+    // to 0 to 25. The update product is at most 2^23 in size, so every shift
+    // from 25 up rounds it to zero, and the bias of a shift of 25 still fits
+    // the update lanes.
+    function automatic logic [4:0] step_shift(input logic [3:0] base, input logic [4:0] correction);
+        logic signed [5:0] total;
+        total = $signed({2'b00, base}) + $signed({correction[4], correction});
+        if (total < 6'sd0) begin
+            return 5'd0;
+        end else if (total > 6'sd25) begin
+            return 5'd25;
+        end
+        return total[4:0];
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -801,9 +830,17 @@ module canceller #(
                 for (int entry = 0; entry < 4; entry++) begin
                     if (2'(entry) == record_index) begin
                         record_enable[entry] <= read_paired & cancel_enable & ~adapt_freeze;
-                        record_step[entry]   <= table_entry(step_table, symbol_mode);
                     end else if (symbol_switch) begin
                         record_enable[entry] <= 1'b0;
+                    end
+                end
+            end
+            // The step of symbol m waits for cycle 5, since the correction of
+            // r(m-1) can arrive as late as that.
+            if (stage[4]) begin
+                for (int entry = 0; entry < 4; entry++) begin
+                    if (2'(entry) == combine_record) begin
+                        record_step[entry] <= step_shift(slot_step, partner_step);
                     end
                 end
             end
@@ -819,9 +856,9 @@ module canceller #(
     // UPDATE CONTROL
     logic [1:0]  update_record;
     logic        update_enable_slot;
-    logic [3:0]  update_step_slot;
-    logic [3:0]  update_step;
-    logic [3:0]  shift_step;
+    logic [4:0]  update_step_slot;
+    logic [4:0]  update_step;
+    logic [4:0]  shift_step;
     logic [UPDATE_WIDTH-1:0] update_correction;
     logic        update_enable;
     logic [11:0] error_digits_i;
@@ -862,7 +899,7 @@ module canceller #(
             // (p + 2^(s-1)) >>> s, with the Booth offsets taken out
             if (stage[1]) begin
                 update_step       <= update_step_slot;
-                update_correction <= ((update_step_slot == 4'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step_slot - 4'd1)))
+                update_correction <= ((update_step_slot == 5'd0) ? '0 : (UPDATE_WIDTH'(1) << (update_step_slot - 5'd1)))
                                    - UPDATE_WIDTH'(2) * UPDATE_OFFSET;
             end
             if (stage[2]) begin
@@ -1036,8 +1073,12 @@ module canceller #(
                 held_carry_q      <= product_carry_q;
                 product_held_i    <= product_i;
                 product_held_q    <= product_q;
-                delta_i           <= UPDATE_WIDTH'($signed(product_held_i) >>> shift_step);
-                delta_q           <= UPDATE_WIDTH'($signed(product_held_q) >>> shift_step);
+                // The step shift goes by its low four bits and then by 16, which maps
+                // to fewer cells than one shift by five bits.
+                delta_i           <= shift_step[4] ? UPDATE_WIDTH'(($signed(product_held_i) >>> shift_step[3:0]) >>> 16)
+                                                   : UPDATE_WIDTH'($signed(product_held_i) >>> shift_step[3:0]);
+                delta_q           <= shift_step[4] ? UPDATE_WIDTH'(($signed(product_held_q) >>> shift_step[3:0]) >>> 16)
+                                                   : UPDATE_WIDTH'($signed(product_held_q) >>> shift_step[3:0]);
                 weight_held       <= current_weight;
             end
         end

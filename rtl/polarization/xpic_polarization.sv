@@ -32,6 +32,7 @@ module xpic_polarization #(
     output logic        partner_out_valid,
     input  logic [15:0] partner_in_i,
     input  logic [15:0] partner_in_q,
+    input  logic [4:0]  partner_in_step,
     input  logic        partner_in_valid,
 
     input  logic        config_write,
@@ -286,6 +287,7 @@ module xpic_polarization #(
         .adapt_freeze          (adapt_freeze),
         .partner_in_i          (partner_in_i),
         .partner_in_q          (partner_in_q),
+        .partner_in_step       (partner_in_step),
         .partner_in_valid      (partner_in_valid),
         .partner_out_i         (partner_out_i),
         .partner_out_q         (partner_out_q),

@@ -15,8 +15,28 @@ module partner_exchange (
     // partner_in_ of the two partitions
     output logic [1:0][15:0]      in_i,
     output logic [1:0][15:0]      in_q,
+    output logic [1:0][4:0]       in_step,
     output logic [1:0]            in_valid
 );
+
+    // STEP EXPONENTS
+    // g is log2 of the mean |u|^2 of a mode's odd level indices, rounded. Codes 10 to 15
+    // never reach the exchange.
+    function automatic logic [3:0] step_exponent(input logic [3:0] mode);
+        case (mode)
+            4'd0:    return 4'd1;
+            4'd1:    return 4'd3;
+            4'd2:    return 4'd4;
+            4'd3:    return 4'd5;
+            4'd4:    return 4'd6;
+            4'd5:    return 4'd7;
+            4'd6:    return 4'd8;
+            4'd7:    return 4'd9;
+            4'd8:    return 4'd10;
+            4'd9:    return 4'd11;
+            default: return 4'd0;
+        endcase
+    endfunction
 
     // Stream 1 of the pair receives from stream 0, and stream 0 from stream 1.
     for (genvar receiver = 0; receiver < 2; receiver++) begin : g_direction
@@ -36,6 +56,18 @@ module partner_exchange (
             .reference_q     (in_q[receiver]),
             .reference_valid (in_valid[receiver])
         );
+
+        // The step correction is registered beside the exchange register on the ungated
+        // clock. Its table works on the partitions' registered modes, away from the
+        // rescale's path, and its register takes none of the useful skew of the rescale
+        // registers' gates.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                in_step[receiver] <= '0;
+            end else if (out_valid[SENDER]) begin
+                in_step[receiver] <= 5'(step_exponent(out_mode[SENDER])) - 5'(step_exponent(out_next_mode[receiver]));
+            end
+        end
     end
 
 endmodule

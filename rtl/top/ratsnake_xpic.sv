@@ -152,6 +152,7 @@ module ratsnake_xpic #(
     logic [3:0]       partner_out_valid;
     logic [3:0][15:0] partner_in_i;
     logic [3:0][15:0] partner_in_q;
+    logic [3:0][4:0]  partner_in_step;
     logic [3:0]       partner_in_valid;
 
     logic             config_write;
@@ -249,6 +250,7 @@ module ratsnake_xpic #(
             .out_valid     (partner_out_valid[FIRST +: 2]),
             .in_i          (partner_in_i[FIRST +: 2]),
             .in_q          (partner_in_q[FIRST +: 2]),
+            .in_step       (partner_in_step[FIRST +: 2]),
             .in_valid      (partner_in_valid[FIRST +: 2])
         );
 
@@ -467,6 +469,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[0]),
         .partner_in_i          (partner_in_i[0]),
         .partner_in_q          (partner_in_q[0]),
+        .partner_in_step       (partner_in_step[0]),
         .partner_in_valid      (partner_in_valid[0]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -509,6 +512,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[1]),
         .partner_in_i          (partner_in_i[1]),
         .partner_in_q          (partner_in_q[1]),
+        .partner_in_step       (partner_in_step[1]),
         .partner_in_valid      (partner_in_valid[1]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -551,6 +555,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[2]),
         .partner_in_i          (partner_in_i[2]),
         .partner_in_q          (partner_in_q[2]),
+        .partner_in_step       (partner_in_step[2]),
         .partner_in_valid      (partner_in_valid[2]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -593,6 +598,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[3]),
         .partner_in_i          (partner_in_i[3]),
         .partner_in_q          (partner_in_q[3]),
+        .partner_in_step       (partner_in_step[3]),
         .partner_in_valid      (partner_in_valid[3]),
         .config_write          (config_write),
         .config_address        (config_address),
