@@ -419,10 +419,10 @@ are ignored by a write. RO registers refuse a write with status 3.
    * - 0x0020 + m
      - ``STEP[m]``
      - 3:0
-     - s
+     -
      - RW
      - specification
-     - step shift of mode m
+     - step shift of mode m with a partner in the same mode
    * - 0x0030 + N
      - ``FRAME_COUNT[N]``
      - 31:0
@@ -701,11 +701,16 @@ parameter ``NTAPS`` (default 8) must equal the top's ``TAPS``.
      - 16
      - ``core_clk``
      - rescaled reference from the exchange, saturated by top logic after the exchange register
+   * - ``partner_in_step``
+     - in
+     - 5
+     - ``core_clk``
+     - step correction ``c`` of that reference, two's complement, -10 to +10, straight from a register of the top
    * - ``partner_in_valid``
      - in
      - 1
      - ``core_clk``
-     - a reference for the next symbol
+     - a reference and its step correction for the next symbol
    * - ``config_write``
      - in
      - 1
@@ -778,7 +783,7 @@ each partition's own data for ``CONTROL``.
      - 3:0
      - WO
      - as ``STEP[m]``
-     - step shift s of mode m
+     - ``STEP`` entry of mode m
    * - 0x20
      - 0
      - WO
@@ -828,10 +833,14 @@ Partition cycle rules
      - from T + 3
    * - The next read at the earliest
      - T + 4
-   * - The partner's reference for this symbol arrives with
-       ``partner_in_valid`` after the previous symbol's cycle T + 5, in
-       steady traffic exactly in its own. A symbol with none uses zero.
+   * - The partner's reference for this symbol and its step correction
+       arrive with ``partner_in_valid`` after the previous symbol's cycle
+       T + 5, in steady traffic exactly in its own. A symbol with none uses
+       zero for both.
      - by T + 5
+   * - The symbol's step shift is formed from the ``STEP`` entry sampled in
+       T + 1 and that correction
+     - T + 5
    * - The combiner register loads (``partner_out_*``)
      - T + 7
    * - ``fec_tdata``, ``error_data`` and their valids

@@ -251,6 +251,11 @@ register. The lookup and the shift-and-add follow the partition's output
 register, whose path starts late at the end of its clock tree, while the
 path out of the exchange register is otherwise a spine crossing.
 
+The step correction ``c`` of each reference (see Update) is looked up from
+the same two registered modes, beside the shift-and-add. Its register is on
+the ungated clock and loads in the same cycle as the exchange register. It
+drives ``partner_in_step`` with no logic after it.
+
 Canceller
 ---------
 
@@ -262,6 +267,11 @@ Reference
    read paired, and 0 otherwise. ``mode_p(j)`` is the partner's mode of its
    symbol j and ``mode(j+1)`` the receiver's mode of its own symbol j+1, the
    first of its symbols to use ``r(j)``.
+
+Step correction
+   ``c(j) = g(mode_p(j)) - g(mode(j+1))``, sent by the exchange with
+   ``r(j)``, with ``g`` from the table below the step table. It lies between
+   -10 and +10.
 
 Filter
    ``NTAPS`` complex taps ``w_k`` (16-bit I and Q, value ``W / 2^15``). Tap
@@ -307,10 +317,20 @@ Update
       p_k.q = e_q(m).q * r(m-1-k).i - e_q(m).i * r(m-1-k).q
       w_k   = sat16(w_k - ((p_k + bias) >>> s))
 
-   on each axis, with ``s`` the step shift of ``mode(m)`` and ``bias =
-   2^(s-1)`` (0 when ``s = 0``). It is applied after the filter of symbol
-   ``m+D`` and before the filter of symbol ``m+D+1``, so symbol ``n`` uses
-   taps that hold every update from symbols up to ``n-1-D``.
+   on each axis, with ``bias = 2^(s-1)`` (0 when ``s = 0``) and the step
+   shift::
+
+      s = clamp(STEP[mode(m)] + c(m-1), 0, 31)
+
+   ``STEP[mode(m)]`` is the step table's entry for the own mode of symbol
+   ``m``. ``c(m-1)`` is the correction that came with ``r(m-1)``, the newest
+   reference of symbol ``m``'s filter, and is 0 when partner symbol ``m-1``
+   was not read paired. Since a ``STEP`` entry is at most 15, ``s`` is at
+   most 25.
+
+   The update is applied after the filter of symbol ``m+D`` and before the
+   filter of symbol ``m+D+1``, so symbol ``n`` uses taps that hold every
+   update from symbols up to ``n-1-D``.
 
    An update is made only when symbol ``m`` was read paired, cancellation is
    enabled and adaptation is not frozen for the stream, and no own mode
@@ -344,7 +364,7 @@ Step table reset values
      - 7
      - 8
      - 9
-   * - Step shift ``s``
+   * - ``STEP``
      - 10
      - 10
      - 11
@@ -356,8 +376,59 @@ Step table reset values
      - 14
      - 14
 
-A denser mode has a smaller ``h``, so the same physical residual gives a
-larger ``e_q``. The larger shift keeps the adaptation rate about equal.
+The table sets the step for a partner in the same mode. A denser mode has a
+smaller ``h``, so the same physical residual gives a larger ``e_q``. The
+larger shift keeps the adaptation rate about equal.
+
+The reference is in the receiver's scale, so its power is about
+``E|u_p|^2 * h^2``, with ``E|u_p|^2`` the mean of ``|u|^2`` over the
+partner's points (``u`` the odd level indices), while ``e_q`` is about
+``64 * e / h``. The loop gain per tap is then about
+``h * E|u_p|^2 / 2^(s+9)``, and the partner's mode alone would change it by
+a factor of 1365 between QPSK and 4096-QAM. Under the delayed update such a
+spread leaves some pairs of modes unstable and others too slow to cancel.
+The correction ``c`` divides the gain by about ``E|u_p|^2`` and multiplies
+it by the own ``E|u|^2``, so every pair of modes adapts with about the loop
+gain of equal modes, which the step table sets.
+
+``g(m)`` is ``log2(E|u|^2)`` of mode ``m``, rounded to the nearest integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - ``E|u|^2``
+     - 2
+     - 10
+     - 20
+     - 42
+     - 82
+     - 170
+     - 330
+     - 682
+     - 1322
+     - 2730
+   * - ``g``
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
 
 Mode switches
 -------------
@@ -380,8 +451,9 @@ in use. Let symbol ``n`` be that word, with old mode ``a`` and new mode
    Their errors were measured in mode ``a`` units and would otherwise reach
    the taps of mode ``b``.
 5. Every reference in the delay line that was made for mode ``a`` (all of
-   ``r(n-2)`` and older) becomes ``rescale(r, a, b)``. ``r(n-1)`` was made
-   for mode ``b`` by the exchange, since symbol ``n`` is its first user.
+   ``r(n-2)`` and older) becomes ``rescale(r, a, b)``. ``r(n-1)`` and
+   ``c(n-1)`` were made for mode ``b`` by the exchange, since symbol ``n``
+   is their first user.
 
 So the snapshot written back is exactly the taps in use at the swap, and the
 first symbol of the new frame uses only new-scale references.
@@ -394,9 +466,9 @@ afterwards. The pipeline never stalls for a switch.
 Partner switch
 ~~~~~~~~~~~~~~
 
-The partner's side of the exchange ratio follows the mode carried with each
-partner symbol, so it changes on the first symbol of the partner's new
-frame. The receiver needs no action.
+The partner's side of the exchange ratio and of the step correction follows
+the mode carried with each partner symbol, so it changes on the first symbol
+of the partner's new frame. The receiver needs no action.
 
 Snapshot memory
 ~~~~~~~~~~~~~~~
@@ -478,9 +550,10 @@ register to the partner's combiner register is four cycles:
    * - 0
      - combiner register of stream s (drives ``partner_out_``)
    * - 1
-     - exchange register in the top (shifted sum and lost carries)
+     - exchange register in the top (shifted sum and lost carries), and the
+       step correction register beside it
    * - 2
-     - ``partner_in_`` register of the partner (input of the tap-0 multiplier), after the top's correction and saturation
+     - ``partner_in_`` register of the partner (input of the tap-0 multiplier), after the top's lost-carry correction and saturation
    * - 3
      - tap-0 complex product in carry-save form
    * - 4
