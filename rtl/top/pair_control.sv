@@ -76,11 +76,11 @@ module pair_control (
     always_comb begin
         for (int stream = 0; stream < 2; stream++) begin
             if (both_at_frame_start) begin
-                partner_behind[stream] = (stream == 0) ? (seq_difference inside {3'd1, 3'd2, 3'd3})
-                                                       : (seq_difference inside {3'd5, 3'd6, 3'd7});
+                partner_behind[stream] = (stream == 0) ? (seq_difference >= 3'd1 && seq_difference <= 3'd3)
+                                                       : (seq_difference >= 3'd5);
             end else begin
                 partner_behind[stream] = position_valid_q[1 - stream]
-                                       ? (position_difference[stream] inside {3'd1, 3'd2, 3'd3, 3'd4})
+                                       ? (position_difference[stream] >= 3'd1 && position_difference[stream] <= 3'd4)
                                        : (~started_q[1 - stream] & ~absent_q[stream]);
             end
         end

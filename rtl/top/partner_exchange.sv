@@ -1,5 +1,7 @@
 // Partner exchange of one carrier, carrying each stream's cancelled output to the other.
-module partner_exchange (
+module partner_exchange #(
+    parameter int TAPS = 8
+) (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  test_mode,
@@ -57,15 +59,55 @@ module partner_exchange (
             .reference_valid (in_valid[receiver])
         );
 
-        // The step correction is registered beside the exchange register on the ungated
-        // clock. Its table works on the partitions' registered modes, away from the
-        // rescale's path, and its register takes none of the useful skew of the rescale
-        // registers' gates.
+        // PARTNER MODE WINDOW
+        // A filter's references span the last TAPS partner symbols. Frames are longer than
+        // that, so only the partner's previous mode can share the window, and the larger
+        // exponent of the two keeps the update stable just after a partner switch.
+        logic [3:0] sample_exponent;
+        logic [3:0] current_exponent_q;
+        logic [3:0] previous_exponent_q;
+        logic [3:0] since_switch_q;  // partner symbols since its mode changed, up to TAPS - 1
+        logic       mode_changed;
+        logic [3:0] window_exponent;
+
+        assign sample_exponent = step_exponent(out_mode[SENDER]);
+        assign mode_changed    = sample_exponent != current_exponent_q;
+
+        always_comb begin
+            window_exponent = sample_exponent;
+            if (mode_changed) begin
+                if (current_exponent_q > sample_exponent) begin
+                    window_exponent = current_exponent_q;
+                end
+            end else if (since_switch_q < 4'(TAPS - 2) && previous_exponent_q > sample_exponent) begin
+                window_exponent = previous_exponent_q;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                current_exponent_q  <= 4'd1;
+                previous_exponent_q <= 4'd1;
+                since_switch_q      <= 4'(TAPS - 1);
+            end else if (out_valid[SENDER]) begin
+                current_exponent_q <= sample_exponent;
+                if (mode_changed) begin
+                    previous_exponent_q <= current_exponent_q;
+                    since_switch_q      <= '0;
+                end else if (since_switch_q != 4'(TAPS - 1)) begin
+                    since_switch_q <= since_switch_q + 4'd1;
+                end
+            end
+        end
+
+        // STEP CORRECTION
+        // Registered beside the exchange register on the ungated clock, so it takes none of
+        // the useful skew of the rescale registers' gates.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 in_step[receiver] <= '0;
             end else if (out_valid[SENDER]) begin
-                in_step[receiver] <= 5'(step_exponent(out_mode[SENDER])) - 5'(step_exponent(out_next_mode[receiver]));
+                in_step[receiver] <= 5'(window_exponent) - 5'(step_exponent(out_next_mode[receiver]));
             end
         end
     end

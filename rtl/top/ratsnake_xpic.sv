@@ -238,7 +238,9 @@ module ratsnake_xpic #(
 
         assign pair_break[FIRST +: 2] = {2{carrier_break}};
 
-        partner_exchange u_exchange (
+        partner_exchange #(
+            .TAPS (TAPS)
+        ) u_exchange (
             .clk           (core_clk),
             .rst_n         (core_reset_n),
             .test_mode     (test_mode),
