@@ -24,9 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The last overflows sit at the tap SRAM's south-east corner, where the pin channel's nets and
-# two clock branches turn around the SRAM on the horizontal layers, so Metal3 and Metal5 keep
-# more of their tracks here than the common setting gives them.
+# two clock branches turn around the SRAM, so Metal3 to Metal5 keep more of their tracks here
+# than the common setting gives them. The partner-corrected update step added its shift level
+# beside that corner, and Metal4 then overflowed there too.
 set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 
 set ::clock_tree_built 1
