@@ -25,7 +25,11 @@ while the rest is routed (`runs/clock_trunks_in_flow.rst`). Each level was
 judged by a whole `signoff run --record`, and the own checks ran on the
 same databases.
 
-**Both levels are signed off.**
+**`signoff run` gives SIGNOFF PASS at both levels, but the design is not
+signed off.** Two of the own checks miss, both in `signoff/pending`: the
+flat `core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns) and
+the clock trunks (8 of 193 partition and 4 of 226 top trunk nets with
+segments off Metal4 and Metal5).
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
@@ -33,12 +37,10 @@ same databases.
   +0.100 ns (same record; the top of 953e78c, before the far-sink groups,
   passed with +0.069 ns and +0.101 ns).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
-  channels and the partition's utilization pass. The flat clock skew and
-  the clock trunks miss. The drawing grid passes outside the kit's SRAM
-  cells. The four-state run is a testbench run and does not depend on the
-  layout.
+  channels and the partition's utilization pass. The drawing grid passes
+  outside the kit's SRAM cells. The four-state run is a testbench run and
+  does not depend on the layout.
 
-Every open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
 `runs/release.rst`. The integration notes give this build's figures. The
 hand-off records (`make views`, `make timing-reports`, `make
@@ -66,6 +68,7 @@ Slow corner unless named.
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
 | Flat timing across the levels | met | `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
+| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,454 synthesized cells a partition and 14,664 at the top, 204,480 in all, and eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
 | Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
@@ -85,10 +88,10 @@ Closed:
   reason in `doc/verification.rst`.
 - Constraints by mode, both levels to GDS with their post-route ECOs, the
   whole sign-off at both levels, and the own checks.
-- The partition: signed off. Its ECO routes under blockages over the SRAMs
+- The partition: SIGNOFF PASS. Its ECO routes under blockages over the SRAMs
   instead of holding the nets round the tap SRAM as routed, and repairs the
   slew that repair_design leaves (`runs/closure_partition_eco.rst`).
-- The top: signed off. Its ECO places its own antenna diodes beside each
+- The top: SIGNOFF PASS. Its ECO places its own antenna diodes beside each
   violating gate and buffers a partition's output at its pin
   (`runs/closure_top_antenna.rst`). The exchange rescale spans its two
   transport cycles (`runs/rescale_depth.rst`, review C14 to C20), far clock
