@@ -18,18 +18,18 @@ routes the clock trunks first and holds them while the rest is routed, and
 the partition's ECO sets each SRAM read clock back into the window of
 design review R10 (``runs/clock_trunks_in_flow.rst``,
 ``runs/sram_read_clock_attempt.rst``). The build keeps the outline, pins and
-partition placement of release 1.0. Both levels are signed off, each with
-SIGNOFF PASS from a whole ``signoff run``
-(``build/signoff/xpic_polarization/report.json`` and
-``build/signoff/ratsnake_xpic/report.json``).
+partition placement of release 1.0. A whole ``signoff run`` gives SIGNOFF
+PASS at both levels (``build/signoff/xpic_polarization/report.json`` and
+``build/signoff/ratsnake_xpic/report.json``), but the design is not signed
+off.
 
-Two items of the project's own checks are still open, each in
-``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew is
-0.793 ns against 0.7 ns, and clock trunk segments leave Metal4 and Metal5 on
-8 of 193 trunk nets in the partition and 4 of 226 at the top. R10 is met,
-since each SRAM clock arrives 0.036 to 0.082 ns before its capture
-registers, flat at the slow corner. The items are set out
-at the end. Release 1.0 (design files of 8de905f) keeps its figures in
+Two items of the project's own checks are open, each in ``signoff/pending``
+with its figure and cause. The flat ``core_clk`` skew in ``make
+clock-report`` is 0.793 ns against 0.7 ns, and clock trunk segments leave
+Metal4 and Metal5 on 8 of 193 trunk nets in the partition and 4 of 226 at
+the top. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
+its capture registers, flat at the slow corner. The items are set out at the
+end. Release 1.0 (design files of 8de905f) keeps its figures in
 ``runs/release.rst``.
 
 Outline
@@ -576,14 +576,13 @@ counts differed (``runs/closure_partition_digits.rst``).
 Sign-off and open items
 -----------------------
 
-Both levels pass sign-off. The whole runs give SIGNOFF PASS with 29 checks
-passing in the partition and 30 at the top
-(``build/signoff/xpic_polarization/report.json`` and
+The whole runs give SIGNOFF PASS with 29 checks passing in the partition and
+30 at the top (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``, both recorded in
 ``runs/clock_trunks_in_flow.rst``). The project's own checks ran on the
-same databases. The items marked open below stand in ``signoff/pending``
-with their figures and causes, and the release runs are recorded in
-``runs/release.rst``.
+same databases. The design is not signed off while the two items marked
+open below (clock skew and clock trunks) stand in ``signoff/pending``. The
+release runs are recorded in ``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
