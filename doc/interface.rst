@@ -170,10 +170,17 @@ Symbol streams
   later of the two releases, and while the write side of the stream's buffer
   counts 248 words or more. It falls one ``rx_clk`` cycle after the count
   reaches 248, and the words still in flight find room in the other eight.
-- A word offered while ``tready`` is low is lost and counted in
-  ``LOST_COUNT[N]``. The counter is held at zero during a ``core_rst_n``
-  reset and until its ``rx_clk`` synchronizer releases, two or three edges
-  later, so words refused until then are not counted.
+- A word taken reaches the buffer's write pointer at the second ``rx_clk``
+  edge after the one that takes it. ``FILL[N]`` and the stream's readable
+  bit in ``PAIR_STATE`` count the word from the fifth ``core_clk`` edge
+  after that write pointer edge at the earliest, and from the sixth at the
+  latest, because the pointer's synchronizer may miss a change at the first
+  edge.
+- ``LOST_COUNT[N]`` counts each ``rx_clk`` edge at which ``tvalid`` is high
+  and ``tready`` low. A word held through such edges counts at each and is
+  taken when ``tready`` rises. The counter is held at zero during a
+  ``core_rst_n`` reset and until its ``rx_clk`` synchronizer releases, two
+  or three edges later, so words refused until then are not counted.
 - ``m_axis_fecN_tvalid`` and ``error_returnN_valid`` are high in the same
   cycles, once per symbol and at least four cycles apart. There is no
   back-pressure. Between transfers the data ports hold the last word sent.
@@ -198,6 +205,9 @@ their framing and CRC before it acts on them.
   or ``STEP[0:9]``. A read must lie wholly inside 0x0000 to 0x0006, 0x0010
   to 0x0019, 0x0020 to 0x0029 or 0x0030 to 0x003F. Any other span is
   answered with status 3 and nothing is written.
+- Once ``s_axis_cfg_tready`` has risen after a packet, it stays high until
+  the next packet's last word has been taken, whatever the gaps between its
+  words.
 - A response keeps ``tdata``, ``tkeep`` and ``tlast`` stable while
   ``tvalid`` is high and ``tready`` is low.
 
@@ -228,8 +238,12 @@ is taken. ``j`` is the word index of a write of ``N`` words.
    * - Header word first offered: write of ``N`` words
      - N + 4
    * - Header word first offered: tap readback
-     - 2 cycles after the partition answers the last tap (36 at the
-       earliest for the active taps at NTAPS 8, 68 for a snapshot)
+     - 2 cycles after the partition answers the last tap. For the active
+       taps, or a snapshot never written, that is 4 x NTAPS + 4 (36 at
+       NTAPS 8). For a snapshot it is 8 x NTAPS + 4 (68 at NTAPS 8), plus up
+       to ceil(NTAPS/2) for each tap read that waits for a switch's prefetch
+       or write-back. One switch inside the readback delays at most two
+       taps, so at NTAPS 8 the header comes by 76, and by 100 in any case.
    * - Data words and the CRC word
      - one a cycle after the header while ``m_axis_cfg_tready`` is high
    * - ``s_axis_cfg_tready`` high again after a response
@@ -337,7 +351,7 @@ are ignored by a write. RO registers refuse a write with status 3.
      - RO, clear
      - 0
      - stream N read a frame of fewer than 32 symbols (not checked on the
-       first frame after a reset or a flush)
+       symbols before the first frame start after a reset or a flush)
    * -
      -
      - 17:16
@@ -436,7 +450,7 @@ are ignored by a write. RO registers refuse a write with status 3.
      -
      - RO
      - 0
-     - words lost at the input, wraps
+     - ``rx_clk`` edges with a word refused at the input, wraps
    * - 0x0038 + N
      - ``TAG_ERROR_COUNT[N]``
      - 15:0
@@ -516,9 +530,9 @@ Requests that meet
        cycles before its FEC word leaves. The packet counters do not change
        during a response. ``LOST_COUNT`` is counted on ``rx_clk`` in Gray
        code, read through a two-flop synchronizer and registered once more
-       in binary, so a read holds every word refused at least one ``rx_clk``
+       in binary, so a read holds every refusal at least one ``rx_clk``
        period and three ``core_clk`` periods before its sample cycle, and no
-       word refused after it.
+       refusal after it.
    * - ``core_rst_n`` and ``rx_rst_n`` together, or one during the other
      - See the reset table below.
 
@@ -655,7 +669,10 @@ parameter ``NTAPS`` (default 8) must equal the top's ``TAPS``.
      - out
      - 1
      - ``core_clk``
-     - the read side is being flushed by ``rx_rst_n``
+     - the read side is being flushed by ``rx_rst_n``. It is also high for
+       two cycles after a core reset, from the third to the fifth
+       ``core_clk`` edge after ``core_rst_n`` rises, while the read side's
+       ``rx_rst_n`` synchronizer leaves reset.
    * - ``fec_tdata``
      - out
      - 32
@@ -798,7 +815,8 @@ Other addresses are ignored.
    * - ``readback_bank``
      - ``readback_data``
    * - 0
-     - active tap ``readback_tap``, I in 15:0 and Q in 31:16
+     - active tap ``readback_tap``, I in 15:0 and Q in 31:16, or zero when
+       the tap index is NTAPS or more
    * - 1 to 10
      - the tap of the snapshot of mode bank-1, or zero when that snapshot
        was never written or the tap index is NTAPS or more
@@ -842,7 +860,7 @@ Partition cycle rules
        never written
      - R + 2
    * - Answer to a snapshot request in cycle R
-     - R + 6 to R + 10
+     - R + 6 to R + 6 + ceil(NTAPS/2)
 
 A snapshot read waits only while a switch prefetches or writes back, each of
 which holds the tap SRAM for ceil(NTAPS/2) cycles in a row. A second switch
