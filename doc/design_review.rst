@@ -128,8 +128,8 @@ First round
        clock was 0.034 to 0.051 ns and each tap SRAM clock 0.044 to
        0.075 ns before its capture registers, flat at the slow corner, and
        on the current build (74f0874) 0.037 to 0.052 ns and 0.036 to
-       0.082 ns; both levels pass sign-off (closed,
-       ``runs/sram_read_clock_attempt.rst``).
+       0.082 ns; R10 is met, and ``signoff run`` gives SIGNOFF PASS at both
+       levels (closed, ``runs/sram_read_clock_attempt.rst``).
    * - R11
      - Tap SRAM pins faced the back of the input buffer, so up to 202 nets
        ran along the channel.

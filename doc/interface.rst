@@ -350,7 +350,7 @@ are ignored by a write. RO registers refuse a write with status 3.
      - short frame
      - RO, clear
      - 0
-     - stream N read a frame of fewer than 32 symbols (not checked on the
+     - stream N read a frame of fewer than 64 symbols (not checked on the
        symbols before the first frame start after a reset or a flush)
    * -
      -
