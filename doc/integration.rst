@@ -521,6 +521,11 @@ least 0.2 ns more slack. Note for test that the saturation logic is covered
 only by scan patterns that launch in the top and capture in a partition, and
 that ``partner_in_`` may change more than once within a cycle.
 
+The step correction (``partner_in_step``) is loaded beside the exchange
+register from the registered modes of both partitions and drives the
+partner's pins straight from its own register, on the ungated clock, so it
+takes none of the rescale's useful skew.
+
 Hand-off views
 --------------
 
