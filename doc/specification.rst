@@ -611,7 +611,10 @@ Unpaired
    not readable, counted since the partner was last readable. The stream
    then reads on, and the partner's position is forgotten. The partner is
    present again as soon as it is readable. An rx reset keeps the count and
-   the declaration.
+   the declaration. The words that a stream holds when it is declared absent
+   are read as if inside a frame: they never hold, pair or set its position,
+   since a frame start among them is older than anything its partner reads
+   afterwards and its ``seq`` could alias.
 
 When a pair forms, the references of both delay lines are cleared, including
 those that updates still pending need, so those updates change nothing. The

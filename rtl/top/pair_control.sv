@@ -9,6 +9,7 @@ module pair_control (
     input  logic [1:0]     flush,
     input  logic [1:0]     head_sof,
     input  logic [1:0][2:0] head_seq,
+    input  logic [1:0][8:0] fill,
 
     // reads, one cycle in the first cycle of a slot
     output logic [1:0]     read,
@@ -29,6 +30,7 @@ module pair_control (
     logic [1:0]      position_valid_q;
     logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
     logic [1:0]      started_q;       // stream s read since its position was lost
+    logic [1:0][8:0] stale_q;         // words stream s kept when it was declared absent
 
     // FLUSH HELD TO THE DECISION
     // A flush can rise and fall between two decision cycles, so it is held until the next one.
@@ -47,6 +49,14 @@ module pair_control (
         end
     end
 
+    // STALE WORDS
+    // The words a stream keeps when it is declared absent are older than anything its
+    // partner reads afterwards, so a frame start among them would alias after four
+    // frames. They are read on as if inside a frame, and never hold, pair or set a position.
+    logic [1:0] head_start;
+
+    assign head_start = {head_sof[1] & (stale_q[1] == '0), head_sof[0] & (stale_q[0] == '0)};
+
     // STATUS OF THE PAIR
     logic [1:0] partner_readable;
     logic [2:0] seq_difference;
@@ -58,7 +68,7 @@ module pair_control (
     assign partner_readable    = {readable[0], readable[1]};
     assign seq_difference      = head_seq[0] - head_seq[1];
     assign heads_agree         = (head_sof[0] == head_sof[1]) & (~head_sof[0] | (seq_difference == 3'd0));
-    assign both_at_frame_start = (&readable) & (&head_sof);
+    assign both_at_frame_start = (&readable) & (&head_start);
     assign one_readable        = readable[0] ^ readable[1];
 
     // PARTNER BEHIND
@@ -96,7 +106,7 @@ module pair_control (
     logic [1:0] wait_timeout;
 
     assign skip_timeout = paired & ~(|flushing) & one_readable & (skip_count_q == LAST_WAIT);
-    assign hold         = {2{~paired}} & readable & head_sof & partner_behind;
+    assign hold         = {2{~paired}} & readable & head_start & partner_behind;
     assign wait_more    = hold & ~partner_readable;
     assign wait_timeout = wait_more & {wait_count_q[1] == LAST_WAIT, wait_count_q[0] == LAST_WAIT};
 
@@ -169,6 +179,7 @@ module pair_control (
             position_valid_q <= '0;
             position_seq_q   <= '0;
             started_q        <= '0;
+            stale_q          <= '0;
         end else if (slot_decide) begin
             absent_q <= absent_next;
             if (paired) begin
@@ -195,12 +206,20 @@ module pair_control (
 
             // A stream's position is lost with a flush and when it is declared absent.
             for (int stream = 0; stream < 2; stream++) begin
+                if (flushing[stream]) begin
+                    stale_q[stream] <= '0;
+                end else if (absent_next[1 - stream] && !absent_q[1 - stream]) begin
+                    stale_q[stream] <= fill[stream];
+                end else if (read_next[stream] && stale_q[stream] != '0) begin
+                    stale_q[stream] <= stale_q[stream] - 9'd1;
+                end
+
                 if (flushing[stream] || (absent_next[1 - stream] && !absent_q[1 - stream])) begin
                     position_valid_q[stream] <= 1'b0;
                     started_q[stream]        <= 1'b0;
                 end else if (read_next[stream]) begin
                     started_q[stream] <= 1'b1;
-                    if (head_sof[stream]) begin
+                    if (head_start[stream]) begin
                         position_valid_q[stream] <= 1'b1;
                         position_seq_q[stream]   <= head_seq[stream];
                     end

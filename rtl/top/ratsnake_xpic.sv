@@ -227,6 +227,7 @@ module ratsnake_xpic #(
             .flush          (tracker_flush[FIRST +: 2]),
             .head_sof       (tracker_head_sof[FIRST +: 2]),
             .head_seq       (tracker_head_seq[FIRST +: 2]),
+            .fill           (tracker_fill[FIRST +: 2]),
             .read           (tracker_read[FIRST +: 2]),
             .cancel         (tracker_cancel[FIRST +: 2]),
             .pair_break     (carrier_break),
