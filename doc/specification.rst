@@ -254,9 +254,12 @@ register, whose path starts late at the end of its clock tree, while the
 path out of the exchange register is otherwise a spine crossing.
 
 The step correction ``c`` of each reference (see Update) is looked up from
-the same two registered modes, beside the shift-and-add. Its register is on
-the ungated clock and loads in the same cycle as the exchange register. It
-drives ``partner_in_step`` with no logic after it.
+the same two registered modes, beside the shift-and-add. Frames are longer
+than ``NTAPS``, so the window holds at most the partner's current and
+previous mode: the exchange keeps the previous mode's ``g`` and a count of
+partner symbols since the change. Its register is on the ungated clock and
+loads in the same cycle as the exchange register. It drives
+``partner_in_step`` with no logic after it.
 
 Canceller
 ---------
@@ -271,8 +274,10 @@ Reference
    first of its symbols to use ``r(j)``.
 
 Step correction
-   ``c(j) = g(mode_p(j)) - g(mode(j+1))``, sent by the exchange with
-   ``r(j)``, with ``g`` from the table below the step table. It lies between
+   ``c(j) = max(g(mode_p(i))) - g(mode(j+1))``, sent by the exchange with
+   ``r(j)``, where ``i`` runs over the last ``NTAPS`` partner symbols read
+   paired up to ``j``, the symbols whose references symbol ``j+1``'s filter
+   uses, and ``g`` is from the table below the step table. It lies between
    -10 and +10.
 
 Filter
@@ -391,7 +396,13 @@ a factor of 1365 between QPSK and 4096-QAM. Under the delayed update such a
 spread leaves some pairs of modes unstable and others too slow to cancel.
 The correction ``c`` divides the gain by about ``E|u_p|^2`` and multiplies
 it by the own ``E|u|^2``, so every pair of modes adapts with about the loop
-gain of equal modes, which the step table sets.
+gain of equal modes, which the step table sets. The largest ``g`` in the
+window is taken because, just after the partner switches to a sparser mode,
+the filter still holds references of the denser one, whose power is up to
+1365 times larger. With coupling more than about 15 dB under the noise, a
+dense own mode beside a QPSK or 16-QAM partner can add a little gradient
+noise (up to 3.7 times the coupling's power at 6 LSB rms of noise), which is
+the usual LMS misadjustment at the rate of equal modes.
 
 ``g(m)`` is ``log2(E|u|^2)`` of mode ``m``, rounded to the nearest integer.
 
