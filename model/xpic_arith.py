@@ -17,6 +17,9 @@ MODE_COUNT = len(MODE_TABLE)
 RESET_STEP = (10, 10, 11, 11, 12, 12, 13, 13, 14, 14)
 RESET_SCALE = tuple((E, f) for _, _, _, E, f in MODE_TABLE)
 
+# log2 of the mean |u|^2 of each mode's points, rounded
+POWER_SHIFT = (1, 3, 4, 5, 6, 7, 8, 9, 10, 11)
+
 
 def levels(mode):
     return MODE_TABLE[mode][1]
@@ -119,6 +122,15 @@ def filter_output(taps, references):
         acc_i += w_i * r_i - w_q * r_q
         acc_q += w_i * r_q + w_q * r_i
     return (acc_i + (1 << 14)) >> 15, (acc_q + (1 << 14)) >> 15
+
+
+def step_correction(mode_from, mode_to):
+    """Correction sent with a reference made from a mode_from symbol for a mode_to receiver."""
+    return POWER_SHIFT[mode_from] - POWER_SHIFT[mode_to]
+
+
+def step_shift(step, correction):
+    return max(0, min(31, step + correction))
 
 
 def tap_update(taps, error, references, step):

@@ -2,7 +2,8 @@ from collections import deque
 from dataclasses import dataclass
 
 from xpic_arith import (MODE_COUNT, RESET_SCALE, RESET_STEP, decision, filter_output, quantize,
-                        rescale_complex, saturate, tap_update, to_signed, to_unsigned)
+                        rescale_complex, saturate, step_correction, step_shift, tap_update, to_signed,
+                        to_unsigned)
 from xpic_registers import (ConfigPort, ID_VALUE, STATUS_ABSENT, STATUS_BAD_CRC, STATUS_LOST,
                             STATUS_MALFORMED, STATUS_PAIR_BREAK, STATUS_SEQ_GAP, STATUS_SHORT_FRAME,
                             STATUS_TAG_ERROR)
@@ -11,7 +12,7 @@ from xpic_registers import (ConfigPort, ID_VALUE, STATUS_ABSENT, STATUS_BAD_CRC,
 DELAY = 3                    # LMS update delay D
 LOOKAHEAD = 16               # L, words held back behind the head
 ABSENCE_SLOTS = 16
-SHORT_FRAME = 32
+SHORT_FRAME = 64
 BUFFER_STOP = 248            # write side refuses words from this count on
 STREAMS = 4
 CARRIERS = 2
@@ -54,6 +55,7 @@ class Canceller:
         self.freeze = False
         self.taps = [(0, 0)] * ntaps
         self.line = [(0, 0)] * (ntaps + delay)
+        self.correction = 0          # step correction that came with line[0]
         self.pending = deque()
         self.snapshot = [None] * MODE_COUNT
         self.valid = [False] * MODE_COUNT
@@ -91,6 +93,7 @@ class Canceller:
             if record is not None and any(value != (0, 0) for value in self.line[start:start + self.ntaps]):
                 self.lost_updates += 1
         self.line = [(0, 0)] * (self.ntaps + self.delay)
+        self.correction = 0
 
     def process(self, word, paired):
         """Process one symbol. Returns the combiner output z and the quantized error."""
@@ -109,7 +112,8 @@ class Canceller:
         d = decision(z, self.mode, scale)
         error = quantize((d[0] - z[0], d[1] - z[1]), scale)
 
-        record = (error, self.steps[self.mode]) if active and not self.freeze else None
+        shift = step_shift(self.steps[self.mode], self.correction)
+        record = (error, shift) if active and not self.freeze else None
         self.pending.append(record)
         if len(self.pending) > self.delay:
             due = self.pending.popleft()
@@ -118,8 +122,9 @@ class Canceller:
                 self.taps = tap_update(self.taps, due[0], references_due, due[1])
         return z, error
 
-    def push_reference(self, reference):
+    def push_reference(self, reference, correction=0):
         self.line = [reference] + self.line[:-1]
+        self.correction = correction
 
 
 def exchange(z, mode_from, mode_to, scales):
@@ -147,24 +152,40 @@ class PairControl:
     def __init__(self):
         self.paired = False
         self.skipped = 0
-        self.absent = [False, False]
+        self.absent = [False, False]     # partner of stream x declared absent
         self.waited = [0, 0]
+        self.position = [None, None]     # seq of the last frame start read from stream x
         self.actions = []
 
-    def slot(self, readable, heads):
+    def slot(self, readable, heads, flushing=(False, False)):
         """Decide one slot and return the local streams read in it."""
+        absent_before = list(self.absent)
         if self.paired:
-            return self.slot_paired(readable, heads)
-        return self.slot_unpaired(readable, heads)
+            reads = self.slot_paired(readable, heads, flushing)
+        else:
+            reads = self.slot_unpaired(readable, heads)
 
-    def slot_paired(self, readable, heads):
+        # positions
+        for x in (0, 1):
+            if flushing[x] or (self.absent[1 - x] and not absent_before[1 - x]):
+                self.position[x] = None
+            elif x in reads and is_sof(heads[x]):
+                self.position[x] = word_seq(heads[x])
+        return reads
+
+    def slot_paired(self, readable, heads, flushing):
+        if flushing[0] or flushing[1]:
+            self.paired = False
+            self.actions.append(("break", "flush", None))
+            return ()
+
         if readable[0] and readable[1]:
+            self.skipped = 0
             if heads_disagree(heads[0], heads[1]):
                 self.paired = False
                 self.actions.append(("break", "heads", None))
                 self.actions.append(("read", ((0, False), (1, False))))
                 return (0, 1)
-            self.skipped = 0
             self.actions.append(("read", ((0, True), (1, True))))
             return (0, 1)
 
@@ -173,11 +194,19 @@ class PairControl:
             if self.skipped >= ABSENCE_SLOTS:
                 waiting = 0 if readable[0] else 1
                 self.paired = False
+                self.skipped = 0
                 self.absent = [False, False]
                 self.absent[waiting] = True
                 self.waited = [0, 0]
                 self.actions.append(("break", "absent", waiting))
         return ()
+
+    def partner_behind(self, x, readable, heads):
+        if readable[0] and readable[1] and is_sof(heads[0]) and is_sof(heads[1]):
+            difference = (word_seq(heads[x]) - word_seq(heads[1 - x])) % 8
+            return 1 <= difference <= 3
+        position = self.position[1 - x]
+        return position is not None and 1 <= (word_seq(heads[x]) - position) % 8 <= 4
 
     def slot_unpaired(self, readable, heads):
         for x in (0, 1):
@@ -185,31 +214,24 @@ class PairControl:
                 self.absent[x] = False
                 self.waited[x] = 0
 
-        if readable[0] and readable[1] and is_sof(heads[0]) and is_sof(heads[1]):
-            difference = (word_seq(heads[0]) - word_seq(heads[1])) % 8
-            if difference == 0:
-                self.paired = True
-                self.skipped = 0
-                self.actions.append(("form",))
-                self.actions.append(("read", ((0, True), (1, True))))
-                return (0, 1)
-            if difference <= 3:
-                reads = (1,)
-            elif difference >= 5:
-                reads = (0,)
-            else:
-                reads = (0, 1)
-            self.actions.append(("read", tuple((x, False) for x in reads)))
-            return reads
+        if readable[0] and readable[1] and is_sof(heads[0]) and is_sof(heads[1]) \
+                and word_seq(heads[0]) == word_seq(heads[1]):
+            self.paired = True
+            self.skipped = 0
+            self.actions.append(("form",))
+            self.actions.append(("read", ((0, True), (1, True))))
+            return (0, 1)
 
+        # A stream at a frame start holds only while its partner is known to be behind.
         reads = []
         for x in (0, 1):
             if not readable[x]:
                 continue
-            if is_sof(heads[x]) and not self.absent[x]:
+            if is_sof(heads[x]) and self.partner_behind(x, readable, heads):
                 if not readable[1 - x]:
                     self.waited[x] += 1
                     if self.waited[x] >= ABSENCE_SLOTS:
+                        self.waited[x] = 0
                         self.absent[x] = True
                         self.actions.append(("absent", x))
                 continue
@@ -229,6 +251,8 @@ class Timing:
     return_latency: int = 8        # core cycles from a read to the write side's count
     slot_phase: int = 0
     rx_start: float = 0.0          # ns
+    reset_latency: int = 3         # core cycles through the read side's rx_rst_n synchronizer
+    flush_wait: int = 3            # core cycles from the synchronized reset to the flush, reads in flight
 
 
 @dataclass
@@ -255,6 +279,8 @@ class Plan:
                         tokens.append("B" + action[1][0] + ("" if action[2] is None else str(action[2] == x)))
                     elif action[0] == "absent":
                         tokens.append("A" + str(action[1] == x))
+                    elif action[0] == "flush":
+                        tokens += ["X%d" % action[2]] if action[1] == x else []
                     else:
                         tokens.append("F")
                 per_stream.append("".join(tokens))
@@ -272,8 +298,11 @@ def arrival_times(entries, timing):
     return times
 
 
-def plan_reads(rx, timing=Timing(), tail_cycles=4000):
-    """Slot-level simulation of the four buffers and the two pair controllers."""
+def plan_reads(rx, timing=Timing(), tail_cycles=4000, resets=()):
+    """Slot-level simulation of the four buffers and the two pair controllers.
+
+    Each rx reset is given as (start, length) in ns of rx_rst_n low.
+    """
     arrivals = [arrival_times(entries, timing) for entries in rx]
     words = [[word for _, word in entries] for entries in rx]
     accepted_times = [[] for _ in range(STREAMS)]
@@ -287,9 +316,19 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
     controls = [PairControl() for _ in range(CARRIERS)]
     core = timing.core_period
     last_arrival = max((times[-1] for times in arrivals if times), default=0.0)
-    end_time = last_arrival + (timing.visible_latency + tail_cycles) * core
+    last_reset = max((start + length for start, length in resets), default=0.0)
+    end_time = max(last_arrival, last_reset) + (timing.visible_latency + tail_cycles) * core
+
+    # rx resets: the write side refuses words until its release, the read side flushes
+    refusals = [(start, start + length + 2 * timing.rx_period) for start, length in resets]
+    flushes = [(start + (timing.reset_latency + timing.flush_wait) * core,
+                start + length + timing.reset_latency * core) for start, length in resets]
+    write_base = [0] * STREAMS
+    write_reset_seen = [[False] * STREAMS for _ in resets]
+    flush_seen = [False] * len(resets)
 
     slot = 0
+    previous = -float("inf")
     readable = [False] * STREAMS
     peak = [0] * STREAMS
     while True:
@@ -302,16 +341,38 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
             times = arrivals[stream]
             while next_arrival[stream] < len(times) and times[next_arrival[stream]] <= now:
                 arrival = times[next_arrival[stream]]
+                for index, (start, release) in enumerate(refusals):
+                    if start <= arrival and not write_reset_seen[index][stream]:
+                        write_reset_seen[index][stream] = True
+                        write_base[stream] = len(accepted[stream])
                 horizon = arrival - timing.return_latency * core
                 seen = read_times[stream]
                 while reads_seen[stream] < len(seen) and seen[reads_seen[stream]] <= horizon:
                     reads_seen[stream] += 1
-                if len(accepted[stream]) - reads_seen[stream] >= BUFFER_STOP:
+                count = len(accepted[stream]) - max(reads_seen[stream], write_base[stream])
+                if count >= BUFFER_STOP or any(start <= arrival < release for start, release in refusals):
                     lost[stream] += 1
                 else:
                     accepted[stream].append(words[stream][next_arrival[stream]])
                     accepted_times[stream].append(arrival)
                 next_arrival[stream] += 1
+
+        # A flush between two decisions is held to the next one.
+        flushing = False
+        for index, (start, release) in enumerate(flushes):
+            if start <= now and release > previous:
+                flushing = True
+            # buffers emptied at the first slot boundary of the flush
+            if start <= now and not flush_seen[index]:
+                flush_seen[index] = True
+                for carrier, control in enumerate(controls):
+                    for x in (0, 1):
+                        stream = 2 * carrier + x
+                        base = len(accepted[stream])
+                        read_times[stream] += [now] * (base - reads[stream])
+                        reads[stream] = base
+                        visible[stream] = max(visible[stream], base)
+                        control.actions.append(("flush", x, base))
 
         # read side
         heads = [None] * STREAMS
@@ -320,16 +381,18 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000):
             limit = now - timing.visible_latency * core
             while visible[stream] < len(times) and times[visible[stream]] <= limit:
                 visible[stream] += 1
-            readable[stream] = visible[stream] - reads[stream] > LOOKAHEAD
+            readable[stream] = visible[stream] - reads[stream] > LOOKAHEAD and not flushing
             peak[stream] = max(peak[stream], visible[stream] - reads[stream])
             if readable[stream]:
                 heads[stream] = accepted[stream][reads[stream]]
 
         for carrier, control in enumerate(controls):
             pair = (2 * carrier, 2 * carrier + 1)
-            for x in control.slot((readable[pair[0]], readable[pair[1]]), (heads[pair[0]], heads[pair[1]])):
+            for x in control.slot((readable[pair[0]], readable[pair[1]]), (heads[pair[0]], heads[pair[1]]),
+                                  (flushing, flushing)):
                 reads[pair[x]] += 1
                 read_times[pair[x]].append(now)
+        previous = now
         slot += 1
 
     fill = [visible[stream] - reads[stream] for stream in range(STREAMS)]
@@ -370,6 +433,7 @@ class XpicTop:
         self.errors = [[] for _ in range(STREAMS)]
         self.outputs = [[] for _ in range(STREAMS)]
         self.trace = [[] for _ in range(STREAMS)]
+        self.reference_counts = [[] for _ in range(STREAMS)]   # nonzero references used by each symbol
         self.config = ConfigPort(self)
         self.apply_control()
 
@@ -459,8 +523,8 @@ class XpicTop:
         return self.config.send(data)
 
     # TRAFFIC
-    def run_traffic(self, rx, timing=Timing()):
-        plan = plan_reads(rx, timing)
+    def run_traffic(self, rx, timing=Timing(), resets=()):
+        plan = plan_reads(rx, timing, resets=resets)
         self.execute(plan)
         return plan
 
@@ -488,8 +552,13 @@ class XpicTop:
                     self.trackers[stream].last_seq = None
                 if action[1] == "heads":
                     self.set_status(STATUS_PAIR_BREAK + carrier)
-                else:
+                elif action[1] == "absent":
                     self.set_status(STATUS_ABSENT + carrier)
+            elif kind == "flush":
+                stream = pair[action[1]]
+                index[stream] = action[2]
+                self.trackers[stream].last_seq = None
+                self.trackers[stream].frame_length = None
             elif kind == "absent":
                 self.set_status(STATUS_ABSENT + carrier)
             else:
@@ -513,10 +582,13 @@ class XpicTop:
                     if paired:
                         partner_z, partner_mode = results[pair[1 - x]]
                         following = accepted[stream][index[stream]] if index[stream] < len(accepted[stream]) else None
-                        reference = exchange(partner_z, partner_mode, canceller.next_mode(following), self.scales)
+                        receiver_mode = canceller.next_mode(following)
+                        reference = exchange(partner_z, partner_mode, receiver_mode, self.scales)
+                        correction = step_correction(partner_mode, receiver_mode)
                     else:
                         reference = (0, 0)
-                    canceller.push_reference(reference)
+                        correction = 0
+                    canceller.push_reference(reference, correction)
 
     def read_symbol(self, stream, word, paired):
         tracker = self.trackers[stream]
@@ -536,6 +608,7 @@ class XpicTop:
             tracker.frame_length += 1
 
         z, error = self.cancellers[stream].process(word, paired)
+        self.reference_counts[stream].append(sum(r != (0, 0) for r in self.cancellers[stream].last_references))
         self.fec[stream].append(output_word(word, z))
         self.errors[stream].append(error_word(error))
         self.outputs[stream].append((z, error))

@@ -58,13 +58,15 @@ def test_skew_pairs_on_first_common_frame(skew):
     h_words, v_words = (common, later) if skew >= 0 else (later, common)
     top, plan = run(paced(h_words), paced(v_words))
 
+    # The leading stream reads through frame 0 before the lagging one has a position.
+    first_frame = 1 if skew else 0
     check_aligned(top, plan)
     for stream in (0, 1):
         flags = [paired for _, paired, _ in top.trace[stream]]
         first = flags.index(True)
         count = flags.count(True)
-        assert identity(plan.accepted[stream][top.trace[stream][first][0]]) == (0, 0)
-        assert count == len(common) - 16 - abs(skew)
+        assert identity(plan.accepted[stream][top.trace[stream][first][0]]) == (0, first_frame)
+        assert count == len(common) - 16 - abs(skew) - first_frame * FRAME
         assert all(flags[first:first + count])
     assert bool(top.status >> 18 & 1) == (skew != 0)
     assert top.paired[0] == (skew == 0)
