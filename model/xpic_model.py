@@ -511,7 +511,7 @@ class XpicTop:
         else:
             taps = canceller.snapshot[bank - 1]
             if taps is None:
-                raise ModelError("snapshot of mode %d on stream %d was never written" % (bank - 1, stream))
+                taps = [(0, 0)] * self.ntaps
         return [to_unsigned(q, 16) << 16 | to_unsigned(i, 16) for i, q in taps]
 
     def clear_status(self, mask):

@@ -1,10 +1,11 @@
 import random
 from fractions import Fraction
+import math
 from math import floor
 
 import pytest
 
-from xpic_arith import MODE_TABLE, RESET_SCALE, decision, quantize_axis, rescale
+from xpic_arith import MODE_TABLE, RESET_SCALE, decision, quantize_axis, rescale, step_correction, step_shift
 
 # Mode table of the specification: K, c and the reset half spacing h
 MODES = {
@@ -116,3 +117,20 @@ def test_quantizer_is_64_e_over_h(mode):
         else:
             # 683/256 stands for 8/3
             assert exact - 1 - abs(exact) / 2000 < value <= exact + abs(exact) / 2000, (e, value, exact)
+
+
+def test_power_shift_is_rounded_log2_of_level_power():
+    for mode in range(10):
+        h = MODES[mode][2]
+        points = constellation(mode)
+        power = sum((i / h) ** 2 + (q / h) ** 2 for i, q in points) / len(points)
+        for partner in range(10):
+            partner_points = constellation(partner)
+            partner_h = MODES[partner][2]
+            partner_power = sum((i / partner_h) ** 2 + (q / partner_h) ** 2 for i, q in partner_points) / len(partner_points)
+            assert step_correction(partner, mode) == round(math.log2(partner_power)) - round(math.log2(power))
+
+
+def test_step_shift_is_clamped():
+    assert [step_shift(step, correction) for step, correction in ((10, -10), (3, -10), (15, 10), (25, 10), (0, 0))] \
+        == [0, 0, 25, 31, 0]

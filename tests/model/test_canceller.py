@@ -4,7 +4,9 @@ import random
 
 import pytest
 
-from xpic_model import Canceller, exchange, make_word
+from traffic import schedule
+from xpic_arith import POWER_SHIFT, step_correction
+from xpic_model import Canceller, XpicTop, exchange, make_word, to_signed
 
 HALF_SPACING = (768, 384, 256, 192, 128, 96, 64, 48, 32, 24)
 LEVELS = (2, 4, 6, 8, 12, 16, 24, 32, 48, 64)
@@ -52,8 +54,9 @@ def run_pair(words, cancellers, log=None):
         for x in (0, 1):
             following = words[x][n + 1] if n + 1 < len(words[x]) else None
             z, mode = results[1 - x]
-            cancellers[x].push_reference(exchange(z, mode, cancellers[x].next_mode(following),
-                                                  cancellers[x].scales))
+            receiver_mode = cancellers[x].next_mode(following)
+            cancellers[x].push_reference(exchange(z, mode, receiver_mode, cancellers[x].scales),
+                                         step_correction(mode, receiver_mode))
     return outputs
 
 
@@ -127,6 +130,7 @@ def spec_update_delta(error, references, step):
 
 
 STEP_SHIFT = (10, 10, 11, 11, 12, 12, 13, 13, 14, 14)
+G_EXPECTED = (1, 3, 4, 5, 6, 7, 8, 9, 10, 11)
 
 
 def test_own_switch_snapshot_and_dropped_updates():
@@ -142,6 +146,10 @@ def test_own_switch_snapshot_and_dropped_updates():
     log = ([], [])
     run_pair(words, (own, Canceller()), log)
     depth = own.delay
+
+    # the partner stays in 16-QAM, so the step follows the own mode alone
+    def shift(mode):
+        return STEP_SHIFT[mode] + G_EXPECTED[1] - G_EXPECTED[mode]
     assert depth == 3
 
     switches = [n for n in range(1, count) if plan[n] != plan[n - 1]]
@@ -159,14 +167,117 @@ def test_own_switch_snapshot_and_dropped_updates():
         written_back[old_mode] = taps_at_swap
 
         # the D updates from old-mode symbols n-D to n-1 reach neither bank
-        dropped = [spec_update_delta(log[0][m][2], log[0][m][1], STEP_SHIFT[old_mode]) for m in range(n - depth, n)]
+        dropped = [spec_update_delta(log[0][m][2], log[0][m][1], shift(old_mode)) for m in range(n - depth, n)]
         assert any(delta != (0, 0) for deltas in dropped for delta in deltas)
         for j in range(depth):
             assert log[0][n + j][0] == taps_after_swap
             assert log[0][n + j][3][old_mode] == tuple(taps_at_swap)
 
         # the update from the first new-mode symbol lands with symbol n+D
-        delta = spec_update_delta(log[0][n][2], log[0][n][1], STEP_SHIFT[new_mode])
+        delta = spec_update_delta(log[0][n][2], log[0][n][1], shift(new_mode))
         expected = [(max(-32768, min(32767, w_i - d_i)), max(-32768, min(32767, w_q - d_q)))
                     for (w_i, w_q), (d_i, d_q) in zip(taps_after_swap, delta)]
         assert log[0][n + depth][0] == expected
+
+
+# STEP FOLLOWS THE PARTNER'S CONSTELLATION
+FRAME = 64
+
+
+def frame_words(generator, modes, count, sigma):
+    words = []
+    for n in range(count):
+        mode = modes[n // FRAME]
+        h = HALF_SPACING[mode]
+        point = random_level(generator, mode) * h
+        i = max(-2048, min(2047, round(point.real + generator.gauss(0, sigma))))
+        q = max(-2048, min(2047, round(point.imag + generator.gauss(0, sigma))))
+        words.append(make_word(i, q, sof=n % FRAME == 0, seq=n // FRAME, mode=mode))
+    return words
+
+
+def nearest_error(word, fec, mode):
+    """Distance of the output from the transmitted point, which the small noise leaves nearest to the input."""
+    h = HALF_SPACING[mode]
+    point = []
+    for value in (to_signed(word >> 12, 12), to_signed(word, 12)):
+        level = 2 * math.floor(value / (2 * h)) + 1
+        level = max(-LEVELS[mode] + 1, min(LEVELS[mode] - 1, level))
+        point.append(level * h)
+    return abs(complex(to_signed(fec >> 12, 12) - point[0], to_signed(fec, 12) - point[1]))
+
+
+def test_no_coupling_stays_at_noise_for_every_partner_constellation():
+    # Carrier 0 is QPSK with 256-QAM, carrier 1 QPSK with 4096-QAM, nothing to cancel.
+    generator = random.Random(27)
+    count = 3000
+    modes = (0, 5, 0, 9)
+    rx = [schedule(list(enumerate(frame_words(generator, [mode] * (count // FRAME + 1), count, 6.0))), 40)
+          for mode in modes]
+    top = XpicTop()
+    plan = top.run_traffic(rx)
+    for stream, mode in enumerate(modes):
+        tail = range(len(top.fec[stream]) - 1000, len(top.fec[stream]))
+        words = [plan.accepted[stream][top.trace[stream][n][0]] for n in tail]
+        rms = math.sqrt(sum(nearest_error(word, top.fec[stream][n], mode) ** 2 for word, n in zip(words, tail)) / 1000)
+        assert rms < 12, (stream, rms)
+
+
+def run_switching(seed, count):
+    """Both polarizations switch among all ten modes on their own frames, coupling 0.02 in level units."""
+    generator = random.Random(seed)
+    frames = count // FRAME
+    modes = [[generator.randrange(10) for _ in range(frames)] for _ in (0, 1)]
+    plan = [[modes[x][n // FRAME] for n in range(count)] for x in (0, 1)]
+    levels = [[random_level(generator, mode) for mode in plan[x]] for x in (0, 1)]
+    noise = [[complex(generator.gauss(0, 2.0), generator.gauss(0, 2.0)) for _ in range(count)] for _ in (0, 1)]
+    words, coupled = ([], []), ([], [])
+    for x in (0, 1):
+        for n in range(count):
+            h = HALF_SPACING[plan[x][n]]
+            value = levels[x][n] * h + noise[x][n] + (0.02 * cmath.exp(0.5j) * levels[1 - x][n - 1] * h if n else 0)
+            i = max(-2048, min(2047, round(value.real)))
+            q = max(-2048, min(2047, round(value.imag)))
+            coupled[x].append(complex(i, q) - levels[x][n] * h - noise[x][n])
+            words[x].append(make_word(i, q, sof=n % FRAME == 0, seq=n // FRAME, mode=plan[x][n]))
+    outputs = run_pair(words, (Canceller(), Canceller()))
+    ratios = []
+    for x in (0, 1):
+        tail = range(count - 2000, count)
+        residual = sum(abs(complex(*outputs[x][n]) - levels[x][n] * HALF_SPACING[plan[x][n]] - noise[x][n]) ** 2
+                       for n in tail)
+        ratios.append(residual / sum(abs(coupled[x][n]) ** 2 for n in tail))
+    return ratios
+
+
+@pytest.mark.parametrize("own, partner", [(0, 5), (5, 0), (1, 7), (7, 1), (1, 9), (4, 8)])
+def test_small_coupling_cancelled_in_steady_pairs(own, partner):
+    generator = random.Random(own * 10 + partner)
+    count = 4000
+    plan = ([own] * count, [partner] * count)
+    levels = [[random_level(generator, mode) for mode in plan[x]] for x in (0, 1)]
+    words = []
+    for x in (0, 1):
+        h = HALF_SPACING[plan[x][0]]
+        stream = []
+        for n in range(count):
+            value = levels[x][n] * h + (0.02 * cmath.exp(0.5j) * levels[1 - x][n - 1] * h if n else 0)
+            value += complex(generator.gauss(0, 2.0), generator.gauss(0, 2.0))
+            stream.append(make_word(round(value.real), round(value.imag), sof=n % FRAME == 0, seq=n // FRAME,
+                                    mode=plan[x][n]))
+        words.append(stream)
+    outputs = run_pair(words, (Canceller(), Canceller()))
+    for x in (0, 1):
+        h = HALF_SPACING[plan[x][0]]
+        tail = range(count - 1000, count)
+        residual = sum(abs(complex(*outputs[x][n]) - complex(to_signed(words[x][n] >> 12, 12), to_signed(words[x][n], 12))
+                           + 0.02 * cmath.exp(0.5j) * levels[1 - x][n - 1] * h) ** 2 for n in tail)
+        assert residual / sum(abs(0.02 * levels[1 - x][n - 1] * h) ** 2 for n in tail) < 0.5, x
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "The step takes only the correction of the newest reference, so after the partner switches from a "
+    "dense mode to a sparse one the next updates apply a small shift to older dense-mode references"))
+@pytest.mark.parametrize("seed", range(4))
+def test_small_coupling_cancelled_with_independent_switching(seed):
+    assert max(run_switching(seed, 94 * FRAME)) < 0.5

@@ -1,6 +1,7 @@
 import pytest
 
-from xpic_model import XpicTop, make_word, to_signed
+from traffic import frame_symbols, identity, paired_partners, schedule
+from xpic_model import Timing, XpicTop, make_word, to_signed
 
 FRAME = 128
 PATTERN = (2, 2, 2, 2, 3)   # idle rx cycles, one word per 3.2 cycles on average
@@ -14,10 +15,6 @@ def frame_words(first_frame, frame_count, seq_of=None):
         for offset in range(FRAME):
             words.append(make_word(offset, number, sof=offset == 0, seq=seq, mode=1))
     return words
-
-
-def identity(word):
-    return to_signed(word >> 12, 12), to_signed(word, 12)
 
 
 def paced(words, pauses=None):
@@ -128,3 +125,78 @@ def test_absence_and_return():
         assert not any(paired for _, paired in reads[last_before + 1:first_after])
     stale = [identity(plan.accepted[1][index]) for index, paired, _ in top.trace[1] if not paired]
     assert stale[:16] == [(offset, 9) for offset in range(80 - 16, 80)]
+
+
+# SKEW AT EVERY FRAME LENGTH
+def mode_cycle(number):
+    return (1, 3, 5)[number // 5 % 3]
+
+
+def run_skewed(frame, skew, starts=(0, 0), count=None, gaps=((), ()), slot_phase=0):
+    """One carrier, V's copy of every symbol arriving skew symbols after H's, each stream from a frame start."""
+    count = count or max(2400, 12 * frame)
+    base = 300
+    rx = [schedule(frame_symbols(starts[x] * frame, count, frame, mode_cycle), base + (skew if x else 0), gaps[x])
+          for x in (0, 1)]
+    top = XpicTop()
+    plan = top.run_traffic(rx + [[], []], Timing(slot_phase=slot_phase))
+    return top, plan
+
+
+def check_same_frame(top, plan):
+    pairs = paired_partners(top, plan, 0)
+    assert pairs
+    for own, partner in pairs:
+        assert identity(own) == identity(partner)
+    assert plan.lost == [0, 0, 0, 0]
+    assert plan.paired[0]
+
+
+@pytest.mark.parametrize("frame", [64, 100, 128, 256])
+@pytest.mark.parametrize("skew", [-200, -150, -120, 120, 150, 200])
+def test_skew_pairs_on_same_frame(frame, skew):
+    phase = (frame + skew) % 4
+    starts = ((frame // 64 + skew) % 2, 0)
+    top, plan = run_skewed(frame, skew, starts, slot_phase=phase)
+    check_same_frame(top, plan)
+
+    # paired from the first frame start that both streams read after the skew
+    first = identity(paired_partners(top, plan, 0)[0][0])
+    assert first[0] == 0 and first[1] <= max(starts) + -(-abs(skew) // frame) + 2
+    flags = [paired for _, paired, _ in top.trace[0]]
+    assert all(flags[flags.index(True):])
+
+
+# DROPOUTS AT 200 SYMBOLS OF SKEW
+STALE_FRAME_START = pytest.mark.xfail(strict=True, reason=(
+    "A frame start among the 16 words kept from before the dropout is compared by seq with the "
+    "partner's position, which aliases after 4 frames or more, so the wrong stream holds"))
+
+
+@pytest.mark.parametrize("offset, length", [(50, 470), (50, 1250), (50, 790),
+                                            pytest.param(8, 630, marks=STALE_FRAME_START),
+                                            pytest.param(8, 1010, marks=STALE_FRAME_START)])
+@pytest.mark.parametrize("skew", [200, -200])
+@pytest.mark.parametrize("dropped", [0, 1])
+def test_dropout_pairs_again_without_loss(dropped, skew, length, offset):
+    frame = 100
+    start = 15 * frame + offset
+    gaps = [(), ()]
+    gaps[dropped] = ((start, start + length),)
+    top, plan = run_skewed(frame, skew, count=start + length + 1500, gaps=gaps)
+    check_same_frame(top, plan)
+    assert top.status >> 18 & 1
+    resumed = [identity(own)[1] for own, _ in paired_partners(top, plan, 0)]
+    assert max(resumed) * frame > start + length
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "Each absence break leaves the waiting stream 16 to 20 words of backlog that reads at the "
+    "source rate never drain, so a second dropout overflows the leading stream"))
+@pytest.mark.parametrize("dropped", [0, 1])
+def test_repeated_dropouts_without_loss(dropped):
+    frame = 100
+    gaps = [(), ()]
+    gaps[dropped] = ((1550, 2150), (3550, 4150))
+    top, plan = run_skewed(frame, 200, count=5700, gaps=gaps)
+    check_same_frame(top, plan)

@@ -65,3 +65,11 @@ def test_tap_readback_words():
     fields, data = decode(top.send_packet(tap_packet(1, 2, 0)))
     assert fields == (0x83, 1, 0, 8)
     assert data[0] == 0x0000FFFC and data[3] == 0xF448FFFF
+
+
+def test_unwritten_snapshot_reads_as_zero():
+    top = XpicTop()
+    top.cancellers[1].taps = [(k + 1, -k) for k in range(8)]
+    fields, data = decode(top.send_packet(tap_packet(2, 1, 4)))
+    assert fields == (0x83, 2, 0, 8)
+    assert data == [0] * 8
