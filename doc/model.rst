@@ -35,21 +35,25 @@ Operation
 
 A run follows the order of a testbench run. The phase-0 packets are sent to
 ``XpicTop.send_packet``, which returns the response words. The rx traffic is
-then given to ``XpicTop.run_traffic`` as four lists of (idle cycles, word).
-This happens in two steps:
+then given to ``XpicTop.run_traffic`` as four lists of (idle cycles, word),
+with an optional list of rx resets, each given as the time and the length in
+ns of ``rx_rst_n`` low. This happens in two steps:
 
 - ``plan_reads`` simulates the four input buffers and the two pair
   controllers slot by slot under a ``Timing`` (clock periods, the latency
-  from an rx word to a readable fill, the slot phase). It looks only at the
-  tags and returns, per carrier, the ordered actions of its pair controller:
-  reads (paired or not), pair formation, breaks and absence declarations.
+  from an rx word to a readable fill, the slot phase, the latencies of the
+  flush). It looks only at the tags and returns, per carrier, the ordered
+  actions of its pair controller: reads (paired or not), pair formation,
+  breaks, absence declarations and buffer flushes.
 - ``execute`` replays those actions through the trackers, the cancellers and
   the exchanges. Every read gives one FEC word and one error word.
 
 The phase-1 packets are then sent against the state at the end of the
-traffic. The symbol outputs are in ``fec[N]`` and ``errors[N]``, and
-``trace[N]`` records for each symbol its word index, whether it was read
-paired and the partner's word index.
+traffic. A snapshot readback of a mode that was never written returns zeros,
+as the specification reads it. The symbol outputs are in ``fec[N]`` and
+``errors[N]``. ``trace[N]`` records for each symbol its word index, whether
+it was read paired and the partner's word index, and ``reference_counts[N]``
+the number of nonzero references its filter used.
 
 Within a paired slot both symbols are filtered with the references already
 in their delay lines, then each partner's combiner output is rescaled to the
@@ -57,35 +61,103 @@ receiver's mode of its next symbol and shifted in. A symbol read unpaired
 shifts in a zero reference. The update from symbol ``m`` is applied right
 after the filter of symbol ``m+D``.
 
+Update step
+-----------
+
+The step follows the partner's constellation as well as the own one. With
+each reference ``r(j)`` the exchange sends the correction
+``c(j) = g(mode_p(j)) - g(mode(j+1))``, where ``g`` is log2 of the mean
+``|u|^2`` of a mode's points, rounded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - ``g``
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+
+The update of symbol ``m`` shifts by
+``s = clamp(STEP[mode(m)] + c(m-1), 0, 31)``, with ``c(m-1)`` the correction
+that came with ``r(m-1)``. ``STEP`` keeps its reset values, which set the
+rate for equal modes, and the correction keeps the loop gain
+``h * E|u_p|^2 / 2^s`` about the same for every pair of modes. The canceller
+holds the newest correction beside its delay line (``push_reference`` takes
+it as a second argument, 0 by default).
+
+Pairing and rx resets
+---------------------
+
+The pair controller applies these rules:
+
+- Each stream has a position, the ``seq`` of the last frame start read from
+  it. A flush of the stream and its declaration as absent make the position
+  unknown.
+- An unpaired stream at a frame start holds only while its partner is known
+  to be behind. When both heads are readable frame starts, an equal ``seq``
+  forms the pair, a difference of 1 to 3 holds the stream that is ahead, and
+  a difference of 4 lets both read on. Against a partner that is not at a
+  readable frame start, the stream holds when ``(seq - position) mod 8`` is
+  1 to 4, and reads on when the partner is ahead, absent or of unknown
+  position.
+- A flush seen in any cycle since the last decision counts at the next
+  decision. A flushed stream is not readable, and a pair breaks there.
+- Every formation clears both delay lines, including the references that
+  pending updates need, so those updates change nothing.
+- A frame shorter than 64 symbols sets the short-frame bit.
+
+An rx reset refuses the words that arrive from its assertion until two rx
+cycles after its release, and counts them as lost. The buffers are emptied at
+the first slot boundary after the read side's flush begins, which is
+``reset_latency + flush_wait`` core cycles after the assertion, and the flush
+ends ``reset_latency`` cycles after the release. Words written after the
+write side's release are kept.
+
 Choices where the specification is open
 ---------------------------------------
 
 - The mode in use after a reset is 0, as ``PAIR_STATE`` reads. A first frame
   in another mode is therefore a switch, and it writes the taps back as the
   snapshot of mode 0. Every case starts in mode 0, so none depends on this.
-- A pair formation clears the whole delay line, including references that a
-  pending update still needs, so such an update changes nothing. The model
-  counts these updates and the generator refuses a case that has one.
+- The model counts the updates that a formation leaves without references
+  (``lost_updates``), and the generator refuses a case that has one.
 - In the paired state the skip count grows only in slots where exactly one
   stream is readable. A slot where neither is readable leaves it unchanged,
   and a paired read clears it.
 - In the unpaired state a stream counts absence slots only while it holds at
-  a frame start. ``STATUS`` bits 19:18 are set by either kind of absence
-  declaration.
+  a frame start with its partner unreadable. ``STATUS`` bits 19:18 are set
+  by either kind of absence declaration, and a break by a flush sets no
+  status bit.
 - A pair break disarms the sequence check of both streams of the carrier
   before the symbols of that slot are read. The check applies to every frame
   start, including one with an invalid mode code.
 - The short-frame check counts symbols from one frame start read to the
-  next, from the first frame start after a reset, whether paired or not.
+  next, from the first frame start after a reset or a flush, whether paired
+  or not.
 - A read packet whose range holds an undefined address, and a write packet
   whose range holds an address that is not writable, are answered with
   status 3 and nothing is read or written. The address field of the tap
   readback and clear-status packets is ignored.
 - The checks on a packet run in this order: length below 8 bytes or a bad
   CRC, then the opcode, then the length and ranges, then the addresses.
-- A snapshot readback of a mode that was never written returns the SRAM's
-  power-up contents, which the model cannot predict. It raises
-  ``ModelError`` instead, and no case asks for one.
 - The specification places the update from symbol ``m`` between the filters
   of ``m+D`` and ``m+D+1``, so it leaves open whether the last updates land
   once a stream stops. The model applies an update with the filter of
@@ -144,9 +216,9 @@ Not modelled
 
 - Cycle timing. The slot-level timing decides only which buffers are
   readable, and the outputs are symbol sequences.
-- Resets in mid-traffic. A core reset is a new ``XpicTop``. An rx reset is
-  not modelled, so the reset runs of the testbench compare only what it
-  chooses to.
+- A core reset in mid-traffic. A core reset is a new ``XpicTop``.
+- The cycle timing of an rx reset. The flush is placed at nominal latencies,
+  so a testbench run compares its symbols but not the cycle of the break.
 - Exact overflow. Losses depend on the write side's view of the read
   pointer, which the model takes at a nominal latency, so the overflow
   case is not compared.
@@ -166,3 +238,30 @@ interference on a synthetic channel, the own-switch rules on the references
 and on the two tap banks, and the pairing rules under skew, disagreeing
 heads, a slipped symbol and a partner that stops and returns. Each test was
 seen to fail on a deliberately altered copy of the model.
+
+The tests of the repaired rules run the top with traffic paced at 35 Msym/s:
+
+- rx resets of six core cycles and 0.05 to 1.85 ns at ten phases of the
+  slot, and of 30 to 60 cycles with both demodulators restarting on a frame
+  start. Every pair breaks, the symbols up to and including the formation
+  leave unchanged, and the symbol ``j`` places after the formation uses at
+  most ``j`` nonzero references.
+- A stream declared absent whose first read after its return forms the pair.
+- Skew of 120 to 200 symbols either way at frames of 64, 100, 128 and 256,
+  and dropouts of either stream for 470 to 1,250 symbols at 200 symbols of
+  skew. No word is lost and every paired read pairs the same transmitted
+  symbol.
+- Frames of 63 and 64 symbols against the short-frame bit.
+- The step correction against ``g`` computed from each constellation, no
+  growth of the error without coupling for QPSK beside 256-QAM and 4096-QAM,
+  and a coupling of 0.02 in level units cancelled in steady pairs of modes.
+
+Three strict expected failures list what the rules do not yet meet. A frame
+start among the 16 words a stream keeps when it stops is compared with the
+partner's position after the return, and the comparison aliases after four
+frames, so the wrong stream holds and the leading buffer overflows. Every
+absence break leaves the waiting stream 16 to 20 words of backlog, which
+reads at the source rate never drain, so a second dropout at 200 symbols of
+skew overflows. With each polarization switching among all ten modes on its
+own frames, the step taken from the newest reference alone adds interference
+after the partner moves from a dense mode to a sparse one.
