@@ -89,9 +89,11 @@ Modes 0 to 9 are QPSK, 16, 32, 64, 128, 256, 512, 1024, 2048 and 4096-QAM.
 Codes 10 to 15 are tag errors. A frame whose ``sof`` word carries a code of
 10 or more keeps the mode in use, and the tracker counts a tag error.
 
-A frame is at least 32 symbols long. A shorter frame sets the stream's
-short-frame status bit. Cancellation across a frame shorter than 32 symbols
-is not specified, but no symbol is lost or duplicated.
+A frame is at least 64 symbols long. A shorter frame sets the stream's
+short-frame status bit. Cancellation across a frame shorter than 64 symbols
+is not specified, but no symbol is lost or duplicated. The minimum follows
+from pairing on a 3-bit ``seq``: 200 symbols of skew, plus the few symbols
+that the lagging buffer holds, must stay under four frames.
 
 Constellations and level spacing
 --------------------------------
@@ -251,6 +253,11 @@ register. The lookup and the shift-and-add follow the partition's output
 register, whose path starts late at the end of its clock tree, while the
 path out of the exchange register is otherwise a spine crossing.
 
+The step correction ``c`` of each reference (see Update) is looked up from
+the same two registered modes, beside the shift-and-add. Its register is on
+the ungated clock and loads in the same cycle as the exchange register. It
+drives ``partner_in_step`` with no logic after it.
+
 Canceller
 ---------
 
@@ -262,6 +269,11 @@ Reference
    read paired, and 0 otherwise. ``mode_p(j)`` is the partner's mode of its
    symbol j and ``mode(j+1)`` the receiver's mode of its own symbol j+1, the
    first of its symbols to use ``r(j)``.
+
+Step correction
+   ``c(j) = g(mode_p(j)) - g(mode(j+1))``, sent by the exchange with
+   ``r(j)``, with ``g`` from the table below the step table. It lies between
+   -10 and +10.
 
 Filter
    ``NTAPS`` complex taps ``w_k`` (16-bit I and Q, value ``W / 2^15``). Tap
@@ -307,10 +319,20 @@ Update
       p_k.q = e_q(m).q * r(m-1-k).i - e_q(m).i * r(m-1-k).q
       w_k   = sat16(w_k - ((p_k + bias) >>> s))
 
-   on each axis, with ``s`` the step shift of ``mode(m)`` and ``bias =
-   2^(s-1)`` (0 when ``s = 0``). It is applied after the filter of symbol
-   ``m+D`` and before the filter of symbol ``m+D+1``, so symbol ``n`` uses
-   taps that hold every update from symbols up to ``n-1-D``.
+   on each axis, with ``bias = 2^(s-1)`` (0 when ``s = 0``) and the step
+   shift::
+
+      s = clamp(STEP[mode(m)] + c(m-1), 0, 31)
+
+   ``STEP[mode(m)]`` is the step table's entry for the own mode of symbol
+   ``m``. ``c(m-1)`` is the correction that came with ``r(m-1)``, the newest
+   reference of symbol ``m``'s filter, and is 0 when partner symbol ``m-1``
+   was not read paired. Since a ``STEP`` entry is at most 15, ``s`` is at
+   most 25.
+
+   The update is applied after the filter of symbol ``m+D`` and before the
+   filter of symbol ``m+D+1``, so symbol ``n`` uses taps that hold every
+   update from symbols up to ``n-1-D``.
 
    An update is made only when symbol ``m`` was read paired, cancellation is
    enabled and adaptation is not frozen for the stream, and no own mode
@@ -344,7 +366,7 @@ Step table reset values
      - 7
      - 8
      - 9
-   * - Step shift ``s``
+   * - ``STEP``
      - 10
      - 10
      - 11
@@ -356,8 +378,59 @@ Step table reset values
      - 14
      - 14
 
-A denser mode has a smaller ``h``, so the same physical residual gives a
-larger ``e_q``. The larger shift keeps the adaptation rate about equal.
+The table sets the step for a partner in the same mode. A denser mode has a
+smaller ``h``, so the same physical residual gives a larger ``e_q``. The
+larger shift keeps the adaptation rate about equal.
+
+The reference is in the receiver's scale, so its power is about
+``E|u_p|^2 * h^2``, with ``E|u_p|^2`` the mean of ``|u|^2`` over the
+partner's points (``u`` the odd level indices), while ``e_q`` is about
+``64 * e / h``. The loop gain per tap is then about
+``h * E|u_p|^2 / 2^(s+9)``, and the partner's mode alone would change it by
+a factor of 1365 between QPSK and 4096-QAM. Under the delayed update such a
+spread leaves some pairs of modes unstable and others too slow to cancel.
+The correction ``c`` divides the gain by about ``E|u_p|^2`` and multiplies
+it by the own ``E|u|^2``, so every pair of modes adapts with about the loop
+gain of equal modes, which the step table sets.
+
+``g(m)`` is ``log2(E|u|^2)`` of mode ``m``, rounded to the nearest integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - ``E|u|^2``
+     - 2
+     - 10
+     - 20
+     - 42
+     - 82
+     - 170
+     - 330
+     - 682
+     - 1322
+     - 2730
+   * - ``g``
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
 
 Mode switches
 -------------
@@ -380,8 +453,9 @@ in use. Let symbol ``n`` be that word, with old mode ``a`` and new mode
    Their errors were measured in mode ``a`` units and would otherwise reach
    the taps of mode ``b``.
 5. Every reference in the delay line that was made for mode ``a`` (all of
-   ``r(n-2)`` and older) becomes ``rescale(r, a, b)``. ``r(n-1)`` was made
-   for mode ``b`` by the exchange, since symbol ``n`` is its first user.
+   ``r(n-2)`` and older) becomes ``rescale(r, a, b)``. ``r(n-1)`` and
+   ``c(n-1)`` were made for mode ``b`` by the exchange, since symbol ``n``
+   is their first user.
 
 So the snapshot written back is exactly the taps in use at the swap, and the
 first symbol of the new frame uses only new-scale references.
@@ -394,9 +468,9 @@ afterwards. The pipeline never stalls for a switch.
 Partner switch
 ~~~~~~~~~~~~~~
 
-The partner's side of the exchange ratio follows the mode carried with each
-partner symbol, so it changes on the first symbol of the partner's new
-frame. The receiver needs no action.
+The partner's side of the exchange ratio and of the step correction follows
+the mode carried with each partner symbol, so it changes on the first symbol
+of the partner's new frame. The receiver needs no action.
 
 Snapshot memory
 ~~~~~~~~~~~~~~~
@@ -478,9 +552,10 @@ register to the partner's combiner register is four cycles:
    * - 0
      - combiner register of stream s (drives ``partner_out_``)
    * - 1
-     - exchange register in the top (shifted sum and lost carries)
+     - exchange register in the top (shifted sum and lost carries), and the
+       step correction register beside it
    * - 2
-     - ``partner_in_`` register of the partner (input of the tap-0 multiplier), after the top's correction and saturation
+     - ``partner_in_`` register of the partner (input of the tap-0 multiplier), after the top's lost-carry correction and saturation
    * - 3
      - tap-0 complex product in carry-save form
    * - 4
@@ -495,7 +570,14 @@ Pairing
 
 Each carrier has a pair controller in the top. It reads the two streams of
 the pair in step, symbol for symbol, from the first frame start with the same
-sequence number in both buffers, and adapts only while the pair holds.
+sequence number in both buffers, and adapts only while the pair holds. It
+decides once per slot. A flush of either stream that is seen in any cycle
+since the last decision counts at the next one, so an rx reset of the
+minimum length always breaks the pair.
+
+The position of a stream is the ``seq`` of the last frame start read from
+it, paired or not. It is known from that read until the stream is flushed or
+declared absent.
 
 Paired
    In every slot where both streams are readable, both head symbols are read
@@ -509,23 +591,37 @@ Paired
    symbols, which still fits beside 200 symbols of skew.
 
 Unpaired
-   Each stream is read on its own, without cancellation, up to its next
-   frame start, and holds there while its partner is present. A partner is
-   absent once the stream has waited 16 slots in a row with the partner not
-   readable, and is present again as soon as it is readable. When both heads
-   are frame starts and both are readable:
+   A stream whose head is not a frame start is read whenever it is readable.
+   A stream whose head is a frame start holds there only while its partner
+   is known to be behind, and otherwise reads on. So only the leading stream
+   ever waits, and the lagging one builds no backlog that the skew would
+   have to fit beside. With ``k`` the ``seq`` of the stream's head:
 
-   - equal ``seq``: the pair forms and both are read with cancellation;
-   - ``(seq_a - seq_b) mod 8`` in 1 to 3: stream b lags, so b reads on;
-   - in 5 to 7: stream a reads on;
-   - 4: both read on.
+   - the partner's head is a readable frame start with ``seq`` j: with
+     ``d = (k - j) mod 8``, 0 forms the pair and both are read with
+     cancellation, 1 to 3 hold the stream while the partner reads on, 5 to 7
+     let the stream read on, and 4 lets both read on;
+   - otherwise the stream holds when the partner's position is known and
+     ``(k - position) mod 8`` is 1 to 4, or when nothing has been read from
+     the partner since its position was lost and it is not declared absent.
+     It reads on when the partner is ahead, or is being read before its
+     first frame start.
 
-   A stream whose partner is absent does not hold at frame starts.
+   A partner is absent once the stream has held 16 slots with the partner
+   not readable, counted since the partner was last readable. The stream
+   then reads on, and the partner's position is forgotten. The partner is
+   present again as soon as it is readable. An rx reset keeps the count and
+   the declaration. The words that a stream holds when it is declared absent
+   are read as if inside a frame: they never hold, pair or set its position,
+   since a frame start among them is older than anything its partner reads
+   afterwards and its ``seq`` could alias.
 
-When a pair forms, the references of both delay lines are cleared, since
-the partner's earlier symbols were not read in step. Taps, snapshots and
-modes are kept. Symbols read without cancellation use references of zero
-and make no update.
+When a pair forms, the references of both delay lines are cleared, including
+those that updates still pending need, so those updates change nothing. The
+partner's earlier symbols were not read in step. This holds for every
+formation after every break, whether or not the stream was read unpaired in
+between. Taps, snapshots and modes are kept. Symbols read without
+cancellation use references of zero and make no update.
 
 A stream whose cancellation is disabled in the control register still pairs,
 and its partner's reference still flows, but its own symbols leave with
@@ -552,7 +648,10 @@ and is released through a two-flop synchronizer in every level that uses it.
        counters are kept. The demodulator ``tready`` outputs are low. The
        configuration port keeps working.
    * - Release of either
-     - Each pair is formed again on the next common frame.
+     - Each pair forms again by the rules of pairing: on the first common
+       frame start when both demodulators restart on it, otherwise on the
+       first one that the leading stream reaches after the lagging stream
+       has passed a frame start.
 
 The write side of every input buffer is reset by either reset: it takes the
 AND of the two raw resets through its own ``rx_clk`` synchronizer, so the

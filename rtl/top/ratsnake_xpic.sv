@@ -152,6 +152,7 @@ module ratsnake_xpic #(
     logic [3:0]       partner_out_valid;
     logic [3:0][15:0] partner_in_i;
     logic [3:0][15:0] partner_in_q;
+    logic [3:0][4:0]  partner_in_step;
     logic [3:0]       partner_in_valid;
 
     logic             config_write;
@@ -226,6 +227,7 @@ module ratsnake_xpic #(
             .flush          (tracker_flush[FIRST +: 2]),
             .head_sof       (tracker_head_sof[FIRST +: 2]),
             .head_seq       (tracker_head_seq[FIRST +: 2]),
+            .fill           (tracker_fill[FIRST +: 2]),
             .read           (tracker_read[FIRST +: 2]),
             .cancel         (tracker_cancel[FIRST +: 2]),
             .pair_break     (carrier_break),
@@ -237,7 +239,9 @@ module ratsnake_xpic #(
 
         assign pair_break[FIRST +: 2] = {2{carrier_break}};
 
-        partner_exchange u_exchange (
+        partner_exchange #(
+            .TAPS (TAPS)
+        ) u_exchange (
             .clk           (core_clk),
             .rst_n         (core_reset_n),
             .test_mode     (test_mode),
@@ -249,6 +253,7 @@ module ratsnake_xpic #(
             .out_valid     (partner_out_valid[FIRST +: 2]),
             .in_i          (partner_in_i[FIRST +: 2]),
             .in_q          (partner_in_q[FIRST +: 2]),
+            .in_step       (partner_in_step[FIRST +: 2]),
             .in_valid      (partner_in_valid[FIRST +: 2])
         );
 
@@ -467,6 +472,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[0]),
         .partner_in_i          (partner_in_i[0]),
         .partner_in_q          (partner_in_q[0]),
+        .partner_in_step       (partner_in_step[0]),
         .partner_in_valid      (partner_in_valid[0]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -509,6 +515,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[1]),
         .partner_in_i          (partner_in_i[1]),
         .partner_in_q          (partner_in_q[1]),
+        .partner_in_step       (partner_in_step[1]),
         .partner_in_valid      (partner_in_valid[1]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -551,6 +558,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[2]),
         .partner_in_i          (partner_in_i[2]),
         .partner_in_q          (partner_in_q[2]),
+        .partner_in_step       (partner_in_step[2]),
         .partner_in_valid      (partner_in_valid[2]),
         .config_write          (config_write),
         .config_address        (config_address),
@@ -593,6 +601,7 @@ module ratsnake_xpic #(
         .partner_out_valid     (partner_out_valid[3]),
         .partner_in_i          (partner_in_i[3]),
         .partner_in_q          (partner_in_q[3]),
+        .partner_in_step       (partner_in_step[3]),
         .partner_in_valid      (partner_in_valid[3]),
         .config_write          (config_write),
         .config_address        (config_address),
