@@ -675,6 +675,8 @@ def run_case(case):
             raise ModelError("%s: a buffer reaches %d words" % (case.name, max(plan.peak)))
         if any(canceller.lost_updates for canceller in top.cancellers):
             raise ModelError("%s: a pair formed with an update still pending" % case.name)
+        if any(window.crowded for window in top.windows):
+            raise ModelError("%s: three partner modes in one step window" % case.name)
     if case.timing_check:
         check_timing(case, rx, plan)
 

@@ -1,9 +1,8 @@
 from collections import deque
 from dataclasses import dataclass
 
-from xpic_arith import (MODE_COUNT, RESET_SCALE, RESET_STEP, decision, filter_output, quantize,
-                        rescale_complex, saturate, step_correction, step_shift, tap_update, to_signed,
-                        to_unsigned)
+from xpic_arith import (MODE_COUNT, POWER_SHIFT, RESET_SCALE, RESET_STEP, decision, filter_output, quantize,
+                        rescale_complex, saturate, step_shift, tap_update, to_signed, to_unsigned)
 from xpic_registers import (ConfigPort, ID_VALUE, STATUS_ABSENT, STATUS_BAD_CRC, STATUS_LOST,
                             STATUS_MALFORMED, STATUS_PAIR_BREAK, STATUS_SEQ_GAP, STATUS_SHORT_FRAME,
                             STATUS_TAG_ERROR)
@@ -131,6 +130,22 @@ def exchange(z, mode_from, mode_to, scales):
     return rescale_complex(z, scales[mode_from], scales[mode_to])
 
 
+class ModeWindow:
+    """g of the modes of a stream's last NTAPS outputs, from which its partner's step is corrected."""
+
+    def __init__(self, ntaps=8):
+        self.exponents = deque(maxlen=ntaps)
+        self.crowded = 0             # windows that held more than two modes
+
+    def push(self, mode):
+        self.exponents.append(POWER_SHIFT[mode])
+        if len(set(self.exponents)) > 2:
+            self.crowded += 1
+
+    def correction(self, receiver_mode):
+        return max(self.exponents) - POWER_SHIFT[receiver_mode]
+
+
 def output_word(word, z):
     return (word & 0xFF000000) | to_unsigned(z[0], 12) << 12 | to_unsigned(z[1], 12)
 
@@ -155,22 +170,39 @@ class PairControl:
         self.absent = [False, False]     # partner of stream x declared absent
         self.waited = [0, 0]
         self.position = [None, None]     # seq of the last frame start read from stream x
+        self.started = [False, False]    # stream x read since its position was lost
+        self.stale = [0, 0]              # words stream x kept when it was declared absent
         self.actions = []
 
-    def slot(self, readable, heads, flushing=(False, False)):
+    def slot(self, readable, heads, flushing=(False, False), fill=(0, 0)):
         """Decide one slot and return the local streams read in it."""
-        absent_before = list(self.absent)
+        self.absent_before = list(self.absent)
+
+        # The words kept when a stream is declared absent are older than anything its partner
+        # reads afterwards, so a frame start among them could alias and is not taken as one.
+        starts = [readable[x] and is_sof(heads[x]) and not self.stale[x] for x in (0, 1)]
         if self.paired:
             reads = self.slot_paired(readable, heads, flushing)
         else:
-            reads = self.slot_unpaired(readable, heads)
+            reads = self.slot_unpaired(readable, heads, starts)
 
-        # positions
+        # positions and stale words
         for x in (0, 1):
-            if flushing[x] or (self.absent[1 - x] and not absent_before[1 - x]):
+            declared = self.absent[1 - x] and not self.absent_before[1 - x]
+            if flushing[x]:
+                self.stale[x] = 0
+            elif declared:
+                self.stale[x] = fill[x]
+            elif x in reads and self.stale[x]:
+                self.stale[x] -= 1
+
+            if flushing[x] or declared:
                 self.position[x] = None
-            elif x in reads and is_sof(heads[x]):
-                self.position[x] = word_seq(heads[x])
+                self.started[x] = False
+            elif x in reads:
+                self.started[x] = True
+                if starts[x]:
+                    self.position[x] = word_seq(heads[x])
         return reads
 
     def slot_paired(self, readable, heads, flushing):
@@ -201,33 +233,35 @@ class PairControl:
                 self.actions.append(("break", "absent", waiting))
         return ()
 
-    def partner_behind(self, x, readable, heads):
-        if readable[0] and readable[1] and is_sof(heads[0]) and is_sof(heads[1]):
+    def partner_behind(self, x, heads, starts):
+        if starts[0] and starts[1]:
             difference = (word_seq(heads[x]) - word_seq(heads[1 - x])) % 8
             return 1 <= difference <= 3
         position = self.position[1 - x]
-        return position is not None and 1 <= (word_seq(heads[x]) - position) % 8 <= 4
+        if position is None:
+            return not self.started[1 - x] and not self.absent_before[x]
+        return 1 <= (word_seq(heads[x]) - position) % 8 <= 4
 
-    def slot_unpaired(self, readable, heads):
+    def slot_unpaired(self, readable, heads, starts):
         for x in (0, 1):
             if readable[1 - x]:
                 self.absent[x] = False
                 self.waited[x] = 0
 
-        if readable[0] and readable[1] and is_sof(heads[0]) and is_sof(heads[1]) \
-                and word_seq(heads[0]) == word_seq(heads[1]):
+        if starts[0] and starts[1] and word_seq(heads[0]) == word_seq(heads[1]):
             self.paired = True
             self.skipped = 0
             self.actions.append(("form",))
             self.actions.append(("read", ((0, True), (1, True))))
             return (0, 1)
 
-        # A stream at a frame start holds only while its partner is known to be behind.
+        # A stream at a frame start holds only while its partner is known to be behind, or has
+        # not been read since its position was lost and is not declared absent.
         reads = []
         for x in (0, 1):
             if not readable[x]:
                 continue
-            if is_sof(heads[x]) and self.partner_behind(x, readable, heads):
+            if starts[x] and self.partner_behind(x, heads, starts):
                 if not readable[1 - x]:
                     self.waited[x] += 1
                     if self.waited[x] >= ABSENCE_SLOTS:
@@ -388,8 +422,9 @@ def plan_reads(rx, timing=Timing(), tail_cycles=4000, resets=()):
 
         for carrier, control in enumerate(controls):
             pair = (2 * carrier, 2 * carrier + 1)
+            fill = (visible[pair[0]] - reads[pair[0]], visible[pair[1]] - reads[pair[1]])
             for x in control.slot((readable[pair[0]], readable[pair[1]]), (heads[pair[0]], heads[pair[1]]),
-                                  (flushing, flushing)):
+                                  (flushing, flushing), fill):
                 reads[pair[x]] += 1
                 read_times[pair[x]].append(now)
         previous = now
@@ -426,6 +461,7 @@ class XpicTop:
         self.malformed_count = 0
         self.cancellers = [Canceller(ntaps, DELAY, self.scales, self.steps) for _ in range(STREAMS)]
         self.trackers = [Tracker() for _ in range(STREAMS)]
+        self.windows = [ModeWindow(ntaps) for _ in range(STREAMS)]
         self.paired = [False] * CARRIERS
         self.readable = [False] * STREAMS
         self.fill = [0] * STREAMS
@@ -573,6 +609,7 @@ class XpicTop:
                     partner_index = before[pair[1 - x]] if paired else None
                     self.trace[stream].append((index[stream], paired, partner_index))
                     results[stream] = (z, self.cancellers[stream].mode)
+                    self.windows[stream].push(self.cancellers[stream].mode)
                     index[stream] += 1
 
                 # partner exchange
@@ -584,7 +621,7 @@ class XpicTop:
                         following = accepted[stream][index[stream]] if index[stream] < len(accepted[stream]) else None
                         receiver_mode = canceller.next_mode(following)
                         reference = exchange(partner_z, partner_mode, receiver_mode, self.scales)
-                        correction = step_correction(partner_mode, receiver_mode)
+                        correction = self.windows[pair[1 - x]].correction(receiver_mode)
                     else:
                         reference = (0, 0)
                         correction = 0
