@@ -5,8 +5,8 @@ import random
 import pytest
 
 from traffic import schedule
-from xpic_arith import POWER_SHIFT, step_correction
-from xpic_model import Canceller, XpicTop, exchange, make_word, to_signed
+from xpic_arith import POWER_SHIFT
+from xpic_model import Canceller, ModeWindow, XpicTop, exchange, make_word, to_signed
 
 HALF_SPACING = (768, 384, 256, 192, 128, 96, 64, 48, 32, 24)
 LEVELS = (2, 4, 6, 8, 12, 16, 24, 32, 48, 64)
@@ -42,12 +42,14 @@ def channel(generator, modes_own, levels_own, levels_partner, sigma=2.0):
 def run_pair(words, cancellers, log=None):
     """Read both streams paired, symbol for symbol, with the partner exchange between them."""
     outputs = ([], [])
+    windows = (ModeWindow(cancellers[0].ntaps), ModeWindow(cancellers[1].ntaps))
     for n in range(len(words[0])):
         results = []
         for x in (0, 1):
             z, error = cancellers[x].process(words[x][n], True)
             outputs[x].append(z)
             results.append((z, cancellers[x].mode))
+            windows[x].push(cancellers[x].mode)
             if log is not None:
                 log[x].append((list(cancellers[x].taps), list(cancellers[x].last_references), error,
                                [None if s is None else tuple(s) for s in cancellers[x].snapshot]))
@@ -56,7 +58,7 @@ def run_pair(words, cancellers, log=None):
             z, mode = results[1 - x]
             receiver_mode = cancellers[x].next_mode(following)
             cancellers[x].push_reference(exchange(z, mode, receiver_mode, cancellers[x].scales),
-                                         step_correction(mode, receiver_mode))
+                                         windows[1 - x].correction(receiver_mode))
     return outputs
 
 
@@ -250,6 +252,20 @@ def run_switching(seed, count):
     return ratios
 
 
+def test_step_window_keeps_the_largest_partner_mode_for_ntaps_symbols():
+    window = ModeWindow(8)
+    window.push(0)
+    assert window.correction(0) == 0
+    for _ in range(8):
+        window.push(9)
+    for _ in range(7):
+        window.push(0)
+        assert window.correction(0) == POWER_SHIFT[9] - POWER_SHIFT[0]
+    window.push(0)
+    assert window.correction(0) == 0
+    assert window.correction(5) == POWER_SHIFT[0] - POWER_SHIFT[5]
+
+
 @pytest.mark.parametrize("own, partner", [(0, 5), (5, 0), (1, 7), (7, 1), (1, 9), (4, 8)])
 def test_small_coupling_cancelled_in_steady_pairs(own, partner):
     generator = random.Random(own * 10 + partner)
@@ -275,9 +291,6 @@ def test_small_coupling_cancelled_in_steady_pairs(own, partner):
         assert residual / sum(abs(0.02 * levels[1 - x][n - 1] * h) ** 2 for n in tail) < 0.5, x
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "The step takes only the correction of the newest reference, so after the partner switches from a "
-    "dense mode to a sparse one the next updates apply a small shift to older dense-mode references"))
 @pytest.mark.parametrize("seed", range(4))
 def test_small_coupling_cancelled_with_independent_switching(seed):
     assert max(run_switching(seed, 94 * FRAME)) < 0.5

@@ -168,14 +168,7 @@ def test_skew_pairs_on_same_frame(frame, skew):
 
 
 # DROPOUTS AT 200 SYMBOLS OF SKEW
-STALE_FRAME_START = pytest.mark.xfail(strict=True, reason=(
-    "A frame start among the 16 words kept from before the dropout is compared by seq with the "
-    "partner's position, which aliases after 4 frames or more, so the wrong stream holds"))
-
-
-@pytest.mark.parametrize("offset, length", [(50, 470), (50, 1250), (50, 790),
-                                            pytest.param(8, 630, marks=STALE_FRAME_START),
-                                            pytest.param(8, 1010, marks=STALE_FRAME_START)])
+@pytest.mark.parametrize("offset, length", [(50, 470), (50, 1250), (50, 790), (8, 630), (8, 1010)])
 @pytest.mark.parametrize("skew", [200, -200])
 @pytest.mark.parametrize("dropped", [0, 1])
 def test_dropout_pairs_again_without_loss(dropped, skew, length, offset):

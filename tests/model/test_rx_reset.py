@@ -90,9 +90,10 @@ def test_formation_after_rx_reset_clears_references(cycles):
         assert check_clean_formation(events, stream) == symbols[restart][1]
 
 
-def test_formation_on_first_read_of_absent_stream_clears_references():
+def test_formation_after_absence_clears_references():
     # V stops 15 symbols after a frame start, so that frame start heads its 16 kept words,
     # and resumes with H eight frames later, when H's next frame start has the same seq.
+    # The kept words are read unpaired, and the pair forms on the first fresh frame start.
     count = 40 * FRAME
     h_symbols, v_symbols = coupled_symbols(random.Random(3), count, FRAME, 1)
     stop = 12 * FRAME + 16
@@ -104,12 +105,15 @@ def test_formation_on_first_read_of_absent_stream_clears_references():
     assert top.status >> 18 & 1
     trace = top.trace[1]
     first_after = next(n for n, (index, _, _) in enumerate(trace) if index >= stop - 16)
-    index, paired, partner_index = trace[first_after]
-    assert paired and index == stop - 16
-    assert word_seq(plan.accepted[1][index]) == word_seq(plan.accepted[0][partner_index])
-    assert top.fec[1][first_after] == plan.accepted[1][index]
+    formation = next(n for n in range(first_after, len(trace)) if trace[n][1])
+    for n in range(first_after, formation + 1):
+        assert top.fec[1][n] == plan.accepted[1][trace[n][0]]
+    index, _, partner_index = trace[formation]
+    word = plan.accepted[1][index]
+    assert is_sof(word) and word == v_symbols[resume][1]
+    assert word_seq(word) == word_seq(plan.accepted[0][partner_index])
     for j in range(8):
-        assert top.reference_counts[1][first_after + j] <= j
+        assert top.reference_counts[1][formation + j] <= j
 
 
 # FRAME LENGTH
@@ -119,3 +123,32 @@ def test_short_frame_bit(frame, short):
     top = XpicTop()
     top.run_traffic([schedule(symbols, BASE), [], [], []])
     assert bool(top.status >> STATUS_SHORT_FRAME & 1) == short
+
+
+# PARTNER NOT YET STARTED
+@pytest.mark.parametrize("lag", [1, 2, 3])
+def test_first_stream_waits_for_unstarted_partner(lag):
+    # After an rx reset both demodulators restart on the same frame start, V a few symbols late.
+    count = 40 * FRAME
+    h_symbols, v_symbols = coupled_symbols(random.Random(lag), count, FRAME, 1)
+    stop = 20 * FRAME + 30
+    restart = 24 * FRAME
+    start = arrival_cycle(stop, BASE) * RX_PERIOD
+    length = 40 * CORE_PERIOD
+    rx = [schedule(h_symbols, BASE, [(stop, restart)]), schedule(v_symbols, BASE + lag, [(stop, restart)]), [], []]
+    top = XpicTop()
+    plan = top.run_traffic(rx, resets=[(start, length)])
+
+    actions, events = carrier_events(top, plan, 0)
+    assert ("absent", 0) not in actions
+    for stream, symbols in zip((0, 1), (h_symbols, v_symbols)):
+        assert check_clean_formation(events, stream) == symbols[restart][1]
+
+
+def test_partner_that_never_starts_is_declared_absent():
+    symbols = frame_symbols(0, 20 * FRAME, FRAME)
+    top = XpicTop()
+    plan = top.run_traffic([schedule(symbols, BASE), [], [], []])
+    assert plan.actions[0][0] == ("absent", 0)
+    assert top.status >> 18 & 1
+    assert len(top.trace[0]) == 20 * FRAME - 16
