@@ -66,8 +66,9 @@ Update step
 
 The step follows the partner's constellation as well as the own one. With
 each reference ``r(j)`` the exchange sends the correction
-``c(j) = g(mode_p(j)) - g(mode(j+1))``, where ``g`` is log2 of the mean
-``|u|^2`` of a mode's points, rounded:
+``c(j) = max{g(mode_p(i)) : i = j-NTAPS+1 .. j} - g(mode(j+1))``, the largest
+``g`` over the partner's last ``NTAPS`` outputs less the receiver's, where
+``g`` is log2 of the mean ``|u|^2`` of a mode's points, rounded:
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +98,17 @@ each reference ``r(j)`` the exchange sends the correction
 
 The update of symbol ``m`` shifts by
 ``s = clamp(STEP[mode(m)] + c(m-1), 0, 31)``, with ``c(m-1)`` the correction
-that came with ``r(m-1)``. ``STEP`` keeps its reset values, which set the
+that came with ``r(m-1)``, or 0 when ``r(m-1)`` did not arrive. ``STEP`` keeps its reset values, which set the
 rate for equal modes, and the correction keeps the loop gain
 ``h * E|u_p|^2 / 2^s`` about the same for every pair of modes. The canceller
 holds the newest correction beside its delay line (``push_reference`` takes
-it as a second argument, 0 by default).
+it as a second argument, 0 by default). ``ModeWindow`` keeps the ``g`` of a
+stream's last ``NTAPS`` outputs. Every output counts, paired or not, from the
+core reset on. Taking the largest ``g`` keeps the update stable in the first
+symbols after a partner switches to a sparser mode, while older references of
+the denser mode are still in the filter. Since frames are at least 64 symbols
+long, a window holds at most two modes, which is what the RTL's exchange
+keeps.
 
 Pairing and rx resets
 ---------------------
@@ -116,8 +123,15 @@ The pair controller applies these rules:
   forms the pair, a difference of 1 to 3 holds the stream that is ahead, and
   a difference of 4 lets both read on. Against a partner that is not at a
   readable frame start, the stream holds when ``(seq - position) mod 8`` is
-  1 to 4, and reads on when the partner is ahead, absent or of unknown
-  position.
+  1 to 4. With the partner's position unknown it holds only while nothing
+  has been read from the partner since the position was lost and the
+  partner is not declared absent. Otherwise it reads on.
+- A holding stream counts the slots with its partner unreadable, from 0
+  again whenever the partner is readable, and declares the partner absent
+  at 16.
+- The words a stream holds when it is declared absent (its fill at that
+  decision) are read as if inside a frame. They never hold, pair or set the
+  position. A flush clears their count.
 - A flush seen in any cycle since the last decision counts at the next
   decision. A flushed stream is not readable, and a pair breaks there.
 - Every formation clears both delay lines, including the references that
@@ -196,6 +210,7 @@ which symbol-level expectations are exact:
   that certainly fire the absence timeout,
 - a lost word, or a buffer holding more than 240 words,
 - a pair formed while an update of one of its streams is pending,
+- three partner modes within one step window,
 - a frame start among the last 16 words of a stream, which stay in its
   buffer and could be prefetched,
 - an active-tap readback of a stream whose last updates may still be
@@ -246,22 +261,22 @@ The tests of the repaired rules run the top with traffic paced at 35 Msym/s:
   start. Every pair breaks, the symbols up to and including the formation
   leave unchanged, and the symbol ``j`` places after the formation uses at
   most ``j`` nonzero references.
-- A stream declared absent whose first read after its return forms the pair.
+- Restarts with V one to three symbols behind H, which form on the common
+  frame start, and a partner that never starts, which is declared absent.
+- A stream declared absent whose kept words are read unpaired and unchanged
+  before the pair forms on a new frame start.
 - Skew of 120 to 200 symbols either way at frames of 64, 100, 128 and 256,
   and dropouts of either stream for 470 to 1,250 symbols at 200 symbols of
-  skew. No word is lost and every paired read pairs the same transmitted
-  symbol.
+  skew, including frame starts among the kept words. No word is lost and
+  every paired read pairs the same transmitted symbol.
 - Frames of 63 and 64 symbols against the short-frame bit.
 - The step correction against ``g`` computed from each constellation, no
   growth of the error without coupling for QPSK beside 256-QAM and 4096-QAM,
-  and a coupling of 0.02 in level units cancelled in steady pairs of modes.
+  and a coupling of 0.02 in level units cancelled in steady pairs of modes
+  and with each polarization switching among all ten modes on its own
+  frames.
 
-Three strict expected failures list what the rules do not yet meet. A frame
-start among the 16 words a stream keeps when it stops is compared with the
-partner's position after the return, and the comparison aliases after four
-frames, so the wrong stream holds and the leading buffer overflows. Every
+One strict expected failure lists what the rules do not yet meet. Every
 absence break leaves the waiting stream 16 to 20 words of backlog, which
 reads at the source rate never drain, so a second dropout at 200 symbols of
-skew overflows. With each polarization switching among all ten modes on its
-own frames, the step taken from the newest reference alone adds interference
-after the partner moves from a dense mode to a sparse one.
+skew overflows.
