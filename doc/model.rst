@@ -103,8 +103,8 @@ rate for equal modes, and the correction keeps the loop gain
 ``h * E|u_p|^2 / 2^s`` about the same for every pair of modes. The canceller
 holds the newest correction beside its delay line (``push_reference`` takes
 it as a second argument, 0 by default). ``ModeWindow`` keeps the ``g`` of a
-stream's last ``NTAPS`` outputs. Every output counts, paired or not, from the
-core reset on. Taking the largest ``g`` keeps the update stable in the first
+stream's last ``NTAPS`` outputs read paired, the only ones that reach the
+exchange, from the core reset on. Taking the largest ``g`` keeps the update stable in the first
 symbols after a partner switches to a sparser mode, while older references of
 the denser mode are still in the filter. Since frames are at least 64 symbols
 long, a window holds at most two modes, which is what the RTL's exchange

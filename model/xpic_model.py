@@ -131,7 +131,7 @@ def exchange(z, mode_from, mode_to, scales):
 
 
 class ModeWindow:
-    """g of the modes of a stream's last NTAPS outputs, from which its partner's step is corrected."""
+    """g of the modes of a stream's last NTAPS outputs read paired, from which its partner's step is corrected."""
 
     def __init__(self, ntaps=8):
         self.exponents = deque(maxlen=ntaps)
@@ -609,7 +609,8 @@ class XpicTop:
                     partner_index = before[pair[1 - x]] if paired else None
                     self.trace[stream].append((index[stream], paired, partner_index))
                     results[stream] = (z, self.cancellers[stream].mode)
-                    self.windows[stream].push(self.cancellers[stream].mode)
+                    if paired:
+                        self.windows[stream].push(self.cancellers[stream].mode)
                     index[stream] += 1
 
                 # partner exchange
