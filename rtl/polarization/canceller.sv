@@ -403,7 +403,9 @@ module canceller #(
     // register of the loop. The step correction that comes with it is held
     // and taken in the same way. Taking them clears the holding registers, so
     // a symbol whose partner symbol was not read paired sees a reference of
-    // zero and a correction of zero.
+    // zero and a correction of zero. A formation clears them too, since a
+    // reference that arrived after the last read before the break would
+    // otherwise reach the formation symbol's tap 0.
     logic [31:0] partner_held;
     logic [31:0] partner_reference;
     logic [4:0]  partner_step_held;
@@ -416,7 +418,7 @@ module canceller #(
         if (!rst_n) begin
             partner_held      <= '0;
             partner_step_held <= '0;
-        end else if (stage[4]) begin
+        end else if (stage[4] || (stage[0] && clear_now)) begin
             partner_held      <= '0;
             partner_step_held <= '0;
         end else if (partner_in_valid) begin
