@@ -16,7 +16,7 @@ module fec_stream_checker #(
     input  logic        fec_tvalid,
     input  logic [15:0] error_data,
     input  logic        error_valid,
-    input  logic        use_after,          // expected files of the follow-on case
+    input  string       case_folder,        // case whose files are used, loaded when it changes
     input  logic        exact_enable,       // compare with the expected files
     input  logic        final_check,
     input  logic        switch_request,     // look for a mode switch among the next words due
@@ -49,13 +49,12 @@ module fec_stream_checker #(
     longint      last_output_cycle;
     logic [3:0]  mode_in_use;
     logic        expected_loaded;
-    logic        after_loaded;
+    string       loaded_folder;
     logic        final_done;
     logic [31:0] fec_held;          // data the outputs must show between transfers
     logic [15:0] error_held;
     logic        reset_seen;
-    string       test_name;
-    string       follow_name;    // case loaded by use_after
+    logic        plain_due;         // no frame start output yet since the last flush
 
     // CASE FILES
     function automatic int count_values(string path);
@@ -130,16 +129,15 @@ module fec_stream_checker #(
         last_switch_cycle = -1;
         mode_in_use       = 4'd0;
         switch_ahead      = 1'b0;
-        after_loaded      = 1'b0;
+        loaded_folder     = "";
         final_done        = 1'b0;
         fec_held          = '0;
         error_held        = '0;
         reset_seen        = 1'b0;
-        if (!$value$plusargs("test=%s", test_name))
-            fail("no +test given");
-        if (!$value$plusargs("then=%s", follow_name))
-            follow_name = {test_name, "_after"};
-        load(test_name);
+        plain_due         = 1'b0;
+        expected_loaded   = 1'b0;
+        expected_count    = 0;
+        input_count       = 0;
     end
 
     // INPUT WORDS TAKEN
@@ -159,6 +157,7 @@ module fec_stream_checker #(
     always @(negedge rx_rst_n or negedge core_rst_n) begin
         flush_index = accepted_count;
         flush_cycle = cycle;
+        plain_due   = 1'b1;
         if (!core_rst_n) begin
             fec_held          = '0;
             error_held        = '0;
@@ -199,10 +198,10 @@ module fec_stream_checker #(
     always @(posedge core_clk) begin
         cycle++;
 
-        if (use_after && !after_loaded) begin
-            after_loaded = 1'b1;
-            final_done   = 1'b0;
-            load(follow_name);
+        if (case_folder != loaded_folder) begin
+            loaded_folder = case_folder;
+            final_done    = 1'b0;
+            load(case_folder);
         end
 
         // Between transfers the data hold the last word sent, and 0 from a core reset on.
@@ -241,6 +240,17 @@ module fec_stream_checker #(
             if (fec_tdata[31:24] !== accepted_words[match_index][31:24])
                 fail($sformatf("output %0d carries tags %h, input word %0d has %h (%h)", output_count,
                                fec_tdata[31:24], match_index, accepted_words[match_index][31:24], accepted_words[match_index]));
+
+            // A flush breaks every pair and the next formation clears the delay lines, so
+            // no symbol taken after it is cancelled before the first frame start.
+            if (plain_due && match_index >= flush_index) begin
+                if (fec_tdata !== accepted_words[match_index])
+                    fail($sformatf("output %0d (%h) of input word %0d, %0d words after the last flush, differs from the input %h",
+                                   output_count, fec_tdata, match_index, match_index - flush_index,
+                                   accepted_words[match_index]));
+                if (fec_tdata[31])
+                    plain_due = 1'b0;
+            end
             match_index++;
             if (fec_tdata[31]) begin
                 frame_count++;

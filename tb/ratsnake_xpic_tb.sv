@@ -25,6 +25,8 @@ module ratsnake_xpic_tb;
     localparam int  RX_RESET_SPACING  = 240;
     localparam int  SWITCH_WINDOW     = 64;     // words due, searched for a mode switch before the tap readback
     localparam int  RESPONSE_LATENCY  = 4;      // last packet word taken to the header of a register response
+    localparam int  RESET_CAPACITY    = 64;     // entries of a reset schedule
+    localparam int  PAIR_READ_EDGES   = 12;     // release to the edge that takes the last word of the PAIR_STATE read
 
     localparam logic [31:0] ID_VALUE         = 32'h5850_4943;
     localparam logic [31:0] PARAMETERS_VALUE = 32'h0010_0308;
@@ -134,7 +136,7 @@ module ratsnake_xpic_tb;
     logic [3:0] force_offer   = '0;
     logic [3:0] exact_enable  = '0;
     logic [3:0] exact_stop    = '0;     // set for a carrier once the overflow case loses one of its words
-    logic       use_after     = 1'b0;
+    string      case_folder   = "";
     logic       final_check   = 1'b0;
     logic       switch_request = 1'b0;
 
@@ -158,7 +160,7 @@ module ratsnake_xpic_tb;
             .rx_clk         (rx_clk),
             .enable         (driver_enable[s]),
             .force_offer    (force_offer[s]),
-            .use_after      (use_after),
+            .case_folder    (case_folder),
             .tvalid         (rx_tvalid[s]),
             .tdata          (rx_tdata[s]),
             .tready         (rx_tready[s]),
@@ -183,7 +185,7 @@ module ratsnake_xpic_tb;
             .fec_tvalid     (fec_tvalid[s]),
             .error_data     (error_data[s]),
             .error_valid    (error_valid[s]),
-            .use_after      (use_after),
+            .case_folder    (case_folder),
             .exact_enable   (exact_enable[s] & ~exact_stop[s]),
             .final_check    (final_check),
             .switch_request (switch_request),
@@ -216,6 +218,8 @@ module ratsnake_xpic_tb;
     logic [15:0] ready_seed;
     logic [31:0] flags;
     longint      watchdog_cycles;
+    logic [63:0] resets          [0:RESET_CAPACITY];
+    int          reset_count;
 
     function automatic int count_values(string path);
         int          fd;
@@ -271,13 +275,30 @@ module ratsnake_xpic_tb;
             fail($sformatf("%s announces %0d entries and holds %0d", path, cfg_out[0], values - 1));
         cfg_out_count = values - 1;
         cfg_out_index = 0;
+
+        path        = $sformatf("tests/cases/%s/resets.hex", folder);
+        values      = count_values(path);
+        reset_count = 0;
+        if (values == 0 || values > RESET_CAPACITY + 1)
+            fail($sformatf("cannot read %s", path));
+        if (values > 0) begin
+            $readmemh(path, resets, 0, values - 1);
+            if (resets[0] != 64'(values - 1))
+                fail($sformatf("%s announces %0d entries and holds %0d", path, resets[0], values - 1));
+            reset_count = values - 1;
+        end
     endtask
 
     // CYCLE COUNT
     longint cycle = 0;
 
+    longint rx_cycle = 0;
+
     always @(posedge core_clk)
         cycle <= cycle + 1;
+
+    always @(posedge rx_clk)
+        rx_cycle <= rx_cycle + 1;
 
     // The sequences below drive inputs DRIVE_NS after a core_clk edge and
     // sample outputs at the edge itself.
@@ -698,9 +719,13 @@ module ratsnake_xpic_tb;
     // TRAFFIC
     bit traffic_present;
 
+    longint traffic_start_rx;
+
     task automatic set_driver_enable(logic [3:0] value);
         @(posedge rx_clk);
         #(DRIVE_NS);
+        if (driver_enable == '0)
+            traffic_start_rx = rx_cycle;
         driver_enable = value;
         tick();
     endtask
@@ -1051,6 +1076,70 @@ module ratsnake_xpic_tb;
         end
     endtask
 
+    // RX_CLK RESET SCHEDULE
+    // Entry of resets.hex: 63:44 rx_clk cycles from the start of the traffic, 43:40 the
+    // stream whose next output times the reset (15 for none), 39:36 core_clk edges after
+    // it, 35:24 ps from that edge to the fall, 23:16 core_clk periods and 15:0 ps low.
+    task automatic play_reset_schedule();
+        logic [63:0] entry;
+        int          stream;
+        real         fall_ns;
+        real         low_ns;
+
+        for (int k = 1; k <= reset_count; k++) begin
+            entry  = resets[k];
+            stream = int'(entry[43:40]);
+            while (rx_cycle - traffic_start_rx < longint'(entry[63:44])) begin
+                tick();
+                if (drivers_done())
+                    fail($sformatf("%s ends before its rx_clk reset %0d", case_folder, k));
+            end
+            read_registers(ADDRESS_PAIR_STATE, 1);
+            if (response_data[0][1:0] != 2'b11)
+                fail($sformatf("PAIR_STATE %h before rx_clk reset %0d: the pairs are not formed", response_data[0], k));
+
+            // An output keeps a fixed distance to the read slot of its stream.
+            if (stream < 4) begin
+                do
+                    @(posedge core_clk);
+                while (fec_tvalid[stream] !== 1'b1);
+            end else begin
+                @(posedge core_clk);
+            end
+            repeat (int'(entry[39:36])) @(posedge core_clk);
+            fall_ns = real'(entry[35:24]) / 1000.0;
+            low_ns  = real'(entry[23:16]) * core_period_ns + real'(entry[15:0]) / 1000.0;
+            #(fall_ns);
+            exact_enable = '0;
+            input_strict = 1'b0;
+            rx_rst_n     = 1'b0;
+            #(low_ns);
+            rx_rst_n = 1'b1;
+
+            // The read's three words are taken at the edges before PAIR_READ_EDGES.
+            repeat (PAIR_READ_EDGES - 3) @(posedge core_clk);
+            #(DRIVE_NS);
+            read_registers(ADDRESS_PAIR_STATE, 1);
+            $display("rx_clk reset %0d: %0.3f ns low from %0.3f ns after a core_clk edge, PAIR_STATE %h after the release",
+                     k, low_ns, fall_ns, response_data[0]);
+            if (response_data[0][1:0] != 2'b00)
+                fail($sformatf("PAIR_STATE %h %0d cycles after rx_clk reset %0d (%0.3f ns low): a pair is still formed",
+                               response_data[0], PAIR_READ_EDGES, k, low_ns));
+            disturbance_cycle = '{cycle, cycle};
+        end
+    endtask
+
+    // REFUSED WORDS
+    // A compared case loses no word, so the first one refused fails the run.
+    bit input_strict = 1'b0;
+    int lost_start [4];
+
+    always @(posedge rx_clk)
+        for (int s = 0; s < 4; s++)
+            if (input_strict && lost_count[s] != lost_start[s])
+                fail($sformatf("s_axis_rx%0d refused word %0d of %s (tready low with tvalid high)",
+                               s, offered_count[s] - 1, case_folder));
+
     // CASE RUN
     // Phase-0 packets, the traffic with its drain, then the phase-1 packets.
     task automatic run_traffic_and_drain(bit resets_inside);
@@ -1064,6 +1153,9 @@ module ratsnake_xpic_tb;
         // The overflow and reset cases carry the outputs of their traffic
         // without the disturbance, which hold until it begins.
         exact_enable = (flags[0] || test_name == "overflow" || test_name == "reset_rx") ? 4'hF : 4'h0;
+        for (int s = 0; s < 4; s++)
+            lost_start[s] = lost_count[s];
+        input_strict = flags[0];
         set_driver_enable(4'hF);
 
         if (test_name == "overflow") begin
@@ -1072,6 +1164,10 @@ module ratsnake_xpic_tb;
         end
         if (resets_inside && test_name == "reset_rx")
             sequence_reset_rx();
+        if (reset_count > 0) begin
+            play_reset_schedule();
+            poll_enable = 1'b1;
+        end
         wait_drained();
         wait_cycles(SETTLE_CYCLES);
         final_check = 1'b1;
@@ -1079,25 +1175,35 @@ module ratsnake_xpic_tb;
         final_check      = 1'b0;
         poll_enable      = 1'b0;
         lost_poll_enable = 1'b0;
+        input_strict     = 1'b0;
     endtask
 
     function automatic bit known_test(string name);
-        string names [13] = '{"workload", "mode_switch", "skew", "partner_stop", "dropout_skew", "config",
+        string names [19] = '{"workload", "mode_switch", "skew", "partner_stop", "dropout_skew", "config",
                               "tag_errors", "lookahead_drain", "overflow", "reset_rx", "reset_core", "tables",
-                              "saturation"};
+                              "saturation", "rx_reset_minimum", "formation_clear", "partner_step",
+                              "skew_short_frames", "skew_long_frames", "dropout_return"};
         foreach (names[i])
             if (name == names[i])
                 return 1'b1;
         return 1'b0;
     endfunction
 
-    // FOLLOW-ON CASE
-    // A plain case run after a core_clk reset at the end of another one, so
-    // that it needs no run of its own (sign-off takes at most twelve).
+    // PAIRS FORMED AGAIN
+    task automatic check_pairs_formed();
+        for (int carrier = 0; carrier < 2; carrier++)
+            if (disturbance_cycle[carrier] >= 0 && paired_poll_cycle[carrier] <= disturbance_cycle[carrier])
+                fail($sformatf("%s: PAIR_STATE never showed carrier %0d paired after cycle %0d", case_folder, carrier,
+                               disturbance_cycle[carrier]));
+    endtask
+
+    // FOLLOW-ON CASES
+    // Plain cases run one after another behind the first, each after a core_clk
+    // reset, so that they need no run of their own (sign-off takes at most twelve).
     task automatic run_follow_on(string name);
-        if (!known_test(name) || name == test_name || name == "overflow" || name == "reset_rx"
+        if (!known_test(name) || name == test_name || name == case_folder || name == "overflow" || name == "reset_rx"
             || name == "reset_core" || name == "workload" || test_name == "reset_core" || flags[1])
-            fail($sformatf("%s cannot follow %s", name, test_name));
+            fail($sformatf("%s cannot follow %s", name, case_folder));
         set_driver_enable('0);
         @(negedge rx_clk);
         core_rst_n = 1'b0;
@@ -1108,8 +1214,9 @@ module ratsnake_xpic_tb;
             lost_base[s] = lost_count[s];
 
         load_case(name);
-        ready_lfsr = ready_seed;
-        use_after  = 1'b1;
+        ready_lfsr        = ready_seed;
+        case_folder       = name;
+        disturbance_cycle = '{-1, -1};
         repeat (2) @(posedge rx_clk);
         tick();
         send_case_phase(0);
@@ -1122,10 +1229,35 @@ module ratsnake_xpic_tb;
         compare_case_responses(name);
         if (cfg_out_index != cfg_out_count)
             fail($sformatf("%s: %0d response words received, %0d expected", name, cfg_out_index, cfg_out_count));
+        check_pairs_formed();
     endtask
 
+    function automatic int follow_on_count(string names);
+        int count;
+        count = (names.len() > 0) ? 1 : 0;
+        for (int i = 0; i < names.len(); i++)
+            if (names[i] == ",")
+                count++;
+        return count;
+    endfunction
+
+    function automatic string follow_on_name(string names, int number);
+        int start;
+        int index;
+        start = 0;
+        index = 0;
+        for (int i = 0; i <= names.len(); i++)
+            if (i == names.len() || names[i] == ",") begin
+                if (index == number)
+                    return names.substr(start, i - 1);
+                index++;
+                start = i + 1;
+            end
+        return "";
+    endfunction
+
     // MAIN
-    string follow_name;
+    string follow_names;
 
     initial begin
         watchdog_cycles = 0;
@@ -1134,7 +1266,8 @@ module ratsnake_xpic_tb;
         if (!known_test(test_name))
             fail($sformatf("unknown test %s", test_name));
         load_case(test_name);
-        ready_lfsr = ready_seed;
+        ready_lfsr  = ready_seed;
+        case_folder = test_name;
 
         // Power-up reset of both domains. The falling edge lets every
         // asynchronous reset on the raw ports act before the first clock edge,
@@ -1171,8 +1304,8 @@ module ratsnake_xpic_tb;
 
             // follow-on case from the reset state
             load_case({test_name, "_after"});
-            ready_lfsr = ready_seed;
-            use_after = 1'b1;
+            ready_lfsr  = ready_seed;
+            case_folder = {test_name, "_after"};
             repeat (2) @(posedge rx_clk);
             tick();
             send_case_phase(0);
@@ -1216,12 +1349,11 @@ module ratsnake_xpic_tb;
             for (int carrier = 0; carrier < 2; carrier++)
                 disturbance_cycle[carrier] = (last_loss_cycle[2 * carrier] > last_loss_cycle[2 * carrier + 1])
                                            ? last_loss_cycle[2 * carrier] : last_loss_cycle[2 * carrier + 1];
-        for (int carrier = 0; carrier < 2; carrier++)
-            if (disturbance_cycle[carrier] >= 0 && paired_poll_cycle[carrier] <= disturbance_cycle[carrier])
-                fail($sformatf("PAIR_STATE never showed carrier %0d paired after cycle %0d", carrier, disturbance_cycle[carrier]));
+        check_pairs_formed();
 
-        if ($value$plusargs("then=%s", follow_name))
-            run_follow_on(follow_name);
+        if ($value$plusargs("then=%s", follow_names))
+            for (int k = 0; k < follow_on_count(follow_names); k++)
+                run_follow_on(follow_on_name(follow_names, k));
 
         for (int s = 0; s < 4; s++)
             $display("stream %0d: %0d words offered, %0d taken, %0d lost, %0d output, %0d of them compared with the expected files",

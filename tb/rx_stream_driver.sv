@@ -7,7 +7,7 @@ module rx_stream_driver #(
     input  logic        rx_clk,
     input  logic        enable,         // follow the case timing
     input  logic        force_offer,    // offer the next word at once, ignoring gaps and enable
-    input  logic        use_after,      // switch to the follow-on case
+    input  string       case_folder,    // case to play, loaded when it changes
     output logic        tvalid,
     output logic [31:0] tdata,
     input  logic        tready,
@@ -22,9 +22,7 @@ module rx_stream_driver #(
     logic [47:0] entries [0:CAPACITY-1];
     int          next_entry;
     int          idle_left;
-    logic        after_loaded;
-    string       test_name;
-    string       follow_name;    // case loaded by use_after
+    string       loaded_folder;
 
     // CASE FILES
     function automatic int count_values(string path);
@@ -69,12 +67,10 @@ module rx_stream_driver #(
         tdata          = '0;
         offered_count  = 0;
         lost_count     = 0;
-        after_loaded   = 1'b0;
-        if (!$value$plusargs("test=%s", test_name))
-            fail("no +test given");
-        if (!$value$plusargs("then=%s", follow_name))
-            follow_name = {test_name, "_after"};
-        load(test_name);
+        total_words    = 0;
+        next_entry     = 1;
+        idle_left      = 0;
+        loaded_folder  = "";
     end
 
     assign done = (next_entry > total_words) && !tvalid;
@@ -89,9 +85,9 @@ module rx_stream_driver #(
                 lost_count++;
         end
 
-        if (use_after && !after_loaded) begin
-            after_loaded = 1'b1;
-            load(follow_name);
+        if (case_folder != loaded_folder) begin
+            loaded_folder = case_folder;
+            load(case_folder);
             tvalid <= 1'b0;
         end else if (next_entry <= total_words && (force_offer || (enable && idle_left == 0))) begin
             tvalid <= 1'b1;
