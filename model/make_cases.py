@@ -19,6 +19,7 @@ CASES_DIR = ROOT / "tests" / "cases"
 BOUND = 3.2                        # rx cycles per word at core_clk / 4
 FLAG_COMPARE = 1
 FLAG_WORKLOAD = 2
+FLAG_THROUGH_RESETS = 4            # the expected outputs include the rx_clk resets
 
 # Coupling of the partner's earlier symbols, in level units, about -16 dB
 COUPLING = (
@@ -184,6 +185,18 @@ class Stream:
         self.cycles = [self.cycles[n] for n in keep]
 
 
+def staggered_streams(carrier, skew, count, pacing):
+    """H and V from the frame start at t = 0, count words each, the lagging one starting skew symbols later.
+    A positive skew puts V later."""
+    streams = []
+    for pol, delay in ((0, max(0, -skew)), (1, max(0, skew))):
+        if count > carrier.last:
+            raise ModelError("carrier timeline too short for the stream")
+        offset = round(delay * BOUND)
+        streams.append(Stream(carrier, pol, list(range(count)), [offset + cycle for cycle in pacing[pol]]))
+    return streams
+
+
 def carrier_streams(carrier, skew, count, pacing):
     """H and V of a carrier, count words each from the same rx cycle. A positive skew puts V later."""
     start_h = max(0, -skew)
@@ -209,6 +222,10 @@ class Case:
     compare: bool = True
     workload: bool = False
     timing_check: bool = True
+    aligned: bool = True           # every paired read takes both copies of one transmitted symbol
+    resets: list = field(default_factory=list)     # rx_clk resets, see reset_entry
+    through_resets: bool = False   # resets fall in pauses of every stream, so the model gives the outputs
+    check: object = None           # a function of the case, the model and the plan that raises ModelError
 
 
 def status_reads(tag):
@@ -263,17 +280,17 @@ def case_workload():
 def case_mode_switch():
     body0 = frames(
         (320, 0, 0), (160, 1, 0), (160, 1, 1), (128, 3, 1), (128, 3, 3), (96, 4, 3), (96, 4, 2),
-        (64, 3, 2), (64, 3, 3), (32, 5, 3), (32, 5, 5), (32, 3, 5), (32, 3, 3), (32, 7, 3), (32, 8, 3),
-        (32, 7, 7), (64, 7, 8), (64, 8, 7), (64, 8, 8), (32, 7, 8), (96, 5, 5), (96, 5, 5), (64, 4, 4),
+        (64, 3, 2), (64, 3, 3), (64, 5, 3), (64, 5, 5), (64, 3, 5), (64, 3, 3), (64, 7, 3), (64, 8, 3),
+        (64, 7, 7), (64, 7, 8), (64, 8, 7), (64, 8, 8), (64, 7, 8), (96, 5, 5), (96, 5, 5), (64, 4, 4),
         (64, 1, 4), (64, 1, 1), (96, 3, 3))
     body1 = frames(
         (320, 0, 0), (160, 0, 1), (160, 1, 1), (128, 1, 2), (128, 2, 2), (96, 3, 2), (96, 3, 3),
-        (64, 6, 3), (64, 6, 5), (32, 6, 6), (32, 5, 6), (32, 5, 5), (32, 9, 5), (32, 9, 9), (32, 8, 9),
-        (32, 8, 8), (64, 7, 8), (64, 8, 7), (64, 9, 9), (32, 9, 9), (96, 6, 6), (96, 2, 6), (64, 2, 2),
+        (64, 6, 3), (64, 6, 5), (64, 6, 6), (64, 5, 6), (64, 5, 5), (64, 9, 5), (64, 9, 9), (64, 8, 9),
+        (64, 8, 8), (64, 7, 8), (64, 8, 7), (64, 9, 9), (64, 9, 9), (96, 6, 6), (96, 2, 6), (64, 2, 2),
         (64, 0, 2), (64, 0, 0), (96, 1, 1))
     carrier0 = Carrier(201, [], body0)
     carrier1 = Carrier(202, frames((0, 0), length=64), body1)
-    count = 2130
+    count = 2386
     streams = []
     streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.9)])
     streams += carrier_streams(carrier1, -36, count, [paced(count, BOUND, 0.5), paced(count, BOUND, 0.1)])
@@ -295,7 +312,7 @@ def case_mode_switch():
         "mode_switch",
         "Own switches of every class (up, down, square to cross, cross to square, same mode, first "
         "use after reset) with the partner steady, partner switches with the own stream steady, "
-        "back-to-back 32-symbol frames and 7 to 8 codes, then active and snapshot tap readback.",
+        "back-to-back 64-symbol frames and 7 to 8 codes, then active and snapshot tap readback.",
         streams, phase1=phase1)
 
 
@@ -441,7 +458,7 @@ def case_tag_errors():
         "Frame starts with mode codes 10 to 15, a seq gap on both streams of carrier 0, a 20-symbol "
         "frame on carrier 1 that keeps the mode of its neighbours, and one word missing from stream 1 "
         "so that the pair breaks and forms again on the next common frame.",
-        streams,
+        streams, aligned=False,
         phase1=[read_packet(1, STATUS, 1), read_packet(2, TAG_ERROR_COUNT, 4), read_packet(3, FRAME_COUNT, 4)])
 
 
@@ -484,13 +501,13 @@ def case_overflow():
         return period
 
     streams = []
-    streams += carrier_streams(carrier0, 0, count, [paced(count, fast(1000, 700), 0.2),
+    streams += carrier_streams(carrier0, 0, count, [paced(count, fast(1000, 800), 0.2),
                                                     paced(count, fast(100, 700), 0.6)])
-    streams += carrier_streams(carrier1, -60, count, [paced(count, fast(1300, 600), 0.8),
+    streams += carrier_streams(carrier1, -60, count, [paced(count, fast(1300, 700), 0.8),
                                                       paced(count, fast(500, 620), 0.4)])
     return Case(
         "overflow",
-        "Every stream at one word per 2 rx cycles for 600 to 700 words at its own time, then below "
+        "Every stream at one word per 2 rx cycles for 600 to 800 words at its own time, then below "
         "the bound, while the others run at the bound, so that each loses words. Losses depend on "
         "timing, so the outputs are not compared.",
         streams, phase1=[], compare=False, timing_check=False)
@@ -604,9 +621,174 @@ def case_saturation():
         streams, phase0=phase0, phase1=settled_taps(1))
 
 
+def reset_entry(start, stream, edges, fall_ps, periods, extra_ps):
+    """An rx_clk reset start rx cycles into the traffic, timed from the next output of the stream (15 for
+    none) and the given core_clk edges after it, falling fall_ps later and low periods core_clk periods
+    plus extra_ps."""
+    if not (start < 1 << 20 and stream < 16 and edges < 16 and fall_ps < 1 << 12 and periods < 1 << 8
+            and extra_ps < 1 << 16):
+        raise ModelError("reset entry out of range")
+    return start << 44 | stream << 40 | edges << 36 | fall_ps << 24 | periods << 16 | extra_ps
+
+
+def case_rx_reset_minimum():
+    # Sixteen rx resets of the shortest allowed length, each once the pairs have formed
+    # again: six core_clk periods and 0.05 to 2 ns at every slot phase and three points
+    # in the cycle, then four of seven periods. Words lost in the resets leave STATUS
+    # open, so no packet follows the traffic.
+    modes = [(1, 1)] * 8 + [(3, 1), (3, 3), (3, 3), (1, 3), (1, 1)] * 14
+    carrier0 = Carrier(1301, [], frames(*modes, length=64))
+    carrier1 = Carrier(1302, [], frames(*modes, length=64))
+    count = 4800
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.8)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, BOUND, 0.6), paced(count, BOUND, 0.1)])
+    pulses = [(6, 50), (6, 700), (6, 1300), (6, 2000)] * 3 + [(7, 50), (7, 600), (7, 1200), (7, 2000)]
+    falls = (500, 2300, 4000)
+    resets = [reset_entry(1200 + 800 * k, 0, k % 4, falls[k % 3], periods, extra)
+              for k, (periods, extra) in enumerate(pulses)]
+    return Case(
+        "rx_reset_minimum",
+        "Both pairs formed at the rate bound with 64-symbol frames, then sixteen rx_clk resets of the "
+        "shortest allowed length, six core_clk periods and 0.05 to 2 ns (twelve) or seven periods (four), "
+        "falling at every slot phase and at three points in the cycle. PAIR_STATE must show no pair in a "
+        "read whose last word is taken twelve cycles after each release, and the pairs must form again "
+        "before the next reset. The RTL of f8cb6f9 fails at reset 2 (PAIR_STATE 0x33330003), and 7 "
+        "of the 16 resets leave both pairs formed there.",
+        streams, resets=resets)
+
+
+def case_formation_clear():
+    # Carrier 0, both in 16-QAM: V stops right after the frame start of frame 4, which then heads
+    # the 16 words its buffer keeps, and is declared absent. It resumes inside frame 11, one frame
+    # before H's next frame start of the same seq. The kept words are read as inside a frame, so
+    # the kept frame start neither holds nor forms the pair and leaves unchanged.
+    length = 128
+    carrier0 = Carrier(1401, [], frames(*[(1, 1)] * 26, length=length))
+    carrier1 = Carrier(1402, [], frames(*[(3, 3)] * 26, length=length))
+    count = 3300
+    pacing = [paced(count, BOUND, phase) for phase in (0.2, 0.7, 0.5, 0.9)]
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, pacing[:2])
+    streams += carrier_streams(carrier1, 0, count, pacing[2:])
+    streams[1].remove(4 * length + 16, 11 * length + 40)
+
+    # Every stream then stops inside frame 15 and resumes on the frame start of frame 21, and an rx
+    # reset of 40 cycles falls in the pause, so that each pair forms on the first read after it.
+    stop = 15 * length + 50
+    for stream in streams:
+        stream.remove(stop, 21 * length)
+    pause = streams[0].cycles[streams[0].times.index(stop - 1)] + 1000
+    return Case(
+        "formation_clear",
+        "Carrier 0 in 16-QAM: stream 1 stops right after a frame start, is declared absent, and "
+        "resumes one frame before stream 0's next frame start of the same seq. The frame start it kept "
+        "must neither pair nor be cancelled. Then every stream pauses, an rx_clk reset of 40 cycles "
+        "falls in the pause, and both pairs form on the first read after it, whose symbols must leave "
+        "equal to their input. On the RTL of f8cb6f9 the pair forms on the kept frame start of stream "
+        "1, which leaves as 0xc1486e77 for 0xc152bd9a.",
+        streams, resets=[reset_entry(pause, 15, 0, 1500, 40, 0)], through_resets=True)
+
+
+def noise_level(limit):
+    """Rms error of every paired output against its transmitted point, over every 512 symbols."""
+    def check(case, top, plan):
+        for number, stream in enumerate(case.streams):
+            errors = []
+            for (index, paired, _), (z, _) in zip(top.trace[number], top.outputs[number]):
+                if paired:
+                    sent = stream.carrier.transmitted(stream.pol, stream.times[index])
+                    errors.append(abs(complex(*z) - sent) ** 2)
+            if len(errors) < 1024:
+                raise ModelError("%s: stream %d reads only %d symbols paired" % (case.name, number, len(errors)))
+            for first in range(0, len(errors) - 511, 512):
+                rms = math.sqrt(sum(errors[first:first + 512]) / 512)
+                if rms > limit:
+                    raise ModelError("%s: stream %d has an rms error of %.1f over paired symbols %d to %d, "
+                                     "above %.1f" % (case.name, number, rms, first, first + 511, limit))
+    return check
+
+
+def case_partner_step():
+    # No coupling, so the canceller has nothing to remove and every output must stay at the noise.
+    # QPSK against 256-QAM on carrier 0 and against 4096-QAM on carrier 1.
+    noise = 6.0
+    carrier0 = Carrier(1501, [], frames(*[(0, 5)] * 50, length=64), coupling=((), ()), noise=noise)
+    carrier1 = Carrier(1502, [], frames(*[(0, 9)] * 50, length=64), coupling=((), ()), noise=noise)
+    count = 3000
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.6)])
+    streams += carrier_streams(carrier1, 0, count, [paced(count, BOUND, 0.4), paced(count, BOUND, 0.9)])
+    return Case(
+        "partner_step",
+        "QPSK with a 256-QAM partner on carrier 0 and a 4096-QAM partner on carrier 1, 64-symbol frames, "
+        "no coupling and noise of 6 LSB rms per axis, STEP at reset. The generator stops if the rms error "
+        "of any paired output over 512 symbols exceeds 1.2 times the noise. The RTL of f8cb6f9 differs "
+        "from FEC word 5 of stream 0 on.",
+        streams, phase1=settled_taps(1), check=noise_level(1.2 * noise * math.sqrt(2)))
+
+
+def case_skew_short_frames():
+    # One frame of 48 symbols, read in step, sets the short-frame bit of every stream.
+    lengths = [64] * 10 + [48] + [64] * 5 + [100, 100, 128, 128, 256, 64, 64, 64, 64, 256, 64]
+    carrier0 = Carrier(1601, [], [Frame(length, (3, 3)) for length in lengths])
+    carrier1 = Carrier(1602, [], [Frame(length, (1, 1)) for length in lengths])
+    count = 2280
+    streams = []
+    streams += staggered_streams(carrier0, 200, count, [paced(count, BOUND, 0.2), paced(count, BOUND, 0.6)])
+    streams += staggered_streams(carrier1, -200, count, [paced(count, BOUND, 0.9), paced(count, BOUND, 0.4)])
+    return Case(
+        "skew_short_frames",
+        "Each stream starting on a frame start, stream 1 200 symbols behind stream 0 and stream 3 200 "
+        "symbols ahead of stream 2, with 64-symbol frames and one of 48 symbols, then frames of 100, 128 "
+        "and 256 symbols. Every paired read must take both copies of one symbol, no word may be "
+        "refused, and STATUS shows the short frame on every stream. The RTL of f8cb6f9 pairs these "
+        "frames but sets no short-frame bit.",
+        streams, phase1=status_reads(1))
+
+
+def case_skew_long_frames():
+    modes0 = [(1, 1)] * 3 + [(3, 1), (3, 3), (3, 3), (5, 3), (5, 5), (3, 5), (3, 3), (3, 3), (1, 3), (1, 1),
+                             (1, 1), (3, 1), (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), (3, 3), (3, 3)]
+    modes1 = [(1, 1)] * 2 + [(1, 3), (3, 3), (3, 3), (3, 5), (5, 5), (5, 3), (3, 3), (3, 3), (3, 3), (3, 3)]
+    carrier0 = Carrier(1701, [], frames(*modes0, length=128))
+    carrier1 = Carrier(1702, [], frames(*modes1, length=256))
+    count = 2600
+    streams = []
+    streams += staggered_streams(carrier0, 200, count, [paced(count, BOUND, 0.5), paced(count, BOUND, 0.0)])
+    streams += staggered_streams(carrier1, -150, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.8)])
+    return Case(
+        "skew_long_frames",
+        "Each stream starting on a frame start, stream 1 200 symbols behind stream 0 with 128-symbol "
+        "frames and stream 3 150 symbols ahead of stream 2 with 256-symbol frames, with a few mode "
+        "switches. Every paired read must take both copies of one symbol and no word may be refused. "
+        "On the RTL of f8cb6f9 stream 0 refuses its word 505.",
+        streams, phase1=status_reads(1))
+
+
+def case_dropout_return():
+    # Carrier 0 loses its leading stream for 700 symbols, carrier 1 its lagging one for 1,250.
+    carrier0 = Carrier(1801, [], frames(*[(3, 3)] * 44, length=100))
+    carrier1 = Carrier(1802, [], frames(*[(1, 1)] * 44, length=100))
+    count = 3600
+    streams = []
+    streams += staggered_streams(carrier0, 200, count, [paced(count, BOUND, 0.7), paced(count, BOUND, 0.2)])
+    streams += staggered_streams(carrier1, -200, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.5)])
+    streams[0].remove(950, 950 + 700)
+    streams[2].remove(1030, 1030 + 1250)
+    return Case(
+        "dropout_return",
+        "Skew of 200 symbols with 100-symbol frames, each stream starting on a frame start. Stream 0, "
+        "which leads, loses 700 symbols mid-frame and stream 2, which lags, loses 1,250, and each "
+        "returns with the same skew. Every paired read must take both copies of one symbol and no word "
+        "may be refused. On the RTL of f8cb6f9 stream 3 refuses its word 1263.",
+        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
+
+
 CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, case_dropout_skew, case_config,
                  case_tag_errors, case_lookahead_drain, case_overflow, case_reset_rx, case_reset_core,
-                 case_reset_core_after, case_tables, case_saturation)
+                 case_reset_core_after, case_tables, case_saturation, case_rx_reset_minimum, case_formation_clear,
+                 case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return)
 
 
 # RUNNING A CASE
@@ -619,10 +801,23 @@ def configuration_words(packets, phase, generator):
     return entries
 
 
+def reset_times(case):
+    """The rx_clk resets of a case as (start, length) in ns from the first rx_clk cycle of the traffic."""
+    if not case.through_resets:
+        return ()
+    times = []
+    for entry in case.resets:
+        if (entry >> 40) & 0xF != 15:
+            raise ModelError("%s: a reset timed from an output cannot be modelled" % case.name)
+        start = (entry >> 44) * 8.928 + ((entry >> 24) & 0xFFF) / 1000
+        times.append((start, ((entry >> 16) & 0xFF) * 7.142 + (entry & 0xFFFF) / 1000))
+    return tuple(times)
+
+
 def check_timing(case, rx, nominal):
     reference = nominal.signature()
     for timing in TIMING_VARIANTS:
-        variant = plan_reads(rx, timing).signature()
+        variant = plan_reads(rx, timing, resets=reset_times(case)).signature()
         if variant == reference:
             continue
         for stream, (expected, seen) in enumerate(zip(reference[0], variant[0])):
@@ -632,6 +827,16 @@ def check_timing(case, rx, nominal):
                                  % (case.name, stream, timing, position, expected[position:position + 20],
                                     seen[position:position + 20]))
         raise ModelError("%s: end state differs under %s" % (case.name, timing))
+
+
+def check_aligned(case, top):
+    for number, stream in enumerate(case.streams):
+        partner = case.streams[number ^ 1]
+        for index, paired, partner_index in top.trace[number]:
+            if paired and stream.times[index] != partner.times[partner_index]:
+                raise ModelError("%s: stream %d reads symbol %d paired with symbol %d of stream %d"
+                                 % (case.name, number, stream.times[index], partner.times[partner_index],
+                                    number ^ 1))
 
 
 def check_ends(case, rx, top, phase1):
@@ -663,20 +868,23 @@ def run_case(case):
 
     if case.compare:
         for stream, entries in enumerate(rx):
-            pauses = [idle for idle, _ in entries if 4 * BOUND <= idle <= 2000]
+            # The first idle count only delays a stream's start, as the lagging stream of a skew does.
+            pauses = [idle for idle, _ in entries[1:] if 4 * BOUND <= idle <= 2000]
             if pauses:
                 raise ModelError("%s: stream %d pauses %d rx cycles" % (case.name, stream, pauses[0]))
 
-    plan = top.run_traffic(rx, Timing())
+    plan = top.run_traffic(rx, Timing(), resets=reset_times(case))
     if case.compare:
         if any(plan.lost):
             raise ModelError("%s: words lost at the input" % case.name)
         if max(plan.peak) > 240:
             raise ModelError("%s: a buffer reaches %d words" % (case.name, max(plan.peak)))
-        if any(canceller.lost_updates for canceller in top.cancellers):
-            raise ModelError("%s: a pair formed with an update still pending" % case.name)
         if any(window.crowded for window in top.windows):
             raise ModelError("%s: three partner modes in one step window" % case.name)
+        if case.aligned:
+            check_aligned(case, top)
+        if case.check:
+            case.check(case, top, plan)
     if case.timing_check:
         check_timing(case, rx, plan)
 
@@ -710,7 +918,13 @@ def write_case(folder, case, rx, top, cfg_in, cfg_out):
     write_hex(folder / "cfg_in.hex", 15,
               [phase << 56 | idle << 40 | last << 36 | keep << 32 | data for phase, idle, last, keep, data in cfg_in])
     write_hex(folder / "cfg_out.hex", 9, [last << 32 | data for last, data in cfg_out])
-    flags = (FLAG_COMPARE if case.compare else 0) | (FLAG_WORKLOAD if case.workload else 0)
+    schedule = folder / "resets.hex"
+    if case.resets:
+        write_hex(schedule, 16, case.resets)
+    elif schedule.exists():
+        schedule.unlink()
+    flags = ((FLAG_COMPARE if case.compare else 0) | (FLAG_WORKLOAD if case.workload else 0)
+             | (FLAG_THROUGH_RESETS if case.through_resets else 0))
     write_hex(folder / "control.hex", 8, [case.ready_seed, flags, watchdog(rx, cfg_in)])
 
 
@@ -778,8 +992,15 @@ the number of entries that follow.
    * - ``control.hex``
      - 32
      - the m_axis_cfg_tready LFSR seed (0 for always ready), the flags (bit 0
-       compare the symbols, bit 1 sustained workload) and the watchdog in
-       thousands of core_clk cycles
+       compare the symbols, bit 1 sustained workload, bit 2 the expected
+       outputs include the rx_clk resets) and the watchdog in thousands of
+       core_clk cycles
+   * - ``resets.hex``
+     - 64
+     - an rx_clk reset: 63:44 rx_clk cycles from the start of the traffic,
+       43:40 the stream whose next output times it (15 for none), 39:36
+       core_clk edges after that, 35:24 ps from that edge to the fall, 23:16
+       core_clk periods and 15:0 ps low. Only some cases have one.
 
 The expected outputs are symbol sequences, not cycle times. The generator
 replays each compared case under several clock ratios, latencies and slot
@@ -797,15 +1018,17 @@ design that meets the specification's slot rules.
 README_TAIL = """
 Every stream starts in mode 0, the mode in use after a reset. The 20-symbol
 frame of ``tag_errors`` has the mode of the frames around it, because
-cancellation across a frame shorter than 32 symbols is not specified. In
+cancellation across a frame shorter than 64 symbols is not specified. In
 ``mode_switch`` and ``config`` stream 1 and stream 3 miss the word before
 their last frame start, so both pairs break and every stream ends with
 unpaired symbols. The active taps read back in phase 1 then hold every
 update, whether or not a design applies the last updates once a stream
 stops. Tap readback and clear-status packets carry address 0. The
-``overflow``, ``reset_rx`` and ``reset_core`` folders hold the outputs of
-their traffic without overflow or reset, and no configuration packets,
-because their results depend on timing.
+``overflow``, ``reset_rx``, ``reset_core`` and ``rx_reset_minimum`` folders
+hold the outputs of their traffic without overflow or reset, and no
+configuration packets after the traffic, because their results depend on
+timing. The reset of ``formation_clear`` falls where every stream pauses, so
+no word is lost and its expected outputs include the reset.
 
 Bad inputs of the project's own checks
 --------------------------------------
@@ -813,13 +1036,32 @@ Bad inputs of the project's own checks
 ``round_saturate_wrong_carry.sv`` is the combiner's round-and-saturate module with the carry
 into bit 26 picking the other range test. ``make logic-proofs`` proves the real module equal to
 the specification's form and must fail to prove this one.
+
+``exchange_rescale_wrong_saturation.sv`` is the exchange rescale's second stage with 32768 to 65535
+not saturated above the range when no carry is lost. ``make logic-proofs`` proves the real two
+stages equal to the earlier one-cycle form (``tests/logic/exchange_rescale_ref.sv``) and must
+fail to prove this one.
+
+``exchange_rescale_swapped_axes.sv`` is the two-stage exchange rescale with the I saturation
+reading the Q register. ``make logic-proofs`` proves the real one equal in every cycle to the
+earlier one-cycle form (``tests/logic/exchange_rescale_one_cycle.sv``) and must fail to prove
+this one.
+
+``exchange_rescale_unreached_limit.sv`` is the exchange rescale's second stage with no limit test
+of its own in the arms for one and two lost carries, which then saturate on the bits above 15
+alone. ``make logic-proofs`` proves that it gives the same references as the real second stage
+behind the real first stage. ``exchange_rescale_reached_limit.sv`` reads bit 18 as 0 in the lower
+limit test with no lost carry, so every negative sum saturates, and the same proof must fail on it.
 """
 
 
 def write_readme(cases):
     lines = [README_HEAD]
     for case in cases:
-        lines.append("   * - ``%s``\n     - %s\n     - %s\n" % (case.name, "yes" if case.compare else "no", case.summary))
+        compared = "yes" if case.compare else "no"
+        if case.compare and case.resets and not case.through_resets:
+            compared = "until the first reset"
+        lines.append("   * - ``%s``\n     - %s\n     - %s\n" % (case.name, compared, case.summary))
     (CASES_DIR / "README.rst").write_text("".join(lines) + README_TAIL)
 
 

@@ -1110,9 +1110,11 @@ module ratsnake_xpic_tb;
             fall_ns = real'(entry[35:24]) / 1000.0;
             low_ns  = real'(entry[23:16]) * core_period_ns + real'(entry[15:0]) / 1000.0;
             #(fall_ns);
-            exact_enable = '0;
-            input_strict = 1'b0;
-            rx_rst_n     = 1'b0;
+            if (!flags[2]) begin
+                exact_enable = '0;
+                input_strict = 1'b0;
+            end
+            rx_rst_n = 1'b0;
             #(low_ns);
             rx_rst_n = 1'b1;
 

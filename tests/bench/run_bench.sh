@@ -7,10 +7,11 @@ cd "$(dirname "$0")/../.."
 build=${BENCH_BUILD:-build/bench}
 period_ns=7.142
 
-# A run is a case, or a case and a follow-on case after a core reset (+then=NAME),
+# A run is a case, or a case and follow-on cases, each after a core reset (+then=A,B),
 # which keeps the list within the twelve runs that sign-off takes.
-runs=(workload mode_switch skew "partner_stop +then=dropout_skew" config tag_errors lookahead_drain overflow reset_rx
-      reset_core tables saturation)
+runs=(workload "mode_switch +then=partner_step" "skew +then=skew_short_frames,skew_long_frames"
+      "partner_stop +then=dropout_skew,dropout_return" config tag_errors lookahead_drain overflow
+      "reset_rx +then=rx_reset_minimum,formation_clear" reset_core tables saturation)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
