@@ -42,7 +42,9 @@ Order of a run
 2. The phase-0 words of ``cfg_in.hex`` are sent with their idle gaps. The
    phase ends once the configuration port has been idle for 200 cycles
    (``m_axis_cfg_tvalid`` low, ``s_axis_cfg_tready`` high).
-3. All four drivers start at the same ``rx_clk`` edge.
+3. All four drivers start at the same ``rx_clk`` edge. A case with a
+   reset schedule (``resets.hex``) then plays it, as described under Reset
+   schedules below.
 4. The traffic has drained when every driver has offered its last word,
    every stream has output all words it took except the last 16, and every
    compared stream has output all its expected words. The bench then waits
@@ -53,12 +55,15 @@ Order of a run
    ``cfg_out.hex``.
 
 A run given ``+then=NAME`` then runs the case ``NAME`` in the same
-simulation. The drivers stop, ``core_rst_n`` is asserted for 24 cycles with
-no traffic, and steps 2 to 6 follow for the new case from the reset state.
-The last 16 words of the first case, still held in each buffer, are flushed
-by the reset and must never appear. ``LOST_COUNT`` and ``FRAME_COUNT`` are
-counted again from the release. Only a plain compared case can follow, one
-that is neither the workload nor a reset or overflow run.
+simulation, and ``+then=A,B`` runs ``A`` and then ``B``. Before each of
+them the drivers stop, ``core_rst_n`` is asserted for 24 cycles with no
+traffic, and steps 2 to 6 follow for the new case from the reset state.
+The last 16 words of the case before, still held in each buffer, are
+flushed by the reset and must never appear. ``LOST_COUNT`` and
+``FRAME_COUNT`` are counted again from the release, and each carrier must
+be seen paired after the last reset of its schedule. Only a compared case
+can follow, one that is neither the workload nor ``reset_rx``,
+``reset_core`` or ``overflow``.
 
 ``m_axis_cfg_tready`` follows entry 0 of ``control.hex``. When it is not
 zero it is bit 0 of the 16-bit Fibonacci LFSR for x^16 + x^14 + x^13 + x^11
@@ -138,6 +143,17 @@ Checks in every run
        count at the response. The lower bound is the bench's count when the
        read packet starts, which lies before any edge at which the bank can
        sample the register, so the check holds for reads one word ahead.
+   * - Symbols after a flush
+     - After every assertion of either reset, the FEC word of every word
+       taken since then must equal that input word, up to and including
+       the first one with ``sof``. A flush breaks every pair, and the next
+       formation clears every reference, so none of these symbols is
+       cancelled.
+   * - Refused words
+     - In a compared case, the first word offered while ``tready`` is low
+       fails the run, with its stream and index. A reset of the schedule
+       ends this check, unless the case's expected outputs include its
+       resets.
    * - Response latency
      - The header of every read and clear-status response with status 0
        must be offered exactly 4 cycles after the edge that takes the last
@@ -161,10 +177,19 @@ the check seen to fail.
 Runs
 ----
 
-The twelve runs are named after their case folders. The sign-off command
-takes at most twelve runs, so a thirteenth case, ``dropout_skew``, rides in
-the ``partner_stop`` run as a follow-on case (``+then=dropout_skew``, see
-below). The findings are those of the design review table.
+The twelve runs are named after their first case folders. The sign-off
+command takes at most twelve runs, so seven more cases ride in four of them
+as follow-on cases (``+then``, see above):
+
+- ``mode_switch +then=partner_step``
+- ``skew +then=skew_short_frames,skew_long_frames``
+- ``partner_stop +then=dropout_skew,dropout_return``
+- ``reset_rx +then=rx_reset_minimum,formation_clear``
+
+The findings are those of the design review table. The six follow-on cases
+other than ``dropout_skew`` cover faults of the pairing and of the update
+step that the rules of the specification now exclude, and each fails on the
+RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +208,29 @@ below). The findings are those of the design review table.
      - Own and partner switches of every class, tap readback of the active
        taps and the snapshots in the case's responses.
      - R1, R2, R3, R4
+   * - ``partner_step``, after ``mode_switch``
+     - every stream, whole run
+     - QPSK against 256-QAM and 4096-QAM partners with no coupling and 6
+       LSB of noise. The generator checks that every 512 paired outputs
+       stay within 1.2 times the noise of their transmitted points.
+     - none
    * - ``skew``
      - every stream, whole run
      - Skew of 200 symbols both ways with short frames and bursty input at
        the rate bound.
+     - R4, R5
+   * - ``skew_short_frames``, after ``skew``
+     - every stream, whole run
+     - Skew of 200 symbols both ways with each stream starting on a frame
+       start, 64-symbol frames, one of 48 that must set the short-frame bit,
+       then frames of 100 to 256. No word may be refused, and every paired
+       read takes both copies of one symbol.
+     - R4
+   * - ``skew_long_frames``, after ``skew_short_frames``
+     - every stream, whole run
+     - Skew of 200 and -150 symbols with 128- and 256-symbol frames and
+       each stream starting on a frame start, so that the pairs form while
+       the leading buffers fill. No word may be refused.
      - R4, R5
    * - ``partner_stop``
      - every stream, whole run
@@ -203,6 +247,14 @@ below). The findings are those of the design review table.
        and each pair forms again on the next common frame with no word
        lost. The reference model peaks at 234 words in a buffer.
      - R7, Q3
+   * - ``dropout_return``, after ``dropout_skew``
+     - every stream, whole run
+     - Skew of 200 symbols with 100-symbol frames, each stream starting on
+       a frame start. The leading stream of carrier 0 loses 700 symbols and
+       the lagging stream of carrier 1 loses 1,250, and each returns with
+       the same skew. No word may be refused, and the generator checks that
+       every paired read takes both copies of one symbol.
+     - Q3
    * - ``config``
      - every stream, whole run
      - Every packet length and error case of the decoder, through the
@@ -231,6 +283,18 @@ below). The findings are those of the design review table.
      - every stream, until the bench freezes adaptation
      - See below.
      - R6
+   * - ``rx_reset_minimum``, after ``reset_rx``
+     - every stream, until the first reset
+     - Sixteen ``rx_rst_n`` pulses of the shortest allowed length, see
+       Reset schedules below.
+     - R6
+   * - ``formation_clear``, after ``rx_reset_minimum``
+     - every stream, whole run, the reset included
+     - A stream declared absent returns with the frame start it kept, which
+       must neither pair nor be cancelled. Then both pairs form on the first
+       read after an ``rx_rst_n`` reset, and those symbols must leave equal
+       to their input.
+     - R6, R7
    * - ``reset_core``
      - every stream, until the bench writes the registers. The follow-on
        case ``reset_core_after``, whole run
@@ -259,10 +323,11 @@ below). The findings are those of the design review table.
        -2^31 - 2^26 to -2^31 on both axes of every stream.
      - none
 
-The cases of ``overflow``, ``reset_rx`` and ``reset_core`` carry the outputs
-of their traffic without the overflow or the reset. Up to the disturbance
-those outputs are exact, so the bench compares them that far even though
-the flags of these cases do not ask for a comparison.
+The cases of ``overflow``, ``reset_rx``, ``reset_core`` and
+``rx_reset_minimum`` carry the outputs of their traffic without the overflow
+or the reset. Up to the disturbance those outputs are exact, so the bench
+compares them that far, even where the flags of the case do not ask for a
+comparison.
 
 Figures
 -------
@@ -385,6 +450,41 @@ Once every stream has offered half its words, the bench:
 
 ``PAIR_STATE`` is read every 1,000 cycles during the follow-on traffic, and
 each carrier must be seen paired.
+
+Reset schedules
+~~~~~~~~~~~~~~~
+
+A case folder may hold ``resets.hex``, a list of ``rx_rst_n`` pulses (its
+format is in ``tests/cases/README.rst``). Once the traffic has run the
+given number of ``rx_clk`` cycles, the bench plays each pulse:
+
+1. reads ``PAIR_STATE``, in which both carriers must be paired;
+2. waits for the next output of the given stream, which keeps a fixed
+   distance to that stream's read slot, and then the given number of
+   ``core_clk`` edges, or only for the next edge when no stream is given;
+3. pulls ``rx_rst_n`` low the given time after that edge, and releases it
+   after the given number of ``core_clk`` periods and picoseconds;
+4. sends a ``PAIR_STATE`` read whose last word is taken at the twelfth
+   ``core_clk`` edge after the release, before any new word can be
+   readable. Bits 1:0 must be 0.
+
+The traffic keeps its case timing throughout. ``PAIR_STATE`` is read every
+1,000 cycles after the last pulse, and each carrier must be seen paired
+after it. The check of symbols after a flush applies at every pulse.
+
+``rx_reset_minimum`` pulls ``rx_rst_n`` low sixteen times, 800 ``rx_clk``
+cycles apart, with both pairs formed and the traffic at the rate bound.
+Twelve pulses last six ``core_clk`` periods plus 0.05, 0.7, 1.3 or 2 ns
+and four last seven periods plus the same. Pulse ``k`` falls ``k mod 4``
+edges after an output of stream 0, at 0.5, 2.3 or 4.0 ns into the cycle,
+so every slot phase is met. Words offered during a pulse are lost, so the
+outputs are compared only up to the first pulse.
+
+``formation_clear`` pauses every stream for about 2,300 ``rx_clk`` cycles
+and pulls ``rx_rst_n`` low for 40 cycles in the middle of the pause. No word
+is lost, so the model's outputs include the flush and the whole run is
+compared. Both streams of each carrier restart on the same frame start, and
+the pair forms on their first read.
 
 Four-state simulation
 ---------------------
@@ -647,6 +747,36 @@ RTL does not have. The first failing line of each run is quoted in short.
      - ``reset_rx``
      - stream 0 output 53 words from the tap readback to the rx_clk reset,
        more than the 48 searched for a mode switch
+   * - RTL of commit f8cb6f9, whose pair controller sees the flush only in
+       a decision cycle
+     - ``rx_reset_minimum``
+     - PAIR_STATE 33330003 12 cycles after rx_clk reset 2 (43.552 ns low):
+       a pair is still formed. With the failure only printed, 7 of the 16
+       pulses (6 of 12 of six periods, 1 of 4 of seven) leave both pairs
+       formed, and the first symbol after each of them differs from its
+       input (output 590 (134b9c0c) of input word 625, 0 words after the
+       last flush, differs from the input 1345ab0b)
+   * - RTL of commit f8cb6f9, which pairs a kept frame start and whose
+       canceller clears its delay line only after an unpaired read
+     - ``formation_clear``
+     - stream 1 output: FEC word 512: expected c152bd9a, got c1486e77
+   * - RTL of commit f8cb6f9, whose update step follows the own mode alone
+     - ``partner_step``
+     - stream 0 output: FEC word 5: expected 002f82f6, got 002f72f4. The
+       model with that step stops the case generator: rms error of 1438.9
+       over paired symbols 0 to 511, above 10.2
+   * - RTL of commit f8cb6f9, whose shortest frame is 32 symbols
+     - ``skew_short_frames``
+     - response word 1: expected 0000cf000, got 0000c0000
+   * - RTL of commit f8cb6f9, whose lagging stream holds at its frame start
+     - ``skew_long_frames``, ``dropout_return``
+     - s_axis_rx0 refused word 505 of skew_long_frames (tready low with
+       tvalid high); s_axis_rx3 refused word 1263 of dropout_return
+   * - Paired reads of ``tag_errors``, where one word is missing, against
+       the generator's check of symbols read paired
+     - case generator
+     - tag_errors: stream 0 reads symbol 1490 paired with symbol 1491 of
+       stream 1
 
 What is not checked
 -------------------
@@ -854,6 +984,7 @@ From the project root::
     tests/bench/run_bench.sh                 # every run
     tests/bench/run_bench.sh reset_rx        # some runs
     tests/bench/run_bench.sh dropout_skew    # a follow-on case on its own
+    tests/bench/run_bench.sh "skew +then=skew_short_frames,skew_long_frames"
     tests/fourstate/run.sh
 
 The bench is built in ``build/bench/``, or in the folder given by
