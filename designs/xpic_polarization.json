@@ -75,14 +75,14 @@
     "instance": "dut.u_polarization0",
     "plusargs": [
       "+test=workload",
-      "+test=mode_switch",
-      "+test=skew",
-      "+test=partner_stop +then=dropout_skew",
+      "+test=mode_switch +then=partner_step",
+      "+test=skew +then=skew_short_frames,skew_long_frames",
+      "+test=partner_stop +then=dropout_skew,dropout_return",
       "+test=config",
       "+test=tag_errors",
       "+test=lookahead_drain",
       "+test=overflow",
-      "+test=reset_rx",
+      "+test=reset_rx +then=rx_reset_minimum,formation_clear",
       "+test=reset_core",
       "+test=tables",
       "+test=saturation"
