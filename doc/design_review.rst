@@ -441,3 +441,67 @@ the build, and its findings were answered before the top was rebuilt.
      - Noted. The bench compares both with the model at every symbol.
      - Open.
 
+
+Pairing and update step
+-----------------------
+
+The repaired pairing rules, the frame minimum of 64 symbols and the
+partner-corrected update step were reviewed in the same way, by working
+legal input through the specification and the model. The five faults that
+led to them are in ``runs/pairing_faults.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One frame start with a wrong ``seq`` while a pair is unpaired (at
+       start-up, after an rx reset or after an absence), at 120 to 200
+       symbols of skew. With 100-symbol frames, +200 skew and H's frame 2
+       carrying ``seq`` 3, H refuses 574 words over 30 frames and 344 reads
+       pair symbols of different frames. With 256-symbol frames the buffer
+       refuses about 96 words every frame. 48 of a sweep of frame lengths,
+       skews, streams and offsets failed. In a steady pair the same error
+       only breaks the pair for one frame.
+     - serious
+     - Proposed: a frame start takes part in pairing only when its ``seq``
+       follows the stream's position, and any other is read as inside a
+       frame and clears the position. A copy of the model with that rule
+       passed all 48 runs and the model's tests.
+     - Open. Not in the RTL; the bench has no case of it yet.
+   * - P2
+     - The step window across a pair break. The partner switches mode, the
+       pair breaks within 7 paired symbols of the switch, and it forms
+       again in a third mode. The specification's window then holds three
+       modes, so the model and the exchange's two-mode window give
+       different corrections (8 and 0 for the first four symbols of the
+       new pair in the worked case), and both keep modes whose references
+       the formation cleared.
+     - moderate
+     - Proposed: the window restarts at every formation, in the model and
+       in the exchange, which then needs the formation from the pair
+       controller.
+     - Open. The case generator refuses a case whose window holds three
+       modes, so no compared case reaches it.
+   * - P3
+     - Each break for absence leaves 16 to 20 words in the waiting
+       stream's buffer, and reads at the source rate never drain them, so
+       a second dropout at 200 symbols of skew overflows.
+     - moderate
+     - None in the rules. A core clock slightly faster than four times the
+       symbol rate would drain it.
+     - Open. Listed expected failures of the model's tests.
+   * - P4
+     - With coupling 15 to 20 dB under 6 LSB rms of noise, a dense own
+       mode beside a QPSK or 16-QAM partner reads 1.16 to 3.69 times the
+       input's interference after the canceller.
+     - minor
+     - None. This is the gradient noise of the update at the rate of equal
+       modes. A larger step shift for those pairs would slow the
+       convergence eightfold.
+     - The model's step study (``runs/pairing_faults.rst``).
