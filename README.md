@@ -17,34 +17,37 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from one build of the design files of 74f0874: the
-partition (`polarization_trunks_patches` in `runs/runs.csv`, whose stages
-are those of 953e78c) and the top on its views (`top_far_sinks`). The flow
-routes the clock trunks first, alone on Metal4 and Metal5, and holds them
-while the rest is routed (`runs/clock_trunks_in_flow.rst`). Each level was
-judged by a whole `signoff run --record`, and the own checks ran on the
-same databases.
+The RTL of both levels changed after the last full build. The pair
+controller, the exchange and the canceller were repaired for five faults
+of pairing and of the update step, with a case of the testbench for each
+(`runs/pairing_faults.rst`), and frames are now at least 64 symbols long.
+The testbench, the model's tests, coverage and mutants pass on this RTL at
+both levels (`make ci`). The layout of this RTL is being built. Until its
+sign-off is recorded here, every layout, timing, power and own-check figure
+below comes from the build of 74f0874, which holds the RTL before the
+repairs, and says nothing of this RTL. **The design at this commit is not
+signed off.**
 
-**`signoff run` gives SIGNOFF PASS at both levels, but the design is not
-signed off.** Two of the own checks miss, both in `signoff/pending`: the
-flat `core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns) and
-the clock trunks (8 of 193 partition and 4 of 226 top trunk nets with
-segments off Metal4 and Metal5).
+On the build of 74f0874, `signoff run` gave SIGNOFF PASS at both levels,
+and two own checks missed: the flat `core_clk` skew in `make clock-report`
+(0.793 ns against 0.7 ns) and the clock trunks (8 of 193 partition and 4 of
+226 top trunk nets with segments off Metal4 and Metal5).
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
 - Top: **SIGNOFF PASS**, 30 checks passing, setup +0.049 ns and hold
-  +0.100 ns (same record; the top of 953e78c, before the far-sink groups,
-  passed with +0.069 ns and +0.101 ns).
+  +0.100 ns (same record).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
   channels and the partition's utilization pass. The drawing grid passes
   outside the kit's SRAM cells. The four-state run is a testbench run and
-  does not depend on the layout.
+  passes on this RTL.
 
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The integration notes give this build's figures. The
-hand-off records (`make views`, `make timing-reports`, `make
-clock-trunk-report`) were not run again on it and give the build of 6537f81.
+`runs/release.rst`. The hand-off records (`make views`, `make
+timing-reports`, `make clock-trunk-report`) give the build of 6537f81. The
+trunks-first trial (`flow/trials/trunks_first`,
+`runs/clock_trunk_route_trial.rst`) stays outside the build and CI and runs
+on the partition's global-route database of 6537f81.
 
 ## Targets and measured results
 
