@@ -54,8 +54,13 @@ module pair_control (
     // partner reads afterwards, so a frame start among them would alias after four
     // frames. They are read on as if inside a frame, and never hold, pair or set a position.
     logic [1:0] head_start;
+    logic [1:0] in_sequence;
 
-    assign head_start = {head_sof[1] & (stale_q[1] == '0), head_sof[0] & (stale_q[0] == '0)};
+    // A frame start whose seq does not follow the stream's position cannot be placed
+    // against the partner either, so it too is read as inside a frame, and drops the position.
+    assign in_sequence[0] = ~position_valid_q[0] | (head_seq[0] == position_seq_q[0] + 3'd1);
+    assign in_sequence[1] = ~position_valid_q[1] | (head_seq[1] == position_seq_q[1] + 3'd1);
+    assign head_start     = head_sof & in_sequence & {stale_q[1] == '0, stale_q[0] == '0};
 
     // STATUS OF THE PAIR
     logic [1:0] partner_readable;
@@ -222,6 +227,8 @@ module pair_control (
                     if (head_start[stream]) begin
                         position_valid_q[stream] <= 1'b1;
                         position_seq_q[stream]   <= head_seq[stream];
+                    end else if (head_sof[stream]) begin
+                        position_valid_q[stream] <= 1'b0;
                     end
                 end
             end

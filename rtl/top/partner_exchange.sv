@@ -13,6 +13,7 @@ module partner_exchange #(
     input  logic [1:0][3:0]       out_mode,
     input  logic [1:0][3:0]       out_next_mode,
     input  logic [1:0]            out_valid,
+    input  logic                  paired,
 
     // partner_in_ of the two partitions
     output logic [1:0][15:0]      in_i,
@@ -39,6 +40,21 @@ module partner_exchange #(
             default: return 4'd0;
         endcase
     endfunction
+
+    // PAIR FORMATION
+    // A formation clears the delay lines, so the step window starts again with it.
+    logic paired_q;
+    logic window_restart;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            paired_q <= 1'b0;
+        end else begin
+            paired_q <= paired;
+        end
+    end
+
+    assign window_restart = paired & ~paired_q;
 
     // Stream 1 of the pair receives from stream 0, and stream 0 from stream 1.
     for (genvar receiver = 0; receiver < 2; receiver++) begin : g_direction
@@ -69,13 +85,16 @@ module partner_exchange #(
         logic [3:0] since_switch_q;  // partner symbols since its mode changed, up to TAPS - 1
         logic       mode_changed;
         logic [3:0] window_exponent;
+        logic       window_empty_q;
 
         assign sample_exponent = step_exponent(out_mode[SENDER]);
         assign mode_changed    = sample_exponent != current_exponent_q;
 
         always_comb begin
             window_exponent = sample_exponent;
-            if (mode_changed) begin
+            if (window_empty_q) begin
+                window_exponent = sample_exponent;
+            end else if (mode_changed) begin
                 if (current_exponent_q > sample_exponent) begin
                     window_exponent = current_exponent_q;
                 end
@@ -89,9 +108,15 @@ module partner_exchange #(
                 current_exponent_q  <= 4'd1;
                 previous_exponent_q <= 4'd1;
                 since_switch_q      <= 4'(TAPS - 1);
+                window_empty_q      <= 1'b1;
+            end else if (window_restart) begin
+                window_empty_q <= 1'b1;
             end else if (out_valid[SENDER]) begin
                 current_exponent_q <= sample_exponent;
-                if (mode_changed) begin
+                window_empty_q     <= 1'b0;
+                if (window_empty_q) begin
+                    since_switch_q <= 4'(TAPS - 1);
+                end else if (mode_changed) begin
                     previous_exponent_q <= current_exponent_q;
                     since_switch_q      <= '0;
                 end else if (since_switch_q != 4'(TAPS - 1)) begin

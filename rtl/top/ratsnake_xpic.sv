@@ -251,6 +251,7 @@ module ratsnake_xpic #(
             .out_mode      (partner_out_mode[FIRST +: 2]),
             .out_next_mode (partner_out_next_mode[FIRST +: 2]),
             .out_valid     (partner_out_valid[FIRST +: 2]),
+            .paired        (carrier_paired[carrier]),
             .in_i          (partner_in_i[FIRST +: 2]),
             .in_q          (partner_in_q[FIRST +: 2]),
             .in_step       (partner_in_step[FIRST +: 2]),
