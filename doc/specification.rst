@@ -255,9 +255,9 @@ path out of the exchange register is otherwise a spine crossing.
 
 The step correction ``c`` of each reference (see Update) is looked up from
 the same two registered modes, beside the shift-and-add. Frames are longer
-than ``NTAPS``, so the window holds at most the partner's current and
-previous mode: the exchange keeps the previous mode's ``g`` and a count of
-partner symbols since the change. Its register is on the ungated clock and
+than ``NTAPS`` and the window starts again at every formation, so it holds
+at most the partner's current and previous mode: the exchange keeps the
+previous mode's ``g`` and a count of partner symbols since the change. Its register is on the ungated clock and
 loads in the same cycle as the exchange register. It drives
 ``partner_in_step`` with no logic after it.
 
@@ -276,9 +276,9 @@ Reference
 Step correction
    ``c(j) = max(g(mode_p(i))) - g(mode(j+1))``, sent by the exchange with
    ``r(j)``, where ``i`` runs over the last ``NTAPS`` partner symbols read
-   paired up to ``j``, the symbols whose references symbol ``j+1``'s filter
-   uses, and ``g`` is from the table below the step table. It lies between
-   -10 and +10.
+   paired up to ``j`` since the pair formed, the symbols whose references
+   symbol ``j+1``'s filter uses, and ``g`` is from the table below the step
+   table. It lies between -10 and +10.
 
 Filter
    ``NTAPS`` complex taps ``w_k`` (16-bit I and Q, value ``W / 2^15``). Tap
@@ -625,7 +625,10 @@ Unpaired
    the declaration. The words that a stream holds when it is declared absent
    are read as if inside a frame: they never hold, pair or set its position,
    since a frame start among them is older than anything its partner reads
-   afterwards and its ``seq`` could alias.
+   afterwards and its ``seq`` could alias. A frame start whose ``seq`` is not
+   one more than the stream's position is read as inside a frame too, and
+   the position is lost, so a single wrong ``seq`` cannot make a stream
+   hold for a whole frame.
 
 When a pair forms, the references of both delay lines are cleared, including
 those that updates still pending need, so those updates change nothing. The
