@@ -131,7 +131,7 @@ def exchange(z, mode_from, mode_to, scales):
 
 
 class ModeWindow:
-    """g of the modes of a stream's last NTAPS outputs read paired, from which its partner's step is corrected."""
+    """g of a stream's last NTAPS modes read paired since the formation, which correct its partner's step."""
 
     def __init__(self, ntaps=8):
         self.exponents = deque(maxlen=ntaps)
@@ -141,6 +141,9 @@ class ModeWindow:
         self.exponents.append(POWER_SHIFT[mode])
         if len(set(self.exponents)) > 2:
             self.crowded += 1
+
+    def clear(self):
+        self.exponents.clear()
 
     def correction(self, receiver_mode):
         return max(self.exponents) - POWER_SHIFT[receiver_mode]
@@ -180,7 +183,10 @@ class PairControl:
 
         # The words kept when a stream is declared absent are older than anything its partner
         # reads afterwards, so a frame start among them could alias and is not taken as one.
-        starts = [readable[x] and is_sof(heads[x]) and not self.stale[x] for x in (0, 1)]
+        # A frame start whose seq does not follow the stream's position cannot be placed against
+        # the partner either. It is read as inside a frame and the position is dropped.
+        starts = [readable[x] and is_sof(heads[x]) and not self.stale[x] and self.in_sequence(x, heads[x])
+                  for x in (0, 1)]
         if self.paired:
             reads = self.slot_paired(readable, heads, flushing)
         else:
@@ -203,7 +209,12 @@ class PairControl:
                 self.started[x] = True
                 if starts[x]:
                     self.position[x] = word_seq(heads[x])
+                elif is_sof(heads[x]):
+                    self.position[x] = None
         return reads
+
+    def in_sequence(self, x, head):
+        return self.position[x] is None or word_seq(head) == (self.position[x] + 1) % 8
 
     def slot_paired(self, readable, heads, flushing):
         if flushing[0] or flushing[1]:
@@ -583,6 +594,7 @@ class XpicTop:
             if kind == "form":
                 for stream in pair:
                     self.cancellers[stream].clear_references()
+                    self.windows[stream].clear()
             elif kind == "break":
                 for stream in pair:
                     self.trackers[stream].last_seq = None

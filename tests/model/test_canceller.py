@@ -4,7 +4,7 @@ import random
 
 import pytest
 
-from traffic import schedule
+from traffic import frame_symbols, schedule
 from xpic_arith import POWER_SHIFT
 from xpic_model import Canceller, ModeWindow, XpicTop, exchange, make_word, to_signed
 
@@ -264,6 +264,39 @@ def test_step_window_keeps_the_largest_partner_mode_for_ntaps_symbols():
     window.push(0)
     assert window.correction(0) == 0
     assert window.correction(5) == POWER_SHIFT[0] - POWER_SHIFT[5]
+
+
+def test_step_window_starts_again_at_formation(monkeypatch):
+    # V switches to 4096-QAM and then to QPSK, and the pair breaks 3 symbols after the
+    # second switch. Without a restart the window would still hold 4096-QAM when the
+    # pair forms again in 16-QAM.
+    frame = 64
+    modes = {9: 9, 10: 0}
+    count = 30 * frame
+    h_symbols = frame_symbols(0, count, frame)
+    v_symbols = frame_symbols(0, count, frame, lambda number: modes.get(number, 1))
+    gap = (10 * frame + 19, 20 * frame)
+    rx = [schedule(h_symbols, 300), schedule(v_symbols, 300, [gap]), [], []]
+
+    corrections = []
+    original = ModeWindow.correction
+
+    def logged(window, receiver_mode):
+        value = original(window, receiver_mode)
+        corrections.append((window, value))
+        return value
+
+    monkeypatch.setattr(ModeWindow, "correction", logged)
+    top = XpicTop()
+    plan = top.run_traffic(rx)
+    assert [action for action in plan.actions[0] if action[0] != "read"] == [
+        ("form",), ("break", "absent", 0), ("form",)]
+
+    h_paired = [index for index, paired, _ in top.trace[0] if paired]
+    h_corrections = [value for window, value in corrections if window is top.windows[1]]
+    assert len(h_corrections) == len(h_paired)
+    after = [value for index, value in zip(h_paired, h_corrections) if index >= 20 * frame]
+    assert after[:8] == [0] * 8
 
 
 @pytest.mark.parametrize("own, partner", [(0, 5), (5, 0), (1, 7), (7, 1), (1, 9), (4, 8)])

@@ -167,6 +167,27 @@ def test_skew_pairs_on_same_frame(frame, skew):
     assert all(flags[flags.index(True):])
 
 
+# FRAME START OUT OF SEQUENCE
+@pytest.mark.parametrize("skew", [200, -200])
+@pytest.mark.parametrize("stream", [0, 1])
+def test_frame_start_out_of_sequence_while_unpaired(stream, skew):
+    frame = 100
+    count = 30 * frame
+    rx = []
+    for x in (0, 1):
+        symbols = frame_symbols(0, count, frame, mode_cycle)
+        if x == stream:
+            index, word = symbols[2 * frame]
+            symbols[2 * frame] = (index, word & ~(7 << 28) | 3 << 28)
+        rx.append(schedule(symbols, 300 + (skew if x else 0)))
+    top = XpicTop()
+    plan = top.run_traffic(rx + [[], []])
+
+    check_same_frame(top, plan)
+    assert plan.lost == [0, 0, 0, 0]
+    assert plan.paired[0]
+
+
 # DROPOUTS AT 200 SYMBOLS OF SKEW
 @pytest.mark.parametrize("offset, length", [(50, 470), (50, 1250), (50, 790), (8, 630), (8, 1010)])
 @pytest.mark.parametrize("skew", [200, -200])
