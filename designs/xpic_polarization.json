@@ -75,8 +75,8 @@
     "instance": "dut.u_polarization0",
     "plusargs": [
       "+test=workload",
-      "+test=mode_switch +then=partner_step",
-      "+test=skew +then=skew_short_frames,skew_long_frames",
+      "+test=mode_switch +then=partner_step,step_window_formation",
+      "+test=skew +then=skew_short_frames,skew_long_frames,wrong_seq",
       "+test=partner_stop +then=dropout_skew,dropout_return",
       "+test=config",
       "+test=tag_errors",

@@ -166,6 +166,7 @@ class Stream:
     pol: int
     times: list                    # transmit time of each word
     cycles: list                   # rx cycle of each word
+    wrong_seq: dict = field(default_factory=dict)     # transmit time to the seq sent instead
 
     def entries(self):
         result = []
@@ -174,7 +175,10 @@ class Stream:
             idle = cycle - previous - 1
             if not 0 <= idle < 1 << 16:
                 raise ModelError("idle count %d out of range" % idle)
-            result.append((idle, self.carrier.word(self.pol, t)))
+            word = self.carrier.word(self.pol, t)
+            if t in self.wrong_seq:
+                word = word & ~(7 << 28) | self.wrong_seq[t] << 28
+            result.append((idle, word))
             previous = cycle
         return result
 
@@ -785,10 +789,57 @@ def case_dropout_return():
         streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
 
 
+def case_wrong_seq():
+    # The leading stream of each carrier sends seq 3 on the frame start of frame 2, before the
+    # lagging stream has a position. That frame start is read as inside a frame.
+    length = 100
+    carrier0 = Carrier(1901, [], frames(*[(3, 3)] * 32, length=length))
+    carrier1 = Carrier(1902, [], frames(*[(1, 1)] * 32, length=length))
+    count = 3000
+    streams = []
+    streams += staggered_streams(carrier0, 200, count, [paced(count, BOUND, 0.4), paced(count, BOUND, 0.1)])
+    streams += staggered_streams(carrier1, -200, count, [paced(count, BOUND, 0.6), paced(count, BOUND, 0.3)])
+    streams[0].wrong_seq = {2 * length: 3}
+    streams[3].wrong_seq = {2 * length: 3}
+    return Case(
+        "wrong_seq",
+        "Skew of 200 symbols with 100-symbol frames, each stream starting on a frame start. The leading "
+        "stream of each carrier (0 and 3) sends seq 3 instead of 2 on the frame start of frame 2, while "
+        "the pair has not yet formed. Every paired read must take both copies of one symbol, no word "
+        "may be refused, and STATUS shows the seq gap on streams 0 and 3.",
+        streams, phase1=status_reads(1))
+
+
+def case_step_window_formation():
+    # Carrier 0: V reads 4096-QAM when its pair breaks for absence and 16-QAM when it forms again.
+    # Carrier 1: H switches from 1024-QAM to 16-QAM a few symbols before the break and forms again
+    # in 128-QAM, so a window kept across the break would hold three modes.
+    length = 64
+    modes0 = [(1, 1)] * 10 + [(1, 9)] + [(1, 1)] * 25
+    modes1 = [(3, 3)] * 9 + [(7, 3), (1, 3)] + [(5, 3)] * 25
+    carrier0 = Carrier(2001, [], frames(*modes0, length=length))
+    carrier1 = Carrier(2002, [], frames(*modes1, length=length))
+    count = 2300
+    pacing = [paced(count, BOUND, phase) for phase in (0.3, 0.8, 0.0, 0.5)]
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, pacing[:2])
+    streams += carrier_streams(carrier1, 0, count, pacing[2:])
+    streams[1].remove(10 * length + 19, 21 * length)
+    streams[2].remove(10 * length + 21, 21 * length)
+    return Case(
+        "step_window_formation",
+        "Stream 1 stops 19 symbols into a 4096-QAM frame and stream 2 21 symbols into a 16-QAM frame "
+        "that follows a 1024-QAM one. Each is declared absent and returns on a frame start 11 frames "
+        "later, in 16-QAM and in 128-QAM. The partner's step window must hold only the modes read "
+        "since the formation.",
+        streams, phase1=status_reads(1))
+
+
 CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, case_dropout_skew, case_config,
                  case_tag_errors, case_lookahead_drain, case_overflow, case_reset_rx, case_reset_core,
                  case_reset_core_after, case_tables, case_saturation, case_rx_reset_minimum, case_formation_clear,
-                 case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return)
+                 case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return,
+                 case_wrong_seq, case_step_window_formation)
 
 
 # RUNNING A CASE
@@ -874,13 +925,15 @@ def run_case(case):
                 raise ModelError("%s: stream %d pauses %d rx cycles" % (case.name, stream, pauses[0]))
 
     plan = top.run_traffic(rx, Timing(), resets=reset_times(case))
+
+    # The window starts again at every formation and frames hold at least 64 symbols, so it
+    # never holds more than the partner's current and previous mode.
+    assert not any(window.crowded for window in top.windows), "%s: three partner modes in one step window" % case.name
     if case.compare:
         if any(plan.lost):
             raise ModelError("%s: words lost at the input" % case.name)
         if max(plan.peak) > 240:
             raise ModelError("%s: a buffer reaches %d words" % (case.name, max(plan.peak)))
-        if any(window.crowded for window in top.windows):
-            raise ModelError("%s: three partner modes in one step window" % case.name)
         if case.aligned:
             check_aligned(case, top)
         if case.check:
