@@ -473,7 +473,8 @@ led to them are in ``runs/pairing_faults.rst``.
        follows the stream's position, and any other is read as inside a
        frame and clears the position. A copy of the model with that rule
        passed all 48 runs and the model's tests.
-     - Open. Not in the RTL; the bench has no case of it yet.
+     - Fixed. Case ``wrong_seq`` (after ``skew``) and the model test
+       ``test_frame_start_out_of_sequence_while_unpaired``.
    * - P2
      - The step window across a pair break. The partner switches mode, the
        pair breaks within 7 paired symbols of the switch, and it forms
@@ -486,8 +487,8 @@ led to them are in ``runs/pairing_faults.rst``.
      - Proposed: the window restarts at every formation, in the model and
        in the exchange, which then needs the formation from the pair
        controller.
-     - Open. The case generator refuses a case whose window holds three
-       modes, so no compared case reaches it.
+     - Fixed. Case ``step_window_formation`` (after ``mode_switch``) and
+       the model test ``test_step_window_starts_again_at_formation``.
    * - P3
      - Each break for absence leaves 16 to 20 words in the waiting
        stream's buffer, and reads at the source rate never drain them, so

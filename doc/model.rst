@@ -104,7 +104,9 @@ rate for equal modes, and the correction keeps the loop gain
 holds the newest correction beside its delay line (``push_reference`` takes
 it as a second argument, 0 by default). ``ModeWindow`` keeps the ``g`` of a
 stream's last ``NTAPS`` outputs read paired, the only ones that reach the
-exchange, from the core reset on. Taking the largest ``g`` keeps the update stable in the first
+exchange, since the last formation of its pair. Every formation empties both
+windows of the pair, as it clears the delay lines whose references they
+describe. Taking the largest ``g`` keeps the update stable in the first
 symbols after a partner switches to a sparser mode, while older references of
 the denser mode are still in the filter. Since frames are at least 64 symbols
 long, a window holds at most two modes, which is what the RTL's exchange
@@ -132,6 +134,10 @@ The pair controller applies these rules:
 - The words a stream holds when it is declared absent (its fill at that
   decision) are read as if inside a frame. They never hold, pair or set the
   position. A flush clears their count.
+- While the position is known, a frame start whose ``seq`` is not the
+  position plus 1 (mod 8) is also read as if inside a frame, and reading it
+  makes the position unknown. A formed pair still compares the ``sof`` and
+  ``seq`` of both heads as they arrive.
 - A flush seen in any cycle since the last decision counts at the next
   decision. A flushed stream is not readable, and a pair breaks there.
 - Every formation clears both delay lines, including the references that
@@ -210,11 +216,14 @@ which symbol-level expectations are exact:
   that certainly fire the absence timeout,
 - a lost word, or a buffer holding more than 240 words,
 - a pair formed while an update of one of its streams is pending,
-- three partner modes within one step window,
 - a frame start among the last 16 words of a stream, which stay in its
   buffer and could be prefetched,
 - an active-tap readback of a stream whose last updates may still be
   pending (see above).
+
+A step window of three partner modes cannot occur now that the window
+starts again at every formation, and the generator asserts this for every
+case.
 
 It then replays every compared case under five further timings (core clock
 0.3% faster and slower, rx clock 0.2% slower, visibility latencies of 4 to
@@ -269,12 +278,16 @@ The tests of the repaired rules run the top with traffic paced at 35 Msym/s:
   and dropouts of either stream for 470 to 1,250 symbols at 200 symbols of
   skew, including frame starts among the kept words. No word is lost and
   every paired read pairs the same transmitted symbol.
+- A wrong ``seq`` on one frame start of either stream before the pair
+  forms, at 200 symbols of skew either way with 100-symbol frames, under the
+  same two conditions.
 - Frames of 63 and 64 symbols against the short-frame bit.
 - The step correction against ``g`` computed from each constellation, no
   growth of the error without coupling for QPSK beside 256-QAM and 4096-QAM,
   and a coupling of 0.02 in level units cancelled in steady pairs of modes
   and with each polarization switching among all ten modes on its own
-  frames.
+  frames. After a break with 4096-QAM still in the window and a formation
+  in 16-QAM, the first eight corrections follow 16-QAM alone.
 
 One strict expected failure lists what the rules do not yet meet. Every
 absence break leaves the waiting stream 16 to 20 words of backlog, which

@@ -178,11 +178,11 @@ Runs
 ----
 
 The twelve runs are named after their first case folders. The sign-off
-command takes at most twelve runs, so seven more cases ride in four of them
+command takes at most twelve runs, so nine more cases ride in four of them
 as follow-on cases (``+then``, see above):
 
-- ``mode_switch +then=partner_step``
-- ``skew +then=skew_short_frames,skew_long_frames``
+- ``mode_switch +then=partner_step,step_window_formation``
+- ``skew +then=skew_short_frames,skew_long_frames,wrong_seq``
 - ``partner_stop +then=dropout_skew,dropout_return``
 - ``reset_rx +then=rx_reset_minimum,formation_clear``
 
@@ -190,6 +190,9 @@ The findings are those of the design review table. The six follow-on cases
 other than ``dropout_skew`` cover faults of the pairing and of the update
 step that the rules of the specification now exclude, and each fails on the
 RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
+``wrong_seq`` and ``step_window_formation`` cover findings P1 and P2 and
+fail on the RTL of commit 14ae445, before the frame start out of sequence
+and the step window's restart.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +217,12 @@ RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
        LSB of noise. The generator checks that every 512 paired outputs
        stay within 1.2 times the noise of their transmitted points.
      - none
+   * - ``step_window_formation``, after ``partner_step``
+     - every stream, whole run
+     - A stream stops a few symbols after its mode switch, is declared
+       absent and returns in another mode, on both carriers. The step
+       window must hold only modes read since the formation.
+     - P2
    * - ``skew``
      - every stream, whole run
      - Skew of 200 symbols both ways with short frames and bursty input at
@@ -232,6 +241,13 @@ RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
        each stream starting on a frame start, so that the pairs form while
        the leading buffers fill. No word may be refused.
      - R4, R5
+   * - ``wrong_seq``, after ``skew_long_frames``
+     - every stream, whole run
+     - Skew of 200 symbols both ways with 100-symbol frames. The leading
+       stream of each carrier sends a wrong ``seq`` on one frame start
+       before the pair forms. No word may be refused, and every paired read
+       takes both copies of one symbol.
+     - P1
    * - ``partner_stop``
      - every stream, whole run
      - A stream stopped for more than 2,000 ``rx_clk`` cycles and resumed,
@@ -772,6 +788,19 @@ RTL does not have. The first failing line of each run is quoted in short.
      - ``skew_long_frames``, ``dropout_return``
      - s_axis_rx0 refused word 505 of skew_long_frames (tready low with
        tvalid high); s_axis_rx3 refused word 1263 of dropout_return
+   * - RTL of commit 14ae445, which takes a frame start out of sequence
+       with the stream's position for pairing
+     - ``wrong_seq``
+     - s_axis_rx0 refused word 448 of wrong_seq (tready low with tvalid
+       high)
+   * - RTL of commit 14ae445, whose step window keeps the partner's modes
+       across a pair break
+     - ``step_window_formation``
+     - stream 0 output: FEC word 1349: expected 51e7f180, got 51e7f181
+   * - Generator with a step window kept across a formation
+     - case generator
+     - AssertionError: step_window_formation: three partner modes in one
+       step window
    * - Paired reads of ``tag_errors``, where one word is missing, against
        the generator's check of symbols read paired
      - case generator
@@ -984,7 +1013,7 @@ From the project root::
     tests/bench/run_bench.sh                 # every run
     tests/bench/run_bench.sh reset_rx        # some runs
     tests/bench/run_bench.sh dropout_skew    # a follow-on case on its own
-    tests/bench/run_bench.sh "skew +then=skew_short_frames,skew_long_frames"
+    tests/bench/run_bench.sh "skew +then=skew_short_frames,skew_long_frames,wrong_seq"
     tests/fourstate/run.sh
 
 The bench is built in ``build/bench/``, or in the folder given by

@@ -806,14 +806,15 @@ def case_wrong_seq():
         "Skew of 200 symbols with 100-symbol frames, each stream starting on a frame start. The leading "
         "stream of each carrier (0 and 3) sends seq 3 instead of 2 on the frame start of frame 2, while "
         "the pair has not yet formed. Every paired read must take both copies of one symbol, no word "
-        "may be refused, and STATUS shows the seq gap on streams 0 and 3.",
+        "may be refused, and STATUS shows the seq gap on streams 0 and 3. On the RTL of 14ae445 stream 0 "
+        "refuses its word 448.",
         streams, phase1=status_reads(1))
 
 
 def case_step_window_formation():
     # Carrier 0: V reads 4096-QAM when its pair breaks for absence and 16-QAM when it forms again.
     # Carrier 1: H switches from 1024-QAM to 16-QAM a few symbols before the break and forms again
-    # in 128-QAM, so a window kept across the break would hold three modes.
+    # in 256-QAM, so a window kept across the break would hold three modes.
     length = 64
     modes0 = [(1, 1)] * 10 + [(1, 9)] + [(1, 1)] * 25
     modes1 = [(3, 3)] * 9 + [(7, 3), (1, 3)] + [(5, 3)] * 25
@@ -830,8 +831,8 @@ def case_step_window_formation():
         "step_window_formation",
         "Stream 1 stops 19 symbols into a 4096-QAM frame and stream 2 21 symbols into a 16-QAM frame "
         "that follows a 1024-QAM one. Each is declared absent and returns on a frame start 11 frames "
-        "later, in 16-QAM and in 128-QAM. The partner's step window must hold only the modes read "
-        "since the formation.",
+        "later, in 16-QAM and in 256-QAM. The partner's step window must hold only the modes read "
+        "since the formation. The RTL of 14ae445 differs from FEC word 1349 of stream 0 on.",
         streams, phase1=status_reads(1))
 
 
