@@ -469,10 +469,9 @@ led to them are in ``runs/pairing_faults.rst``.
        skews, streams and offsets failed. In a steady pair the same error
        only breaks the pair for one frame.
      - serious
-     - Proposed: a frame start takes part in pairing only when its ``seq``
-       follows the stream's position, and any other is read as inside a
-       frame and clears the position. A copy of the model with that rule
-       passed all 48 runs and the model's tests.
+     - A frame start takes part in pairing only when the stream's position
+       is unknown or its ``seq`` is one more than the position. Any other is
+       read as inside a frame and drops the position.
      - Fixed. Case ``wrong_seq`` (after ``skew``) and the model test
        ``test_frame_start_out_of_sequence_while_unpaired``.
    * - P2
@@ -484,8 +483,8 @@ led to them are in ``runs/pairing_faults.rst``.
        new pair in the worked case), and both keep modes whose references
        the formation cleared.
      - moderate
-     - Proposed: the window restarts at every formation, in the model and
-       in the exchange, which then needs the formation from the pair
+     - The window starts again at every formation, in the model and in the
+       exchange, which takes the carrier's pair state from the pair
        controller.
      - Fixed. Case ``step_window_formation`` (after ``mode_switch``) and
        the model test ``test_step_window_starts_again_at_formation``.
