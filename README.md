@@ -115,6 +115,14 @@ Closed:
   short that sign-off found beside the trunks; the top's ECO reads its
   constraints again on the routed parasitics, which ended the hold buffers
   that had stopped its legalization (`runs/clock_trunks_in_flow.rst`).
+- Pairing and the update step repaired for five faults found at the top's
+  ports: a short rx reset that left pairs formed, a formation that kept old
+  references, an update step blind to the partner's constellation, and
+  skew that aliased with short frames or built a backlog with long ones.
+  Each has a case that fails on the RTL before the repair
+  (`runs/pairing_faults.rst`). A review of the repaired rules found two
+  more faults (a wrong `seq` while unpaired, the step window across a
+  break), now fixed with cases too (`doc/design_review.rst`, P1 and P2).
 - Hand-off: `make views`, `make timing-reports` and `make
   clock-trunk-report` (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`; the records' figures are from the builds they
@@ -145,6 +153,12 @@ Open, with figures and causes in `signoff/pending`:
   after other nets, on Metal2 to Metal5: those that lost their wire in an
   antenna round and those that the partition's ECO made or changed at the
   SRAM read clocks.
+- Repeated dropouts at 200 symbols of skew: each break for absence leaves
+  16 to 20 words in the waiting stream's buffer, which reads at the source
+  rate never drain, so a second dropout can overflow (design review P3, a
+  listed expected failure of the model's tests).
+- With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
+  or 16-QAM partner adds a little gradient noise (design review P4).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
