@@ -22,11 +22,14 @@ controller, the exchange and the canceller were repaired for five faults
 of pairing and of the update step, with a case of the testbench for each
 (`runs/pairing_faults.rst`), and frames are now at least 64 symbols long.
 The testbench, the model's tests, coverage and mutants pass on this RTL at
-both levels (`make ci`). The layout of this RTL is being built. Until its
-sign-off is recorded here, every layout, timing, power and own-check figure
-below comes from the build of 74f0874, which holds the RTL before the
-repairs, and says nothing of this RTL. **The design at this commit is not
-signed off.**
+both levels (`signoff run --only lock,design,bench,mutants,coverage`). `make
+ci` fails at the top's floorplan: the routing estimate of the spine needs
+212.2 um against the frozen 200.34 um, since the step correction (10 nets)
+and the fill to the pair controller (18 nets) cross its busiest cut, where
+the RTL before the repairs left a margin of two nets (427 nets against
+429). Every layout, timing, power and own-check figure below comes from the
+build of 74f0874, which holds the RTL before the repairs, and says nothing
+of this RTL. **The design at this commit is not signed off.**
 
 On the build of 74f0874, `signoff run` gave SIGNOFF PASS at both levels,
 and two own checks missed: the flat `core_clk` skew in `make clock-report`
