@@ -800,12 +800,14 @@ module canceller #(
     // whether its update is allowed, its step shift and its quantized error.
     // A switch symbol cancels the updates of the three symbols before it.
     logic       record_enable [4];
-    logic [4:0] record_step [4];
+    logic [3:0] record_base [4];
+    logic [4:0] record_correction [4];
     logic [7:0] record_error_i [4];
     logic [7:0] record_error_q [4];
 
     // The step shift is the table's plus the partner's correction, limited
-    // to 0 to 25. The update product is at most 2^23 in size, so every shift
+    // to 0 to 25. Both parts are recorded as they come and added where the
+    // record is read, so that the correction port drives only the record. The update product is at most 2^23 in size, so every shift
     // from 25 up rounds it to zero, and the bias of a shift of 25 still fits
     // the update lanes.
     function automatic logic [4:0] step_shift(input logic [3:0] base, input logic [4:0] correction);
@@ -823,7 +825,8 @@ module canceller #(
         if (!rst_n) begin
             for (int entry = 0; entry < 4; entry++) begin
                 record_enable[entry]  <= 1'b0;
-                record_step[entry]    <= '0;
+                record_base[entry]       <= '0;
+                record_correction[entry] <= '0;
                 record_error_i[entry] <= '0;
                 record_error_q[entry] <= '0;
             end
@@ -842,7 +845,8 @@ module canceller #(
             if (stage[4]) begin
                 for (int entry = 0; entry < 4; entry++) begin
                     if (2'(entry) == combine_record) begin
-                        record_step[entry] <= step_shift(slot_step, partner_step);
+                        record_base[entry]       <= slot_step;
+                        record_correction[entry] <= partner_step;
                     end
                 end
             end
@@ -894,7 +898,7 @@ module canceller #(
         end else begin
             if (stage[0]) begin
                 update_enable_slot <= record_enable[update_record] & ~symbol_switch;
-                update_step_slot   <= record_step[update_record];
+                update_step_slot   <= step_shift(record_base[update_record], record_correction[update_record]);
                 error_digits_i     <= record_digits_i;
                 error_digits_q     <= record_digits_q;
             end
