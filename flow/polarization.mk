@@ -182,7 +182,7 @@ polarization-route: polarization-grt
 	    $(POLARIZATION_RUN) route_trunks $(POLARIZATION_ROUTE_THREADS) flow/common/route_trunks.tcl \
 	        INPUT=$(POLARIZATION_GRT_ODB) OUTPUT=$(POLARIZATION_TRUNKS_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=route)
 	$(call polarization_step,$(POLARIZATION_HELD_ODB), \
-	    $(POLARIZATION_TRUNKS_ODB) $(POLARIZATION_SCRIPTS)/detail_route.tcl flow/common/eco.tcl flow/common/trunks.tcl \
+	    $(POLARIZATION_TRUNKS_ODB) $(POLARIZATION_SCRIPTS)/detail_route.tcl flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl \
 	    flow/common/parasitics.tcl \
 	    $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) detail_route $(POLARIZATION_ROUTE_THREADS) $(POLARIZATION_SCRIPTS)/detail_route.tcl \
@@ -210,7 +210,7 @@ polarization-eco: polarization-route
 	        INPUT=$(POLARIZATION_ROUTE_ODB) OUTPUT=$(POLARIZATION_ROUTE_SPEF))
 	$(call polarization_step,$(POLARIZATION_ECO_REPAIR_ODB), \
 	    $(POLARIZATION_ROUTE_ODB) $(POLARIZATION_ROUTE_SPEF) $(POLARIZATION_SCRIPTS)/eco.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
-	    flow/common/eco.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
+	    flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
 	    $(POLARIZATION_SCRIPTS)/channel_buffers.tcl flow/common/clock_tree.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco.tcl \
 	        INPUT=$(POLARIZATION_ROUTE_ODB) OUTPUT=$(POLARIZATION_ECO_REPAIR_ODB) REPORTS=$(POLARIZATION_REPORTS) \
@@ -221,7 +221,7 @@ polarization-eco: polarization-route
 	        INPUT=$(POLARIZATION_ECO_REPAIR_ODB) OUTPUT=$(POLARIZATION_ECO_TRUNKS_ODB) REPORTS=$(POLARIZATION_REPORTS) TAG=eco)
 	$(call polarization_step,$(POLARIZATION_ECO_HELD_ODB), \
 	    $(POLARIZATION_ECO_TRUNKS_ODB) $(POLARIZATION_SCRIPTS)/eco_route.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
-	    flow/common/eco.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
+	    flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
 	    $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco_route $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco_route.tcl \
 	        INPUT=$(POLARIZATION_ECO_TRUNKS_ODB) OUTPUT=$(POLARIZATION_ECO_HELD_ODB) REPORTS=$(POLARIZATION_REPORTS) \

@@ -173,7 +173,7 @@ top-route: top-grt
 	        INPUT=$(TOP_GRT_ODB) OUTPUT=$(TOP_TRUNKS_ODB) REPORTS=$(TOP_REPORTS) TAG=route \
 	        LEVEL_TCL=flow/top/wire_values.tcl STAGE_THREADS=8)
 	$(call top_step,$(TOP_HELD_ODB), \
-	    $(TOP_TRUNKS_ODB) $(TOP_SCRIPTS)/detail_route.tcl flow/common/trunks.tcl $(TOP_COMMON), \
+	    $(TOP_TRUNKS_ODB) $(TOP_SCRIPTS)/detail_route.tcl flow/common/diode_names.tcl flow/common/trunks.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/11_detail_route $(TOP_SCRIPTS)/detail_route.tcl \
 	        INPUT_DB=$(TOP_TRUNKS_ODB) OUTPUT_DB=$(TOP_HELD_ODB) REPORT_DIR=$(TOP_REPORTS) STAGE_THREADS=8)
 	$(call top_trunks_after,$(TOP_HELD_ODB),$(TOP_ROUTE_ODB),11_route_trunks_after,route_after)
@@ -192,7 +192,7 @@ TOP_SECOND_HELD_ODB := $(TOP_BUILD)/8_4_eco_held.odb
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
 TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
 TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
-TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/trunks.tcl \
+TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl \
                    flow/common/parasitics.tcl \
                    flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/antenna.tcl flow/common/clock_tree.tcl \
                    $(TOP_SDC) \

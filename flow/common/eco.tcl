@@ -1,5 +1,6 @@
 source flow/common/parasitics.tcl
 source flow/common/trunks.tcl
+source flow/common/diode_names.tcl
 
 # ROUTED PARASITICS
 # The SPEF is written by a session of its own (flow/common/extract.tcl). Extraction rewrites
@@ -273,6 +274,7 @@ proc eco_antenna_round {reports {before_legalization {}}} {
     set violations [check_antennas -report_file $reports/eco_antenna_round1.rpt]
     if {$violations > 0} {
         remove_fillers
+        compact_diode_names
         snapshot_masters
         set placed {}
         foreach inst [$block getInsts] {

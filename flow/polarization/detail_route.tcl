@@ -29,6 +29,7 @@ foreach round {1 2} {
         break
     }
     remove_fillers
+    compact_diode_names
     snapshot_masters
     set placed {}
     foreach inst [$block getInsts] {
