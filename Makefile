@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 .PHONY: all ci test model-test cases bench fourstate function-polarization function-top \
         early-polarization early-top top-early-place floorplan-checks signoff views clean \
         scan-shift scan-shift-placed physical-trunk-sample kit-grid-sample physical-checks flat-timing clock-report \
+        top-extra-drc top-strict-antenna top-checks-sample \
         timing-reports clock-trunk-report logic-proofs
 
 all: ci
@@ -132,6 +133,76 @@ physical-checks: polarization-final top-final
 	    --top-vdd build/signoff/ratsnake_xpic/ir/VDD.voltage.csv \
 	    --top-vss build/signoff/ratsnake_xpic/ir/VSS.voltage.csv || status=1; \
 	exit $$status
+
+# TOP-LEVEL DECKS BEYOND SIGN-OFF
+# The kit's extra rules over the top's own rows, and a strict copy of its antenna deck over the
+# whole top. Both read the routed top's GDS and take long, so they stay out of CI. To check the
+# GDS of another build without the flow, give TOP_CHECK_GDS and an empty TOP_CHECK_TARGET.
+TOP_CHECKS         := build/checks
+TOP_CHECK_GDS      ?= $(TOP_FINAL).gds
+TOP_CHECK_TARGET   ?= top-final
+KIT_DRC_DECKS      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA     := $(TOP_CHECKS)/strict_antenna.drc
+EXTRA_RULE_COLUMNS ?= 1 2 3 4
+ANTENNA_THREADS    ?= 4
+
+# The extra rules run flat on four columns of the window at once, one process each. Their
+# deep mode was slower on the partition's edge band, and the deck has no tiled mode.
+top-extra-drc: $(TOP_CHECK_TARGET)
+	@mkdir -p $(TOP_CHECKS) && rm -f $(TOP_CHECKS)/extra_rules*
+	$(PYTHON_EXE) tests/physical/top_drc_window.py $(TOP_CHECK_GDS) --map $(TOP_CHECKS)/extra_rules.json \
+	    --columns $(TOP_CHECKS)/extra_rules --count $(words $(EXTRA_RULE_COLUMNS))
+	@for column in $(EXTRA_RULE_COLUMNS); do \
+	    klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd run_mode=flat -rd threads=1 -rd topcell=ratsnake_xpic \
+	        -rd input=$(CURDIR)/$(TOP_CHECKS)/extra_rules_$$column.oas \
+	        -rd report=$(CURDIR)/$(TOP_CHECKS)/extra_rules_$$column.lyrdb \
+	        > $(TOP_CHECKS)/extra_rules_$$column.log 2>&1 & \
+	done; \
+	status=0; for column in $(EXTRA_RULE_COLUMNS); do wait -n || status=2; done; \
+	$(PYTHON) tests/physical/check_drc_report.py $(foreach column,$(EXTRA_RULE_COLUMNS),$(TOP_CHECKS)/extra_rules_$(column).lyrdb) \
+	    --top ratsnake_xpic --map $(TOP_CHECKS)/extra_rules.json --expect LU.a --expect LU.d1 --expect LBE.f \
+	    $(foreach column,$(EXTRA_RULE_COLUMNS),--log $(TOP_CHECKS)/extra_rules_$(column).log) \
+	    --finished "maximum ruleSet completed" || status=$$?; \
+	exit $$status
+
+# The kit's antenna deck takes a net as protected when any diffusion joins it, through whatever
+# layer. The strict copy counts a diffusion only from the metal layer at which it joins the
+# gate, so an input whose driver only a higher metal reaches is judged without it.
+$(STRICT_ANTENNA): $(KIT_DRC_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $< > $@.new
+	@grep -q "put('has_diode', 0)" $@.new && grep -q '"d" => diode, var =>' $@.new && \
+	    grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new && grep -q "^script_dir = '/" $@.new || \
+	    { echo "the kit's antenna deck has changed, so its strict copy cannot be derived"; rm -f $@.new; exit 2; }
+	mv $@.new $@
+
+top-strict-antenna: $(TOP_CHECK_TARGET) $(STRICT_ANTENNA)
+	@rm -f $(TOP_CHECKS)/strict_antenna.lyrdb $(TOP_CHECKS)/strict_antenna.log $(TOP_CHECKS)/strict_antenna.json
+	$(PYTHON_EXE) tests/physical/top_drc_window.py $(TOP_CHECK_GDS) --map $(TOP_CHECKS)/strict_antenna.json
+	klayout -b -r $(STRICT_ANTENNA) -rd threads=$(ANTENNA_THREADS) -rd topcell=ratsnake_xpic -rd input=$(abspath $(TOP_CHECK_GDS)) \
+	    -rd report=$(CURDIR)/$(TOP_CHECKS)/strict_antenna.lyrdb > $(TOP_CHECKS)/strict_antenna.log 2>&1 || \
+	    { tail -5 $(TOP_CHECKS)/strict_antenna.log; exit 2; }
+	$(PYTHON) tests/physical/check_drc_report.py $(TOP_CHECKS)/strict_antenna.lyrdb --top ratsnake_xpic \
+	    --map $(TOP_CHECKS)/strict_antenna.json --expect Ant.b_TopMetal2 --expect Ant.i
+
+# Both checks on their bad input, a small GDS that tests/cases/top_drc/make_case.py writes: an
+# untied P+ Activ in an NWell for the extra rules, and a gate whose diode only Metal2 joins to
+# its Metal1 plate for the strict copy. Each must fail with its markers.
+top-checks-sample: $(STRICT_ANTENNA)
+	@mkdir -p $(TOP_CHECKS)/sample
+	$(PYTHON_EXE) tests/cases/top_drc/make_case.py $(TOP_CHECKS)/sample/case.gds
+	klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd run_mode=flat -rd threads=1 \
+	    -rd input=$(CURDIR)/$(TOP_CHECKS)/sample/case.gds -rd report=$(CURDIR)/$(TOP_CHECKS)/sample/extra_rules.lyrdb \
+	    > $(TOP_CHECKS)/sample/extra_rules.log 2>&1
+	klayout -b -r $(STRICT_ANTENNA) -rd threads=1 \
+	    -rd input=$(CURDIR)/$(TOP_CHECKS)/sample/case.gds -rd report=$(CURDIR)/$(TOP_CHECKS)/sample/strict_antenna.lyrdb \
+	    > $(TOP_CHECKS)/sample/strict_antenna.log 2>&1
+	$(PYTHON) tests/physical/check_drc_report.py $(TOP_CHECKS)/sample/extra_rules.lyrdb --expect LU.a \
+	    --log $(TOP_CHECKS)/sample/extra_rules.log --finished "maximum ruleSet completed"; \
+	    test $$? -eq 1 || { echo "the extra-rule report passed its bad input"; exit 1; }
+	$(PYTHON) tests/physical/check_drc_report.py $(TOP_CHECKS)/sample/strict_antenna.lyrdb --expect Ant.i; \
+	    test $$? -eq 1 || { echo "the strict antenna report passed its bad input"; exit 1; }
 
 # FLAT TIMING AND CLOCK REPORT
 # Both levels' final views read flat, one corner and one mode a session. Every run goes ahead
