@@ -60,6 +60,8 @@ Slow corner unless named.
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
 | Antenna | every net under the ratio | met at both levels | sign-off |
+| Kit's extra DRC rules over the top's own rows and their edges with the partitions | no marker | see runs/top_drc_antenna.rst | `make top-extra-drc` |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no marker | see runs/top_drc_antenna.rst | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
@@ -170,6 +172,7 @@ its bad input. It passed on a clean clone of 920c957 in 588 s on 15 cores; the c
 | `make polarization-eco`, `make top-eco` | repair and rerouting on the routed database, in the chain at both levels |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make physical-checks` | the own checks on the routed levels |
+| `make top-extra-drc`, `make top-strict-antenna`, `make top-checks-sample` | the kit's extra DRC rules over the top's own rows and the strict antenna deck over the whole top, from its GDS and outside CI; both decks on their bad input |
 | `make views`, `make timing-reports`, `make clock-trunk-report` | hand-off views in `build/handoff/`, flat timing reports of both modes, the trunk report of both levels |
 
 Tools the project needs, as installed on the build machine: the `signoff`
