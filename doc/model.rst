@@ -63,15 +63,12 @@ Choices where the specification is open
 - The mode in use after a reset is 0, as ``PAIR_STATE`` reads. A first frame
   in another mode is therefore a switch, and it writes the taps back as the
   snapshot of mode 0. Every case starts in mode 0, so none depends on this.
-- A pair formation clears the whole delay line, including references that a
-  pending update still needs, so such an update changes nothing. The model
-  counts these updates and the generator refuses a case that has one.
+- The model counts the updates that a formation leaves with nothing to
+  change, and the generator refuses a case that has one.
 - In the paired state the skip count grows only in slots where exactly one
   stream is readable. A slot where neither is readable leaves it unchanged,
   and a paired read clears it.
-- In the unpaired state a stream counts absence slots only while it holds at
-  a frame start. ``STATUS`` bits 19:18 are set by either kind of absence
-  declaration.
+- ``STATUS`` bits 19:18 are set by either kind of absence declaration.
 - A pair break disarms the sequence check of both streams of the carrier
   before the symbols of that slot are read. The check applies to every frame
   start, including one with an invalid mode code.
@@ -83,9 +80,9 @@ Choices where the specification is open
   readback and clear-status packets is ignored.
 - The checks on a packet run in this order: length below 8 bytes or a bad
   CRC, then the opcode, then the length and ranges, then the addresses.
-- A snapshot readback of a mode that was never written returns the SRAM's
-  power-up contents, which the model cannot predict. It raises
-  ``ModelError`` instead, and no case asks for one.
+- The specification reads a snapshot of a mode that was never written as
+  zero. The model raises ``ModelError`` for such a readback instead, and no
+  case asks for one.
 - The specification places the update from symbol ``m`` between the filters
   of ``m+D`` and ``m+D+1``, so it leaves open whether the last updates land
   once a stream stops. The model applies an update with the filter of

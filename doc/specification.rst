@@ -511,8 +511,10 @@ Paired
 Unpaired
    Each stream is read on its own, without cancellation, up to its next
    frame start, and holds there while its partner is present. A partner is
-   absent once the stream has waited 16 slots in a row with the partner not
-   readable, and is present again as soon as it is readable. When both heads
+   absent once the stream has held 16 slots at a frame start with the partner
+   not readable, counted since the partner was last readable, and is present
+   again as soon as it is readable. An rx reset keeps the count and the
+   declaration. When both heads
    are frame starts and both are readable:
 
    - equal ``seq``: the pair forms and both are read with cancellation;
@@ -522,8 +524,9 @@ Unpaired
 
    A stream whose partner is absent does not hold at frame starts.
 
-When a pair forms, the references of both delay lines are cleared, since
-the partner's earlier symbols were not read in step. Taps, snapshots and
+When a pair forms, the references of both delay lines are cleared,
+including those that updates still pending need, so those updates change
+nothing, since the partner's earlier symbols were not read in step. Taps, snapshots and
 modes are kept. Symbols read without cancellation use references of zero
 and make no update.
 
