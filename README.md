@@ -17,19 +17,37 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-Every figure below comes from one build of the design files of 74f0874: the
-partition (`polarization_trunks_patches` in `runs/runs.csv`, whose stages
-are those of 953e78c) and the top on its views (`top_far_sinks`). The flow
-routes the clock trunks first, alone on Metal4 and Metal5, and holds them
-while the rest is routed (`runs/clock_trunks_in_flow.rst`). Each level was
-judged by a whole `signoff run --record`, and the own checks ran on the
-same databases.
+Every layout figure below comes from one build of the design files of
+74f0874: the partition (`polarization_trunks_patches` in `runs/runs.csv`,
+whose stages are those of 953e78c) and the top on its views
+(`top_far_sinks`). The flow routes the clock trunks first, alone on Metal4
+and Metal5, and holds them while the rest is routed
+(`runs/clock_trunks_in_flow.rst`). Each level was judged by a whole `signoff
+run --record`, and the own checks ran on the same databases. The design
+files of main are still those of 74f0874.
 
 **`signoff run` gives SIGNOFF PASS at both levels, but the design is not
-signed off.** Two of the own checks miss, both in `signoff/pending`: the
-flat `core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns) and
-the clock trunks (8 of 193 partition and 4 of 226 top trunk nets with
-segments off Metal4 and Metal5).
+signed off.** Three own checks miss, each in `signoff/pending`: the flat
+`core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns), the clock
+trunks (8 of 193 partition and 4 of 226 top trunk nets with segments off
+Metal4 and Metal5), and the strict antenna deck over the top's GDS (one net
+into a partition at a ratio of 267.6, `runs/top_drc_antenna.rst`).
+
+The RTL of main also has five known faults of pairing and of the update
+step, found by driving the top's ports with legal input: a short rx reset
+can leave pairs formed, a formation can keep old references, the update
+step ignores the partner's constellation, and 120 to 200 symbols of skew
+alias with frames of 32 to 48 symbols or overflow the leading buffer with
+frames of 100 symbols or more. They are repaired on the branch
+`pairing-repairs` (specification, interface, model, RTL and a case of the
+testbench for each, `runs/pairing_faults.rst` there), where the testbench,
+coverage and mutants pass at both levels. That branch is not merged,
+because its top no longer fits the frozen spine: the floorplan's routing
+estimate needs 212.2 um against the frozen 200.34 um, since the step
+correction (10 nets) and the fill to the pair controller (18 nets) cross the
+spine's busiest cut, where this RTL left a margin of two nets. So `make ci`
+fails there at the top's floorplan, and no layout of the repaired RTL has
+been signed off.
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
@@ -38,8 +56,9 @@ segments off Metal4 and Metal5).
   passed with +0.069 ns and +0.101 ns).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
   channels and the partition's utilization pass. The drawing grid passes
-  outside the kit's SRAM cells. The four-state run is a testbench run and
-  does not depend on the layout.
+  outside the kit's SRAM cells. The kit's extra DRC rules pass over the
+  top's own rows. The four-state run is a testbench run and does not
+  depend on the layout.
 
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
 `runs/release.rst`. The integration notes give this build's figures. The
@@ -60,10 +79,10 @@ Slow corner unless named.
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
 | Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.049 ns, hold +0.100 ns; `shift` met at both | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
-| DRC and LVS | clean | clean at both levels | sign-off |
-| Antenna | every net under the ratio | met at both levels | sign-off |
-| Kit's extra DRC rules over the top's own rows and their edges with the partitions | no marker | see runs/top_drc_antenna.rst | `make top-extra-drc` |
-| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no marker | see runs/top_drc_antenna.rst | `make top-strict-antenna` |
+| DRC and LVS | clean | sign-off `drc` and `lvs` pass at both levels; the partition with the kit's main and extra rules, the top with the main rules only | sign-off |
+| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules (build of f8cb6f9, design files of 74f0874); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
+| Antenna | every net under the ratio | sign-off `antenna` passes at both levels, but it cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
@@ -144,6 +163,18 @@ Open, with figures and causes in `signoff/pending`:
   after other nets, on Metal2 to Metal5: those that lost their wire in an
   antenna round and those that the partition's ECO made or changed at the
   SRAM read clocks.
+- The five faults of pairing and of the update step in the RTL of main,
+  repaired on the branch `pairing-repairs` and not merged while its top
+  exceeds the frozen spine's routing estimate (see above). A review of the
+  repaired rules there found two more faults, fixed there too, and lists two
+  limits: repeated dropouts at 200 symbols of skew leave a backlog that
+  never drains, and a dense own mode beside a sparse partner adds a little
+  gradient noise when the coupling is far under the noise.
+- Strict antenna deck over the top: `net1523` reaches the southwest
+  partition's `config_address[2]` at a ratio of 267.6. Its diode beside the
+  pin joins the net only through a Metal5 hop, so at Metal4 the gate inside
+  the partition is unprotected. It needs a diode or a layer change in the
+  top's ECO and a new route, not yet done (`runs/top_drc_antenna.rst`).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
