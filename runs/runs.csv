@@ -100,3 +100,6 @@ top_trunks_patches,ratsnake_xpic,eco routed,0.069,0.000,0.101,,0,313387,953e78c,
 main_flow_rebuild_top,ratsnake_xpic,eco routed,-1.620,-358.973,0.087,,,,7f07a9a,main's flow rebuilt beside the trunk builds for comparison; slacks read by its first ECO before repair (-1.509 ns with the constraints read again on the routed parasitics); its second ECO read -0.333 ns before repair; sign-off not run; cause not traced (runs/clock_trunks_in_flow.rst)
 top_far_sinks,ratsnake_xpic,eco routed,0.049,0.000,0.100,,0,313158,74f0874,top on polarization_trunks_patches; far sinks of a leaf in groups with a buffer each; whole sign-off PASS with 30 passing; trunk check 4 of 226 with stubs; flat skew 0.793 ns (0.871 before); flat func setup +0.049 ns hold +0.096 ns (runs/clock_trunks_in_flow.rst)
 top_nearest_leaf,ratsnake_xpic,eco routed,,,,,,,e55a64e,branch nearest-leaf; far sinks moved first to the nearest other leaf of their tree within 400 um; flat skew 0.813 ns (0.793 on main) the latest sink now an exchange rescale register; sign-off stopped unfinished; not merged (runs/clock_trunks_in_flow.rst)
+base_rebuild_f8cb6f9,ratsnake_xpic,final,,,,,,,f8cb6f9,whole rebuild of main's design files (those of 74f0874) on a new machine; sign-off not run; its GDS took the top's extra DRC rules (pass) and the strict antenna deck (net1523 at 267.6) (runs/top_drc_antenna.rst)
+pairing_repairs_partition,xpic_polarization,eco route crashed,-0.180,-1.400,0.100,0,,,14ae445,branch pairing-repairs; 47848 cells; global route with 10% of Metal4 kept at the tap SRAM corner; ECO setup after repair with record_step the worst endpoint; eco route took signal 11 in repair_antennas (runs/pairing_repairs_build.rst)
+pairing_repairs_top_floorplan,ratsnake_xpic,floorplan failed,,,,,,,407a119,branch pairing-repairs; spine routing estimate 212.23 um against the frozen 200.34 um with 455 nets across the busiest cut (427 on main and 429 allowed) (runs/pairing_repairs_build.rst)

@@ -47,7 +47,8 @@ estimate needs 212.2 um against the frozen 200.34 um, since the step
 correction (10 nets) and the fill to the pair controller (18 nets) cross the
 spine's busiest cut, where this RTL left a margin of two nets. So `make ci`
 fails there at the top's floorplan, and no layout of the repaired RTL has
-been signed off.
+been signed off. Its partition was laid out as far as the ECO's route, where
+OpenROAD crashed in antenna repair (`runs/pairing_repairs_build.rst`).
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
