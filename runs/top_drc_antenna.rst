@@ -102,7 +102,8 @@ from Metal4 up, each at both transistors of its load's input:
 
 Both are nets that the router finished with a Metal5 hop, so the diffusion that protects the
 gate joins it only at Metal5. The kit's deck counts that diffusion for the whole net, and the
-flow's ``check_antennas`` never sees the partition's gate on ``net1523``. The notes of the
+flow's ``check_antennas`` never sees the partition's gate on ``net1523``. The kit's own deck,
+run once on the same GDS for comparison (1,792 s on four threads), finds no marker. The notes of the
 sign-off command let a ratio up to 220 stand against the limit of 200. ``net3531`` is within
 that and ``net1523`` is not. The check itself holds every marker as a failure.
 
