@@ -620,10 +620,14 @@ release runs are recorded in ``runs/release.rst``.
      - met
    * - top
      - antenna
-     - no net over the ratio at the top's own gates, after the ECO's own
-       diodes. Antenna at the partitions' inputs is not checked, since their
-       LEF has no gate area.
-     - met
+     - sign-off's check finds no net over the ratio at the top's own gates,
+       after the ECO's own diodes, but it cannot judge a net into a
+       partition, since the partition's LEF has no gate area. ``make
+       top-strict-antenna`` over the whole GDS finds ``net1523`` into the
+       southwest partition's ``config_address[2]`` at 267.6 (its diode joins
+       only through Metal5) and ``net3531`` at 200.3, within the 220 that may
+       stand
+     - miss
    * - both
      - flat timing
      - ``func`` setup +0.049 ns at the slow corner and hold +0.096 ns at the
@@ -671,5 +675,7 @@ trunk, channel and utilization figures from ``make physical-checks``.
 
 DRC is clean at both levels (the partition with the kit's extra rules, the
 top with its main rules and the partitions read as the blocks that passed on
-their own), and LVS, grid and IR drop pass at both levels. Density rules run
+their own), and ``make top-extra-drc`` finds no marker of the extra rules
+over the top's own rows and 20 um into each partition
+(``runs/top_drc_antenna.rst``). LVS, grid and IR drop pass at both levels. Density rules run
 at neither level and no metal fill is placed.
