@@ -23,11 +23,13 @@ PASS at both levels (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``), but the design is not signed
 off.
 
-Two items of the project's own checks are open, each in ``signoff/pending``
-with its figure and cause. The flat ``core_clk`` skew in ``make
-clock-report`` is 0.793 ns against 0.7 ns, and clock trunk segments leave
+Three items of the project's own checks are open, each in
+``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew in
+``make clock-report`` is 0.793 ns against 0.7 ns, clock trunk segments leave
 Metal4 and Metal5 on 8 of 193 trunk nets in the partition and 4 of 226 at
-the top. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
+the top, and the strict antenna deck over the top finds one net into a
+partition at a ratio of 267.6. The RTL also has five known faults of
+pairing and of the update step, which the README lists. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
 its capture registers, flat at the slow corner. The items are set out at the
 end. Release 1.0 (design files of 8de905f) keeps its figures in
 ``runs/release.rst``.
@@ -580,8 +582,9 @@ The whole runs give SIGNOFF PASS with 29 checks passing in the partition and
 30 at the top (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``, both recorded in
 ``runs/clock_trunks_in_flow.rst``). The project's own checks ran on the
-same databases. The design is not signed off while the two items marked
-open below (clock skew and clock trunks) stand in ``signoff/pending``. The
+same databases. The design is not signed off while the items marked open
+below (clock skew, clock trunks and the top's strict antenna check) stand
+in ``signoff/pending``. The
 release runs are recorded in ``runs/release.rst``.
 
 .. list-table::
