@@ -198,7 +198,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 920c957 in 588 s on 15 cores; the commit after it changes only this line.
+its bad input. It passed on a clean clone of 5607caf in 1,193 s on 15 cores, beside other runs; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
