@@ -23,11 +23,13 @@ PASS at both levels (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``), but the design is not signed
 off.
 
-Two items of the project's own checks are open, each in ``signoff/pending``
-with its figure and cause. The flat ``core_clk`` skew in ``make
-clock-report`` is 0.793 ns against 0.7 ns, and clock trunk segments leave
+Three items of the project's own checks are open, each in
+``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew in
+``make clock-report`` is 0.793 ns against 0.7 ns, clock trunk segments leave
 Metal4 and Metal5 on 8 of 193 trunk nets in the partition and 4 of 226 at
-the top. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
+the top, and the strict antenna deck over the top finds one net into a
+partition at a ratio of 267.6. The RTL also has five known faults of
+pairing and of the update step, which the README lists. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
 its capture registers, flat at the slow corner. The items are set out at the
 end. Release 1.0 (design files of 8de905f) keeps its figures in
 ``runs/release.rst``.
@@ -585,8 +587,9 @@ The whole runs give SIGNOFF PASS with 29 checks passing in the partition and
 30 at the top (``build/signoff/xpic_polarization/report.json`` and
 ``build/signoff/ratsnake_xpic/report.json``, both recorded in
 ``runs/clock_trunks_in_flow.rst``). The project's own checks ran on the
-same databases. The design is not signed off while the two items marked
-open below (clock skew and clock trunks) stand in ``signoff/pending``. The
+same databases. The design is not signed off while the items marked open
+below (clock skew, clock trunks and the top's strict antenna check) stand
+in ``signoff/pending``. The
 release runs are recorded in ``runs/release.rst``.
 
 .. list-table::
@@ -625,10 +628,14 @@ release runs are recorded in ``runs/release.rst``.
      - met
    * - top
      - antenna
-     - no net over the ratio at the top's own gates, after the ECO's own
-       diodes. Antenna at the partitions' inputs is not checked, since their
-       LEF has no gate area.
-     - met
+     - sign-off's check finds no net over the ratio at the top's own gates,
+       after the ECO's own diodes, but it cannot judge a net into a
+       partition, since the partition's LEF has no gate area. ``make
+       top-strict-antenna`` over the whole GDS finds ``net1523`` into the
+       southwest partition's ``config_address[2]`` at 267.6 (its diode joins
+       only through Metal5) and ``net3531`` at 200.3, within the 220 that may
+       stand
+     - miss
    * - both
      - flat timing
      - ``func`` setup +0.049 ns at the slow corner and hold +0.096 ns at the
@@ -676,5 +683,7 @@ trunk, channel and utilization figures from ``make physical-checks``.
 
 DRC is clean at both levels (the partition with the kit's extra rules, the
 top with its main rules and the partitions read as the blocks that passed on
-their own), and LVS, grid and IR drop pass at both levels. Density rules run
+their own), and ``make top-extra-drc`` finds no marker of the extra rules
+over the top's own rows and 20 um into each partition
+(``runs/top_drc_antenna.rst``). LVS, grid and IR drop pass at both levels. Density rules run
 at neither level and no metal fill is placed.

@@ -157,8 +157,8 @@ Choices where the specification is open
 - The mode in use after a reset is 0, as ``PAIR_STATE`` reads. A first frame
   in another mode is therefore a switch, and it writes the taps back as the
   snapshot of mode 0. Every case starts in mode 0, so none depends on this.
-- The model counts the updates that a formation leaves without references
-  (``lost_updates``), and the generator refuses a case that has one.
+- The model counts the updates that a formation leaves with nothing to
+  change (``lost_updates``), and the generator refuses a case that has one.
 - In the paired state the skip count grows only in slots where exactly one
   stream is readable. A slot where neither is readable leaves it unchanged,
   and a paired read clears it.

@@ -17,40 +17,45 @@ configuration pins in the south, and the clock strip in the west.
 
 ## Current build
 
-The RTL of both levels changed after the last full build. The pair
-controller, the exchange and the canceller were repaired for five faults
-of pairing and of the update step, with a case of the testbench for each
-(`runs/pairing_faults.rst`), and frames are now at least 64 symbols long.
-The testbench, the model's tests, coverage and mutants pass on this RTL at
-both levels (`signoff run --only lock,design,bench,mutants,coverage`). `make
-ci` fails at the top's floorplan: the routing estimate of the spine needs
-212.2 um against the frozen 200.34 um, since the step correction (10 nets)
-and the fill to the pair controller (18 nets) cross its busiest cut, where
-the RTL before the repairs left a margin of two nets (427 nets against
-429). Every layout, timing, power and own-check figure below comes from the
-build of 74f0874, which holds the RTL before the repairs, and says nothing
-of this RTL. **The design at this commit is not signed off.**
+Every layout figure below comes from one build of the design files of
+74f0874: the partition (`polarization_trunks_patches` in `runs/runs.csv`,
+whose stages are those of 953e78c) and the top on its views
+(`top_far_sinks`). The flow routes the clock trunks first, alone on Metal4
+and Metal5, and holds them while the rest is routed
+(`runs/clock_trunks_in_flow.rst`). Each level was judged by a whole `signoff
+run --record`, and the own checks ran on the same databases. The design
+files of main are still those of 74f0874.
 
-On the build of 74f0874, `signoff run` gave SIGNOFF PASS at both levels,
-and two own checks missed: the flat `core_clk` skew in `make clock-report`
-(0.793 ns against 0.7 ns) and the clock trunks (8 of 193 partition and 4 of
-226 top trunk nets with segments off Metal4 and Metal5).
+**`signoff run` gives SIGNOFF PASS at both levels, but the design is not
+signed off.** Three own checks miss, each in `signoff/pending`: the flat
+`core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns), the clock
+trunks (8 of 193 partition and 4 of 226 top trunk nets with segments off
+Metal4 and Metal5), and the strict antenna deck over the top's GDS (one net
+into a partition at a ratio of 267.6, `runs/top_drc_antenna.rst`).
+
+The RTL at this commit is newer than that build: the pair controller, the
+exchange and the canceller are repaired for five faults of pairing and of
+the update step, with a case of the testbench for each
+(`runs/pairing_faults.rst`), and frames are at least 64 symbols long. The
+testbench, coverage and mutants pass on it at both levels (`signoff run
+--only lock,design,bench,mutants,coverage`). No layout of this RTL has been
+signed off yet, and the figures below say nothing of it.
 
 - Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
   +0.037 ns (`runs/clock_trunks_in_flow.rst`).
 - Top: **SIGNOFF PASS**, 30 checks passing, setup +0.049 ns and hold
-  +0.100 ns (same record).
+  +0.100 ns (same record; the top of 953e78c, before the far-sink groups,
+  passed with +0.069 ns and +0.101 ns).
 - Own checks: scan shift, IR drop, flat timing in both modes, R10, the
   channels and the partition's utilization pass. The drawing grid passes
-  outside the kit's SRAM cells. The four-state run is a testbench run and
-  passes on this RTL.
+  outside the kit's SRAM cells. The kit's extra DRC rules pass over the
+  top's own rows. The four-state run is a testbench run and does not
+  depend on the layout.
 
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The hand-off records (`make views`, `make
-timing-reports`, `make clock-trunk-report`) give the build of 6537f81. The
-trunks-first trial (`flow/trials/trunks_first`,
-`runs/clock_trunk_route_trial.rst`) stays outside the build and CI and runs
-on the partition's global-route database of 6537f81.
+`runs/release.rst`. The integration notes give this build's figures. The
+hand-off records (`make views`, `make timing-reports`, `make
+clock-trunk-report`) were not run again on it and give the build of 6537f81.
 
 ## Targets and measured results
 
@@ -66,8 +71,10 @@ Slow corner unless named.
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
 | Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.049 ns, hold +0.100 ns; `shift` met at both | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
-| DRC and LVS | clean | clean at both levels | sign-off |
-| Antenna | every net under the ratio | met at both levels | sign-off |
+| DRC and LVS | clean | sign-off `drc` and `lvs` pass at both levels; the partition with the kit's main and extra rules, the top with the main rules only | sign-off |
+| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules (build of f8cb6f9, design files of 74f0874); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
+| Antenna | every net under the ratio | sign-off `antenna` passes at both levels, but it cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
@@ -118,14 +125,6 @@ Closed:
   short that sign-off found beside the trunks; the top's ECO reads its
   constraints again on the routed parasitics, which ended the hold buffers
   that had stopped its legalization (`runs/clock_trunks_in_flow.rst`).
-- Pairing and the update step repaired for five faults found at the top's
-  ports: a short rx reset that left pairs formed, a formation that kept old
-  references, an update step blind to the partner's constellation, and
-  skew that aliased with short frames or built a backlog with long ones.
-  Each has a case that fails on the RTL before the repair
-  (`runs/pairing_faults.rst`). A review of the repaired rules found two
-  more faults (a wrong `seq` while unpaired, the step window across a
-  break), now fixed with cases too (`doc/design_review.rst`, P1 and P2).
 - Hand-off: `make views`, `make timing-reports` and `make
   clock-trunk-report` (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`; the records' figures are from the builds they
@@ -156,12 +155,18 @@ Open, with figures and causes in `signoff/pending`:
   after other nets, on Metal2 to Metal5: those that lost their wire in an
   antenna round and those that the partition's ECO made or changed at the
   SRAM read clocks.
-- Repeated dropouts at 200 symbols of skew: each break for absence leaves
-  16 to 20 words in the waiting stream's buffer, which reads at the source
-  rate never drain, so a second dropout can overflow (design review P3, a
-  listed expected failure of the model's tests).
-- With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
-  or 16-QAM partner adds a little gradient noise (design review P4).
+- The five faults of pairing and of the update step in the RTL of main,
+  repaired on the branch `pairing-repairs` and not merged while its top
+  exceeds the frozen spine's routing estimate (see above). A review of the
+  repaired rules there found two more faults, fixed there too, and lists two
+  limits: repeated dropouts at 200 symbols of skew leave a backlog that
+  never drains, and a dense own mode beside a sparse partner adds a little
+  gradient noise when the coupling is far under the noise.
+- Strict antenna deck over the top: `net1523` reaches the southwest
+  partition's `config_address[2]` at a ratio of 267.6. Its diode beside the
+  pin joins the net only through a Metal5 hop, so at Metal4 the gate inside
+  the partition is unprotected. It needs a diode or a layer change in the
+  top's ECO and a new route, not yet done (`runs/top_drc_antenna.rst`).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
@@ -184,7 +189,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 920c957 in 588 s on 15 cores; the commit after it changes only this line.
+its bad input. It passed on a clean clone of 5607caf in 1,193 s on 15 cores, beside other runs; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
@@ -193,6 +198,7 @@ its bad input. It passed on a clean clone of 920c957 in 588 s on 15 cores; the c
 | `make polarization-eco`, `make top-eco` | repair and rerouting on the routed database, in the chain at both levels |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make physical-checks` | the own checks on the routed levels |
+| `make top-extra-drc`, `make top-strict-antenna`, `make top-checks-sample` | the kit's extra DRC rules over the top's own rows and the strict antenna deck over the whole top, from its GDS and outside CI; both decks on their bad input |
 | `make views`, `make timing-reports`, `make clock-trunk-report` | hand-off views in `build/handoff/`, flat timing reports of both modes, the trunk report of both levels |
 
 Tools the project needs, as installed on the build machine: the `signoff`
