@@ -45,3 +45,39 @@ since only its height grew. The slack in the table comes from an earlier setup r
 
 A first version of this count ran on a temporary outline of the partition, before its abstract
 existed, and also counted the upright nets inside the stem. Its figures were not kept.
+
+Share of the crossing tracks with the pairing repairs
+-----------------------------------------------------
+
+The repaired pair controller reads each stream's fill (18 nets for streams 2
+and 3) and the exchange sends each partition a step correction (10 nets for
+carrier 1). Each joins a partition pin, the centre fence and the exchange
+fence of carrier 1, so 455 nets cross the busiest cut of the first layout
+(x 2279 um), against 427 before. At the share of 0.667 the spine would need
+212.23 um against its frozen 200.34 um. Once the fences are placed at the
+frozen height, the busiest cut (x 1229 um, the centre fence) carries 379
+nets on both RTLs: the new nets stay east of it.
+
+A trial placed the repaired top (RTL of de864e6) on the placed partition's
+views with the spine at 200.34 um, built its tree and routed it globally
+with the flow's own stages (``make top-grt`` into a folder of its own, the
+floorplan's check set at a share of 0.71):
+
+==============================  ====================  =====================
+Global route                    Repaired top (trial)  Top of 74f0874 (built)
+==============================  ====================  =====================
+Placement's congestion route    0 overflow            0 overflow
+Metal3 use at the congestion    40.38%                39.77%
+Global route after the tree     0 overflow            62 overflow
+Metal3 use after the tree       42.67%                41.51%
+==============================  ====================  =====================
+
+The built top read the routed partition's views, which block more of the
+partitions' edge than the placed views do, so its 62 overflows and the
+trial's zero are not the same measure. The trial shows that 455 crossing
+nets, a share of 0.707 of the tracks, route at the frozen height, so the
+floorplan now allows that share: 455 x 0.42 / 1.35 / 0.707 = 200.22 um.
+The check still fails a spine frozen at 196.56 um (it needs 200.22 um).
+Its setup figures (-2.62 ns, at the partner inputs and the reset's path
+delay) come from the placed views and a tree built on them, and say
+nothing of the routed build.

@@ -21,7 +21,7 @@ set edge_y 3.78             ;# die edge to the first row
 set pin_pitch 0.84          ;# two tracks of 0.42 um for each edge pin on one layer
 set track_pitch 0.42        ;# Metal3 and Metal5, the spine's horizontal layers
 set track_share 1.35        ;# usable share of Metal3 (0.5) and Metal5 (0.85) in global routing
-set crossing_share 0.667    ;# of those tracks, the rest being the fences' own wiring
+set crossing_share 0.707    ;# of those tracks, the rest being the fences' own wiring
 
 # Units of the spine and the stem, by instance name. Each carrier's pair control drives the
 # read of both its partitions in one cycle, so it sits with the exchange between them.
@@ -278,8 +278,10 @@ proc busiest_cut {layout} {
 # SPINE HEIGHT
 # The largest of three needs: the top's logic outside the stem at the target utilization over
 # the core width, the west edge's pins on Metal3 and Metal5, and the horizontal tracks for the
-# nets across the spine's busiest cut. Those nets may take two thirds of the Metal3 and Metal5
-# tracks that global routing uses. Placed trials overflowed at 0.82 and were clean at 0.66.
+# nets across the spine's busiest cut. Those nets may take 0.707 of the Metal3 and Metal5
+# tracks that global routing uses. Placed trials overflowed at 0.82 and were clean at 0.66, and
+# the top with the pair controller's fill and the step correction (455 nets, a share of 0.707)
+# routed globally at the frozen height with no overflow (runs/top_spine_height.rst).
 set spine_for_area [expr {($top_area - $stem_area) / $utilization / $core_width}]
 set spine_for_pins [expr {[tcl::mathfunc::max [llength $west_ports] [llength $east_ports]] * $pin_pitch / 2}]
 set height [tcl::mathfunc::max $spine_for_area $spine_for_pins]
