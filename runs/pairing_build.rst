@@ -1,0 +1,53 @@
+Build of the pairing repairs
+============================
+
+The first build of the repaired RTL (``runs/pairing_repairs_build.rst``)
+stopped at three points: the partition's ECO left setup at -0.180 ns on the
+step record, its ECO route crashed in antenna repair, and the top's
+floorplan refused the spine. Each was traced to its cause and mended before
+this build.
+
+Step record
+-----------
+
+The worst ECO endpoint, ``u_canceller/record_step[17]``, read -0.173 ns on
+the routed partition of that build at the slow corner. The path starts at
+the ``partner_in_valid`` port (input delay 3.571 ns after a 1.734 ns clock
+latency) and runs through the holding mux of the correction, the adder of
+the table's shift and the correction, and the 0-to-25 clamp, into the
+record's enable mux. The record now keeps the table's shift (4 bits) and
+the correction (5 bits) apart, and the sum and clamp move to the read at
+stage 0, between registers. The shift that reaches the update is the same
+in every cycle; the testbench, coverage and mutants pass at both levels on
+it (``signoff run --only lock,design,bench,mutants,coverage``). The
+partition now synthesizes to 47,971 cells against the ceiling of 48,000.
+
+Antenna repair crash
+--------------------
+
+OpenROAD's ``repair_antennas`` names its diodes ``ANTENNA_<n>``. When it
+first runs in a session it takes ``n`` from the first free number and then
+counts on, and it creates each next name even when that name is taken:
+odb then returns no instance, and the diode's placement reads it
+(``dbInst::getBBox`` in ``RepairAntennas::setDiodeLoc``), which is the
+signal 11 of that build. Its routed partition held ``ANTENNA_1`` to
+``ANTENNA_92`` with gaps left by diodes taken out, the first at 4, so the
+first new diode took ``ANTENNA_4`` and the second asked for the taken
+``ANTENNA_5``. The build of 74f0874 passed by chance: its first gap was at
+70, and so was its second.
+
+Reproduction on that build's database after the ECO's trunk route
+(``5_3_eco_trunks.odb``, one net over the ratio, whose repair needs two
+diodes): ``repair_antennas sg13g2_antennanp -iterations 1`` alone took
+signal 11 with the same stack; after ``compact_diode_names``
+(``flow/common/diode_names.tcl``: "73 of 76 diodes numbered again") it
+placed both diodes (76 to 78) and returned. The names are now compacted
+before every antenna round: the partition's route and ECO rounds and the
+top's route round.
+
+Spine
+-----
+
+See ``runs/top_spine_height.rst``: a trial of the repaired top routed
+globally at the frozen spine with no overflow, and the floorplan's share of
+the crossing tracks is now 0.707.
