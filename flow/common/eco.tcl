@@ -274,7 +274,6 @@ proc eco_antenna_round {reports {before_legalization {}}} {
     set violations [check_antennas -report_file $reports/eco_antenna_round1.rpt]
     if {$violations > 0} {
         remove_fillers
-        compact_diode_names
         snapshot_masters
         set placed {}
         foreach inst [$block getInsts] {

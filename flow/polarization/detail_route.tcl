@@ -1,6 +1,8 @@
 source flow/common/views.tcl
 read_db $::env(INPUT)
 source flow/common/routing.tcl
+source flow/common/diode_names.tcl
+compact_diode_names
 
 # DETAILED ROUTE
 # The clock trunks, routed alone on Metal4 and Metal5 by the session before this one, are held
@@ -29,7 +31,6 @@ foreach round {1 2} {
         break
     }
     remove_fillers
-    compact_diode_names
     snapshot_masters
     set placed {}
     foreach inst [$block getInsts] {

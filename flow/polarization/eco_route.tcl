@@ -3,6 +3,7 @@ read_db $::env(INPUT)
 source flow/common/routing.tcl
 source flow/common/eco.tcl
 source flow/polarization/eco_repair.tcl
+compact_diode_names
 
 # SRAM PINS
 # The tie nets on the SRAMs' pins are routed again whole. On the rebuilt partition, with 1,066

@@ -2,6 +2,8 @@ source flow/common/views.tcl
 read_db $::env(INPUT_DB)
 source flow/common/routing.tcl
 source flow/top/wire_values.tcl
+source flow/common/diode_names.tcl
+compact_diode_names
 
 # DETAILED ROUTE
 # The router stops after its sixth round. In the first run the count of violations went from
@@ -19,12 +21,10 @@ detailed_route_trunks_held route -droute_end_iter 6 \
 # taken out and the round is reported as skipped. The second route left 45 nets over the
 # ratio without a round.
 source flow/top/fences.tcl
-source flow/common/diode_names.tcl
 set block [ord::get_db_block]
 set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna_round1.rpt]
 if {$violations > 0} {
     remove_fillers
-    compact_diode_names
     set placed {}
     set before [dict create]
     foreach inst [$block getInsts] {
