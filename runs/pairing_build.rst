@@ -41,9 +41,17 @@ Reproduction on that build's database after the ECO's trunk route
 diodes): ``repair_antennas sg13g2_antennanp -iterations 1`` alone took
 signal 11 with the same stack; after ``compact_diode_names``
 (``flow/common/diode_names.tcl``: "73 of 76 diodes numbered again") it
-placed both diodes (76 to 78) and returned. The names are now compacted
-before every antenna round: the partition's route and ECO rounds and the
-top's route round.
+placed both diodes (76 to 78) and returned.
+
+The first version renamed the diodes before every antenna round. In the
+partition's route stage the second round's detailed route then stopped
+with ``[ERROR DRT-0297] inst ANTENNA_85 not found in db``: the router keeps
+the instance names that it read at its first route in the session, and all
+84 diodes had been renamed in between. Since ``repair_antennas`` takes its
+first number only once a session, the names are now compacted once, right
+after the database is read and before any detailed route, in the sessions
+that repair antennas: the partition's route and ECO route and the top's
+route. The route stage was run again from its trunk database.
 
 Spine
 -----
