@@ -60,6 +60,11 @@ def frames(*items, length=None):
     return result
 
 
+def corner_level(generator, mode):
+    edge = levels(mode) - 1
+    return complex(generator.choice((-edge, edge)), generator.choice((-edge, edge)))
+
+
 def random_level(generator, mode):
     k_levels = levels(mode)
     edge = k_levels - 1 - 2 * corner(mode)
@@ -73,7 +78,7 @@ def random_level(generator, mode):
 class Carrier:
     """Symbols of one carrier on a common transmit timeline, t = 0 at the first frame after the prelude."""
 
-    def __init__(self, seed, prelude, body, coupling=COUPLING, noise=NOISE, scales=RESET_SCALE):
+    def __init__(self, seed, prelude, body, coupling=COUPLING, noise=NOISE, scales=RESET_SCALE, corner_modes=()):
         generator = random.Random(seed)
         self.scales = scales
         self.first = -sum(frame.length for frame in prelude)
@@ -98,7 +103,8 @@ class Carrier:
                     self.tags[pol].append(frame.modes[pol] if tag is None else tag)
                     self.modes[pol].append(frame.modes[pol])
         count = len(self.sof)
-        self.levels = tuple([random_level(generator, mode) for mode in self.modes[pol]] for pol in (0, 1))
+        self.levels = tuple([corner_level(generator, mode) if mode in corner_modes else random_level(generator, mode)
+                             for mode in self.modes[pol]] for pol in (0, 1))
         self.samples = ([], [])
         for n in range(count):
             for pol in (0, 1):
@@ -607,22 +613,52 @@ def case_saturation():
     end_apart(streams)
 
     # QPSK step 6 instead of 10
-    # With the saturated error of these receivers, one update can then move a tap across its
-    # whole range, so the taps spread over all 16 bits. Combiner totals (y * 2^15 less the
-    # filter sum) then fall, on both axes of every stream, between 2^31 and 2^31 + 2^26 and
-    # between -2^31 - 2^26 and -2^31, where the combiner's range test depends on bit 31
-    # alone. With the reset step the taps stay well inside their range, which leaves such
-    # totals rare.
+    # Combiner totals (y * 2^15 less the filter sum) then pass the 12-bit limits on both axes
+    # of every stream, by up to about 1.4 times. The step correction of a dense partner adds
+    # 9 or 10 to the shift, so the totals next to 2^31 need the smaller step of combiner_limits.
     phase0 = [write_packet(30, STEP, [6])]
     return Case(
         "saturation",
         "QPSK step set to 6, then own switches from 4096-QAM and 2048-QAM to QPSK with large "
         "references, and QPSK streams whose partner is in a dense mode (5 to 9 of the 19 frames "
-        "of each stream), so that rescaled references saturate, the updates use the largest "
-        "products and the taps spread over their whole range. Combiner totals then reach "
-        "2^31 to 2^31 + 2^26 and -2^31 - 2^26 to -2^31 on both axes of every stream, and tap "
-        "readback follows.",
+        "of each stream), so that rescaled references saturate and the updates use the largest "
+        "products. Combiner totals then pass the 12-bit limits on both axes of every stream, and "
+        "tap readback follows.",
         streams, phase0=phase0, phase1=settled_taps(1))
+
+
+def case_combiner_limits():
+    # A QPSK receiver whose partner sends only the corner points of 4096-QAM gets references
+    # saturated at 16 bits, and with QPSK step 0 its taps run over their whole range. Combiner
+    # totals then land near multiples of 2^31, where the range test of the round and saturate
+    # reads the bits above 2^26 one by one. Each polarization of each carrier spends half the
+    # case as that receiver.
+    body0 = frames(*([(0, 9)] * 10 + [(9, 0)] * 9), length=128)
+    body1 = frames(*([(9, 0)] * 10 + [(0, 9)] * 9), length=128)
+    carrier0 = Carrier(1401, frames((0, 0), length=64), body0, corner_modes=(9,))
+    carrier1 = Carrier(1402, frames((0, 0), length=64), body1, corner_modes=(9,))
+    count = 2400
+    streams = []
+    streams += carrier_streams(carrier0, 0, count, [paced(count, BOUND, 0.7), paced(count, BOUND, 0.3)])
+    streams += carrier_streams(carrier1, 12, count, [paced(count, BOUND, 0.1), paced(count, BOUND, 0.5)])
+    end_apart(streams)
+
+    def check(case, top, plan):
+        # Every axis of every stream must reach both windows next to 2^31 several times.
+        for number, canceller in enumerate(top.cancellers):
+            for axis, counts in enumerate(canceller.limit_windows):
+                if min(counts) < 3:
+                    raise ModelError("combiner_limits: stream %d axis %d reaches the windows next to "
+                                     "2^31 only %d and %d times" % (number, axis, *counts))
+
+    return Case(
+        "combiner_limits",
+        "QPSK step set to 0, and each polarization in QPSK for half the case while its partner "
+        "sends only the corner points of 4096-QAM, so that the references saturate and the taps "
+        "run over their whole range. Combiner totals then fall between -2^31 - 2^26 and -2^31 "
+        "and between 2^31 and 2^31 + 2^26 at least three times on each axis of every stream, "
+        "and tap readback follows.",
+        streams, phase0=[write_packet(30, STEP, [0])], phase1=settled_taps(1), check=check)
 
 
 def reset_entry(start, stream, edges, fall_ps, periods, extra_ps):
@@ -838,7 +874,8 @@ def case_step_window_formation():
 
 CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, case_dropout_skew, case_config,
                  case_tag_errors, case_lookahead_drain, case_overflow, case_reset_rx, case_reset_core,
-                 case_reset_core_after, case_tables, case_saturation, case_rx_reset_minimum, case_formation_clear,
+                 case_reset_core_after, case_tables, case_saturation, case_combiner_limits,
+                 case_rx_reset_minimum, case_formation_clear,
                  case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return,
                  case_wrong_seq, case_step_window_formation)
 

@@ -115,12 +115,17 @@ def quantize(error, scale):
 
 
 # FILTER AND UPDATE
-def filter_output(taps, references):
+def filter_sums(taps, references):
     acc_i = 0
     acc_q = 0
     for (w_i, w_q), (r_i, r_q) in zip(taps, references):
         acc_i += w_i * r_i - w_q * r_q
         acc_q += w_i * r_q + w_q * r_i
+    return acc_i, acc_q
+
+
+def filter_output(taps, references):
+    acc_i, acc_q = filter_sums(taps, references)
     return (acc_i + (1 << 14)) >> 15, (acc_q + (1 << 14)) >> 15
 
 

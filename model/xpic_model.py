@@ -1,8 +1,8 @@
 from collections import deque
 from dataclasses import dataclass
 
-from xpic_arith import (MODE_COUNT, POWER_SHIFT, RESET_SCALE, RESET_STEP, decision, filter_output, quantize,
-                        rescale_complex, saturate, step_shift, tap_update, to_signed, to_unsigned)
+from xpic_arith import (MODE_COUNT, POWER_SHIFT, RESET_SCALE, RESET_STEP, decision, filter_output, filter_sums,
+                        quantize, rescale_complex, saturate, step_shift, tap_update, to_signed, to_unsigned)
 from xpic_registers import (ConfigPort, ID_VALUE, STATUS_ABSENT, STATUS_BAD_CRC, STATUS_LOST,
                             STATUS_MALFORMED, STATUS_PAIR_BREAK, STATUS_SEQ_GAP, STATUS_SHORT_FRAME,
                             STATUS_TAG_ERROR)
@@ -61,6 +61,7 @@ class Canceller:
         self.mode = 0
         self.last_references = [(0, 0)] * ntaps
         self.lost_updates = 0
+        self.limit_windows = [[0, 0], [0, 0]]     # combiner totals next to -2^31 and 2^31, per axis
 
     def next_mode(self, word):
         """Mode that a following symbol carrying this word will use."""
@@ -107,6 +108,12 @@ class Canceller:
         y_i = to_signed(word >> 12, 12)
         y_q = to_signed(word, 12)
         z = (saturate(y_i - f_i, 12), saturate(y_q - f_q, 12))
+
+        # combiner total as the RTL adds it, y * 2^15 + 2^14 - 1 less the filter sum
+        for axis, (y, acc) in enumerate(zip((y_i, y_q), filter_sums(self.taps, references))):
+            high = (y * (1 << 15) + (1 << 14) - 1 - acc) >> 26
+            if high in (-33, 32):
+                self.limit_windows[axis][high == 32] += 1
 
         d = decision(z, self.mode, scale)
         error = quantize((d[0] - z[0], d[1] - z[1]), scale)
