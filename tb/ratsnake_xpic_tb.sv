@@ -655,6 +655,7 @@ module ratsnake_xpic_tb;
     int     window_outputs     [4];
     longint window_first       [4];
     longint window_last        [4];
+    longint window_previous    [4];
     longint best_window_length = 0;
     int     best_outputs       [4];
     longint best_first         [4];
@@ -689,6 +690,12 @@ module ratsnake_xpic_tb;
             end
             for (int s = 0; s < 4; s++)
                 if (fec_tvalid[s] === 1'b1) begin
+                    // In the workload a read is due in every slot while every buffer holds data,
+                    // mode switches included.
+                    if (flags[1] && window_outputs[s] > 0 && cycle - window_previous[s] > 4)
+                        fail($sformatf("stream %0d output %0d cycles after the one before, with every buffer holding data",
+                                       s, cycle - window_previous[s]));
+                    window_previous[s] = cycle;
                     window_outputs[s]++;
                     if (window_outputs[s] == WINDOW_SKIP + 1)
                         window_first[s] = cycle;
