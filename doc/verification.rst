@@ -178,13 +178,14 @@ Runs
 ----
 
 The twelve runs are named after their first case folders. The sign-off
-command takes at most twelve runs, so nine more cases ride in four of them
+command takes at most twelve runs, so ten more cases ride in five of them
 as follow-on cases (``+then``, see above):
 
 - ``mode_switch +then=partner_step,step_window_formation``
 - ``skew +then=skew_short_frames,skew_long_frames,wrong_seq``
 - ``partner_stop +then=dropout_skew,dropout_return``
 - ``reset_rx +then=rx_reset_minimum,formation_clear``
+- ``saturation +then=combiner_limits``
 
 The findings are those of the design review table. The six follow-on cases
 other than ``dropout_skew`` cover faults of the pairing and of the update
@@ -334,9 +335,18 @@ and the step window's restart.
        exchange saturates the references at 16 bits and the updates use the
        largest products, and own switches from those modes to QPSK with
        large references in the delay line. ``STEP`` of QPSK is written to 6
-       before the traffic, so the taps of these receivers spread over their
-       whole range and the combiner totals reach 2^31 to 2^31 + 2^26 and
-       -2^31 - 2^26 to -2^31 on both axes of every stream.
+       before the traffic. The combiner totals pass the 12-bit limits on
+       both axes of every stream, by up to about 1.4 times.
+     - none
+   * - ``combiner_limits``, after ``saturation``
+     - every stream, whole run
+     - ``STEP`` of QPSK is written to 0. Each stream is in QPSK for half the
+       case while its partner sends only the corner points of 4096-QAM, so
+       the references saturate and the taps run over their whole range.
+       The generator checks that the combiner totals fall between
+       -2^31 - 2^26 and -2^31 and between 2^31 and 2^31 + 2^26 at least
+       three times on each axis of every stream, where the range test of
+       ``round_saturate`` reads bit 31 alone.
      - none
 
 The cases of ``overflow``, ``reset_rx``, ``reset_core`` and
@@ -391,6 +401,13 @@ each stream's first 64 outputs are left out, and the figure of a stream is
 the cycles from its 65th to its last output divided by the outputs between
 them. The printed figure is that of the slowest stream. The run fails when
 a stream has fewer than 64 outputs left to measure. The goal is 4.0 at most.
+
+The figure is printed with two decimals, so a slot lost now and then does
+not show in it. In the window of ``workload`` the bench therefore also fails
+when any output of a stream comes more than four cycles after the one
+before. The specification requires that the pipeline never stalls for a
+mode switch, and the workload switches modes on every polarization while
+the buffers are full.
 
 Reset runs
 ----------
@@ -797,6 +814,17 @@ RTL does not have. The first failing line of each run is quoted in short.
        across a pair break
      - ``step_window_formation``
      - stream 0 output: FEC word 1349: expected 51e7f180, got 51e7f181
+   * - RTL with the partition's mutant 28, ``scan_behind`` set in every
+       shift cycle of ``input_buffer_read``
+     - ``workload``
+     - stream 0 output 8 cycles after the one before, with every buffer
+       holding data
+   * - RTL with the top's mutant 22, bit 5 read as 1 in the lower range
+       test for a carry of 1 into bit 26 of ``round_saturate``, in
+       ``u_polarization0.u_canceller.u_round_q`` only
+     - ``saturation`` with ``+then=combiner_limits``
+     - ``saturation`` passes. ``combiner_limits``: stream 0 output: FEC
+       word 190: expected 10800800, got 10800b63
    * - Generator with a step window kept across a formation
      - case generator
      - AssertionError: step_window_formation: three partner modes in one
@@ -844,53 +872,202 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutation check passes at both levels. The top's figures below come
-from ``signoff run signoff/ratsnake_xpic.toml --only
-lock,design,bench,mutants,coverage -j 4`` on commit 9631f88, whose RTL and
-bench are those of f410065. Every group printed PASS and the verdict was
-``SIGNOFF PARTIAL`` (only these groups run). The whole sign-off of the top on
-1dc90c7, whose configuration decoder differs, draws the same four survivors
-with the same counts.
+The mutation check passes at both levels. We ran it with::
 
-.. list-table::
+    signoff run signoff/xpic_polarization.toml --only lock,design,bench,mutants,coverage --out DIR
+    signoff run signoff/ratsnake_xpic.toml --only lock,design,bench,mutants,coverage --out DIR
+
+on three commits with the same RTL: 010b719, 7b425f6, which adds
+``combiner_limits`` behind ``saturation``, and ea6fbd5, which adds the
+pacing check of ``workload``. Every group printed PASS and the verdict was
+``SIGNOFF PARTIAL`` (only these groups run). The draw depends only on the
+RTL, so the runs of a level draw the same mutants, apart from those that a
+proof replaces within its time.
+
+.. list-table:: Partition
    :header-rows: 1
 
    * - Check
-     - Result
+     - 010b719
+     - 7b425f6
+     - ea6fbd5
    * - ``bench``
      - 16 of 16 items
-   * - ``coverage``
-     - lines 98.567% (1376 of 1396), branches 97.183% (552 of 568)
+     - 16 of 16 items
+     - 16 of 16 items
+   * - ``coverage``, lines
+     - 98.561% (822 of 834)
+     - 98.561% (822 of 834)
+     - 98.561% (822 of 834)
+   * - ``coverage``, branches
+     - 97.006% (324 of 334)
+     - 97.006% (324 of 334)
+     - 97.006% (324 of 334)
    * - ``mutants``, all
-     - 27 of 30 caught, 1 more proved equivalent
+     - 26 of 30 caught, 3 proved equivalent, 2 set aside (14, 16)
+     - 27 of 30 caught, 5 proved equivalent, 2 set aside (14, 16)
+     - 28 of 30 caught, 5 proved equivalent, 2 set aside (14, 16)
    * - ``mutants``, control
-     - 19 of 20 caught, 1 set aside (104, redrawn)
+     - 20 of 20 caught
+     - 20 of 20 caught
+     - 20 of 20 caught
 
-The survivors are listed below with the reason that no run catches them.
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Check
+     - 010b719
+     - 7b425f6
+     - ea6fbd5
+   * - ``bench``
+     - 16 of 16 items
+     - 16 of 16 items
+     - 16 of 16 items
+   * - ``coverage``, lines
+     - 98.929% (1478 of 1494)
+     - 98.929% (1478 of 1494)
+     - 98.929% (1478 of 1494)
+   * - ``coverage``, branches
+     - 97.749% (608 of 622)
+     - 97.749% (608 of 622)
+     - 97.749% (608 of 622)
+   * - ``mutants``, all
+     - 26 of 30 caught, 1 proved equivalent
+     - 27 of 30 caught, 1 proved equivalent
+     - 27 of 30 caught, 1 proved equivalent
+   * - ``mutants``, control
+     - 19 of 20 caught, 1 set aside (104)
+     - 19 of 20 caught, 1 set aside (104)
+     - 19 of 20 caught, 1 set aside (104)
+
+The partition is tested where it stands, as the four instances of the top's
+bench, so both levels run the same twelve runs. The survivors of the
+010b719 runs are listed below with the reason that no run catches them, or
+the check that now does.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Place
      - Change
-   * - 7
+     - Status
+   * - partition
+     - 28
+     - ``input_buffer_read.sv:211``, ``u_buffer_read``
+     - ``scan_before == 9'd0`` stuck at 1 in ``scan_behind``
+     - caught by the pacing check of ``workload``
+   * - partition
+     - 29
+     - ``canceller.sv:114``, ``update_lane[0].read_index``
+     - bit 0 of the index sum inverted in its compare with ``ENTRIES``
+     - equivalent, proved in the later runs
+   * - partition
+     - 33
+     - ``mode_switch_control.sv:109``
+     - ``restores`` never reset
+     - no input reaches it
+   * - partition
+     - 34
+     - ``input_buffer_read.sv:209``, ``u_buffer_read``
+     - ``fill_before >= 9'd3`` stuck at 1 in ``holds_two``
+     - no input within the reset rule reaches it
+   * - top
+     - 7
      - ``exchange_rescale_saturate.sv:43``, Q axis of exchange
        ``g_carrier[0].g_direction[0]``
      - bit 18 of ``rounded`` stuck at 0 in the lower limit test for two
        lost carries
-   * - 14
+     - no input reaches it, proved
+   * - top
+     - 15
      - ``reference_rescaler.sv:46``, ``u_polarization3``, lane 1, Q axis
      - bit 7 of ``total`` stuck at 0 in ``total > 18'sd32767``
-   * - 28
+     - equivalent
+   * - top
+     - 22
+     - ``round_saturate.sv:45``, ``u_polarization0.u_canceller.u_round_q``
+     - bit 5 of ``high[1]`` stuck at 1 in the lower range test
+     - caught by ``combiner_limits``
+   * - top
+     - 29
      - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
      - ``stage2`` never reset
-   * - 103 (control)
+     - no port shows it
+   * - top
+     - 103 (control)
      - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
      - ``stage1`` stuck at 1
+     - no port shows it
 
-Mutant 7
-~~~~~~~~
+Partition mutant 28
+~~~~~~~~~~~~~~~~~~~
+
+The scan of the read side looks for frame starts that switch the mode, up
+to L = 16 words ahead of the head, and offers each switch to the mode-switch
+control, which prefetches the snapshot. ``scan_behind`` tells that the scan
+pointer has fallen behind the head. The RTL sets it in a shift cycle only
+when the scan pointer sits on the word that leaves. The mutant sets it in
+every shift cycle. No scan read is then decided in that cycle, and when no
+scan read is in flight the scan pointer goes back to the new head. With a
+read in every slot the scan then stays a few words ahead of the head, and a
+switch is offered only shortly before its frame start reaches the head.
+
+The outputs keep their values and their order, because the mode in use,
+the swap and the write-back follow the head and not the scan. What changes
+is the time of some reads. A head that switches to a mode with a snapshot
+waits in ``tracker_ready`` until the four words of the snapshot are read,
+and its pair loses those slots.
+
+We probed the read side in a scratch copy of the RTL. In ``workload`` the
+RTL offers every switch with the scan 16 words ahead and never holds a
+head. With the mutant the switches are offered 0 to 4 words ahead, heads
+are held for 19 cycles in all, and each buffer peaks 3 to 4 words higher
+(171 words instead of 168 on stream 0). The throughput figure still reads
+4.00, and the other checks compare symbol sequences, not cycle times, so
+every run passed. A trial case of 3,000 words per stream at the rate bound,
+with 64-symbol frames and a switch at every frame start, did not catch it
+either, since no buffer went above 24 words on either RTL.
+
+The mutant breaks the rule that the pipeline never stalls for a switch, so
+the bench now checks that rule directly. In the throughput window of
+``workload`` every output must follow the one before by four cycles (see
+Throughput). The copy with the mutant fails with stream 0 output 8 cycles
+after the one before, and the RTL passes all twelve runs.
+
+Partition mutants 29, 33 and 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the faults that the earlier runs drew as 31, 34 and 35.
+
+- 29 inverts bit 0 of the sum that an update lane's delay-line index
+  compares with ``ENTRIES``, which is 10. Because 10 is even, the sums 2n
+  and 2n+1 always fall on the same side, so the result never changes. In
+  the 010b719 run the check's own proof stopped at its bound of eight
+  cycles without a difference, and in the two later runs it proved the
+  mutant equivalent.
+- 33 drops the reset of the mode-switch control's ``restores``. It is
+  written from the offer of every switch before the exchange reads it, so
+  a value left over from before a reset is never used.
+- 34 sets the read side's ``holds_two`` at every shift, where the RTL asks
+  for three words held. The top reads a stream only while
+  ``tracker_ready`` shows more than 16 words after the previous shift, and
+  the count cannot fall before the read's own shift two cycles later,
+  because the read side holds its copy of the write pointer while a flush
+  is requested and starts a flush only with no read in flight. The
+  tightest case, a read taken at exactly 17 words with nothing written
+  before its shift, still finds 17 words (also the lowest that a probe of
+  the twelve runs saw at any of 113,274 shifts), so the compare never
+  decides. Only an ``rx_rst_n`` pulse shorter than the six ``core_clk``
+  cycles that the integration notes require could pull the write pointer
+  back under a pending shift.
+
+The fault that the earlier partition runs left as 103, the reference clear
+at pairing, is now caught by ``reset_rx`` with its follow-on cases.
+
+Top mutant 7
+~~~~~~~~~~~~
 
 The mutant would make the exchange pass ``rounded - lost`` unsaturated
 when ``rounded`` is -32768 or -32767 with two lost carries (0x7FFE or
@@ -918,19 +1095,43 @@ bit where no carry is lost. A copy with exactly mutant 7 also proves
 equal. The register between the stages only holds the first stage's
 outputs (zero after reset), and ``check_exchange_sequence.sh`` covers it.
 
-Mutant 14
-~~~~~~~~~
+Top mutant 15
+~~~~~~~~~~~~~
 
 ``total`` is 18 bits signed, so ``total > 32767`` holds exactly when bit
 17 is 0 and bit 16 or 15 is 1. Bits 14 to 0, bit 7 among them, cannot
 change the result. The same holds in every rescaler of every partition,
 and the draw picks one of them.
 
-Mutant 28
-~~~~~~~~~
+Top mutant 22
+~~~~~~~~~~~~~
 
-With ``stage2`` not reset, the synchronizer still releases partition 2 at
-the same edge, since ``stage2`` takes the reset value of ``stage1`` at the
+``round_saturate`` adds the high part of the combiner total (bits 26 and up)
+for a carry of 0 and of 1 into bit 26, and the real carry then picks one of
+the two range tests. The lower test saturates to 0x800 when the sign is set
+and bits 35 to 26 are not all ones. The mutant reads bit 31 as 1 in the test
+for a carry of 1, so a total from -2^31 - 2^26 up to -2^31 with that carry
+leaves as its wrapped low bits instead of 0x800. Such totals need about two
+full-scale tap products, which none of the twelve runs of 010b719 gave.
+``saturation`` was meant to reach them, but since the step correction of a dense partner
+adds 9 or 10 to the shift, its QPSK step of 6 keeps the totals within about
+1.4 times the 12-bit range.
+
+``combiner_limits`` reaches them on purpose and follows ``saturation`` in
+its run. The QPSK step is written to 0, and each stream spends half the case
+in QPSK while its partner sends only the corner points of 4096-QAM, so its
+references saturate at 16 bits and its taps swing over their whole range.
+The generator checks that the totals of every axis of every stream fall
+between -2^31 - 2^26 and -2^31, and between 2^31 and 2^31 + 2^26, at least
+three times. A scratch copy of the RTL with exactly this mutant fails at
+stream 0, FEC word 190 (Q 0xb63 for 0x800), and the RTL passes. The run
+takes about a second more than ``saturation`` alone.
+
+Top mutants 29 and 103
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 29 drops the reset of ``stage2``. The synchronizer still releases
+partition 2 at the same edge, since ``stage2`` takes the reset value of ``stage1`` at the
 first edge of every reset. Only the assertion moves. Partition 2 stays out
 of reset from the fall of ``core_rst_n`` to the next ``core_clk`` edge,
 takes that edge as a normal cycle and is reset right after it. A pulse of
@@ -955,55 +1156,14 @@ one-cycle partition reset. No port rule can tell this apart from the RTL:
 traffic runs, which is the only case where the mutant differs, and both
 pass with it.
 
-Mutant 103
-~~~~~~~~~~
-
-With ``stage1`` at 1, partition 2 is released at the first ``core_clk``
-edge after ``core_rst_n`` rises, one edge ahead of the top's own
-synchronizer. The assertion is unchanged. In that extra cycle every input
+Mutant 103 holds ``stage1`` at 1 instead. Partition 2 is then released at
+the first ``core_clk`` edge after ``core_rst_n`` rises, one edge ahead of
+the top's own synchronizer. The assertion is unchanged. In that extra cycle every input
 of the partition still holds the top's reset value (no read, no
 configuration write, no partner sample), because the stream readers, the
 configuration decoder and the exchanges are all in the top. The partition
 only starts its own synchronizers one cycle early, and the bench compares
 symbol sequences, not cycle times. No rule at the ports tells it apart.
-
-Partition
-~~~~~~~~~
-
-The partition's bench is unchanged since its last run, which left 34, 35
-and 103, and formerly 31, which the check now proves equivalent by itself.
-On the RTL with ``round_saturate`` and the copied rescale controls
-(85b8f4e) the same three faults survive as 33, 34 and 103 (``signoff run
-... --only lock,design,bench,mutants,coverage`` on that commit): 34 and 35
-below are drawn as 33 and 34 there.
-
-- 31 inverts bit 0 of the sum that an update lane's delay-line index
-  compares with 10. Because 10 is even, the sums 2n and 2n+1 always fall
-  on the same side, so the result never changes.
-- 34 drops the reset of the mode-switch control's ``restores``. It is
-  written from the offer of every switch before the exchange reads it, so
-  a value left over from before a reset is never used.
-- 35 sets the read side's ``holds_two`` at every shift, where the RTL asks
-  for three words held. The top reads a stream only while
-  ``tracker_ready`` shows more than 16 words after the previous shift, and
-  the count cannot fall before the read's own shift two cycles later,
-  because the read side holds its copy of the write pointer while a flush
-  is requested and starts a flush only with no read in flight. The
-  tightest case, a read taken at exactly 17 words with nothing written
-  before its shift, still finds 17 words (also the lowest that a probe of
-  the twelve runs saw at any of 113,274 shifts), so the compare never
-  decides. Only an ``rx_rst_n`` pulse shorter than the six ``core_clk``
-  cycles that the integration notes require could pull the write pointer
-  back under a pending shift.
-- 103 stops the reference clear at pairing. Every pair in the cases forms
-  after its streams have read enough unpaired symbols to leave zeros in
-  the whole delay line (11 entries). A test needs a pair that forms again
-  within 10 unpaired symbols of a break, without a pause of 13 to 2,000
-  rx cycles, and with the same reads under every timing variant. We have
-  not found such traffic yet.
-
-The partition catches 28 of 30 and 19 of 20 in the CI run of 50f0d52, and
-keeps these counts on the RTL of 4b3c326, where 35 takes the place of 31.
 
 Running
 -------

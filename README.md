@@ -65,8 +65,8 @@ Slow corner unless named.
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
-| Coverage, lines and branches | 90% | partition 98.28% and 96.58%, top 98.57% and 97.18% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
+| Coverage, lines and branches | 90% | partition 98.56% and 97.01%, top 98.93% and 97.75% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
 | Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.049 ns, hold +0.100 ns; `shift` met at both | sign-off |
