@@ -37,6 +37,8 @@ report_sram_read_offsets after
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells, so that it changes no net's pins but its own. Pin swaps are
 # left out: on the copied Booth digits the swap move stopped with ODB-0372.
+# Setup is repaired to 0.1 ns: the repaired RTL's partition read +0.020 ns here and -0.052 ns at
+# sign-off (acc_rows_q to partner_out_q), with the 0.02 ns margin of the builds before it.
 # Hold is repaired to 0.1 ns, since the first trial lost 0.08 ns of hold between repair and the
 # routed extraction (0.03 ns at repair, -0.051 ns routed, at an input buffer SRAM data pin).
 # Nets round the tap SRAM were held as routed while the ECO's router could cross the SRAM, and
@@ -45,7 +47,7 @@ report_sram_read_offsets after
 record_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_remaining_slew
-repair_timing -setup -skip_last_gasp -setup_margin 0.02 -sequence "sizeup"
+repair_timing -setup -skip_last_gasp -setup_margin 0.1 -sequence "sizeup"
 repair_timing -hold -hold_margin 0.1
 report_check_types -max_slew -max_capacitance -violators
 

@@ -81,7 +81,40 @@ foreach entry [far_diodes 20.0] {
 # gained a diode across the tap SRAM, where they shorted to VSS; the blockages over the SRAMs
 # now keep them off it.
 detail_route_changed_nets $::env(REPORTS)
-eco_antenna_round $::env(REPORTS)
+
+# DIODES IN THE PIN CHANNEL
+# repair_antennas puts a diode at its gate's origin. A gate in the pin channel's fence gives a
+# diode outside the fence's group, which legalization then takes out of the fence: on the
+# repaired RTL both diodes of channel_exit_61_net landed 171 um away, past the input buffer
+# SRAM, were taken out as too far, and sign-off failed the net at a ratio of 222.42. A new diode
+# that stands inside a fence joins it before legalization.
+proc join_new_diodes_to_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach diode [$block getInsts] {
+        if {[[$diode getMaster] getName] ne "sg13g2_antennanp" || [dict exists $::eco_masters [$diode getName]]
+            || [$diode getGroup] ne "NULL"} {
+            continue
+        }
+        set box [$diode getBBox]
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL" || [$diode getGroup] ne "NULL"} {
+                continue
+            }
+            foreach boundary [$region getBoundaries] {
+                if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+                    && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+                    $group addInst $diode
+                    incr joined
+                    break
+                }
+            }
+        }
+    }
+    puts "Antenna: $joined new diodes joined the fence they stand in"
+}
+eco_antenna_round $::env(REPORTS) join_new_diodes_to_fences
 release_sram_routing
 write_db $::env(OUTPUT)
 
