@@ -59,3 +59,32 @@ Spine
 See ``runs/top_spine_height.rst``: a trial of the repaired top routed
 globally at the frozen spine with no overflow, and the floorplan's share of
 the crossing tracks is now 0.707.
+
+Partition, first pass
+---------------------
+
+On the RTL of 7790867 the partition synthesized to 47,971 cells (sign-off
+counts 47,969 against 48,000). Global route ended with no overflow and setup
+-0.85 ns. The ECO repaired setup to +0.020 ns at its estimate and hold to
++0.100 ns with 62 buffers, and its route and antenna round ran through. A
+whole ``signoff run`` then gave SIGNOFF FAIL with two checks failing and 27
+passing (DRC, LVS, IR drop and gate-level simulation among them):
+
+::
+
+   FAIL  antenna  channel_exit_61_net on Metal3 at u_buffer_write/memory_data[15]$_DFF_PN0_/D (ratio 222.42, at most 200.00)
+   FAIL  slack    setup/func/slow_1p08V_125C: -0.051742 ns, u_canceller/acc_rows_q[91]$_DFF_PN0_/Q to u_canceller/partner_out_q[9]$_DFFE_PN0P_/D; 6 of 6686 endpoints miss
+
+- Setup: the ECO's margin of 0.02 ns left the path 0.072 ns short once
+  routed. The margin is now 0.1 ns.
+- Antenna: ``repair_antennas`` put both diodes of the net at the flop's
+  origin, inside the pin channel's fence but outside its group. With every
+  other cell locked, legalization took them out of the fence to the nearest
+  free rows past the input buffer SRAM, 171 um away, where the far-diode
+  rule took them out again. Fill cells stood 15 to 19 um from the gate
+  inside the channel. New diodes that stand inside a fence now join its
+  group before legalization (``flow/polarization/eco_route.tcl``). The
+  route stage's own rounds have the same gap, but a change there would mean
+  a new detailed route of the whole partition, so it was left as it is.
+
+The pass below starts again from the ECO, on the route of this one.
