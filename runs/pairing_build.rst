@@ -88,3 +88,43 @@ passing (DRC, LVS, IR drop and gate-level simulation among them):
   a new detailed route of the whole partition, so it was left as it is.
 
 The pass below starts again from the ECO, on the route of this one.
+
+Partition, second pass (design files of f196686)
+------------------------------------------------
+
+The ECO ran again on the first pass's route with the setup margin of 0.1 ns
+and the diodes joining their fence.
+
+- The repair ended 0.035 ns short of its margin (about +0.065 ns at its
+  estimate), against +0.020 ns in the first pass.
+- The antenna round placed two diodes on ``channel_exit_61_net``, both
+  joined the pin channel ("2 new diodes joined the fence they stand in"),
+  none was taken out, and no net stayed over the ratio.
+- After the ECO's route the estimate read setup -0.059 ns and hold
+  +0.100 ns at the fast corner.
+
+The whole ``signoff run --record`` gave SIGNOFF FAIL with only ``slack``
+failing:
+
+::
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -0.058618 ns, u_canceller/acc_rows_q[91]$_DFF_PN0_/Q to u_canceller/partner_out_q[8]$_DFFE_PN0P_/D; 5 of 6686 endpoints miss, by 0.1593 ns in all
+
+==========================  ==========  ===========
+Partition                   First pass  Second pass
+==========================  ==========  ===========
+Setup, slow corner (ns)     -0.052      -0.059
+Endpoints missing setup     6           5
+Antenna nets over ratio     1           0
+Checks failing              2           1
+==========================  ==========  ===========
+
+The five endpoints are ``partner_out_q`` bits of the combiner's Q axis,
+reached from the accumulator through the round-and-saturate. The sizing
+repair cannot close them: its estimate already met the path, and the
+routed wires add about 0.1 ns. The path holds a ``sg13g2_xnor2_1`` that
+drives 0.042 pF at a slew of 0.57 ns and a ``sg13g2_nand4_1`` at 0.40 ns,
+and the capture clock reaches ``partner_out_q`` 0.23 ns before the
+accumulator's. A buffer on the xnor's long net or a later capture clock on
+``partner_out_q`` would close it, but either is a new ECO with a new route,
+and the top had already been built on these views.
