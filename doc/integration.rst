@@ -11,8 +11,17 @@ pins are on the east edge, the configuration streams on the south edge, and
 Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
-The figures below come from the current build, of the design files of
-74f0874: the partition (``polarization_trunks_patches`` in
+The RTL delivered with these notes holds the repairs of pairing and of the
+update step (``runs/pairing_faults.rst``). Its build (design files of
+f196686, ``runs/pairing_build.rst``) is not signed off. The partition's
+``signoff run`` fails on setup, 0.059 ns short on five ``partner_out_q``
+endpoints, and the top's own flow reads setup about 0.5 ns short at the
+partitions' ``partner_in`` ports. The block's outline, pins and partition
+placement are unchanged, but the partition has five more input pins for the
+step correction, and its views differ.
+
+The figures below come from the last build that passed ``signoff run`` at
+both levels, of the design files of 74f0874, whose RTL has the five faults: the partition (``polarization_trunks_patches`` in
 ``runs/runs.csv``) and the top on its views (``top_far_sinks``). The build
 routes the clock trunks first and holds them while the rest is routed, and
 the partition's ECO sets each SRAM read clock back into the window of
@@ -28,8 +37,8 @@ Three items of the project's own checks are open, each in
 ``make clock-report`` is 0.793 ns against 0.7 ns, clock trunk segments leave
 Metal4 and Metal5 on 8 of 193 trunk nets in the partition and 4 of 226 at
 the top, and the strict antenna deck over the top finds one net into a
-partition at a ratio of 267.6. The RTL also has five known faults of
-pairing and of the update step, which the README lists. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
+partition at a ratio of 267.6. That build's RTL has five faults of
+pairing and of the update step, repaired in the RTL delivered now. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
 its capture registers, flat at the slow corner. The items are set out at the
 end. Release 1.0 (design files of 8de905f) keeps its figures in
 ``runs/release.rst``.

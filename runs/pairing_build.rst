@@ -128,3 +128,46 @@ and the capture clock reaches ``partner_out_q`` 0.23 ns before the
 accumulator's. A buffer on the xnor's long net or a later capture clock on
 ``partner_out_q`` would close it, but either is a new ECO with a new route,
 and the top had already been built on these views.
+
+Top (design files of f196686)
+-----------------------------
+
+The top was built on the second pass's partition views. Its floorplan took
+the spine at 200.34 um with 455 nets across the busiest cut of the first
+layout. The ECO could not close setup:
+
+::
+
+   12_eco.log         ECO slow: setup -0.601 ns, TNS -86.953 ns, hold 0.022 ns
+   12_eco_second.log  ECO slow: setup -0.507 ns, TNS -65.941 ns, hold 0.339 ns
+
+A path report on the first pass's top (same RTL, the first pass's views,
+routed parasitics after its ECO, the functional case analysis) gives the
+worst path from carrier 0's exchange into ``u_polarization1``:
+
+::
+
+   Startpoint: g_carrier[0].u_exchange/g_direction[1].u_rescale/rounded_q_q[0]$_DFF_PN0_
+   Endpoint: u_polarization1 (partner_in_q[8])
+   clock network delay (launch)   3.233
+   data arrival time              8.127
+   library setup time            -1.171
+   slack                         -0.566 (VIOLATED)
+
+The nets from the exchange to the partition pins are as long as in the
+build of 74f0874 (45 to 75 um). What changed is the partition's own setup
+at ``partner_in``: 1.39 ns in the slow view of both passes against 0.81 ns
+in the build of 74f0874. Inside the partition the port now reaches the
+reference store through two ``nand2b`` and an ``inv_4`` that drives 0.09
+pF, where the old netlist had a ``mux2``, and the port's first buffer
+drives a wire of 0.06 pF. The partition met that path against its own
+input delay of 3.571 ns (+0.278 ns), which is looser than what the top
+delivers, so nothing in the partition's repair pulled it in. The mend is a
+``partner_in`` input delay derived from the exchange's real arrival, with a
+new build of both levels. It was not started, since a partition build takes
+about 90 minutes and the top about 60.
+
+Not run on this build: the top's ``signoff run`` (not read before this
+record was written), ``make clock-report``, ``make flat-timing``, ``make
+physical-checks``, ``make scan-shift``, ``make top-extra-drc`` and ``make
+top-strict-antenna``.

@@ -103,3 +103,6 @@ top_nearest_leaf,ratsnake_xpic,eco routed,,,,,,,e55a64e,branch nearest-leaf; far
 base_rebuild_f8cb6f9,ratsnake_xpic,final,,,,,,,f8cb6f9,whole rebuild of main's design files (those of 74f0874) on a new machine; sign-off not run; its GDS took the top's extra DRC rules (pass) and the strict antenna deck (net1523 at 267.6) (runs/top_drc_antenna.rst)
 pairing_repairs_partition,xpic_polarization,eco route crashed,-0.180,-1.400,0.100,0,,,14ae445,branch pairing-repairs; 47848 cells; global route with 10% of Metal4 kept at the tap SRAM corner; ECO setup after repair with record_step the worst endpoint; eco route took signal 11 in repair_antennas (runs/pairing_repairs_build.rst)
 pairing_repairs_top_floorplan,ratsnake_xpic,floorplan failed,,,,,,,407a119,branch pairing-repairs; spine routing estimate 212.23 um against the frozen 200.34 um with 455 nets across the busiest cut (427 on main and 429 allowed) (runs/pairing_repairs_build.rst)
+pairing_build_partition_first,xpic_polarization,signed off (fail),-0.052,,0.054,0,0,,7790867,47971 cells at synthesis; sign-off failed slack (6 endpoints acc_rows_q to partner_out_q) and antenna (channel_exit_61_net at 222.42); route stage rerun after DRT-0297 from renamed diodes (runs/pairing_build.rst)
+pairing_build_partition_second,xpic_polarization,signed off (fail),-0.059,-0.159,0.054,0,0,701316,f196686,ECO again with setup margin 0.1 ns and diodes joining the pin channel fence; sign-off failed only slack (5 partner_out_q endpoints); antenna passes (runs/pairing_build.rst)
+pairing_build_top,ratsnake_xpic,second eco,-0.507,-65.941,,,,,f196686,top on the second pass's views; setup short at the partitions' partner_in ports because the partition's setup there grew from 0.81 to 1.39 ns; sign-off not read (runs/pairing_build.rst)

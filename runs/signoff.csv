@@ -16,16 +16,16 @@ ratsnake_xpic,timed_endpoints,11581
 ratsnake_xpic,wire_length_um,1.74182e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,690214
+xpic_polarization,cell_area_um2,701316
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.037037
+xpic_polarization,hold_slack_ns,0.054251
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.8062
-xpic_polarization,setup_slack_ns,0.103495
-xpic_polarization,synth_cells,47454
-xpic_polarization,timed_endpoints,19906
-xpic_polarization,wire_length_um,2.70263e+06
+xpic_polarization,power_mw,56.5539
+xpic_polarization,setup_slack_ns,-0.058618
+xpic_polarization,synth_cells,47969
+xpic_polarization,timed_endpoints,20182
+xpic_polarization,wire_length_um,2.76937e+06

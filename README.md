@@ -12,82 +12,86 @@ corner with the long-life derates.
 
 ![Routed top level](doc/images/ratsnake_xpic_routed.png)
 
-The routed top: four partitions around the spine, the stem down to the
-configuration pins in the south, and the clock strip in the west.
+The routed top of the build of 74f0874: four partitions around the spine,
+the stem down to the configuration pins in the south, and the clock strip
+in the west.
 
 ## Current build
 
-Every layout figure below comes from one build of the design files of
-74f0874: the partition (`polarization_trunks_patches` in `runs/runs.csv`,
-whose stages are those of 953e78c) and the top on its views
-(`top_far_sinks`). The flow routes the clock trunks first, alone on Metal4
-and Metal5, and holds them while the rest is routed
-(`runs/clock_trunks_in_flow.rst`). Each level was judged by a whole `signoff
-run --record`, and the own checks ran on the same databases. The design
-files of main are still those of 74f0874.
+**The design at this commit is not signed off.** Its RTL holds the repairs
+of five faults of pairing and of the update step, with a case of the
+testbench for each (`runs/pairing_faults.rst`): a short rx reset that left
+pairs formed, a formation that kept old references, an update step blind
+to the partner's constellation, and skew that aliased with short frames or
+built a backlog with long ones. Frames are now at least 64 symbols long.
+The testbench, coverage and mutants pass at both levels.
 
-**`signoff run` gives SIGNOFF PASS at both levels, but the design is not
-signed off.** Three own checks miss, each in `signoff/pending`: the flat
-`core_clk` skew in `make clock-report` (0.793 ns against 0.7 ns), the clock
-trunks (8 of 193 partition and 4 of 226 top trunk nets with segments off
-Metal4 and Metal5), and the strict antenna deck over the top's GDS (one net
-into a partition at a ratio of 267.6, `runs/top_drc_antenna.rst`).
+One build of these design files (f196686, `runs/pairing_build.rst`) went
+to GDS at both levels, and `signoff run` fails at both:
 
-The RTL at this commit is newer than that build: the pair controller, the
-exchange and the canceller are repaired for five faults of pairing and of
-the update step, with a case of the testbench for each
-(`runs/pairing_faults.rst`), and frames are at least 64 symbols long. The
-testbench, coverage and mutants pass on it at both levels (`signoff run
---only lock,design,bench,mutants,coverage`). No layout of this RTL has been
-signed off yet, and the figures below say nothing of it.
+- Partition: **SIGNOFF FAIL**, 28 checks passing and `slack` failing. Setup
+  misses by 0.059 ns at the slow corner on 5 endpoints, the combiner's
+  `partner_out_q`, reached from the accumulator through the round and
+  saturate. Hold is +0.054 ns. DRC, LVS, antenna, IR drop and gate-level
+  simulation pass.
+- Top: built on those partition views through its routing and its first
+  ECO. Its routed timing read setup -0.601 ns at the slow corner before the
+  ECO and -0.507 ns at the start of the second ECO round, at carrier 0's
+  exchange outputs into `u_polarization1`'s `partner_in` ports. Its
+  `signoff run` had not been read at this commit, so it is not signed off
+  either.
 
-- Partition: **SIGNOFF PASS**, 29 checks passing, setup +0.104 ns and hold
-  +0.037 ns (`runs/clock_trunks_in_flow.rst`).
-- Top: **SIGNOFF PASS**, 30 checks passing, setup +0.049 ns and hold
-  +0.100 ns (same record; the top of 953e78c, before the far-sink groups,
-  passed with +0.069 ns and +0.101 ns).
-- Own checks: scan shift, IR drop, flat timing in both modes, R10, the
-  channels and the partition's utilization pass. The drawing grid passes
-  outside the kit's SRAM cells. The kit's extra DRC rules pass over the
-  top's own rows. The four-state run is a testbench run and does not
-  depend on the layout.
+The partition's setup inputs `partner_in_*` need about 0.58 ns more than on
+the build of 74f0874 (1.39 ns in its slow view against 0.81 ns), and the
+exchange's rescale cannot deliver that at the top. The partition's own
+input budget for those ports (3.571 ns) is looser than what the top gives,
+so the partition's repair never saw the need. Closing it means a budget
+derived from the top's exchange arrival and a new build of both levels.
+
+The last build that `signoff run` passed at both levels is that of the
+design files of 74f0874, whose RTL has the five faults
+(`runs/clock_trunks_in_flow.rst`). Its figures stay in the integration
+notes and in the rows of the table below that name it.
 
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The integration notes give this build's figures. The
+`runs/release.rst`. The integration notes give the figures of the build of 74f0874. The
 hand-off records (`make views`, `make timing-reports`, `make
 clock-trunk-report`) were not run again on it and give the build of 6537f81.
 
 ## Targets and measured results
 
-Slow corner unless named.
+Slow corner unless named. A row that names f196686 comes from this RTL's
+build (`runs/pairing_build.rst`). A row that names 74f0874 comes from the
+last build that passed `signoff run` at both levels, whose RTL has the five
+faults. The function rows come from this RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
-| Coverage, lines and branches | 90% | partition 98.56% and 97.01%, top 98.93% and 97.75% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | sign-off |
+| Coverage, lines and branches | 90% | partition 98.56% and 97.01% (whole run of f196686), top 98.93% and 97.75% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (whole run of f196686; 28 of 30 with only the function groups), top 27 of 30 and 19 of 20 (function groups of ea6fbd5) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
-| Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.104 ns, hold +0.037 ns; top setup +0.049 ns, hold +0.100 ns; `shift` met at both | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | met at both levels | sign-off |
-| DRC and LVS | clean | sign-off `drc` and `lvs` pass at both levels; the partition with the kit's main and extra rules, the top with the main rules only | sign-off |
+| Gate-level simulation | every run passes | partition passes (f196686); top passes (74f0874) | sign-off `gatesim` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | f196686: partition setup -0.059 ns on 5 endpoints (MISS), hold +0.054 ns, `shift` met; top not judged (its flow read -0.507 ns). 74f0874: partition +0.104 and +0.037 ns, top +0.049 and +0.100 ns | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition met (f196686); top met (74f0874) | sign-off |
+| DRC and LVS | clean | partition: `drc` and `lvs` pass with the kit's main and extra rules (f196686); top: both pass with the main rules (74f0874) | sign-off |
 | Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules (build of f8cb6f9, design files of 74f0874); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
-| Antenna | every net under the ratio | sign-off `antenna` passes at both levels, but it cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
+| Antenna | every net under the ratio | partition passes (f196686, after the diodes joined the pin channel's fence); top passes (74f0874), but the check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
 | Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | `make physical-checks` |
-| Power, workload | recorded, no limit | partition 56.8 mW, top 242.8 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
-| Flat timing across the levels | met | `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
-| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,454 synthesized cells a partition and 14,664 at the top, 204,480 in all, and eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | f196686: partition 0.14%. 74f0874: partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | sign-off `ir`, `make physical-checks` |
+| Power, workload | recorded, no limit | partition 56.55 mW (f196686); top 242.8 mW (74f0874) | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 74f0874: 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 74f0874: 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
+| Flat timing across the levels | met | 74f0874: `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 74f0874: 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
+| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (f196686, against a ceiling of 48,000); the top of 74f0874 had 14,664, the repaired top about 15,850. Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
-| Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
-| Partitions' starting utilization | 52% | 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
-| Scan shift through every chain | every chain shifts | PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
+| Plain channel between partitions, clock strip | at most 30 um; 40 um | 74f0874: north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
+| Partitions' starting utilization | 52% | 74f0874: 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
+| Scan shift through every chain | every chain shifts | 74f0874: PASS, 14,601 flops at the top, 3,222 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 71,858,292 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | 74f0874: PASS, 71,858,292 shapes | `make physical-checks` |
 
 ## Status
 
@@ -100,11 +104,22 @@ Closed:
   and the partner loop (4 cycles) checked. Every surviving mutant has its
   reason in `doc/verification.rst`.
 - Constraints by mode, both levels to GDS with their post-route ECOs, the
-  whole sign-off at both levels, and the own checks.
-- The partition: SIGNOFF PASS. Its ECO routes under blockages over the SRAMs
+  whole sign-off at both levels, and the own checks, on the build of
+  74f0874.
+- Pairing and the update step repaired for the five faults found at the
+  top's ports, each with a case that fails on the RTL before the repair
+  (`runs/pairing_faults.rst`). A review of the repaired rules found two more
+  faults (a wrong `seq` while unpaired, the step window across a break),
+  fixed with cases too (`doc/design_review.rst`, P1 and P2).
+- The layout flow for the repaired RTL: the step record's path off the
+  correction port, diode names that `repair_antennas` can no longer reuse
+  (it crashed on them), diodes that stay in the pin channel's fence, and a
+  spine share of 0.707 from a routed trial (`runs/pairing_build.rst`,
+  `runs/top_spine_height.rst`).
+- The partition of 74f0874: SIGNOFF PASS. Its ECO routes under blockages over the SRAMs
   instead of holding the nets round the tap SRAM as routed, and repairs the
   slew that repair_design leaves (`runs/closure_partition_eco.rst`).
-- The top: SIGNOFF PASS. Its ECO places its own antenna diodes beside each
+- The top of 74f0874: SIGNOFF PASS. Its ECO places its own antenna diodes beside each
   violating gate and buffers a partition's output at its pin
   (`runs/closure_top_antenna.rst`). The exchange rescale spans its two
   transport cycles (`runs/rescale_depth.rst`, review C14 to C20), far clock
@@ -130,7 +145,7 @@ Closed:
   `runs/clock_trunks.rst`; the records' figures are from the builds they
   name).
 
-Open, with figures and causes in `signoff/pending`:
+Open (the own checks' items are also in `signoff/pending`, with figures and causes):
 
 - Flat clock skew (0.793 ns against 0.7 ns). The latest sinks are the
   configuration decoder's CRC registers. Their clock gate hung on one
@@ -155,13 +170,21 @@ Open, with figures and causes in `signoff/pending`:
   after other nets, on Metal2 to Metal5: those that lost their wire in an
   antenna round and those that the partition's ECO made or changed at the
   SRAM read clocks.
-- The five faults of pairing and of the update step in the RTL of main,
-  repaired on the branch `pairing-repairs` and not merged while its top
-  exceeds the frozen spine's routing estimate (see above). A review of the
-  repaired rules there found two more faults, fixed there too, and lists two
-  limits: repeated dropouts at 200 symbols of skew leave a backlog that
-  never drains, and a dense own mode beside a sparse partner adds a little
-  gradient noise when the coupling is far under the noise.
+- Sign-off of this RTL's layout (f196686). The partition misses setup by
+  0.059 ns on 5 `partner_out_q` endpoints. The top misses by about 0.5 ns
+  at the partitions' `partner_in` ports, since the partition's setup there
+  grew by 0.58 ns while its own input budget stayed looser than the top
+  delivers. It needs that budget derived from the top's exchange arrival
+  and a new build of both levels (`runs/pairing_build.rst`).
+- Repeated dropouts at 200 symbols of skew: each break for absence leaves
+  16 to 20 words in the waiting stream's buffer, which reads at the source
+  rate never drain, so a second dropout can overflow (design review P3, a
+  listed expected failure of the model's tests).
+- With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
+  or 16-QAM partner adds a little gradient noise (design review P4).
+- The own checks (clock report, flat timing, trunks, scan shift, the top's
+  extra DRC and strict antenna deck) have not run on this RTL's layout.
+  The figures of the items below come from the build of 74f0874.
 - Strict antenna deck over the top: `net1523` reaches the southwest
   partition's `config_address[2]` at a ratio of 267.6. Its diode beside the
   pin joins the net only through a Metal5 hop, so at Metal4 the gate inside
@@ -189,7 +212,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 5607caf in 1,193 s on 15 cores, beside other runs; the commits after it change only documents and run records.
+its bad input. It passed on a clean clone of 98e120d in 1,848 s on 15 cores, beside other runs; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
