@@ -1,5 +1,6 @@
 source flow/common/parasitics.tcl
 source flow/common/trunks.tcl
+source flow/common/diode_names.tcl
 
 # ROUTED PARASITICS
 # The SPEF is written by a session of its own (flow/common/extract.tcl). Extraction rewrites

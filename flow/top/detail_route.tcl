@@ -2,6 +2,8 @@ source flow/common/views.tcl
 read_db $::env(INPUT_DB)
 source flow/common/routing.tcl
 source flow/top/wire_values.tcl
+source flow/common/diode_names.tcl
+compact_diode_names
 
 # DETAILED ROUTE
 # The router stops after its sixth round. In the first run the count of violations went from
