@@ -15,8 +15,9 @@ The RTL delivered with these notes holds the repairs of pairing and of the
 update step (``runs/pairing_faults.rst``). Its build (design files of
 f196686, ``runs/pairing_build.rst``) is not signed off. The partition's
 ``signoff run`` fails on setup, 0.059 ns short on five ``partner_out_q``
-endpoints, and the top's own flow reads setup about 0.5 ns short at the
-partitions' ``partner_in`` ports. The block's outline, pins and partition
+endpoints. The top's fails on setup (0.467 ns short on 26 endpoints at the
+partitions' ``partner_in`` ports), on slew (12 pins, worst 1.21 ns) and on
+one net over the antenna ratio. The block's outline, pins and partition
 placement are unchanged, but the partition has five more input pins for the
 step correction, and its views differ.
 

@@ -167,7 +167,20 @@ delivers, so nothing in the partition's repair pulled it in. The mend is a
 new build of both levels. It was not started, since a partition build takes
 about 90 minutes and the top about 60.
 
-Not run on this build: the top's ``signoff run`` (not read before this
-record was written), ``make clock-report``, ``make flat-timing``, ``make
-physical-checks``, ``make scan-shift``, ``make top-extra-drc`` and ``make
-top-strict-antenna``.
+A whole ``signoff run --record`` of the top then failed three checks, with
+DRC, LVS, IR drop, gate-level simulation, clocks and the rest passing:
+
+::
+
+   FAIL  antenna     tracker_read[1] on Metal3 at g_stream[1].u_tracker/_402_/A1 (ratio 255.09, at most 200.00)
+   FAIL  electrical  slew/func/slow_1p08V_125C: 12 pins over; worst g_stream[1].u_output_edge/wire2084/A 1.21 ns (at most 0.9), partition_antenna_392/A 1.21 ns
+   FAIL  slack       setup/func/slow_1p08V_125C: -0.46705 ns, g_carrier[0].u_exchange/g_direction[1].u_rescale/rounded_q_q[0]$_DFF_PN0_/Q to u_polarization1/partner_in_q[8]; 26 of 4130 endpoints miss
+
+``make clock-report`` read a flat insertion of 3.726 ns and a skew of
+0.740 ns against 0.7 ns at the slow corner (1.721 ns and 0.393 ns at the
+fast corner), and ``make flat-timing`` read ``func`` setup -0.739 ns and
+hold +0.293 ns at the slow corner. The slew and antenna misses were not
+traced.
+
+Not run on this build: ``make physical-checks``, ``make scan-shift``,
+``make top-extra-drc`` and ``make top-strict-antenna``.

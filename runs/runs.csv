@@ -105,4 +105,4 @@ pairing_repairs_partition,xpic_polarization,eco route crashed,-0.180,-1.400,0.10
 pairing_repairs_top_floorplan,ratsnake_xpic,floorplan failed,,,,,,,407a119,branch pairing-repairs; spine routing estimate 212.23 um against the frozen 200.34 um with 455 nets across the busiest cut (427 on main and 429 allowed) (runs/pairing_repairs_build.rst)
 pairing_build_partition_first,xpic_polarization,signed off (fail),-0.052,,0.054,0,0,,7790867,47971 cells at synthesis; sign-off failed slack (6 endpoints acc_rows_q to partner_out_q) and antenna (channel_exit_61_net at 222.42); route stage rerun after DRT-0297 from renamed diodes (runs/pairing_build.rst)
 pairing_build_partition_second,xpic_polarization,signed off (fail),-0.059,-0.159,0.054,0,0,701316,f196686,ECO again with setup margin 0.1 ns and diodes joining the pin channel fence; sign-off failed only slack (5 partner_out_q endpoints); antenna passes (runs/pairing_build.rst)
-pairing_build_top,ratsnake_xpic,second eco,-0.507,-65.941,,,,,f196686,top on the second pass's views; setup short at the partitions' partner_in ports because the partition's setup there grew from 0.81 to 1.39 ns; sign-off not read (runs/pairing_build.rst)
+pairing_build_top,ratsnake_xpic,signed off (fail),-0.467,,,,0,,f196686,top on the second pass's views; sign-off failed slack (26 endpoints at the partitions' partner_in ports; the partition's setup there grew from 0.81 to 1.39 ns) electrical (12 slew pins) and antenna (tracker_read[1] at 255.09); flat skew 0.740 ns (runs/pairing_build.rst)

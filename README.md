@@ -34,12 +34,15 @@ to GDS at both levels, and `signoff run` fails at both:
   `partner_out_q`, reached from the accumulator through the round and
   saturate. Hold is +0.054 ns. DRC, LVS, antenna, IR drop and gate-level
   simulation pass.
-- Top: built on those partition views through its routing and its first
-  ECO. Its routed timing read setup -0.601 ns at the slow corner before the
-  ECO and -0.507 ns at the start of the second ECO round, at carrier 0's
-  exchange outputs into `u_polarization1`'s `partner_in` ports. Its
-  `signoff run` had not been read at this commit, so it is not signed off
-  either.
+- Top: `signoff run --record` fails `slack`, `electrical` and `antenna`,
+  with DRC, LVS, IR drop, gate-level simulation and the rest passing.
+  Setup misses by 0.467 ns on 26 endpoints, at carrier 0's exchange outputs
+  into `u_polarization1`'s `partner_in` ports. Twelve pins are over the slew
+  limit (1.21 ns against 0.9 ns at a buffer of stream 1's output edge and
+  the partition diode beside it), and `tracker_read[1]` is at an antenna
+  ratio of 255.09. Flat timing reads `func` setup -0.739 ns and hold
+  +0.293 ns, and the flat `core_clk` skew is 0.740 ns against 0.7 ns
+  (3.726 ns of insertion).
 
 The partition's setup inputs `partner_in_*` need about 0.58 ns more than on
 the build of 74f0874 (1.39 ns in its slow view against 0.81 ns), and the
@@ -72,18 +75,18 @@ faults. The function rows come from this RTL.
 | Coverage, lines and branches | 90% | partition 98.56% and 97.01% (whole run of f196686), top 98.93% and 97.75% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (whole run of f196686; 28 of 30 with only the function groups), top 27 of 30 and 19 of 20 (function groups of ea6fbd5) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
-| Gate-level simulation | every run passes | partition passes (f196686); top passes (74f0874) | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | f196686: partition setup -0.059 ns on 5 endpoints (MISS), hold +0.054 ns, `shift` met; top not judged (its flow read -0.507 ns). 74f0874: partition +0.104 and +0.037 ns, top +0.049 and +0.100 ns | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | partition met (f196686); top met (74f0874) | sign-off |
-| DRC and LVS | clean | partition: `drc` and `lvs` pass with the kit's main and extra rules (f196686); top: both pass with the main rules (74f0874) | sign-off |
+| Gate-level simulation | every run passes | passes at both levels (f196686) | sign-off `gatesim` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | f196686: partition setup -0.059 ns on 5 endpoints, hold +0.054 ns; top setup -0.467 ns on 26 endpoints (MISS at both). 74f0874: partition +0.104 and +0.037 ns, top +0.049 and +0.100 ns | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | f196686: partition met; top 12 pins over the slew limit, worst 1.21 ns (MISS). 74f0874: met at both | sign-off |
+| DRC and LVS | clean | f196686: `drc` and `lvs` pass at both levels, the partition with the kit's main and extra rules, the top with the main rules only | sign-off |
 | Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules (build of f8cb6f9, design files of 74f0874); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
-| Antenna | every net under the ratio | partition passes (f196686, after the diodes joined the pin channel's fence); top passes (74f0874), but the check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
+| Antenna | every net under the ratio | f196686: partition passes (after the diodes joined the pin channel's fence); top fails on `tracker_read[1]` at 255.09 (MISS). The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
 | Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | f196686: partition 0.14%. 74f0874: partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | sign-off `ir`, `make physical-checks` |
 | Power, workload | recorded, no limit | partition 56.55 mW (f196686); top 242.8 mW (74f0874) | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 74f0874: 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | f196686: 3.726 ns, skew 0.740 ns (MISS); fast corner 1.721 and 0.393 ns. 74f0874: 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 74f0874: 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
-| Flat timing across the levels | met | 74f0874: `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
+| Flat timing across the levels | met | f196686: `func` setup -0.739 ns (MISS), hold +0.293 ns. 74f0874: `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | 74f0874: 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
 | Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (f196686, against a ceiling of 48,000); the top of 74f0874 had 14,664, the repaired top about 15,850. Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
@@ -171,8 +174,9 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   antenna round and those that the partition's ECO made or changed at the
   SRAM read clocks.
 - Sign-off of this RTL's layout (f196686). The partition misses setup by
-  0.059 ns on 5 `partner_out_q` endpoints. The top misses by about 0.5 ns
-  at the partitions' `partner_in` ports, since the partition's setup there
+  0.059 ns on 5 `partner_out_q` endpoints. The top misses by 0.467 ns at
+  the partitions' `partner_in` ports, has 12 pins over the slew limit and
+  one net over the antenna ratio. The setup miss comes about because the partition's setup there
   grew by 0.58 ns while its own input budget stayed looser than the top
   delivers. It needs that budget derived from the top's exchange arrival
   and a new build of both levels (`runs/pairing_build.rst`).
@@ -182,8 +186,9 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   listed expected failure of the model's tests).
 - With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
   or 16-QAM partner adds a little gradient noise (design review P4).
-- The own checks (clock report, flat timing, trunks, scan shift, the top's
-  extra DRC and strict antenna deck) have not run on this RTL's layout.
+- The own checks on this RTL's layout: the clock report and flat timing
+  ran (skew 0.740 ns, `func` setup -0.739 ns). The trunks, scan shift, IR
+  split, the top's extra DRC and strict antenna deck have not run on it.
   The figures of the items below come from the build of 74f0874.
 - Strict antenna deck over the top: `net1523` reaches the southwest
   partition's `config_address[2]` at a ratio of 267.6. Its diode beside the
