@@ -1,19 +1,19 @@
 name,figure,value
 ratsnake_xpic,bench_cycles_per_symbol,4
 ratsnake_xpic,bench_partner_loop_cycles,4
-ratsnake_xpic,cell_area_um2,313158
+ratsnake_xpic,cell_area_um2,332790
 ratsnake_xpic,core_area_um2,6.44057e+06
 ratsnake_xpic,die_area_um2,6.47957e+06
 ratsnake_xpic,excepted_endpoints,178
 ratsnake_xpic,exceptions,10
-ratsnake_xpic,hold_slack_ns,0.100234
+ratsnake_xpic,hold_slack_ns,0.100978
 ratsnake_xpic,max_delays_ns,7.142
 ratsnake_xpic,period_ns,7.142
-ratsnake_xpic,power_mw,242.825
-ratsnake_xpic,setup_slack_ns,0.049475
-ratsnake_xpic,synth_cells,14664
-ratsnake_xpic,timed_endpoints,11581
-ratsnake_xpic,wire_length_um,1.74182e+06
+ratsnake_xpic,power_mw,243.199
+ratsnake_xpic,setup_slack_ns,-0.46705
+ratsnake_xpic,synth_cells,15846
+ratsnake_xpic,timed_endpoints,12449
+ratsnake_xpic,wire_length_um,1.74935e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
 xpic_polarization,cell_area_um2,701316

@@ -29,13 +29,15 @@ The testbench, coverage and mutants pass at both levels.
 One build of these design files (f196686, `runs/pairing_build.rst`) went
 to GDS at both levels, and `signoff run` fails at both:
 
-- Partition: **SIGNOFF FAIL**, 28 checks passing and `slack` failing. Setup
+- Partition: **SIGNOFF FAIL**, 28 checks passing and only `slack` failing. Setup
   misses by 0.059 ns at the slow corner on 5 endpoints, the combiner's
   `partner_out_q`, reached from the accumulator through the round and
   saturate. Hold is +0.054 ns. DRC, LVS, antenna, IR drop and gate-level
   simulation pass.
-- Top: `signoff run --record` fails `slack`, `electrical` and `antenna`,
-  with DRC, LVS, IR drop, gate-level simulation and the rest passing.
+- Top: **SIGNOFF FAIL**, 26 checks passing. `signoff run --record` fails
+  `slack`, `electrical`, `antenna` and `levels` (the partition has not
+  passed), with DRC, LVS, IR drop and gate-level simulation passing. It
+  has 15,846 cells and reads 243.2 mW, and hold is +0.101 ns.
   Setup misses by 0.467 ns on 26 endpoints, at carrier 0's exchange outputs
   into `u_polarization1`'s `partner_in` ports. Twelve pins are over the slew
   limit (1.21 ns against 0.9 ns at a buffer of stream 1's output edge and
@@ -83,12 +85,12 @@ faults. The function rows come from this RTL.
 | Antenna | every net under the ratio | f196686: partition passes (after the diodes joined the pin channel's fence); top fails on `tracker_read[1]` at 255.09 (MISS). The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
 | Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | f196686: partition 0.14%. 74f0874: partition 0.08% and 0.12%, top 0.19% and 0.21%; 0.27% on VDD and 0.34% on VSS in all | sign-off `ir`, `make physical-checks` |
-| Power, workload | recorded, no limit | partition 56.55 mW (f196686); top 242.8 mW (74f0874) | sign-off `power` |
+| Power, workload | recorded, no limit | f196686: partition 56.55 mW, top 243.2 mW. 74f0874: 56.8 and 242.8 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | f196686: 3.726 ns, skew 0.740 ns (MISS); fast corner 1.721 and 0.393 ns. 74f0874: 3.789 ns; skew 0.793 ns (MISS); fast corner 1.759 and 0.418 ns | `make clock-report` |
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 74f0874: 0.037 to 0.052 ns (input buffer) and 0.036 to 0.082 ns (tap) before them; fast corner 0.000 to 0.042 ns | `make clock-report` |
 | Flat timing across the levels | met | f196686: `func` setup -0.739 ns (MISS), hold +0.293 ns. 74f0874: `func` setup +0.049 ns and hold +0.096 ns; `shift` met | `make flat-timing` |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | 74f0874: 8 of 193 and 4 of 226 trunk nets with stubs off them (MISS; 124 and 160 before the trunks were held) | `make physical-checks` |
-| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (f196686, against a ceiling of 48,000); the top of 74f0874 had 14,664, the repaired top about 15,850. Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
+| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (f196686, against a ceiling of 48,000); the top 15,846 (14,664 in the build of 74f0874). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | 74f0874: north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
 | Partitions' starting utilization | 52% | 74f0874: 53.3% at placement, 56.7% after the tree and 56.9% at the end; the top's own 28.7% and 34.0% printed, since its spine is sized from its nets | `make physical-checks` |
