@@ -219,7 +219,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 98e120d in 1,848 s on 15 cores, beside other runs; the commits after it change only documents and run records.
+its bad input. It passed on a clean clone of f7fbde7 in 965 s on 15 cores; the commit after it changes only this line.
 
 | Target | What it does |
 |---|---|
