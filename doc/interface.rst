@@ -856,7 +856,8 @@ Partition cycle rules
    * - A paired read forms a pair, and clears every reference of the delay
        line, when the stream's last read was unpaired or ``tracker_cancel``
        has been high alone since. ``tracker_cancel`` alone may come in any
-       cycle without a read.
+       cycle without a read. After ``tracker_cancel`` alone, the next paired
+       read comes only once every reference already sent has arrived.
      - T
    * - The partner's reference for this symbol and its step correction
        arrive with ``partner_in_valid`` after the previous symbol's cycle

@@ -130,7 +130,8 @@ The pair controller applies these rules:
   partner is not declared absent. Otherwise it reads on.
 - A holding stream counts the slots with its partner unreadable, from 0
   again whenever the partner is readable, and declares the partner absent
-  at 16.
+  at 16. The partner is present again in the first slot in which it is
+  readable, and the hold of that slot still takes it as declared absent.
 - The words a stream holds when it is declared absent (its fill at that
   decision) are read as if inside a frame. They never hold, pair or set the
   position. A flush clears their count.

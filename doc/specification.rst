@@ -621,8 +621,9 @@ Unpaired
    A partner is absent once the stream has held 16 slots with the partner
    not readable, counted since the partner was last readable. The stream
    then reads on, and the partner's position is forgotten. The partner is
-   present again as soon as it is readable. An rx reset keeps the count and
-   the declaration. The words that a stream holds when it is declared absent
+   present again as soon as it is readable. The hold of that slot still
+   takes it as declared absent. An rx reset keeps the count and the
+   declaration. The words that a stream holds when it is declared absent
    are read as if inside a frame: they never hold, pair or set its position,
    since a frame start among them is older than anything its partner reads
    afterwards and its ``seq`` could alias. A frame start whose ``seq`` is not
