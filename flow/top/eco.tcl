@@ -65,6 +65,49 @@ proc buffer_restored_slew_drivers {} {
     partition_buffer_restored_slew_drivers
 }
 source flow/top/fences.tcl
+
+# PARTITION OUTPUTS OVER THE SLEW LIMIT
+# The partition's listing keeps one net for each driver, by instance name, so a partition with
+# several outputs over the limit had a buffer put on one of them only: in the build of f196686,
+# four fec_tdata nets of u_polarization1 stayed at up to 1.21 ns through both rounds. After
+# that pass, every net that a partition still drives over the listing's limit gets its buffer.
+proc partition_slew_nets {} {
+    set limit [design_slew_limit]
+    set_max_transition [expr {$limit * (1 - $::eco_slew_margin)}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $limit [current_design]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set master [$inst getMaster]
+            if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+                dict set nets [get_full_name $net] [list $inst $net]
+            }
+        }
+    }
+    return $nets
+}
+rename repair_remaining_slew partition_repair_remaining_slew
+proc repair_remaining_slew {} {
+    partition_repair_remaining_slew
+    set buffered 0
+    dict for {name entry} [partition_slew_nets] {
+        buffer_driver_output {*}$entry
+        incr buffered
+    }
+    puts "ECO: $buffered more partition outputs over the slew limit buffered"
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The changed nets are routed globally over the other nets' guides, which fill the spine with the
 # route stage's layer adjustments: the rebuilt top's first ECO sent six nets round the north
