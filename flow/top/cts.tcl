@@ -350,7 +350,10 @@ while {1} {
 # The exchange's rescale registers take the partitions' partner_out pins, which come out of
 # each partition's tree, and their saturation logic drives the partner_in pins. Their gates'
 # clock is delayed, one buffer at a time, while the worst path into them misses setup and the
-# worst path out of them has at least 0.2 ns more slack, so that the two sides end about even.
+# worst path out of them has at least 0.8 ns more slack. The two sides move apart after the
+# tree: in the build of f196686 the worst path into the registers went from -0.391 ns here to
+# +0.16 ns at sign-off, and the worst path out of them from -0.210 to -0.467 ns, so the margin
+# of 0.8 ns leaves them about even once routed.
 # More skew does not pay: aimed at 0.6 ns, 14 buffers made hold repair put three delay cells on
 # the paths from partner_out_mode, and global route read -1.37 ns on them against -0.88 ns with
 # 11 buffers.
@@ -363,7 +366,7 @@ while {$skew_buffers < 12} {
     set slack_out [get_property [lindex [find_timing_paths -path_delay max -from $rescale_registers] 0] slack]
     puts [format "CTS exchange: worst setup into the rescale registers %.3f ns, out of them %.3f ns, %d buffers on each gate's clock" \
         $slack $slack_out $skew_buffers]
-    if {$slack >= 0.05 || $slack_out - $slack < 0.2} {
+    if {$slack >= 0.05 || $slack_out - $slack < 0.8} {
         break
     }
     foreach gate $rescale_gates {

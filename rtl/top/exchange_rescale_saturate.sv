@@ -5,16 +5,52 @@ module exchange_rescale_saturate (
     output logic [15:0]        result
 );
 
+    // ZERO RUNS OF THE LOW BITS
+    // clear_from_1[p] holds when bits p-1 down to 1 of rounded are all zero, and clear_from_0[p]
+    // when bits p-1 down to 0 are (clear_from_1[1] holds for the empty run). The runs are a
+    // Kogge-Stone prefix of four levels over bits 1 to 14. Each level is a kept net, so that
+    // synthesis cannot fold the levels into a ripple: the area script's ripple took 4.4 ns at
+    // the slow corner from the exchange register to the partner's partner_in pins.
+    (* keep *) logic [13:0] level1;
+    (* keep *) logic [13:0] level2;
+    (* keep *) logic [13:0] level3;
+    (* keep *) logic [13:0] level4;
+    logic [15:1] clear_from_1;
+    logic [15:1] clear_from_0;
+
+    always_comb begin
+        for (int k = 0; k < 14; k++) begin
+            level1[k] = (k >= 1) ? ~rounded[k + 1] & ~rounded[k] : ~rounded[k + 1];
+        end
+        for (int k = 0; k < 14; k++) begin
+            level2[k] = (k >= 2) ? level1[k] & level1[k - 2] : level1[k];
+        end
+        for (int k = 0; k < 14; k++) begin
+            level3[k] = (k >= 4) ? level2[k] & level2[k - 4] : level2[k];
+        end
+        for (int k = 0; k < 14; k++) begin
+            level4[k] = (k >= 8) ? level3[k] & level3[k - 8] : level3[k];
+        end
+    end
+
+    always_comb begin
+        clear_from_1[1] = 1'b1;
+        for (int p = 2; p <= 15; p++) begin
+            clear_from_1[p] = level4[p - 2];
+        end
+        for (int p = 1; p <= 15; p++) begin
+            clear_from_0[p] = ~rounded[0] & clear_from_1[p];
+        end
+    end
+
     // DECREMENT BY THE LOST CARRIES
-    // Each bit flips when every bit below the subtracted one is zero, so the borrow is a zero
-    // detect of the low bits rather than a ripple, which the area script would otherwise build.
+    // Bit p flips when every bit below the subtracted one, up to bit p - 1, is zero.
     logic [15:0] borrow;
 
     always_comb begin
         borrow[0] = lost[0];
-        for (int position = 1; position < 16; position++) begin
-            borrow[position] = (lost[0] & ~|(rounded[15:0] & ((16'd1 << position) - 16'd1)))
-                             | (lost[1] & ~|(rounded[15:0] & ((16'd1 << position) - 16'd2)));
+        for (int p = 1; p < 16; p++) begin
+            borrow[p] = (lost[0] & clear_from_0[p]) | (lost[1] & clear_from_1[p]);
         end
     end
 
@@ -35,12 +71,12 @@ module exchange_rescale_saturate (
                 below = negative_full;
             end
             2'd1: begin
-                above = positive_over | (~rounded[19] & rounded[15] & |rounded[14:0]);
-                below = negative_full | (rounded[19] & &rounded[18:15] & ~|rounded[14:0]);
+                above = positive_over | (~rounded[19] & rounded[15] & ~clear_from_0[15]);
+                below = negative_full | (rounded[19] & &rounded[18:15] & clear_from_0[15]);
             end
             default: begin
-                above = positive_over | (~rounded[19] & rounded[15] & |rounded[14:1]);
-                below = negative_full | (rounded[19] & &rounded[18:15] & ~|rounded[14:1]);
+                above = positive_over | (~rounded[19] & rounded[15] & ~clear_from_1[15]);
+                below = negative_full | (rounded[19] & &rounded[18:15] & clear_from_1[15]);
             end
         endcase
     end
