@@ -31,6 +31,49 @@ read_route_parasitics $::env(SPEF) $::env(CORNERS)
 # EST-0104 (inconsistent parasitics state), so the parasitics are estimated and read again.
 report_sram_read_offsets before
 balance_sram_read_clocks
+
+# PARTNER OUTPUT CLOCKS
+# The combiner's partner_out_i and partner_out_q registers stand at the pin edge, on leaves that
+# the tree made 0.23 ns earlier than the accumulator's, and the path into them from the round
+# and saturate missed setup by 0.06 to 0.11 ns after the ECO, with sizing alone and with
+# rebuffering too. On each leaf their clock pins go behind an sg13g2_buf_1 of their own (about
+# 0.15 ns at the slow corner). The top's exchange takes that delay on its path into the
+# rescale registers.
+proc delay_partner_out_clocks {} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_canceller/partner_out_[iq]\\?\[} [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set pin [$inst findITerm CLK]
+            dict lappend leaves [[$pin getNet] getName] $pin
+        }
+    }
+    set index 0
+    dict for {name pins} $leaves {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_partner_clock_$index]
+        set net [odb::dbNet_create $block eco_partner_clock_net_$index]
+        $net setSigType CLOCK
+        [$stage findITerm A] connect [$block findNet $name]
+        [$stage findITerm X] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        $stage setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $stage setPlacementStatus PLACED
+        incr index
+    }
+    puts "ECO: partner_out clock pins of $index leaves behind their own buffer"
+}
+delay_partner_out_clocks
+
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 report_sram_read_offsets after
 
