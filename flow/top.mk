@@ -161,9 +161,10 @@ TOP_HELD_ODB   := $(TOP_BUILD)/8_2_held.odb
 # $(1) input, $(2) output, $(3) log, $(4) tag
 define top_trunks_after
 	$(call top_step,$(2), \
-	    $(1) flow/common/route_trunks.tcl flow/common/trunks.tcl $(TOP_COMMON), \
+	    $(1) flow/common/route_trunks.tcl flow/common/trunks.tcl $(TOP_SCRIPTS)/trunk_access.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/$(3) flow/common/route_trunks.tcl \
-	        INPUT=$(1) OUTPUT=$(2) REPORTS=$(TOP_REPORTS) TAG=$(4) LEVEL_TCL=flow/top/wire_values.tcl STAGE_THREADS=8)
+	        INPUT=$(1) OUTPUT=$(2) REPORTS=$(TOP_REPORTS) TAG=$(4) \
+	        LEVEL_TCL="flow/top/wire_values.tcl $(TOP_SCRIPTS)/trunk_access.tcl" STAGE_THREADS=8)
 endef
 
 top-route: top-grt
