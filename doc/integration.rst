@@ -13,36 +13,55 @@ chip routes nothing across it.
 
 The RTL delivered with these notes holds the repairs of pairing and of the
 update step (``runs/pairing_faults.rst``). Its build (design files of
-f196686, ``runs/pairing_build.rst``) is not signed off. The partition's
-``signoff run`` fails on setup, 0.059 ns short on five ``partner_out_q``
-endpoints. The top's fails on setup (0.467 ns short on 26 endpoints at the
-partitions' ``partner_in`` ports), on slew (12 pins, worst 1.21 ns) and on
-one net over the antenna ratio. The block's outline, pins and partition
-placement are unchanged, but the partition has five more input pins for the
-step correction, and its views differ.
+fccf3c6, ``runs/pairing_closure.rst``) passes ``signoff run`` at both levels
+(SIGNOFF PASS, ``build/signoff/xpic_polarization/report.json`` and
+``build/signoff/ratsnake_xpic/report.json``, figures in
+``runs/signoff.csv``). The block's outline, pins and partition placement
+are those of release 1.0, but the partition has five more input pins for
+the step correction, and its views differ.
 
-The figures below come from the last build that passed ``signoff run`` at
-both levels, of the design files of 74f0874, whose RTL has the five faults: the partition (``polarization_trunks_patches`` in
-``runs/runs.csv``) and the top on its views (``top_far_sinks``). The build
-routes the clock trunks first and holds them while the rest is routed, and
-the partition's ECO sets each SRAM read clock back into the window of
-design review R10 (``runs/clock_trunks_in_flow.rst``,
-``runs/sram_read_clock_attempt.rst``). The build keeps the outline, pins and
-partition placement of release 1.0. A whole ``signoff run`` gives SIGNOFF
-PASS at both levels (``build/signoff/xpic_polarization/report.json`` and
-``build/signoff/ratsnake_xpic/report.json``), but the design is not signed
-off.
+.. list-table::
+   :header-rows: 1
 
-Three items of the project's own checks are open, each in
-``signoff/pending`` with its figure and cause. The flat ``core_clk`` skew in
-``make clock-report`` is 0.793 ns against 0.7 ns, clock trunk segments leave
-Metal4 and Metal5 on 8 of 193 trunk nets in the partition and 4 of 226 at
-the top, and the strict antenna deck over the top finds one net into a
-partition at a ratio of 267.6. That build's RTL has five faults of
-pairing and of the update step, repaired in the RTL delivered now. R10 is met, since each SRAM clock arrives 0.036 to 0.082 ns before
-its capture registers, flat at the slow corner. The items are set out at the
-end. Release 1.0 (design files of 8de905f) keeps its figures in
-``runs/release.rst``.
+   * - Figure, build of fccf3c6
+     - Partition
+     - Top
+   * - ``func`` setup, slow corner
+     - +0.055 ns
+     - +0.043 ns
+   * - Hold, fast corner
+     - +0.055 ns
+     - +0.100 ns
+   * - Power, workload
+     - 56.58 mW
+     - 243.7 mW
+   * - IR drop, worst rail
+     - 0.14%
+     - 0.33%
+   * - Cells at synthesis
+     - 47,969
+     - 16,353
+   * - Flat timing (``make flat-timing``)
+     - \-
+     - setup +0.055 ns, hold +0.081 ns, both modes met
+
+Items of the project's own checks stay open, each in ``signoff/pending``
+with its figure and cause, so the design is not released. On this build
+the flat ``core_clk`` skew in ``make clock-report`` is 0.820 ns against
+0.7 ns (3.800 ns of insertion), clock trunk segments leave Metal4 and
+Metal5 on 8 of 194 trunk nets in the partition and 5 of 253 at the top, and
+the partition's utilization ends at 57.8% against the check's 57%. R10 is
+met, since each SRAM clock arrives 0.037 to 0.092 ns before its capture
+registers, flat at the slow corner. The scan shift passes through every
+chain. The top's extra DRC rules and the strict antenna deck were not run
+on this build.
+
+The detailed figures further below come from the build before it that
+passed ``signoff run`` at both levels, of the design files of 74f0874, whose
+RTL has the five faults: the partition (``polarization_trunks_patches`` in
+``runs/runs.csv``) and the top on its views (``top_far_sinks``). The items
+are set out at the end. Release 1.0 (design files of 8de905f) keeps its
+figures in ``runs/release.rst``.
 
 Outline
 -------
@@ -593,12 +612,13 @@ counts differed (``runs/closure_partition_digits.rst``).
 Sign-off and open items
 -----------------------
 
-The whole runs give SIGNOFF PASS with 29 checks passing in the partition and
-30 at the top (``build/signoff/xpic_polarization/report.json`` and
-``build/signoff/ratsnake_xpic/report.json``, both recorded in
-``runs/clock_trunks_in_flow.rst``). The project's own checks ran on the
-same databases. The design is not signed off while the items marked open
-below (clock skew, clock trunks and the top's strict antenna check) stand
+On the build of 74f0874 the whole runs gave SIGNOFF PASS with 29 checks
+passing in the partition and 30 at the top (recorded in
+``runs/clock_trunks_in_flow.rst``), and the table gives that build's
+figures. The build of fccf3c6 gives SIGNOFF PASS with the same counts, with
+the figures given at the start of these notes. The project's own checks ran
+on each build's databases. The design is not released while the items marked open
+below (clock skew, clock trunks, the partition's utilization and the top's strict antenna check) stand
 in ``signoff/pending``. The
 release runs are recorded in ``runs/release.rst``.
 

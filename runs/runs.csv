@@ -106,3 +106,6 @@ pairing_repairs_top_floorplan,ratsnake_xpic,floorplan failed,,,,,,,407a119,branc
 pairing_build_partition_first,xpic_polarization,signed off (fail),-0.052,,0.054,0,0,,7790867,47971 cells at synthesis; sign-off failed slack (6 endpoints acc_rows_q to partner_out_q) and antenna (channel_exit_61_net at 222.42); route stage rerun after DRT-0297 from renamed diodes (runs/pairing_build.rst)
 pairing_build_partition_second,xpic_polarization,signed off (fail),-0.059,-0.159,0.054,0,0,701316,f196686,ECO again with setup margin 0.1 ns and diodes joining the pin channel fence; sign-off failed only slack (5 partner_out_q endpoints); antenna passes (runs/pairing_build.rst)
 pairing_build_top,ratsnake_xpic,signed off (fail),-0.467,,,,0,,f196686,top on the second pass's views; sign-off failed slack (26 endpoints at the partitions' partner_in ports; the partition's setup there grew from 0.81 to 1.39 ns) electrical (12 slew pins) and antenna (tracker_read[1] at 255.09); flat skew 0.740 ns (runs/pairing_build.rst)
+pairing_closure_partition_rebuffer,xpic_polarization,eco routed,-0.110,-0.352,0.100,0,,,737a7d1,trial not committed (that commit's ECO with one more repair line): ECO rebuffering and load splitting after sizing; 39 buffers; same partner_out_q endpoints missed once routed; dropped (runs/pairing_closure.rst)
+pairing_closure_partition,xpic_polarization,signed off,0.055,0.000,0.055,0,0,701344,fccf3c6,ECO puts the partner_out_i and partner_out_q clock pins behind an sg13g2_buf_1 on each of 9 leaves; SIGNOFF PASS with 29 checks; utilization 57.8% at the end (MISS of the own check) (runs/pairing_closure.rst)
+pairing_closure_top,ratsnake_xpic,signed off,0.043,0.000,0.100,0,0,335894,fccf3c6,four-level prefix in the exchange saturation; useful skew aimed at 0.8 ns (4 buffers a gate); SIGNOFF PASS with 30 checks; flat skew 0.820 ns (MISS of the own check) (runs/pairing_closure.rst)

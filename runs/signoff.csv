@@ -1,31 +1,31 @@
 name,figure,value
 ratsnake_xpic,bench_cycles_per_symbol,4
 ratsnake_xpic,bench_partner_loop_cycles,4
-ratsnake_xpic,cell_area_um2,332790
+ratsnake_xpic,cell_area_um2,335894
 ratsnake_xpic,core_area_um2,6.44057e+06
 ratsnake_xpic,die_area_um2,6.47957e+06
 ratsnake_xpic,excepted_endpoints,178
 ratsnake_xpic,exceptions,10
-ratsnake_xpic,hold_slack_ns,0.100978
+ratsnake_xpic,hold_slack_ns,0.100205
 ratsnake_xpic,max_delays_ns,7.142
 ratsnake_xpic,period_ns,7.142
-ratsnake_xpic,power_mw,243.199
-ratsnake_xpic,setup_slack_ns,-0.46705
-ratsnake_xpic,synth_cells,15846
+ratsnake_xpic,power_mw,243.695
+ratsnake_xpic,setup_slack_ns,0.043245
+ratsnake_xpic,synth_cells,16353
 ratsnake_xpic,timed_endpoints,12449
-ratsnake_xpic,wire_length_um,1.74935e+06
+ratsnake_xpic,wire_length_um,1.75835e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,701316
+xpic_polarization,cell_area_um2,701344
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.054251
+xpic_polarization,hold_slack_ns,0.054783
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.5539
-xpic_polarization,setup_slack_ns,-0.058618
+xpic_polarization,power_mw,56.5772
+xpic_polarization,setup_slack_ns,0.05536
 xpic_polarization,synth_cells,47969
 xpic_polarization,timed_endpoints,20182
-xpic_polarization,wire_length_um,2.76937e+06
+xpic_polarization,wire_length_um,2.76967e+06
