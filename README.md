@@ -196,6 +196,10 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   listed expected failure of the model's tests).
 - With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
   or 16-QAM partner adds a little gradient noise (design review P4).
+- `flow/top/eco.tcl` repeats 19 lines of the partition's slew listing
+  (`flow/polarization/eco_repair.tcl`) in its pass over partition outputs.
+  Folding them into one procedure changes the ECO inputs of both levels, so
+  it waits for the next build.
 - The top's extra DRC rules and the strict antenna deck have not run on
   the build of fccf3c6. The figures of the item below come from the build
   of f8cb6f9 (design files of 74f0874).
