@@ -53,8 +53,10 @@ Metal5 on 8 of 194 trunk nets in the partition and 5 of 253 at the top, and
 the partition's utilization ends at 57.8% against the check's 57%. R10 is
 met, since each SRAM clock arrives 0.037 to 0.092 ns before its capture
 registers, flat at the slow corner. The scan shift passes through every
-chain. The top's extra DRC rules and the strict antenna deck were not run
-on this build.
+chain, and the kit's extra DRC rules over the top's own rows find no
+marker. The strict copy of the antenna deck over the whole top gives 31
+markers at ratios from 200.1 to 200.6, within the 220 that may stand, and
+stays open since its check allows none over 200.
 
 The detailed figures further below come from the build before it that
 passed ``signoff run`` at both levels, of the design files of 74f0874, whose

@@ -136,5 +136,11 @@ Own checks
   57.6% after the tree and 57.8% at the end against 57% (MISS); trunk stubs
   off Metal4 and Metal5 on 8 of 194 partition and 5 of 253 top trunk nets
   (MISS).
-- Not run on this build: ``make top-extra-drc``, ``make
-  top-strict-antenna``, and the hand-off targets.
+- ``make top-extra-drc``: PASS, no marker of 272 rules in the top's own
+  rows and 20 um into each partition.
+- ``make top-strict-antenna``: FAIL, 31 markers of 5 rules (``Ant.b`` on
+  Metal3 to TopMetal2), all at ratios from 200.1 to 200.6 against 200,
+  within the 220 that may stand; 23 in the top's own rows and 8 inside the
+  northwest partition. The net1523 miss of f8cb6f9 (267.6) did not recur.
+- Not run on this build: the hand-off targets (``make views``, ``make
+  timing-reports``, ``make clock-trunk-report``).

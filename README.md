@@ -20,7 +20,8 @@ in the west.
 
 **`signoff run` gives SIGNOFF PASS at both levels on the design files of
 fccf3c6.** Items of the project's own checks stay open (flat clock skew,
-trunk stubs, the partition's utilization; see Status and
+trunk stubs, the partition's utilization, the strict antenna deck; see
+Status and
 `signoff/pending`), so a release run would not pass. The RTL
 holds the repairs of five faults of pairing and of the update step, with a
 case of the testbench for each (`runs/pairing_faults.rst`): a short rx reset
@@ -49,8 +50,9 @@ setup +0.055 ns and hold +0.081 ns). The flat `core_clk` skew misses, 0.820
 ns against 0.7 ns (3.800 ns of insertion). The partition's utilization is
 57.6% after the tree and 57.8% at the end, above the 57% that the check
 allows. Trunk stubs remain off Metal4 and Metal5 on 8 of 194 partition and
-5 of 253 top trunk nets. The scan shift passes. The top's extra DRC rules
-and the strict antenna deck were not run on it.
+5 of 253 top trunk nets. The scan shift and the top's extra DRC rules
+pass. The strict antenna deck over the top gives 31 markers from 200.1 to
+200.6, within the 220 that may stand, and the check fails on them.
 
 The build before it that `signoff run` passed at both levels is that of
 the design files of 74f0874, whose RTL has the five faults
@@ -82,10 +84,10 @@ come from this RTL.
 | Routed timing, sign-off `slack` | met, both modes, every corner | fccf3c6: partition setup +0.055 ns and hold +0.055 ns, top +0.043 and +0.100 ns. f196686: partition -0.059 ns, top -0.467 ns (MISS) | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | fccf3c6: met at both levels (top worst slew 0.887 ns). f196686: top 12 pins over (MISS) | sign-off |
 | DRC and LVS | clean | fccf3c6: `drc` and `lvs` pass at both levels, the partition with the kit's main and extra rules (862), the top with the main rules only (590) | sign-off |
-| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules (build of f8cb6f9, design files of 74f0874); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
+| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | fccf3c6: PASS, no marker of 272 rules; the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
 | Antenna | every net under the ratio | fccf3c6: passes at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
-| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | MISS: `net1523` into the southwest partition's `config_address[2]` at 267.6, and `net3531` at 200.3, within 220 (build of f8cb6f9) | `make top-strict-antenna` |
-| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | fccf3c6: partition 0.14% (VSS) and 0.11% (VDD), top 0.33% (VDD) and 0.24% (VSS) | sign-off `ir` |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | fccf3c6: 31 markers of 5 rules, all from 200.1 to 200.6, within 220; the check fails on them (MISS). f8cb6f9: `net1523` at 267.6 | `make top-strict-antenna` |
+| Static IR drop | 2.0% partition and 1.0% top, 3% per rail | fccf3c6: partition 0.14% (VSS) and 0.11% (VDD), top 0.33% (VDD) and 0.24% (VSS); 0.44% on VDD and 0.39% on VSS in all | sign-off `ir`, `make physical-checks` |
 | Power, workload | recorded, no limit | fccf3c6: partition 56.58 mW, top 243.7 mW | sign-off `power` |
 | `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | fccf3c6: 3.800 ns, skew 0.820 ns (MISS); fast corner 1.764 and 0.424 ns. f196686: skew 0.740 ns. 74f0874: 0.793 ns | `make clock-report` |
 | SRAM clock against its capture registers (R10) | no later, within 0.1 ns | fccf3c6: 0.037 to 0.053 ns (input buffer) and 0.056 to 0.092 ns (tap) before them | `make clock-report` |
@@ -97,7 +99,7 @@ come from this RTL.
 | Partitions' starting utilization | 52% | fccf3c6: 54.2% at placement, 57.6% after the tree and 57.8% at the end, over the check's 57% (MISS); the top's own 30.9% and 36.5% printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | fccf3c6: PASS, 14,923 flops at the top, 3,268 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | 74f0874: PASS, 71,858,292 shapes | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | fccf3c6: PASS, 72,549,356 shapes | `make physical-checks` |
 
 ## Status
 
@@ -200,14 +202,12 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   (`flow/polarization/eco_repair.tcl`) in its pass over partition outputs.
   Folding them into one procedure changes the ECO inputs of both levels, so
   it waits for the next build.
-- The top's extra DRC rules and the strict antenna deck have not run on
-  the build of fccf3c6. The figures of the item below come from the build
-  of f8cb6f9 (design files of 74f0874).
-- Strict antenna deck over the top: `net1523` reaches the southwest
-  partition's `config_address[2]` at a ratio of 267.6. Its diode beside the
-  pin joins the net only through a Metal5 hop, so at Metal4 the gate inside
-  the partition is unprotected. It needs a diode or a layer change in the
-  top's ECO and a new route, not yet done (`runs/top_drc_antenna.rst`).
+- Strict antenna deck over the top (fccf3c6): 31 markers of 5 rules, all
+  at ratios from 200.1 to 200.6 against 200, within the 220 that may stand,
+  23 of them in the top's own rows and 8 inside the northwest partition. The
+  check fails on any ratio over 200, so the item stays open
+  (`runs/pairing_closure.rst`). The build of f8cb6f9 had `net1523` at 267.6
+  (`runs/top_drc_antenna.rst`).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
@@ -230,7 +230,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of f7fbde7 in 965 s on 15 cores; the commit after it changes only this line.
+its bad input. It passed on a clean clone of 8808562 in 1166 s on 15 cores; the commits after it change only the README.
 
 | Target | What it does |
 |---|---|
