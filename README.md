@@ -230,7 +230,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of 8808562 in 1166 s on 15 cores; the commits after it change only the README.
+its bad input. It passed on a clean clone of a42fe61 in 1055 s on 15 cores; the commit after it changes only this line.
 
 | Target | What it does |
 |---|---|
