@@ -523,7 +523,8 @@ covers it.
 The write side refuses words (``rx_ready`` low) while its own count of words
 in the buffer is 248 or more, so that up to eight words already in flight
 through the edge registers still find room. At least 200 symbols of feeder
-skew, the look-ahead of 16 and short-term rate jitter fit in the rest.
+skew, the lagging stream's readable fill of 17, a pair's backlog of at most
+15 (see Pairing) and short-term rate jitter fit in the rest.
 
 A symbol is readable when the buffer holds more than L = 16 symbols, so that
 the look-ahead word 16 places ahead is written. The last 16 symbols of a
@@ -595,11 +596,13 @@ Paired
    with cancellation. If the two heads disagree (one has ``sof`` and the
    other not, or both have ``sof`` with different ``seq``), the pair breaks
    and both symbols of that slot are read without cancellation. If one
-   stream is readable and the other not, the slot is skipped for both. After
-   16 such skipped slots in a row the other stream is declared absent and
-   the pair breaks. The readable stream then goes on without cancellation.
-   Sixteen slots bound the extra fill of the waiting buffer to about 20
-   symbols, which still fits beside 200 symbols of skew.
+   stream is readable and the other not, the slot is skipped for both: the
+   pair waits for the other stream. The wait ends at the latest in the
+   sixteenth such slot in a row, and earlier once the backlog (below),
+   counting the waits before that slot, reaches 15. In the slot that ends it the other stream is declared
+   absent, the pair breaks, the readable stream's head is read without
+   cancellation, and the other stream gets ``tracker_cancel`` alone. The
+   readable stream then goes on without cancellation.
 
 Unpaired
    A stream whose head is not a frame start is read whenever it is readable.
@@ -618,10 +621,13 @@ Unpaired
      It reads on when the partner is ahead, or is being read before its
      first frame start.
 
-   A partner is absent once the stream has held 16 slots with the partner
-   not readable, counted since the partner was last readable. The stream
-   then reads on, and the partner's position is forgotten. The partner is
-   present again as soon as it is readable. The hold of that slot still
+   A stream that holds with its partner unreadable waits in the same way.
+   The wait ends at the latest in the sixteenth slot in which the stream
+   would hold with the partner unreadable, counted since the partner was
+   last readable, and earlier, while the partner's position is known, once
+   the backlog reaches 15. In the slot that ends it the partner is declared
+   absent and the stream reads on, and the partner's position is forgotten.
+   The partner is present again as soon as it is readable. The hold of that slot still
    takes it as declared absent. An rx reset keeps the count and the
    declaration. The words that a stream holds when it is declared absent
    are read as if inside a frame: they never hold, pair or set its position,
@@ -630,6 +636,31 @@ Unpaired
    one more than the stream's position is read as inside a frame too, and
    the position is lost, so a single wrong ``seq`` cannot make a stream
    hold for a whole frame.
+
+Backlog
+   The streams are read at most once a slot, which is the source rate, so
+   a word that a stream gains while it waits for an unreadable partner
+   never drains. A wait ended by a declaration of absence was for words
+   that never come, and the formation after the partner returns puts the
+   same gain into the lagging stream's fill as well. The pair controller
+   therefore bounds what waits add. The backlog is the smaller of the two
+   fills at the pair's last paired read, less 17 (the fill at which a
+   stream is just readable), plus the waits since that read: the slots the
+   pair skipped, and the slots in which an unpaired stream held with the
+   partner's position known and the partner unreadable. A hold for a
+   partner whose position is unknown is no wait of the backlog, since that
+   partner has not been read since its position was lost, and is bounded
+   by its 16 slots. A flush of either stream sets the backlog to 0.
+
+   A first dropout adds at most 15 words. Once the backlog stands at 15,
+   any number of further dropouts of either stream adds nothing: each
+   declares the partner absent in the slot in which it becomes unreadable.
+   With 200 symbols of skew the leading buffer then holds the skew, the 17
+   words of the lagging stream's readable fill, the 15 of the backlog and
+   the few in flight, under the 248 at which the write side refuses. A
+   backlog of 15 also ends every later short gap of a partner with a break,
+   and the pair forms again on the next common frame. A source slower than
+   ``core_clk / 4`` drains the backlog, and the full wait returns.
 
 When a pair forms, the references of both delay lines are cleared, including
 those that updates still pending need, so those updates change nothing. The
