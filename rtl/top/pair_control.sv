@@ -31,6 +31,8 @@ module pair_control (
     logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
     logic [1:0]      started_q;       // stream s read since its position was lost
     logic [1:0][8:0] stale_q;         // words stream s kept when it was declared absent
+    logic [8:0]      lag_fill_q;      // smaller fill at the last paired read
+    logic [4:0]      wait_total_q;    // waits for an unreadable partner since that read
 
     // FLUSH HELD TO THE DECISION
     // A flush can rise and fall between two decision cycles, so it is held until the next one.
@@ -101,19 +103,36 @@ module pair_control (
         end
     end
 
+    // BACKLOG
+    // Reads at the source rate never drain a word gained while waiting for an unreadable
+    // partner, so the waits since the last paired read count against the lagging stream's
+    // fill there. Once the two reach 15 words above the readable fill of 17, a wait ends
+    // in the slot it starts, and further dropouts add nothing.
+    logic budget_spent;
+
+    assign budget_spent = ({1'b0, lag_fill_q} + {5'd0, wait_total_q}) >= 10'd32;
+
     // PARTNER TIMEOUT
     // A pair counts the slots it skips with one stream readable, and a slot with
     // neither readable leaves the count alone. A stream out of a pair counts only
-    // the slots it holds at a frame start while its partner is unreadable.
+    // the slots it holds at a frame start while its partner is unreadable. The slot
+    // that ends a wait reads the waiting stream.
     logic       skip_timeout;
+    logic       skip_wait;
     logic [1:0] hold;
     logic [1:0] wait_more;
     logic [1:0] wait_timeout;
+    logic [1:0] hold_now;
+    logic [1:0] hold_wait;
 
-    assign skip_timeout = paired & ~(|flushing) & one_readable & (skip_count_q == LAST_WAIT);
+    assign skip_timeout = paired & ~(|flushing) & one_readable & ((skip_count_q == LAST_WAIT) | budget_spent);
+    assign skip_wait    = paired & ~(|flushing) & one_readable & ~skip_timeout;
     assign hold         = {2{~paired}} & readable & head_start & partner_behind;
     assign wait_more    = hold & ~partner_readable;
-    assign wait_timeout = wait_more & {wait_count_q[1] == LAST_WAIT, wait_count_q[0] == LAST_WAIT};
+    assign wait_timeout[0] = wait_more[0] & ((wait_count_q[0] == LAST_WAIT) | (position_valid_q[1] & budget_spent));
+    assign wait_timeout[1] = wait_more[1] & ((wait_count_q[1] == LAST_WAIT) | (position_valid_q[0] & budget_spent));
+    assign hold_now     = hold & ~wait_timeout;
+    assign hold_wait    = wait_more & ~wait_timeout & {position_valid_q[0], position_valid_q[1]};
 
     // READ DECISION
     logic [1:0] read_next;
@@ -139,6 +158,7 @@ module pair_control (
                     paired_next = 1'b0;
                 end
             end else if (skip_timeout) begin
+                read_next   = readable;
                 paired_next = 1'b0;
             end
         end else if (both_at_frame_start && seq_difference == 3'd0) begin
@@ -146,13 +166,13 @@ module pair_control (
             cancel_next = 2'b11;
             paired_next = 1'b1;
         end else begin
-            read_next = readable & ~hold;
+            read_next = readable & ~hold_now;
         end
 
-        // A break with no read is passed to both partitions as a cancel alone, so that
-        // each clears its delay line on the next formation.
-        if (paired && !paired_next && read_next == 2'b00) begin
-            cancel_next = 2'b11;
+        // A break reaches a partition it does not read as a cancel alone, so that each
+        // clears its delay line on the next formation.
+        if (paired && !paired_next) begin
+            cancel_next = ~read_next;
         end
     end
 
@@ -185,8 +205,21 @@ module pair_control (
             position_seq_q   <= '0;
             started_q        <= '0;
             stale_q          <= '0;
+            lag_fill_q       <= 9'd17;
+            wait_total_q     <= '0;
         end else if (slot_decide) begin
             absent_q <= absent_next;
+
+            if (|flushing) begin
+                lag_fill_q   <= 9'd17;
+                wait_total_q <= '0;
+            end else if (read_next == 2'b11 && cancel_next == 2'b11) begin
+                lag_fill_q   <= (fill[0] < fill[1]) ? fill[0] : fill[1];
+                wait_total_q <= '0;
+            end else if ((skip_wait || (|hold_wait)) && wait_total_q != 5'd31) begin
+                wait_total_q <= wait_total_q + 5'd1;
+            end
+
             if (paired) begin
                 if ((&readable) || skip_timeout) begin
                     skip_count_q <= '0;
