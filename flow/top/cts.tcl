@@ -207,6 +207,11 @@ puts "CTS fanout: [split_clock_fanout 8] clock nets split"
 # at the west edge, about 1,450 um apart. The buffer stood at their centre, about 1,230 um from the
 # CRC gate, whose registers were then the latest sinks of the flat tree and set its skew (0.871
 # ns against 0.7 ns at the slow corner).
+#
+# A far group of core_clk hangs instead on a chain of its own from the top tree's root, with as
+# many buffers as the leaf's path below the root has and one more, where that way is at least
+# 200 um shorter than the way through the leaf. A group that the builder clustered into a distant
+# leaf then no longer arrives after every other sink.
 proc far_sink_groups {far limit} {
     set groups {}
     foreach member $far {
@@ -227,8 +232,31 @@ proc far_sink_groups {far limit} {
     return $groups
 }
 
+proc root_depth {net root_net} {
+    set depth 0
+    while {$net ne $root_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $depth > 20} {
+            return -1
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+    return $depth
+}
+
 proc split_far_clock_sinks {limit} {
     set block [ord::get_db_block]
+    set root [$block findInst core_clk_top]
+    set root_net [[$root findITerm X] getNet]
+    lassign [$root getLocation] root_x root_y
+    set root_x [um $root_x]
+    set root_y [um $root_y]
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
@@ -251,6 +279,9 @@ proc split_far_clock_sinks {limit} {
             }
         }
         if {$far eq ""} continue
+        set depth [root_depth $net $root_net]
+        set driver_x [um $driver_x]
+        set driver_y [um $driver_y]
         set groups [far_sink_groups $far $limit]
         set index 0
         foreach group $groups {
@@ -260,7 +291,20 @@ proc split_far_clock_sinks {limit} {
             set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
             # The first group keeps the name that a single far buffer had.
             set name [string map {\\ {} / _ . _ [ _ ] _} [$net getName]]_far[expr {$index == 0 ? "" : "_$index"}]
-            set output [trunk_buffer $name $net $x $y sg13g2_buf_8]
+            set input $net
+            set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+            set through_leaf [expr {abs($driver_x - $root_x) + abs($driver_y - $root_y) + abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$depth > 0 && $distance < $through_leaf - 200.0} {
+                set stages [expr {max($depth, int(ceil($distance / 300.0)) - 1)}]
+                set input $root_net
+                for {set stage 1} {$stage <= $stages} {incr stage} {
+                    set share [expr {double($stage) / ($stages + 1)}]
+                    set input [trunk_buffer ${name}_chain_$stage $input \
+                                   [expr {$root_x + ($x - $root_x) * $share}] [expr {$root_y + ($y - $root_y) * $share}]]
+                }
+                puts "CTS far sinks: $name fed from the root through $stages buffers, its leaf $depth deep"
+            }
+            set output [trunk_buffer $name $input $x $y sg13g2_buf_8]
             foreach member $group {
                 set iterm [lindex $member 0]
                 $iterm disconnect
