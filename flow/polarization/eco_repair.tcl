@@ -85,14 +85,15 @@ proc design_slew_limit {} {
     return $limit
 }
 
-proc slew_drivers {} {
+# Each driver of a net over the slew limit less the margin, with that net.
+proc slew_violations {} {
     set limit [design_slew_limit]
     set_max_transition [expr {$limit * (1 - $::eco_slew_margin)}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
     set_max_transition $limit [current_design]
-    set drivers [dict create]
+    set violations {}
     foreach line [split $text "\n"] {
         if {![string match *VIOLATED* $line]} {
             continue
@@ -103,9 +104,17 @@ proc slew_drivers {} {
         }
         set net [get_nets -of_objects $pin]
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            dict set drivers [$inst getName] $net
+            lappend violations [list [sta::sta_to_db_inst [get_cells -of_objects $driver]] $net]
         }
+    }
+    return $violations
+}
+
+proc slew_drivers {} {
+    set drivers [dict create]
+    foreach violation [slew_violations] {
+        lassign $violation inst net
+        dict set drivers [$inst getName] $net
     }
     return $drivers
 }

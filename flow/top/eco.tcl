@@ -72,28 +72,12 @@ source flow/top/fences.tcl
 # four fec_tdata nets of u_polarization1 stayed at up to 1.21 ns through both rounds. After
 # that pass, every net that a partition still drives over the listing's limit gets its buffer.
 proc partition_slew_nets {} {
-    set limit [design_slew_limit]
-    set_max_transition [expr {$limit * (1 - $::eco_slew_margin)}] [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set_max_transition $limit [current_design]
     set nets [dict create]
-    foreach line [split $text "\n"] {
-        if {![string match *VIOLATED* $line]} {
-            continue
-        }
-        set pin [sta::find_pin [lindex $line 0]]
-        if {$pin eq "NULL"} {
-            continue
-        }
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            set master [$inst getMaster]
-            if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
-                dict set nets [get_full_name $net] [list $inst $net]
-            }
+    foreach violation [slew_violations] {
+        lassign $violation inst net
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+            dict set nets [get_full_name $net] [list $inst $net]
         }
     }
     return $nets
