@@ -11,6 +11,7 @@ from xpic_registers import (ConfigPort, ID_VALUE, STATUS_ABSENT, STATUS_BAD_CRC,
 DELAY = 3                    # LMS update delay D
 LOOKAHEAD = 16               # L, words held back behind the head
 ABSENCE_SLOTS = 16
+BACKLOG_LIMIT = 15
 SHORT_FRAME = 64
 BUFFER_STOP = 248            # write side refuses words from this count on
 STREAMS = 4
@@ -182,11 +183,21 @@ class PairControl:
         self.position = [None, None]     # seq of the last frame start read from stream x
         self.started = [False, False]    # stream x read since its position was lost
         self.stale = [0, 0]              # words stream x kept when it was declared absent
+        self.measured = 0                # smaller fill less 17 at the last paired read that measured
+        self.waits = 0                   # slots waited for an unreadable partner since that read
+        self.last_fill = (0, 0)
         self.actions = []
+
+    @property
+    def backlog(self):
+        return self.measured + self.waits
 
     def slot(self, readable, heads, flushing=(False, False), fill=(0, 0)):
         """Decide one slot and return the local streams read in it."""
         self.absent_before = list(self.absent)
+        if flushing[0] or flushing[1]:
+            self.measured = 0
+            self.waits = 0
 
         # The words kept when a stream is declared absent are older than anything its partner
         # reads afterwards, so a frame start among them could alias and is not taken as one.
@@ -198,6 +209,14 @@ class PairControl:
             reads = self.slot_paired(readable, heads, flushing)
         else:
             reads = self.slot_unpaired(readable, heads, starts)
+
+        # A paired read measures the backlog only while neither fill falls. A falling fill is a
+        # stream whose source has stopped, and its last words pair with words that the partner's
+        # buffer keeps, so the smaller fill no longer shows what the waits left behind.
+        if len(reads) == 2 and self.paired and fill[0] >= self.last_fill[0] and fill[1] >= self.last_fill[1]:
+            self.measured = max(min(fill) - LOOKAHEAD - 1, 0)
+            self.waits = 0
+        self.last_fill = tuple(fill)
 
         # positions and stale words
         for x in (0, 1):
@@ -239,16 +258,21 @@ class PairControl:
             self.actions.append(("read", ((0, True), (1, True))))
             return (0, 1)
 
+        # Wait for the partner. The slot that ends the wait reads the waiting stream alone.
         if readable[0] or readable[1]:
             self.skipped += 1
-            if self.skipped >= ABSENCE_SLOTS:
-                waiting = 0 if readable[0] else 1
-                self.paired = False
-                self.skipped = 0
-                self.absent = [False, False]
-                self.absent[waiting] = True
-                self.waited = [0, 0]
-                self.actions.append(("break", "absent", waiting))
+            if self.skipped < ABSENCE_SLOTS and self.backlog < BACKLOG_LIMIT:
+                self.waits += 1
+                return ()
+            waiting = 0 if readable[0] else 1
+            self.paired = False
+            self.skipped = 0
+            self.absent = [False, False]
+            self.absent[waiting] = True
+            self.waited = [0, 0]
+            self.actions.append(("break", "absent", waiting))
+            self.actions.append(("read", ((waiting, False),)))
+            return (waiting,)
         return ()
 
     def partner_behind(self, x, heads, starts):
@@ -280,13 +304,19 @@ class PairControl:
             if not readable[x]:
                 continue
             if starts[x] and self.partner_behind(x, heads, starts):
-                if not readable[1 - x]:
-                    self.waited[x] += 1
-                    if self.waited[x] >= ABSENCE_SLOTS:
-                        self.waited[x] = 0
-                        self.absent[x] = True
-                        self.actions.append(("absent", x))
-                continue
+                if readable[1 - x]:
+                    continue
+
+                # Only a hold against a known position is a wait of the backlog.
+                self.waited[x] += 1
+                known = self.position[1 - x] is not None
+                if self.waited[x] < ABSENCE_SLOTS and not (known and self.backlog >= BACKLOG_LIMIT):
+                    if known:
+                        self.waits += 1
+                    continue
+                self.waited[x] = 0
+                self.absent[x] = True
+                self.actions.append(("absent", x))
             reads.append(x)
         if reads:
             self.actions.append(("read", tuple((x, False) for x in reads)))

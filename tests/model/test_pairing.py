@@ -204,9 +204,6 @@ def test_dropout_pairs_again_without_loss(dropped, skew, length, offset):
     assert max(resumed) * frame > start + length
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Each absence break leaves the waiting stream 16 to 20 words of backlog that reads at the "
-    "source rate never drain, so a second dropout overflows the leading stream"))
 @pytest.mark.parametrize("dropped", [0, 1])
 def test_repeated_dropouts_without_loss(dropped):
     frame = 100
