@@ -1,7 +1,8 @@
 import pytest
 
+import xpic_model
 from traffic import frame_symbols, identity, paired_partners, schedule
-from xpic_model import Timing, XpicTop, make_word, to_signed
+from xpic_model import PairControl, Timing, XpicTop, make_word, plan_reads, to_signed
 
 FRAME = 128
 PATTERN = (2, 2, 2, 2, 3)   # idle rx cycles, one word per 3.2 cycles on average
@@ -211,3 +212,162 @@ def test_repeated_dropouts_without_loss(dropped):
     gaps[dropped] = ((1550, 2150), (3550, 4150))
     top, plan = run_skewed(frame, 200, count=5700, gaps=gaps)
     check_same_frame(top, plan)
+
+
+# REPEATED DROPOUTS AND THE BACKLOG
+# The leading buffer holds at most the skew, the readable fill of 17 and the backlog of 15.
+# One more word is allowed because the rx words come 3 or 4 rx cycles apart, so a slot can
+# see a fill at the rate bound one word above its level.
+BACKLOG_PEAK = 17 + 15 + 1
+
+
+def dropout_gaps(order, first=1537, apart=2500, length=625):
+    gaps = [[], []]
+    for number, stream in enumerate(order):
+        start = first + number * apart
+        gaps[stream].append((start, start + length))
+    return gaps
+
+
+def pairing_events(plan):
+    return [action for action in plan.actions[0] if action[0] in ("form", "break")]
+
+
+@pytest.mark.parametrize("skew, frame, first", [(200, 100, 0), (200, 100, 1), (-200, 128, 0), (-200, 256, 1)])
+def test_repeated_dropouts_of_either_stream(skew, frame, first):
+    order = (first, 1 - first, first)
+    gaps = dropout_gaps(order)
+    top, plan = run_skewed(frame, skew, count=9000, gaps=gaps)
+    check_same_frame(top, plan)
+    assert max(plan.peak) <= abs(skew) + BACKLOG_PEAK
+
+    # each dropout breaks the pair once, and the pair forms again after each return
+    expected = [("form",)]
+    for stream in order:
+        expected += [("break", "absent", 1 - stream), ("form",)]
+    assert pairing_events(plan) == expected
+    paired = sorted(identity(own)[1] * frame + identity(own)[0] for own, _ in paired_partners(top, plan, 0))
+    ends = sorted(stop for stream in (0, 1) for _, stop in gaps[stream])
+    starts = sorted(start for stream in (0, 1) for start, _ in gaps[stream]) + [9000]
+    for stop, following in zip(ends, starts[1:]):
+        assert any(stop <= symbol < following for symbol in paired)
+
+
+# Every slot receives exactly one word of a source at the bound, so the fills do not jitter.
+EVEN = Timing(rx_period=Timing().core_period, rx_start=3.0)
+
+
+def even_schedule(count, delay, frame, gaps=(), slow=None):
+    """One word every 4 rx cycles, and every 5 in the slow stretch of transmit times, the same for both streams."""
+    entries = []
+    previous = -1
+    for index, word in frame_symbols(0, count, frame, mode_cycle):
+        if any(start <= index < stop for start, stop in gaps):
+            continue
+        time = index + delay
+        cycle = 4 * time + (max(0, min(time, slow[1]) - slow[0]) if slow else 0)
+        entries.append((cycle - previous - 1, word))
+        previous = cycle
+    return entries
+
+
+class RecordedControl(PairControl):
+    """The pair controller with every decision kept."""
+
+    def __init__(self):
+        super().__init__()
+        self.decisions = []
+
+    def slot(self, readable, heads, flushing=(False, False), fill=(0, 0)):
+        paired = self.paired
+        count = len(self.actions)
+        reads = super().slot(readable, heads, flushing, fill)
+        self.decisions.append((paired, tuple(readable), reads, self.actions[count:]))
+        return reads
+
+
+@pytest.fixture
+def recorded(monkeypatch):
+    controls = []
+
+    def make():
+        control = RecordedControl()
+        controls.append(control)
+        return control
+
+    monkeypatch.setattr(xpic_model, "PairControl", make)
+    return controls
+
+
+def absence_waits(control):
+    """Per absence break while paired, the waiting stream, the slots skipped before it and the streams read in it."""
+    result = []
+    for number, (paired, readable, reads, actions) in enumerate(control.decisions):
+        breaks = [action for action in actions if action[:2] == ("break", "absent")]
+        if not breaks:
+            continue
+        skipped = 0
+        for was_paired, earlier, earlier_reads, _ in reversed(control.decisions[:number]):
+            if earlier_reads or not was_paired:
+                break
+            skipped += earlier != (False, False)
+        result.append((breaks[0][2], skipped, reads))
+    return result
+
+
+def even_dropouts(slow=None):
+    """H leads by 200. H drops out first and V later, with an optional slow stretch between."""
+    frame = 100
+    count = 6000
+    gaps = dropout_gaps((0, 1), apart=2500)
+    rx = [even_schedule(count, 100 + (200 if x else 0), frame, gaps[x], slow) for x in (0, 1)]
+    return plan_reads(rx + [[], []], EVEN)
+
+
+def test_second_dropout_ends_wait_at_once(recorded):
+    plan = even_dropouts()
+    assert plan.lost == [0, 0, 0, 0]
+
+    # The first wait skips 15 slots and reads in the sixteenth. It leaves a backlog of 15 in V,
+    # so V's dropout ends H's wait in the first slot in which V is unreadable.
+    assert absence_waits(recorded[0]) == [(1, 15, (1,)), (0, 0, (0,))]
+    assert plan.peak[0] == 200 + 17 + 15
+
+
+def test_slow_source_drains_backlog(recorded):
+    # Both streams at one word every 5 rx cycles for 300 transmit times between the dropouts
+    plan = even_dropouts(slow=(3000, 3300))
+    assert plan.lost == [0, 0, 0, 0]
+    assert absence_waits(recorded[0]) == [(1, 15, (1,)), (0, 15, (0,))]
+
+
+def unpaired_waits(control):
+    """Per absence declaration while unpaired, the holding stream, the slots it held with the partner
+    unreadable before it and the streams read in it."""
+    result = []
+    for number, (paired, readable, reads, actions) in enumerate(control.decisions):
+        for action in actions:
+            if action[0] != "absent":
+                continue
+            stream = action[1]
+            held = 0
+            for _, earlier, earlier_reads, _ in reversed(control.decisions[:number]):
+                if earlier[1 - stream] or stream in earlier_reads:
+                    break
+                held += earlier[stream]
+            result.append((stream, held, reads))
+    return result
+
+
+def test_hold_against_known_position_ends_at_once(recorded):
+    # H drops out and leaves a backlog of 15 in V. H returns ahead of V and holds at its first
+    # frame start for V, whose position is known. V then stops, and H reads on in the first
+    # slot in which V is unreadable. H's earlier hold at the start is for a partner never read.
+    frame = 100
+    count = 6000
+    gaps = [[(1537, 2162)], [(2050, 2675)]]
+    rx = [even_schedule(count, 100 + (200 if x else 0), frame, gaps[x]) for x in (0, 1)]
+    plan = plan_reads(rx + [[], []], EVEN)
+    assert plan.lost == [0, 0, 0, 0]
+    assert absence_waits(recorded[0]) == [(1, 15, (1,))]
+    assert unpaired_waits(recorded[0]) == [(0, 15, (0,)), (0, 0, (0,))]
