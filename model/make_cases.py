@@ -825,6 +825,63 @@ def case_dropout_return():
         streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
 
 
+def random_modes(seed, count, share=0.3):
+    """Modes of count frames from (0, 0), each polarization picking another mode on about share of them."""
+    generator = random.Random(seed)
+    modes = [(0, 0)]
+    while len(modes) < count:
+        pair = list(modes[-1])
+        for pol in (0, 1):
+            if generator.random() < share:
+                pair[pol] = generator.choice([mode for mode in range(MODE_COUNT) if mode != pair[pol]])
+        modes.append(tuple(pair))
+    return modes
+
+
+def formed_after_each_dropout(dropouts):
+    """Case check: per carrier, one absence break for each dropout in turn, each followed by a formation."""
+    def check(case, top, plan):
+        for carrier, order in enumerate(dropouts):
+            events = [action for action in plan.actions[carrier] if action[0] in ("form", "break")]
+            expected = [("form",)]
+            for x in order:
+                expected += [("break", "absent", 1 - x), ("form",)]
+            if events != expected:
+                raise ModelError("%s: carrier %d pairs as %r" % (case.name, carrier, events))
+    return check
+
+
+def case_dropout_repeated():
+    # Each stream loses 625 symbols (about 2,000 rx cycles) in turn. The first dropout of a
+    # carrier leaves a backlog of 15, and each later one must end the wait in the slot in which
+    # the partner becomes unreadable, so the leading buffer stays near the skew and 32 words.
+    # The case is kept short because the timing replay with core_clk 0.3% slow gains about one
+    # word per 330 symbols in every buffer, and past about 5,000 symbols the leading buffer
+    # then refuses words.
+    count = 4150
+    carrier0 = Carrier(2101, [], frames(*random_modes(2103, 42), length=100))
+    carrier1 = Carrier(2102, [], frames(*random_modes(2104, 33), length=128))
+    streams = []
+    streams += staggered_streams(carrier0, 200, count, [paced(count, BOUND, 0.6), paced(count, BOUND, 0.1)])
+    streams += staggered_streams(carrier1, -200, count, [paced(count, BOUND, 0.3), paced(count, BOUND, 0.8)])
+    dropouts = ((0, 1, 0), (0, 1, 0))
+    for carrier, first in enumerate((530, 570)):
+        for number, x in enumerate(dropouts[carrier]):
+            start = first + 1200 * number
+            streams[2 * carrier + x].remove(start, start + 625)
+    return Case(
+        "dropout_repeated",
+        "Skew of 200 symbols, each stream starting on a frame start and each polarization picking a new "
+        "mode on about three frames in ten. Carrier 0 (100-symbol frames, stream 1 behind) loses stream 0, "
+        "stream 1 and stream 0 again, and carrier 1 (128-symbol frames, stream 3 ahead) loses stream 2, "
+        "stream 3 and stream 2 again, each time for 625 symbols, 1,200 symbols apart. Each pair must "
+        "break once for each dropout and form again after each return, every paired read must take both "
+        "copies of one symbol and no word may be refused. Expected to fail on the RTL of b8016af, whose "
+        "pair controller lacks the backlog.",
+        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)],
+        check=formed_after_each_dropout(dropouts))
+
+
 def case_wrong_seq():
     # The leading stream of each carrier sends seq 3 on the frame start of frame 2, before the
     # lagging stream has a position. That frame start is read as inside a frame.
@@ -877,7 +934,7 @@ CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, 
                  case_reset_core_after, case_tables, case_saturation, case_combiner_limits,
                  case_rx_reset_minimum, case_formation_clear,
                  case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return,
-                 case_wrong_seq, case_step_window_formation)
+                 case_wrong_seq, case_step_window_formation, case_dropout_repeated)
 
 
 # RUNNING A CASE
