@@ -128,10 +128,24 @@ The pair controller applies these rules:
   1 to 4. With the partner's position unknown it holds only while nothing
   has been read from the partner since the position was lost and the
   partner is not declared absent. Otherwise it reads on.
-- A holding stream counts the slots with its partner unreadable, from 0
-  again whenever the partner is readable, and declares the partner absent
-  at 16. The partner is present again in the first slot in which it is
-  readable, and the hold of that slot still takes it as declared absent.
+- A formed pair skips a slot in which one stream is readable and the
+  other not, and waits for the other stream. It counts the skipped slots in
+  a row. A holding stream counts the slots in which it holds with its
+  partner unreadable, from 0 again whenever the partner is readable.
+- A wait ends in its sixteenth slot at the latest, and earlier once the
+  backlog, counting the waits before that slot, reaches 15. The early end
+  applies to a holding stream only while the partner's position is known.
+  In the slot that ends a wait the partner is declared absent and the
+  waiting stream is read without cancellation. A formed pair breaks there.
+  The partner is present again in the first slot in which it is readable,
+  and the hold of that slot still takes it as declared absent.
+- The backlog is the smaller of the two fills as the read side sees them,
+  less 17, at the last paired read that measured it, plus the waits since
+  that read. The waits are the slots that the pair skipped and the slots in
+  which a stream held with the partner's position known and the partner
+  unreadable. A paired read measures only when neither fill is below its
+  value at the decision before (see the choices below). The backlog starts
+  at 0, and a flush of either stream sets it to 0.
 - The words a stream holds when it is declared absent (its fill at that
   decision) are read as if inside a frame. They never hold, pair or set the
   position. A flush clears their count.
@@ -167,6 +181,22 @@ Choices where the specification is open
   a frame start with its partner unreadable. ``STATUS`` bits 19:18 are set
   by either kind of absence declaration, and a break by a flush sets no
   status bit.
+- The specification's Pairing section takes the backlog from the fills at
+  the pair's last paired read. Read that way, the last paired read before a
+  wait always finds the stream that is about to become unreadable at 17
+  words, because a stream is read while it holds more than 16 and loses at
+  most one word a slot. The measured part is then 0 whenever a wait begins,
+  every paired wait runs its 16 slots, and the buffers grow by 15 words at
+  each dropout, against the section's own statement that later dropouts add
+  nothing. On the traffic of ``dropout_repeated`` that reading makes
+  streams 0 and 3 refuse 18 and 21 words. The model therefore measures only
+  at a paired read at which neither fill has fallen since the decision
+  before. A fill that falls while the pair is read in step belongs to a
+  stream whose source has stopped, whose last words pair with words that
+  the partner's buffer keeps. A source slower than ``core_clk / 4`` still
+  lowers both fills in turn, so the backlog drains with it. At the rate
+  bound the measure can come out one word high or low, which moves the end
+  of a wait by one slot and leaves the order of the reads as it is.
 - A pair break disarms the sequence check of both streams of the carrier
   before the symbols of that slot are read. The check applies to every frame
   start, including one with an invalid mode code.
@@ -279,6 +309,14 @@ The tests of the repaired rules run the top with traffic paced at 35 Msym/s:
   and dropouts of either stream for 470 to 1,250 symbols at 200 symbols of
   skew, including frame starts among the kept words. No word is lost and
   every paired read pairs the same transmitted symbol.
+- Two dropouts of 600 symbols of the same stream at 200 symbols of skew,
+  under the same two conditions.
+- Three dropouts of 625 symbols of alternating streams at 200 symbols of
+  skew either way, with frames of 100, 128 and 256. No word is lost, every
+  paired read pairs the same transmitted symbol, each dropout breaks the
+  pair once and it forms again after each return, and no buffer holds more
+  than the skew and 33 words (the readable fill of 17, the backlog of 15,
+  and one word of the rx pacing).
 - A wrong ``seq`` on one frame start of either stream before the pair
   forms, at 200 symbols of skew either way with 100-symbol frames, under the
   same two conditions.
@@ -290,7 +328,28 @@ The tests of the repaired rules run the top with traffic paced at 35 Msym/s:
   frames. After a break with 4096-QAM still in the window and a formation
   in 16-QAM, the first eight corrections follow 16-QAM alone.
 
-One strict expected failure lists what the rules do not yet meet. Every
-absence break leaves the waiting stream 16 to 20 words of backlog, which
-reads at the source rate never drain, so a second dropout at 200 symbols of
-skew overflows.
+The tests of the backlog use ``rx_clk`` at the ``core_clk`` frequency and one
+word every four rx cycles, so that every slot receives exactly one word and
+the fills do not jitter. With 200 symbols of skew:
+
+- The first dropout skips 15 slots and reads the waiting stream in the
+  sixteenth. A second dropout, of the other stream, ends its wait in the
+  first slot in which the partner is unreadable, and the leading buffer
+  peaks at 232 words.
+- Both streams at one word every five rx cycles for 300 symbols between the
+  two dropouts drain the backlog, and the second wait skips 15 slots again.
+- A stream that returns from a dropout and holds at a frame start for a
+  partner whose position is known reads on in the first slot in which that
+  partner is unreadable.
+
+Every test of repeated dropouts and of the backlog fails on the model of
+b8016af, before the backlog, and each was seen to fail on at least one of
+these altered copies of the model:
+
+- the limit of 15 removed,
+- a measure at every paired read,
+- a measure that never falls,
+- no read in the slot that ends a paired wait,
+- a holding stream that still holds in the slot that declares its partner
+  absent,
+- a holding stream that ignores the backlog.

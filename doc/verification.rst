@@ -272,6 +272,16 @@ and the step window's restart.
        the same skew. No word may be refused, and the generator checks that
        every paired read takes both copies of one symbol.
      - Q3
+   * - ``dropout_repeated``
+     - every stream, whole run
+     - Skew of 200 symbols both ways with modes picked at random. Each
+       carrier loses one stream, the other and the first again, for 625
+       symbols each. In the reference model the later dropouts end the
+       wait at once, and no buffer holds more than 233 words. No word may
+       be refused, and each pair must form again after each return.
+       Expected to fail on the RTL of b8016af, whose pair controller lacks
+       the backlog.
+     - Q3
    * - ``config``
      - every stream, whole run
      - Every packet length and error case of the decoder, through the
