@@ -31,7 +31,8 @@ module pair_control (
     logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
     logic [1:0]      started_q;       // stream s read since its position was lost
     logic [1:0][8:0] stale_q;         // words stream s kept when it was declared absent
-    logic [8:0]      lag_fill_q;      // smaller fill at the last paired read
+    logic [8:0]      lag_fill_q;      // smaller fill at the last paired read that measured
+    logic [1:0][8:0] fill_last_q;     // fills at the previous decision
     logic [4:0]      wait_total_q;    // waits for an unreadable partner since that read
 
     // FLUSH HELD TO THE DECISION
@@ -107,8 +108,13 @@ module pair_control (
     // Reads at the source rate never drain a word gained while waiting for an unreadable
     // partner, so the waits since the last paired read count against the lagging stream's
     // fill there. Once the two reach 15 words above the readable fill of 17, a wait ends
-    // in the slot it starts, and further dropouts add nothing.
+    // in the slot it starts, and further dropouts add nothing. A read measures only while
+    // neither fill falls: a stream whose source has stopped pairs off its last words against
+    // words its partner keeps, and its falling fill would hide the backlog.
     logic budget_spent;
+    logic fills_held;
+
+    assign fills_held   = (fill[0] >= fill_last_q[0]) & (fill[1] >= fill_last_q[1]);
 
     assign budget_spent = ({1'b0, lag_fill_q} + {5'd0, wait_total_q}) >= 10'd32;
 
@@ -207,13 +213,15 @@ module pair_control (
             stale_q          <= '0;
             lag_fill_q       <= 9'd17;
             wait_total_q     <= '0;
+            fill_last_q      <= '0;
         end else if (slot_decide) begin
-            absent_q <= absent_next;
+            absent_q    <= absent_next;
+            fill_last_q <= fill;
 
             if (|flushing) begin
                 lag_fill_q   <= 9'd17;
                 wait_total_q <= '0;
-            end else if (read_next == 2'b11 && cancel_next == 2'b11) begin
+            end else if (read_next == 2'b11 && cancel_next == 2'b11 && fills_held) begin
                 lag_fill_q   <= (fill[0] < fill[1]) ? fill[0] : fill[1];
                 wait_total_q <= '0;
             end else if ((skip_wait || (|hold_wait)) && wait_total_q != 5'd31) begin

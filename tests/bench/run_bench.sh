@@ -11,7 +11,7 @@ period_ns=7.142
 # which keeps the list within the twelve runs that sign-off takes.
 runs=(workload "mode_switch +then=partner_step,step_window_formation"
       "skew +then=skew_short_frames,skew_long_frames,wrong_seq"
-      "partner_stop +then=dropout_skew,dropout_return" config tag_errors lookahead_drain overflow
+      "partner_stop +then=dropout_skew,dropout_return,dropout_repeated" config tag_errors lookahead_drain overflow
       "reset_rx +then=rx_reset_minimum,formation_clear" reset_core tables "saturation +then=combiner_limits")
 if [ $# -gt 0 ]; then
     runs=("$@")
