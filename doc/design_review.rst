@@ -175,14 +175,16 @@ Second round
        filled its partner's buffer, and with 200 symbols of skew the pair
        could never form again without overflow.
      - serious
-     - Absence is declared after 16 skipped slots, not after a frame. The
-       waiting buffer gains about 20 symbols, and the partner's backlog
-       stays near L, so the returning stream's 200-symbol lead still fits.
+     - Absence is declared in the sixteenth slot of a wait, not after a
+       frame, and the pair's backlog ends a wait earlier (see P3). The
+       waiting buffer gains at most 15 symbols, so the returning stream's
+       200-symbol lead still fits.
      - Bench runs ``partner_stop`` and ``dropout_skew`` (run after
        ``partner_stop`` in the same run). With 200 symbols of skew the
        leading stream of carrier 0 and the lagging stream of carrier 1 drop
-       out, each partner is declared absent after 16 skipped slots, and each
-       pair forms again with no word lost (model peak fill 234 words).
+       out, each partner is declared absent in the sixteenth slot of the
+       wait, and each pair forms again with no word lost (model peak fill
+       232 words).
    * - Q4
      - ``rx_rst_n`` cleared core_clk pointer flops asynchronously while the
        taps and control that read them went on, so a tap update could be
@@ -489,13 +491,17 @@ led to them are in ``runs/pairing_faults.rst``.
      - Fixed. Case ``step_window_formation`` (after ``mode_switch``) and
        the model test ``test_step_window_starts_again_at_formation``.
    * - P3
-     - Each break for absence leaves 16 to 20 words in the waiting
-       stream's buffer, and reads at the source rate never drain them, so
-       a second dropout at 200 symbols of skew overflows.
+     - Each break for absence left 16 to 20 words in the waiting stream's
+       buffer, and reads at the source rate never drain them, so a second
+       dropout at 200 symbols of skew overflowed.
      - moderate
-     - None in the rules. A core clock slightly faster than four times the
-       symbol rate would drain it.
-     - Open. Listed expected failures of the model's tests.
+     - The pair's backlog (the specification's Pairing section) ends a
+       wait for an unreadable partner once 15 words stand in the pair's
+       buffers, and the slot that ends a wait reads the waiting stream. A
+       first dropout adds at most 15 words and later ones none.
+     - Fixed. Case ``dropout_repeated`` (after ``dropout_return``), which
+       fails on the RTL of b8016af, and the model's repeated-dropout
+       tests.
    * - P4
      - With coupling 15 to 20 dB under 6 LSB rms of noise, a dense own
        mode beside a QPSK or 16-QAM partner reads 1.16 to 3.69 times the

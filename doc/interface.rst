@@ -170,6 +170,11 @@ Symbol streams
   later of the two releases, and while the write side of the stream's buffer
   counts 248 words or more. It falls one ``rx_clk`` cycle after the count
   reaches 248, and the words still in flight find room in the other eight.
+- A demodulator may stop and start again any number of times. While both
+  demodulators of a carrier keep to ``core_clk / 4`` and within 200 symbols
+  of skew, ``tready`` stays high through every stop and return. The first
+  stop can leave up to 15 words standing in the pair's buffers, and later
+  stops add none (the specification's Pairing section).
 - A word taken reaches the buffer's write pointer at the second ``rx_clk``
   edge after the one that takes it. ``FILL[N]`` and the stream's readable
   bit in ``PAIR_STATE`` count the word from the fifth ``core_clk`` edge

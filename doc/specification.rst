@@ -644,10 +644,14 @@ Backlog
    that never come, and the formation after the partner returns puts the
    same gain into the lagging stream's fill as well. The pair controller
    therefore bounds what waits add. The backlog is the smaller of the two
-   fills at the pair's last paired read, less 17 (the fill at which a
+   fills at the pair's last measuring read, less 17 (the fill at which a
    stream is just readable), plus the waits since that read: the slots the
    pair skipped, and the slots in which an unpaired stream held with the
-   partner's position known and the partner unreadable. A hold for a
+   partner's position known and the partner unreadable. A measuring read
+   is a paired read (a formation included) at which neither fill is lower
+   than at the decision before. A stream whose source has stopped is still
+   read paired while it drains to 17 words, against words that its partner
+   keeps, and its falling fill would hide the backlog. A hold for a
    partner whose position is unknown is no wait of the backlog, since that
    partner has not been read since its position was lost, and is bounded
    by its 16 slots. A flush of either stream sets the backlog to 0.

@@ -260,9 +260,10 @@ and the step window's restart.
        -200). Stream 0, the leading stream of carrier 0, and stream 2, the
        lagging stream of carrier 1, each stop for more than 2,800
        ``rx_clk`` cycles and resume on a later frame. Each partner is
-       declared absent after 16 skipped slots and runs on uncancelled,
-       and each pair forms again on the next common frame with no word
-       lost. The reference model peaks at 234 words in a buffer.
+       declared absent in the sixteenth slot of the wait, and the waiting
+       stream runs on uncancelled from that slot. Each pair forms again on
+       the next common frame with no word lost. The reference model peaks
+       at 232 words in a buffer.
      - R7, Q3
    * - ``dropout_return``, after ``dropout_skew``
      - every stream, whole run
@@ -278,10 +279,10 @@ and the step window's restart.
        carrier loses one stream, the other and the first again, for 625
        symbols each. In the reference model the later dropouts end the
        wait at once, and no buffer holds more than 233 words. No word may
-       be refused, and each pair must form again after each return.
-       Expected to fail on the RTL of b8016af, whose pair controller lacks
-       the backlog.
-     - Q3
+       be refused, and each pair must form again after each return. On the
+       RTL of b8016af, whose pair controller has no backlog, stream 0
+       refuses its word 9346.
+     - Q3, P3
    * - ``config``
      - every stream, whole run
      - Every packet length and error case of the decoder, through the
