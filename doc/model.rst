@@ -144,8 +144,8 @@ The pair controller applies these rules:
   that read. The waits are the slots that the pair skipped and the slots in
   which a stream held with the partner's position known and the partner
   unreadable. A paired read measures only when neither fill is below its
-  value at the decision before (see the choices below). The backlog starts
-  at 0, and a flush of either stream sets it to 0.
+  value at the decision before. The backlog starts at 0, and a flush of
+  either stream sets it to 0.
 - The words a stream holds when it is declared absent (its fill at that
   decision) are read as if inside a frame. They never hold, pair or set the
   position. A flush clears their count.
@@ -181,22 +181,6 @@ Choices where the specification is open
   a frame start with its partner unreadable. ``STATUS`` bits 19:18 are set
   by either kind of absence declaration, and a break by a flush sets no
   status bit.
-- The specification's Pairing section takes the backlog from the fills at
-  the pair's last paired read. Read that way, the last paired read before a
-  wait always finds the stream that is about to become unreadable at 17
-  words, because a stream is read while it holds more than 16 and loses at
-  most one word a slot. The measured part is then 0 whenever a wait begins,
-  every paired wait runs its 16 slots, and the buffers grow by 15 words at
-  each dropout, against the section's own statement that later dropouts add
-  nothing. On the traffic of ``dropout_repeated`` that reading makes
-  streams 0 and 3 refuse 18 and 21 words. The model therefore measures only
-  at a paired read at which neither fill has fallen since the decision
-  before. A fill that falls while the pair is read in step belongs to a
-  stream whose source has stopped, whose last words pair with words that
-  the partner's buffer keeps. A source slower than ``core_clk / 4`` still
-  lowers both fills in turn, so the backlog drains with it. At the rate
-  bound the measure can come out one word high or low, which moves the end
-  of a wait by one slot and leaves the order of the reads as it is.
 - A pair break disarms the sequence check of both streams of the carrier
   before the symbols of that slot are read. The check applies to every frame
   start, including one with an invalid mode code.
