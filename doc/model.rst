@@ -173,7 +173,7 @@ Choices where the specification is open
   in another mode is therefore a switch, and it writes the taps back as the
   snapshot of mode 0. Every case starts in mode 0, so none depends on this.
 - The model counts the updates that a formation leaves with nothing to
-  change (``lost_updates``), and the generator refuses a case that has one.
+  change (``lost_updates``). The generator does not check the count.
 - In the paired state the skip count grows only in slots where exactly one
   stream is readable. A slot where neither is readable leaves it unchanged,
   and a paired read clears it.
