@@ -882,6 +882,49 @@ def case_dropout_repeated():
         check=formed_after_each_dropout(dropouts))
 
 
+def case_hold_wait_backlog():
+    # The lagging stream of each carrier starts on the frame start one frame behind, 26 rx cycles
+    # after its partner, which then already holds at its first frame start. Each pause of the slow
+    # words that follow is shorter than four slots, so only the backlog can end the wait, in the
+    # gap before the fifth 13-cycle word.
+    #
+    # The lagging stream reads each word as soon as it is visible, so the hold-waits before each of
+    # its reads are set by the arrival times to within one slot. The spacing keeps the count at 13
+    # to 15 when the fourth slow word is read and at 16 or more when the fifth is, so the declaration
+    # falls between the same two reads under every timing. The 30 words at 3 rx cycles then give the
+    # lagging stream a spare word, because the backlog stays at 15 until the pair forms and any
+    # late word at the rate bound would end the next hold at once.
+    def slowing(first):
+        def period(k):
+            if k == first:
+                return 8
+            if first < k <= first + 5:
+                return 13
+            if first + 5 < k <= first + 35:
+                return 3.0
+            return BOUND
+        return period
+
+    count = 1300
+    carrier0 = Carrier(2301, frames((1, 1), length=100), frames(*random_modes(2303, 14), length=100))
+    carrier1 = Carrier(2302, frames((3, 3), length=128), frames(*random_modes(2304, 11), length=128))
+    streams = []
+    streams += carrier_streams(carrier0, 100, count, [paced(count, BOUND, 0.6), paced(count, slowing(40), 0.1)])
+    streams += carrier_streams(carrier1, -128, count, [paced(count, slowing(52), 0.4), paced(count, BOUND, 0.9)])
+    for lagging in (streams[1], streams[2]):
+        lagging.cycles = [cycle + 26 for cycle in lagging.cycles]
+    return Case(
+        "hold_wait_backlog",
+        "Stream 1 one 100-symbol frame behind stream 0 and stream 2 one 128-symbol frame behind stream 3, "
+        "each lagging stream starting on a frame start 26 rx cycles after its partner, then sending one "
+        "word 8 rx cycles after the last and five 13 cycles apart while the leading stream holds at its "
+        "first frame start. The unreadable slots in between bring the backlog to 15 before the sixteenth "
+        "slot of any single wait, so the leading stream must declare its partner absent and the pair "
+        "forms one frame later. This is the test for the hold-waits in the backlog. With them left out "
+        "the pair forms on the first frame and the RTL differs from FEC word 6 of stream 0 on.",
+        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
+
+
 def case_wrong_seq():
     # The leading stream of each carrier sends seq 3 on the frame start of frame 2, before the
     # lagging stream has a position. That frame start is read as inside a frame.
@@ -934,7 +977,7 @@ CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, 
                  case_reset_core_after, case_tables, case_saturation, case_combiner_limits,
                  case_rx_reset_minimum, case_formation_clear,
                  case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return,
-                 case_wrong_seq, case_step_window_formation, case_dropout_repeated)
+                 case_wrong_seq, case_step_window_formation, case_dropout_repeated, case_hold_wait_backlog)
 
 
 # RUNNING A CASE
