@@ -84,7 +84,7 @@
       "+test=reset_rx +then=rx_reset_minimum,formation_clear",
       "+test=reset_core",
       "+test=tables",
-      "+test=saturation +then=combiner_limits"
+      "+test=saturation +then=combiner_limits,hold_wait_backlog"
     ]
   },
   "spec": "doc/specification.rst",
