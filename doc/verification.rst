@@ -283,6 +283,20 @@ and the step window's restart.
        RTL of b8016af, whose pair controller has no backlog, stream 0
        refuses its word 9346.
      - Q3, P3
+   * - ``hold_wait_backlog``, after ``combiner_limits``
+     - every stream, whole run
+     - The test for the hold-waits in the pair's backlog. On each carrier
+       the lagging stream starts on the frame start one frame behind,
+       26 rx cycles after its partner, which already holds at its first
+       frame start. The lagging stream then sends one word 8 rx cycles
+       after the last and five 13 cycles apart. No single wait reaches 16
+       slots, but the unreadable slots add up to a backlog of 15 before the
+       fifth slow word, so the leading stream declares its partner absent
+       and the pair forms one frame later. The generator checks that the
+       reads are the same under every timing variant. With the hold-waits
+       left out of the backlog (``pair_control.sv``) the pair forms on the
+       first frame and stream 0 differs from FEC word 6 on.
+     - P3
    * - ``config``
      - every stream, whole run
      - Every packet length and error case of the decoder, through the
