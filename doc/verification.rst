@@ -183,9 +183,9 @@ as follow-on cases (``+then``, see above):
 
 - ``mode_switch +then=partner_step,step_window_formation``
 - ``skew +then=skew_short_frames,skew_long_frames,wrong_seq``
-- ``partner_stop +then=dropout_skew,dropout_return``
+- ``partner_stop +then=dropout_skew,dropout_return,dropout_repeated``
 - ``reset_rx +then=rx_reset_minimum,formation_clear``
-- ``saturation +then=combiner_limits``
+- ``saturation +then=combiner_limits,hold_wait_backlog``
 
 The findings are those of the design review table. The six follow-on cases
 other than ``dropout_skew`` cover faults of the pairing and of the update
