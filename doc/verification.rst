@@ -178,7 +178,7 @@ Runs
 ----
 
 The twelve runs are named after their first case folders. The sign-off
-command takes at most twelve runs, so ten more cases ride in five of them
+command takes at most twelve runs, so twelve more cases ride in five of them
 as follow-on cases (``+then``, see above):
 
 - ``mode_switch +then=partner_step,step_window_formation``
@@ -193,7 +193,10 @@ step that the rules of the specification now exclude, and each fails on the
 RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
 ``wrong_seq`` and ``step_window_formation`` cover findings P1 and P2 and
 fail on the RTL of commit 14ae445, before the frame start out of sequence
-and the step window's restart.
+and the step window's restart. ``dropout_repeated`` covers finding P3 and
+fails on the RTL of commit b8016af, before the pair's backlog.
+``hold_wait_backlog`` covers the holds that count in the backlog, and fails
+on a copy of the RTL that leaves them out (top mutant 102).
 
 .. list-table::
    :header-rows: 1
