@@ -18,9 +18,11 @@ estimate_parasitics -placement
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8 on every pin, the clock's too: leaves hold at most 7
 # registers, and the root is buffered every 200 um, which keeps the insertion within the
-# partition's 2.0 ns share.
+# partition's 2.0 ns share. The tree takes sg13g2_buf_8 throughout: with sg13g2_buf_16 at the
+# root and on the list, the builder took it for all 761 buffers, 34,519 um2 or 2.8 points of
+# the partition's utilization, which then ended over the floorplan's 57%.
 set sram_pins [disconnect_sram_clocks]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none
 reconnect_sram_clocks $sram_pins

@@ -1,0 +1,71 @@
+Backlog of repeated dropouts
+============================
+
+Each stream is read at most once a slot, which is exactly the source rate at
+the rated clocks, so a word that a stream gains while it waits never drains.
+Before this change a pair waited 16 slots for an unreadable partner before
+it declared the partner absent. When the partner had dropped out, those
+slots left 16 words in the healthy stream's buffer, and the formation after
+the partner's return put the same 16 into the lagging stream's fill. Every
+dropout added about 16 words. At 200 symbols of skew the second dropout made
+the leading stream refuse words, and the third kept it refusing 16 words
+every few frames until the sources stopped.
+
+The mend
+--------
+
+The pair controller now keeps a backlog: the smaller fill at the last
+measuring read, less 17, plus the waits for an unreadable partner since that
+read (the specification's Pairing section). A wait ends once the backlog
+reaches 15, and the slot that ends a wait reads the waiting stream, so a
+first dropout adds at most 15 words and later ones nothing. A source slower
+than ``core_clk / 4`` drains the backlog and the full wait returns. The
+change is in ``rtl/top/pair_control.sv`` alone. The partition is unchanged.
+
+A first version measured at every paired read (6d0bc34). A stream whose
+source has stopped is still read paired while it drains to 17 words, so the
+last paired read before a wait always found 17 and every wait ran its 16
+slots. The model, written again from the specification, showed it: on the
+traffic of ``dropout_repeated`` that reading refuses 18 words on stream 0 and
+21 on stream 3. A measuring read is now a paired read at which neither fill
+has fallen since the decision before.
+
+Tests
+-----
+
+``dropout_repeated`` runs after ``dropout_return``. Each carrier loses one
+stream, then the other, then the first again, for 625 symbols each, at 200
+symbols of skew (V behind on carrier 0, ahead on carrier 1), with frames of
+100 and 128 symbols and modes picked at random. No word may be refused, and
+each pair must form again after each return.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``partner_stop`` run with ``dropout_repeated``
+   * - b8016af (no backlog)
+     - FAIL: ``s_axis_rx0 refused word 9346 of dropout_repeated``
+   * - 6d0bc34 (backlog measured at every paired read)
+     - FAIL: ``s_axis_rx0 refused word 9346 of dropout_repeated``
+   * - 7a5d07f
+     - PASS (4.8 s)
+
+The model's unit tests (285, all passing) hold the rule to repeated
+dropouts of either stream, the early end of a second wait and the drain by a
+slow source. Each new test failed on an altered copy of the model. The
+earlier strict expected failure for repeated dropouts is now an ordinary
+test. Regenerating every case changed no existing folder, since the
+expected outputs are symbol sequences and the slot that ends a wait only
+reads a symbol earlier.
+
+``signoff run signoff/ratsnake_xpic.toml --only
+lock,design,bench,mutants,coverage`` on 7a5d07f passed every group: bench 16
+of 16 items, lines 98.948% and branches 97.799%, mutants 27 of 30 (all)
+and 17 of 20 (control, bar 14). Two survivors are in the pair controller:
+
+- 108 stops the count of skipped slots in a row. That count cannot end a
+  wait before the backlog does, because the waits since the last measuring
+  read are never fewer than the skips in a row and the measured part is
+  never negative. The mutant is equivalent.
+- 102 leaves the unpaired holds out of the backlog's waits.
