@@ -968,6 +968,15 @@ proof replaces within its time.
      - 19 of 20 caught, 1 set aside (104)
      - 19 of 20 caught, 1 set aside (104)
 
+The pair controller's backlog changed the top's RTL, so its draw changed
+too. On that RTL (commit 7a5d07f with ``hold_wait_backlog`` added) the top's
+run passed every group: bench 16 of 16 items, lines 98.948% (1505 of 1521),
+branches 97.799% (622 of 636), mutants 27 of 30 (1 proved equivalent) and
+18 of 20 control (1 set aside, 105). The survivors are 7, 15, 29 and 103 as
+before, and 108 below. Mutant 102, which left the unpaired holds out of the
+backlog, survived the first run of that RTL and is caught by
+``hold_wait_backlog``.
+
 The partition is tested where it stands, as the four instances of the top's
 bench, so both levels run the same twelve runs. The survivors of the
 010b719 runs are listed below with the reason that no run catches them, or
@@ -1028,6 +1037,14 @@ the check that now does.
      - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
      - ``stage1`` stuck at 1
      - no port shows it
+   * - top
+     - 108 (control)
+     - ``pair_control.sv:235``, ``g_carrier[1].u_pair_control``
+     - bit 0 of the increment of ``skip_count_q`` inverted, so the count
+       of skipped slots in a row stays at 0
+     - equivalent: the waits since the last measuring read are never fewer
+       than the skips in a row and the measured part is never negative, so
+       the backlog ends every paired wait no later than that count would
 
 Partition mutant 28
 ~~~~~~~~~~~~~~~~~~~

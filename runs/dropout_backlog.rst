@@ -60,12 +60,21 @@ expected outputs are symbol sequences and the slot that ends a wait only
 reads a symbol earlier.
 
 ``signoff run signoff/ratsnake_xpic.toml --only
-lock,design,bench,mutants,coverage`` on 7a5d07f passed every group: bench 16
-of 16 items, lines 98.948% and branches 97.799%, mutants 27 of 30 (all)
-and 17 of 20 (control, bar 14). Two survivors are in the pair controller:
+lock,design,bench,mutants,coverage`` on 7a5d07f passed every group, with
+bench 16 of 16 items, lines 98.948% and branches 97.799%, mutants 27 of 30
+(all) and 17 of 20 (control, bar 14). Two survivors were in the pair
+controller:
 
 - 108 stops the count of skipped slots in a row. That count cannot end a
   wait before the backlog does, because the waits since the last measuring
   read are never fewer than the skips in a row and the measured part is
   never negative. The mutant is equivalent.
-- 102 leaves the unpaired holds out of the backlog's waits.
+- 102 left the unpaired holds out of the backlog's waits. The case
+  ``hold_wait_backlog`` (after ``combiner_limits``) now catches it: a
+  lagging partner slows down for a few words while the leading stream
+  holds at a frame start, and the holds bring the backlog to 15, so the
+  pair forms a frame later. With the mutant it forms on the first frame,
+  and the bench fails at stream 0's FEC word 6.
+
+With that case the run gave 27 of 30 and 18 of 20 (control), and the
+survivors are 7, 15, 29, 103 and 108.
