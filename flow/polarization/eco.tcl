@@ -120,4 +120,5 @@ foreach inst [$channel_group getInsts] {
 legalize_changed_cells $joined
 
 global_route_changed_nets $::env(REPORTS)
+keep_trunk_rule
 write_db $::env(OUTPUT)

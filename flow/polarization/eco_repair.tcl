@@ -276,3 +276,22 @@ proc balance_sram_read_clocks {} {
         puts "ECO: $pin now behind [[[$net getFirstOutput] getInst] getName] on [$net getName]; [llength $branches] branch buffers resized"
     }
 }
+
+# TRUNK RULE
+# A trunk to which the route's antenna rounds added a diode counts as a leaf for
+# apply_trunk_rule, since a diode is no tree cell. Every net that had the rule when the ECO
+# started gets it back, so that its wire is held and not routed again. Without this,
+# core_clk of the partition lost its rule with three diodes on it, and the ECO's route left
+# its port pin open.
+proc keep_trunk_rule {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach name $::eco_trunks {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr clock_trunk -net $name
+            incr kept
+        }
+    }
+    puts "ECO: $kept trunks with a diode keep the double rule"
+}

@@ -174,6 +174,7 @@ join_fences
 legalize_changed_cells {}
 
 global_route_changed_nets $::env(REPORT_DIR)
+keep_trunk_rule
 detail_route_changed_nets $::env(REPORT_DIR)
 
 # ANTENNAS AFTER THE ECO

@@ -22,6 +22,7 @@ PIN_ACCESS_UM = 2.0
 
 TREE_CELL = re.compile(r"sg13g2_(buf|inv)_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
+DIODE = re.compile(r"sg13g2_antenna")
 
 
 def tree_output(iterm):
@@ -66,8 +67,10 @@ def clock_nets(block, ports):
 
 
 def classify(net):
-    """A trunk drives only tree cells, clock gates and partition clock pins; a leaf drives a sink."""
-    loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+    """A trunk drives only tree cells, clock gates and partition clock pins; a leaf drives a sink.
+    Antenna diodes are no loads."""
+    loads = [iterm for iterm in net.getITerms()
+             if not iterm.isOutputSignal() and not DIODE.match(iterm.getInst().getMaster().getName())]
     if not loads:
         return "open", loads
     if all(tree_output(iterm) is not None or is_partition_pin(iterm) for iterm in loads):
