@@ -77,6 +77,30 @@ delay_partner_out_clocks
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 report_sram_read_offsets after
 
+# CLOCK LEAVES OVER THE TRANSITION LIMIT
+# The tree's sg13g2_buf_8 can spread a leaf's sinks over 100 um: in the first build with it the
+# read side's memory_address registers saw 175 ps at the typical corner, against 150 ps, and
+# 240 ps at the slow corner. A tree buffer whose loads see more than 0.19 ns at the slow corner
+# becomes an sg13g2_buf_16.
+set strong_leaves 0
+foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
+    set db_net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.19} {
+        replace_cell $cell sg13g2_buf_16
+        incr strong_leaves
+    }
+}
+puts "ECO: $strong_leaves clock buffers over 0.19 ns at their loads sized to sg13g2_buf_16"
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
+
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells, so that it changes no net's pins but its own. Pin swaps are
 # left out: on the copied Booth digits the swap move stopped with ODB-0372.
