@@ -78,3 +78,46 @@ controller:
 
 With that case the run gave 27 of 30 and 18 of 20 (control), and the
 survivors are 7, 15, 29, 103 and 108.
+
+Layout
+------
+
+The new RTL changes the top alone, but the partition was built again too:
+its utilization had ended at 57.8% in the build of fccf3c6, over the 57% that
+the floorplan check allows. The tree builder had taken ``sg13g2_buf_16`` for
+all 761 clock buffers (34,519 um2, 2.8 points). With ``sg13g2_buf_8``
+throughout, the tree has 777 buffers of 18,327 um2.
+
+The partition then went to sign-off three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off
+     - Cause and mend
+   * - first (flow of ed092d3)
+     - FAIL ``lvs``: ``core_clk is in 2 pieces, the smallest with the port
+       core_clk (676.32, 0.50)``
+     - The route's antenna rounds gave ``core_clk`` three diodes. The ECO
+       takes the trunk rule off and gives it back to nets that drive only
+       tree cells, which a diode is not, so ``core_clk`` lost the rule, its
+       wire was not held, and the ECO's route cut its port pin off. Every
+       net that had the rule when the ECO started now keeps it (075f860).
+   * - second (075f860)
+     - FAIL ``clocks``: ``slew/func/typ_1p20V_25C: 175.23 ps (at most
+       150), u_buffer_read/memory_address[5]$_DFFE_PN0N_/CLK; 7 of 3268
+       pins over``
+     - An ``sg13g2_buf_8`` leaf spread its sinks over 100 um (240 ps at the
+       slow corner). The ECO now sizes every tree buffer whose loads see
+       over 0.19 ns at the slow corner to ``sg13g2_buf_16``, 3 in this
+       build (42cf9e7).
+   * - third (42cf9e7)
+     - see below
+     -
+
+The top's ECO takes the same trunk rule step. Its tree hangs the
+configuration decoder's far capture and CRC gates on a chain from the
+tree's root (6 buffers, as deep as their leaf) instead of a buffer on a
+leaf 1,400 um of wire away, which had made their registers the flat tree's
+latest sinks in the build of fccf3c6.
