@@ -113,11 +113,42 @@ The partition then went to sign-off three times:
        over 0.19 ns at the slow corner to ``sg13g2_buf_16``, 3 in this
        build (42cf9e7).
    * - third (42cf9e7)
-     - see below
-     -
+     - FAIL ``clocks``: ``183.11 ps (at most 150),
+       u_buffer_read/memory_address[5]$_DFFE_PN0N_/CLK; 9 of 3268 pins
+       over``, every other check passes
+     - The ECO sized 3 tree buffers, but its legalization sends back every
+       resized cell that moves over 10 um, and 7 of 24 went back, the
+       leaf of ``memory_address[5]`` among them. Not mended: the sizing
+       has to be exempt from that rule, or the far sinks need a buffer of
+       their own, and a new partition would need a new top.
 
 The top's ECO takes the same trunk rule step. Its tree hangs the
 configuration decoder's far capture and CRC gates on a chain from the
 tree's root (6 buffers, as deep as their leaf) instead of a buffer on a
 leaf 1,400 um of wire away, which had made their registers the flat tree's
 latest sinks in the build of fccf3c6.
+
+The third partition's whole ``signoff run --record`` gave SIGNOFF FAIL with
+28 checks passing and ``clocks`` failing. Its figures:
+
+=================================  ===========  ===========
+Partition                          fccf3c6      42cf9e7
+=================================  ===========  ===========
+Setup, slow corner (ns)            +0.055       +0.083
+Hold (ns)                          +0.055       +0.034
+Power, workload (mW)               56.58        50.06
+IR drop, worst rail                0.14%        0.10%
+Utilization after the tree         57.6%        56.2%
+Utilization at the end             57.8%        56.5%
+Register clock pins over 150 ps    0            9 (typical corner)
+=================================  ===========  ===========
+
+DRC (862 rules), LVS, antenna, gate-level simulation, coverage (98.561% of
+lines, 97.006% of branches) and mutants (27 of 30, 20 of 20) pass. The
+trunk check gives 11 of 195 trunk nets with segments off Metal4 and
+Metal5. It now counts nets that carry antenna diodes as trunks, which it
+had left out as leaves; ``core_clk`` is among the 11. On the build of
+fccf3c6 the corrected check reads 8 of 194 in the partition, as before, and
+9 of 257 at the top (5 of 253 under the old count), where 4 trunk nets also
+run narrower than the double width: trunks with diodes that lost their
+rule in that build's ECO, the fault that 075f860 mends.

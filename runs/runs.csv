@@ -109,3 +109,6 @@ pairing_build_top,ratsnake_xpic,signed off (fail),-0.467,,,,0,,f196686,top on th
 pairing_closure_partition_rebuffer,xpic_polarization,eco routed,-0.110,-0.352,0.100,0,,,737a7d1,trial not committed (that commit's ECO with one more repair line): ECO rebuffering and load splitting after sizing; 39 buffers; same partner_out_q endpoints missed once routed; dropped (runs/pairing_closure.rst)
 pairing_closure_partition,xpic_polarization,signed off,0.055,0.000,0.055,0,0,701344,fccf3c6,ECO puts the partner_out_i and partner_out_q clock pins behind an sg13g2_buf_1 on each of 9 leaves; SIGNOFF PASS with 29 checks; utilization 57.8% at the end (MISS of the own check) (runs/pairing_closure.rst)
 pairing_closure_top,ratsnake_xpic,signed off,0.043,0.000,0.100,0,0,335894,fccf3c6,four-level prefix in the exchange saturation; useful skew aimed at 0.8 ns (4 buffers a gate); SIGNOFF PASS with 30 checks; flat skew 0.820 ns (MISS of the own check) (runs/pairing_closure.rst)
+backlog_partition_first,xpic_polarization,signed off (fail),,,,0,,,ed092d3,RTL of 7a5d07f (pair backlog; partition unchanged); tree on sg13g2_buf_8 throughout; utilization 56.2% after the tree and 56.5% at the end; sign-off stopped after LVS failed: core_clk in 2 pieces (the ECO dropped the trunk rule of core_clk once the route gave it three diodes) (runs/dropout_backlog.rst)
+backlog_partition_second,xpic_polarization,signed off (fail),0.083,0.000,0.034,0,0,685590,075f860,ECO keeps every trunk's rule; LVS passes; sign-off failed clocks only: 175.23 ps at the typical corner against 150 ps on 7 register clock pins of one sg13g2_buf_8 leaf (runs/dropout_backlog.rst)
+backlog_partition,xpic_polarization,signed off (fail),0.083,0.000,0.034,0,0,685598,42cf9e7,ECO sizes tree buffers over 0.19 ns at the slow corner (3) but its legalization sent the leaf of memory_address back to sg13g2_buf_8 (7 of 24 resized cells went back); sign-off failed clocks only: 183.11 ps at the typical corner on 9 pins; 28 checks pass; 50.06 mW; IR 0.10%; utilization 56.2% and 56.5% (runs/dropout_backlog.rst)
