@@ -12,11 +12,23 @@ Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
 The RTL delivered with these notes holds the repairs of pairing and of the
-update step (``runs/pairing_faults.rst``). Its build (design files of
-fccf3c6, ``runs/pairing_closure.rst``) passes ``signoff run`` at both levels
-(SIGNOFF PASS, ``build/signoff/xpic_polarization/report.json`` and
-``build/signoff/ratsnake_xpic/report.json``, figures in
-``runs/signoff.csv``). The block's outline, pins and partition placement
+update step (``runs/pairing_faults.rst``) and the pair's backlog, which
+keeps repeated dropouts from filling the input buffers
+(``runs/dropout_backlog.rst``). The backlog changes the top's pair
+controller only, and no port's timing. The last build that passes
+``signoff run`` at both levels (SIGNOFF PASS) is that of the design files
+of fccf3c6 (``runs/pairing_closure.rst``), whose pair controller has no
+backlog. The table gives its figures.
+
+The current RTL and flow were built at both levels (design files of
+42cf9e7) and are not signed off. The partition's ``signoff run`` fails
+``clocks`` alone (9 register clock pins of one leaf at 183 ps at the
+typical corner, against 150 ps), with setup +0.083 ns, hold +0.034 ns,
+50.06 mW and 0.10% of IR drop, and its utilization ends at 56.5%. The top's
+fails ``slack`` by 0.151 ns at the slow corner (scale table into 12
+exchange rescale registers). The hand-off views of this build are in
+``build/handoff/`` after ``make views``; its own checks were not all run.
+The figures below remain those of the signed-off builds they name. The block's outline, pins and partition placement
 are those of release 1.0, but the partition has five more input pins for
 the step correction, and its views differ.
 

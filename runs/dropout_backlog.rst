@@ -152,3 +152,29 @@ fccf3c6 the corrected check reads 8 of 194 in the partition, as before, and
 9 of 257 at the top (5 of 253 under the old count), where 4 trunk nets also
 run narrower than the double width: trunks with diodes that lost their
 rule in that build's ECO, the fault that 075f860 mends.
+
+The top was built on the third partition's views. Its ECO's second round
+estimated -0.230 ns, worst at the configuration decoder's CRC registers,
+which the chain from the tree's root now clocks early, and the exchange
+took 5 useful-skew buffers a gate (4 in the build of fccf3c6). Its
+``signoff run --record`` fails ``slack``:
+
+::
+
+   FAIL  slack  41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.15056 ns (at least 0),
+         u_register_bank/scale_table[7]$_DFFE_PN1P_/Q to
+         g_carrier[0].u_exchange/g_direction[1].u_rescale/rounded_q_q[1]$_DFF_PN0_/D;
+         12 of 4262 endpoints miss
+
+``make flat-timing`` reads the same -0.151 ns and hold +0.110 ns. The rest
+of that run, the flat clock report, the physical checks, the scan shift,
+the extra DRC rules, the strict antenna deck, the timing reports and the
+trunk report were still running or queued when the session's work stopped,
+so none of their figures is given for this build. ``make views`` ran.
+
+Not done: neither level of the current RTL is signed off, and the issue's
+layout figures (flat skew, top trunk stubs) were not measured on it. The
+next build needs the partition's sized tree buffers exempt from the ECO's
+send-back, and the top's setup into the exchange and the decoder met with
+the decoder's new clock.

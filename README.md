@@ -18,67 +18,68 @@ in the west.
 
 ## Current build
 
-**`signoff run` gives SIGNOFF PASS at both levels on the design files of
-fccf3c6.** Items of the project's own checks stay open (flat clock skew,
-trunk stubs, the partition's utilization, the strict antenna deck; see
-Status and
-`signoff/pending`), so a release run would not pass. The RTL
-holds the repairs of five faults of pairing and of the update step, with a
-case of the testbench for each (`runs/pairing_faults.rst`): a short rx reset
-that left pairs formed, a formation that kept old references, an update
-step blind to the partner's constellation, and skew that aliased with short
-frames or built a backlog with long ones. Frames are now at least 64 symbols
-long. The testbench, coverage and mutants pass at both levels.
+The RTL now bounds the backlog that repeated dropouts left in the input
+buffers (design review P3, `runs/dropout_backlog.rst`). Reads at the source
+rate never drain a word gained while a pair waits for an unreadable
+partner, so the pair controller keeps a backlog (the specification's
+Pairing section) and ends each wait once 15 words stand, in the slot that
+then reads the waiting stream. A first dropout adds at most 15 words and
+later ones none. The change is in the top's pair controller alone. The
+testbench case `dropout_repeated` (three dropouts of alternating streams
+at 200 symbols of skew either way) fails on the RTL of b8016af and passes
+now, and `hold_wait_backlog` catches the mutant that left the unpaired
+holds out of the backlog. The testbench, coverage and mutants pass at both
+levels on this RTL.
 
-The build of fccf3c6 (`runs/pairing_closure.rst`) went to GDS at both
-levels, and `signoff run --record` gives:
+**The current RTL's layout is not signed off.** Both levels were built
+anew on the design files of 42cf9e7 (`runs/dropout_backlog.rst`):
 
-- Partition: **SIGNOFF PASS**, 29 checks passing. Setup +0.055 ns and hold
-  +0.055 ns, 56.58 mW, IR drop 0.14%. The ECO now puts the combiner's
-  `partner_out_i` and `partner_out_q` clock pins behind a buffer of their
-  own on each leaf, which closed the 0.059 ns miss of the build of f196686.
-- Top: **SIGNOFF PASS**, 30 checks passing. Setup +0.043 ns and hold
-  +0.100 ns, 16,353 cells, 243.7 mW, IR drop 0.33%. The exchange's
-  saturation is now a four-level prefix, which took about 1.5 ns off the
-  exchange's second cycle, where the build of f196686 missed by 0.467 ns.
-  The ECO buffers every partition output over the slew limit, and the trunk
-  sessions after routing clear the stored pin access points, without which
-  the router crashed on this top.
+- Partition: `signoff run --record` gives SIGNOFF FAIL with 28 checks
+  passing. Only `clocks` fails: 9 register clock pins of one leaf reach
+  183 ps at the typical corner against 150 ps. The tree now takes
+  `sg13g2_buf_8` throughout, which brought the utilization to 56.2% after
+  the tree and 56.5% at the end (57.8% before), but a leaf can spread its
+  sinks over 100 um. The ECO sizes such tree buffers to `sg13g2_buf_16`,
+  and its legalization then sent that one back, since it moved over 10 um.
+  Setup +0.083 ns, hold +0.034 ns, 50.06 mW, IR drop 0.10%. DRC, LVS,
+  antenna, gate-level simulation, coverage and mutants pass.
+- Top, on that partition's views: `signoff run --record` fails setup by 0.151 ns at the slow
+  corner, from the scale table (`u_register_bank/scale_table`) into 12
+  exchange rescale registers; the run was still going when these notes
+  were written, so its other checks are not given here. The ECO's second
+  round had estimated -0.230 ns, with the configuration decoder's CRC
+  registers the worst. The tree now feeds the decoder's far capture and
+  CRC gates by a chain from its root (the latest sinks of the flat tree in
+  the build of fccf3c6), which makes them early, and the exchange took 5
+  useful-skew buffers a gate (4 before). `make flat-timing` reads the
+  same -0.151 ns (`func`, slow corner) and hold +0.110 ns.
 
-The own checks on this build: flat timing passes in both modes (`func`
-setup +0.055 ns and hold +0.081 ns). The flat `core_clk` skew misses, 0.820
-ns against 0.7 ns (3.800 ns of insertion). The partition's utilization is
-57.6% after the tree and 57.8% at the end, above the 57% that the check
-allows. Trunk stubs remain off Metal4 and Metal5 on 8 of 194 partition and
-5 of 253 top trunk nets. The scan shift and the top's extra DRC rules
-pass. The strict antenna deck over the top gives 31 markers from 200.1 to
-200.6, within the 220 that may stand, and the check fails on them.
-
-The build before it that `signoff run` passed at both levels is that of
-the design files of 74f0874, whose RTL has the five faults
-(`runs/clock_trunks_in_flow.rst`). Rows of the table below that name it
-come from that build.
+The partition's LVS first failed in this build with `core_clk` cut off its
+port pin, because the ECO took the trunk rule off a trunk that the route
+had given antenna diodes. Every trunk now keeps its rule through the ECO at
+both levels, and the trunk check no longer takes a diode for a load.
 
 Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The integration notes give the sign-off figures of the
-build of fccf3c6 and, in their detailed table, those of 74f0874. The
-hand-off records (`make views`, `make timing-reports`, `make
-clock-trunk-report`) were not run again on it and give the build of 6537f81.
+`runs/release.rst`. The last build that `signoff run` passed at both levels
+is that of the design files of fccf3c6, whose pair controller has no
+backlog (`runs/pairing_closure.rst`).
 
 ## Targets and measured results
 
-Slow corner unless named. A row that names fccf3c6 comes from this RTL's
-signed-off build (`runs/pairing_closure.rst`), one that names f196686 from
-its first build (`runs/pairing_build.rst`). A row that names 74f0874 comes
-from the build before, whose RTL has the five faults. The function rows
-come from this RTL.
+Slow corner unless named. A row that names 42cf9e7 comes from the build of
+the current RTL and flow (`runs/dropout_backlog.rst`). A row that names
+fccf3c6 comes from the last build signed off at both levels, whose pair
+controller has no backlog (`runs/pairing_closure.rst`), one that names
+f196686 from that RTL's first build, and one that names 74f0874 from the
+build before, whose RTL has the five faults. The function rows come from
+the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
-| Coverage, lines and branches | 90% | partition 98.56% and 97.01%, top 98.94% and 97.78% (whole runs of fccf3c6) | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (whole runs of fccf3c6) | sign-off |
+| Coverage, lines and branches | 90% | partition 98.56% and 97.01% (whole run of 42cf9e7), top 98.95% and 97.80% (current RTL, `--only` run) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (whole run of 42cf9e7), top 27 of 30 and 18 of 20 (current RTL, `--only` run) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels (fccf3c6) | sign-off `gatesim` |
 | Routed timing, sign-off `slack` | met, both modes, every corner | fccf3c6: partition setup +0.055 ns and hold +0.055 ns, top +0.043 and +0.100 ns. f196686: partition -0.059 ns, top -0.467 ns (MISS) | sign-off |
@@ -96,7 +97,7 @@ come from this RTL.
 | Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000); the top 16,353 (fccf3c6). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | fccf3c6: north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
-| Partitions' starting utilization | 52% | fccf3c6: 54.2% at placement, 57.6% after the tree and 57.8% at the end, over the check's 57% (MISS); the top's own 30.9% and 36.5% printed, since its spine is sized from its nets | `make physical-checks` |
+| Partitions' starting utilization | 52% | 42cf9e7: 54.2% at placement, 56.2% after the tree and 56.5% at the end (PASS); fccf3c6: 57.6% and 57.8% (MISS). The top's own 32.0% at placement is printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | fccf3c6: PASS, 14,923 flops at the top, 3,268 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
 | Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | fccf3c6: PASS, 72,549,356 shapes | `make physical-checks` |
@@ -159,55 +160,46 @@ Closed:
   clock-trunk-report` (`runs/handoff_views.rst`, `runs/timing_reports.rst`,
   `runs/clock_trunks.rst`; the records' figures are from the builds they
   name).
+- Repeated dropouts at 200 symbols of skew (design review P3): the pair's
+  backlog ends a wait for an unreadable partner once 15 words stand, so no
+  word is refused after any number of dropouts. Cases `dropout_repeated`
+  (fails on the RTL of b8016af) and `hold_wait_backlog`, and the model's
+  tests (`runs/dropout_backlog.rst`).
+- The partition's utilization: its tree takes `sg13g2_buf_8` throughout,
+  56.2% after the tree and 56.5% at the end (the build of fccf3c6 had
+  57.6% and 57.8% with `sg13g2_buf_16`).
+- The top's and the partition's ECOs share one listing of the drivers over
+  the slew limit, and every trunk keeps its rule through the ECO even when
+  the route gave it an antenna diode (without that, the partition's
+  `core_clk` lost its port pin's wire).
 
 Open (the own checks' items are also in `signoff/pending`, with figures and causes):
 
-- Flat clock skew (0.820 ns against 0.7 ns in the build of fccf3c6, from
-  `u_polarization3`'s accumulator to the configuration decoder's
-  `in_data_q`; 0.793 ns in the build of 74f0874). In the build of 74f0874
-  the latest sinks were the configuration decoder's CRC registers. Their
-  clock gate hung on one
-  far-sink buffer of the top's tree with three other gates up to 1,450 um
-  away (0.871 ns); the far sinks of a leaf now go in groups with a buffer
-  each, but that buffer stands about 1,360 um from the leaf buffer that
-  drives it, whose long net then carries the delay
-  (`runs/clock_trunks_in_flow.rst`). Moving far sinks to the nearest other
-  leaf instead read 0.813 ns, with the exchange's useful skew then the
-  limit; it stays on the branch `nearest-leaf`. In the
-  build of 6537f81 the exchange's useful skew (6 buffers a gate) set it at
-  1.054 ns. An attempt
-  that gives each exchange its own copy of the scale table needed no useful
-  skew at the tree, but its routed top failed sign-off once the ECO had
-  routed the clock trunks again with detours of up to 508 um. It stays on
-  the branch `scale-copy-final` (`runs/skew_scale_copy_attempt.rst`).
-- Clock trunk stubs off Metal4 and Metal5: 8 of 194 partition and 5 of 253
-  top trunk nets (fccf3c6). The trunks are routed first, alone on Metal4 and Metal5,
-  and held while the rest is routed, at both levels and in every ECO
-  (`runs/clock_trunks_in_flow.rst`, four attempts recorded with
-  `runs/clock_trunk_route_trial.rst`). Those left are trunks routed again
-  after other nets, on Metal2 to Metal5: those that lost their wire in an
-  antenna round and those that the partition's ECO made or changed at the
-  SRAM read clocks.
-- The partition's utilization (fccf3c6): 57.6% after the tree and 57.8% at
-  the end, over the 57% that the floorplan check allows. The ECO's hold and
-  clock buffers added about 0.2 points to the 57.6% that the tree and its
-  repair left. Not mended.
-- Repeated dropouts at 200 symbols of skew: each break for absence leaves
-  16 to 20 words in the waiting stream's buffer, which reads at the source
-  rate never drain, so a second dropout can overflow (design review P3, a
-  listed expected failure of the model's tests).
+- The current RTL's layout (42cf9e7) is not signed off: the partition
+  fails `clocks` (9 pins at 183 ps against 150 ps at the typical corner,
+  the ECO's legalization having sent the one sized leaf buffer back) and
+  the top fails `slack` (-0.151 ns, scale table to the exchange). The mends
+  are in the partition's ECO (exempt the sized tree buffers from the send
+  back) and in the top's tree, and need a new build of both levels. The
+  flat clock report, the physical checks, the scan shift, the extra DRC
+  rules, the strict antenna deck and the hand-off reports were not run to
+  their end on this build; `make views` ran.
+- Flat clock skew: 0.820 ns against 0.7 ns in the build of fccf3c6 (0.793
+  ns in that of 74f0874), the latest sinks the configuration decoder's
+  capture and CRC registers, whose far buffer hung on a leaf 1,400 um of
+  wire away. The tree now feeds them by a chain from its root; the skew of
+  the build of 42cf9e7 was not measured.
+- Clock trunk stubs off Metal4 and Metal5: 11 of 195 partition trunk nets
+  in the build of 42cf9e7. The check now counts trunks that carry antenna
+  diodes, which it had left out; on the build of fccf3c6 it reads 8 of 194
+  in the partition and 9 of 257 at the top (5 of 253 before), where 4
+  trunks that had lost their rule in the ECO also ran narrow. The top of
+  42cf9e7 was not checked.
+- Strict antenna deck over the top: 31 markers from 200.1 to 200.6 in the
+  build of fccf3c6, within the 220 that may stand, and the check fails on
+  them. Not run on the build of 42cf9e7.
 - With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
   or 16-QAM partner adds a little gradient noise (design review P4).
-- `flow/top/eco.tcl` repeats 19 lines of the partition's slew listing
-  (`flow/polarization/eco_repair.tcl`) in its pass over partition outputs.
-  Folding them into one procedure changes the ECO inputs of both levels, so
-  it waits for the next build.
-- Strict antenna deck over the top (fccf3c6): 31 markers of 5 rules, all
-  at ratios from 200.1 to 200.6 against 200, within the 220 that may stand,
-  23 of them in the top's own rows and 8 inside the northwest partition. The
-  check fails on any ratio over 200, so the item stays open
-  (`runs/pairing_closure.rst`). The build of f8cb6f9 had `net1523` at 267.6
-  (`runs/top_drc_antenna.rst`).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
@@ -230,7 +222,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of a42fe61 in 1055 s on 15 cores; the commit after it changes only this line.
+its bad input. It passed on a clean clone of bdb6f56 in 1709 s on 15 cores, with layout runs beside it; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
