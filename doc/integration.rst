@@ -26,7 +26,8 @@ The current RTL and flow were built at both levels (design files of
 typical corner, against 150 ps), with setup +0.083 ns, hold +0.034 ns,
 50.06 mW and 0.10% of IR drop, and its utilization ends at 56.5%. The top's
 fails ``slack`` by 0.151 ns at the slow corner (scale table into 12
-exchange rescale registers). The hand-off views of this build are in
+exchange rescale registers) and ``levels``, after the partition, and passes
+its other 28 checks. The hand-off views of this build are in
 ``build/handoff/`` after ``make views``; its own checks were not all run.
 The figures below remain those of the signed-off builds they name. The block's outline, pins and partition placement
 are those of release 1.0, but the partition has five more input pins for

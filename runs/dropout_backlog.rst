@@ -167,8 +167,10 @@ took 5 useful-skew buffers a gate (4 in the build of fccf3c6). Its
          g_carrier[0].u_exchange/g_direction[1].u_rescale/rounded_q_q[1]$_DFF_PN0_/D;
          12 of 4262 endpoints miss
 
-``make flat-timing`` reads the same -0.151 ns and hold +0.110 ns. The rest
-of that run, the flat clock report, the physical checks, the scan shift,
+It also fails ``levels``, since the partition's run failed, and its other
+28 checks pass (DRC, LVS, antenna, IR drop, clocks, electrical, gate-level
+simulation, coverage, mutants). ``make flat-timing`` reads the same -0.151
+ns and hold +0.110 ns. The flat clock report, the physical checks, the scan shift,
 the extra DRC rules, the strict antenna deck, the timing reports and the
 trunk report were still running or queued when the session's work stopped,
 so none of their figures is given for this build. ``make views`` ran.

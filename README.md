@@ -45,8 +45,9 @@ anew on the design files of 42cf9e7 (`runs/dropout_backlog.rst`):
   antenna, gate-level simulation, coverage and mutants pass.
 - Top, on that partition's views: `signoff run --record` fails setup by 0.151 ns at the slow
   corner, from the scale table (`u_register_bank/scale_table`) into 12
-  exchange rescale registers; the run was still going when these notes
-  were written, so its other checks are not given here. The ECO's second
+  exchange rescale registers, and `levels`, since the partition's run
+  failed. Its other 28 checks pass, DRC, LVS, antenna, IR drop, clocks,
+  electrical, gate-level simulation, coverage and mutants among them. The ECO's second
   round had estimated -0.230 ns, with the configuration decoder's CRC
   registers the worst. The tree now feeds the decoder's far capture and
   CRC gates by a chain from its root (the latest sinks of the flat tree in
