@@ -183,8 +183,9 @@ class PairControl:
         self.position = [None, None]     # seq of the last frame start read from stream x
         self.started = [False, False]    # stream x read since its position was lost
         self.stale = [0, 0]              # words stream x kept when it was declared absent
-        self.measured = 0                # smaller fill less 17 at the last paired read that measured
+        self.measured = 0                # smaller fill less 17 at the last measuring read
         self.waits = 0                   # slots waited for an unreadable partner since that read
+        self.held = ()                   # streams that held this slot for their readable partner
         self.last_fill = (0, 0)
         self.actions = []
 
@@ -195,6 +196,7 @@ class PairControl:
     def slot(self, readable, heads, flushing=(False, False), fill=(0, 0)):
         """Decide one slot and return the local streams read in it."""
         self.absent_before = list(self.absent)
+        self.held = ()
         if flushing[0] or flushing[1]:
             self.measured = 0
             self.waits = 0
@@ -210,10 +212,14 @@ class PairControl:
         else:
             reads = self.slot_unpaired(readable, heads, starts)
 
-        # A paired read measures the backlog only while neither fill falls. A falling fill is a
-        # stream whose source has stopped, and its last words pair with words that the partner's
-        # buffer keeps, so the smaller fill no longer shows what the waits left behind.
-        if len(reads) == 2 and self.paired and fill[0] >= self.last_fill[0] and fill[1] >= self.last_fill[1]:
+        # A paired read measures the backlog, and so does an unpaired read of a stream whose
+        # partner holds for it at a frame start: a source slower than the slot rate leaves that
+        # stream unreadable in some slots of the hold, and those waits add no word that never
+        # drains. A read measures only while neither fill falls. A falling fill is a stream whose
+        # source has stopped, and its last words pair with words that the partner's buffer keeps,
+        # so the smaller fill no longer shows what the waits left behind.
+        measuring = (len(reads) == 2 and self.paired) or any(1 - x in self.held for x in reads)
+        if measuring and fill[0] >= self.last_fill[0] and fill[1] >= self.last_fill[1]:
             self.measured = max(min(fill) - LOOKAHEAD - 1, 0)
             self.waits = 0
         self.last_fill = tuple(fill)
@@ -300,11 +306,13 @@ class PairControl:
         # A stream at a frame start holds only while its partner is known to be behind, or has
         # not been read since its position was lost and is not declared absent.
         reads = []
+        held = []
         for x in (0, 1):
             if not readable[x]:
                 continue
             if starts[x] and self.partner_behind(x, heads, starts):
                 if readable[1 - x]:
+                    held.append(x)
                     continue
 
                 # Only a hold against a known position is a wait of the backlog.
@@ -318,6 +326,7 @@ class PairControl:
                 self.absent[x] = True
                 self.actions.append(("absent", x))
             reads.append(x)
+        self.held = tuple(held)
         if reads:
             self.actions.append(("read", tuple((x, False) for x in reads)))
         return tuple(reads)

@@ -31,7 +31,7 @@ module pair_control (
     logic [1:0][2:0] position_seq_q;  // seq of the last frame start read from stream s
     logic [1:0]      started_q;       // stream s read since its position was lost
     logic [1:0][8:0] stale_q;         // words stream s kept when it was declared absent
-    logic [8:0]      lag_fill_q;      // smaller fill at the last paired read that measured
+    logic [8:0]      lag_fill_q;      // smaller fill at the last measuring read
     logic [1:0][8:0] fill_last_q;     // fills at the previous decision
     logic [4:0]      wait_total_q;    // waits for an unreadable partner since that read
 
@@ -106,13 +106,17 @@ module pair_control (
 
     // BACKLOG
     // Reads at the source rate never drain a word gained while waiting for an unreadable
-    // partner, so the waits since the last paired read count against the lagging stream's
+    // partner, so the waits since the last measuring read count against the lagging stream's
     // fill there. Once the two reach 15 words above the readable fill of 17, a wait ends
-    // in the slot it starts, and further dropouts add nothing. A read measures only while
-    // neither fill falls: a stream whose source has stopped pairs off its last words against
-    // words its partner keeps, and its falling fill would hide the backlog.
+    // in the slot it starts, and further dropouts add nothing. A paired read measures, and so
+    // does an unpaired read of a stream whose partner holds for it at a frame start: that
+    // stream's fill is the lagging fill, and a source slower than the slot rate leaves it
+    // unreadable in some slots of the hold without adding a word that never drains. A read
+    // measures only while neither fill falls: a stream whose source has stopped pairs off its
+    // last words against words its partner keeps, and its falling fill would hide the backlog.
     logic budget_spent;
     logic fills_held;
+    logic measure;
 
     assign fills_held   = (fill[0] >= fill_last_q[0]) & (fill[1] >= fill_last_q[1]);
 
@@ -182,6 +186,12 @@ module pair_control (
         end
     end
 
+    // MEASURING READ
+    // A paired read, or an unpaired read of a stream whose partner holds for it.
+    assign measure = fills_held & ((read_next == 2'b11 && cancel_next == 2'b11)
+                                   | (~paired & read_next[0] & hold_now[1])
+                                   | (~paired & read_next[1] & hold_now[0]));
+
     // TIMEOUT COUNTERS AND POSITIONS
     logic [1:0] absent_next;
 
@@ -221,7 +231,7 @@ module pair_control (
             if (|flushing) begin
                 lag_fill_q   <= 9'd17;
                 wait_total_q <= '0;
-            end else if (read_next == 2'b11 && cancel_next == 2'b11 && fills_held) begin
+            end else if (measure) begin
                 lag_fill_q   <= (fill[0] < fill[1]) ? fill[0] : fill[1];
                 wait_total_q <= '0;
             end else if ((skip_wait || (|hold_wait)) && wait_total_q != 5'd31) begin
