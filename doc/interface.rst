@@ -175,6 +175,10 @@ Symbol streams
   of skew, ``tready`` stays high through every stop and return. The first
   stop can leave up to 15 words standing in the pair's buffers, and later
   stops add none (the specification's Pairing section).
+- Both demodulators of a carrier may run at any rate up to ``core_clk / 4``,
+  evenly paced or not. With up to 200 symbols of skew either way, the
+  carrier's pair forms on the common frame once the lagging stream reaches
+  it, and ``PAIR_STATE`` shows it formed while both keep sending.
 - A word taken reaches the buffer's write pointer at the second ``rx_clk``
   edge after the one that takes it. ``FILL[N]`` and the stream's readable
   bit in ``PAIR_STATE`` count the word from the fifth ``core_clk`` edge

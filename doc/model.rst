@@ -140,12 +140,13 @@ The pair controller applies these rules:
   The partner is present again in the first slot in which it is readable,
   and the hold of that slot still takes it as declared absent.
 - The backlog is the smaller of the two fills as the read side sees them,
-  less 17, at the last paired read that measured it, plus the waits since
-  that read. The waits are the slots that the pair skipped and the slots in
+  less 17, at the last read that measured it, plus the waits since that
+  read. The waits are the slots that the pair skipped and the slots in
   which a stream held with the partner's position known and the partner
-  unreadable. A paired read measures only when neither fill is below its
-  value at the decision before. The backlog starts at 0, and a flush of
-  either stream sets it to 0.
+  unreadable. A paired read measures, and so does an unpaired read of a
+  stream whose partner holds for it at a frame start, each only when
+  neither fill is below its value at the decision before. The backlog
+  starts at 0, and a flush of either stream sets it to 0.
 - The words a stream holds when it is declared absent (its fill at that
   decision) are read as if inside a frame. They never hold, pair or set the
   position. A flush clears their count.

@@ -648,8 +648,15 @@ Backlog
    stream is just readable), plus the waits since that read: the slots the
    pair skipped, and the slots in which an unpaired stream held with the
    partner's position known and the partner unreadable. A measuring read
-   is a paired read (a formation included) at which neither fill is lower
-   than at the decision before. A stream whose source has stopped is still
+   is a read at which neither fill is lower than at the decision before,
+   and which is either a paired read (a formation included) or an unpaired
+   read of a stream whose partner holds for it at a frame start. The
+   second kind matters for a source slower than ``core_clk / 4``: its
+   stream is unreadable in some slots of its partner's hold, and those
+   slots add to the holding stream only words of the skew, which the
+   formation measures. Without it they would add up over the hold and over
+   every later hold, since no paired read comes to clear them, and the pair
+   would never form. A stream whose source has stopped is still
    read paired while it drains to 17 words, against words that its partner
    keeps, and its falling fill would hide the backlog. A hold for a
    partner whose position is unknown is no wait of the backlog, since that
@@ -664,7 +671,8 @@ Backlog
    the few in flight, under the 248 at which the write side refuses. A
    backlog of 15 also ends every later short gap of a partner with a break,
    and the pair forms again on the next common frame. A source slower than
-   ``core_clk / 4`` drains the backlog, and the full wait returns.
+   ``core_clk / 4`` drains the backlog once the pair has formed, and the
+   full wait returns.
 
 When a pair forms, the references of both delay lines are cleared, including
 those that updates still pending need, so those updates change nothing. The
