@@ -82,7 +82,7 @@ report_sram_read_offsets after
 # read side's memory_address registers saw 175 ps at the typical corner, against 150 ps, and
 # 240 ps at the slow corner. A tree buffer whose loads see more than 0.19 ns at the slow corner
 # becomes an sg13g2_buf_16.
-set strong_leaves 0
+set strong_leaves {}
 foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
     set db_net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
@@ -95,10 +95,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
     }
     if {$worst > 0.19} {
         replace_cell $cell sg13g2_buf_16
-        incr strong_leaves
+        lappend strong_leaves [get_full_name $cell]
     }
 }
-puts "ECO: $strong_leaves clock buffers over 0.19 ns at their loads sized to sg13g2_buf_16"
+puts "ECO: [llength $strong_leaves] clock buffers over 0.19 ns at their loads sized to sg13g2_buf_16"
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # ELECTRICAL AND TIMING REPAIR
@@ -142,6 +142,36 @@ foreach inst [$channel_group getInsts] {
     }
 }
 legalize_changed_cells $joined
+
+# SIZED CLOCK BUFFERS
+# The legalization sends back a resized cell that moves over 10 um, which suits the dense
+# canceller's logic but not a tree buffer: in the build of 42cf9e7 the leaf of
+# u_buffer_read/memory_address went back to sg13g2_buf_8 and its 9 registers saw 183 ps at the
+# typical corner. A sized tree buffer that went back is sized again and legalized wherever the
+# placer puts it, since its net is routed anew in any case.
+set block [ord::get_db_block]
+set resized_again {}
+set moved_from [dict create]
+foreach name $strong_leaves {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+        lassign [$inst getLocation] x y
+        dict set moved_from $name [list $x $y]
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend resized_again $inst
+    }
+}
+if {[llength $resized_again] > 0} {
+    legalize_unlocked [concat $joined $resized_again]
+    check_placement -verbose
+}
+foreach inst $resized_again {
+    lassign [dict get $moved_from [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    puts [format "ECO: %s sized to sg13g2_buf_16 again, moved %.1f um" [$inst getName] \
+              [expr {[ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]]
+}
+puts "ECO: [llength $resized_again] of [llength $strong_leaves] sized clock buffers sized again after legalization"
 
 global_route_changed_nets $::env(REPORTS)
 keep_trunk_rule
