@@ -151,6 +151,116 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 report_eco_figures $::env(CORNERS)
 
+# USEFUL SKEW ON THE ROUTED PARASITICS
+# The tree stage delays the exchange's rescale gates on placement estimates, and the routed top
+# of 42cf9e7 still missed setup by 0.151 ns from the scale table into the rescale registers. The
+# configuration decoder's gates, which hang on a chain from the tree's root, came close behind
+# in the ECO's estimate (-0.230 ns at the CRC registers). Each rescale gate, and each far buffer
+# on such a chain, gets one more sg13g2_buf_16 ahead of its clock pin while the worst setup into
+# its registers is under 0.05 ns and the worst setup out of them is at least 0.3 ns better, up
+# to three a cell in a round. Hold repair below then mends the paths into them.
+proc skew_candidates {} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match *u_rescale/u_sample_gate/u_cell $name]} {
+            lappend candidates [$inst findITerm CLK]
+        } elseif {[regexp {_far(_[0-9]+)?$} $name]} {
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match "${name}_chain_*" [[$driver getInst] getName]]} {
+                lappend candidates [$inst findITerm A]
+            }
+        }
+    }
+    return $candidates
+}
+
+proc clocked_registers {inst} {
+    set registers {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set next [$load getInst]
+                set master [$next getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp {^sg13g2_(buf_|inv_|slgcp|lgcp)} [$master getName]]} {
+                    lappend queue $next
+                } elseif {[$master isSequential]} {
+                    lappend registers [$next getName]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc worst_path_slack {args} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 {*}$args] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc delay_clock_pin {iterm} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst eco_skew_buffer_$index] ne "NULL"} {
+        incr index
+    }
+    set name eco_skew_buffer_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+    $buffer setPlacementStatus PLACED
+    return $name
+}
+
+set sta_registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set sta_registers [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set skew_buffers 0
+for {set step 0} {$step < 3} {incr step} {
+    set delayed 0
+    foreach iterm [skew_candidates] {
+        set cells {}
+        foreach name [clocked_registers [$iterm getInst]] {
+            if {[dict exists $sta_registers $name]} {
+                lappend cells [dict get $sta_registers $name]
+            }
+        }
+        if {[llength $cells] == 0} continue
+        set data_pins [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+        set into [worst_path_slack -to $data_pins]
+        set out [worst_path_slack -from $cells]
+        if {$into < 0.05 && $out - $into >= 0.3} {
+            set buffer [delay_clock_pin $iterm]
+            puts [format "ECO skew: %s ahead of %s, setup into its %d registers %.3f ns, out of them %.3f ns" \
+                $buffer [[$iterm getInst] getName] [llength $cells] $into $out]
+            incr delayed
+        }
+    }
+    if {$delayed == 0} break
+    incr skew_buffers $delayed
+    read_route_parasitics $::env(SPEF) $::env(CORNERS)
+}
+puts "ECO skew: $skew_buffers clock buffers added ahead of rescale gates and far buffers"
+
 
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells and swaps pins, so that it changes no net's pins but its own.
