@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_switch +then=partner_step,step_window_formation",
-      "+test=skew +then=skew_short_frames,skew_long_frames,wrong_seq",
+      "+test=skew +then=skew_short_frames,skew_long_frames,wrong_seq,slow_sources_skew",
       "+test=partner_stop +then=dropout_skew,dropout_return,dropout_repeated",
       "+test=config",
       "+test=tag_errors",

@@ -925,6 +925,58 @@ def case_hold_wait_backlog():
         streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
 
 
+def formed_once(frame, last_frame):
+    """Case check: per carrier, the pair forms on a frame start no later than last_frame and never breaks."""
+    def check(case, top, plan):
+        for carrier in range(2):
+            actions = plan.actions[carrier]
+            events = [action for action in actions if action[0] in ("form", "break")]
+            if events != [("form",)]:
+                raise ModelError("%s: carrier %d pairs as %r" % (case.name, carrier, events[:6]))
+            formation = actions.index(("form",))
+            late = [action for action in actions[formation:] if action[0] == "absent"]
+            if late:
+                raise ModelError("%s: carrier %d declares %d absences after the formation"
+                                 % (case.name, carrier, len(late)))
+            stream = case.streams[2 * carrier]
+            first = next(index for index, paired, _ in top.trace[2 * carrier] if paired)
+            if stream.times[first] > last_frame * frame:
+                raise ModelError("%s: carrier %d forms at symbol %d" % (case.name, carrier, stream.times[first]))
+    return check
+
+
+def case_slow_sources_skew():
+    # Every demodulator sends one word every fourth rx cycle (28 Msym/s), below the slot rate,
+    # so the lagging stream is unreadable in about one slot in five while its partner holds at
+    # frame 0. Those slots must not end the hold as backlog waits.
+    length = 100
+    count = 2000
+    prelude = frames((0, 0), (0, 0), length=length)
+    carrier0 = Carrier(2401, prelude, frames(*random_modes(2403, 21, share=0.2), length=length))
+    carrier1 = Carrier(2402, prelude, frames(*random_modes(2404, 21, share=0.2), length=length))
+    pacing = [[3 + phase + cycle for cycle in paced(count, 4)] for phase in (0, 2, 1, 3)]
+    streams = []
+    streams += carrier_streams(carrier0, -200, count, pacing[:2])
+    streams += carrier_streams(carrier1, 200, count, pacing[2:])
+
+    # The lagging streams run on to the last symbol of the leading ones, so the pairs end formed.
+    for lagging in (streams[0], streams[3]):
+        lagging.times += list(range(count - 200, count))
+        lagging.cycles += [lagging.cycles[-1] + 4 * (j + 1) for j in range(200)]
+    return Case(
+        "slow_sources_skew",
+        "Every stream at 28 Msym/s, one word after every 3 idle rx cycles, with 100-symbol frames and "
+        "each polarization picking a new mode on about one frame in five. Stream 1 is 200 symbols "
+        "ahead of stream 0 and stream 2 200 symbols ahead of stream 3, and all four start together, "
+        "each lagging stream two frames earlier in the transmitted sequence. The leading stream must "
+        "hold at frame 0 while the lagging one, unreadable in about one slot in five, reads up to it. "
+        "The generator checks that each pair forms on frame 0 and never breaks. Every paired read "
+        "must take both copies of one symbol and no word may be refused. On the RTL of 2e39ac4, which "
+        "counts those slots as waits of the backlog, stream 2 differs from FEC word 5 on.",
+        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, PAIR_STATE, 1)],
+        check=formed_once(length, 0))
+
+
 def case_wrong_seq():
     # The leading stream of each carrier sends seq 3 on the frame start of frame 2, before the
     # lagging stream has a position. That frame start is read as inside a frame.
@@ -977,7 +1029,8 @@ CASE_BUILDERS = (case_workload, case_mode_switch, case_skew, case_partner_stop, 
                  case_reset_core_after, case_tables, case_saturation, case_combiner_limits,
                  case_rx_reset_minimum, case_formation_clear,
                  case_partner_step, case_skew_short_frames, case_skew_long_frames, case_dropout_return,
-                 case_wrong_seq, case_step_window_formation, case_dropout_repeated, case_hold_wait_backlog)
+                 case_wrong_seq, case_step_window_formation, case_dropout_repeated, case_hold_wait_backlog,
+                 case_slow_sources_skew)
 
 
 # RUNNING A CASE

@@ -1188,11 +1188,12 @@ module ratsnake_xpic_tb;
     endtask
 
     function automatic bit known_test(string name);
-        string names [24] = '{"workload", "mode_switch", "skew", "partner_stop", "dropout_skew", "config",
+        string names [25] = '{"workload", "mode_switch", "skew", "partner_stop", "dropout_skew", "config",
                               "tag_errors", "lookahead_drain", "overflow", "reset_rx", "reset_core", "tables",
                               "saturation", "combiner_limits", "rx_reset_minimum", "formation_clear",
                               "partner_step", "skew_short_frames", "skew_long_frames", "dropout_return",
-                              "wrong_seq", "step_window_formation", "dropout_repeated", "hold_wait_backlog"};
+                              "wrong_seq", "step_window_formation", "dropout_repeated", "hold_wait_backlog",
+                              "slow_sources_skew"};
         foreach (names[i])
             if (name == names[i])
                 return 1'b1;

@@ -10,7 +10,7 @@ period_ns=7.142
 # A run is a case, or a case and follow-on cases, each after a core reset (+then=A,B),
 # which keeps the list within the twelve runs that sign-off takes.
 runs=(workload "mode_switch +then=partner_step,step_window_formation"
-      "skew +then=skew_short_frames,skew_long_frames,wrong_seq"
+      "skew +then=skew_short_frames,skew_long_frames,wrong_seq,slow_sources_skew"
       "partner_stop +then=dropout_skew,dropout_return,dropout_repeated" config tag_errors lookahead_drain overflow
       "reset_rx +then=rx_reset_minimum,formation_clear" reset_core tables "saturation +then=combiner_limits,hold_wait_backlog")
 if [ $# -gt 0 ]; then
