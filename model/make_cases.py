@@ -882,47 +882,63 @@ def case_dropout_repeated():
         check=formed_after_each_dropout(dropouts))
 
 
-def case_hold_wait_backlog():
-    # The lagging stream of each carrier starts on the frame start one frame behind, 26 rx cycles
-    # after its partner, which then already holds at its first frame start. Each pause of the slow
-    # words that follow is shorter than four slots, so only the backlog can end the wait, in the
-    # gap before the fifth 13-cycle word.
-    #
-    # The lagging stream reads each word as soon as it is visible, so the hold-waits before each of
-    # its reads are set by the arrival times to within one slot. The spacing keeps the count at 13
-    # to 15 when the fourth slow word is read and at 16 or more when the fifth is, so the declaration
-    # falls between the same two reads under every timing. The 30 words at 3 rx cycles then give the
-    # lagging stream a spare word, because the backlog stays at 15 until the pair forms and any
-    # late word at the rate bound would end the next hold at once.
-    def slowing(first):
-        def period(k):
-            if k == first:
-                return 8
-            if first < k <= first + 5:
-                return 13
-            if first + 5 < k <= first + 35:
-                return 3.0
-            return BOUND
-        return period
+def formed_after_return(frame, formations):
+    """Case check: per carrier, the frame on whose start the pair forms again after the dropout."""
+    def check(case, top, plan):
+        for carrier, expected in enumerate(formations):
+            stream = case.streams[2 * carrier]
+            starts = []
+            previous = False
+            for index, paired, _ in top.trace[2 * carrier]:
+                if paired and not previous:
+                    starts.append(stream.times[index] // frame)
+                previous = paired
+            if starts != expected:
+                raise ModelError("%s: carrier %d forms on frames %r" % (case.name, carrier, starts))
+    return check
 
-    count = 1300
-    carrier0 = Carrier(2301, frames((1, 1), length=100), frames(*random_modes(2303, 14), length=100))
-    carrier1 = Carrier(2302, frames((3, 3), length=128), frames(*random_modes(2304, 11), length=128))
+
+def case_hold_wait_backlog():
+    # Each leading stream holds at frame 0 while its partner reads the two frames before it. The
+    # lagging source runs at 28 Msym/s for 54 words and then catches up with 36 words 2 rx cycles
+    # apart, so its unpaired reads during the hold measure a backlog of 14. It then stops for 700
+    # symbols. Reads of a falling fill measure nothing, so the first slot in which it is unreadable
+    # brings the backlog to 15 and the next one declares it absent.
+    #
+    # Without the hold-waits in the backlog the wait lasts 16 slots and the leading buffer keeps 15
+    # more words. When the partner returns the leading stream is then less than a frame ahead of it,
+    # and the pair forms on frame 7 instead of 8. The stop lies in the middle of the span of stop
+    # points for which both outcomes hold under every timing.
+    def catching_up(k):
+        if k < 54:
+            return 4
+        if k < 90:
+            return 2
+        return BOUND
+
+    length = 100
+    count = 1500
+    prelude = frames((1, 1), (1, 1), length=length)
+    carrier0 = Carrier(2301, prelude, frames(*random_modes(2303, 16), length=length))
+    carrier1 = Carrier(2302, prelude, frames(*random_modes(2304, 16), length=length))
     streams = []
-    streams += carrier_streams(carrier0, 100, count, [paced(count, BOUND, 0.6), paced(count, slowing(40), 0.1)])
-    streams += carrier_streams(carrier1, -128, count, [paced(count, slowing(52), 0.4), paced(count, BOUND, 0.9)])
+    streams += carrier_streams(carrier0, 200, count, [paced(count, BOUND, 0.6), paced(count, catching_up, 0.1)])
+    streams += carrier_streams(carrier1, -200, count, [paced(count, catching_up, 0.4), paced(count, BOUND, 0.9)])
     for lagging in (streams[1], streams[2]):
-        lagging.cycles = [cycle + 26 for cycle in lagging.cycles]
+        lagging.remove(-107, -107 + 700)
     return Case(
         "hold_wait_backlog",
-        "Stream 1 one 100-symbol frame behind stream 0 and stream 2 one 128-symbol frame behind stream 3, "
-        "each lagging stream starting on a frame start 26 rx cycles after its partner, then sending one "
-        "word 8 rx cycles after the last and five 13 cycles apart while the leading stream holds at its "
-        "first frame start. The unreadable slots in between bring the backlog to 15 before the sixteenth "
-        "slot of any single wait, so the leading stream must declare its partner absent and the pair "
-        "forms one frame later. This is the test for the hold-waits in the backlog. With them left out "
-        "the pair forms on the first frame and the RTL differs from FEC word 6 of stream 0 on.",
-        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)])
+        "Stream 1 200 symbols behind stream 0 and stream 2 200 symbols behind stream 3, with 100-symbol "
+        "frames and all four streams starting together, each lagging one on the frame start two frames "
+        "back. While the leading stream holds at frame 0, the lagging one runs at 28 Msym/s for 54 words "
+        "and then catches up with 36 words 2 rx cycles apart, so that its reads measure a backlog of 14. "
+        "It then stops 107 symbols before frame 0 for 700 symbols. Its first unreadable slot brings the "
+        "backlog to 15, so the leading stream declares it absent in the next one, and after its return "
+        "the pair forms on frame 8. This is the test for the hold-waits in the backlog. With them left "
+        "out the wait lasts 16 slots, the leading buffer keeps 15 more words, the pair forms on frame 7 "
+        "and the RTL differs from FEC word 705 of stream 0 on.",
+        streams, phase1=[read_packet(1, STATUS, 2), read_packet(2, FRAME_COUNT, 4)],
+        check=formed_after_return(length, ([8], [8])))
 
 
 def formed_once(frame, last_frame):
