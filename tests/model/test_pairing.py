@@ -1,7 +1,8 @@
 import pytest
 
 import xpic_model
-from traffic import frame_symbols, identity, paired_partners, schedule
+from traffic import (arrival_cycle, every_fourth_cycle, frame_symbols, identity, nine_in_32_cycles, paired_partners,
+                     schedule)
 from xpic_model import PairControl, Timing, XpicTop, make_word, plan_reads, to_signed
 
 FRAME = 128
@@ -371,3 +372,89 @@ def test_hold_against_known_position_ends_at_once(recorded):
     assert plan.lost == [0, 0, 0, 0]
     assert absence_waits(recorded[0]) == [(1, 15, (1,))]
     assert unpaired_waits(recorded[0]) == [(0, 15, (0,)), (0, 0, (0,))]
+
+
+# SLOW SOURCES UNDER SKEW
+# A source below core_clk / 4 leaves the lagging stream unreadable in some slots while its
+# partner holds at a frame start. Its reads in between measure the backlog, so those slots
+# never add up to a declaration and the pair forms.
+def run_slow(frame, skew, cycle_of, count, gaps=((), ())):
+    """One carrier, each stream from frame 0, V's copy of every symbol skew symbols after H's."""
+    base = 300
+    rx = [schedule(frame_symbols(0, count, frame, mode_cycle), base + (skew if x else 0), gaps[x], cycle_of)
+          for x in (0, 1)]
+    top = XpicTop()
+    plan = top.run_traffic(rx + [[], []])
+    return top, plan
+
+
+@pytest.mark.parametrize("frame", [64, 100, 1024])
+@pytest.mark.parametrize("cycle_of, skew", [(every_fourth_cycle, skew) for skew in (100, 150, 200, -100, -150, -200)]
+                         + [(nine_in_32_cycles, skew) for skew in (150, 200, -150, -200)])
+def test_slow_sources_pair_and_stay_paired(cycle_of, skew, frame):
+    top, plan = run_slow(frame, skew, cycle_of, count=max(2000, 4 * frame + 600))
+    check_same_frame(top, plan)
+
+    first = identity(paired_partners(top, plan, 0)[0][0])
+    assert first[0] == 0 and first[1] <= -(-abs(skew) // frame) + 2
+    for stream in (0, 1):
+        flags = [paired for _, paired, _ in top.trace[stream]]
+        assert all(flags[flags.index(True):])
+    formation = plan.actions[0].index(("form",))
+    assert not [action for action in plan.actions[0][formation:] if action[0] in ("absent", "break")]
+
+
+# Dropouts of at least 625 symbols, each ending 5 symbols after a frame start. The next one
+# starts 600 symbols later, or 40 symbols later, before the next frame start and so before
+# the pair can form again.
+DROPOUT_RUNS = [
+    (150, 100, arrival_cycle, (0, 1, 0), (False, True)),
+    (-200, 100, arrival_cycle, (1, 0, 1, 0), (True, False, True)),
+    (200, 128, arrival_cycle, (0, 0, 1, 1, 0), (True, False, True, False)),
+    (-175, 100, arrival_cycle, (1, 1, 0, 0, 1, 0), (False, True, False, True, True)),
+    (200, 100, every_fourth_cycle, (1, 0, 1), (True, True)),
+    (-150, 64, every_fourth_cycle, (0, 1, 1, 0, 1, 0), (True, False, True, False, True)),
+    (180, 100, nine_in_32_cycles, (0, 1, 0, 1), (False, True, True)),
+]
+
+
+@pytest.mark.parametrize("skew, frame, cycle_of, order, quick", DROPOUT_RUNS)
+def test_dropouts_refuse_no_word(skew, frame, cycle_of, order, quick):
+    gaps = [[], []]
+    start = 1537
+    for number, stream in enumerate(order):
+        stop = -(-(start + 620) // frame) * frame + 5
+        gaps[stream].append((start, stop))
+        start = stop + (40 if number < len(quick) and quick[number] else 600)
+    count = start + 1500
+    top, plan = run_slow(frame, skew, cycle_of, count, gaps)
+    check_same_frame(top, plan)
+    assert max(plan.peak) <= abs(skew) + BACKLOG_PEAK
+
+    # A quick dropout starts before any symbol after the return is read paired.
+    paired = {identity(own)[1] * frame + identity(own)[0] for own, _ in paired_partners(top, plan, 0)}
+    dropouts = sorted(gap for stream in (0, 1) for gap in gaps[stream])
+    for (_, stop), (following, _), fast in zip(dropouts, dropouts[1:], quick):
+        assert fast == (not any(stop <= symbol < following for symbol in paired))
+
+
+def test_hold_waits_add_to_measured_backlog(recorded):
+    # H holds at frame 0 while V, 200 symbols behind, reads the two frames before it. V runs at
+    # 28 Msym/s for 54 words and catches up with 36 words 2 rx cycles apart, so its reads during
+    # the hold measure a backlog of 14. V then stops for 700 symbols. Its draining reads measure
+    # nothing, and one slot with V unreadable brings the backlog to 15, so H declares V absent in
+    # the next. H then keeps 15 words fewer than a wait of 16 slots would leave, and runs more
+    # than a frame ahead of V when V returns, so the pair forms on frame 8 and not on frame 7.
+    frame = 100
+    periods = [4] * 54 + [2] * 36 + [3.2] * 1600
+    start = [round(sum(periods[:k])) for k in range(len(periods))]
+    rx = [schedule(frame_symbols(0, 1500, frame, mode_cycle), 0),
+          schedule(frame_symbols(-200, 1300, frame, mode_cycle), 0, ((-107, 593),),
+                   lambda index, delay: start[index + 200])]
+    top = XpicTop()
+    plan = top.run_traffic(rx + [[], []])
+    assert plan.lost == [0, 0, 0, 0]
+    assert plan.peak[1] == 17 + 14
+    assert unpaired_waits(recorded[0]) == [(0, 1, (0,))]
+    first = identity(paired_partners(top, plan, 0)[0][0])
+    assert first == (0, 8)

@@ -44,14 +44,24 @@ def arrival_cycle(index, delay):
     return (index + delay) * 16 // 5
 
 
-def schedule(symbols, delay, gaps=()):
+def every_fourth_cycle(index, delay):
+    """One symbol every 4 rx cycles (28 Msym/s)."""
+    return 4 * (index + delay)
+
+
+def nine_in_32_cycles(index, delay):
+    """A symbol at each rx cycle e at which floor(9e/32) changes (31.5 Msym/s)."""
+    return -(-32 * (index + delay) // 9)
+
+
+def schedule(symbols, delay, gaps=(), cycle_of=arrival_cycle):
     """rx entries (idle, word) of the symbols that arrive, delay symbols late, none in the gaps."""
     entries = []
     previous = -1
     for index, word in symbols:
         if any(start <= index < stop for start, stop in gaps):
             continue
-        cycle = arrival_cycle(index, delay)
+        cycle = cycle_of(index, delay)
         entries.append((cycle - previous - 1, word))
         previous = cycle
     return entries
