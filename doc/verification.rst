@@ -178,11 +178,11 @@ Runs
 ----
 
 The twelve runs are named after their first case folders. The sign-off
-command takes at most twelve runs, so twelve more cases ride in five of them
+command takes at most twelve runs, so thirteen more cases ride in five of them
 as follow-on cases (``+then``, see above):
 
 - ``mode_switch +then=partner_step,step_window_formation``
-- ``skew +then=skew_short_frames,skew_long_frames,wrong_seq``
+- ``skew +then=skew_short_frames,skew_long_frames,wrong_seq,slow_sources_skew``
 - ``partner_stop +then=dropout_skew,dropout_return,dropout_repeated``
 - ``reset_rx +then=rx_reset_minimum,formation_clear``
 - ``saturation +then=combiner_limits,hold_wait_backlog``
@@ -195,8 +195,11 @@ RTL of commit f8cb6f9, before those rules (see Checks seen to fail).
 fail on the RTL of commit 14ae445, before the frame start out of sequence
 and the step window's restart. ``dropout_repeated`` covers finding P3 and
 fails on the RTL of commit b8016af, before the pair's backlog.
-``hold_wait_backlog`` covers the holds that count in the backlog, and fails
-on a copy of the RTL that leaves them out (top mutant 102).
+``slow_sources_skew`` covers sources slower than ``core_clk / 4`` under
+skew, and fails on the RTL of commit 2e39ac4, before the unpaired reads that
+measure the backlog. ``hold_wait_backlog`` covers the holds that count in
+the backlog, and fails on a copy of the RTL that leaves them out (top mutant
+102).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +255,19 @@ on a copy of the RTL that leaves them out (top mutant 102).
        before the pair forms. No word may be refused, and every paired read
        takes both copies of one symbol.
      - P1
+   * - ``slow_sources_skew``, after ``wrong_seq``
+     - every stream, whole run
+     - Every source at 28 Msym/s (one word every fourth ``rx_clk`` cycle)
+       with 100-symbol frames and modes picked at random, stream 1 200
+       symbols ahead of stream 0 and stream 2 200 symbols ahead of stream
+       3. All four start together, so each leading stream holds at frame 0
+       while its partner, unreadable in about one slot in five, reads the
+       two frames before it. The generator checks that each pair forms on
+       frame 0 and never breaks, and ``PAIR_STATE`` is read at the end. On
+       the RTL of 2e39ac4 those unreadable slots add up as waits of the
+       backlog and end every hold early, and stream 2 differs from FEC word
+       5 on. The model with that rule never pairs either carrier.
+     - R5, P3
    * - ``partner_stop``
      - every stream, whole run
      - A stream stopped for more than 2,000 ``rx_clk`` cycles and resumed,
@@ -289,16 +305,17 @@ on a copy of the RTL that leaves them out (top mutant 102).
    * - ``hold_wait_backlog``, after ``combiner_limits``
      - every stream, whole run
      - The test for the hold-waits in the pair's backlog. On each carrier
-       the lagging stream starts on the frame start one frame behind,
-       26 rx cycles after its partner, which already holds at its first
-       frame start. The lagging stream then sends one word 8 rx cycles
-       after the last and five 13 cycles apart. No single wait reaches 16
-       slots, but the unreadable slots add up to a backlog of 15 before the
-       fifth slow word, so the leading stream declares its partner absent
-       and the pair forms one frame later. The generator checks that the
-       reads are the same under every timing variant. With the hold-waits
-       left out of the backlog (``pair_control.sv``) the pair forms on the
-       first frame and stream 0 differs from FEC word 6 on.
+       the lagging stream is 200 symbols behind and reads the two frames
+       before frame 0 while its partner holds there. It runs at 28 Msym/s
+       for 54 words and then catches up with 36 words 2 ``rx_clk`` cycles
+       apart, so its unpaired reads measure a backlog of 14, and it then
+       stops for 700 symbols. Its draining reads measure nothing, so one
+       unreadable slot brings the backlog to 15 and the next declares it
+       absent. The leading stream is then more than a frame ahead when its
+       partner returns, and the pair forms on frame 8, which the generator
+       checks. With the hold-waits left out of ``wait_total``
+       (``pair_control.sv``) the wait lasts 16 slots, the pair forms on
+       frame 7 and stream 0 differs from FEC word 705 on.
      - P3
    * - ``config``
      - every stream, whole run
@@ -853,6 +870,23 @@ RTL does not have. The first failing line of each run is quoted in short.
      - ``saturation`` with ``+then=combiner_limits``
      - ``saturation`` passes. ``combiner_limits``: stream 0 output: FEC
        word 190: expected 10800800, got 10800b63
+   * - RTL of commit 2e39ac4, where a hold for a readable but slow partner
+       counts its unreadable slots as waits of the backlog
+     - ``skew`` with ``+then=skew_short_frames,skew_long_frames,wrong_seq,slow_sources_skew``
+     - ``skew`` and the three follow-on cases before it pass.
+       ``slow_sources_skew``: stream 2 output: FEC word 5: expected
+       00d833a9, got 00d833aa
+   * - RTL with the hold-waits left out of ``wait_total``
+       (``pair_control.sv``, top mutant 102)
+     - ``saturation`` with ``+then=combiner_limits,hold_wait_backlog``
+     - ``hold_wait_backlog``: stream 0 output: FEC word 705: expected
+       70baa7ff, got 70bae7fd. The same run with the case as it stood at
+       commit a3e0aab passes
+   * - Generator with the model of 2e39ac4, or with the hold-waits left out
+       of the model's backlog
+     - case generator
+     - slow_sources_skew: carrier 0 pairs as []; hold_wait_backlog: carrier
+       0 forms on frames [7]
    * - Generator with a step window kept across a formation
      - case generator
      - AssertionError: step_window_formation: three partner modes in one
@@ -977,6 +1011,18 @@ before, and 108 below. Mutant 102, which left the unpaired holds out of the
 backlog, survived the first run of that RTL and is caught by
 ``hold_wait_backlog``.
 
+The unpaired reads that measure the backlog changed the pair controller
+again (commit a3e0aab). With ``slow_sources_skew`` added and
+``hold_wait_backlog`` rewritten, the top's run on that RTL passed every group
+with the same figures: bench 16 of 16 items, lines 98.948% (1505 of 1521),
+branches 97.799% (622 of 636), mutants 27 of 30 (1 proved equivalent) and 18
+of 20 control (1 set aside, 105). The survivors are 7, 15, 29, 103 and 108.
+Mutant 102 is caught by ``hold_wait_backlog``. The case as regenerated in
+a3e0aab no longer reached it. Every read of the lagging stream during its
+partner's hold now measures the backlog, so the slow words of that case
+never added up, and a scratch copy of the RTL with the hold-waits left out
+passed it.
+
 The partition is tested where it stands, as the four instances of the top's
 bench, so both levels run the same twelve runs. The survivors of the
 010b719 runs are listed below with the reason that no run catches them, or
@@ -1039,7 +1085,7 @@ the check that now does.
      - no port shows it
    * - top
      - 108 (control)
-     - ``pair_control.sv:235``, ``g_carrier[1].u_pair_control``
+     - ``pair_control.sv:245``, ``g_carrier[1].u_pair_control``
      - bit 0 of the increment of ``skip_count_q`` inverted, so the count
        of skipped slots in a row stays at 0
      - equivalent: the waits since the last measuring read are never fewer
@@ -1218,7 +1264,7 @@ From the project root::
     tests/bench/run_bench.sh                 # every run
     tests/bench/run_bench.sh reset_rx        # some runs
     tests/bench/run_bench.sh dropout_skew    # a follow-on case on its own
-    tests/bench/run_bench.sh "skew +then=skew_short_frames,skew_long_frames,wrong_seq"
+    tests/bench/run_bench.sh "skew +then=skew_short_frames,skew_long_frames,wrong_seq,slow_sources_skew"
     tests/fourstate/run.sh
 
 The bench is built in ``build/bench/``, or in the folder given by
