@@ -511,3 +511,29 @@ led to them are in ``runs/pairing_faults.rst``.
        modes. A larger step shift for those pairs would slow the
        convergence eightfold.
      - The model's step study (``runs/pairing_faults.rst``).
+   * - P5
+     - Both demodulators of a carrier slower than ``core_clk / 4`` (28 and
+       31.5 Msym/s) with 100 to 200 symbols of skew. The lagging stream is
+       unreadable in some slots of its partner's hold, each such slot
+       counted as a wait of the backlog, and with no paired read to clear
+       them every hold ended early. The pair never formed.
+     - major
+     - An unpaired read of a stream whose partner holds for it at a frame
+       start measures the backlog, as a paired read does, while neither
+       fill falls (the specification's Pairing section).
+     - Fixed. Case ``slow_sources_skew`` (after ``wrong_seq``), which fails
+       on the RTL of 2e39ac4, the model's slow-source tests, and the
+       rewritten ``hold_wait_backlog``.
+   * - P6
+     - A stream stops with a frame start among its last words while its
+       partner reads on (no hold, so no absence is declared), and returns
+       700 symbols later. In the model, with 128-symbol frames and 200
+       symbols of skew, its kept frame start (``seq`` 7) pairs with the
+       partner's frame of the same ``seq`` eight frames later, and stream
+       0 then refuses 224 words.
+     - moderate
+     - None yet. Seen in the model only, on traffic that no case or test
+       holds, and not run on the RTL. A rule in the specification's
+       Pairing section for words kept across a stop that no hold saw is
+       needed first.
+     - Open.
