@@ -80,25 +80,69 @@ report_sram_read_offsets after
 # CLOCK LEAVES OVER THE TRANSITION LIMIT
 # The tree's sg13g2_buf_8 can spread a leaf's sinks over 100 um: in the first build with it the
 # read side's memory_address registers saw 175 ps at the typical corner, against 150 ps, and
-# 240 ps at the slow corner. A tree buffer whose loads see more than 0.19 ns at the slow corner
-# becomes an sg13g2_buf_16.
+# 240 ps at the slow corner. A leaf buffer whose registers see more than 0.19 ns at the slow
+# corner becomes an sg13g2_buf_16. Where its registers stand over 60 um from it, a new
+# sg13g2_buf_16 at their centre drives them instead, on a net of their own. The memory_address
+# registers lie above the tap SRAM and their leaf buffer below it, and the SRAM blocks the
+# upright layers, so their net goes round the SRAM's end: about 900 um of wire for 140 um of
+# span. Sized to sg13g2_buf_16, the leaf of 726a8d4 still gave them 217 ps at the typical
+# corner.
 set strong_leaves {}
+set leaf_repeaters 0
 foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
-    set db_net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
+    set inst [sta::sta_to_db_inst $cell]
+    set db_net [[$inst findITerm X] getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
         continue
     }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set registers {}
     set worst 0.0
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers $iterm
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
     }
-    if {$worst > 0.19} {
+    if {[llength $registers] == 0} {
+        continue
+    }
+    if {$worst <= 0.19} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    lassign [$inst getLocation] bx by
+    if {[ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $by)}]] > 60.0} {
+        set block [ord::get_db_block]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_leaf_repeater_$leaf_repeaters]
+        set net [odb::dbNet_create $block eco_leaf_repeater_net_$leaf_repeaters]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $db_net
+        [$repeater findITerm X] connect $net
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        puts [format "ECO: %d registers of %s at %.3f ns behind eco_leaf_repeater_%d, %.1f um from the leaf buffer" \
+            [llength $registers] [$inst getName] $worst $leaf_repeaters [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $by)}]]]
+        incr leaf_repeaters
+    } else {
         replace_cell $cell sg13g2_buf_16
         lappend strong_leaves [get_full_name $cell]
     }
 }
-puts "ECO: [llength $strong_leaves] clock buffers over 0.19 ns at their loads sized to sg13g2_buf_16"
+puts "ECO: [llength $strong_leaves] leaf buffers over 0.19 ns at their registers sized to sg13g2_buf_16, $leaf_repeaters given a repeater at their registers"
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # ELECTRICAL AND TIMING REPAIR
