@@ -221,7 +221,11 @@ proc delay_clock_pin {iterm} {
     [$buffer findITerm A] connect [$iterm getNet]
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
+    # The pin leaves a held trunk for a net that waits for the trunk session, so the access
+    # point that the route stage stored on it is cleared: left on it, the router stopped with
+    # a segmentation fault in updateDbAccessPoints as it wrote its result.
     $iterm disconnect
+    $iterm clearPrefAccessPoints
     $iterm connect $net
     [$buffer findITerm X] connect $net
     lassign [[$iterm getInst] getLocation] x y
