@@ -109,6 +109,91 @@ set_propagated_clock [all_clocks]
 
 start_eco
 
+# NETS ACROSS A PARTITION
+# Where the stem is congested the global router can guide a net through a partition, whose
+# abstract blocks Metal1 to TopMetal1, and the detailed router then leaves shorts there: the
+# route stage of 124c078 left status_clear_mask[21] and u_config_decoder/_0578_ in
+# u_polarization1 and u_polarization3, and two trunks from the tree's root in u_polarization1.
+# Every net with a wire more than 4 um inside a partition loses its wire and guides here and is
+# routed again with the changed nets. Trunks among them go to the trunk session after the ECO.
+proc partition_interiors {margin} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "xpic_polarization"} continue
+        set box [$inst getBBox]
+        set inset [ord::microns_to_dbu $margin]
+        lappend boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                           [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+    return $boxes
+}
+
+proc overlaps_any {interiors x0 y0 x1 y1} {
+    foreach interior $interiors {
+        lassign $interior ix0 iy0 ix1 iy1
+        if {$x1 > $ix0 && $x0 < $ix1 && $y1 > $iy0 && $y0 < $iy1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc wire_inside {wire interiors} {
+    set paths [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $paths $wire
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set inside 0
+    while {!$inside && [odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[odb::dbShape_isVia $shape]} continue
+            if {[overlaps_any $interiors [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
+                     [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]]} {
+                set inside 1
+                break
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return $inside
+}
+
+proc nets_across_partitions {} {
+    set interiors [partition_interiors 4.0]
+    set crossing {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set guided 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[overlaps_any $interiors [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                set guided 1
+                break
+            }
+        }
+        if {$guided && [wire_inside [$net getWire] $interiors]} {
+            lappend crossing $net
+        }
+    }
+    return $crossing
+}
+
+set crossing [nets_across_partitions]
+foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    # A pin taken off and put back marks the net for the incremental global route.
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO: [llength $crossing] nets with wires inside a partition routed again: [lmap net $crossing {$net getName}]"
+
 # DRIVERS OF PARTITION INPUTS
 # repair_design leaves the nets into a partition's input pins as they are: on the rebuilt top
 # it kept the sg13g2_buf_1 drivers of config_data into the partitions, with up to 1.66 ns of
