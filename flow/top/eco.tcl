@@ -181,18 +181,39 @@ proc nets_across_partitions {} {
     return $crossing
 }
 
+# A signal net is marked for the incremental global route by a pin taken off and put back. The
+# incremental router gave a clock trunk so marked no guide, and the trunk session then left it
+# without a wire, so a trunk's pins move to a new net of the same kind instead.
+proc renew_clock_net {net} {
+    set block [ord::get_db_block]
+    set fresh [odb::dbNet_create $block [$net getName]_eco]
+    $fresh setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm clearPrefAccessPoints
+        $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    return $fresh
+}
+
 set crossing [nets_across_partitions]
+set renewed {}
 foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
     $net clearGuides
-    # A pin taken off and put back marks the net for the incremental global route.
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
+        lappend renewed [[renew_clock_net $net] getName]
+    } else {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend renewed [$net getName]
     }
 }
-puts "ECO: [llength $crossing] nets with wires inside a partition routed again: [lmap net $crossing {$net getName}]"
+puts "ECO: [llength $crossing] nets with wires inside a partition routed again: $renewed"
 
 # DRIVERS OF PARTITION INPUTS
 # repair_design leaves the nets into a partition's input pins as they are: on the rebuilt top
