@@ -114,8 +114,8 @@ start_eco
 # abstract blocks Metal1 to TopMetal1, and the detailed router then leaves shorts there: the
 # route stage of 124c078 left status_clear_mask[21] and u_config_decoder/_0578_ in
 # u_polarization1 and u_polarization3, and two trunks from the tree's root in u_polarization1.
-# Every net with a wire more than 4 um inside a partition loses its wire and guides here and is
-# routed again with the changed nets. Trunks among them go to the trunk session after the ECO.
+# Every net with a wire more than 4 um inside a partition is routed again with the changed
+# nets. Trunks among them go to the trunk session after the ECO.
 proc partition_interiors {margin} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -181,13 +181,14 @@ proc nets_across_partitions {} {
     return $crossing
 }
 
-# A signal net is marked for the incremental global route by a pin taken off and put back. The
-# incremental router gave a clock trunk so marked no guide, and the trunk session then left it
-# without a wire, so a trunk's pins move to a new net of the same kind instead.
-proc renew_clock_net {net} {
+# Each such net's pins move to a new net of the same kind, which the incremental global route
+# guides. Marked by a pin taken off and put back instead, a trunk got no guide and was left
+# without a wire, and a signal net lost its driver's access point and was left open. The moved
+# pins lose the access points that the route stage stored on them.
+proc renew_net {net index} {
     set block [ord::get_db_block]
-    set fresh [odb::dbNet_create $block [$net getName]_eco]
-    $fresh setSigType CLOCK
+    set fresh [odb::dbNet_create $block eco_reroute_net_$index]
+    $fresh setSigType [$net getSigType]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm clearPrefAccessPoints
@@ -199,19 +200,19 @@ proc renew_clock_net {net} {
 
 set crossing [nets_across_partitions]
 set renewed {}
+set index 0
 foreach net $crossing {
+    if {[llength [$net getBTerms]] > 0} {
+        error "ECO: [$net getName] runs inside a partition and has a port"
+    }
+    while {[[ord::get_db_block] findNet eco_reroute_net_$index] ne "NULL"} {
+        incr index
+    }
+    set name [$net getName]
     odb::dbWire_destroy [$net getWire]
     $net clearGuides
-    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
-        lappend renewed [[renew_clock_net $net] getName]
-    } else {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend renewed [$net getName]
-    }
+    set fresh [renew_net $net $index]
+    lappend renewed "$name as [$fresh getName]"
 }
 puts "ECO: [llength $crossing] nets with wires inside a partition routed again: $renewed"
 
