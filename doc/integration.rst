@@ -12,26 +12,27 @@ Metal1 to Metal5 and carries its supply on TopMetal1 and TopMetal2, so the
 chip routes nothing across it.
 
 The RTL delivered with these notes holds the repairs of pairing and of the
-update step (``runs/pairing_faults.rst``) and the pair's backlog, which
-keeps repeated dropouts from filling the input buffers
-(``runs/dropout_backlog.rst``). The backlog changes the top's pair
-controller only, and no port's timing. The last build that passes
-``signoff run`` at both levels (SIGNOFF PASS) is that of the design files
-of fccf3c6 (``runs/pairing_closure.rst``), whose pair controller has no
-backlog. The table gives its figures.
+update step (``runs/pairing_faults.rst``), the pair's backlog, which keeps
+repeated dropouts from filling the input buffers
+(``runs/dropout_backlog.rst``), and the measuring unpaired reads, which let
+a pair of slow sources form under skew (``runs/slow_pairing.rst``). Both
+change the top's pair controller only, and no port's timing. The last build
+that passes ``signoff run`` at both levels (SIGNOFF PASS) is that of the
+design files of fccf3c6 (``runs/pairing_closure.rst``), whose pair
+controller has neither. The table gives its figures.
 
-The current RTL and flow were built at both levels (design files of
-42cf9e7) and are not signed off. The partition's ``signoff run`` fails
-``clocks`` alone (9 register clock pins of one leaf at 183 ps at the
-typical corner, against 150 ps), with setup +0.083 ns, hold +0.034 ns,
-50.06 mW and 0.10% of IR drop, and its utilization ends at 56.5%. The top's
-fails ``slack`` by 0.151 ns at the slow corner (scale table into 12
-exchange rescale registers) and ``levels``, after the partition, and passes
-its other 28 checks. The hand-off views of this build are in
-``build/handoff/`` after ``make views``; its own checks were not all run.
-The figures below remain those of the signed-off builds they name. The block's outline, pins and partition placement
-are those of release 1.0, but the partition has five more input pins for
-the step correction, and its views differ.
+The current RTL was built at both levels. Its partition (design files of
+124c078) gives SIGNOFF PASS, with setup +0.081 ns, hold +0.034 ns, 50.10 mW
+and 56.5% utilization at the end. The top on its views (design files of
+102e022) is not signed off. Its ``signoff run`` passes setup (+0.071 ns),
+hold (+0.100 ns), clocks, electrical, antenna and IR drop, and fails
+``routing``, ``lvs`` and ``drc`` on four nets that the route stage left
+inside the partitions' blockages beside the stem (``runs/slow_pairing.rst``).
+The hand-off views of this build are
+in ``build/handoff/`` after ``make views``. The figures below remain those
+of the signed-off builds they name. The block's outline, pins and partition
+placement are those of release 1.0, but the partition has five more input
+pins for the step correction, and its views differ.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +60,19 @@ the step correction, and its views differ.
      - setup +0.055 ns, hold +0.081 ns, both modes met
 
 Items of the project's own checks stay open, each in ``signoff/pending``
-with its figure and cause, so the design is not released. On this build
-the flat ``core_clk`` skew in ``make clock-report`` is 0.820 ns against
-0.7 ns (3.800 ns of insertion), clock trunk segments leave Metal4 and
-Metal5 on 8 of 194 trunk nets in the partition and 5 of 253 at the top, and
-the partition's utilization ends at 57.8% against the check's 57%. R10 is
-met, since each SRAM clock arrives 0.037 to 0.092 ns before its capture
-registers, flat at the slow corner. The scan shift passes through every
-chain, and the kit's extra DRC rules over the top's own rows find no
-marker. The strict copy of the antenna deck over the whole top gives 31
-markers at ratios from 200.1 to 200.6, within the 220 that may stand, and
-stays open since its check allows none over 200.
+with its figure and cause, so the design is not released. On the build of
+102e022 the flat ``core_clk`` skew in ``make clock-report`` is 1.225 ns
+against 0.7 ns (4.147 ns of insertion), the latest sinks being the rescale
+registers behind their useful skew, and R10 is missed at the slow corner,
+the SRAM read clocks standing 0.066 to 0.148 ns before their capture
+registers. ``make flat-timing`` misses hold by 0.055 ns at 5 of the
+configuration decoder's input registers at the fast corner. Clock trunk
+segments leave Metal4 and Metal5 on 11 of 197 trunk nets in the partition
+and 15 of 273 at the top. The scan shift passes through every chain, the
+kit's extra DRC rules over the top's own rows find no marker, and the
+strict copy of the antenna deck over the whole top finds none either. On
+the build of fccf3c6 the skew was 0.820 ns, R10 and flat timing were met,
+and the strict deck gave 31 markers from 200.1 to 200.6.
 
 The detailed figures further below come from the build before it that
 passed ``signoff run`` at both levels, of the design files of 74f0874, whose
@@ -614,9 +617,10 @@ result is missing or its inputs have changed.
 
 The views, timing reports and trunk reports in ``runs/handoff_views.rst``,
 ``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` are recorded for
-the build of 6537f81 and the builds before it. ``make views``,
-``make timing-reports`` and ``make clock-trunk-report`` were not run again
-on the current build, so those records' figures are not its figures.
+the build of 6537f81 and the builds before it. On the build of
+102e022, ``make views`` passed its check, and ``make timing-reports`` and
+``make clock-trunk-report`` ran on its databases in ``build/``; the records'
+figures are those of the builds they name.
 
 For the release build the partition went from placement to its final
 database in about 30 minutes at its own thread counts (6 for placement and

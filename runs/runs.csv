@@ -113,3 +113,5 @@ backlog_partition_first,xpic_polarization,signed off (fail),,,,0,,,ed092d3,RTL o
 backlog_partition_second,xpic_polarization,signed off (fail),0.083,0.000,0.034,0,0,685590,075f860,ECO keeps every trunk's rule; LVS passes; sign-off failed clocks only: 175.23 ps at the typical corner against 150 ps on 7 register clock pins of one sg13g2_buf_8 leaf (runs/dropout_backlog.rst)
 backlog_partition,xpic_polarization,signed off (fail),0.083,0.000,0.034,0,0,685598,42cf9e7,ECO sizes tree buffers over 0.19 ns at the slow corner (3) but its legalization sent the leaf of memory_address back to sg13g2_buf_8 (7 of 24 resized cells went back); sign-off failed clocks only: 183.11 ps at the typical corner on 9 pins; 28 checks pass; 50.06 mW; IR 0.10%; utilization 56.2% and 56.5% (runs/dropout_backlog.rst)
 backlog_top,ratsnake_xpic,signed off (fail),-0.151,,,,,,42cf9e7,top on the third partition's views; far capture and CRC gates of the configuration decoder fed by a chain from the tree's root; exchange useful skew 5 buffers a gate; second ECO estimate -0.230 ns at u_config_decoder/crc_q[27]; sign-off slack fails by 0.151 ns on 12 endpoints (scale_table to the exchange rescale registers); levels fails after the partition; the other 28 checks pass (runs/dropout_backlog.rst)
+slow_pairing_partition,xpic_polarization,signed off,0.081,0.000,0.034,0,0,685710,124c078,ECO gives the memory_address leaf registers across the tap SRAM an sg13g2_buf_16 at their centre; SIGNOFF PASS with 29 checks; utilization 56.2% after the tree and 56.5% at the end; trunk check 11 of 197
+slow_pairing_top,ratsnake_xpic,signed off (fail),0.071,0.000,0.100,688,,351060,102e022,RTL with measuring unpaired reads; ECO adds 5 useful-skew buffers on carrier 0's rescale gates; SIGNOFF FAIL on routing lvs drc from four nets left inside the partitions at route (overflow at global route); flat skew 1.225; strict antenna 0 markers

@@ -18,57 +18,53 @@ in the west.
 
 ## Current build
 
-The RTL now bounds the backlog that repeated dropouts left in the input
-buffers (design review P3, `runs/dropout_backlog.rst`). Reads at the source
-rate never drain a word gained while a pair waits for an unreadable
-partner, so the pair controller keeps a backlog (the specification's
-Pairing section) and ends each wait once 15 words stand, in the slot that
-then reads the waiting stream. A first dropout adds at most 15 words and
-later ones none. The change is in the top's pair controller alone. The
-testbench case `dropout_repeated` (three dropouts of alternating streams
-at 200 symbols of skew either way) fails on the RTL of b8016af and passes
-now, and `hold_wait_backlog` catches the mutant that left the unpaired
-holds out of the backlog. The testbench, coverage and mutants pass at both
-levels on this RTL.
+Pairing now forms with slow sources under skew (design review P5,
+`runs/slow_pairing.rst`). The pair's backlog ends a wait for an unreadable
+partner once 15 words stand, which bounds what repeated dropouts leave in
+the input buffers (P3, `runs/dropout_backlog.rst`). Its waits were cleared
+only by a paired read, so with both demodulators of a carrier slower than
+`core_clk / 4` and 100 to 200 symbols of skew, the lagging stream's
+unreadable slots during its partner's hold added up, every hold ended early
+and the pair never formed. An unpaired read of a stream whose partner holds
+for it at a frame start now measures the backlog as a paired read does (the
+specification's Pairing section). The change is in the top's pair
+controller alone. The testbench case `slow_sources_skew` (28 Msym/s, 200
+symbols of skew either way, 100-symbol frames) fails on the RTL of 2e39ac4
+and passes now, `dropout_repeated` still passes, and `hold_wait_backlog`
+was written again for the new rule. The testbench, coverage and mutants
+pass at both levels on this RTL.
 
-**The current RTL's layout is not signed off.** Both levels were built
-anew on the design files of 42cf9e7 (`runs/dropout_backlog.rst`):
+**The partition of the current RTL is signed off and the top is not.** Both
+levels were built anew (`runs/slow_pairing.rst`):
 
-- Partition: `signoff run --record` gives SIGNOFF FAIL with 28 checks
-  passing. Only `clocks` fails: 9 register clock pins of one leaf reach
-  183 ps at the typical corner against 150 ps. The tree now takes
-  `sg13g2_buf_8` throughout, which brought the utilization to 56.2% after
-  the tree and 56.5% at the end (57.8% before), but a leaf can spread its
-  sinks over 100 um. The ECO sizes such tree buffers to `sg13g2_buf_16`,
-  and its legalization then sent that one back, since it moved over 10 um.
-  Setup +0.083 ns, hold +0.034 ns, 50.06 mW, IR drop 0.10%. DRC, LVS,
-  antenna, gate-level simulation, coverage and mutants pass.
-- Top, on that partition's views: `signoff run --record` fails setup by 0.151 ns at the slow
-  corner, from the scale table (`u_register_bank/scale_table`) into 12
-  exchange rescale registers, and `levels`, since the partition's run
-  failed. Its other 28 checks pass, DRC, LVS, antenna, IR drop, clocks,
-  electrical, gate-level simulation, coverage and mutants among them. The ECO's second
-  round had estimated -0.230 ns, with the configuration decoder's CRC
-  registers the worst. The tree now feeds the decoder's far capture and
-  CRC gates by a chain from its root (the latest sinks of the flat tree in
-  the build of fccf3c6), which makes them early, and the exchange took 5
-  useful-skew buffers a gate (4 before). `make flat-timing` reads the
-  same -0.151 ns (`func`, slow corner) and hold +0.110 ns.
+- Partition, design files of 124c078: `signoff run --record` gives
+  SIGNOFF PASS with 29 checks passing. Setup +0.081 ns, hold +0.034 ns,
+  50.10 mW. The clock leaf that failed `clocks` in the build of 42cf9e7
+  (its registers above the tap SRAM, its buffer below it) now drives them
+  through an `sg13g2_buf_16` placed at their centre, and every register
+  clock pin is within 150 ps.
+- Top, design files of 102e022, on that partition's views: `signoff run`
+  gives SIGNOFF FAIL with 27 checks passing. Setup +0.071 ns and hold
+  +0.100 ns: the ECO now adds useful-skew buffers ahead of the exchange's
+  rescale gates on the routed parasitics, which met the path from the scale
+  table that failed by 0.151 ns in the build of 42cf9e7. It fails
+  `routing`, `lvs` and `drc` on four nets (two signals and two clock
+  trunks from the tree's root) that the route stage left inside the
+  partitions' blockages, where the stem was congested at global route. Two
+  ECO steps that route those nets again did not clear them and are kept
+  out of the build (`flow/trials/partition_crossings`, run at 3a6fbf3).
 
-The partition's LVS first failed in this build with `core_clk` cut off its
-port pin, because the ECO took the trunk rule off a trunk that the route
-had given antenna diodes. Every trunk now keeps its rule through the ECO at
-both levels, and the trunk check no longer takes a diode for a load.
-
-Release 1.0 (tag `v1.0`, design files of 8de905f) keeps its own records in
-`runs/release.rst`. The last build that `signoff run` passed at both levels
-is that of the design files of fccf3c6, whose pair controller has no
-backlog (`runs/pairing_closure.rst`).
+The last build that `signoff run` passed at both levels is that of the
+design files of fccf3c6, whose pair controller has neither the backlog nor
+the measuring unpaired reads (`runs/pairing_closure.rst`). Release 1.0
+(tag `v1.0`, design files of 8de905f) keeps its own records in
+`runs/release.rst`.
 
 ## Targets and measured results
 
-Slow corner unless named. A row that names 42cf9e7 comes from the build of
-the current RTL and flow (`runs/dropout_backlog.rst`). A row that names
+Slow corner unless named. A row that names 124c078 (partition) or 102e022
+(top) comes from the build of the current RTL and flow
+(`runs/slow_pairing.rst`), whose top is not signed off. A row that names
 fccf3c6 comes from the last build signed off at both levels, whose pair
 controller has no backlog (`runs/pairing_closure.rst`), one that names
 f196686 from that RTL's first build, and one that names 74f0874 from the
@@ -79,27 +75,27 @@ the current RTL.
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
-| Coverage, lines and branches | 90% | partition 98.56% and 97.01% (whole run of 42cf9e7), top 98.95% and 97.80% (current RTL, `--only` run) | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (whole run of 42cf9e7), top 27 of 30 and 18 of 20 (current RTL, `--only` run) | sign-off |
+| Coverage, lines and branches | 90% | partition 98.56% and 97.01% (124c078), top 98.95% and 97.80% (102e022) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (124c078), top 27 of 30 and 18 of 20 (102e022) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
-| Gate-level simulation | every run passes | passes at both levels (fccf3c6) | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | fccf3c6: partition setup +0.055 ns and hold +0.055 ns, top +0.043 and +0.100 ns. f196686: partition -0.059 ns, top -0.467 ns (MISS) | sign-off |
-| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | fccf3c6: met at both levels (top worst slew 0.887 ns). f196686: top 12 pins over (MISS) | sign-off |
-| DRC and LVS | clean | fccf3c6: `drc` and `lvs` pass at both levels, the partition with the kit's main and extra rules (862), the top with the main rules only (590) | sign-off |
-| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | fccf3c6: PASS, no marker of 272 rules; the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
-| Antenna | every net under the ratio | fccf3c6: passes at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
-| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | fccf3c6: 31 markers of 5 rules, all from 200.1 to 200.6, within 220; the check fails on them (MISS). f8cb6f9: `net1523` at 267.6 | `make top-strict-antenna` |
+| Gate-level simulation | every run passes | passes at both levels (124c078 and 102e022; fccf3c6) | sign-off `gatesim` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | 124c078 partition +0.081 ns and +0.034 ns, 102e022 top +0.071 and +0.100 ns. fccf3c6: partition +0.055 and +0.055 ns, top +0.043 and +0.100 ns. 42cf9e7: top -0.151 ns (MISS) | sign-off |
+| Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | 124c078 and 102e022: met at both levels. fccf3c6: met. 42cf9e7: partition 9 clock pins at 183 ps (MISS) | sign-off |
+| DRC and LVS | clean | 124c078: partition passes (862 rules). 102e022: top fails `drc` (M2.b 36, M4.b 6, M4.e 3) and `lvs` (105 faults at the partitions' edge), all on four nets inside the partitions' blockages (MISS). fccf3c6: pass at both levels | sign-off |
+| Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | 102e022: PASS, no marker of 272 rules (fccf3c6 too); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
+| Antenna | every net under the ratio | 124c078 and 102e022: pass at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | 102e022: PASS, no marker of 31 rules. fccf3c6: 31 markers from 200.1 to 200.6 (MISS) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | fccf3c6: partition 0.14% (VSS) and 0.11% (VDD), top 0.33% (VDD) and 0.24% (VSS); 0.44% on VDD and 0.39% on VSS in all | sign-off `ir`, `make physical-checks` |
-| Power, workload | recorded, no limit | fccf3c6: partition 56.58 mW, top 243.7 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | fccf3c6: 3.800 ns, skew 0.820 ns (MISS); fast corner 1.764 and 0.424 ns. f196686: skew 0.740 ns. 74f0874: 0.793 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | fccf3c6: 0.037 to 0.053 ns (input buffer) and 0.056 to 0.092 ns (tap) before them | `make clock-report` |
-| Flat timing across the levels | met | fccf3c6: `func` setup +0.055 ns and hold +0.081 ns (fast corner); `shift` met | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | fccf3c6: 8 of 194 partition and 5 of 253 top trunk nets with stubs off them (MISS) | `make physical-checks` |
-| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000); the top 16,353 (fccf3c6). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
+| Power, workload | recorded, no limit | 124c078 partition 50.10 mW, 102e022 top 219.88 mW; fccf3c6: 56.58 and 243.7 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 102e022: 4.147 ns, skew 1.225 ns (MISS), the latest sinks the rescale registers behind their useful skew; fast corner 1.866 and 0.585 ns. fccf3c6: skew 0.820 ns. 74f0874: 0.793 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 124c078 in 102e022: 0.066 to 0.148 ns before them at the slow corner (MISS), 0.025 to 0.060 ns at the fast one. fccf3c6: 0.037 to 0.092 ns | `make clock-report` |
+| Flat timing across the levels | met | 102e022: `func` setup +0.071 ns, `shift` setup met; hold -0.055 ns on 5 decoder input registers at the fast corner in both modes (MISS). fccf3c6: met, hold +0.081 ns | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | 124c078: 11 of 197 partition trunk nets with stubs off them; 102e022: 15 of 273 top trunk nets, 4 without the double rule (MISS). fccf3c6: 8 of 194 and 9 of 257; 74f0874: 8 of 193 and 4 of 226 | `make physical-checks` |
+| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000); the top 16,884 (102e022; 16,353 in fccf3c6). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | fccf3c6: north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
-| Partitions' starting utilization | 52% | 42cf9e7: 54.2% at placement, 56.2% after the tree and 56.5% at the end (PASS); fccf3c6: 57.6% and 57.8% (MISS). The top's own 32.0% at placement is printed, since its spine is sized from its nets | `make physical-checks` |
-| Scan shift through every chain | every chain shifts | fccf3c6: PASS, 14,923 flops at the top, 3,268 in the partition | `make scan-shift` |
+| Partitions' starting utilization | 52% | 124c078: 54.2% at placement, 56.2% after the tree and 56.5% at the end (PASS); fccf3c6: 57.6% and 57.8% (MISS). The top's own 31.9% at placement is printed, since its spine is sized from its nets | `make physical-checks` |
+| Scan shift through every chain | every chain shifts | 124c078 and 102e022: PASS. fccf3c6: PASS, 14,923 flops at the top, 3,268 in the partition | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
 | Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | fccf3c6: PASS, 72,549,356 shapes | `make physical-checks` |
 
@@ -173,32 +169,50 @@ Closed:
   the slew limit, and every trunk keeps its rule through the ECO even when
   the route gave it an antenna diode (without that, the partition's
   `core_clk` lost its port pin's wire).
+- Slow sources under skew (design review P5): an unpaired read of a stream
+  whose partner holds for it measures the backlog, so the pair forms with
+  both demodulators at 28 or 31.5 Msym/s under up to 200 symbols of skew
+  either way. Case `slow_sources_skew` (fails on the RTL of 2e39ac4), the
+  rewritten `hold_wait_backlog` and 38 new model tests
+  (`runs/slow_pairing.rst`).
+- The partition's clock transition: the read side's `memory_address`
+  leaf, whose registers stand across the tap SRAM from its buffer, gets an
+  `sg13g2_buf_16` at its registers in the ECO, and the partition of 124c078
+  gives SIGNOFF PASS.
+- The top's setup from the scale table into the exchange: the ECO adds
+  useful-skew buffers on the routed parasitics, and the top of 102e022
+  meets setup (+0.071 ns) and every check but the three below. The strict
+  antenna deck over the whole top now finds no marker.
 
 Open (the own checks' items are also in `signoff/pending`, with figures and causes):
 
-- The current RTL's layout (42cf9e7) is not signed off: the partition
-  fails `clocks` (9 pins at 183 ps against 150 ps at the typical corner,
-  the ECO's legalization having sent the one sized leaf buffer back) and
-  the top fails `slack` (-0.151 ns, scale table to the exchange). The mends
-  are in the partition's ECO (exempt the sized tree buffers from the send
-  back) and in the top's tree, and need a new build of both levels. The
-  flat clock report, the physical checks, the scan shift, the extra DRC
-  rules, the strict antenna deck and the hand-off reports were not run to
-  their end on this build; `make views` ran.
-- Flat clock skew: 0.820 ns against 0.7 ns in the build of fccf3c6 (0.793
-  ns in that of 74f0874), the latest sinks the configuration decoder's
-  capture and CRC registers, whose far buffer hung on a leaf 1,400 um of
-  wire away. The tree now feeds them by a chain from its root; the skew of
-  the build of 42cf9e7 was not measured.
-- Clock trunk stubs off Metal4 and Metal5: 11 of 195 partition trunk nets
-  in the build of 42cf9e7. The check now counts trunks that carry antenna
-  diodes, which it had left out; on the build of fccf3c6 it reads 8 of 194
-  in the partition and 9 of 257 at the top (5 of 253 before), where 4
-  trunks that had lost their rule in the ECO also ran narrow. The top of
-  42cf9e7 was not checked.
-- Strict antenna deck over the top: 31 markers from 200.1 to 200.6 in the
-  build of fccf3c6, within the 220 that may stand, and the check fails on
-  them. Not run on the build of 42cf9e7.
+- The top of the current RTL (102e022) is not signed off: `routing`, `lvs`
+  and `drc` fail on four nets (`status_clear_mask[21]`,
+  `u_config_decoder/_0578_` and the trunks `core_clk_delay_0_net` and
+  `clknet_1_0_3_core_clk_top_net`) that the route stage left inside the
+  partitions' blockages, where the stem beside the south partitions was
+  congested at global route (688 of overflow). Routing them again in the
+  ECO cleared the partitions but left shorts to the decoder's nets, and
+  that step is kept out of the build (`flow/trials/partition_crossings`,
+  run at 3a6fbf3). The mend lies before the detailed route: room in the
+  stem at placement, or trunks that are not guided through a partition.
+- Flat clock skew: 1.225 ns against 0.7 ns at the slow corner (0.793 ns
+  listed for 74f0874, 0.820 ns for fccf3c6). The latest sinks are the
+  rescale registers of carrier 0, behind the useful skew that meets setup
+  from the scale table.
+- R10 at the slow corner: the partition's SRAM read clocks stand up to
+  0.148 ns before their capture registers, against 0.1 ns, since its tree
+  takes `sg13g2_buf_8` (0.037 to 0.092 ns in the build of fccf3c6).
+- Flat hold at the fast corner: -0.055 ns on 5 of the configuration
+  decoder's input registers, against the flat clock reference (the top's
+  own sign-off reads +0.100 ns).
+- Clock trunk stubs off Metal4 and Metal5: 11 of 197 partition and 15 of
+  273 top trunk nets, and 4 top trunks without the double rule (8 of 193
+  and 4 of 226 listed for 74f0874, whose databases are gone, so its figure
+  under the check's corrected count cannot be given).
+- Design review P6: in the model, a stream that stops with a frame start
+  among its last words while its partner reads on can later pair it with
+  the partner's frame eight frames on. Not run on the RTL, and no rule yet.
 - With coupling 15 to 20 dB under the noise, a dense own mode beside a QPSK
   or 16-QAM partner adds a little gradient noise (design review P4).
 - Review C16: the requirements name a one-cycle shift-and-add rescale, and
