@@ -147,8 +147,8 @@ signal nets, so that the ECO's detailed router routed them with the rest
 (``setSigType SIGNAL`` in place of the net's own type, run from a scratch
 copy of the tree), met setup at sign-off, but ``routing`` still failed on
 3 violations of one of them (a Metal2 short to ``header_q[0]`` and Metal4
-and Metal5 spacing to VSS). Its LVS, DRC and own checks were not run to
-their end, and it is not in the build.
+and Metal5 spacing to VSS), and ``lvs`` on that short. Its DRC and own
+checks were not run to their end, and it is not in the build.
 
 The top of record is therefore the build of 102e022, whose ECO is that of
 fa0d4f4: the useful-skew step without the rerouting. Its whole
@@ -207,3 +207,14 @@ Partition trunk nets off Metal4 and Metal5     8 of 193 (74f0874)       11 of 19
   and 0.025 to 0.060 ns at the fast corner. This is the partition's
   ``sg13g2_buf_8`` tree, first built at 42cf9e7, where R10 was not
   measured.
+
+Hand-off
+--------
+
+On the build of 102e022, ``make views`` passed its check, ``make
+timing-reports`` gave the figures of ``make flat-timing`` (``func`` setup
++0.071 ns, hold -0.055 ns at the fast corner in both modes), ``make
+clock-trunk-report`` ran on both levels, and ``make scan-shift`` passed.
+These views come from a top that is not signed off. Not done: the top's
+sign-off, the flat skew, R10 at the slow corner, flat hold and the trunk
+figures, each in ``signoff/pending``.
