@@ -237,7 +237,7 @@ both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, and the proof of the
 combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of bdb6f56 in 1709 s on 15 cores, with layout runs beside it; the commits after it change only documents and run records.
+its bad input. It passed on a clean clone of ee32a31 in 844 s on 15 cores; the commits after it change only documents, pictures and run records.
 
 | Target | What it does |
 |---|---|
