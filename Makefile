@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
         early-polarization early-top top-early-place floorplan-checks signoff views clean \
         scan-shift scan-shift-placed physical-trunk-sample kit-grid-sample physical-checks flat-timing clock-report \
         top-extra-drc top-strict-antenna top-checks-sample \
-        timing-reports clock-trunk-report logic-proofs
+        timing-reports clock-trunk-report logic-proofs level-slew level-slew-sample
 
 all: ci
 
@@ -62,7 +62,7 @@ floorplan-checks: polarization-place top-early-place
 	$(PYTHON) tests/flow/check_top_floorplan.py $(TOP_EARLY_PLACED_ODB)
 
 ci: model-test function-polarization function-top early-polarization early-top floorplan-checks \
-    scan-shift-placed physical-trunk-sample kit-grid-sample logic-proofs
+    scan-shift-placed physical-trunk-sample kit-grid-sample logic-proofs level-slew-sample
 
 # The combiner's round and saturate against the specification's form, and the exchange
 # rescale's two stages against its earlier one-cycle form, joined and over time with their
@@ -230,6 +230,37 @@ clock-report: polarization-final top-final
 	$(PYTHON) tests/timing/clock_report.py $(call FLAT_VIEWS,slow) \
 	    --sdc constraints/ratsnake_xpic_func.sdc --report $(FLAT_BUILD)/clock_slow.rpt
 
+# SLEW AND CAPACITANCE OF EACH LEVEL
+# Each level alone on its routed parasitics, with its own constraints, both modes, both
+# corners: OpenSTA's transition and capacitance checks, and the constraints' clock-path limit
+# on every pin of the clock network, the clock ports included, which OpenSTA's check holds to
+# the design's limit. Every run goes ahead when one misses, and the target fails at the end.
+LEVEL_SLEW = $(PYTHON) tests/timing/level_slew.py --design $(1) --netlist $(2).v \
+    --spef $(2)_$(4).spef --liberty $(5) --sdc constraints/$(1)_$(3).sdc --label "$(1) $(3) $(4)" \
+    --report $(FLAT_BUILD)/slew_$(1)_$(3)_$(4).rpt || status=1;
+
+level-slew: polarization-final top-final
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	    $(call LEVEL_SLEW,xpic_polarization,$(POLARIZATION_FINAL),$(mode),$(corner),$(LIBERTY_$(corner))) \
+	    $(call LEVEL_SLEW,ratsnake_xpic,$(TOP_FINAL),$(mode),$(corner),$(LIBERTY_$(corner)) \
+	        $(POLARIZATION_ABSTRACT)/xpic_polarization_$(corner).lib))) \
+	exit $$status
+
+# The same check on a small bad input (tests/cases/clock_port_slew): a clock port that drives a
+# long wire to its root buffer. Both pins must be reported over the clock-path limit.
+level-slew-sample:
+	@mkdir -p $(FLAT_BUILD)/sample
+	@$(PYTHON) tests/timing/level_slew.py --design clock_port_slew \
+	    --netlist tests/cases/clock_port_slew/case.v --spef tests/cases/clock_port_slew/case.spef \
+	    --liberty $(LIBERTY_slow) --sdc tests/cases/clock_port_slew/case.sdc --label "bad input" \
+	    --report $(FLAT_BUILD)/sample/slew.rpt; \
+	    test $$? -eq 1 || { echo "the slew check passed its bad input"; exit 1; }
+	@grep -q "^  clk: " $(FLAT_BUILD)/sample/slew.rpt && grep -q "^  root/A: " $(FLAT_BUILD)/sample/slew.rpt \
+	    || { echo "the slew check missed a clock pin of its bad input"; exit 1; }
+	@echo "level-slew-sample: the check fails its bad input on both clock pins"
+
 # TIMING REPORTS
 # Setup at the slow corner and hold at the fast one, in both modes, flat, with the worst path of
 # each clock and interface. A mode or corner that gives no figure fails the target. A timing
@@ -271,7 +302,7 @@ signoff: polarization-abstract top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/xpic_polarization.toml || status=1; \
 	$(SIGNOFF) run signoff/ratsnake_xpic.toml || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift flat-timing clock-report physical-checks fourstate || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift flat-timing level-slew clock-report physical-checks fourstate || status=1; \
 	exit $$status
 
 # Both levels' views are gathered in build/handoff/CELL and checked there. The netlists are

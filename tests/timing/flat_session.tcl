@@ -55,44 +55,5 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
 }
 
 # UNANNOTATED DRIVERS
-# A driver with loads but no parasitics would be timed as an ideal wire. Only the placement
-# estimate leaves clock nets out, so a clock driver is let through there alone.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated 0
-set unannotated_clock 0
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-        set port [get_ports -quiet $name]
-        if {$port eq ""} {
-            error "flat session: unannotated driver $name is neither a pin nor a port"
-        }
-        set pin [sta::get_port_pin $port]
-    }
-    set loads 0
-    set edges [[lindex [$pin vertices] end] out_edge_iterator]
-    while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-            incr loads
-        }
-    }
-    $edges finish
-    if {!$loads} {
-        continue
-    }
-    if {[sta::is_clock $pin]} {
-        incr unannotated_clock
-        puts "flat: unannotated clock driver $name"
-    } else {
-        incr unannotated
-        puts "flat: unannotated driver $name"
-    }
-}
-puts "flat: unannotated_drivers $unannotated"
-puts "flat: unannotated_clock_drivers $unannotated_clock"
+source [file join [file dirname [info script]] annotation.tcl]
+report_unannotated_drivers flat:
