@@ -191,42 +191,6 @@ proc clock_buffer {name master input} {
     return $output
 }
 
-# CLOCK PORT BUFFERS
-# The tree builder puts its root buffer at the middle of the sinks, so the clock port drove a
-# long wire to it: with the specified port driver (sg13g2_buf_2), rx_clk of the partition
-# reached 0.389 ns at the pin and 0.392 ns at the root buffer, over the 0.35 ns clock-path
-# limit. A buffer beside the pin takes every load of the port's net, so the port drives one
-# input a few microns away and the buffer drives the wire. It returns the buffer's output net.
-proc buffer_clock_port {port master} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set input [$bterm getNet]
-    set loads [$input getITerms]
-    set name clock_port_${port}
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
-    }
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    # At the pin, just inside the core; legalization takes it to the nearest free site.
-    set pin [$bterm getBBox]
-    set core [$block getCoreArea]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
-    set y [expr {max([$pin yMin], [$core yMin])}]
-    set y [expr {min($y, [$core yMax] - $height)}]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts "Clock port $port: buffer $name ($master) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um for [llength $loads] loads"
-    return $output
-}
-
 # Each new buffer of a branch goes to the middle of the pins it drives, leaves first, and joins
 # the fence it lands in; legalization follows.
 proc place_clock_buffers {prefix} {

@@ -26,9 +26,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none
 reconnect_sram_clocks $sram_pins
-# Each clock port drives only a buffer beside its pin (clock_tree.tcl, CLOCK PORT BUFFERS).
-buffer_clock_port core_clk sg13g2_buf_16
-buffer_clock_port rx_clk sg13g2_buf_16
 mark_clock_nets {core_clk rx_clk}
 apply_trunk_rule
 set_propagated_clock [all_clocks]

@@ -20,8 +20,62 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
+# CLOCK PORT BUFFERS
+# The tree builder puts its root buffer at the middle of the sinks, so a clock port drives a
+# long wire to it. A buffer beside the pin takes every load of the port's net, so the port
+# drives one input a few microns away and the buffer drives the wire. It returns the buffer's
+# output net; legalization and routing are the caller's.
+proc buffer_clock_port {port master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set input [$bterm getNet]
+    set loads [$input getITerms]
+    set name clock_port_${port}
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    # At the pin, just inside the core; legalization takes it to the nearest free site.
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {max([$pin yMin], [$core yMin])}]
+    set y [expr {min($y, [$core yMax] - $height)}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "Clock port $port: buffer $name ($master) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um for [llength $loads] loads"
+    return $output
+}
+
 block_sram_routing
 start_eco
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
+
+# CLOCK PORT BUFFERS
+# The tree's root buffers stand at the middle of their sinks, so each clock port drove a long
+# wire with the specified port driver (sg13g2_buf_2): in the build of fba09ef, make level-slew
+# read rx_clk at 0.390 ns at the pin and 0.393 ns at clkbuf_0_rx_clk/A, and the input buffer
+# SRAM's write clock branch on the same net at 0.382 to 0.387 ns, over the constraints' 0.35 ns
+# clock-path limit. Each port now drives one sg13g2_buf_16 beside its pin (flow/common/clock_tree.tcl),
+# which takes every load of the port's net. Added here rather than in the tree stage, the
+# buffer delays every sink of its clock alike and leaves the routed tree as it was. The new
+# nets are trunks and keep the double rule. The constraints are read again, so that the port
+# budgets count from the registers' new mean arrival, and the parasitics with them.
+foreach port {core_clk rx_clk} {
+    lappend ::eco_trunks [[buffer_clock_port $port sg13g2_buf_16] getName]
+}
+read_sdc constraints/xpic_polarization_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # SRAM READ CLOCKS
@@ -143,6 +197,34 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
     }
 }
 puts "ECO: [llength $strong_leaves] leaf buffers over 0.19 ns at their registers sized to sg13g2_buf_16, $leaf_repeaters given a repeater at their registers"
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
+
+# CLOCK NETS OVER THE CLOCK-PATH LIMIT
+# Above the leaves, a tree buffer can drive a long net too: in the build of fba09ef
+# clkbuf_1_1_0_rx_clk (sg13g2_buf_8) gave the input buffer SRAM's write clock branch 0.382 to
+# 0.387 ns at the slow corner, against the constraints' 0.35 ns clock-path limit. Each
+# sg13g2_buf_8 of the tree whose loads see more than 0.30 ns becomes an sg13g2_buf_16, and is
+# sized again after legalization as the leaves above are.
+set strong_nets 0
+foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set db_net [[$inst findITerm X] getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst 0.0
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.30} {
+        replace_cell $cell sg13g2_buf_16
+        lappend strong_leaves [get_full_name $cell]
+        puts [format "ECO: %s drives %s at %.3f ns, sized to sg13g2_buf_16" [get_full_name $cell] [$db_net getName] $worst]
+        incr strong_nets
+    }
+}
+puts "ECO: $strong_nets clock buffers over 0.30 ns at their loads sized to sg13g2_buf_16"
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # ELECTRICAL AND TIMING REPAIR

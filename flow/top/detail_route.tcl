@@ -33,7 +33,11 @@ if {$violations > 0} {
             lappend placed $inst
         }
     }
-    repair_antennas sg13g2_antennanp -iterations 1
+    # repair_antennas legalizes its diodes itself, and that can stop with DPL-0036 too: on the
+    # build whose partition had its clock port buffers from the tree stage, ANTENNA_31 found no
+    # site. Such a
+    # round is skipped in the same way.
+    set legal [expr {![catch {repair_antennas sg13g2_antennanp -iterations 1} message]}]
     set diodes {}
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} {
@@ -43,8 +47,10 @@ if {$violations > 0} {
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
-    join_fences
-    set legal [expr {![catch {detailed_placement} message]}]
+    if {$legal} {
+        join_fences
+        set legal [expr {![catch {detailed_placement} message]}]
+    }
     foreach inst $placed {
         $inst setPlacementStatus PLACED
     }
