@@ -211,7 +211,7 @@ polarization-eco: polarization-route
 	$(call polarization_step,$(POLARIZATION_ECO_REPAIR_ODB), \
 	    $(POLARIZATION_ROUTE_ODB) $(POLARIZATION_ROUTE_SPEF) $(POLARIZATION_SCRIPTS)/eco.tcl $(POLARIZATION_SCRIPTS)/eco_repair.tcl \
 	    flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl flow/common/parasitics.tcl \
-	    $(POLARIZATION_SCRIPTS)/channel_buffers.tcl flow/common/clock_tree.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
+	    $(POLARIZATION_SCRIPTS)/channel_buffers.tcl flow/common/clock_tree.tcl flow/common/clock_ports.tcl $(POLARIZATION_SDC) $(POLARIZATION_COMMON), \
 	    $(POLARIZATION_RUN) eco $(POLARIZATION_ECO_THREADS) $(POLARIZATION_SCRIPTS)/eco.tcl \
 	        INPUT=$(POLARIZATION_ROUTE_ODB) OUTPUT=$(POLARIZATION_ECO_REPAIR_ODB) REPORTS=$(POLARIZATION_REPORTS) \
 	        SPEF=$(POLARIZATION_ROUTE_SPEF) CORNERS="slow fast")

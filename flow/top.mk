@@ -196,6 +196,7 @@ TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
 TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl \
                    flow/common/parasitics.tcl \
                    flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/antenna.tcl flow/common/clock_tree.tcl \
+                   flow/common/clock_ports.tcl \
                    $(TOP_SDC) \
                    $(TOP_COMMON)
 

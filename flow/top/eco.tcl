@@ -8,6 +8,7 @@ source flow/common/dont_use.tcl
 source flow/common/routing.tcl
 source flow/top/wire_values.tcl
 source flow/common/clock_tree.tcl
+source flow/common/clock_ports.tcl
 source flow/common/eco.tcl
 source flow/polarization/eco_repair.tcl
 
@@ -108,6 +109,21 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 start_eco
+
+# CLOCK PORT BUFFERS
+# As in the partition's ECO (flow/polarization/eco.tcl), each clock port drives one
+# sg13g2_buf_16 beside its pin, which takes every load of the port's net: in the build of
+# fba09ef make level-slew read the top's rx_clk at 0.568 ns at the pin and 0.575 ns at
+# clkbuf_0_rx_clk/A with the constraints' sg13g2_buf_2 driver, against the 0.35 ns clock-path
+# limit. The buffer delays every sink of its clock alike, the partitions' clock pins included.
+# The new nets are trunks and keep the double rule; the constraints and parasitics are read
+# again below.
+foreach port {core_clk rx_clk} {
+    set port_net [[buffer_clock_port $port sg13g2_buf_16] getName]
+    if {$port_net ni $::eco_trunks} {
+        lappend ::eco_trunks $port_net
+    }
+}
 
 # DRIVERS OF PARTITION INPUTS
 # repair_design leaves the nets into a partition's input pins as they are: on the rebuilt top
