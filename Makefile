@@ -66,7 +66,8 @@ ci: model-test function-polarization function-top early-polarization early-top f
 
 # The combiner's round and saturate against the specification's form, and the exchange
 # rescale's two stages against its earlier one-cycle form, joined and over time with their
-# register. The second stage is also proved to give the same references with the limit tests
+# register. The frame counters' prefix incrementer is proved equal to the value plus one. The
+# exchange's second stage is also proved to give the same references with the limit tests
 # of its lost-carry arms taken out, since the first stage never loses a carry near the limits.
 # Each is proved for every input and once on a design that is wrong on purpose, which must fail.
 logic-proofs:
@@ -78,6 +79,8 @@ logic-proofs:
 	! bash tests/logic/check_exchange_sequence.sh tests/cases/exchange_rescale_swapped_axes.sv >/dev/null
 	bash tests/logic/check_exchange_saturate_reach.sh tests/cases/exchange_rescale_unreached_limit.sv
 	! bash tests/logic/check_exchange_saturate_reach.sh tests/cases/exchange_rescale_reached_limit.sv >/dev/null
+	bash tests/logic/check_prefix_increment.sh
+	! bash tests/logic/check_prefix_increment.sh tests/cases/prefix_increment_short_span.sv >/dev/null
 
 # OWN CHECKS
 # The scan shift simulation traces and shifts every chain of both levels. CI runs it on the

@@ -29,6 +29,7 @@
     "rtl/top/frame_tracker.sv",
     "rtl/top/pair_control.sv",
     "rtl/top/partner_exchange.sv",
+    "rtl/top/prefix_increment.sv",
     "rtl/top/ratsnake_xpic.sv",
     "rtl/top/register_bank.sv",
     "rtl/top/rx_stream_edge.sv",

@@ -102,6 +102,15 @@ module frame_tracker (
         .gated_clk (frame_clock)
     );
 
+    // The count's increment spans the period at the slow corner as a carry chain (the build of
+    // fba09ef missed setup into frame_count[30]), so its carries come from a prefix tree.
+    logic [31:0] frame_count_next;
+
+    prefix_increment #(.WIDTH(32)) u_frame_increment (
+        .value (frame_count),
+        .next  (frame_count_next)
+    );
+
     always_ff @(posedge frame_clock or negedge rst_n) begin
         if (!rst_n) begin
             frame_count     <= '0;
@@ -109,7 +118,7 @@ module frame_tracker (
             last_seq_q      <= '0;
             mode_in_use     <= '0;
         end else begin
-            frame_count <= frame_count + 32'd1;
+            frame_count <= frame_count_next;
             last_seq_q  <= head_seq_q;
             if (mode_invalid) begin
                 if (tag_error_count != 16'hFFFF) begin
