@@ -1023,6 +1023,25 @@ partner's hold now measures the backlog, so the slow words of that case
 never added up, and a scratch copy of the RTL with the hold-waits left out
 passed it.
 
+The frame counters' increment moved into its own module with a prefix carry
+tree (``rtl/top/prefix_increment.sv``, commit 127e8c7), which changed the
+top's draw again. On that RTL the top's run (``signoff run
+signoff/ratsnake_xpic.toml --only lock,design,bench,mutants,coverage``)
+passed every group: bench 16 of 16 items, lines 98.948% (1505 of 1521),
+branches 97.799% (622 of 636), mutants 26 of 30 (1 proved equivalent, 6) and
+18 of 20 control (1 set aside, 105). The survivors are 7, 15, 103 and 108 as
+before, 30 (the earlier 29, ``stage2`` never reset, renumbered by the new
+module) and 26 below.
+
+Top mutant 26 inverts ``tree[0].all_set[23]`` (count bit 22) where the
+second level of a tracker's incrementer reads it. The count then goes wrong
+only at a value whose low 22 bits are all ones and bit 22 is clear, the
+first of them after 4,194,303 frames, which no simulation run reaches (a
+frame is at least tens of symbols at four cycles a symbol). ``make
+logic-proofs`` proves the incrementer equal to the value plus one for every
+input, and a copy of ``prefix_increment.sv`` with exactly this mutant fails
+that proof at width 32, with the counterexample ``value = 0xeebfffff``.
+
 The partition is tested where it stands, as the four instances of the top's
 bench, so both levels run the same twelve runs. The survivors of the
 010b719 runs are listed below with the reason that no run catches them, or
@@ -1074,7 +1093,12 @@ the check that now does.
      - bit 5 of ``high[1]`` stuck at 1 in the lower range test
      - caught by ``combiner_limits``
    * - top
-     - 29
+     - 26
+     - ``prefix_increment.sv:28``, ``g_stream[0].u_tracker.u_frame_increment``
+     - count bit 22 inverted where the tree's second level reads it
+     - no run reaches 4,194,303 frames; caught by ``make logic-proofs``
+   * - top
+     - 29 (30 since 127e8c7)
      - ``reset_sync.sv:12``, ``u_polarization2.u_core_reset``
      - ``stage2`` never reset
      - no port shows it
