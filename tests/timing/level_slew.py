@@ -78,9 +78,13 @@ def main():
     if len(clock_misses) != int(summary[2]):
         flat_session.give_up("the clock pins over their limit do not add up")
 
+    worst = flat_session.lines_with(text, "level: clock_worst ")[0].split()
+    if len(worst) != 3:
+        flat_session.give_up("unreadable worst clock pin line")
     report = [f"slew and capacitance, {arguments.label}",
               f"clock networks: {'; '.join(clocks)}",
-              f"clock pins checked against the clock-path limit: {summary[0]}, over it: {summary[2]}"]
+              f"clock pins checked against the clock-path limit: {summary[0]}, over it: {summary[2]}",
+              f"closest to its limit: {worst[0]} {worst[1]} ns (at most {worst[2]})"]
     for name, slew, limit in sorted(clock_misses, key=lambda miss: -float(miss[1])):
         report.append(f"  {name}: {slew} ns (at most {limit})")
     report.append(f"pins over the design's transition limit (OpenSTA): {len(slew_misses)}")
@@ -91,7 +95,7 @@ def main():
     report.append(f"FAIL: {misses} pins over a limit" if misses else "PASS")
     with open(arguments.report, "w") as output:
         output.write("\n".join(report) + "\n")
-    print("\n".join(report if len(report) <= 16 else report[:15] + ["  ...", report[-1]]))
+    print("\n".join(report if len(report) <= 17 else report[:16] + ["  ...", report[-1]]))
     print(f"report {arguments.report}")
     sys.exit(flat_session.MISS if misses else 0)
 

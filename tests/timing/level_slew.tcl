@@ -93,12 +93,19 @@ foreach clock [all_clocks] {
     puts "level: clock $name limit $limit pins [dict size $seen]"
 }
 set over 0
+set worst_name ""
+set worst_slew -1.0
+set worst_limit 0.0
 dict for {pin_name entry} $pin_limits {
     lassign $entry pin limit
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew - $limit > $worst_slew - $worst_limit || $worst_name eq ""} {
+        lassign [list $pin_name $slew $limit] worst_name worst_slew worst_limit
+    }
     if {$slew > $limit} {
         puts [format "level: clock_pin_over %s %.4f %.4f" $pin_name $slew $limit]
         incr over
     }
 }
+puts [format "level: clock_worst %s %.4f %.4f" $worst_name $worst_slew $worst_limit]
 puts "level: clock_pins [dict size $pin_limits] over $over"
