@@ -351,11 +351,12 @@ partition's, which give the pin-to-register latency as
 are in the table). The flat figures are late arrivals with the slow corner's
 1.0815 derate.
 
-Each partition clock pin (``core_clk``, ``rx_clk``) drives a single
-``sg13g2_buf_16`` placed beside it, which drives the wire to the tree's root.
-The pin's load is that one input (0.016 pF at the slow corner) and a few
-microns of wire, so the specified port driver (``sg13g2_buf_2``) keeps the
-pin within the 0.35 ns clock-path limit of the constraints.
+Each clock pin (``core_clk``, ``rx_clk``) of either level drives a single
+``sg13g2_buf_16`` placed beside it by the level's ECO, which drives the wire
+to the tree's root. The pin's load is that one input (0.016 pF at the slow
+corner) and a few microns of wire, so the specified port driver
+(``sg13g2_buf_2``) keeps the pin within the 0.35 ns clock-path limit of the
+constraints. The buffer's delay is part of each view's clock latency.
 
 Inside each partition the two SRAM read ports have their own clock branches.
 After routing, the partition's ECO makes each SRAM's own leaf buffer an
