@@ -167,30 +167,61 @@ read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # CLOCK NETS OVER THE CLOCK-PATH LIMIT
 # Above the leaves, a tree buffer can drive a long net too: in the build of fba09ef
-# clkbuf_1_1_0_rx_clk (sg13g2_buf_8) gave the input buffer SRAM's write clock branch 0.382 to
-# 0.387 ns at the slow corner, against the constraints' 0.35 ns clock-path limit. Each
-# sg13g2_buf_8 of the tree whose loads see more than 0.30 ns becomes an sg13g2_buf_16, and is
-# sized again after legalization as the leaves above are.
-set strong_nets 0
+# clkbuf_1_1_0_rx_clk (sg13g2_buf_8) gave the input buffer SRAM's write clock branch and leaf
+# 0.382 and 0.387 ns at the slow corner, 110 to 175 um north of it, against the constraints'
+# 0.35 ns clock-path limit. The loads of an sg13g2_buf_8 of the tree that see more than
+# 0.30 ns move behind a new sg13g2_buf_16 at their centre, on a net of their own, so the delay
+# they gain is the same for each. Sized to sg13g2_buf_16 in place instead, that buffer found no
+# room and legalization took it 108 um away, where its routed output shorted a neighbour's pin
+# on Metal2.
+set tree_repeaters 0
 foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
     set inst [sta::sta_to_db_inst $cell]
     set db_net [[$inst findITerm X] getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
         continue
     }
-    set worst 0.0
+    set far {}
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {[get_property $pin slew_max] > 0.30} {
+            lappend far [sta::sta_to_db_pin $pin]
+        }
     }
-    if {$worst > 0.30} {
-        replace_cell $cell sg13g2_buf_16
-        lappend strong_leaves [get_full_name $cell]
-        puts [format "ECO: %s drives %s at %.3f ns, sized to sg13g2_buf_16" [get_full_name $cell] [$db_net getName] $worst]
-        incr strong_nets
+    if {[llength $far] == 0} {
+        continue
     }
+    set x 0
+    set y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set block [ord::get_db_block]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_tree_repeater_$tree_repeaters]
+    set repeated [odb::dbNet_create $block eco_tree_repeater_net_$tree_repeaters]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $db_net
+    [$repeater findITerm X] connect $repeated
+    set names {}
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $repeated
+        lappend names [[$iterm getInst] getName]
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    # Its loads are tree buffers, so the new net is a trunk and takes the double rule.
+    if {[$repeated getName] in [lmap trunk [clock_trunk_nets] {$trunk getName}]} {
+        lappend ::eco_trunks [$repeated getName]
+    }
+    puts "ECO: [join $names {, }] of [$db_net getName] over 0.30 ns behind eco_tree_repeater_$tree_repeaters"
+    incr tree_repeaters
 }
-puts "ECO: $strong_nets clock buffers over 0.30 ns at their loads sized to sg13g2_buf_16"
+puts "ECO: $tree_repeaters tree nets over 0.30 ns at some loads given a repeater at those loads"
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
 # ELECTRICAL AND TIMING REPAIR
