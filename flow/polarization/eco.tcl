@@ -214,6 +214,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
     }
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
+    # It joins the fence it stands in: the first build left it out of the pin channel, where
+    # its loads stand, and legalization took it 138 um south, across the tap SRAM from them.
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $repeater
+            }
+        }
+    }
     # Its loads are tree buffers, so the new net is a trunk and takes the double rule.
     if {[$repeated getName] in [lmap trunk [clock_trunk_nets] {$trunk getName}]} {
         lappend ::eco_trunks [$repeated getName]
