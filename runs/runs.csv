@@ -115,3 +115,9 @@ backlog_partition,xpic_polarization,signed off (fail),0.083,0.000,0.034,0,0,6855
 backlog_top,ratsnake_xpic,signed off (fail),-0.151,,,,,,42cf9e7,top on the third partition's views; far capture and CRC gates of the configuration decoder fed by a chain from the tree's root; exchange useful skew 5 buffers a gate; second ECO estimate -0.230 ns at u_config_decoder/crc_q[27]; sign-off slack fails by 0.151 ns on 12 endpoints (scale_table to the exchange rescale registers); levels fails after the partition; the other 28 checks pass (runs/dropout_backlog.rst)
 slow_pairing_partition,xpic_polarization,signed off,0.081,0.000,0.034,0,0,685710,124c078,ECO gives the memory_address leaf registers across the tap SRAM an sg13g2_buf_16 at their centre; SIGNOFF PASS with 29 checks; utilization 56.2% after the tree and 56.5% at the end; trunk check 11 of 197
 slow_pairing_top,ratsnake_xpic,signed off (fail),0.071,0.000,0.100,688,,351060,102e022,RTL with measuring unpaired reads; ECO adds 5 useful-skew buffers on carrier 0's rescale gates; SIGNOFF FAIL on routing lvs drc from four nets left inside the partitions at route (overflow at global route); flat skew 1.225; strict antenna 0 markers
+fba09ef_clean_partition,xpic_polarization,signed off (fail),0.081,0.000,0.034,0,0,685630,fba09ef,clean build of fba09ef; SIGNOFF FAIL on record alone (cell area and power against the figures of fccf3c6); make level-slew: 4 clock pins over the 0.35 ns clock-path limit (clkbuf_0_rx_clk/A 0.3927 ns; rx_clk 0.3895 ns; the input buffer SRAM's write clock leaf and branch 0.3865 and 0.3822 ns) (runs/clock_port_slew.rst)
+fba09ef_clean_top,ratsnake_xpic,signed off (fail),-0.389,,0.099,,,352600,fba09ef,clean build of fba09ef; SIGNOFF FAIL on slack (frame_count[0] to frame_count[30] of g_stream[1]); routing drc lvs (u_config_decoder/_0578_ inside u_polarization3); levels; record; make level-slew: rx_clk 0.5677 ns and clkbuf_0_rx_clk/A 0.5750 ns over 0.35 ns (runs/clock_port_slew.rst)
+port_buffer_tree_partition,xpic_polarization,signed off (fail),0.059,,0.035,,,685530,622599e,clock port buffers in the tree stage; SIGNOFF FAIL on clocks (memory_address leaf 152.64 ps at typ); routing and lvs (one Metal2 short of clknet_leaf_82_core_clk_regs); record; make level-slew PASS; its top stopped in the route stage at DPL-0036 (runs/clock_port_slew.rst)
+port_buffer_eco_sized_partition,xpic_polarization,signed off (fail),0.115,,0.038,,,685650,22e7638,clock port buffers in the ECO; clkbuf_1_1_0_rx_clk sized to sg13g2_buf_16 and moved 108 um by legalization; SIGNOFF FAIL on routing and lvs (one Metal2 short of clknet_1_1_0_rx_clk) and record; 27 checks passed; make level-slew PASS (runs/clock_port_slew.rst)
+port_buffer_eco_sized_top,ratsnake_xpic,signed off (fail),-0.134,,,,,,22e7638,top on that partition with the top's clock port buffers and the prefix incrementer (127e8c7); signoff run stopped by hand after 26 checks: slack fails (m_axis_cfg_tready to u_config_decoder/word_select_q[6] behind a 0.60 ns hold delay cell); routing and the other 24 pass; frame counters met; make level-slew PASS at func slow (runs/clock_port_slew.rst)
+clock_port_partition,xpic_polarization,signed off,0.115,0.000,0.038,0,0,685469,6eae644,ECO puts an sg13g2_buf_16 beside each clock pin and a repeater at the input buffer SRAM's write clock leaf and branch; SIGNOFF PASS with 29 checks and --record; make level-slew: no clock pin over 0.35 ns in either mode or corner; closest 0.280 ns (runs/clock_port_slew.rst)

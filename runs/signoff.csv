@@ -16,16 +16,16 @@ ratsnake_xpic,timed_endpoints,12449
 ratsnake_xpic,wire_length_um,1.75835e+06
 xpic_polarization,bench_cycles_per_symbol,4
 xpic_polarization,bench_partner_loop_cycles,4
-xpic_polarization,cell_area_um2,701344
+xpic_polarization,cell_area_um2,685469
 xpic_polarization,core_area_um2,1.36007e+06
 xpic_polarization,die_area_um2,1.38001e+06
 xpic_polarization,excepted_endpoints,87
 xpic_polarization,exceptions,15
-xpic_polarization,hold_slack_ns,0.054783
+xpic_polarization,hold_slack_ns,0.038262
 xpic_polarization,max_delays_ns,7.142
 xpic_polarization,period_ns,7.142
-xpic_polarization,power_mw,56.5772
-xpic_polarization,setup_slack_ns,0.05536
+xpic_polarization,power_mw,50.1843
+xpic_polarization,setup_slack_ns,0.114685
 xpic_polarization,synth_cells,47969
 xpic_polarization,timed_endpoints,20182
-xpic_polarization,wire_length_um,2.76967e+06
+xpic_polarization,wire_length_um,2.76116e+06

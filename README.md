@@ -18,41 +18,44 @@ in the west.
 
 ## Current build
 
-Pairing now forms with slow sources under skew (design review P5,
-`runs/slow_pairing.rst`). The pair's backlog ends a wait for an unreadable
-partner once 15 words stand, which bounds what repeated dropouts leave in
-the input buffers (P3, `runs/dropout_backlog.rst`). Its waits were cleared
-only by a paired read, so with both demodulators of a carrier slower than
-`core_clk / 4` and 100 to 200 symbols of skew, the lagging stream's
-unreadable slots during its partner's hold added up, every hold ended early
-and the pair never formed. An unpaired read of a stream whose partner holds
-for it at a frame start now measures the backlog as a paired read does (the
-specification's Pairing section). The change is in the top's pair
-controller alone. The testbench case `slow_sources_skew` (28 Msym/s, 200
-symbols of skew either way, 100-symbol frames) fails on the RTL of 2e39ac4
-and passes now, `dropout_repeated` still passes, and `hold_wait_backlog`
-was written again for the new rule. The testbench, coverage and mutants
-pass at both levels on this RTL.
+This build answers the sign-off run of fba09ef from a clean checkout, which
+failed on items that `signoff/pending` did not name
+(`runs/clock_port_slew.rst`):
 
-**The partition of the current RTL is signed off and the top is not.** Both
-levels were built anew (`runs/slow_pairing.rst`):
+- **Clock-path slew at the clock ports.** The partition's `rx_clk` pin
+  drove a long wire to the tree's root buffer with the specified
+  `sg13g2_buf_2` driver, 0.390 ns at the pin and 0.393 ns at
+  `clkbuf_0_rx_clk/A` against the constraints' 0.35 ns clock-path limit, and
+  the input buffer SRAM's write clock leaf and branch stood at 0.387 and
+  0.382 ns; the top's `rx_clk` pin stood at 0.568 ns. `signoff run` does not
+  judge these pins, and OpenSTA holds them to the 0.9 ns design limit, so
+  the new own check `make level-slew` walks every clock network against the
+  constraints' clock-path limit, at both levels, modes and corners (its bad
+  input `tests/cases/clock_port_slew` runs in CI). Each level's ECO now puts
+  an `sg13g2_buf_16` beside each clock pin, and the partition's ECO gives
+  tree loads over 0.30 ns a repeater at their centre. Partition of 6eae644:
+  no clock pin over the limit in any mode or corner, the closest
+  `eco_leaf_repeater_1/A` at 0.280 ns (slow corner).
+- **Setup into the trackers' frame counters** (-0.389 ns in the build here,
+  -0.0077 ns in the reporting run): the 32-bit increment mapped to a carry
+  chain. It is now a prefix AND tree with kept levels
+  (`rtl/top/prefix_increment.sv`), proved equal to the value plus one by
+  `make logic-proofs`.
+- **Records**: `runs/signoff.csv` held the figures of fccf3c6. It now holds
+  those of this build, written by `signoff run --record`.
 
-- Partition, design files of 124c078: `signoff run --record` gives
-  SIGNOFF PASS with 29 checks passing. Setup +0.081 ns, hold +0.034 ns,
-  50.10 mW. The clock leaf that failed `clocks` in the build of 42cf9e7
-  (its registers above the tap SRAM, its buffer below it) now drives them
-  through an `sg13g2_buf_16` placed at their centre, and every register
-  clock pin is within 150 ps.
-- Top, design files of 102e022, on that partition's views: `signoff run`
-  gives SIGNOFF FAIL with 27 checks passing. Setup +0.071 ns and hold
-  +0.100 ns: the ECO now adds useful-skew buffers ahead of the exchange's
-  rescale gates on the routed parasitics, which met the path from the scale
-  table that failed by 0.151 ns in the build of 42cf9e7. It fails
-  `routing`, `lvs` and `drc` on four nets (two signals and two clock
-  trunks from the tree's root) that the route stage left inside the
-  partitions' blockages, where the stem was congested at global route. Two
-  ECO steps that route those nets again did not clear them and are kept
-  out of the build (`flow/trials/partition_crossings`, run at 3a6fbf3).
+**The partition of 6eae644 is signed off and the top is not.** Partition:
+`signoff run --record` gives SIGNOFF PASS with 29 checks, setup +0.115 ns,
+hold +0.038 ns, 50.18 mW. Top of 6eae644 on that partition: the frame
+counters meet setup and `make level-slew` finds no clock pin over the limit
+(closest 0.286 ns), but `signoff run` fails `slack`, setup -0.066 ns on one
+endpoint, `m_axis_cfg_tready` to `u_config_decoder/word_select_q[6]`, behind
+the 0.60 ns hold delay cell `hold3349` that the tree stage's hold repair put
+on the shared input (the decoder's input registers are clocked 0.32 ns
+before the top's mean arrival, the cause of the flat hold item too), and
+`routing` on one Metal2 short, `clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock`
+to `net413` at 2859.84, 1158.78 um. The four nets that the route stage of
+102e022 and of fba09ef left inside the partitions did not recur.
 
 The last build that `signoff run` passed at both levels is that of the
 design files of fccf3c6, whose pair controller has neither the backlog nor
@@ -76,11 +79,12 @@ the current RTL.
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
 | Coverage, lines and branches | 90% | partition 98.56% and 97.01% (124c078), top 98.95% and 97.80% (102e022) | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (124c078), top 27 of 30 and 18 of 20 (102e022) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (124c078), top 26 of 30 and 18 of 20 (127e8c7; the prefix incrementer changed the draw, `doc/verification.rst`) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels (124c078 and 102e022; fccf3c6) | sign-off `gatesim` |
 | Routed timing, sign-off `slack` | met, both modes, every corner | 124c078 partition +0.081 ns and +0.034 ns, 102e022 top +0.071 and +0.100 ns. fccf3c6: partition +0.055 and +0.055 ns, top +0.043 and +0.100 ns. 42cf9e7: top -0.151 ns (MISS) | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | 124c078 and 102e022: met at both levels. fccf3c6: met. 42cf9e7: partition 9 clock pins at 183 ps (MISS) | sign-off |
+| Clock-path slew at every clock pin, the ports included (own check) | 0.35 ns, the constraints' clock-path limit | 6eae644 partition: none over in either mode or corner, the closest 0.280 ns; top: none over, the closest 0.286 ns. fba09ef: partition 4 pins over, up to 0.393 ns, top 3, up to 0.575 ns (MISS) | `make level-slew` |
 | DRC and LVS | clean | 124c078: partition passes (862 rules). 102e022: top fails `drc` (M2.b 36, M4.b 6, M4.e 3) and `lvs` (105 faults at the partitions' edge), all on four nets inside the partitions' blockages (MISS). fccf3c6: pass at both levels | sign-off |
 | Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | 102e022: PASS, no marker of 272 rules (fccf3c6 too); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
 | Antenna | every net under the ratio | 124c078 and 102e022: pass at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
@@ -184,18 +188,25 @@ Closed:
   meets setup (+0.071 ns) and every check but the three below. The strict
   antenna deck over the whole top now finds no marker.
 
+- Clock-path slew at both levels' clock ports and the partition's tree
+  (`runs/clock_port_slew.rst`): each level's ECO puts an `sg13g2_buf_16`
+  beside each clock pin, and the partition's ECO gives tree loads over
+  0.30 ns a repeater at their centre; `make level-slew` checks every clock
+  pin of both levels against the constraints' clock-path limit.
+- The trackers' frame counters increment through a prefix tree
+  (`rtl/top/prefix_increment.sv`, proved by `make logic-proofs`).
+
 Open (the own checks' items are also in `signoff/pending`, with figures and causes):
 
-- The top of the current RTL (102e022) is not signed off: `routing`, `lvs`
-  and `drc` fail on four nets (`status_clear_mask[21]`,
-  `u_config_decoder/_0578_` and the trunks `core_clk_delay_0_net` and
-  `clknet_1_0_3_core_clk_top_net`) that the route stage left inside the
-  partitions' blockages, where the stem beside the south partitions was
-  congested at global route (688 of overflow). Routing them again in the
-  ECO cleared the partitions but left shorts to the decoder's nets, and
-  that step is kept out of the build (`flow/trials/partition_crossings`,
-  run at 3a6fbf3). The mend lies before the detailed route: room in the
-  stem at placement, or trunks that are not guided through a partition.
+- The top of the current RTL (6eae644) is not signed off: `slack` fails by
+  0.066 ns on one endpoint, `m_axis_cfg_tready` to
+  `u_config_decoder/word_select_q[6]`, behind the tree stage's 0.60 ns hold
+  delay cell on the shared input, and `routing` on one Metal2 short at
+  2859.84, 1158.78 um (`runs/clock_port_slew.rst`). The mend for the first
+  is to move that hold delay from the shared input to the short paths'
+  registers, or to clock the decoder's input registers at the mean arrival.
+  The four nets that the route stage of 102e022 left inside the partitions
+  did not recur in this build.
 - Flat clock skew: 1.225 ns against 0.7 ns at the slow corner (0.793 ns
   listed for 74f0874, 0.820 ns for fccf3c6). The latest sinks are the
   rescale registers of carrier 0, behind the useful skew that meets setup
@@ -219,6 +230,19 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   the exchange now saturates after its register. The owner has not yet
   confirmed that reading.
 
+## Known issues
+
+Items that `make signoff` fails on and that `signoff/pending` does not name,
+by the names that the sign-off report gives them (build of 6eae644):
+
+| Item | State |
+|---|---|
+| `ratsnake_xpic:slack:setup/func/slow_1p08V_125C` | MISS, -0.066 ns on 1 of 4262 endpoints, `m_axis_cfg_tready` to `u_config_decoder/word_select_q[6]`. The miss reported on fba09ef (`frame_count[0]` to `frame_count[30]`, -0.0077 ns there, -0.389 ns in the build here) is mended |
+| `ratsnake_xpic:routing:rules/Short/Metal2`, `ratsnake_xpic:routing:shorts` | MISS, 1 short, `clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock` to `net413` at 2859.84, 1158.78 um |
+| `ratsnake_xpic:record:*` | open at this commit: the top's run with `--record` had not finished, so `runs/signoff.csv` still holds the top figures of fccf3c6. The first run on this build was stopped after 25 checks (`drc`, `lvs`, `ir`, `rtl`, `mutants`, `levels`, `goals` and `record` not reached) |
+| `xpic_polarization:record:*` | mended: recorded from this build (`runs/signoff.csv`) |
+| `xpic_polarization:electrical:slew/func/slow_1p08V_125C`, `xpic_polarization:electrical:slew/shift/slow_1p08V_125C` | mended: `make level-slew` finds no clock pin over 0.35 ns (closest 0.280 ns); 4 over on fba09ef, up to 0.393 ns |
+
 ## Documents
 
 `doc/` holds the specification, the interface, the integration notes, the
@@ -235,9 +259,10 @@ It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` and `signoff run --early` at both levels,
 both levels through placement, the floorplan checks, the scan shift
 simulation on the placed databases, and the clock-trunk report and the
-drawing-grid check on their bad inputs, which must fail, and the proof of the
-combiner's round and saturate and of the exchange rescale, each also on
-its bad input. It passed on a clean clone of ee32a31 in 844 s on 15 cores; the commits after it change only documents, pictures and run records.
+drawing-grid check on their bad inputs, which must fail, the proofs of the
+combiner's round and saturate, of the exchange rescale and of the frame
+counters' prefix incrementer, each also on its bad input, and the slew
+check of `make level-slew` on its bad input. It passed on a clean clone of 6eae644 in 2217 s on 15 cores, with two layout runs and a sign-off run beside it; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
@@ -245,7 +270,7 @@ its bad input. It passed on a clean clone of ee32a31 in 844 s on 15 cores; the c
 | `make polarization-final`, `make top-final` | each level to its final database, netlist, parasitics and GDS |
 | `make polarization-eco`, `make top-eco` | repair and rerouting on the routed database, in the chain at both levels |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks |
-| `make scan-shift`, `make flat-timing`, `make clock-report`, `make physical-checks` | the own checks on the routed levels |
+| `make scan-shift`, `make flat-timing`, `make level-slew`, `make clock-report`, `make physical-checks` | the own checks on the routed levels |
 | `make top-extra-drc`, `make top-strict-antenna`, `make top-checks-sample` | the kit's extra DRC rules over the top's own rows and the strict antenna deck over the whole top, from its GDS and outside CI; both decks on their bad input |
 | `make views`, `make timing-reports`, `make clock-trunk-report` | hand-off views in `build/handoff/`, flat timing reports of both modes, the trunk report of both levels |
 
