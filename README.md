@@ -12,7 +12,7 @@ corner with the long-life derates.
 
 ![Routed top level](doc/images/ratsnake_xpic_routed.png)
 
-The routed top of the build of 102e022 (not signed off): four partitions around the spine,
+The routed top of the build of 6eae644 (not signed off): four partitions around the spine,
 the stem down to the configuration pins in the south, and the clock strip
 in the west.
 
