@@ -1,7 +1,7 @@
 # UNANNOTATED DRIVERS
 # A driver with loads but no parasitics would be timed as an ideal wire. Only the placement
 # estimate leaves clock nets out, so a clock driver is counted apart. Each driver is printed
-# under the given prefix, then the two counts.
+# under the given prefix, then the two counts, which are also returned as a list.
 proc report_unannotated_drivers {prefix} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -42,4 +42,5 @@ proc report_unannotated_drivers {prefix} {
     }
     puts "$prefix unannotated_drivers $unannotated"
     puts "$prefix unannotated_clock_drivers $unannotated_clock"
+    return [list $unannotated $unannotated_clock]
 }

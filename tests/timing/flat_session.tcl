@@ -56,4 +56,4 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
 
 # UNANNOTATED DRIVERS
 source [file join [file dirname [info script]] annotation.tcl]
-report_unannotated_drivers flat:
+lassign [report_unannotated_drivers flat:] unannotated unannotated_clock
