@@ -119,8 +119,10 @@ no clock pin over the limit in ``func`` or ``shift`` at either corner,
 (slow) and 0.1883 ns (fast); no pin over the design's transition limit and
 no driver over its capacitance limit.
 
-Top of 6eae644 on that partition (``make top-final``, then ``signoff run``;
-the run was stopped after 25 checks to start it again with ``--record``):
+Top of 6eae644 on that partition (``make top-final``, then ``signoff run
+--record``, which gives SIGNOFF FAIL with 27 checks passing; ``lvs`` reports
+the short below, ``drc`` and ``levels`` pass, setup -0.066 ns, hold
++0.100 ns, 220.27 mW, 17,879 synthesized cells):
 
 ::
 
@@ -129,7 +131,7 @@ the run was stopped after 25 checks to start it again with ``--record``):
    FAIL  routing  1 shorts: clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock to net413
                   on Metal2 at 2859.840 1158.780 um
 
-The other 23 checks it reached passed, ``clocks`` and ``electrical``
+The other checks pass, ``clocks``, ``electrical``, ``drc`` and ``levels``
 among them. The frame counters meet setup. The failing path starts at the
 port with ``hold3349``, an ``sg13g2_dlygate4sd3_1`` of 0.60 ns that the tree
 stage's hold repair put on the input that every path from
@@ -140,6 +142,18 @@ The top of 22e7638's partition (same top flow) failed on the same path by
 0.134 ns. ``make level-slew``'s script on the top: no clock pin over the limit
 in either mode or corner, 3,499 checked, the closest
 ``clkbuf_2_1_0_core_clk_top_net_regs/A`` at 0.2861 ns (slow).
+
+Own checks on this build: ``make flat-timing`` gives ``func`` setup
++0.037 ns flat and fails hold at the fast corner, -0.072 ns on 9 of the
+decoder's ``in_data_q`` registers from ``s_axis_cfg_tdata`` in both modes;
+``make clock-report`` gives insertion 4.303 ns and skew 1.244 ns at the slow
+corner (MISS) and 1.976 and 0.614 ns at the fast one, and the input buffer's
+``B_CLK`` 0.107 ns and the tap SRAM's ``A_CLK`` 0.142 ns before their capture
+registers (R10, MISS). ``make physical-checks``, ``make scan-shift``, ``make
+fourstate`` and the top's extra decks were not run on it. The first flat
+timing runs stopped with NO FIGURE: moving the unannotated-driver count into
+``tests/timing/annotation.tcl`` had left ``flat_timing.tcl`` without its
+variables (mended in ac6cac2, then run again).
 
 CI (``.ci/run``) passed on a clean clone of 6eae644 in 2217 s, with two
 layout runs and a sign-off run on the machine beside it.

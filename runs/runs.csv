@@ -121,3 +121,4 @@ port_buffer_tree_partition,xpic_polarization,signed off (fail),0.059,,0.035,,,68
 port_buffer_eco_sized_partition,xpic_polarization,signed off (fail),0.115,,0.038,,,685650,22e7638,clock port buffers in the ECO; clkbuf_1_1_0_rx_clk sized to sg13g2_buf_16 and moved 108 um by legalization; SIGNOFF FAIL on routing and lvs (one Metal2 short of clknet_1_1_0_rx_clk) and record; 27 checks passed; make level-slew PASS (runs/clock_port_slew.rst)
 port_buffer_eco_sized_top,ratsnake_xpic,signed off (fail),-0.134,,,,,,22e7638,top on that partition with the top's clock port buffers and the prefix incrementer (127e8c7); signoff run stopped by hand after 26 checks: slack fails (m_axis_cfg_tready to u_config_decoder/word_select_q[6] behind a 0.60 ns hold delay cell); routing and the other 24 pass; frame counters met; make level-slew PASS at func slow (runs/clock_port_slew.rst)
 clock_port_partition,xpic_polarization,signed off,0.115,0.000,0.038,0,0,685469,6eae644,ECO puts an sg13g2_buf_16 beside each clock pin and a repeater at the input buffer SRAM's write clock leaf and branch; SIGNOFF PASS with 29 checks and --record; make level-slew: no clock pin over 0.35 ns in either mode or corner; closest 0.280 ns (runs/clock_port_slew.rst)
+clock_port_top,ratsnake_xpic,signed off (fail),-0.066,,0.100,,,360271,6eae644,top ECO puts an sg13g2_buf_16 beside each clock pin; frame counters through the prefix incrementer met; SIGNOFF FAIL with 27 checks and --record: slack (m_axis_cfg_tready to u_config_decoder/word_select_q[6] behind the tree stage's 0.60 ns hold delay cell) and routing and lvs (one Metal2 short at 2859.84 1158.78); make level-slew no clock pin over 0.35 ns; flat hold -0.072 on 9; flat skew 1.244 (runs/clock_port_slew.rst)

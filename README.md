@@ -54,7 +54,8 @@ the 0.60 ns hold delay cell `hold3349` that the tree stage's hold repair put
 on the shared input (the decoder's input registers are clocked 0.32 ns
 before the top's mean arrival, the cause of the flat hold item too), and
 `routing` on one Metal2 short, `clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock`
-to `net413` at 2859.84, 1158.78 um. The four nets that the route stage of
+to `net413` at 2859.84, 1158.78 um, which `lvs` reports too; its other 27
+checks pass (`signoff run --record`). The four nets that the route stage of
 102e022 and of fba09ef left inside the partitions did not recur.
 
 The last build that `signoff run` passed at both levels is that of the
@@ -65,8 +66,12 @@ the measuring unpaired reads (`runs/pairing_closure.rst`). Release 1.0
 
 ## Targets and measured results
 
-Slow corner unless named. A row that names 124c078 (partition) or 102e022
-(top) comes from the build of the current RTL and flow
+Slow corner unless named. A row that names 6eae644 comes from the build of
+the current RTL and flow (`runs/clock_port_slew.rst`): `signoff run` at both
+levels, `make level-slew`, `make flat-timing` and `make clock-report` ran on
+it; `make physical-checks`, `make scan-shift`, `make fourstate` and the
+top's extra decks did not, so their rows keep the builds they name. A row
+that names 124c078 (partition) or 102e022 (top) comes from the build before
 (`runs/slow_pairing.rst`), whose top is not signed off. A row that names
 fccf3c6 comes from the last build signed off at both levels, whose pair
 controller has no backlog (`runs/pairing_closure.rst`), one that names
@@ -81,21 +86,21 @@ the current RTL.
 | Coverage, lines and branches | 90% | partition 98.56% and 97.01% (124c078), top 98.95% and 97.80% (102e022) | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20 (124c078), top 26 of 30 and 18 of 20 (127e8c7; the prefix incrementer changed the draw, `doc/verification.rst`) | sign-off |
 | Combiner round and saturate, exchange rescale | equal to the specification's form and to the one-cycle rescale | proved for every input, and over time with the register | `make logic-proofs` |
-| Gate-level simulation | every run passes | passes at both levels (124c078 and 102e022; fccf3c6) | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | 124c078 partition +0.081 ns and +0.034 ns, 102e022 top +0.071 and +0.100 ns. fccf3c6: partition +0.055 and +0.055 ns, top +0.043 and +0.100 ns. 42cf9e7: top -0.151 ns (MISS) | sign-off |
+| Gate-level simulation | every run passes | passes at both levels (6eae644; 124c078 and 102e022; fccf3c6) | sign-off `gatesim` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | 6eae644: partition +0.115 ns and +0.038 ns; top -0.066 ns setup on 1 endpoint (MISS, `m_axis_cfg_tready` to the decoder), hold +0.100 ns. fba09ef built anew: top -0.389 ns (`frame_count[30]`, MISS). fccf3c6: partition +0.055 and +0.055 ns, top +0.043 and +0.100 ns | sign-off |
 | Slew, capacitance, clock transition, port skew | Liberty and SDC; 150 ps on clock pins; 0.5 ns | 124c078 and 102e022: met at both levels. fccf3c6: met. 42cf9e7: partition 9 clock pins at 183 ps (MISS) | sign-off |
 | Clock-path slew at every clock pin, the ports included (own check) | 0.35 ns, the constraints' clock-path limit | 6eae644 partition: none over in either mode or corner, the closest 0.280 ns; top: none over, the closest 0.286 ns. fba09ef: partition 4 pins over, up to 0.393 ns, top 3, up to 0.575 ns (MISS) | `make level-slew` |
-| DRC and LVS | clean | 124c078: partition passes (862 rules). 102e022: top fails `drc` (M2.b 36, M4.b 6, M4.e 3) and `lvs` (105 faults at the partitions' edge), all on four nets inside the partitions' blockages (MISS). fccf3c6: pass at both levels | sign-off |
+| DRC and LVS | clean | 6eae644: partition passes both; top passes `drc` and fails `lvs` and `routing` on one Metal2 short (MISS). 102e022: top failed on four nets inside the partitions' blockages. fccf3c6: pass at both levels | sign-off |
 | Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | 102e022: PASS, no marker of 272 rules (fccf3c6 too); the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
 | Antenna | every net under the ratio | 124c078 and 102e022: pass at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off |
 | Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | 102e022: PASS, no marker of 31 rules. fccf3c6: 31 markers from 200.1 to 200.6 (MISS) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | fccf3c6: partition 0.14% (VSS) and 0.11% (VDD), top 0.33% (VDD) and 0.24% (VSS); 0.44% on VDD and 0.39% on VSS in all | sign-off `ir`, `make physical-checks` |
-| Power, workload | recorded, no limit | 124c078 partition 50.10 mW, 102e022 top 219.88 mW; fccf3c6: 56.58 and 243.7 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 102e022: 4.147 ns, skew 1.225 ns (MISS), the latest sinks the rescale registers behind their useful skew; fast corner 1.866 and 0.585 ns. fccf3c6: skew 0.820 ns. 74f0874: 0.793 ns | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 124c078 in 102e022: 0.066 to 0.148 ns before them at the slow corner (MISS), 0.025 to 0.060 ns at the fast one. fccf3c6: 0.037 to 0.092 ns | `make clock-report` |
-| Flat timing across the levels | met | 102e022: `func` setup +0.071 ns, `shift` setup met; hold -0.055 ns on 5 decoder input registers at the fast corner in both modes (MISS). fccf3c6: met, hold +0.081 ns | `make flat-timing` |
+| Power, workload | recorded, no limit | 6eae644: partition 50.18 mW, top 220.27 mW; fccf3c6: 56.58 and 243.7 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | 6eae644: 4.303 ns, skew 1.244 ns (MISS), the latest sinks the rescale registers of carrier 0 behind their useful skew; fast corner 1.976 and 0.614 ns. 102e022: 1.225 ns. fccf3c6: 0.820 ns. 74f0874: 0.793 ns | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | 6eae644: the input buffer's `B_CLK` 0.107 ns and the tap SRAM's `A_CLK` 0.142 ns before their capture registers at the slow corner (MISS). 102e022: up to 0.148 ns. fccf3c6: 0.037 to 0.092 ns | `make clock-report` |
+| Flat timing across the levels | met | 6eae644: `func` setup +0.037 ns and `shift` met at the slow corner; hold -0.072 ns on 9 of the configuration decoder's `in_data_q` registers at the fast corner in both modes (MISS). 102e022: hold -0.055 ns on 5. fccf3c6: met | `make flat-timing` |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk length | 124c078: 11 of 197 partition trunk nets with stubs off them; 102e022: 15 of 273 top trunk nets, 4 without the double rule (MISS). fccf3c6: 8 of 194 and 9 of 257; 74f0874: 8 of 193 and 4 of 226 | `make physical-checks` |
-| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000); the top 16,884 (102e022; 16,353 in fccf3c6). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
+| Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000); the top 17,879 (6eae644, whose frame counters' prefix trees keep their levels; 16,884 in 102e022, 16,353 in fccf3c6). Eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | fccf3c6: north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
 | Partitions' starting utilization | 52% | 124c078: 54.2% at placement, 56.2% after the tree and 56.5% at the end (PASS); fccf3c6: 57.6% and 57.8% (MISS). The top's own 31.9% at placement is printed, since its spine is sized from its nets | `make physical-checks` |
@@ -207,17 +212,19 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
   registers, or to clock the decoder's input registers at the mean arrival.
   The four nets that the route stage of 102e022 left inside the partitions
   did not recur in this build.
-- Flat clock skew: 1.225 ns against 0.7 ns at the slow corner (0.793 ns
-  listed for 74f0874, 0.820 ns for fccf3c6). The latest sinks are the
+- Flat clock skew: 1.244 ns against 0.7 ns at the slow corner in the build
+  of 6eae644 (1.225 ns in 102e022, 0.793 ns listed for 74f0874, 0.820 ns for
+  fccf3c6). The latest sinks are the
   rescale registers of carrier 0, behind the useful skew that meets setup
   from the scale table.
 - R10 at the slow corner: the partition's SRAM read clocks stand up to
-  0.148 ns before their capture registers, against 0.1 ns, since its tree
+  0.142 ns before their capture registers (6eae644), against 0.1 ns, since its tree
   takes `sg13g2_buf_8` (0.037 to 0.092 ns in the build of fccf3c6).
-- Flat hold at the fast corner: -0.055 ns on 5 of the configuration
-  decoder's input registers, against the flat clock reference (the top's
+- Flat hold at the fast corner: -0.072 ns on 9 of the configuration
+  decoder's input registers (6eae644), against the flat clock reference (the top's
   own sign-off reads +0.100 ns).
-- Clock trunk stubs off Metal4 and Metal5: 11 of 197 partition and 15 of
+- Clock trunk stubs off Metal4 and Metal5 (build of 102e022; not measured
+  on 6eae644): 11 of 197 partition and 15 of
   273 top trunk nets, and 4 top trunks without the double rule (8 of 193
   and 4 of 226 listed for 74f0874, whose databases are gone, so its figure
   under the check's corrected count cannot be given).
@@ -239,7 +246,8 @@ by the names that the sign-off report gives them (build of 6eae644):
 |---|---|
 | `ratsnake_xpic:slack:setup/func/slow_1p08V_125C` | MISS, -0.066 ns on 1 of 4262 endpoints, `m_axis_cfg_tready` to `u_config_decoder/word_select_q[6]`. The miss reported on fba09ef (`frame_count[0]` to `frame_count[30]`, -0.0077 ns there, -0.389 ns in the build here) is mended |
 | `ratsnake_xpic:routing:rules/Short/Metal2`, `ratsnake_xpic:routing:shorts` | MISS, 1 short, `clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock` to `net413` at 2859.84, 1158.78 um |
-| `ratsnake_xpic:record:*` | open at this commit: the top's run with `--record` had not finished, so `runs/signoff.csv` still holds the top figures of fccf3c6. The first run on this build was stopped after 25 checks (`drc`, `lvs`, `ir`, `rtl`, `mutants`, `levels`, `goals` and `record` not reached) |
+| `ratsnake_xpic:lvs:shorts` | MISS, the same short as under `routing` |
+| `ratsnake_xpic:record:*` | mended: recorded from this build by the top's `signoff run --record` (`runs/signoff.csv`), which gives SIGNOFF FAIL with 27 checks passing and `routing`, `lvs` and `slack` failing |
 | `xpic_polarization:record:*` | mended: recorded from this build (`runs/signoff.csv`) |
 | `xpic_polarization:electrical:slew/func/slow_1p08V_125C`, `xpic_polarization:electrical:slew/shift/slow_1p08V_125C` | mended: `make level-slew` finds no clock pin over 0.35 ns (closest 0.280 ns); 4 over on fba09ef, up to 0.393 ns |
 
