@@ -156,4 +156,5 @@ timing runs stopped with NO FIGURE: moving the unannotated-driver count into
 variables (mended in ac6cac2, then run again).
 
 CI (``.ci/run``) passed on a clean clone of 6eae644 in 2217 s, with two
-layout runs and a sign-off run on the machine beside it.
+layout runs and a sign-off run on the machine beside it, and on a clean
+clone of ac6cac2 (the flat session's mend) in 1307 s.

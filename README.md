@@ -270,7 +270,7 @@ simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, the proofs of the
 combiner's round and saturate, of the exchange rescale and of the frame
 counters' prefix incrementer, each also on its bad input, and the slew
-check of `make level-slew` on its bad input. It passed on a clean clone of 6eae644 in 2217 s on 15 cores, with two layout runs and a sign-off run beside it; the commits after it change only documents and run records.
+check of `make level-slew` on its bad input. It passed on a clean clone of ac6cac2 in 1307 s on 15 cores; the commits after it change only documents and run records.
 
 | Target | What it does |
 |---|---|
