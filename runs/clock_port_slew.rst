@@ -22,8 +22,8 @@ counts as committed):
   102e022), ``levels`` (the partition's report fails on its record) and
   ``record`` (cell area 352,600 um2 against 335,890, power 219.88 mW against
   243.69, synthesized cells 16,884 against 16,353, setup, timed endpoints and
-  wire length). The run that reported the issue read the same path at
-  -0.0077 ns.
+  wire length). A sign-off run of fba09ef on another machine read the same
+  path at -0.0077 ns.
 - ``make level-slew`` (new, below) on that build, ``func`` at the slow
   corner: the partition has 4 clock pins over 0.35 ns,
   ``clkbuf_0_rx_clk/A`` 0.3927 ns, the port ``rx_clk`` 0.3895 ns, and the

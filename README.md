@@ -37,7 +37,7 @@ failed on items that `signoff/pending` did not name
   no clock pin over the limit in any mode or corner, the closest
   `eco_leaf_repeater_1/A` at 0.280 ns (slow corner).
 - **Setup into the trackers' frame counters** (-0.389 ns in the build here,
-  -0.0077 ns in the reporting run): the 32-bit increment mapped to a carry
+  -0.0077 ns in a run of fba09ef on another machine): the 32-bit increment mapped to a carry
   chain. It is now a prefix AND tree with kept levels
   (`rtl/top/prefix_increment.sv`), proved equal to the value plus one by
   `make logic-proofs`.
