@@ -233,6 +233,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_8"] {
 puts "ECO: $tree_repeaters tree nets over 0.30 ns at some loads given a repeater at those loads"
 read_route_parasitics $::env(SPEF) $::env(CORNERS)
 
+# SRAM READ CLOCK LEAVES
+# With the tree's edits in, each SRAM's leaf and stage are chosen on the arrivals that they set
+# (flow/polarization/eco_repair.tcl), and the parasitics are read again for the repair.
+tune_sram_read_clocks
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
+report_sram_read_offsets tuned
+
 # ELECTRICAL AND TIMING REPAIR
 # Setup repair only sizes cells, so that it changes no net's pins but its own. Pin swaps are
 # left out: on the copied Booth digits the swap move stopped with ODB-0372.
