@@ -31,14 +31,50 @@ proc add_diode {net x y} {
     incr diodes
     return $inst
 }
+# The diode of an input stands on the nearest row outside the partition's edge that holds the
+# pin, level with the pin. Put on the pin itself, inside the partition, off the rows, it joined
+# the nearest fence (flow/top/fences.tcl) and was legalized there: in the top of 600d887, 300
+# of the 452 input diodes stood over 20 um from their pin, and that of u_polarization3's
+# rx_tdata[30] 125 um, joined to the net only through Metal5, so that the strict antenna deck
+# counted no diode for the partition's input buffer behind the pin.
+proc diode_beside_pin {inst iterm} {
+    upvar diode_master diode_master block block
+    set part [$inst getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [$diode_master getWidth]
+    set edges [list \
+        [list [expr {$y - [$part yMin]}] $x [$part yMin]] \
+        [list [expr {[$part yMax] - $y}] $x [$part yMax]] \
+        [list [expr {$x - [$part xMin]}] [expr {[$part xMin] - $width}] $y] \
+        [list [expr {[$part xMax] - $x}] [$part xMax] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+    # The row nearest to that point that covers it and lies clear of the partition.
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        if {[$box yMax] > [$part yMin] && [$box yMin] < [$part yMax] &&
+            $x + $width > [$part xMin] && $x < [$part xMax]} continue
+        set off [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off [$box yMin]]
+        }
+    }
+    if {$best eq ""} {
+        error "no row beside [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    return [list $x [lindex $best 1]]
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "xpic_polarization"} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin]
+            lassign [diode_beside_pin $inst $iterm] x y
+            add_diode $net $x $y
         } else {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
