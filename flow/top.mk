@@ -186,7 +186,9 @@ top-route: top-grt
 # routed database is extracted in a session of its own, since the extraction rewrites the wires
 # that the detailed router later reads. A second round repairs what the first one's routing
 # left: after the first round of the build on the two-stage exchange, two hold misses at scan
-# inputs in the stem (-0.075 ns, fast corner) and 4 slew pins.
+# inputs in the stem (-0.075 ns, fast corner) and 4 slew pins. A last pass (eco_fix.tcl), on
+# the parasitics extracted from the second round, shortens delay cells on paths that miss setup
+# and gives the gates still over the antenna ratio their diodes.
 TOP_ROUTE_SPEF  := $(TOP_BUILD)/route.spef
 TOP_ECO_HELD_ODB    := $(TOP_BUILD)/8_3_eco_held.odb
 TOP_ECO_ODB     := $(TOP_BUILD)/8_3_eco.odb
@@ -194,6 +196,9 @@ TOP_SECOND_HELD_ODB := $(TOP_BUILD)/8_4_eco_held.odb
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco.spef
 TOP_RENAMED_ODB := $(TOP_BUILD)/8_4_renamed.odb
 TOP_SECOND_ODB  := $(TOP_BUILD)/8_4_eco.odb
+TOP_SECOND_SPEF := $(TOP_BUILD)/eco_second.spef
+TOP_FIX_HELD_ODB := $(TOP_BUILD)/8_5_fix_held.odb
+TOP_FIX_ODB     := $(TOP_BUILD)/8_5_fix.odb
 TOP_ECO_INPUTS   = $(TOP_PARTITION_VIEWS) $(TOP_SCRIPTS)/eco.tcl flow/common/eco.tcl flow/common/diode_names.tcl flow/common/trunks.tcl \
                    flow/common/parasitics.tcl \
                    flow/polarization/eco_repair.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/antenna.tcl flow/common/clock_tree.tcl \
@@ -228,14 +233,24 @@ top-eco: top-route
 	        SHORT_REPORTS="$(TOP_REPORTS)/eco_route_drc.rpt $(TOP_REPORTS)/trunk_route_drc_eco_after.rpt" \
 	        SPEF=$(TOP_ECO_SPEF) $(TOP_ROUTE_ENV))
 	$(call top_trunks_after,$(TOP_SECOND_HELD_ODB),$(TOP_SECOND_ODB),12_eco_second_trunks_after,eco_second_after)
+	$(call top_step,$(TOP_SECOND_SPEF), \
+	    $(TOP_SECOND_ODB) flow/common/extract.tcl $(TOP_COMMON), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/12_extract_second flow/common/extract.tcl \
+	        INPUT=$(TOP_SECOND_ODB) OUTPUT=$(TOP_SECOND_SPEF) STAGE_THREADS=8)
+	$(call top_step,$(TOP_FIX_HELD_ODB), \
+	    $(TOP_SECOND_ODB) $(TOP_SECOND_SPEF) $(TOP_SCRIPTS)/eco_fix.tcl $(TOP_ECO_INPUTS), \
+	    $(TOP_RUN) $(TOP_BUILD)/logs/12_eco_fix $(TOP_SCRIPTS)/eco_fix.tcl \
+	        INPUT_DB=$(TOP_SECOND_ODB) OUTPUT_DB=$(TOP_FIX_HELD_ODB) REPORT_DIR=$(TOP_REPORTS) \
+	        SPEF=$(TOP_SECOND_SPEF) $(TOP_ROUTE_ENV))
+	$(call top_trunks_after,$(TOP_FIX_HELD_ODB),$(TOP_FIX_ODB),12_eco_fix_trunks_after,eco_fix_after)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partition's GDS brings its SRAMs along.
 top-final: top-eco polarization-final
 	$(call top_step,$(TOP_FINAL).odb, \
-	    $(TOP_SECOND_ODB) flow/common/finish.tcl flow/common/parasitics.tcl $(TOP_COMMON), \
+	    $(TOP_FIX_ODB) flow/common/finish.tcl flow/common/parasitics.tcl $(TOP_COMMON), \
 	    $(TOP_RUN) $(TOP_BUILD)/logs/13_finish flow/common/finish.tcl \
-	        INPUT=$(TOP_SECOND_ODB) OUTPUT_PREFIX=$(TOP_FINAL) STAGE_THREADS=8)
+	        INPUT=$(TOP_FIX_ODB) OUTPUT_PREFIX=$(TOP_FINAL) STAGE_THREADS=8)
 	$(call top_step,$(TOP_FINAL).gds, \
 	    $(TOP_FINAL).odb $(POLARIZATION_FINAL).gds flow/common/gds.sh, \
 	    flow/common/gds.sh ratsnake_xpic $(TOP_FINAL).def $(TOP_FINAL).gds \
