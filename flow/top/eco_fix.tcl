@@ -1,7 +1,7 @@
 # LAST FIXES ON THE ROUTED TOP
 # A third pass on the database of the ECO's second round, with the parasitics extracted from
-# it. It changes only what that round left: delay cells on paths that miss setup, and gates still
-# over the antenna ratio. In the top built on the partition with the SRAM read clock tuning,
+# it. It changes only what that round left: delay cells on paths that miss setup, registers
+# under the flat reference's hold, and gates still over the antenna ratio. In the top built on the partition with the SRAM read clock tuning,
 # sign-off read -0.053 ns from u_config_decoder/header_q[3] into state_q[5], a path through
 # three sg13g2_dlygate4sd3_1 cells of hold repair (0.69 to 0.73 ns each, one put in by the
 # second round), and two nets over the antenna ratio: tracker_head_mode[15], whose diode the
@@ -50,9 +50,20 @@ proc through_slack {pin kind} {
 # DELAY CELLS ON PATHS THAT MISS SETUP
 # Each delay cell of hold repair with under setup_limit of setup through it takes the next
 # shorter delay cell, down to sg13g2_dlygate4sd1_1, while the worst hold through it stays at
-# hold_margin or more (the ECO's hold margin); the cell whose hold would fall under it keeps
-# its size. The worst setup through a cell goes first.
-proc relieve_delay_cells {setup_limit hold_margin} {
+# hold_margin or more (the ECO's hold margin), and at flat_margin or more with the
+# configuration inputs seen 0.25 ns earlier, as the ECO's flat reference sees them (make
+# flat-timing reads the partitions' registers into the inputs' reference; without this the
+# first run of this pass gave state_q[5] +0.120 ns at the top alone and -0.041 ns flat). The
+# cell whose hold would fall under either keeps its size. The worst setup goes first.
+proc hold_with_flat_reference {pin} {
+    set alone [through_slack $pin min]
+    set_input_delay {*}$::core_outside -min -0.25 $::config_inputs
+    set flat [through_slack $pin min]
+    set_input_delay {*}$::core_outside -min 0.0 $::config_inputs
+    return [list $alone $flat]
+}
+
+proc relieve_delay_cells {setup_limit hold_margin flat_margin} {
     set shorter [dict create \
         sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
         sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1]
@@ -62,47 +73,122 @@ proc relieve_delay_cells {setup_limit hold_margin} {
         if {![dict exists $shorter $master]} {
             continue
         }
-        set pin [get_pins [$inst getName]/X]
-        set setup [through_slack $pin max]
+        set setup [through_slack [get_pins [$inst getName]/X] max]
         if {$setup < $setup_limit} {
             lappend candidates [list $setup [$inst getName]]
         }
     }
     set changed 0
     foreach entry [lsort -real -index 0 $candidates] {
-        lassign $entry setup_before name
+        set name [lindex $entry 1]
         set inst [[ord::get_db_block] findInst $name]
         set pin [get_pins $name/X]
         set setup [through_slack $pin max]
         if {$setup >= $setup_limit} {
             continue
         }
-        set hold_before [through_slack $pin min]
+        set hold_before [hold_with_flat_reference $pin]
         set from [[$inst getMaster] getName]
         set master $from
         while {[dict exists $shorter $master]} {
             set next [dict get $shorter $master]
             replace_cell [get_cells $name] $next
-            if {[through_slack $pin min] < $hold_margin} {
+            lassign [hold_with_flat_reference $pin] alone flat
+            if {$alone < $hold_margin || $flat < $flat_margin} {
                 replace_cell [get_cells $name] $master
                 break
             }
             set master $next
         }
         if {$master ne $from} {
-            puts [format "ECO fix: %s %s to %s, setup through it %.3f to %.3f ns, hold %.3f to %.3f ns" \
-                $name $from $master $setup [through_slack $pin max] $hold_before [through_slack $pin min]]
+            set hold_after [hold_with_flat_reference $pin]
+            puts [format "ECO fix: %s %s to %s, setup through it %.3f to %.3f ns, hold %.3f to %.3f ns (flat reference %.3f to %.3f ns)" \
+                $name $from $master $setup [through_slack $pin max] [lindex $hold_before 0] \
+                [lindex $hold_after 0] [lindex $hold_before 1] [lindex $hold_after 1]]
             incr changed
+        } else {
+            puts [format "ECO fix: %s keeps %s, setup through it %.3f ns, hold %.3f ns (flat reference %.3f ns)" \
+                $name $from $setup {*}$hold_before]
         }
     }
     puts "ECO fix: [llength $candidates] delay cells with under $setup_limit ns of setup through them, $changed made shorter"
     return $changed
 }
-relieve_delay_cells 0.05 0.1
+relieve_delay_cells 0.05 0.1 0.05
+report_eco_figures $::env(CORNERS)
+
+# FLAT REFERENCE AT THE CONFIGURATION INPUTS
+# The ECO gives a register that the configuration inputs reach with under 0.1 ns of hold, at
+# the flat reference, a delay cell before its D pin only where 0.5 ns of setup stays, and left
+# u_config_decoder/s_axis_tready (ECO: hold 0.004 ns, setup 0.235 ns), which make flat-timing
+# read at -0.014 ns. Here each register still under flat_goal of hold at the flat reference
+# takes, before its D pin, the first of sg13g2_buf_1 and the delay cells that brings it to the
+# goal, or the longest that keeps setup_keep of setup; with none, the register is listed.
+proc flat_reference_cells {flat_goal setup_keep} {
+    set block [ord::get_db_block]
+    set_input_delay {*}$::core_outside -min -0.25 $::config_inputs
+    set registers {}
+    foreach path [find_timing_paths -path_delay min -from $::config_inputs -slack_max $flat_goal \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isSequential]
+            && $iterm ni $registers} {
+            lappend registers $iterm
+        }
+    }
+    set index 0
+    foreach iterm $registers {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $name]
+        set hold [through_slack $pin min]
+        set setup [through_slack $pin max]
+        while {[$block findInst eco_fix_hold_$index] ne "NULL"} {
+            incr index
+        }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_fix_hold_$index]
+        set net [odb::dbNet_create $block eco_fix_hold_net_$index]
+        [$cell findITerm VDD] connect [$block findNet VDD]
+        [$cell findITerm VSS] connect [$block findNet VSS]
+        set upper [$iterm getNet]
+        $iterm disconnect
+        [$cell findITerm A] connect $upper
+        [$cell findITerm X] connect $net
+        $iterm connect $net
+        $cell setLocation {*}[[$iterm getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        set chosen ""
+        foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            if {[through_slack $pin max] < $setup_keep} {
+                break
+            }
+            set chosen $master
+            if {[through_slack $pin min] >= $flat_goal} {
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            $iterm disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            $iterm connect $upper
+            puts [format "ECO fix: %s left, flat hold %.3f ns, setup %.3f ns" $name $hold $setup]
+            continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster $chosen]
+        puts [format "ECO fix: %s behind eco_fix_hold_%d (%s), flat hold %.3f to %.3f ns, setup %.3f to %.3f ns" \
+            $name $index $chosen $hold [through_slack $pin min] $setup [through_slack $pin max]]
+    }
+    set_input_delay {*}$::core_outside -min 0.0 $::config_inputs
+}
+flat_reference_cells 0.05 0.05
+# The new nets are estimated and the routed parasitics read again.
+read_route_parasitics $::env(SPEF) $::env(CORNERS)
 report_eco_figures $::env(CORNERS)
 
 # LEGALIZATION AND ROUTING
-# A shorter delay cell may be narrower; only the changed cells move.
+# A shorter delay cell may be narrower, and the new cells join the fence they stand in; only
+# the changed and new cells move.
 join_fences
 legalize_changed_cells {}
 global_route_changed_nets $::env(REPORT_DIR)
