@@ -340,4 +340,39 @@ proc remove_far_diodes {limit} {
 }
 top_antenna_round $::env(REPORT_DIR)
 report_eco_figures $::env(CORNERS)
+
+# TRUNKS BESIDE THE NEW WIRES
+# The detailed router holds the trunks and can leave a new net too close to one: the second run
+# of this pass left eco_fix_hold_net_0 beside the Metal2 of the trunk core_clk_delay_0_net
+# (Metal2 spacing at 1397.76, 647.43 um), and sign-off's routing and drc failed on it. Each
+# trunk named in a violation of this pass's last routing loses its wire, so that the trunk
+# session after the pass routes it alone round the new wires, as the ECO does with a trunk in
+# a short.
+proc release_trunks_in_violations {report} {
+    set block [ord::get_db_block]
+    if {![file exists $report]} {
+        error "ECO fix: no routing report $report"
+    }
+    set trunks [lmap net [clock_trunk_nets] {$net getName}]
+    set released {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [find_by_report_name $block Net [string range $source 4 end]]
+            if {$net eq "NULL"} {
+                error "ECO fix: a violation names $source, which is no net of the top"
+            }
+            if {[$net getName] in $trunks && [$net getName] ni $released && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend released [$net getName]
+            }
+        }
+    }
+    close $handle
+    puts "ECO fix: [llength $released] trunks in violations of the last routing lose their wires: $released"
+}
+release_trunks_in_violations $::env(REPORT_DIR)/eco_route_drc.rpt
 write_db $::env(OUTPUT_DB)
