@@ -17,26 +17,27 @@ repeated dropouts from filling the input buffers
 (``runs/dropout_backlog.rst``), the measuring unpaired reads, which let a
 pair of slow sources form under skew (``runs/slow_pairing.rst``), and the
 frame counters' prefix incrementer (``runs/clock_port_slew.rst``). The
-build of 600d887 is signed off at both levels: ``signoff run`` gives SIGNOFF
-PASS with 30 checks at each (``runs/sign_off_both_levels.rst``). Its
-hand-off views are in ``build/handoff/`` after ``make views``, and the
-table gives its figures.
+build of 36ce09b is signed off at both levels: ``signoff run`` gives SIGNOFF
+PASS with 29 checks in the partition and 30 at the top, each run with
+``--record`` (``runs/sram_read_clock_rebuild.rst``). Its hand-off views are
+in ``build/handoff/`` after ``make views``, and the table gives its
+figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, build of 600d887
+   * - Figure, build of 36ce09b
      - Partition
      - Top
    * - ``func`` setup, slow corner
      - +0.115 ns
-     - +0.061 ns
+     - +0.078 ns
    * - Hold, fast corner
-     - +0.038 ns
-     - +0.100 ns
+     - +0.039 ns
+     - +0.098 ns
    * - Power, workload
-     - 50.18 mW
-     - 220.27 mW
+     - 50.16 mW
+     - 220.20 mW
    * - IR drop, worst rail
      - 0.10%
      - 0.26%
@@ -45,26 +46,23 @@ table gives its figures.
      - 17,879
    * - Flat timing (``make flat-timing``)
      - \-
-     - ``func`` setup +0.056 ns, hold +0.008 ns; ``shift`` setup +5.816 ns,
-       hold +0.008 ns; met
+     - ``func`` setup +0.047 ns, hold +0.039 ns; ``shift`` setup +5.760 ns,
+       hold +0.039 ns; met
 
 Items of the project's own checks stay open, each in ``signoff/pending``
 with its figure and cause, so the design is not released. The flat
-``core_clk`` skew in ``make clock-report`` is 1.250 ns against 0.7 ns (4.315
-ns of insertion), the latest sinks being the rescale registers behind their
-useful skew, and R10 is missed at the slow corner, the SRAM read clocks
-standing 0.066 to 0.142 ns before their capture registers. Clock trunk
-segments leave Metal4 and Metal5 on 12 of 200 trunk nets in the partition
-and 15 of 287 at the top, 4 of which lack the double rule. Flat hold is met
-with 0.008 ns to spare at the configuration decoder's ``s_axis_tready``
-register, whose path from the configuration inputs has too little setup
-(0.22 ns in the ECO's second round) for a delay cell; the chip's own clock
-reference at those ports decides that margin. The scan shift passes through
-every chain, the kit's extra DRC rules over the top's own rows find no
-marker, and the strict copy of the antenna deck over the whole top finds 24
-markers at the input buffers of ``u_polarization3``'s ``rx_tdata[30]``,
-``[28]`` and ``[26]`` (ratios 205.5 to 230.3 against 200), whose diodes
-beside the partition pins join only through a higher metal.
+``core_clk`` skew in ``make clock-report`` is 1.279 ns against 0.7 ns (4.317
+ns of insertion), the latest sinks being the exchange's rescale registers
+behind their useful skew. Clock trunk segments leave Metal4 and Metal5 on
+13 of 202 trunk nets in the partition and 24 of 289 at the top, 4 of which
+lack the double rule. R10 is met: the SRAM read clocks stand 0.002 to
+0.073 ns before their capture registers at the slow corner. Flat hold is
+met with 0.039 ns to spare at the configuration decoder's
+``s_axis_tready`` register, behind a buffer that its setup allows; the
+chip's own clock reference at those ports decides that margin. The scan
+shift passes through every chain, the kit's extra DRC rules over the top's
+own rows find no marker, and the strict copy of the antenna deck over the
+whole top finds none.
 
 The chip sees the block through the top's ports. The clock ports
 ``core_clk`` and ``rx_clk`` each drive one ``sg13g2_buf_16`` beside the pin.
@@ -624,10 +622,10 @@ result is missing or its inputs have changed.
 The views, timing reports and trunk reports in ``runs/handoff_views.rst``,
 ``runs/timing_reports.rst`` and ``runs/clock_trunks.rst`` are recorded for
 the build of 6537f81 and the builds before it. On the build of
-600d887, ``make views`` passed its check, and ``make timing-reports`` and
+36ce09b, ``make views`` passed its check, and ``make timing-reports`` and
 ``make clock-trunk-report`` ran on its databases in ``build/``
-(``runs/sign_off_both_levels.rst``); the records' figures are those of the
-builds they name.
+(``runs/sram_read_clock_rebuild.rst``); the records' figures are those of
+the builds they name.
 
 For the release build the partition went from placement to its final
 database in about 30 minutes at its own thread counts (6 for placement and
@@ -642,11 +640,12 @@ On the build of 74f0874 the whole runs gave SIGNOFF PASS with 29 checks
 passing in the partition and 30 at the top (recorded in
 ``runs/clock_trunks_in_flow.rst``), and the table gives that build's
 figures. The build of fccf3c6 gives SIGNOFF PASS with the same counts, with
-its own figures, and the build of 600d887 with 30 checks at each level,
-with the figures given at the start of these notes. The project's own
-checks ran on each build's databases. The design is not released while the
-items in ``signoff/pending`` stand (for 600d887: clock skew and R10, clock
-trunks and the top's strict antenna check). The release runs are recorded
+its own figures, the build of 600d887 with 30 checks at each level, and
+the build of 36ce09b with 29 checks in the partition and 30 at the top
+(both run with ``--record``), with the figures given at the start of these
+notes. The project's own checks ran on each build's databases. The design
+is not released while the items in ``signoff/pending`` stand (for 36ce09b:
+clock skew and clock trunks). The release runs are recorded
 in ``runs/release.rst``.
 
 .. list-table::

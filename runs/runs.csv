@@ -128,3 +128,5 @@ sram_read_leaf_partition,xpic_polarization,signed off (fail),-1.100,,-1.226,,,68
 sign_off_partition,xpic_polarization,signed off,0.115,0.000,0.038,0,0,685469,600d887,stages of 6eae644 (same flow); SIGNOFF PASS with 30 checks; make level-slew PASS; R10 0.107 and 0.142 ns MISS (runs/sign_off_both_levels.rst)
 sign_off_top,ratsnake_xpic,signed off,0.061,0.000,0.100,0,0,361937,600d887,ECO takes out hold3349 behind m_axis_cfg_tready and puts delay cells before the configuration registers for the flat reference and routes the short's nets again; SIGNOFF PASS with 30 checks and --record; flat timing met (hold +0.008 ns); skew 1.250 ns MISS; trunks 12 of 200 and 15 of 287 MISS (runs/sign_off_both_levels.rst)
 sram_read_leaf_fence_partition,xpic_polarization,signed off,0.115,,0.039,,,685660,c5f8581,SRAM read clock leaf third buffer and stage chosen on the routed arrivals and joined to the fence they stand in; routed partition alone 0.016 to 0.045 ns and 0.002 to 0.073 ns behind the SRAMs (R10 met); SIGNOFF PASS with 30 checks; not in the flow since a new partition needs the top built again from synthesis (runs/sign_off_both_levels.rst)
+sram_read_clock_partition,xpic_polarization,signed off,0.115,0.000,0.039,0,0,685656,36ce09b,SRAM read clock leaf third buffer and stage chosen on the routed arrivals in the flow; stages up to routing of 6eae644; SIGNOFF PASS with 29 checks and --record (runs/sram_read_clock_rebuild.rst)
+sram_read_clock_top,ratsnake_xpic,signed off,0.078,0.000,0.098,0,0,363403,36ce09b,top from synthesis on the tuned partition; partition input diodes beside their pins; last ECO pass; SIGNOFF PASS with 30 checks and --record; R10 met; flat timing met (hold +0.039 ns); strict antenna PASS; skew 1.279 ns MISS; trunks 13 of 202 and 24 of 289 MISS (runs/sram_read_clock_rebuild.rst)

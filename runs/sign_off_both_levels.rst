@@ -145,7 +145,8 @@ It is not in the flow of the signed-off build: a new partition needs the
 top built again from synthesis (about 90 minutes here, then its ECO and
 sign-off), which did not fit in this build. The code is kept outside the
 flow in ``flow/trials/sram_read_leaf/tune_sram_read_clocks.tcl``, in the
-form that ran at c5f8581.
+form that ran at c5f8581. The build of 36ce09b has it in the partition's ECO
+again and the folder is gone (``runs/sram_read_clock_rebuild.rst``).
 
 Results
 -------

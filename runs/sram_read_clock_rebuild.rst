@@ -92,3 +92,79 @@ Changes
   counts is the net's 274 um Metal3 run from ``u_polarization3``'s pin
   into the gate. Under that run (``eco_antenna_37``, ``under the 273.6 um
   wire segment``), ``check_antennas`` finds no net over the ratio.
+
+Build
+-----
+
+The partition's stages up to routing are those of 6eae644 (same flow
+files); its ECO, finish and views were built for c5f8581's flow, which this
+build's partition flow equals. The top was built from synthesis on those
+views: ``make top-final`` at the stages' own thread counts (8 for the tree,
+routing and ECO stages).
+
+Sign-off
+--------
+
+``signoff run -j4 --record signoff/xpic_polarization.toml`` and ``signoff
+run -j4 --record signoff/ratsnake_xpic.toml``:
+
+::
+
+   SIGNOFF PASS xpic_polarization: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup_slack_ns=0.11465 hold_slack_ns=0.038613 power_mw=50.164 cell_area_um2=6.8566e+05
+   SIGNOFF PASS ratsnake_xpic: 30 passed; not applicable: frozen, rebuilt, faults, record
+   setup_slack_ns=0.078118 hold_slack_ns=0.098189 power_mw=220.2 cell_area_um2=3.634e+05 synth_cells=17879
+
+(``record`` is not applicable in a run that writes the record.) Coverage
+and mutants: partition 98.56% lines, 97.01% branches, 28 of 30 and 20 of
+20; top 98.95% and 97.80%, 26 of 30 and 18 of 20.
+
+Own checks on this layout
+-------------------------
+
+- ``make level-slew``: PASS in both modes and corners at both levels; the
+  closest clock pins ``eco_leaf_repeater_1/A`` at 0.2849 ns (partition) and
+  ``clkbuf_0_rx_clk/A`` at 0.2787 ns (top), slow corner.
+- ``make clock-report``: FAIL on the skew alone. Slow corner insertion
+  4.317 ns, skew 1.279 ns against 0.7 ns (from ``u_polarization2``'s
+  reference store to ``g_carrier[0]``'s rescale registers); fast corner
+  2.006 and 0.658 ns. R10 met in every partition: ``B_CLK`` 0.014 to
+  0.045 ns and ``A_CLK`` 0.002 to 0.073 ns before their capture registers
+  (slow), 0.004 to 0.013 ns and 0.008 to 0.031 ns (fast).
+- ``make flat-timing``: PASS. ``func`` setup +0.047 ns (slow,
+  ``u_polarization1`` reference store), hold +0.039 ns (fast,
+  ``u_config_decoder/s_axis_tready``); ``shift`` setup +5.760 ns, hold
+  +0.039 ns.
+- ``make scan-shift``: PASS at both levels. ``make fourstate``: PASS.
+- ``make top-extra-drc``: PASS, no marker of 272 rules.
+- ``make top-strict-antenna``: PASS, no marker of 31 rules.
+- ``make physical-checks``: FAIL on the trunks alone. Utilization 54.2%,
+  56.2% and 56.5% (PASS); channels PASS; trunk nets with segments off
+  Metal4 and Metal5 13 of 202 (partition) and 24 of 289 (top), 4 top
+  trunks without the double rule; drawing grid PASS (72,635,079
+  shapes, none off the grid outside the kit's SRAM cells); IR split PASS
+  (partition 0.09% VDD and 0.10% VSS, top 0.22% and 0.26%, 0.31% and 0.36%
+  in all).
+
+Hand-off from this layout: ``make views`` PASS (its check of the gathered
+views), ``make timing-reports`` (``func`` setup +0.047 ns at the slow
+corner, hold +0.039 ns at the fast; ``shift`` setup +5.760 ns, hold
++0.039 ns), ``make clock-trunk-report`` and ``make top-final-image`` (the
+layout picture) ran on its databases.
+
+The top's trunks off Metal4 and Metal5 rose from 15 of 287 (600d887) to
+24 of 289: the six skew buffers of the ECO (four in 600d887), and
+``core_clk_delay_0_net``, which the last ECO pass left to the trunk
+session, are among them; each trunk session routes on Metal2 to Metal5
+with the other nets in place.
+
+Not mended
+----------
+
+- Flat skew (1.279 ns): the tree stage puts five buffers on each rescale
+  gate's clock (its reading: -0.481 ns into the rescale registers with
+  none, +0.024 ns with five) and the ECO three more on each of carrier 0's
+  two. The skew check measures that useful skew; a mend needs the path
+  from the partitions' partner outputs into the rescale registers
+  shortened.
+- Trunks: as above.

@@ -12,97 +12,90 @@ corner with the long-life derates.
 
 ![Routed top level](doc/images/ratsnake_xpic_routed.png)
 
-The routed top of the build of 600d887 (signed off at both levels): four
+The routed top of the build of 36ce09b (signed off at both levels): four
 partitions around the spine, the stem down to the configuration pins in
 the south, and the clock strip in the west.
 
 ## Current build
 
-**Both levels of the build of 600d887 are signed off.** `signoff run` gives
-SIGNOFF PASS with 30 checks at each level: the partition with setup
-+0.115 ns, hold +0.038 ns and 50.18 mW, the top with setup +0.061 ns, hold
-+0.100 ns and 220.27 mW (`runs/signoff.csv`, written by the top's
-`signoff run --record`). The partition's flow has not changed since
-6eae644, so its stages are those of that build. The top's stages up to
-routing are those of 6eae644 too, and its ECO is new
-(`runs/sign_off_both_levels.rst`):
+**Both levels of the build of 36ce09b are signed off.** `signoff run` gives
+SIGNOFF PASS at each level: the partition with 29 checks (setup +0.115 ns,
+hold +0.039 ns, 50.16 mW), the top with 30 checks (setup +0.078 ns, hold
++0.098 ns, 220.20 mW); each was run with `--record`, whose record
+check is then not applicable (`runs/signoff.csv`). The partition is built
+again through its ECO on the stages of 6eae644, and the top from synthesis
+on it (`runs/sram_read_clock_rebuild.rst`):
 
-- **Setup into the configuration decoder.** The top's tree stage repairs
-  hold on placement estimates, and it had put an `sg13g2_dlygate4sd3_1`
-  (0.60 ns at the slow corner) right behind the port `m_axis_cfg_tready`,
-  where the long path into `u_config_decoder/word_select_q[6]` shares it
-  with the short paths into the encoder; that path missed setup by
-  0.066 ns. The ECO takes out a delay cell that an input port drives with
-  less than 0.3 ns of setup through it, and its hold repair puts the short
-  paths' delay where setup allows.
-- **Flat hold at the configuration inputs.** The port budgets count from
-  the mean clock arrival of the loaded registers; read flat with the
-  partitions' registers, that mean stands 0.196 ns earlier at the fast
-  corner than at the top alone. The ECO sees the configuration inputs
-  0.25 ns earlier and gives each register that they then reach with under
-  0.1 ns of hold, and with 1.0 ns of setup or more, a delay cell before its
-  D pin. `make flat-timing` meets hold, +0.008 ns at its worst
-  (`u_config_decoder/s_axis_tready`, which has too little setup for a
-  cell, so its margin is thin).
-- **The Metal2 short beside a clock trunk.** The first ECO round routed
-  `net413` into the held trunk
-  `clknet_0_clonenet_1_g_stream[0].u_output_edge/data_clock`. The second
-  round reads the shorts of the routing before it, routes their signal
-  nets again and takes the trunk's wire too, so that the trunk session
-  routes it alone round them; sign-off's `routing` and `lvs` pass.
+- **R10.** The partition's ECO chooses the SRAM read clock's leaf, an
+  optional third buffer and the stage before the SRAM pin from the routed
+  arrivals, and the new cells join the pin channel's fence. Flat, at the
+  slow corner, every input buffer's `B_CLK` stands 0.014 to 0.045 ns and
+  every tap SRAM's `A_CLK` 0.002 to 0.073 ns before its capture registers
+  (0.107 and 0.142 ns in 600d887).
+- **Antenna diodes at the partition pins.** The top's global route stage
+  puts the diode of each partition input on the nearest row beside its pin,
+  clear of the partition; put on the pin itself, it had joined the nearest
+  fence and been legalized there (300 of 452 over 20 um from their pins in
+  600d887), joined to the net only through a higher metal. The strict antenna deck over the whole top finds
+  no marker (24 in 600d887).
+- **A last ECO pass on the routed top** (`flow/top/eco_fix.tcl`), on the
+  parasitics extracted after the ECO's second round. Built through that
+  round, the top missed sign-off by -0.053 ns (`u_config_decoder/header_q[3]`
+  to `state_q[5]`, through three delay cells of hold repair) and left two
+  nets over the antenna ratio. The pass shortens delay cells on paths with
+  under 0.05 ns of setup while hold stays at 0.1 ns at the top alone and at
+  0.05 ns at the flat reference, gives a register still under that flat
+  hold a buffer before its D pin where setup allows
+  (`u_config_decoder/s_axis_tready`), and puts the diode of a net still
+  over the ratio under the net's longest wire when no site beside its gate
+  is free. A trunk left beside the pass's new wires is routed again alone.
 
 Not mended in this build, each with its figure in the table and in
-`signoff/pending`: the flat `core_clk` skew (1.250 ns against 0.7 ns), R10
-(the partition's SRAM read clocks up to 0.142 ns before their capture
-registers, against 0.1 ns), the clock trunks' segments off Metal4 and
-Metal5, and 24 markers of the strict antenna deck over the whole top. A
-choice of the SRAM read clock's cells on the routed arrivals, in the
-partition's ECO, meets R10 on the routed partition of 6eae644 (0.016 to
-0.045 ns and 0.002 to 0.073 ns) and the partition so built gives SIGNOFF PASS (30 checks, setup +0.115 ns, hold +0.039 ns); it is kept outside the flow
-in `flow/trials/sram_read_leaf/` (it runs at c5f8581), since a new
-partition needs the top built again from synthesis, as every stage of the
-top reads the partition's timing views.
+`signoff/pending`: the flat `core_clk` skew (1.279 ns against 0.7 ns,
+behind the useful skew that meets setup into the exchange's rescale
+registers) and the clock trunks' segments off Metal4 and Metal5.
 
 ## Targets and measured results
 
-Slow corner unless named. Every figure comes from the build of 600d887
-(`runs/sign_off_both_levels.rst`): `signoff run` at both levels, and every
+Slow corner unless named. Every figure comes from the build of 36ce09b
+(`runs/sram_read_clock_rebuild.rst`): `signoff run` at both levels, and every
 own check on its layout (`make level-slew`, `make flat-timing`, `make
 clock-report`, `make physical-checks`, `make scan-shift`, `make fourstate`,
 `make top-extra-drc`, `make top-strict-antenna`). Where a figure misses its
 target, the row also gives the best figure listed before and its build:
-fccf3c6 is the last build signed off at both levels before this one, whose
-pair controller has neither the backlog nor the measuring unpaired reads
-(`runs/pairing_closure.rst`), and 74f0874 the build before that.
+600d887 is the build signed off before this one (`runs/sign_off_both_levels.rst`),
+fccf3c6 the last one whose pair controller has neither the backlog nor the
+measuring unpaired reads (`runs/pairing_closure.rst`), and 74f0874 the build
+before that.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 4.0 cycles per symbol | 4.00 | bench `workload` |
 | Partner loop, combiner to combiner | at most 4 cycles, across mode switches | 4 in every run with traffic | bench |
 | Coverage, lines and branches | 90% | partition 98.56% and 97.01%, top 98.95% and 97.80% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20, top 26 of 30 and 18 of 20 (survivors in `doc/verification.rst`) | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20, top 26 of 30 and 18 of 20 (survivors in `doc/verification.rst`) | sign-off `mutants` |
 | Combiner round and saturate, exchange rescale, frame counters' increment | equal to the specification's form, to the one-cycle rescale, to the value plus one | proved for every input | `make logic-proofs` |
 | Gate-level simulation | every run passes | passes at both levels | sign-off `gatesim` |
-| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.115 ns, hold +0.038 ns; top setup +0.061 ns, hold +0.100 ns | sign-off `slack` |
+| Routed timing, sign-off `slack` | met, both modes, every corner | partition setup +0.115 ns, hold +0.039 ns; top setup +0.078 ns, hold +0.098 ns | sign-off `slack` |
 | Slew and capacitance against the Liberty and the design's 0.9 ns, clock pins against 150 ps at the typical corner, port skew | as named | met at both levels: sign-off's `electrical` and `clocks` pass; what they hold the clock network to is in the row below | sign-off `electrical`, `clocks` |
-| Clock-path slew at every clock pin, the ports included | 0.35 ns, the constraints' clock-path limit | no pin over at either level, mode or corner; the closest `eco_leaf_repeater_1/A` at 0.280 ns (partition) and `clkbuf_2_1_0_core_clk_top_net_regs/A` at 0.286 ns (top) | `make level-slew` |
+| Clock-path slew at every clock pin, the ports included | 0.35 ns, the constraints' clock-path limit | no pin over at either level, mode or corner; the closest `eco_leaf_repeater_1/A` at 0.285 ns (partition) and `clkbuf_0_rx_clk/A` at 0.279 ns (top) | `make level-slew` |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, `routing` |
 | Kit's extra DRC rules over the top's own rows and 20 um into each partition | no marker | PASS, no marker of 272 rules; the partitions deeper than 20 um are judged by their own sign-off | `make top-extra-drc` |
 | Antenna | every net under the ratio | pass at both levels. The top's check cannot judge a net that enters a partition, since the partitions' abstract has no gate area | sign-off `antenna` |
-| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | FAIL, 24 markers of 4 rules (`Ant.b` summed to Metal4, Metal5, TopMetal1 and TopMetal2) at three gates inside `u_polarization3` near its north edge, at 1954.03, 1959.31 and 1973.71 um by 1014 to 1016 um, ratios 230.3, 223.8 and 205.5 (MISS; the first two over the 220 that may stand). The gates are the partition's input buffers of `rx_tdata[30]`, `[28]` and `[26]` (`input679`, `input676`, `input674`); their top nets each end in an `sg13g2_antennanp` beside the partition pin, which the strict deck does not count, since only a metal above the gate's own joins it, and the Metal3 run (ratio 173 on Metal3 alone for `rx_tdata[30]`) is left. The same cells stand on these nets in the top of 6eae644, whose strict deck was not run. No marker in 102e022; not run on 6eae644 | `make top-strict-antenna` |
+| Antenna of the whole top with the partitions' gates, strict copy of the kit's deck | no net over 200 (220 may stand) | PASS, no marker of 31 rules (24 markers at three input buffers of `u_polarization3` in 600d887, whose diodes stood up to 125 um from the partition pins) | `make top-strict-antenna` |
 | Static IR drop | 2.0% partition and 1.0% top, 3% per rail | partition 0.09% (VDD) and 0.10% (VSS), top 0.22% (VDD) and 0.26% (VSS); 0.31% on VDD and 0.36% on VSS in all | sign-off `ir`, `make physical-checks` |
-| Power, workload | recorded, no limit | partition 50.18 mW, top 220.27 mW | sign-off `power` |
-| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | insertion 4.315 ns; skew 1.250 ns (MISS), from `u_polarization1`'s reference store to the rescale registers of carrier 0, behind the useful skew that meets setup from the scale table; fast corner 1.980 and 0.617 ns. Best listed before: 0.793 ns (74f0874), 0.820 ns (fccf3c6) | `make clock-report` |
-| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | the input buffer's `B_CLK` 0.068 to 0.107 ns and the tap SRAM's `A_CLK` 0.066 to 0.142 ns before their capture registers (MISS). Met in fccf3c6 (0.037 to 0.092 ns) | `make clock-report` |
-| Flat timing across the levels | met | met in both modes: `func` setup +0.056 ns, hold +0.008 ns at the fast corner (`u_config_decoder/s_axis_tready`); `shift` setup +5.816 ns, hold +0.008 ns | `make flat-timing` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk length | partition 12 of 200 trunk nets with segments off them beyond 2 um of pin access; top 15 of 287, and 4 top trunks without the double rule (MISS). Most are nets that an ECO made or changed (clock port buffers, SRAM leaves, tree repeaters, skew buffers), which its trunk session routes with the other nets in place, on Metal2 to Metal5. Listed before: 8 of 193 and 4 of 226 (74f0874, whose databases are gone, so its figure under the corrected count cannot be given), 8 of 194 and 9 of 257 (fccf3c6) | `make physical-checks` |
+| Power, workload | recorded, no limit | partition 50.16 mW, top 220.20 mW | sign-off `power` |
+| `core_clk` insertion and skew, flat | 4.6 ns and 0.7 ns | insertion 4.317 ns; skew 1.279 ns (MISS), from `u_polarization2`'s reference store to the rescale registers of carrier 0, behind the useful skew that meets setup from the scale table; fast corner 2.006 and 0.658 ns. Listed before: 0.793 ns (74f0874), 0.820 ns (fccf3c6), 1.250 ns (600d887) | `make clock-report` |
+| SRAM clock against its capture registers (R10) | no later, within 0.1 ns | met in every partition: the input buffer's `B_CLK` 0.014 to 0.045 ns and the tap SRAM's `A_CLK` 0.002 to 0.073 ns before their capture registers (fast corner 0.004 to 0.013 ns and 0.008 to 0.031 ns); 0.107 and 0.142 ns in 600d887 | `make clock-report` |
+| Flat timing across the levels | met | met in both modes: `func` setup +0.047 ns (slow, `u_polarization1` reference store), hold +0.039 ns at the fast corner (`u_config_decoder/s_axis_tready`); `shift` setup +5.760 ns, hold +0.039 ns | `make flat-timing` |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk length | partition 13 of 202 trunk nets with segments off them beyond 2 um of pin access; top 24 of 289, and 4 top trunks without the double rule (MISS). Most are nets that an ECO made or changed (clock port buffers, SRAM leaves and the read clock's third buffers, tree repeaters, skew buffers, and `core_clk_delay_0_net`, which the last ECO pass routed again alone), which the trunk sessions route with the other nets in place, on Metal2 to Metal5. Listed before: 8 of 193 and 4 of 226 (74f0874, whose databases are gone, so its figure under the corrected count cannot be given), 8 of 194 and 9 of 257 (fccf3c6), 12 of 200 and 15 of 287 (600d887) | `make physical-checks` |
 | Size | about 75,000 cells and eight SRAMs as placed (16,000 cells estimated a partition, 11,000 at the top) | 47,969 synthesized cells a partition (44,797 logic cells against a ceiling of 48,000), 17,879 at the top; eight SRAMs. The partition's logic came to three times its estimate, mostly the four complex multiplier lanes, as the specification's floorplan section gives | sign-off `synth_cells` |
 | Die | about 1.3:1, at most 6,480,000 um2 | 2880.96 x 2249.10 um (1.281:1), 6,479,567 um2 | fixed at RTL freeze |
 | Plain channel between partitions, clock strip | at most 30 um; 40 um | north channel 29.76 um, strip 40.32 um; the north row's outer ends at the die edge (49.44 and 53.28 um) are printed, with the stem's reasons in the specification | `make physical-checks` |
-| Partitions' starting utilization | 52% | 54.2% at placement, 56.2% after the tree, 56.5% at the end (PASS, band 47% to 57%). The top's own 32.8% at placement and 39.3% at the end are printed, since its spine is sized from its nets | `make physical-checks` |
+| Partitions' starting utilization | 52% | 54.2% at placement, 56.2% after the tree, 56.5% at the end (PASS, band 47% to 57%). The top's own 32.8% at placement and 39.5% at the end are printed, since its spine is sized from its nets | `make physical-checks` |
 | Scan shift through every chain | every chain shifts | PASS at both levels | `make scan-shift` |
 | Four-state after reset | no control output unknown | PASS | `make fourstate` |
-| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 72,615,048 shapes, none off the grid outside the kit's SRAM cells | `make physical-checks` |
+| Drawing grid outside the kit's SRAM cells | every vertex on the 5 nm grid | PASS, 72,635,079 shapes, none off the grid outside the kit's SRAM cells | `make physical-checks` |
 
 ## Status
 
@@ -144,9 +137,10 @@ Closed:
   sinks get their own buffer, the core reset synchronizer gets a delay cell
   for shift removal, and the configuration decoder's index registers no
   longer wait for the header checks (`runs/closure_top_two_stage.rst`).
-- The partition's ECO sets each SRAM read clock back by a fixed leaf and
+- The partition's ECO set each SRAM read clock back by a fixed leaf and
   stage (`runs/sram_read_clock_attempt.rst`), which met R10 in fccf3c6
-  (0.037 to 0.092 ns) and misses it in the current build (below).
+  (0.037 to 0.092 ns) and missed it in 600d887; the current build chooses
+  the cells on the routed arrivals (below).
 - Flat timing in both modes, with the partition's hold exception on the
   read side's rx reset synchronizer carried across the boundary.
 - Channels and utilization. The north row's outer ends lie at the die's
@@ -198,32 +192,39 @@ Closed:
   setup, meets the flat clock reference at the configuration inputs with
   delay cells before their registers, and routes a short's nets again, its
   trunk alone after them. Flat timing is met in both modes.
+- R10 in the flow (36ce09b, `runs/sram_read_clock_rebuild.rst`): the
+  partition's ECO chooses the SRAM read clock's cells on the routed
+  arrivals, and the top is built again from synthesis on that partition.
+  Every SRAM read clock pin stands 0.002 to 0.073 ns before its capture
+  registers, flat, at the slow corner.
+- The strict antenna deck over the whole top (36ce09b): the partition
+  inputs' diodes stand beside their pins, and the last ECO pass puts a
+  diode under the wire of a net whose gate has no free site beside it.
+- A last ECO pass on the routed top (`flow/top/eco_fix.tcl`): delay cells
+  shortened on paths that miss setup, while hold stays met at the top
+  alone and at the flat reference; a buffer before a register still under
+  the flat reference's hold; trunks beside its new wires routed again
+  alone.
 
 Open (the own checks' items are also in `signoff/pending`, with figures and causes):
 
-- Flat clock skew: 1.250 ns against 0.7 ns at the slow corner (0.793 ns
-  listed for 74f0874, 0.820 ns for fccf3c6). The latest sinks are the
-  rescale registers of carrier 0, behind the useful skew that meets setup
-  from the scale table; the earliest are a partition's reference store.
-- R10 at the slow corner: the partition's SRAM read clocks stand up to
-  0.142 ns (tap) and 0.107 ns (input buffer) before their capture
-  registers, against 0.1 ns, since its tree takes `sg13g2_buf_8` (0.037 to
-  0.092 ns in fccf3c6). The ECO's fixed leaf and stage give back a fixed
-  step. The choice of cells on the routed arrivals in
-  `flow/trials/sram_read_leaf/` meets the window on the partition alone
-  (0.016 to 0.045 ns and 0.002 to 0.073 ns) and the partition so built gives SIGNOFF PASS (30 checks, setup +0.115 ns, hold +0.039 ns); it goes into
-  the flow with a top built again from synthesis on that partition.
-- Clock trunk stubs off Metal4 and Metal5: 12 of 200 partition and 15 of
-  287 top trunk nets, and 4 top trunks without the double rule (8 of 193
-  and 4 of 226 listed for 74f0874).
-- The strict antenna deck over the whole top finds 24 markers at the input
-  buffers of `u_polarization3`'s `rx_tdata[30]`, `[28]` and `[26]` (ratios
-  up to 230.3 against 200, 220 standing): the diode beside each partition
-  pin joins the net only through a metal above the gate's, so the deck
-  leaves it out, and the top's own check cannot weigh the wire against the
-  partition's gates. Not mended in this build.
-- Flat hold at `u_config_decoder/s_axis_tready` is met by 0.008 ns only:
-  its setup (0.22 ns in the ECO's second round) leaves no room for a delay cell before it.
+- Flat clock skew: 1.279 ns against 0.7 ns at the slow corner (0.793 ns
+  listed for 74f0874, 0.820 ns for fccf3c6, 1.250 ns for 600d887). The
+  latest sinks are the rescale registers of carrier 0, behind the useful
+  skew that meets setup from the scale table (five buffers on each rescale
+  gate's clock in the tree stage, and three more on each of carrier 0's
+  two in the ECO); the earliest are a partition's reference store. Without that
+  skew the path into the rescale registers misses setup (-0.481 ns in the
+  tree stage's reading); a mend needs the exchange's path shortened, which
+  this build does not do.
+- Clock trunk stubs off Metal4 and Metal5: 13 of 202 partition and 24 of
+  289 top trunk nets, and 4 top trunks without the double rule (8 of 193
+  and 4 of 226 listed for 74f0874, 12 of 200 and 15 of 287 for 600d887).
+  Most are nets that an ECO made or changed, which the trunk sessions
+  route on Metal2 to Metal5 with the other nets in place.
+- Flat hold at the configuration inputs is met by +0.039 ns at
+  `u_config_decoder/s_axis_tready`, whose `sg13g2_buf_1` before its D pin
+  is the longest delay its setup allows.
 - Design review P6: in the model, a stream that stops with a frame start
   among its last words while its partner reads on can later pair it with
   the partner's frame eight frames on. Not run on the RTL, and no rule yet.
@@ -236,14 +237,16 @@ Open (the own checks' items are also in `signoff/pending`, with figures and caus
 ## Known issues
 
 Items of `make signoff` that `signoff/pending` does not name, by the names
-that their reports give them (build of 600d887): none. `signoff run` passes at
+that their reports give them (build of 36ce09b): none. `signoff run` passes at
 both levels, and the items reported on the clean checkout of fba09ef
 (`ratsnake_xpic:slack:setup/func/slow_1p08V_125C`, the records, and
 `xpic_polarization:electrical:slew/func/slow_1p08V_125C` and
-`.../shift/...` against the clock-path limit) are met: setup +0.061 ns at
-the top, the records written by this build's `signoff run --record`, and
-no clock pin over 0.35 ns in `make level-slew`. The own checks that miss
-are the open items above, each in `signoff/pending`.
+`.../shift/...` against the clock-path limit) are met: setup +0.078 ns at
+the top, the records written by this build's `signoff run --record` at both
+levels, and no clock pin over 0.35 ns in `make level-slew`. The own checks
+that miss are the open items above, each in `signoff/pending`: the flat
+`core_clk` skew of `make clock-report` and the trunks of `make
+physical-checks`.
 
 ## Documents
 
