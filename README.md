@@ -47,8 +47,9 @@ on it (`runs/sram_read_clock_rebuild.rst`):
   0.05 ns at the flat reference, gives a register still under that flat
   hold a buffer before its D pin where setup allows
   (`u_config_decoder/s_axis_tready`), and puts the diode of a net still
-  over the ratio under the net's longest wire when no site beside its gate
-  is free. A trunk left beside the pass's new wires is routed again alone.
+  over the ratio after the top's antenna round under the net's longest
+  wire (`tracker_head_mode[15]`, whose diode legalization had put 63.9 um
+  from its gate). A trunk left beside the pass's new wires is routed again alone.
 
 Not mended in this build, each with its figure in the table and in
 `signoff/pending`: the flat `core_clk` skew (1.279 ns against 0.7 ns,
@@ -198,8 +199,8 @@ Closed:
   Every SRAM read clock pin stands 0.002 to 0.073 ns before its capture
   registers, flat, at the slow corner.
 - The strict antenna deck over the whole top (36ce09b): the partition
-  inputs' diodes stand beside their pins, and the last ECO pass puts a
-  diode under the wire of a net whose gate has no free site beside it.
+  inputs' diodes stand beside their pins, and the last ECO pass puts the
+  diode of a net still over the ratio under its longest wire.
 - A last ECO pass on the routed top (`flow/top/eco_fix.tcl`): delay cells
   shortened on paths that miss setup, while hold stays met at the top
   alone and at the flat reference; a buffer before a register still under
@@ -267,7 +268,7 @@ simulation on the placed databases, and the clock-trunk report and the
 drawing-grid check on their bad inputs, which must fail, the proofs of the
 combiner's round and saturate, of the exchange rescale and of the frame
 counters' prefix incrementer, each also on its bad input, and the slew
-check of `make level-slew` on its bad input. It passed on a clean clone of 600d887 in 1183 s on 15 cores, with a layout check run beside it; the commits after it change only documents, run records, the layout picture and `flow/trials/`, which neither the build nor CI reads.
+check of `make level-slew` on its bad input. It passed on a clean clone of 7b55b08 (the design files of 36ce09b) in 613 s on 15 cores; the commits after it change only documents.
 
 | Target | What it does |
 |---|---|
